@@ -10,6 +10,8 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 # to the tracks, so that a crowded placement shows its overflow
 export IMPROVE_PLACEMENT_OPTIONS := -effort 4
 export GLOBAL_ROUTE_OPTIONS := -keep_to_tracks
+# procedures for the steps that need commands of its own: tree skew bound, trials, net layers, wiring check
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # pictures and the floorplan check
 OPENROAD := openroad -no_init -no_splash -exit
