@@ -119,10 +119,18 @@ $(BUILD)/netlist.stamp: FORCE $(BUILD)/placed.def
 $(BUILD)/placed.v: $(BUILD)/netlist.stamp
 	$(LAYOUT) -log $(BUILD)/netlist.log flow/netlist.tcl > /dev/null || { tail -20 $(BUILD)/netlist.log; exit 1; }
 
-# equivalence of the placed netlist to the RTL in functional mode
-equivalence: $(BUILD)/synth.v $(BUILD)/placed.v
+# routed netlist, without taps, fill and diodes
+$(BUILD)/final_netlist.stamp: FORCE $(BUILD)/final.def
+	$(call stamp,$(BUILD)/final.def flow/netlist.tcl flow/settings.tcl tools/tools.mk,$(LAYOUT_VERSION))
+
+$(BUILD)/final.v: $(BUILD)/final_netlist.stamp
+	NETLIST_DB=$(BUILD)/final.odb NETLIST=$@ $(LAYOUT) -log $(BUILD)/final_netlist.log flow/netlist.tcl > /dev/null || \
+	{ tail -20 $(BUILD)/final_netlist.log; exit 1; }
+
+# equivalence of the routed netlist to the RTL in functional mode
+equivalence: $(BUILD)/synth.v $(BUILD)/final.v
 	EQUIVALENCE_BUILD=$(BUILD) EQUIVALENCE_DESIGN=$(DESIGN) EQUIVALENCE_LIBS="$(SLOW_LIB) $(VIEW_LIBS)" \
-	EQUIVALENCE_SYNTHESIZED=$(BUILD)/synth.v EQUIVALENCE_PLACED=$(BUILD)/placed.v $(EQUIVALENCE)
+	EQUIVALENCE_SYNTHESIZED=$(BUILD)/synth.v EQUIVALENCE_PLACED=$(BUILD)/final.v $(EQUIVALENCE)
 
 # four-state simulation from power-up: no control output unknown after reset
 xcheck:
@@ -166,3 +174,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# clock trees, routing, finishing and the GDS
+include flow/layout.mk

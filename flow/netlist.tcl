@@ -1,6 +1,16 @@
 source flow/settings.tcl
 
-read_db $build_dir/placed.odb
+set source_db [expr {[info exists ::env(NETLIST_DB)] ? $::env(NETLIST_DB) : "$build_dir/placed.odb"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/placed.v"}]
+read_db $source_db
 
-# taps have no signal pins and no function in the kit's Liberty
-write_verilog -remove_cells [list $tap_cell] $build_dir/placed.v
+# taps, fill and antenna diodes have no function in the kit's Liberty
+set block [ord::get_db_block]
+set no_function {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+    if {$master eq $tap_cell || [regexp {__(fill|diode)_[0-9]+$} $master]} {
+        lappend no_function $master
+    }
+}
+puts "netlist: left out [join $no_function { }]"
+write_verilog -remove_cells $no_function $netlist

@@ -172,6 +172,31 @@ foreach blockage [$block getBlockages] {
 
 # a tie cell that abuts some cells breaks npc.2, so each keeps a site free on both sides
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# a buffer at each port that switches: buffer_ports leaves out inputs under case analysis, so every input whose net
+# still meets logic gets one here; clock ports go straight to their clock mux, which stays the root of the tree
+buffer_ports -inputs -outputs
+set port_buffer sky130_fd_sc_hd__buf_4
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [set net [$bterm getNet]] eq "NULL"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {__(buf|clkbuf)_[0-9]+$|__mux2_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name ${name}_port_buffer \
+            -net_name ${name}_port
+        incr port_buffers
+    }
+}
+puts "place: $port_buffers inputs buffered after buffer_ports"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

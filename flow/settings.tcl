@@ -91,3 +91,7 @@ set routing_target 0.8
 # options that only the layout tool takes, from its make include
 set improve_options [expr {[info exists ::env(IMPROVE_PLACEMENT_OPTIONS)] ? $::env(IMPROVE_PLACEMENT_OPTIONS) : ""}]
 set route_options [expr {[info exists ::env(GLOBAL_ROUTE_OPTIONS)] ? $::env(GLOBAL_ROUTE_OPTIONS) : ""}]
+# procedures for the steps that need the layout tool's own commands (hook_*), from its make include
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}

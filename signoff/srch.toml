@@ -53,3 +53,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# The SRAMs' Liberty sets a 0.04 ns transition limit on their address and mask pins, which no cell of the library
+# meets at any corner; these pins are held to the SDC's max transition instead.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views limit address and mask slew to 0.04 ns, which no standard cell can drive; held to the SDC's limit"

@@ -1,0 +1,115 @@
+source flow/settings.tcl
+
+# each mode at the slow and the fast corner; the SRAMs have a typical view only, read at both
+set library_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corners {ss_100C_1v60 ff_n40C_1v95}
+lassign $corners slow_corner fast_corner
+set shift_sdc constraints/shift.sdc
+foreach corner $corners {
+    read_liberty $library_dir/sky130_fd_sc_hd__$corner.lib
+}
+foreach lib $macro_libs {
+    read_liberty $lib
+}
+read_db $build_dir/cts.odb
+
+# the constraints' helper times the tree in the scenes of their mode, so these come first
+proc read_mode {mode sdc} {
+    set_mode $mode
+    foreach corner $::corners {
+        if {"${mode}_$corner" ni [lmap scene [sta::scenes] {$scene name}]} {
+            define_scene ${mode}_$corner -mode $mode -liberty [concat $::library_dir/sky130_fd_sc_hd__$corner.lib $::macro_libs]
+        }
+    }
+    read_sdc -mode $mode $sdc
+}
+
+set ::clock_tree_built 1
+read_mode func $func_sdc
+set_mode func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use
+# the tie cell and and2_0 break npc.2 beside some cells, so each keeps a site free on both sides
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+
+proc report_slack {stage} {
+    foreach scene [sta::scenes] {
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set setup_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        set hold_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
+        puts [format "%s: %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" \
+            $stage [$scene name] [expr {min($setup, 0)}] $setup_total [expr {min($hold, 0)}] $hold_total]
+    }
+}
+
+set top_layer met5
+set_routing_layers -signal met1-$top_layer -clock $clock_layers
+
+# nets into SRAM inputs keep off met5: the run-time LEF gives each pin 0.06 um2 of gate, so one via4 breaks its
+# antenna ratio, and a route that comes down over the macro leaves no row beside the pin for a diode
+set block [ord::get_db_block]
+set sram_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set sram_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+hook_keep_layers met1-met4 [get_nets [dict keys $sram_nets]]
+puts "route: [dict size $sram_nets] nets into SRAM inputs kept to met1-met4"
+
+# global route, with room kept on the lower layers for pin access
+set routing_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
+foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route {*}$route_options -guide_file $build_dir/route.guide -congestion_report_file $build_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# repair on global routes: setup with the functional constraints alone, as after the tree, then hold in both modes.
+# Global-route estimates read a little fast against sign-off's extraction, so slew, load and setup keep margins.
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.1
+set hold_margin 0.1
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+read_mode shift $shift_sdc
+set_propagated_clock [all_clocks]
+set_mode func
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "global route repaired"
+
+# antennas, with a margin
+set antenna_margin 30
+set diode_cell sky130_fd_sc_hd__diode_2
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_placement -verbose
+puts "route: [check_antennas] antenna violations on global routes"
+
+# detailed route, then antenna repair and routing again while faults are left
+set antenna_rounds 4
+set detail_options [list -bottom_routing_layer met1 -top_routing_layer $top_layer -output_drc $build_dir/route_drc.rpt]
+detailed_route {*}$detail_options
+for {set round 1} {[set antennas [check_antennas]] > 0 && $round <= $antenna_rounds} {incr round} {
+    puts "route: $antennas antenna violations, repair round $round"
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_route {*}$detail_options
+}
+puts "route: [check_antennas -report_file $build_dir/route_antennas.rpt] antenna violations"
+
+write_db $build_dir/route.odb
