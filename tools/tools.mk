@@ -24,5 +24,5 @@ include tools/eqcheck.mk
 SIGNOFF := signoff
 
 # simulation, four-state
-SIMULATOR_SIM := poppy sim
+SIMULATOR_SIM := poppy sim --threads 4 --build-threads 4
 SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null)
