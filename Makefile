@@ -41,7 +41,8 @@ define stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place groute xcheck equivalence picture early floorplan-check capture-timing ci clean FORCE
+.PHONY: all synth floorplan place groute xcheck equivalence picture early floorplan-check capture-timing ci clean FORCE \
+	route-check scan-shift gray-report signoff
 
 all: place $(BUILD)/placed.png
 
@@ -156,20 +157,56 @@ floorplan-check: $(BUILD)/placed.def
 	{ grep -E '^(PASS|FAIL|floorplan:)' $(BUILD)/floorplan_check.log; exit 1; }
 	@grep -E '^(PASS|FAIL|floorplan:|starting|scan chains)' $(BUILD)/floorplan_check.log
 
-# scan capture, which neither signed-off mode times: a report of setup and hold at the slow and fast corners
-capture-timing: $(BUILD)/placed.def
-	PLACED_DEF=$(BUILD)/placed.def $(OPENROAD) -log $(BUILD)/capture_timing.log scripts/capture_timing.tcl > /dev/null || \
-	{ tail -20 $(BUILD)/capture_timing.log; exit 1; }
+# scan capture, which neither signed-off mode times: setup and hold of the routed layout at the slow and fast
+# corners; negative slack fails unless signoff/pending lists capture_timing
+capture-timing: $(BUILD)/final.def
+	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_SPEF=$(BUILD)/final.spef $(OPENROAD) -log $(BUILD)/capture_timing.log \
+	scripts/capture_timing.tcl > /dev/null || { tail -20 $(BUILD)/capture_timing.log; exit 1; }
 	@sed -n '/^capture at/,/^max_delay/p' $(BUILD)/capture_timing.log | grep -v '^max_delay'
+	@grep '^capture_timing:' $(BUILD)/capture_timing.log
+	@test $$(grep -c '^capture_timing: .* worst slack' $(BUILD)/capture_timing.log) -eq 4 || \
+	{ echo "capture-timing: slack missing from the report"; exit 1; }
+	@! grep -q '^capture_timing: .* worst slack -' $(BUILD)/capture_timing.log || grep -qs '^capture_timing ' signoff/pending || \
+	{ echo "capture-timing: negative slack in scan capture"; exit 1; }
+
+# routed design: router DRC, wiring, unrouted nets, antennas, and slack that signoff/pending does not list
+route-check: $(BUILD)/final.def
+	python3 scripts/check_route.py --summary $(BUILD)/final_summary.txt
+
+# scan shift through every chain of the routed netlist, against the lengths that placement stitched
+scan-shift: $(BUILD)/final.v $(BUILD)/placed.def
+	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/place.log $(BUILD)/scan_shift
+
+# Gray pointers: data path and arrival spread across bits at every corner, from the routed layout
+gray-report: $(BUILD)/final.def
+	$(LAYOUT) -log $(BUILD)/gray_report.log scripts/gray_report.tcl > /dev/null || \
+	{ cat $(BUILD)/gray_report.txt 2>/dev/null; grep -E '^(gray_report|Error)' $(BUILD)/gray_report.log; exit 1; }
+	@cat $(BUILD)/gray_report.txt
+	@grep -E '^gray_report' $(BUILD)/gray_report.log
+
+# the whole sign-off, then the project's own checks; every one runs, and any failure fails the target
+OWN_CHECKS := route-check clock-report gray-report scan-shift xcheck floorplan-check capture-timing
+signoff: $(BUILD)/final.gds $(BUILD)/final.v
+	@status=0; \
+	$(SIGNOFF) run signoff/srch.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 ci:
 	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,coverage,mutants -j 6
 	$(MAKE) xcheck
 	$(MAKE) place
-	$(MAKE) equivalence
 	$(MAKE) groute
 	$(MAKE) early
 	$(MAKE) floorplan-check
+	$(MAKE) gds
+	$(MAKE) route-check
+	$(MAKE) equivalence
+	$(MAKE) clock-report
+	$(MAKE) gray-report
+	$(MAKE) scan-shift
 	$(MAKE) capture-timing
 
 clean:

@@ -80,7 +80,7 @@ foreach name [dict keys $loose_nets] {
 }
 global_connect
 
-# the constraints' helper times the tree in the scenes of their mode, so these come first
+# at_mean_arrival in the constraints times the tree in the scenes of their mode, so these come first
 proc read_mode {mode sdc} {
     set_mode $mode
     foreach corner $::corners {
@@ -141,9 +141,12 @@ foreach port $clock_ports {
     dict set roots $port $mux
 }
 
-# the test clock and test mode nets now reach further
+# the test clock and test mode nets now reach further. test_mode is constant in the functional constraints, and
+# repair leaves constant nets alone, so it is freed for this repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 dict for {port mux} $roots {
     $mux setPlacementStatus FIRM

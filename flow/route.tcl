@@ -13,7 +13,7 @@ foreach lib $macro_libs {
 }
 read_db $build_dir/cts.odb
 
-# the constraints' helper times the tree in the scenes of their mode, so these come first
+# at_mean_arrival in the constraints times the tree in the scenes of their mode, so these come first
 proc read_mode {mode sdc} {
     set_mode $mode
     foreach corner $::corners {

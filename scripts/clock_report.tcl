@@ -61,6 +61,7 @@ set tree_cells {^sky130_fd_sc_hd__(clk|buf|inv|dly|s?dlclkp)}
 proc tree_sinks {net} {
     set registers {}
     set macros {}
+    set pins {}
     set pending [list $net]
     set seen {}
     while {[llength $pending]} {
@@ -70,11 +71,12 @@ proc tree_sinks {net} {
         }
         dict set seen $net 1
         foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            lappend pins $name
             if {![$iterm isInputSignal]} {
                 continue
             }
-            set inst [$iterm getInst]
-            set name [$inst getName]/[[$iterm getMTerm] getName]
             if {[[$inst getMaster] isBlock]} {
                 lappend macros $name
             } elseif {[dict exists $::register_pins [string map {\\ {}} $name]]} {
@@ -88,7 +90,7 @@ proc tree_sinks {net} {
             }
         }
     }
-    list $registers $macros
+    list $registers $macros $pins
 }
 
 set roots {}
@@ -188,6 +190,47 @@ foreach entry $judged {
     }
 }
 lappend lines "insertion and skew in ns, midway between early and late arrival, over the registers and SRAMs of a row"
+
+# slew at every pin of each tree, the worst over all modes and corners, against the constraints' max transition
+set slew_limit ""
+foreach {mode sdc} $modes {
+    set handle [open $sdc]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
+            set slew_limit [expr {$slew_limit eq "" ? $value : min($slew_limit, $value)}]
+        }
+    }
+    close $handle
+}
+if {$slew_limit eq ""} {
+    lappend failures "no set_max_transition on the design in [dict values $modes]"
+} else {
+    lappend lines [format "%-6s %-9s %6s %8s %8s  %s" mode root pins slew limit "worst pin"]
+    foreach {mode sdc} $modes {
+        set_mode $mode
+        dict for {port sinks} $roots {
+            set pins [lindex $sinks 2]
+            set worst -1
+            set worst_pin ""
+            foreach name $pins {
+                set slew [get_property [get_pins [string map {\\ {}} $name]] slew_max]
+                if {$slew eq ""} {
+                    lappend failures "$mode $port tree: no slew at $name"
+                    continue
+                }
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_pin $name
+                }
+            }
+            lappend lines [format "%-6s %-9s %6d %8.3f %8.2f  %s" $mode $port [llength $pins] $worst $slew_limit $worst_pin]
+            if {$worst > $slew_limit} {
+                lappend failures [format "%s %s tree: slew %.3f ns at %s over %.2f ns" $mode $port $worst $worst_pin $slew_limit]
+            }
+        }
+    }
+    lappend lines "slew in ns, the worst of rise and fall over the corners of a mode, at every pin of the tree"
+}
 lappend lines "layout $layout_db, parasitics $parasitics"
 
 set handle [open $report_file w]
@@ -201,4 +244,4 @@ foreach failure $failures {
 if {[llength $failures]} {
     exit 1
 }
-puts "clock_report: every clock within [join $insertion_limits { }] ns of insertion and $skew_limit ns of skew"
+puts "clock_report: every clock within [join $insertion_limits { }] ns of insertion, $skew_limit ns of skew and $slew_limit ns of slew"

@@ -59,3 +59,62 @@ reason = "scan flops and chains are added by the flow after synthesis"
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, which no standard cell can drive; held to the SDC's limit"
+
+# lane receivers: Gray-coded pointers and counts, and the overflow flag, on 2- and 3-stage synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.write_gray", "g_lane[*].u_lane_rx.read_gray", "g_lane[*].u_lane_rx.high_water_gray", "g_lane[*].u_lane_rx.reserved_gray", "g_lane[*].u_lane_rx.overflow_lane"]
+reason = "elastic-buffer pointers, high-water mark and reserved-code count cross as Gray codes, one bit changing per step; the overflow flag is a level held until a lane reset"
+
+# elastic-buffer words, read by the core only at entries that the synchronized write pointer has passed
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane_rx.storage"]
+to = ["g_lane[*].u_lane_rx.head_data", "g_lane[*].u_lane_rx.head_aln"]
+reason = "FIFO words, stable from their write until the synchronized Gray write pointer lets the core read them"
+
+# AHB bridge: toggle request and acknowledge on synchronizers, with held address, data and answer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_port.req_toggle", "u_ahb_port.ack_toggle"]
+reason = "toggle handshake of the AHB bridge; each toggle changes once per transfer and waits for the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_port.held_addr", "u_ahb_port.held_wdata", "u_ahb_port.held_write"]
+to = ["u_ahb_port.core_addr", "u_ahb_port.core_wdata", "u_ahb_port.core_write"]
+reason = "request held in hclk from the request toggle until its acknowledge, and loaded in core_clk when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_port.core_rdata", "u_ahb_port.core_error"]
+to = ["u_ahb_port.rdata_q", "u_ahb_port.resp_q", "u_ahb_port.ready_q", "u_ahb_port.bus_state"]
+reason = "answer held in core_clk from the acknowledge toggle until the next request, and taken in hclk when the synchronized toggle changes"
+
+# resets: each raw reset reaches only reset synchronizers, with asynchronous assertion in its own domain
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage", "g_lane[*].u_core_reset_to_lane.stage", "u_core_reset_to_hclk.stage"]
+reason = "core reset, synchronized into core_clk, into each lane clock and into hclk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lane*_rst_n"]
+to = ["g_lane[*].u_lane_reset_sync.stage", "g_lane[*].u_lane_reset_to_core.stage"]
+reason = "lane reset, synchronized into its lane clock and into core_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ahb_running"]
+to = ["u_ahb_reset_to_core.stage"]
+reason = "AHB side out of reset (hresetn released and synchronized in hclk), synchronized into core_clk as the bridge's core-side clear"
+
+# AHB inputs that the slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]"]
+reason = "every access is a single word, so burst type and protection are ignored and SEQ is served as NONSEQ (htrans[0]); no writable register has a field in bits 30 to 27 of the write data"
