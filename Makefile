@@ -42,7 +42,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place groute xcheck equivalence picture early floorplan-check capture-timing ci clean FORCE \
-	route-check scan-shift gray-report signoff
+	route-check scan-shift gray-report phy-view-check signoff views
 
 all: place $(BUILD)/placed.png
 
@@ -184,8 +184,12 @@ gray-report: $(BUILD)/final.def
 	@cat $(BUILD)/gray_report.txt
 	@grep -E '^gray_report' $(BUILD)/gray_report.log
 
+# the link PHY's Liberty view against the lane budgets of the functional constraints
+phy-view-check:
+	sta -no_init -no_splash -exit scripts/check_phy_view.tcl
+
 # the whole sign-off, then the project's own checks; every one runs, and any failure fails the target
-OWN_CHECKS := route-check clock-report gray-report scan-shift xcheck floorplan-check capture-timing
+OWN_CHECKS := route-check clock-report gray-report scan-shift xcheck floorplan-check capture-timing phy-view-check
 signoff: $(BUILD)/final.gds $(BUILD)/final.v
 	@status=0; \
 	$(SIGNOFF) run signoff/srch.toml || status=1; \
@@ -208,6 +212,7 @@ ci:
 	$(MAKE) gray-report
 	$(MAKE) scan-shift
 	$(MAKE) capture-timing
+	$(MAKE) phy-view-check
 
 clean:
 	rm -rf $(BUILD)

@@ -118,3 +118,8 @@ reason = "AHB side out of reset (hresetn released and synchronized in hclk), syn
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]"]
 reason = "every access is a single word, so burst type and protection are ignored and SEQ is served as NONSEQ (htrans[0]); no writable register has a field in bits 30 to 27 of the write data"
+
+# next states that synthesis changed without changing an output
+[[retimed]]
+registers = ["u_measure.u_divider.*", "u_measure.ecio*"]
+reason = "synthesis rebuilds the next-state logic of the divider's data stages and of the Ec/Io result, which are read only behind their valid bits; the routed netlist is proved equal to the RTL at every output, with registers matched freely, by the equivalence check of make equivalence"
