@@ -145,8 +145,18 @@ $(BUILD)/placed.png: $(BUILD)/picture.stamp
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/picture.log flow/picture.tcl > /dev/null
 	convert $(BUILD)/placed_full.png -resize 800x -colors 32 PNG8:$@
 
-picture: $(BUILD)/placed.png
-	cp $< doc/placed.png
+# picture of the routed design
+$(BUILD)/layout_picture.stamp: FORCE $(BUILD)/final.def
+	$(call stamp,$(BUILD)/final.def flow/picture.tcl tools/tools.mk,$(OPENROAD_VERSION))
+
+$(BUILD)/layout.png: $(BUILD)/layout_picture.stamp
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$(BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -log $(BUILD)/layout_picture.log flow/picture.tcl > /dev/null
+	convert $(BUILD)/layout_full.png -resize 800x -colors 32 PNG8:$@
+
+picture: $(BUILD)/placed.png $(BUILD)/layout.png
+	cp $(BUILD)/placed.png doc/placed.png
+	cp $(BUILD)/layout.png doc/layout.png
 
 # checks
 early: $(BUILD)/placed.def
