@@ -151,16 +151,18 @@ length, the gap arithmetic and the functional port budgets. The accumulate
 loop fits the period only with a carry-lookahead adder, since a 16-bit ripple
 adder takes about 11.5 ns at ss_100C_1v60.
 
-No run has reached detailed routing or sign-off timing yet. R6 rests on the
-floorplan check and a global route that is still 4 tracks over in run
-2026-12-24-energy-channel, and R7 on the constraints that ``--early`` checks.
+R6 rests on the floorplan check and on the routed layout, which detailed
+routing leaves without a DRC marker (run 2026-12-24-signoff-first), though the
+global route of the first placement, kept to the tracks, is still 4 tracks
+over. R7 rests on the constraints that ``--early`` checks and on sign-off
+timing of the routed layout in both modes at three corners.
 
 Second review
 =============
 
 A second review of the fixed architecture worked the resets, the timing
 reference, the AHB start-up, the test modes and the cell list through it.
-Four of its cases are fixed and one is open.
+All five of its cases are fixed.
 
 .. list-table::
    :header-rows: 1
@@ -216,14 +218,16 @@ Four of its cases are fixed and one is open.
      - serious
      - A project script reports setup and hold in capture mode
        (``test_mode`` 1, ``scan_en`` 0, ``scan_clk`` at every root) at both
-       corners. Before any clock tree or hold repair, the removal slack at
-       the lane reset synchronizers is negative, -0.57 ns at ss_100C_1v60
-       and -0.20 ns at ff_n40C_1v95 in run 2026-12-24-energy-channel. Delay
-       within the 6.0 ns and 1.0 ns crossing limits is still to be added
-       after the clock trees are built.
-     - open
-     - the scan-capture timing script, ``test_mode`` (the test muxes and
-       the reset bypass in function)
+       corners, on the routed layout with its extracted parasitics, and
+       fails on negative slack. The clock trees and the hold repair in both
+       modes took the removal slack at the lane reset synchronizers from
+       -0.57 ns (ss_100C_1v60) and -0.20 ns (ff_n40C_1v95) before the trees
+       to +0.46 ns and +0.19 ns, with setup at +15.2 ns. The pointer paths
+       themselves are held to 6.0 ns and 1.0 ns of spread by the Gray-pointer
+       report.
+     - fixed
+     - ``make capture-timing``, ``make gray-report``, ``test_mode`` (the
+       test muxes and the reset bypass in function)
    * - S5
      - Replacing a listed cell mixed the old cell's paths and filtered RSCP
        into the new cell's measurements.

@@ -147,9 +147,16 @@ The link PHY is outside the block. At the block pins it must provide:
   ``gap_frame`` sets it, to its arrival in the block
 
 The testbench holds a behavioural model of the PHY (independent lane phases
-at +/-50 ppm, up to 8 words of skew, SKP and ALN placement). A Liberty timing
-view of the PHY outputs that matches the 52 ns budget has not been written
-yet.
+at +/-50 ppm, up to 8 words of skew, SKP and ALN placement). The Liberty view
+``views/link_phy.lib`` gives the PHY's outputs as a cell ``link_phy`` with one
+clock pin per lane. Each word and control pin changes from 3.5 ns to 52.0 ns
+after the rising edge at that pin, and the lane resets have no arc. The
+block's constraints count the same budget, 0.0 ns to 52.0 ns, from the lane
+clock at its registers, which lags the PHY's clock pin by the lane-clock
+insertion delay (at most 3.5 ns, 2.57 ns measured at ss_100C_1v60). The
+PHY's 3.5 ns of hold therefore covers any layout within the insertion limit.
+``make phy-view-check`` compares the view with the lane budgets of the
+functional constraints and fails on any difference.
 
 Gap strobes
 ===========
@@ -170,8 +177,10 @@ is reported as an overrun and that gap is not captured.
 Hand-off views
 ==============
 
-The hand-off views come from the routed database. The flow so far ends with
-a global route of the placed design, so none of them has been built yet.
+``make views`` writes the hand-off views from the routed database into
+``build/srch/handoff``. Each timing model is written in a session of its own
+corner, from the functional constraints without the driving cell, with the
+clock trees propagated on the extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -184,13 +193,17 @@ a global route of the placed design, so none of them has been built yet.
    * - LEF
      - abstract with pins, obstructions and power pins
    * - Liberty
-     - timing views at ss_100C_1v60 and ff_n40C_1v95
+     - timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - netlist
      - routed Verilog netlist
    * - SPEF
      - extracted parasitics of the routed block
    * - SDC
-     - constraints for ``func`` and ``shift``
+     - constraints for ``func`` and ``shift``, which source the sign-off
+       SDC procedures (``/opt/signoff/sdc.tcl``) for port budgets that
+       follow the clock trees
+   * - PHY view
+     - ``link_phy.lib``, the link PHY's outputs
 
 The pin order, the PHY view and the run records go with them. The SRAM
 macros have typical-corner timing only, so any figure that rests on SRAM

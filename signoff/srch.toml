@@ -45,9 +45,6 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/srch/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
-[power]
-workload = "test=workload"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -123,3 +120,43 @@ reason = "every access is a single word, so burst type and protection are ignore
 [[retimed]]
 registers = ["u_measure.u_divider.*", "u_measure.ecio*"]
 reason = "synthesis rebuilds the next-state logic of the divider's data stages and of the Ec/Io result, which are read only behind their valid bits; the routed netlist is proved equal to the RTL at every output, with registers matched freely, by the equivalence check of make equivalence"
+
+# The chip grid joins each met5 strap of the block at both ends, on the west and east edges of the core, so the
+# supplies are fed there and not along the whole strap. Straps run every 60 um, VPWR from y = 40.88 um and VGND
+# from y = 70.88 um (flow/pdn.tcl).
+[power]
+workload = "test=workload"
+sources.VPWR = [
+    ["met5", 11.0, 40.88], ["met5", 2976.0, 40.88], ["met5", 11.0, 100.88], ["met5", 2976.0, 100.88],
+    ["met5", 11.0, 160.88], ["met5", 2976.0, 160.88], ["met5", 11.0, 220.88], ["met5", 2976.0, 220.88],
+    ["met5", 11.0, 280.88], ["met5", 2976.0, 280.88], ["met5", 11.0, 340.88], ["met5", 2976.0, 340.88],
+    ["met5", 11.0, 400.88], ["met5", 2976.0, 400.88], ["met5", 11.0, 460.88], ["met5", 2976.0, 460.88],
+    ["met5", 11.0, 520.88], ["met5", 2976.0, 520.88], ["met5", 11.0, 580.88], ["met5", 2976.0, 580.88],
+    ["met5", 11.0, 640.88], ["met5", 2976.0, 640.88], ["met5", 11.0, 700.88], ["met5", 2976.0, 700.88],
+    ["met5", 11.0, 760.88], ["met5", 2976.0, 760.88], ["met5", 11.0, 820.88], ["met5", 2976.0, 820.88],
+    ["met5", 11.0, 880.88], ["met5", 2976.0, 880.88], ["met5", 11.0, 940.88], ["met5", 2976.0, 940.88],
+    ["met5", 11.0, 1000.88], ["met5", 2976.0, 1000.88], ["met5", 11.0, 1060.88], ["met5", 2976.0, 1060.88],
+    ["met5", 11.0, 1120.88], ["met5", 2976.0, 1120.88], ["met5", 11.0, 1180.88], ["met5", 2976.0, 1180.88],
+    ["met5", 11.0, 1240.88], ["met5", 2976.0, 1240.88], ["met5", 11.0, 1300.88], ["met5", 2976.0, 1300.88],
+    ["met5", 11.0, 1360.88], ["met5", 2976.0, 1360.88], ["met5", 11.0, 1420.88], ["met5", 2976.0, 1420.88],
+    ["met5", 11.0, 1480.88], ["met5", 2976.0, 1480.88], ["met5", 11.0, 1540.88], ["met5", 2976.0, 1540.88],
+    ["met5", 11.0, 1600.88], ["met5", 2976.0, 1600.88], ["met5", 11.0, 1660.88], ["met5", 2976.0, 1660.88],
+    ["met5", 11.0, 1720.88], ["met5", 2976.0, 1720.88], ["met5", 11.0, 1780.88], ["met5", 2976.0, 1780.88],
+]
+sources.VGND = [
+    ["met5", 11.0, 70.88], ["met5", 2976.0, 70.88], ["met5", 11.0, 130.88], ["met5", 2976.0, 130.88],
+    ["met5", 11.0, 190.88], ["met5", 2976.0, 190.88], ["met5", 11.0, 250.88], ["met5", 2976.0, 250.88],
+    ["met5", 11.0, 310.88], ["met5", 2976.0, 310.88], ["met5", 11.0, 370.88], ["met5", 2976.0, 370.88],
+    ["met5", 11.0, 430.88], ["met5", 2976.0, 430.88], ["met5", 11.0, 490.88], ["met5", 2976.0, 490.88],
+    ["met5", 11.0, 550.88], ["met5", 2976.0, 550.88], ["met5", 11.0, 610.88], ["met5", 2976.0, 610.88],
+    ["met5", 11.0, 670.88], ["met5", 2976.0, 670.88], ["met5", 11.0, 730.88], ["met5", 2976.0, 730.88],
+    ["met5", 11.0, 790.88], ["met5", 2976.0, 790.88], ["met5", 11.0, 850.88], ["met5", 2976.0, 850.88],
+    ["met5", 11.0, 910.88], ["met5", 2976.0, 910.88], ["met5", 11.0, 970.88], ["met5", 2976.0, 970.88],
+    ["met5", 11.0, 1030.88], ["met5", 2976.0, 1030.88], ["met5", 11.0, 1090.88], ["met5", 2976.0, 1090.88],
+    ["met5", 11.0, 1150.88], ["met5", 2976.0, 1150.88], ["met5", 11.0, 1210.88], ["met5", 2976.0, 1210.88],
+    ["met5", 11.0, 1270.88], ["met5", 2976.0, 1270.88], ["met5", 11.0, 1330.88], ["met5", 2976.0, 1330.88],
+    ["met5", 11.0, 1390.88], ["met5", 2976.0, 1390.88], ["met5", 11.0, 1450.88], ["met5", 2976.0, 1450.88],
+    ["met5", 11.0, 1510.88], ["met5", 2976.0, 1510.88], ["met5", 11.0, 1570.88], ["met5", 2976.0, 1570.88],
+    ["met5", 11.0, 1630.88], ["met5", 2976.0, 1630.88], ["met5", 11.0, 1690.88], ["met5", 2976.0, 1690.88],
+    ["met5", 11.0, 1750.88], ["met5", 2976.0, 1750.88], ["met5", 11.0, 1810.88], ["met5", 2976.0, 1810.88],
+]
