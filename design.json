@@ -119,7 +119,8 @@
       "+test=frame_boundary",
       "+test=full_scale",
       "+test=cell_replace",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=search_reads"
     ]
   },
   "spec": "doc/specification.rst",

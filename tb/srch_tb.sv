@@ -609,6 +609,20 @@ module srch_tb;
   localparam int BACKLOG_RECORDS      = 129;
   localparam int BACKLOG_DRAIN_CYCLES = 449;
 
+  // host reads of the list and of the filtered RSCP while a search runs
+  bit          search_reads = 1'b0;
+  bit          search_reads_stop;
+  bit          search_reads_running = 1'b0;
+  int          search_read_count = 0;
+  int          search_rscp_updates = 0;
+  int          watched_entry = 0;
+  logic [31:0] list_word [32];
+  bit          list_known [32];
+  logic [31:0] rscp_before [32];
+  bit          rscp_before_known [32];
+  logic [31:0] rscp_after [32];
+  bit          rscp_after_known [32];
+
   // figures of the last gap
   longint      gap_record_cycle;
   longint      done_record_cycle;
@@ -629,6 +643,44 @@ module srch_tb;
     end
     return int'(case_header[0]);
   endfunction
+
+  // CELL and CELL_RSCP reads until the search ends, every other one of the entry being measured. They share
+  // the path-state port with the measurement unit's write-back, and CELL_RSCP of the measured entry may give
+  // F from before or after its update.
+  task automatic search_reader();
+    int          entry;
+    logic [31:0] data;
+    search_reads_running = 1'b1;
+    while (!search_reads_stop) begin
+      // back-to-back reads would keep one phase against the measurement, so each waits a few hclk cycles first
+      repeat ($urandom % 4) @(posedge bench_hclk);
+      entry = ($urandom % 2 == 0) ? watched_entry : int'($urandom % 32);
+      if ($urandom % 4 == 0) begin
+        reg_read(ADDR_CELL + 16'(4 * entry), data);
+        if (list_known[entry]) begin
+          check(data === list_word[entry], $sformatf("CELL %0d read during the search: 0x%08h, expected 0x%08h",
+                                                     entry, data, list_word[entry]));
+        end
+      end else begin
+        reg_read(ADDR_CELL_RSCP + 16'(4 * entry), data);
+        if (rscp_before_known[entry] && rscp_after_known[entry]) begin
+          check(data === rscp_before[entry] || data === rscp_after[entry],
+                $sformatf("CELL_RSCP %0d read during the search: 0x%08h, expected 0x%08h before its update or 0x%08h after it",
+                          entry, data, rscp_before[entry], rscp_after[entry]));
+          if (data === rscp_after[entry] && data !== rscp_before[entry]) begin
+            search_rscp_updates++;
+          end
+        end
+      end
+      search_read_count++;
+    end
+    search_reads_running = 1'b0;
+  endtask
+
+  task automatic stop_search_reader();
+    search_reads_stop = 1'b1;
+    wait (!search_reads_running);
+  endtask
 
   task automatic run_case_gap(string name, int gap, int overrun_strobes = 0, bit cross_check = 1'b0);
     int          base;
@@ -673,6 +725,26 @@ module srch_tb;
 
     for (int write = 0; write < write_count; write++) begin
       reg_write(case_writes[write][47:32], case_writes[write][31:0]);
+      if (case_writes[write][47:32] >= ADDR_CELL && case_writes[write][47:32] < ADDR_CELL + 16'h80) begin
+        int entry;
+        entry = int'(case_writes[write][38:34]);
+        list_word[entry]         = case_writes[write][31:0] & 32'h07FF_FFFF;
+        list_known[entry]        = 1'b1;
+        rscp_before[entry]       = 32'h0;
+        rscp_before_known[entry] = 1'b1;
+      end
+    end
+
+    // F of each entry after the gap, where the case reads it
+    foreach (rscp_after_known[entry]) begin
+      rscp_after_known[entry] = 1'b0;
+    end
+    for (int read = 0; read < read_count; read++) begin
+      if (case_reads[read][79:64] >= ADDR_CELL_RSCP && case_reads[read][79:64] < ADDR_CELL_RSCP + 16'h80
+          && case_reads[read][31:0] == 32'hFFFF_FFFF) begin
+        rscp_after[case_reads[read][70:66]]       = case_reads[read][63:32];
+        rscp_after_known[case_reads[read][70:66]] = 1'b1;
+      end
     end
 
     // a late gap moves by whole frames, which the model cannot tell apart
@@ -713,14 +785,38 @@ module srch_tb;
         if (overrun_strobes > 0) begin
           overrun_search(overrun_strobes);
         end
+        if (search_reads && capture_chips == FULL_CHIPS) begin
+          search_reads_stop = 1'b0;
+          fork
+            search_reader();
+          join_none
+        end
+      end
+      if (search_reads && next_expected + 1 < record_count) begin
+        for (int later = next_expected + 1; later < record_count; later++) begin
+          if (case_records[later][63:60] == 4'd2) begin
+            watched_entry = int'(case_records[later][59:55]);
+            break;
+          end
+        end
       end
       if (record.data[63:60] == RECORD_DONE) begin
+        if (search_reads_running) begin
+          stop_search_reader();
+        end
         done_record_cycle = record.first_valid_cycle;
         done_cycles_field = record.data[31:0];
         done_seen = 1'b1;
         $display("%s: search of %0d cycles", prefix, done_cycles_field);
       end
       next_expected++;
+    end
+    if (search_reads_running) begin
+      stop_search_reader();
+    end
+    foreach (rscp_after_known[entry]) begin
+      rscp_before[entry]       = rscp_after[entry];
+      rscp_before_known[entry] = rscp_after_known[entry];
     end
     if (overrun_strobes > 0) begin
       check(overruns_seen == overrun_strobes, $sformatf("%s: %0d OVERRUN records of %0d strobes during the search",
@@ -853,6 +949,16 @@ module srch_tb;
       check(measured >= longint'(done_cycles_field) - 8 && measured <= longint'(done_cycles_field) + 8,
             $sformatf("search cycles at the port %0d against %0d in the DONE record", measured, done_cycles_field));
     end
+  endtask
+
+  // the workload case again, with reads of the list and the filtered RSCP throughout its search
+  task automatic run_search_reads();
+    search_reads = 1'b1;
+    run_named_case("workload");
+    $display("%0d CELL and CELL_RSCP reads during the search, %0d of them gave an updated F", search_read_count,
+             search_rscp_updates);
+    check(search_read_count >= 1000, $sformatf("only %0d reads during the search", search_read_count));
+    check(search_rscp_updates > 0, "no CELL_RSCP read during the search gave an updated F");
   endtask
 
   // resets
@@ -1884,6 +1990,7 @@ module srch_tb;
     case (test_name)
       "lane":           watchdog_ns = 6.0e6;
       "workload":       watchdog_ns = 20.0e6;
+      "search_reads":   watchdog_ns = 20.0e6;
       "slot_timing":    watchdog_ns = 9.0e6;
       "cpich_phase":    watchdog_ns = 6.0e6;
       "frame_boundary": watchdog_ns = 12.0e6;
@@ -1912,6 +2019,7 @@ module srch_tb;
     case (test_name)
       "lane":           run_lane();
       "workload":       run_workload();
+      "search_reads":   run_search_reads();
       "resets":         run_resets(1'b0);
       "random_start":   run_resets(1'b1);
       "errors":         run_errors();
