@@ -1,16 +1,5 @@
 source flow/settings.tcl
-
-# each mode at the slow and the fast corner; the SRAMs have a typical view only, read at both
-set library_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set corners {ss_100C_1v60 ff_n40C_1v95}
-lassign $corners slow_corner fast_corner
-set shift_sdc constraints/shift.sdc
-foreach corner $corners {
-    read_liberty $library_dir/sky130_fd_sc_hd__$corner.lib
-}
-foreach lib $macro_libs {
-    read_liberty $lib
-}
+source flow/scenes.tcl
 read_db $build_dir/placed.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,17 +69,6 @@ foreach name [dict keys $loose_nets] {
 }
 global_connect
 
-# at_mean_arrival in the constraints times the tree in the scenes of their mode, so these come first
-proc read_mode {mode sdc} {
-    set_mode $mode
-    foreach corner $::corners {
-        if {"${mode}_$corner" ni [lmap scene [sta::scenes] {$scene name}]} {
-            define_scene ${mode}_$corner -mode $mode -liberty [concat $::library_dir/sky130_fd_sc_hd__$corner.lib $::macro_libs]
-        }
-    }
-    read_sdc -mode $mode $sdc
-}
-
 read_mode func $func_sdc
 set_mode func
 # scan enable left free, so that scan paths get hold repair in this mode too
@@ -101,17 +79,6 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # the tie cell and and2_0 break npc.2 beside some cells, so each keeps a site free on both sides
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-
-proc report_slack {stage} {
-    foreach scene [sta::scenes] {
-        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-        set setup_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
-        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-        set hold_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
-        puts [format "%s: %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" \
-            $stage [$scene name] [expr {min($setup, 0)}] $setup_total [expr {min($hold, 0)}] $hold_total]
-    }
-}
 
 # rising clock edge at a pin, midway between early and late, in one scene
 proc clock_arrival {pin scene} {

@@ -1,28 +1,6 @@
 source flow/settings.tcl
-
-# each mode at the slow and the fast corner; the SRAMs have a typical view only, read at both
-set library_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set corners {ss_100C_1v60 ff_n40C_1v95}
-lassign $corners slow_corner fast_corner
-set shift_sdc constraints/shift.sdc
-foreach corner $corners {
-    read_liberty $library_dir/sky130_fd_sc_hd__$corner.lib
-}
-foreach lib $macro_libs {
-    read_liberty $lib
-}
+source flow/scenes.tcl
 read_db $build_dir/route.odb
-
-# at_mean_arrival in the constraints times the tree in the scenes of their mode, so these come first
-proc read_mode {mode sdc} {
-    set_mode $mode
-    foreach corner $::corners {
-        if {"${mode}_$corner" ni [lmap scene [sta::scenes] {$scene name}]} {
-            define_scene ${mode}_$corner -mode $mode -liberty [concat $::library_dir/sky130_fd_sc_hd__$corner.lib $::macro_libs]
-        }
-    }
-    read_sdc -mode $mode $sdc
-}
 
 set ::clock_tree_built 1
 read_mode func $func_sdc
@@ -84,14 +62,10 @@ set summary [list "antenna_violations $antennas" "router_drc_violations $markers
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
-foreach scene [sta::scenes] {
-    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    set setup_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    set hold_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
-    puts [format "finish: %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" \
-        [$scene name] [expr {min($setup, 0)}] $setup_total [expr {min($hold, 0)}] $hold_total]
-    lappend summary [format "slack %s setup %.4f hold %.4f" [$scene name] $setup $hold]
+report_slack finish
+foreach line [scene_slacks] {
+    lassign $line scene setup - hold -
+    lappend summary [format "slack %s setup %.4f hold %.4f" $scene $setup $hold]
 }
 set handle [open $build_dir/final_summary.txt w]
 puts $handle [join $summary \n]
