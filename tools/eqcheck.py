@@ -55,7 +55,7 @@ def check(name, golden, fields):
     verdict = [line[line.index("Verdict:"):] for line in output if "Verdict:" in line]
     for line in [line for line in output if "diagnosis:" in line][:4] + verdict:
         print(re.sub(r"^(\[[^]]*\] )+", "", line))
-    print(f"eqcheck: {name}, placed netlist against {golden}, exit {status} after {seconds:.0f} s")
+    print(f"eqcheck: {name}, routed netlist against {golden}, exit {status} after {seconds:.0f} s")
 
     # exit 1 is a difference, 2 no answer within the budget, 3 to 5 a refused job: none of these passes
     if status != 0 or not verdict or not verdict[-1].startswith("Verdict: EQUIVALENT"):
@@ -66,7 +66,7 @@ tools = Path(__file__).resolve().parent
 build = Path(os.environ["EQUIVALENCE_BUILD"]).resolve()
 design = json.loads(Path(os.environ["EQUIVALENCE_DESIGN"]).read_text())
 synthesized = Path(os.environ["EQUIVALENCE_SYNTHESIZED"]).resolve()
-placed = Path(os.environ["EQUIVALENCE_PLACED"]).resolve()
+layout = Path(os.environ["EQUIVALENCE_LAYOUT"]).resolve()
 libraries = [Path(library).resolve() for library in os.environ["EQUIVALENCE_LIBS"].split()]
 removed = os.environ.get("EQUIVALENCE_REMOVED_PORTS", "").split()
 
@@ -81,7 +81,7 @@ work = build / "eqcheck"
 stages = build / "stages"
 if not (stages / "hints.lec").is_file():
     fail(f"no stages of synthesis in {stages}")
-for netlist in (synthesized, placed):
+for netlist in (synthesized, layout):
     if not netlist.is_file():
         fail(f"no netlist {netlist}")
 shutil.rmtree(work, ignore_errors=True)
@@ -99,7 +99,7 @@ if run(reference, work / "ref.log") != 0:
 
 # netlist copies without the removed outputs
 drop_outputs(synthesized, work / "synth.v", top, removed)
-drop_outputs(placed, work / "placed.v", top, removed)
+drop_outputs(layout, work / "layout.v", top, removed)
 
 fields = {
     "top": top,
