@@ -131,7 +131,7 @@ $(BUILD)/final.v: $(BUILD)/final_netlist.stamp
 # equivalence of the routed netlist to the RTL in functional mode
 equivalence: $(BUILD)/synth.v $(BUILD)/final.v
 	EQUIVALENCE_BUILD=$(BUILD) EQUIVALENCE_DESIGN=$(DESIGN) EQUIVALENCE_LIBS="$(SLOW_LIB) $(VIEW_LIBS)" \
-	EQUIVALENCE_SYNTHESIZED=$(BUILD)/synth.v EQUIVALENCE_PLACED=$(BUILD)/final.v $(EQUIVALENCE)
+	EQUIVALENCE_SYNTHESIZED=$(BUILD)/synth.v EQUIVALENCE_LAYOUT=$(BUILD)/final.v $(EQUIVALENCE)
 
 # four-state simulation from power-up: no control output unknown after reset
 xcheck:
