@@ -169,8 +169,10 @@ floorplan-check: $(BUILD)/placed.def
 
 # scan capture, which neither signed-off mode times: setup and hold of the routed layout at the slow and fast
 # corners; negative slack fails unless signoff/pending lists capture_timing
-capture-timing: $(BUILD)/final.def
-	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_SPEF=$(BUILD)/final.spef $(OPENROAD) -log $(BUILD)/capture_timing.log \
+CAPTURE_DEF ?= $(BUILD)/final.def
+CAPTURE_SPEF ?= $(BUILD)/final.spef
+capture-timing: $(CAPTURE_DEF)
+	LAYOUT_DEF=$(CAPTURE_DEF) LAYOUT_SPEF=$(CAPTURE_SPEF) $(OPENROAD) -log $(BUILD)/capture_timing.log \
 	scripts/capture_timing.tcl > /dev/null || { tail -20 $(BUILD)/capture_timing.log; exit 1; }
 	@sed -n '/^capture at/,/^max_delay/p' $(BUILD)/capture_timing.log | grep -v '^max_delay'
 	@grep '^capture_timing:' $(BUILD)/capture_timing.log
