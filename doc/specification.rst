@@ -1261,9 +1261,9 @@ plus any ERROR records, so the 128 records of RQ hold more than three gaps.
 Measured figures
 ================
 
-Every figure below names the run that produced it. Timing and routing figures
-are those of the first placement with ideal clocks, since no run has yet
-reached clock trees, detailed routing or sign-off.
+Every figure below names the run that produced it. Sign-off figures come from
+the whole sign-off run 2026-12-24-signoff-final on the routed layout; the
+earlier figures of the first placement are kept in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -1279,12 +1279,12 @@ reached clock trees, detailed routing or sign-off.
      - 2026-12-23-baseline-112
    * - cells after synthesis
      - about 82,000
-     - 83,933 at ``NUM_CORR`` = 112
-     - 2026-12-24-energy-channel (RTL of commit becabfa)
+     - 83,921 at ``NUM_CORR`` = 112 (sign-off's count)
+     - 2026-12-24-signoff-final
    * - search cycles of the workload
      - at most 494,592
      - 383,842 at ``NUM_CORR`` = 112, 22% to spare
-     - the workload run of the testbench at commit e08edcd
+     - 2026-12-24-signoff-final (workload run)
    * - search cycles of the workload at ``NUM_CORR`` = 128
      - at most 494,592
      - 314,474
@@ -1292,43 +1292,69 @@ reached clock trees, detailed routing or sign-off.
    * - die
      - near 1.6:1
      - 2987.24 x 1841.44 um (5.50 mm2), 1.62:1
-     - 2026-12-24-energy-channel
+     - 2026-12-24-signoff-final
    * - core
      -
      - 2967.00 x 1819.68 um (5.40 mm2)
-     - 2026-12-24-energy-channel
+     - 2026-12-24-signoff-final
    * - starting utilization
      - 55% outside the macros and halos
      - 55.0% of 1,535,441 um2
-     - 2026-12-24-energy-channel
-   * - utilization after placement
+     - ``make floorplan-check`` at commit e77f6ad
+   * - utilization after routing, macros included
      -
-     - 69.0%
-     - 2026-12-24-energy-channel
-   * - worst setup slack, placed
-     - 0 or more at ss_100C_1v60
-     - +0.64 ns
-     - 2026-12-24-energy-channel
-   * - worst hold slack, placed
+     - 78%
+     - the finishing stage at commit e77f6ad
+   * - worst setup slack
+     - 0 or more, both modes, three corners
+     - +0.337 ns
+     - 2026-12-24-signoff-final
+   * - worst hold slack
      - 0 or more
-     - -0.17 ns, before hold repair
-     - 2026-12-24-energy-channel
-   * - global-route overflow
+     - +0.085 ns
+     - 2026-12-24-signoff-final
+   * - clock skew
+     - at most 0.6 ns in any domain
+     - 0.300 ns (core_clk, ss_100C_1v60)
+     - ``make clock-report`` at commit e77f6ad
+   * - clock insertion delay
+     - 4.5 ns core_clk, 3.5 ns the others
+     - 3.151 ns core_clk, 2.259 ns lanes, 1.198 ns hclk (ss_100C_1v60);
+       4.043 ns scan_clk over every root
+     - ``make clock-report`` at commit e77f6ad
+   * - Gray-coded crossings
+     - 6.0 ns path, 1.0 ns arrival spread
+     - 2.098 ns and 0.629 ns, the worst at any corner
+     - ``make gray-report`` at commit e77f6ad
+   * - static IR drop
+     - 3% per rail
+     - 1.97% VGND, 1.66% VPWR, fed at both ends of each met5 strap
+     - 2026-12-24-signoff-final
+   * - power of the workload
+     -
+     - 214 mW at tt_025C_1v80, 4 mW counted for each SRAM
+     - 2026-12-24-signoff-final
+   * - router DRC markers, antenna faults
      - none
-     - 4 tracks, one on each of 4 gcell edges
-     - 2026-12-24-energy-channel
+     - none; KLayout DRC and LVS clean
+     - 2026-12-24-signoff-final
+   * - global-route overflow of the first placement, kept to the tracks
+     - none
+     - 4 tracks, one on each of 4 gcell edges (the routing stage's own
+       global route stays within the layers' capacity)
+     - ``make groute`` at commit 162d056
    * - mutants over all modules
      - 26 of 30 caught or proved
-     - 27 of 30
-     - ``signoff run --only coverage,mutants`` at commit bd6d7f5
+     - 28 of 30
+     - 2026-12-24-signoff-final
    * - mutants in control logic
      - 14 of 20 caught or proved
      - 19 of 20
-     - ``signoff run --only coverage,mutants`` at commit bd6d7f5
+     - 2026-12-24-signoff-final
    * - line and branch coverage
      - 90%
-     - both above the bar
-     - ``signoff run --only coverage,mutants`` at commit bd6d7f5
+     - 98.5% of lines, 97.7% of branches
+     - 2026-12-24-signoff-final
 
 ``NUM_CORR`` was set to 112 after the first synthesis. At 128 the block came
 out 14% above the planned 82,000 cells, 112 came nearest to it, and 96
@@ -1336,11 +1362,17 @@ gave 75,164 (run 2026-12-23-sizing). The search at 112 still leaves more than a 
 of its budget. The search cycles are counted at the report port from the GAP
 record to the DONE record.
 
-Four mutants survive. Two have no effect at the pins: the ``gap_seq`` arm of
+Three mutants survive. Two have no effect at the pins: the ``gap_seq`` arm of
 ``window_read`` that is never taken (the capture takes the RAMs only in the
-third cycle after a strobe, after the read address has been sampled) and the
-inverted running-after-load flag of the correlator. Holding the enable of the
-clock gate of cluster 0 at 1 costs power only. The fourth changes
-``write_index[0]`` in the order of the measurement unit's path-state writes.
-The testbench reads the stored paths back and catches a swap of path words,
-but the drawn mutant still survives.
+third cycle after a strobe, after the read address has been sampled, so the
+arm only arms a capture up to five cycles earlier) and the inverted
+running-after-load flag of the correlator (it differs only while ``armed`` is
+also set). Holding the enable of the clock gate of cluster 0 at 1 costs power
+only, and the sign-off's bench rules forbid a probe inside the design that
+could see it. The order of the measurement unit's path-state writes
+(``write_index[0]``) is caught by the ``search_reads`` run, which reads the
+cell list and filtered RSCP while a search writes them.
+
+The RTL is frozen at commit becabfa. The outline above is the one that 55%
+starting utilization gave, and a later RTL change needs a reason from a
+report, a review or a failing test.

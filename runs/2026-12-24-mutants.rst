@@ -29,9 +29,16 @@ Control logic, caught      18 of 20     19 of 20
 Coverage                   pass         pass
 =========================  ===========  ===========
 
-Four mutants survive and stay listed here. A clock-gate enable stuck at 1 on cluster 0 changes power only. The
-window-read interlock in the sequencer and a correlator's running flag after load have no effect at the pins, as
-directed tests showed (the capture takes the RAMs only in the third cycle after a strobe, after the read address has
-been sampled; the flag matters only if an integration ends between load and start, which never happens). The order
-of the measurement unit's path writes survives as drawn, although a test that swaps path words is caught: that
-mutant is still to be answered with a better test.
+Four mutants survived the second run. The order of the measurement unit's path writes changes only when the unit is
+refused the path-state port during its write-back, and no run read the path state while a search was writing it.
+The run ``search_reads`` (commit 3a96b84) reads CELL and CELL_RSCP from the GAP record to the DONE record with random
+waits. With ``write_index[0]`` inverted it found five wrong words (path 0 of entry 12, path 2 of three entries and F
+of entry 23), in Verilator and in the simulator alike, and the whole sign-off run 2026-12-24-signoff-final counts the
+mutant as caught.
+
+Three mutants survive and stay listed. A clock-gate enable stuck at 1 on cluster 0 changes power only; a probe on the
+gated clock caught it in a scratch bench, but the sign-off's bench rules refuse a probe inside the design, so it is
+not committed. The window-read interlock in the sequencer and a correlator's running flag after load have no effect
+at the pins, as directed tests showed (the capture takes the RAMs only in the third cycle after a strobe, after the
+read address has been sampled, so the interlock only arms a capture up to five cycles earlier; the flag differs only
+while ``armed`` is also set). Both look like logic without a function, and are left for the next review of the RTL.

@@ -1,12 +1,14 @@
 Layout runs
 ===========
 
-Each run took the flow from synthesis to a global route of the first placement. Timing is the placed worst and
-total negative setup slack at ss_100C_1v60 with ideal clocks, the 5% derate and 0.279 ns of uncertainty, with the
-scan flip-flops in. Hold is the placed worst hold slack under the same conditions, before any hold repair. Overflow
-is the global router's final overflow in tracks over the adjusted capacity. No run reached detailed routing, so no
-DRC count exists yet. Area is the standard-cell area after placement, taps included. A dash marks a figure that the
-run did not record.
+The runs up to 2026-12-24-energy-channel took the flow from synthesis to a global route of the first placement.
+Their timing is the placed worst and total negative setup slack at ss_100C_1v60 with ideal clocks, the 5% derate and
+0.279 ns of uncertainty, with the scan flip-flops in, and their hold is the placed worst hold slack before any hold
+repair. Overflow is the global router's final overflow in tracks over the adjusted capacity. Area is the
+standard-cell area, taps included. The two sign-off runs took the flow to the GDS: their timing is sign-off's worst
+slack over both modes and three corners on extracted parasitics, their overflow is that of the routing stage's global
+route against the layers' capacity, and DRC counts the router's markers. A dash marks a figure that the run did not
+record.
 
 =============================  =============  ========  ========  =========  ========  ===  ==========
 Run                            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
@@ -22,12 +24,15 @@ Run                            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ove
 2026-12-24-channel-a-40        global route   0.76      0.00      -          3,954     -    -
 2026-12-24-halo-40             global route   1.56      0.00      -          44        -    1,059,633
 2026-12-24-energy-channel      global route   0.64      0.00      -0.17      4         -    1,059,523
+2026-12-24-signoff-first       GDS            0.438     0.00      0.096      0         0    1,058,600
+2026-12-24-signoff-final       GDS            0.337     0.00      0.085      0         0    1,057,235
 =============================  =============  ========  ========  =========  ========  ===  ==========
 
 The first four runs routed with the upper layers allowed off their tracks, which the router does when a placement
 is crowded. Every later run keeps to the tracks, so that its overflow reads higher for the same placement. The
 first four runs also carried the unregistered hresetn crossing of the earlier RTL, which alone missed by about 3 ns.
 
-Records of other runs that decided something: 2026-12-23-sizing (the ``NUM_CORR`` setting), 2026-12-24-mutants (the
+Records of other runs that decided something: 2026-12-24-signoff-first and 2026-12-24-signoff-final (the whole
+sign-off runs, with their failing classes, fixes and figures), 2026-12-23-sizing (the ``NUM_CORR`` setting), 2026-12-24-mutants (the
 mutation check and the tests that answered its survivors), 2026-12-24-xcheck-fault (the four-state check seen to
 fail) and 2026-12-24-equivalence (the proof of the placed netlist, seen to fail on a changed gate).
