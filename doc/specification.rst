@@ -1340,9 +1340,13 @@ earlier figures of the first placement are kept in the run records.
      - 2026-12-24-signoff-final
    * - global-route overflow of the first placement, kept to the tracks
      - none
-     - 4 tracks, one on each of 4 gcell edges (the routing stage's own
-       global route stays within the layers' capacity)
+     - 4 tracks, one on each of 4 gcell edges
      - ``make groute`` at commit 162d056
+   * - global-route overflow of the routing stage
+     - none
+     - 25 tracks over the adjusted capacity, one on each of 25 gcell
+       edges, all with free tracks; detailed routing then clean
+     - 2026-12-24-route-adjustment
    * - mutants over all modules
      - 26 of 30 caught or proved
      - 28 of 30

@@ -6,8 +6,9 @@ Their timing is the placed worst and total negative setup slack at ss_100C_1v60 
 0.279 ns of uncertainty, with the scan flip-flops in, and their hold is the placed worst hold slack before any hold
 repair. Overflow is the global router's final overflow in tracks over the adjusted capacity. Area is the
 standard-cell area, taps included. The two sign-off runs took the flow to the GDS: their timing is sign-off's worst
-slack over both modes and three corners on extracted parasitics, their overflow is that of the routing stage's global
-route against the layers' capacity, and DRC counts the router's markers. A dash marks a figure that the run did not
+slack over both modes and three corners on extracted parasitics, their overflow counts the edges over the layers' own
+capacity in the routing stage's global route (25 edges are one track over the adjusted capacity, see
+2026-12-24-route-adjustment), and DRC counts the router's markers. A dash marks a figure that the run did not
 record.
 
 =============================  =============  ========  ========  =========  ========  ===  ==========
@@ -33,6 +34,6 @@ is crowded. Every later run keeps to the tracks, so that its overflow reads high
 first four runs also carried the unregistered hresetn crossing of the earlier RTL, which alone missed by about 3 ns.
 
 Records of other runs that decided something: 2026-12-24-signoff-first and 2026-12-24-signoff-final (the whole
-sign-off runs, with their failing classes, fixes and figures), 2026-12-23-sizing (the ``NUM_CORR`` setting), 2026-12-24-mutants (the
+sign-off runs, with their failing classes, fixes and figures), 2026-12-24-route-adjustment (the routing stage's reservation for pin access), 2026-12-23-sizing (the ``NUM_CORR`` setting), 2026-12-24-mutants (the
 mutation check and the tests that answered its survivors), 2026-12-24-xcheck-fault (the four-state check seen to
 fail) and 2026-12-24-equivalence (the proof of the placed netlist, seen to fail on a changed gate).

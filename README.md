@@ -35,7 +35,7 @@ Each figure names the run that made it. Sign-off figures come from run 2026-12-2
 | static IR drop 3% per rail, 4 mW per SRAM | 1.97% VGND, 1.66% VPWR, fed at both ends of each met5 strap; 214 mW | 2026-12-24-signoff-final |
 | lane test: five 256-chip captures bit-exact, two entries of margin | pass; link skew 7.88 words, deepest fill 9 of 32 | `lane` run, 2026-12-24-signoff-final |
 | search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-24-signoff-final |
-| routing on met1 to met5, no overflow before detailed routing | routing stage's global route within the layers' capacity; 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean | 2026-12-24-signoff-final |
+| routing on met1 to met5, no overflow before detailed routing | routing stage's global route 25 tracks over the adjusted capacity, one on each of 25 gcell edges, all with free tracks (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean | 2026-12-24-signoff-final, 2026-12-24-route-adjustment |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.5% of lines, 97.7% of branches; mutants 28 of 30 and 19 of 20 | 2026-12-24-signoff-final |
 | scan: 21 chains, each in one domain | all 21 flushed in the routed netlist against their stitched lengths | `make scan-shift` at commit e77f6ad |
 
@@ -112,10 +112,12 @@ there is no timing across levels to check and no script for it.
 
 Open, in `signoff/pending`:
 
-- `groute_overflow`: the global route of the first placement, kept to the tracks with the placement's layer
-  adjustments, is 4 tracks over on 4 gcell edges (`make groute` at commit 162d056). The routing stage's own global
-  route stays within the layers' capacity, and detailed routing leaves no DRC marker, so the layout is not affected;
-  the first placement still packs the south band near 78% density at 55% starting utilization.
+- `groute_overflow`: global routes overflow the adjusted capacity before detailed routing. The first placement's,
+  kept to the tracks, is 4 tracks over on 4 gcell edges (`make groute` at commit 162d056), and the routing stage's
+  is 25 tracks over, one on each of 25 gcell edges in the south band, every one with free tracks left (run
+  2026-12-24-route-adjustment). Detailed routing leaves no DRC marker. A smaller reservation for pin access
+  (met1 0.35, met2 0.25) left one edge and improved setup in a scratch run; it waits for the next layout change,
+  since it needs a new whole sign-off run.
 
 Known weaknesses, none of them a failing check:
 
