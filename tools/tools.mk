@@ -26,3 +26,17 @@ SIGNOFF := signoff
 # simulation, four-state
 SIMULATOR_SIM := poppy sim --threads 4 --build-threads 4
 SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null)
+
+# excerpts of the layout tool's logs: trees as built, global-route capacity, antenna repair, detailed-route passes
+LAYOUT_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
+.PHONY: layout-excerpts
+layout-excerpts:
+	test -s $(BUILD)/final.def
+	mkdir -p tools/excerpts
+	{ echo "Excerpts of the layout tool's logs from the build of commit $(LAYOUT_COMMIT) (final.def md5 $$(md5sum < $(BUILD)/final.def | cut -d' ' -f1)),"; \
+	echo "written by make layout-excerpts from build/srch/cts.log, route.log and final.log."; echo; \
+	echo "== cts.log: trees"; grep -E "CTS-0901|^cts: (tree built|root of core)" $(BUILD)/cts.log | head -8; echo; \
+	echo "== route.log: global route, antennas, detailed route"; \
+	grep -E "GRT-9010|GRT-0012|GRT-0015|GRT-0302|DRT-0199|Total wire length =|^route:" $(BUILD)/route.log; echo; \
+	echo "== final.log: checks after fill"; grep -E "^finish:|Design area" $(BUILD)/final.log; \
+	} > tools/excerpts/layout-$(LAYOUT_COMMIT).txt
