@@ -62,3 +62,24 @@ from an activity without cell delays. The rtl check rests 92 of 62,865 compare p
 energy and of the energy unit's products) on 20,000 random cycles, and takes the divider's and Ec/Io's next states
 from the ``[[retimed]]`` entry; the equivalence check proves those outputs. Crossings were searched in ``func``
 only, and the shift mode was not. Three mutants survive (see 2026-12-24-mutants).
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` in a clean clone of commit 46b9494, with an empty HOME, rebuilt the design from the RTL to the GDS
+(the same final.def, md5 b4d30dc5...), ran the whole sign-off and then every check of the project's own, and ended
+with exit 0 after 36 minutes:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS srch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   check_route: no router DRC marker, wiring fault, unrouted net or antenna fault; func_ss_100C_1v60 setup +0.469 ...
+   clock_report: every clock within core_clk 4.5 scan_clk 4.5 * 3.5 ns of insertion, 0.6 ns of skew and 1.0 ns of slew
+   gray_report: every Gray pointer within 6.0 ns of path and 1.0 ns of spread at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+   scan_shift: PASS (21 chains)
+   XCHECK PASS: 5376 cycles, no unknown control output
+   floorplan: 8 passed, 0 failed
+   check_phy_view: PASS 20 pins of 4 lanes match the budgets of constraints/func.sdc
+
+The clone had no lock to compare, so lock was not applicable there; the run in the working checkout passed it.

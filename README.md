@@ -60,7 +60,8 @@ does not list, proves the routed netlist equal to the RTL with `scan_en` and `te
 Gray-pointer, scan-shift, scan-capture and PHY-view checks. It took 21 minutes in a clean clone at commit e77f6ad.
 
 `make signoff` rebuilds from a clean checkout to the GDS, runs the whole `signoff run signoff/srch.toml`, and
-then every check of the project's own; any failure fails it. `make` alone rebuilds every result from the committed
+then every check of the project's own; any failure fails it. In a clean clone of commit 46b9494 it passed in 36
+minutes (runs/2026-12-24-signoff-final.rst). `make` alone rebuilds every result from the committed
 files into `build/`, and each stage is redone only when the content of its inputs changes.
 
 | target | what it builds or checks |
