@@ -1121,34 +1121,119 @@ channel between C5 and E1 is 100 um wide, because it carries the data of E0
 and E1, the capture write data and most other routes between channel A and the
 east of the south band. Every macro keeps at least 14 um from the core edge,
 has a halo of 20 um beside it and 40 um above and below it, and stands on a
-row that puts its top edge on the routing grid. Soft blockages keep global
-placement out of the channels between neighbours and the gap between tiers 2
-and 3.
+row that puts its top edge on the routing grid.
 
-.. list-table:: Channels as placed in run 2026-12-24-energy-channel, in um
+Power uses met1 rails, met4 vertical straps and met5 horizontal straps, and
+the met5 straps cross the macros to reach their met4 rings. Signals route on
+met1 to met5. The static drop limit is 3% per rail, with 4 mW counted for each
+SRAM.
+
+Die and core
+------------
+
+The outline was fixed at the RTL freeze, from the netlist signed off in run
+2026-12-24-signoff-final, whose standard cells take 844,306 um2 before taps.
+At a starting utilization of 55% they need 1,535,102 um2 of core outside the
+macros and their halos. The twelve macros take 3,132,984 um2, and their halos,
+clipped at the core edge and counted once where they overlap, 730,566 um2
+more, so the core needs 5,398,652 um2.
+
+Tier 2 is the widest tier. Its four 512 x 32 macros are 2,732.40 um wide, and
+with its channels and the least gap at its east end it needs 2,953.66 um. The
+core is 29 sites wider, 2,967.00 um (6,450 sites of 0.46 um), which brings the
+die to 1.62:1. Of the widths up to 60 sites beyond tier 2, this one left the
+tallest south band at 55%. The height is the needed area over that width,
+1,819.57 um, rounded up to 669 rows of 2.72 um. A margin of 10 um, rounded up
+to 22 sites on the west and east and to 4 rows on the south and north,
+surrounds the core.
+
+.. list-table:: Outline, in um
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - box
+     - lower left
+     - upper right
+     - size
+   * - die
+     - 0.00, 0.00
+     - 2,987.24, 1,841.44
+     - 2,987.24 x 1,841.44, 5,500,823 um2
+   * - core
+     - 10.12, 10.88
+     - 2,977.12, 1,830.56
+     - 2,967.00 x 1,819.68, 5,398,991 um2
+
+The macros and halos leave 1,535,441 um2 of this core, which the cells fill to
+55.0%. The macros take 58% of the core.
+
+Tiers and channels
+------------------
+
+Every macro stands on the highest row that leaves the least gap above it and
+puts its top edge 0.8 to 1.5 um above a multiple of 6.9 um, where the SRAM top
+edges routed. The least gap is 20 um to the north core edge for tier 1,
+100 um of channel A for tier 2, and 30 um between the backs of tiers 2 and 3
+for tier 3. Tiers 2 and 3 therefore stand 3 and 10 rows lower than their least
+gaps allow, and the south band takes the rest of the height. Rows are counted
+from the south core edge.
+
+.. list-table:: Tiers, north to south, in um
+   :header-rows: 1
+   :widths: 8 22 18 18 34
+
+   * - tier
+     - row of the bottom edge
+     - top edge
+     - above 6.9 um grid
+     - gap above
+   * - 1
+     - 508 (1,392.64)
+     - 1,809.18
+     - 1.38
+     - 21.38 to the core edge
+   * - 2
+     - 315 (867.68)
+     - 1,284.22
+     - 0.82
+     - 108.42 of channel A
+   * - 3
+     - 140 (391.68) for E2, 147 (410.72) for CG, PS and RQ
+     - 808.22
+     - 0.92
+     - 59.46 between the backs
+
+The south band is 380.80 um high under E2 and 399.84 um under CG, PS and RQ.
+
+Channels are whole sites. An edge gap is 14.26 um (31 sites), a control
+channel 56.12 um (122 sites) in tiers 1 and 2 and 80.04 um (174 sites) in tier
+3, a tie channel 36.34 um (79 sites), and the channel between C5 and E1
+100.28 um (218 sites). Tiers 1 and 2 start at the west core edge and tier 3 at
+the east core edge, and the gap at the other end takes the rest of the width.
+
+.. list-table:: Channels, west to east, in um
    :header-rows: 1
    :widths: 10 90
 
    * - tier
      - west to east
    * - 1
-     - edge 14.3, C0, control 56.1, C1, tie 36.3, C2, control 56.1, E0,
-       edge 71.8
+     - edge 14.26, C0, control 56.12, C1, tie 36.34, C2, control 56.12, E0,
+       edge 71.76
    * - 2
-     - edge 14.3, C3, control 56.1, C4, tie 36.3, C5, control 100.3, E1,
-       edge 27.6
+     - edge 14.26, C3, control 56.12, C4, tie 36.34, C5, control 100.28, E1,
+       edge 27.60
    * - 3
-     - open 633.9, E2, control 80.0, CG, tie 36.3, PS, control 80.0, RQ,
-       edge 14.3
+     - open 633.88, E2, control 80.04, CG, tie 36.34, PS, control 80.04, RQ,
+       edge 14.26
 
-From north to south the same run has 21.4 um between tier 1 and the core edge,
-108.4 um of channel A, 59.5 um between the backs of tiers 2 and 3, and a south
-band of 380.8 um under E2 and 399.8 um under CG, PS and RQ.
-
-Power uses met1 rails, met4 vertical straps and met5 horizontal straps, and
-the met5 straps cross the macros to reach their met4 rings. Signals route on
-met1 to met5. The static drop limit is 3% per rail, with 4 mW counted for each
-SRAM.
+Soft blockages cover the channels between neighbours in a tier, the gap from
+the east end of each tier to the core edge, and the gap between the backs of
+tiers 2 and 3. Taps stay out of the halos. The pins are spread evenly along
+the south edge from 40 um inside each corner, with six empty places between
+groups, each on the nearest met2 track, 0.28 um wide and 2.0 um deep. Run
+2026-12-24-floorplan-script shows that the floorplan script places exactly
+these sizes, the same floorplan that the signed-off layout was built on.
 
 Scan and clock gating
 =====================

@@ -9,20 +9,17 @@ set macro_libs [lsort [glob $build_dir/views/*.lib]]
 set func_sdc constraints/func.sdc
 set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*}
 
-# floorplan outline
+# floorplan outline, on the site and row grid
 set site unithd
+set die_area {0 0 2987.24 1841.44}
+set core_area {10.12 10.88 2977.12 1830.56}
+# share of the core outside the macros and their halos that the cells fill at the start
 set utilization 0.55
-set aspect_ratio 1.6
-set core_margin 10.0
 
-# macro halos beside and above and below each macro, and the least gaps between the tiers
+# macro halos beside and above and below each macro
 # The data pins face channel A and the south band, and with halos of 10 and then 30 um the first global routes
 # overflowed along these faces and at the ends of the channels.
 set macro_halo {20.0 40.0}
-set channel_a 100.0
-set back_gap 30.0
-set north_gap 20.0
-set south_band 100.0
 # least channel where port-0 controls face it, where only port-1 ties face it, and to a core edge
 set least_control 40.0
 set least_tie 20.0
@@ -43,15 +40,28 @@ set macro_kinds {
     rq      {sky130_sram_1kbyte_1rw1r_32x256_8 *rq_ram*}
 }
 
-# tiers from north to south: the end that they keep to, then the channels and the macros west to east, each macro
-# with its orientation. Neighbours alternate, so that each pair shares one control channel and the next pair one tie
-# channel. The channel between C5 and E1 carries the data of E0 and E1 and most other routes between channel A and
-# the east of the south band. Tier 3 leaves its west end open, so that its control channels are wide at no cost in
-# width.
+# tiers from north to south, each its number and then its macros west to east: kind, index, orientation and lower
+# left corner in um. Neighbours alternate, so that each pair shares one control channel and the next pair one tie
+# channel.
 set tiers {
-    {west 14 {capture 0 MY} 56 {capture 1 R0} 36 {capture 2 MY} 56 {energy 0 R0} 14}
-    {west 14 {capture 3 R180} 56 {capture 4 MX} 36 {capture 5 R180} 100 {energy 1 MX} 14}
-    {east {energy 2 MY} 80 {cg 0 R0} 36 {ps 0 MY} 80 {rq 0 R0} 14}
+    {1
+        {capture 0 MY     24.38 1392.64}
+        {capture 1 R0    763.60 1392.64}
+        {capture 2 MY   1483.04 1392.64}
+        {energy 0 R0    2222.26 1392.64}
+    }
+    {2
+        {capture 3 R180   24.38  867.68}
+        {capture 4 MX    763.60  867.68}
+        {capture 5 R180 1483.04  867.68}
+        {energy 1 MX    2266.42  867.68}
+    }
+    {3
+        {energy 2 MY     644.00  391.68}
+        {cg 0 R0        1407.14  410.72}
+        {ps 0 MY        1923.26  410.72}
+        {rq 0 R0        2483.08  410.72}
+    }
 }
 
 # port-0 controls lie on the west edge in R0 and MX, and on the east edge in MY and R180
