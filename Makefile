@@ -41,7 +41,7 @@ define stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place groute xcheck equivalence picture early floorplan-check capture-timing ci clean FORCE \
+.PHONY: all synth floorplan place groute xcheck equivalence picture early floorplan-check ci clean FORCE \
 	route-check scan-shift gray-report phy-view-check signoff views
 
 all: place $(BUILD)/placed.png
@@ -167,20 +167,6 @@ floorplan-check: $(BUILD)/placed.def
 	{ grep -E '^(PASS|FAIL|floorplan:)' $(BUILD)/floorplan_check.log; exit 1; }
 	@grep -E '^(PASS|FAIL|floorplan:|starting|scan chains)' $(BUILD)/floorplan_check.log
 
-# scan capture, which neither signed-off mode times: setup and hold of the routed layout at the slow and fast
-# corners; negative slack fails unless signoff/pending lists capture_timing
-CAPTURE_DEF ?= $(BUILD)/final.def
-CAPTURE_SPEF ?= $(BUILD)/final.spef
-capture-timing: $(CAPTURE_DEF)
-	LAYOUT_DEF=$(CAPTURE_DEF) LAYOUT_SPEF=$(CAPTURE_SPEF) $(OPENROAD) -log $(BUILD)/capture_timing.log \
-	scripts/capture_timing.tcl > /dev/null || { tail -20 $(BUILD)/capture_timing.log; exit 1; }
-	@sed -n '/^capture at/,/^max_delay/p' $(BUILD)/capture_timing.log | grep -v '^max_delay'
-	@grep '^capture_timing:' $(BUILD)/capture_timing.log
-	@test $$(grep -c '^capture_timing: .* worst slack' $(BUILD)/capture_timing.log) -eq 4 || \
-	{ echo "capture-timing: slack missing from the report"; exit 1; }
-	@! grep -q '^capture_timing: .* worst slack -' $(BUILD)/capture_timing.log || grep -qs '^capture_timing ' signoff/pending || \
-	{ echo "capture-timing: negative slack in scan capture"; exit 1; }
-
 # routed design: router DRC, wiring, unrouted nets, antennas, and slack that signoff/pending does not list
 route-check: $(BUILD)/final.def
 	python3 scripts/check_route.py --summary $(BUILD)/final_summary.txt
@@ -201,7 +187,7 @@ phy-view-check:
 	sta -no_init -no_splash -exit scripts/check_phy_view.tcl
 
 # the whole sign-off, then the project's own checks; every one runs, and any failure fails the target
-OWN_CHECKS := route-check clock-report gray-report scan-shift xcheck floorplan-check capture-timing phy-view-check
+OWN_CHECKS := route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check
 signoff: $(BUILD)/final.gds $(BUILD)/final.v
 	@status=0; \
 	$(SIGNOFF) run signoff/srch.toml || status=1; \
@@ -223,7 +209,6 @@ ci:
 	$(MAKE) clock-report
 	$(MAKE) gray-report
 	$(MAKE) scan-shift
-	$(MAKE) capture-timing
 	$(MAKE) phy-view-check
 
 clean:

@@ -307,7 +307,7 @@ estimate_parasitics -placement
 report_slack "cts before repair"
 repair_timing -setup
 
-# in shift mode one test clock reaches every root, and crossings and port budgets see the roots as one tree:
+# in shift and capture one test clock reaches every root, and crossings and port budgets see the roots as one tree:
 # delay cells on the test input of each faster mux bring its registers to the mean arrival of the core tree
 set shift_balance 0.15
 read_mode shift $shift_sdc
@@ -355,7 +355,13 @@ dict for {port mux} $roots {
 }
 set_mode func
 
-# hold repair in both modes at both corners
+# capture shares the test clock and its balance, with the flops on their functional inputs
+read_mode capture $capture_sdc
+set_mode capture
+set_propagated_clock [all_clocks]
+set_mode func
+
+# hold repair in all three modes at both corners
 set hold_margin 0.1
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

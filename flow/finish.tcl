@@ -9,6 +9,8 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 read_mode shift $shift_sdc
 set_propagated_clock [all_clocks]
+read_mode capture $capture_sdc
+set_propagated_clock [all_clocks]
 set_mode func
 source $platform_dir/setRC.tcl
 

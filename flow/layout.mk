@@ -2,7 +2,7 @@
 LIBRARY_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 CORNER_LIBS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(LIBRARY_DIR)/sky130_fd_sc_hd__$(corner).lib)
 RC_FILES := $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules
-STAGE_INPUTS := flow/settings.tcl flow/scenes.tcl $(FUNC_SDC) constraints/shift.sdc $(RC_FILES) $(CORNER_LIBS) $(VIEW_LIBS) tools/tools.mk $(LAYOUT_HOOKS)
+STAGE_INPUTS := flow/settings.tcl flow/scenes.tcl $(FUNC_SDC) constraints/shift.sdc constraints/capture.sdc $(RC_FILES) $(CORNER_LIBS) $(VIEW_LIBS) tools/tools.mk $(LAYOUT_HOOKS)
 
 # GDS merge
 PYTHON_EXE ?= python3

@@ -42,7 +42,7 @@ global_route {*}$route_options -guide_file $build_dir/route.guide -congestion_re
 estimate_parasitics -global_routing
 report_slack "global route"
 
-# repair on global routes: setup with the functional constraints alone, as after the tree, then hold in both modes.
+# repair on global routes: setup with the functional constraints alone, as after the tree, then hold in all three modes.
 # Global-route estimates read a little fast against sign-off's extraction, so slew, load and setup keep margins.
 set slew_margin 20
 set cap_margin 20
@@ -52,6 +52,8 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 read_mode shift $shift_sdc
+set_propagated_clock [all_clocks]
+read_mode capture $capture_sdc
 set_propagated_clock [all_clocks]
 set_mode func
 estimate_parasitics -global_routing

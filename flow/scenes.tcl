@@ -3,6 +3,7 @@ set library_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corners {ss_100C_1v60 ff_n40C_1v95}
 lassign $corners slow_corner fast_corner
 set shift_sdc constraints/shift.sdc
+set capture_sdc constraints/capture.sdc
 foreach corner $corners {
     read_liberty $library_dir/sky130_fd_sc_hd__$corner.lib
 }

@@ -17,9 +17,10 @@ file delete $report_file
 
 set library_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
-set modes {func constraints/func.sdc shift constraints/shift.sdc}
+set modes {func constraints/func.sdc shift constraints/shift.sdc capture constraints/capture.sdc}
 set clock_ports {core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk}
 set test_clock scan_clk
+set test_modes {shift capture}
 
 foreach corner $corners {
     read_liberty $library_dir/sky130_fd_sc_hd__$corner.lib
@@ -132,7 +133,7 @@ proc figures {times} {
     list [format %.3f [mean $times]] [format %.3f [tcl::mathfunc::max {*}$times]]
 }
 
-# a row for each root; in shift mode the test clock reaches every root, and is judged over all of them
+# a row for each root; in the test modes the test clock reaches every root, and is judged over all of them
 set lines {}
 set failures {}
 set judged {}
@@ -146,7 +147,7 @@ foreach {mode sdc} $modes {
         set all_macros {}
         dict for {port sinks} $roots {
             lassign $sinks registers macros
-            set clock [expr {$mode eq "shift" ? $test_clock : $port}]
+            set clock [expr {$mode in $test_modes ? $test_clock : $port}]
             set register_times [lsearch -all -inline -not [lmap pin $registers {arrival $pin $clock $scene}] {}]
             set macro_times [lsearch -all -inline -not [lmap pin $macros {arrival $pin $clock $scene}] {}]
             set times [concat $register_times $macro_times]
@@ -158,16 +159,16 @@ foreach {mode sdc} $modes {
             lappend all_macros {*}$macro_times
             set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
             set limit -
-            if {$mode ne "shift"} {
+            if {$mode ni $test_modes} {
                 set limit [format %.2f [insertion_limit $port]]
             }
             lappend lines [format "%-6s %-13s %-9s %-9s %9d %8s %8s %5d %8s %8s %7.3f %7s" $mode $corner $clock $port \
                 [llength $register_times] {*}[figures $register_times] [llength $macro_times] {*}[figures $macro_times] $skew $limit]
-            if {$mode ne "shift"} {
+            if {$mode ni $test_modes} {
                 lappend judged [list $mode $corner $clock $port $times]
             }
         }
-        if {$mode eq "shift" && [llength $all_registers]} {
+        if {$mode in $test_modes && [llength $all_registers]} {
             set times [concat $all_registers $all_macros]
             set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
             lappend lines [format "%-6s %-13s %-9s %-9s %9d %8s %8s %5d %8s %8s %7.3f %7.2f" $mode $corner $test_clock all \

@@ -28,9 +28,10 @@ modes = ["func"]
 period_ns = 16.276
 uncertainty_ns = [0.05, 0.489]
 
+# scan shift and scan capture, with scan_clk at every root
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
@@ -74,3 +75,8 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
 [[goal]]
 figure = "bench_search_cycles"
 max = 494592
+
+# outline at RTL freeze: a 2987.24 x 1841.44 um die from 55% starting utilization at 1.62:1
+[[goal]]
+figure = "die_area_um2"
+max = 5501000

@@ -15,10 +15,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# tester budgets in shift, against scan_clk, for every port
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# tester budgets in shift and capture, against scan_clk, for every port
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
