@@ -197,6 +197,39 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffers inputs buffered after buffer_ports"
 
+# Each buffer on a port stands in the first row right above its pin and stays there: left to the placer, port
+# buffers drifted up to 400 um along the pin edge, and their wires crowded the gcells there. The clock muxes
+# go to their pins with the trees.
+set first_row ""
+foreach row [$block getRows] {
+    if {$first_row eq "" || [lindex [$row getOrigin] 1] < [lindex [$first_row getOrigin] 1]} {
+        set first_row $row
+    }
+}
+lassign [$first_row getOrigin] row_x row_y
+set site_width [[$first_row getSite] getWidth]
+set port_cells {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [set net [$bterm getNet]] eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match *mux2* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$pin xMin] + [$pin xMax] - [[$inst getMaster] getWidth]) / 2}]
+    set x [expr {$row_x + round(double($x - $row_x) / $site_width) * $site_width}]
+    $inst setOrient [$first_row getOrient]
+    $inst setLocation $x $row_y
+    lappend port_cells $inst
+}
+detailed_placement
+foreach inst $port_cells {
+    $inst setPlacementStatus FIRM
+}
+puts "place: [llength $port_cells] port buffers above their pins"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -33,9 +33,8 @@ foreach inst [$block getInsts] {
 hook_keep_layers met1-met4 [get_nets [dict keys $sram_nets]]
 puts "route: [dict size $sram_nets] nets into SRAM inputs kept to met1-met4"
 
-# global route, with room kept on the lower layers for pin access
-set routing_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
-foreach {layer adjustment} $routing_adjustment {
+# global route, with the placement's room kept on the lower layers for pin access
+foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route {*}$route_options -guide_file $build_dir/route.guide -congestion_report_file $build_dir/congestion.rpt

@@ -94,7 +94,9 @@ set scan_band 60.0
 # placement
 set signal_layers met1-met5
 set clock_layers met3-met5
-set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
+# Room kept on met1 and met2 for pin access. The edges that overflowed with 0.45 and 0.35 lay where cells fill
+# half the rows or less, and the detailed router needed as many passes with the smaller reservation.
+set layer_adjustment {met1 0.30 met2 0.25 met3 0.1 met4 0.1 met5 0.1}
 set place_density 0.75
 # routing demand over capacity that the placer aims at as it makes room in crowded places
 set routing_target 0.8
