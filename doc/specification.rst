@@ -258,7 +258,9 @@ chip index and a valid bit travel with the data through every stage.
 
 ``pass_busy`` is high from ``pass_start`` until the last chip has left stage
 4. Between passes the same read port serves one-word host reads of the
-capture window.
+capture window. A host read accepted in the cycle of an accepted
+``gap_start`` has its address in the macro one cycle before the capture takes
+the macros over, so the capture is armed without waiting for the read.
 
 Correlator array
 ----------------
@@ -431,9 +433,10 @@ buffer at the pins. ``report_ready`` is registered at its pin and drives only
 the skid buffer. A record that moved at the last edge is therefore still in
 entry 0 for one cycle, so ``report_valid`` and ``report_data`` come from the
 two entry registers through one 2:1 select, which shows entry 1 in the cycle
-after a record has moved and entry 0 otherwise. ``rq_space`` gives the free
-records, 0 to 128. The drain rate that follows from the two accesses a record
-is given in the interface document.
+after a record has moved and entry 0 otherwise. The registered flag
+``rq_room`` is 1 while the queue has room for two more records, which is all
+that the gap sequencer reads of its fill. The drain rate that follows from the
+two accesses a record is given in the interface document.
 
 Search schedule
 ===============
@@ -1457,17 +1460,20 @@ gave 75,164 (run 2026-12-23-sizing). The search at 112 still leaves more than a 
 of its budget. The search cycles are counted at the report port from the GAP
 record to the DONE record.
 
-Three mutants survive. Two have no effect at the pins: the ``gap_seq`` arm of
-``window_read`` that is never taken (the capture takes the RAMs only in the
-third cycle after a strobe, after the read address has been sampled, so the
-arm only arms a capture up to five cycles earlier) and the inverted
-running-after-load flag of the correlator (it differs only while ``armed`` is
-also set). Holding the enable of the clock gate of cluster 0 at 1 costs power
-only, and the sign-off's bench rules forbid a probe inside the design that
-could see it. The order of the measurement unit's path-state writes
-(``write_index[0]``) is caught by the ``search_reads`` run, which reads the
-cell list and filtered RSCP while a search writes them.
+One mutant survives on the present RTL, which caught 29 of 30 over all
+modules and 20 of 20 in control logic (run 2026-12-24-redundant-logic).
+Holding the enable of the clock gate of cluster 0 at 1 costs power only, and
+the sign-off's bench rules forbid a probe inside the design that could see it.
+Two survivors of run 2026-12-24-signoff-final, the sequencer's wait for a
+capture-window read before the arm and the clear of a correlator's running
+flag on a load, guarded cases that cannot occur, and that logic was taken out
+(run 2026-12-24-redundant-logic). The order of the measurement unit's
+path-state writes (``write_index[0]``) is caught by the ``search_reads`` run,
+which reads the cell list and filtered RSCP while a search writes them.
 
-The RTL is frozen at commit becabfa. The outline above is the one that 55%
-starting utilization gave, and a later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit becabfa. The one change since then takes out
+logic without a function and narrows the queue-space port to the flag that
+the sequencer reads, for the reasons given in run
+2026-12-24-redundant-logic. The outline above is the one that 55% starting
+utilization gave, and a later RTL change needs a reason from a report, a
+review or a failing test.

@@ -91,14 +91,18 @@ module correlator #(
       dump_full <= 1'b0;
     end else begin
       if (load) begin
-        armed   <= 1'b1;
-        running <= 1'b0;
+        armed <= 1'b1;
       end else if (first) begin
-        armed   <= 1'b0;
+        armed <= 1'b0;
+      end
+
+      // loads come between passes, after the last dump, so a load finds running clear
+      if (first) begin
         running <= 1'b1;
       end else if (dump_write) begin
         running <= 1'b0;
       end
+
       if (dump_write) begin
         dump_full <= 1'b1;
       end else if (dump_take) begin

@@ -87,7 +87,7 @@ module gap_seq #(
   input  logic [31:0]  measure_ps_wdata,
   output logic         measure_ps_grant,
 
-  input  logic [7:0]   rq_space,
+  input  logic         rq_room,
   output logic         rec_valid,
   input  logic         rec_ready,
   output logic [63:0]  rec_data
@@ -337,7 +337,6 @@ module gap_seq #(
   logic [31:0] reg_rdata_q;
   logic        word_read_q;
   logic        host_read_q;
-  logic        window_read;
   logic        reg_ps_req;
   logic        reg_ps_we;
   logic [7:0]  reg_ps_addr;
@@ -739,7 +738,6 @@ module gap_seq #(
       reg_error_q       <= 1'b0;
       word_read_q       <= 1'b0;
       host_read_q       <= 1'b0;
-      window_read       <= 1'b0;
     end else begin
       capture_arm    <= 1'b0;
       st_restart_q   <= 1'b0;
@@ -791,9 +789,9 @@ module gap_seq #(
         end
       end
 
-      // a host read of the capture buffer accepted just before the strobe finishes first, because the
-      // capture takes the macros over as soon as it is armed
-      if (arm_pending && !window_read) begin
+      // a capture-window read accepted with the strobe has its address in the macro one cycle before the
+      // capture takes the macros over, so the arm does not wait for the read
+      if (arm_pending) begin
         arm_pending <= 1'b0;
         capture_arm <= 1'b1;
       end
@@ -843,7 +841,7 @@ module gap_seq #(
 
       // sequencer
       seq_state  <= seq_next;
-      queue_room <= (rq_space >= 8'd2);
+      queue_room <= rq_room;
       idle_count <= idle_cond ? (drained ? 3'd4 : idle_count + 3'd1) : 3'd0;
 
       if (seq_state == SQ_IDLE) begin
@@ -1010,7 +1008,6 @@ module gap_seq #(
             end else if (addr_capture && !busy) begin
               reg_state   <= R_CAPTURE;
               word_read_q <= 1'b1;
-              window_read <= 1'b1;
             end else if ((addr_cg || addr_st) && !busy) begin
               reg_state   <= R_ENERGY;
               host_read_q <= 1'b1;
@@ -1039,9 +1036,8 @@ module gap_seq #(
         end
         R_CAPTURE: begin
           if (word_valid) begin
-            reg_state   <= R_IDLE;
-            reg_ack_q   <= 1'b1;
-            window_read <= 1'b0;
+            reg_state <= R_IDLE;
+            reg_ack_q <= 1'b1;
           end
         end
         R_ENERGY: begin

@@ -4,7 +4,7 @@ module report_out (
   input  logic [1:0]     rec_valid,
   output logic [1:0]     rec_ready,
   input  logic [127:0]   rec_data,
-  output logic [7:0]     rq_space,
+  output logic           rq_room,
   output logic           rq_cs,
   output logic           rq_we,
   output logic [7:0]     rq_addr,
@@ -73,6 +73,12 @@ module report_out (
   assign start_write  = port_state == PORT_IDLE && !can_read && hold_valid;
   assign finish_write = port_state == PORT_WRITE_HIGH;
 
+  // free records after this edge
+  logic [7:0] space;
+
+  assign space = CAPACITY - stored - 8'(finish_write) + 8'(port_state == PORT_READ_HIGH)
+               - 8'(accepted || (hold_valid && !finish_write));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_ready  <= 2'd0;
@@ -104,7 +110,7 @@ module report_out (
       read_record  <= 8'd0;
       rq_cs        <= 1'b0;
       rq_we        <= 1'b0;
-      rq_space     <= CAPACITY;
+      rq_room      <= 1'b1;
     end else begin
       rq_cs <= 1'b0;
       rq_we <= 1'b0;
@@ -131,8 +137,7 @@ module report_out (
           port_state  <= PORT_IDLE;
         end
       endcase
-      rq_space <= CAPACITY - stored - 8'(finish_write) + 8'(port_state == PORT_READ_HIGH)
-                - 8'(accepted || (hold_valid && !finish_write));
+      rq_room <= space >= 8'd2;
     end
   end
 

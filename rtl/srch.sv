@@ -521,7 +521,7 @@ module srch #(
   logic        ps_we;
   logic [7:0]  ps_addr;
   logic [31:0] ps_wdata;
-  logic [7:0]  rq_space;
+  logic        rq_room;
   logic        seq_rec_valid;
   logic        seq_rec_ready;
   logic [63:0] seq_rec_data;
@@ -604,7 +604,7 @@ module srch #(
     .measure_ps_addr (measure_ps_addr),
     .measure_ps_wdata(measure_ps_wdata),
     .measure_ps_grant(measure_ps_grant),
-    .rq_space        (rq_space),
+    .rq_room         (rq_room),
     .rec_valid       (seq_rec_valid),
     .rec_ready       (seq_rec_ready),
     .rec_data        (seq_rec_data)
@@ -633,7 +633,7 @@ module srch #(
     .rec_valid   ({measure_rec_valid, seq_rec_valid}),
     .rec_ready   ({measure_rec_ready, seq_rec_ready}),
     .rec_data    ({measure_rec_data, seq_rec_data}),
-    .rq_space    (rq_space),
+    .rq_room     (rq_room),
     .rq_cs       (rq_cs),
     .rq_we       (rq_we),
     .rq_addr     (rq_addr),

@@ -1752,9 +1752,9 @@ module srch_tb;
     check_lane_status("after 300 reserved symbols", reserved, misalign, slip);
   endtask
 
-  // A capture-window read and an accepted gap_start at each core cycle of the read's round trip. The
-  // capture must wait for the read, so an OKAY read returns the word of the last capture. The link is
-  // silent, so every armed capture ends in a timeout.
+  // A capture-window read and an accepted gap_start at each core cycle of the read's round trip. An OKAY
+  // read returns the word of the last capture, also when the strobe arms the capture while the read is on
+  // its way. The link is silent, so every armed capture ends in a timeout.
   task automatic capture_read_races(int aln_index);
     int          id;
     int          chip;
