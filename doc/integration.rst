@@ -177,38 +177,275 @@ is reported as an overrun and that gap is not captured.
 Hand-off views
 ==============
 
-``make views`` writes the hand-off views from the routed database into
-``build/srch/handoff``. Each timing model is written in a session of its own
-corner, from the functional constraints without the driving cell, with the
-clock trees propagated on the extracted parasitics.
+``make views`` writes the hand-off views of the routed layout into
+``build/srch/handoff``, and rebuilds each from the routed database when the
+layout or its inputs change. Every file below came from one run.
 
-.. list-table::
+.. list-table:: Hand-off files
    :header-rows: 1
-   :widths: 25 75
+   :widths: 31 9 15 11 22 12
 
-   * - view
-     - contents
-   * - GDS
-     - merged layout of the macro, SRAMs included
-   * - LEF
-     - abstract with pins, obstructions and power pins
-   * - Liberty
-     - timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-   * - netlist
-     - routed Verilog netlist
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints for ``func`` and ``shift``, which source the sign-off
-       SDC procedures (``/opt/signoff/sdc.tcl``) for port budgets that
-       follow the clock trees
-   * - PHY view
-     - ``link_phy.lib``, the link PHY's outputs
+   * - file
+     - mode
+     - corner
+     - make target
+     - run
+     - commit
+   * - ``srch.gds``
+     - all
+     - all
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch.lef``
+     - all
+     - all
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch.v``
+     - all
+     - all
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_ss_100C_1v60.spef``
+     - all
+     - ss_100C_1v60
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_tt_025C_1v80.spef``
+     - all
+     - tt_025C_1v80
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_ff_n40C_1v95.spef``
+     - all
+     - ff_n40C_1v95
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_func.sdc``
+     - func
+     - all
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_shift.sdc``
+     - shift
+     - all
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_capture.sdc``
+     - capture
+     - all
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_func_ss_100C_1v60.lib``
+     - func
+     - ss_100C_1v60
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_func_tt_025C_1v80.lib``
+     - func
+     - tt_025C_1v80
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_func_ff_n40C_1v95.lib``
+     - func
+     - ff_n40C_1v95
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_shift_ss_100C_1v60.lib``
+     - shift
+     - ss_100C_1v60
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_shift_tt_025C_1v80.lib``
+     - shift
+     - tt_025C_1v80
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_shift_ff_n40C_1v95.lib``
+     - shift
+     - ff_n40C_1v95
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_capture_ss_100C_1v60.lib``
+     - capture
+     - ss_100C_1v60
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_capture_tt_025C_1v80.lib``
+     - capture
+     - tt_025C_1v80
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``srch_capture_ff_n40C_1v95.lib``
+     - capture
+     - ff_n40C_1v95
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``link_phy.lib``
+     - func
+     - all
+     - ``views``
+     - RUN_NAME
+     - COMMIT
+   * - ``pins.txt``
+     - all
+     - all
+     - ``views``
+     - RUN_NAME
+     - COMMIT
 
-The pin order, the PHY view and the run records go with them. The SRAM
-macros have typical-corner timing only, so any figure that rests on SRAM
-timing is an estimate. Because every port is registered, no boundary arc
-passes through an SRAM.
+The GDS is the merged layout with the cell and SRAM layouts. The netlist is
+the routed one without taps, fill and antenna diodes. ``link_phy.lib`` is a
+copy of the PHY view described under Link PHY, and ``pins.txt`` a copy of the
+pin-order file. The routed database itself is not handed off. A
+``README.rst`` beside the files repeats the notes of this section for the
+integrator.
+
+Parasitics
+----------
+
+Each corner is extracted from the routed layout with the kit's RC rules for
+sign-off, the maximum set for ss_100C_1v60, the nominal set for tt_025C_1v80
+and the minimum set for ff_n40C_1v95. The SPEF files also hold the antenna
+diodes, which the netlist leaves out, so a timer reports their nodes as not
+found and times those nets without the diodes' small load.
+
+Constraints
+-----------
+
+The SDC files are plain SDC. They source no file and call no procedure of
+the sign-off, and read with the Liberty views, the routed netlist and the
+SPEF of a corner alone. Each is written from the routed netlist with the
+three corners' parasitics loaded and the clocks propagated, one session a
+mode. The written file keeps every port budget against a reference pin, the
+clock pin of the register whose clock arrival is nearest the mean arrival of
+its clock at all three corners. The budgets then follow the tree at any
+corner in one file, which a mean arrival written in as a number would not.
+Read them with the clocks propagated.
+
+The port budgets assume these mean clock arrivals at the registers, in ns.
+``scan_clk`` has the same tree in shift and capture.
+
+.. list-table:: Mean clock arrival
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``core_clk``
+     - 3.166
+     - 1.744
+     - 1.175
+   * - ``lane0_clk``
+     - 2.360
+     - 1.311
+     - 0.888
+   * - ``lane1_clk``
+     - 2.304
+     - 1.255
+     - 0.844
+   * - ``lane2_clk``
+     - 2.075
+     - 1.169
+     - 0.796
+   * - ``lane3_clk``
+     - 2.000
+     - 1.112
+     - 0.758
+   * - ``hclk``
+     - 1.211
+     - 0.668
+     - 0.454
+   * - ``scan_clk``
+     - 4.092
+     - 2.247
+     - 1.494
+
+``make views`` reads each written file back in a fresh timing session beside
+the committed constraints of its mode, with the same three corners loaded.
+It fails unless the worst setup and hold slack agree at every corner and the
+written file reads without a warning. In the run above they agreed to the
+printed 0.1 ps in all three modes.
+
+.. list-table:: Worst slack of the written constraints, in ns
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - mode
+     - setup at ss_100C_1v60
+     - hold at ff_n40C_1v95
+   * - func
+     - 0.4357
+     - 0.1150
+   * - shift
+     - 15.1793
+     - 0.0872
+   * - capture
+     - 15.1793
+     - 0.0872
+
+Read one corner at a time, as the sign-off reads them, the committed
+constraints choose the register nearest the mean at that corner alone. Setup
+at ss_100C_1v60 and hold at ff_n40C_1v95 still agreed in every mode, while
+hold at ss_100C_1v60 in shift and capture came out 1.6 ps higher and setup at
+ff_n40C_1v95 in func 1.2 ps higher than with the written files.
+
+Timing models
+-------------
+
+Each model is written in a session of its own mode and corner, on the SPEF of
+that corner with the clock trees propagated. It takes the mode's written
+constraints without their ``set_driving_cell`` lines, since a driving cell
+would be counted into every arc. The models carry no derates. The SRAMs have
+a typical view only (TT, 1.8 V, 25 C), which every corner reads, but no path
+from or to a port passes through an SRAM. The shift and capture models have
+the same arcs, since the port budgets are alike in both modes and the scan
+flops' Liberty checks the data input whatever the scan enable holds.
+
+Abstract
+--------
+
+The abstract obstructs li1 and met1 to met5 over the whole macro except one
+routing pitch around each pin and, for a pin that reaches the core boundary,
+the way from there to the die edge. ``make lef-check`` reads it once against
+the routed DEF, the pin-order file and the join points of the chip grid in the
+sign-off configuration. It fails on any difference.
+
+The check reads the macro size against the die, every pin's shapes,
+direction and use against the DEF, the signal pins' place on the south edge
+and their order from west to east, and the supply pins. Each of these must
+lie on met5, every join point on a strap of its net, and every strap must
+run from the west to the east core edge with a join point at each end.
+Finally no obstruction may cover a pin or its way to the die edge, and no
+area away from the pins may be left open. The check does not read the
+antenna figures, the well layers, whether another net's metal lies within the
+opened pitch around a pin, or the GDS. The abstract was not tried in a
+placement at the chip level.
+
+On the run above the check fails on one VPWR strap. It runs on met5 at
+y = 1337.9 um from the west core edge to x = 2960.92 um, 16.2 um short of
+the east core edge, and the chip grid's join points leave it out at both
+ends. Everything else matched.
 
 Power
 =====

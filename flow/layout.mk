@@ -60,42 +60,119 @@ clock-report: $(BUILD)/final.def
 	@cat $(BUILD)/clock_report.txt
 	@grep -E '^clock_report' $(BUILD)/clock_report.log
 
-# hand-off views: abstract, a timing model for each corner, routed netlist, parasitics, constraints and the PHY view
+# hand-off views: abstract, timing models by mode and corner, routed netlist, parasitics by corner, constraints by
+# mode, the PHY view and the pin order
 HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODEL_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/handoff_$(corner).stamp)
-# the constraints source the sign-off SDC procedures, whose port budgets follow the routed trees
+HANDOFF_CELL_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(LIBRARY_DIR)/sky130_fd_sc_hd__$(corner).lib)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/srch_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/srch_$(mode).sdc)
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/srch_$(mode)_$(corner).lib))
+HANDOFF_SLACK := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff_slack_$(mode).txt)
+# stamps and logs of pattern rules, which make would otherwise delete as intermediate files
+HANDOFF_KEPT := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/handoff_rc_$(corner).stamp) \
+	$(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff_sdc_$(mode).stamp $(BUILD)/handoff_slack_$(mode)_committed.log \
+	$(BUILD)/handoff_slack_$(mode)_written.log)
+.SECONDARY: $(HANDOFF_KEPT)
+
+# the kit's RC rules of each corner: the slow corner takes the maximum, the fast one the minimum
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_ss_100C_1v60 := max
+RC_tt_025C_1v80 := nom
+RC_ff_n40C_1v95 := min
+rc_rules = $(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(1)).calibre
+
+# the committed constraints source the sign-off SDC procedures, whose port budgets follow the routed trees
 SDC_PROCEDURES := /opt/signoff/sdc.tcl
+TIMER := sta -threads 4 -no_init -no_splash -exit
+TIMER_VERSION := $(shell sta -version 2>/dev/null)
+ROUTED_TIMING := HANDOFF_DIR=$(HANDOFF) VIEW_CORNERS="$(HANDOFF_CORNERS)" VIEW_NETLIST=$(BUILD)/final.v
+ROUTED_TIMING_INPUTS := $(BUILD)/final.v $(HANDOFF_SPEFS) $(HANDOFF_CELL_LIBS) $(VIEW_LIBS) flow/routed_timing.tcl \
+	flow/settings.tcl
+
 # each copy as NAME:SOURCE
-HANDOFF_COPIES := srch.gds:$(BUILD)/final.gds srch.v:$(BUILD)/final.v srch.spef:$(BUILD)/final.spef \
-	srch_func.sdc:$(FUNC_SDC) srch_shift.sdc:constraints/shift.sdc link_phy.lib:views/link_phy.lib
+HANDOFF_COPIES := srch.gds:$(BUILD)/final.gds srch.v:$(BUILD)/final.v link_phy.lib:views/link_phy.lib \
+	pins.txt:constraints/pins.txt
 copy_name = $(firstword $(subst :, ,$(1)))
 copy_source = $(lastword $(subst :, ,$(1)))
-HANDOFF_FILES := $(HANDOFF)/srch.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/srch_$(corner).lib) \
+HANDOFF_FILES := $(HANDOFF)/srch.lef $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
 	$(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(call copy_name,$(copy))) $(HANDOFF)/README.rst
 
-.PHONY: views
+.PHONY: views lef-check
 
-views: $(HANDOFF_FILES)
+views: $(HANDOFF_FILES) $(HANDOFF_SLACK)
+	@cat $(HANDOFF_SLACK)
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_FILES))
 
+# abstract: every layer in use obstructed, then opened around the pins
 $(BUILD)/handoff_lef.stamp: FORCE $(BUILD)/final.def
-	$(call stamp,$(BUILD)/final.odb flow/views.tcl flow/settings.tcl tools/tools.mk $(LAYOUT_HOOKS),$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.def flow/views.tcl flow/abstract.py flow/settings.tcl $(TECH_LEF) tools/tools.mk $(LAYOUT_HOOKS),$(LAYOUT_VERSION))
 
 $(HANDOFF)/srch.lef: $(BUILD)/handoff_lef.stamp
-	VIEW_CORNER= HANDOFF_DIR=$(HANDOFF) $(LAYOUT) -log $(BUILD)/handoff_lef.log flow/views.tcl > /dev/null || \
+	HANDOFF_DIR=$(HANDOFF) $(LAYOUT) -log $(BUILD)/handoff_lef.log flow/views.tcl > /dev/null || \
 	{ tail -20 $(BUILD)/handoff_lef.log; exit 1; }
+	python3 flow/abstract.py --lef $(BUILD)/handoff_covered.lef --tech $(TECH_LEF) --def $(BUILD)/final.def --output $@
 
-# one session for each corner
-$(HANDOFF_MODEL_STAMPS): $(BUILD)/handoff_%.stamp: FORCE $(BUILD)/final.def
-	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl flow/settings.tcl $(FUNC_SDC) $(SDC_PROCEDURES) \
-	$(LIBRARY_DIR)/sky130_fd_sc_hd__$*.lib $(VIEW_LIBS) tools/tools.mk $(LAYOUT_HOOKS),$(LAYOUT_VERSION))
+# parasitics, one session for each corner
+$(BUILD)/handoff_rc_%.stamp: FORCE $(BUILD)/final.def
+	$(call stamp,$(BUILD)/final.odb flow/extract.tcl flow/settings.tcl $(call rc_rules,$*) tools/tools.mk $(LAYOUT_HOOKS),$(LAYOUT_VERSION))
 
-$(HANDOFF)/srch_%.lib: $(BUILD)/handoff_%.stamp
-	VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF) $(LAYOUT) -log $(BUILD)/handoff_$*.log flow/views.tcl > /dev/null || \
-	{ tail -20 $(BUILD)/handoff_$*.log; exit 1; }
+$(HANDOFF)/srch_%.spef: $(BUILD)/handoff_rc_%.stamp
+	VIEW_CORNER=$* VIEW_RULES=$(call rc_rules,$*) HANDOFF_DIR=$(HANDOFF) \
+	$(LAYOUT) -log $(BUILD)/handoff_rc_$*.log flow/extract.tcl > /dev/null || { tail -20 $(BUILD)/handoff_rc_$*.log; exit 1; }
 
-# copies; the parasitics come with the routed DEF
+# constraints, one session for each mode, with the procedures' results written in
+$(BUILD)/handoff_sdc_%.stamp: FORCE $(BUILD)/final.v $(HANDOFF_SPEFS) $(VIEW_LIBS)
+	$(call stamp,$(ROUTED_TIMING_INPUTS) constraints/$*.sdc $(SDC_PROCEDURES) flow/write_sdc.tcl flow/sdc_slack.tcl,$(TIMER_VERSION))
+
+$(HANDOFF)/srch_%.sdc: $(BUILD)/handoff_sdc_%.stamp
+	VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(ROUTED_TIMING) $(TIMER) flow/write_sdc.tcl > $(BUILD)/handoff_sdc_$*.log 2>&1 || \
+	{ rm -f $@; grep -v '^Warning' $(BUILD)/handoff_sdc_$*.log | tail -20; exit 1; }
+	@! grep -n -E '^\s*(source|proc)\b|at_mean_arrival|clock_arrival|clock_tree_built' $@ || \
+	{ echo "views: $@ still calls the sign-off procedures"; rm -f $@; exit 1; }
+	@grep '^write_sdc: .* mean arrival' $(BUILD)/handoff_sdc_$*.log
+
+# each written file read back in a fresh session beside the committed constraints: the worst slack of every corner
+# must match, and the written file must read without a warning
+$(BUILD)/handoff_slack_%_committed.log: $(BUILD)/handoff_sdc_%.stamp
+	VIEW_SDC=constraints/$*.sdc $(ROUTED_TIMING) $(TIMER) flow/sdc_slack.tcl > $@.new 2>&1 || \
+	{ grep -v '^Warning' $@.new | tail -20; exit 1; }
+	mv $@.new $@
+
+$(BUILD)/handoff_slack_%_written.log: $(BUILD)/handoff_sdc_%.stamp $(HANDOFF)/srch_%.sdc
+	VIEW_SDC=$(HANDOFF)/srch_$*.sdc $(ROUTED_TIMING) $(TIMER) flow/sdc_slack.tcl > $@.new 2>&1 || \
+	{ grep -v '^Warning' $@.new | tail -20; exit 1; }
+	mv $@.new $@
+
+$(BUILD)/handoff_slack_%.txt: $(BUILD)/handoff_slack_%_committed.log $(BUILD)/handoff_slack_%_written.log
+	@{ echo "$*: worst slack in ns, committed constraints, then srch_$*.sdc"; \
+	grep '^sdc_slack: .* setup' $(BUILD)/handoff_slack_$*_committed.log; \
+	grep '^sdc_slack: .* setup' $(BUILD)/handoff_slack_$*_written.log; } > $@.new
+	@test $$(grep -c '^sdc_slack: .* setup' $@.new) -eq $$((2 * $(words $(HANDOFF_CORNERS)))) || \
+	{ cat $@.new; echo "views: slack missing for $*"; exit 1; }
+	@grep '^sdc_slack: .* setup' $(BUILD)/handoff_slack_$*_committed.log > $@.committed
+	@grep '^sdc_slack: .* setup' $(BUILD)/handoff_slack_$*_written.log > $@.written
+	@cmp -s $@.committed $@.written || \
+	{ cat $@.new; echo "views: srch_$*.sdc times differently from constraints/$*.sdc"; exit 1; }
+	@rm $@.committed $@.written
+	@! sed -n '/^sdc_slack: reading/,/^sdc_slack: read /p' $(BUILD)/handoff_slack_$*_written.log | grep -E '^(Warning|Error)' || \
+	{ echo "views: srch_$*.sdc does not read cleanly"; exit 1; }
+	@mv $@.new $@
+
+# timing models, one session for each mode and corner
+define handoff_model
+$(BUILD)/handoff_model_$(1)_$(2).stamp: FORCE $(HANDOFF)/srch_$(1).sdc $(HANDOFF)/srch_$(2).spef $(VIEW_LIBS)
+	$$(call stamp,$(BUILD)/final.odb $(HANDOFF)/srch_$(1).sdc $(HANDOFF)/srch_$(2).spef flow/views.tcl flow/settings.tcl \
+	$(LIBRARY_DIR)/sky130_fd_sc_hd__$(2).lib $(VIEW_LIBS) tools/tools.mk $(LAYOUT_HOOKS),$(LAYOUT_VERSION))
+
+$(HANDOFF)/srch_$(1)_$(2).lib: $(BUILD)/handoff_model_$(1)_$(2).stamp
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) -log $(BUILD)/handoff_model_$(1)_$(2).log \
+	flow/views.tcl > /dev/null || { tail -20 $(BUILD)/handoff_model_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
+
+# the nominal parasitics come with the routed DEF
 $(BUILD)/final.spef: $(BUILD)/final.def
 
 define handoff_copy
@@ -114,36 +191,48 @@ Hand-off views of srch
 
 The views describe the routed block ``srch`` on sky130hd, all taken from one layout.
 
-=========================  ==================================================================
-File                       Content
-=========================  ==================================================================
-``srch.gds``               layout with the cells and SRAMs merged
-``srch.lef``               abstract with pins, supply pins VPWR and VGND, and obstructions
-``srch_ss_100C_1v60.lib``  timing model at the slow corner
-``srch_tt_025C_1v80.lib``  timing model at the typical corner
-``srch_ff_n40C_1v95.lib``  timing model at the fast corner
-``srch.v``                 routed netlist, without taps, fill and antenna diodes
-``srch.spef``              extracted parasitics, one RC set
-``srch_func.sdc``          functional constraints
-``srch_shift.sdc``         scan-shift constraints
-``link_phy.lib``           timing view of the link PHY outputs that drive the lanes
-=========================  ==================================================================
-
-Timing models
--------------
-
-Each model was written in a session of its own corner from the functional constraints, on the one set of
-extracted parasitics with the clock trees propagated. The set_driving_cell lines were left out, since a driving
-cell would be counted into every arc. The models carry no derates. The SRAMs have a typical view only (TT, 1.8 V,
-25 C), which every corner reads, but no path from or to a port passes through an SRAM. Early times stand in the
-timing groups that carry an sdf_cond.
+=================================  ========  ============  ====================================================
+File                               Mode      Corner        Content
+=================================  ========  ============  ====================================================
+``srch.gds``                                               layout with the cells and SRAMs merged
+``srch.lef``                                               abstract with pins, supply pins VPWR and VGND, and
+                                                           obstructions open only around the pins
+``srch.v``                                                 routed netlist, without taps, fill and antenna diodes
+``srch_ss_100C_1v60.spef``                   ss_100C_1v60  parasitics from the maximum RC rules
+``srch_tt_025C_1v80.spef``                   tt_025C_1v80  parasitics from the nominal RC rules
+``srch_ff_n40C_1v95.spef``                   ff_n40C_1v95  parasitics from the minimum RC rules
+``srch_func.sdc``                  func                    functional constraints
+``srch_shift.sdc``                 shift                   scan-shift constraints
+``srch_capture.sdc``               capture                 scan-capture constraints
+``srch_MODE_CORNER.lib``           each      each          timing model, nine in all
+``link_phy.lib``                                           timing view of the link PHY outputs that drive the lanes
+``pins.txt``                                               pin order of the south edge, west to east
+=================================  ========  ============  ====================================================
 
 Constraints
 -----------
 
-Both SDC files source ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` gives each port budget against the mean
-clock arrival at the registers of the layout. Set ``::clock_tree_built`` to 1 before reading them on a layout
-with clock trees, so that the budgets follow the trees.
+The SDC files are plain SDC and read without any other file. Each port budget counts from the clock arrival at one
+register of its clock (``-reference_pin``), the register whose arrival is nearest the mean arrival of the routed tree
+at all three corners, so that one file serves every corner. Read them with the clocks propagated, on the routed
+netlist and the SPEF of the corner. Each file was read back beside the constraints that it was written from, and the
+worst setup and hold slack agreed at every corner.
+
+Timing models
+-------------
+
+Each model was written in a session of its own mode and corner, on the SPEF of that corner with the clock trees
+propagated, from the mode's SDC without its set_driving_cell lines, since a driving cell would be counted into every
+arc. The models carry no derates. The SRAMs have a typical view only (TT, 1.8 V, 25 C), which every corner reads, but
+no path from or to a port passes through an SRAM. Early times stand in the timing groups that carry an sdf_cond.
+The shift and capture models have the same arcs, since the port budgets are alike in both modes and the scan flops'
+Liberty checks the data input whatever the scan enable holds.
+
+Parasitics
+----------
+
+The SPEF files hold the antenna diodes, which the netlist leaves out, so a timer reports their nodes as not found.
+The diodes load their nets by less than their wires do.
 
 Link PHY
 --------
@@ -161,3 +250,9 @@ $(HANDOFF)/README.rst: export HANDOFF_README := $(HANDOFF_README)
 $(HANDOFF)/README.rst: $(BUILD)/handoff_readme.stamp
 	@mkdir -p $(@D)
 	printf '%s\n' "$$HANDOFF_README" > $@
+
+# the abstract against the layout, the pin order and the points where the chip grid joins the block
+LEF_CHECK_INPUT ?= $(HANDOFF)/srch.lef
+lef-check: $(LEF_CHECK_INPUT) $(BUILD)/final.def
+	python3 scripts/check_lef.py --lef $(LEF_CHECK_INPUT) --def $(BUILD)/final.def --tech $(TECH_LEF) \
+	--pins constraints/pins.txt --power signoff/srch.toml

@@ -1,0 +1,20 @@
+source flow/settings.tcl
+source flow/routed_timing.tcl
+
+# port budgets follow the routed trees at every corner
+set mode $::env(VIEW_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# Each port budget keeps its -reference_pin, the register whose clock arrival is nearest the mean at all corners.
+# One file then serves every corner, where a mean arrival written in as a number would hold at one corner only.
+write_sdc -digits 4 -no_timestamp $handoff_dir/srch_$mode.sdc
+puts "write_sdc: wrote $handoff_dir/srch_$mode.sdc"
+
+# mean clock arrival at the registers, which the budgets assume
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    foreach corner $corners {
+        puts [format "write_sdc: %s %s %s mean arrival %.3f ns" $mode $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+}
