@@ -193,6 +193,9 @@ proc move_pin {iterm net} {
 }
 
 proc insert_delay {pin cell name} {
+    # plain names: one with escaped brackets came back from the router's naming with escapes that the SPEF
+    # reader refuses
+    set name [regsub -all {[^A-Za-z0-9_]+} $name _]
     set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name $name -net_name $name]]
     estimate_parasitics -placement
     return $buffer
