@@ -42,3 +42,18 @@ not committed. The window-read interlock in the sequencer and a correlator's run
 at the pins, as directed tests showed (the capture takes the RAMs only in the third cycle after a strobe, after the
 read address has been sampled, so the interlock only arms a capture up to five cycles earlier; the flag differs only
 while ``armed`` is also set). Both look like logic without a function, and are left for the next review of the RTL.
+
+The window-read interlock and the clear of the running flag on a load guarded cases that cannot occur, as run
+2026-12-24-redundant-logic shows cycle by cycle from the RTL, and both came out in commit 1b6492b together with the
+unread bit ``rq_space[0]``. The bench's race of a capture-window read against ``gap_start`` now sweeps twice, and in
+this run both sweeps met the read in the cycle in which the core takes it. ``signoff run signoff/srch.toml --only
+mutants`` on that RTL caught 29 of 30 over all modules and 20 of 20 in control logic. The clock-gate mutant of
+cluster 0 is the one survivor and stays listed.
+
+=========================  ===========  ===========
+Figure                     e77f6ad      1b6492b
+=========================  ===========  ===========
+All modules, caught        28 of 30     29 of 30
+Control logic, caught      19 of 20     20 of 20
+Survivors                  3            1
+=========================  ===========  ===========

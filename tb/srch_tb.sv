@@ -1754,12 +1754,15 @@ module srch_tb;
 
   // A capture-window read and an accepted gap_start at each core cycle of the read's round trip. An OKAY
   // read returns the word of the last capture, also when the strobe arms the capture while the read is on
-  // its way. The link is silent, so every armed capture ends in a timeout.
+  // its way. The link is silent, so every armed capture ends in a timeout. The sweep runs twice, because the
+  // phase of hclk against core_clk moves the read's arrival in the core by a cycle, and one sweep can miss
+  // the strobe in the cycle in which the core takes the read.
   task automatic capture_read_races(int aln_index);
     int          id;
     int          chip;
     int          points;
     int          okay;
+    int          sweep_okay;
     int          refused;
     bit          refused_after_okay;
     real         accepted_ns;
@@ -1777,31 +1780,36 @@ module srch_tb;
     okay = 0;
     refused = 0;
     refused_after_okay = 1'b0;
-    for (int point = 0; point < points; point++) begin
-      chip = int'($urandom % SHORT_CHIPS);
-      id = ahb_issue(1'b0, ADDR_CAPTURE + 16'(4 * chip), 32'h0);
-      wait_data_phase(id, accepted_ns);
-      address_cycle = longint'(accepted_ns / core_period_ns);
-      gap_start_cycle = address_cycle + 1 + point;
-      expected_sequence = (expected_sequence + 1) % 64;
-      ahb_wait(id, result);
-      if (result.aborted) begin
-        bench_fail($sformatf("capture read with gap_start %0d cycles later aborted", point + 1));
-      end else if (result.error) begin
-        refused++;
-        if (okay > 0) begin
-          refused_after_okay = 1'b1;
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      sweep_okay = 0;
+      for (int point = 0; point < points; point++) begin
+        chip = int'($urandom % SHORT_CHIPS);
+        id = ahb_issue(1'b0, ADDR_CAPTURE + 16'(4 * chip), 32'h0);
+        wait_data_phase(id, accepted_ns);
+        address_cycle = longint'(accepted_ns / core_period_ns);
+        gap_start_cycle = address_cycle + 1 + point;
+        expected_sequence = (expected_sequence + 1) % 64;
+        ahb_wait(id, result);
+        if (result.aborted) begin
+          bench_fail($sformatf("capture read with gap_start %0d cycles later aborted", point + 1));
+        end else if (result.error) begin
+          refused++;
+          if (sweep_okay > 0) begin
+            refused_after_okay = 1'b1;
+          end
+        end else begin
+          okay++;
+          sweep_okay++;
+          check(result.rdata === stream_word[ALN_SPACING * aln_index + chip],
+                $sformatf("capture word %0d read 0x%08h with gap_start %0d cycles after its address phase, expected 0x%08h",
+                          chip, result.rdata, point + 1, stream_word[ALN_SPACING * aln_index + chip]));
         end
-      end else begin
-        okay++;
-        check(result.rdata === stream_word[ALN_SPACING * aln_index + chip],
-              $sformatf("capture word %0d read 0x%08h with gap_start %0d cycles after its address phase, expected 0x%08h",
-                        chip, result.rdata, point + 1, stream_word[ALN_SPACING * aln_index + chip]));
+        expect_record(error_record(2, expected_sequence), '1,
+                      $sformatf("capture timeout after a read raced by gap_start %0d cycles after it", point + 1));
       end
-      expect_record(error_record(2, expected_sequence), '1,
-                    $sformatf("capture timeout after a read raced by gap_start %0d cycles after it", point + 1));
     end
-    $display("capture read races: %0d points, %0d reads served, %0d refused as busy", points, okay, refused);
+    $display("capture read races: %0d points in two sweeps, %0d reads served, %0d refused as busy", points, okay,
+             refused);
     check(okay > 0 && refused > 0 && !refused_after_okay,
           "capture reads against gap_start: expected ERROR for early strobes and OKAY for late ones");
   endtask
