@@ -197,9 +197,17 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffers inputs buffered after buffer_ports"
 
+# The test clock's port buffer drives the test inputs of every clock mux. scan_clk is no clock in the functional
+# constraints, so repair left the smallest buffer there and the test clock reached the core registers 0.02 ns
+# past the core tree's insertion limit.
+set test_clock_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+replace_cell [$test_clock_buffer getName] sky130_fd_sc_hd__clkbuf_8
+
 # Each buffer on a port stands in the first row right above its pin and stays there: left to the placer, port
 # buffers drifted up to 400 um along the pin edge, and their wires crowded the gcells there. The clock muxes
-# go to their pins with the trees.
+# go to their pins with the trees. The test ports stay free: each drives the clock muxes or flops of every root,
+# and a buffer held at the pin left the clock-mux selects over the slew limit.
+set free_ports {test_mode scan_en scan_clk}
 set first_row ""
 foreach row [$block getRows] {
     if {$first_row eq "" || [lindex [$row getOrigin] 1] < [lindex [$first_row getOrigin] 1]} {
@@ -210,7 +218,8 @@ lassign [$first_row getOrigin] row_x row_y
 set site_width [[$first_row getSite] getWidth]
 set port_cells {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND} || [set net [$bterm getNet]] eq "NULL" || [llength [$net getITerms]] != 1} {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $free_ports || [set net [$bterm getNet]] eq "NULL" ||
+        [llength [$net getITerms]] != 1} {
         continue
     }
     set inst [[lindex [$net getITerms] 0] getInst]
