@@ -50,6 +50,8 @@ E      as C and D                                        1      0          6    
 F      as E (present RTL)                                2      3 to 1     6           +0.242    0
 G      as B, port buffers above their pins (present)     2      4 to 1     6           +0.451    0
 H      as C, port buffers above their pins (present)     0      4 to 3     6           +0.688    0
+I      as H, test ports' buffers left free               1      3 to 1     6           +0.448    0
+K      as I, test clock's port buffer a clkbuf_8         0      3 to 1     6           +0.612    0
 =====  ================================================  =====  =========  ==========  ========  ======
 
 The reservation of 0.45 and 0.35 was sized for the densest rows. The edges that overflowed lay in rows that cells
@@ -57,22 +59,27 @@ filled to half or less, and the detailed router needed the same six passes (2,94
 0.30 and 0.25, so the smaller reservation costs no pin access. The placer's routability target spread the cells
 further but cost setup (trials D to F), so it stays at 0.8. The port buffers now stand in the first row right above
 their pins, and are fixed there (``flow/place.tcl``); the clock muxes go to their pins when the trees are built, as
-before.
+before. Trial H failed sign-off's slew limit at two clock-mux selects, because the test_mode buffer held at its
+pin drove the selects of every root from there, and it put the test clock 0.02 ns past the core insertion limit.
+The test ports (test_mode, scan_en and scan_clk) are therefore left free (trial I), and the test clock's port buffer
+is a clkbuf_8 (trial K), since repair treats scan_clk as data in the functional constraints and left the smallest
+buffer on it.
 
 Map after
 ---------
 
-Trial H is the flow at commit c4ec063 on the RTL of commit 1b6492b. The first placement's global route ends with no
-overflow. The routing stage's route, after the tree and its repairs, ends with 3 edges one track over the adjusted
-capacity, each with free tracks, and detailed routing leaves no marker.
+Trial K is the flow at commit 70f1612. The first placement's global route ends with no overflow (``make groute``).
+The routing stage's route, after the tree, ends with 3 edges one track over the adjusted capacity and, after the
+repairs on global routes, with 1, which has free tracks, and detailed routing leaves no marker. A separate first
+global route of the same clock-tree database put its edges here:
 
-=============  ======  =========================  =======================================================
-Route          Edges   Where (x, y in um)         Nets
-=============  ======  =========================  =======================================================
-placement      0       -                          -
-routing stage  3 H     1401, 242; 1408, 290;      dump tags and data of correlator clusters 2, 3 and 5 on
-                       1152, 297                  their way east to the dump collector at x = 1500-1830
-=============  ======  =========================  =======================================================
+=============  ======  ==============================  ==================================================
+Route          Edges   Where (x, y in um)              Nets
+=============  ======  ==============================  ==================================================
+placement      0       -                               -
+routing stage  1       x = 1401 to 1414, y = 241-283;  dump and pass tags of correlator clusters 2 and 3 on
+                       1704, 317 before repair         their way east to the dump collector at x = 1500-1830
+=============  ======  ==============================  ==================================================
 
 The last edges carry the dump buses of the western correlator clusters, which cross the south band from west to east
 to the collector beside the energy unit, with the clock and hold buffers that the tree stage added. The routing
