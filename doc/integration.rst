@@ -57,7 +57,7 @@ Clocks
    * - ``scan_clk``
      - tester
      - 25 MHz
-     - shift only
+     - shift and capture
 
 The functional clocks are asynchronous to each other, and the block needs no
 phase relation between them. Inside the macro each clock root passes a test
@@ -93,7 +93,7 @@ the port registers.
      - ``scan_in[N]``, ``scan_out[N]``
      - clock of chain N
      - input and output 1 ns
-   * - shift
+   * - shift and capture
      - every port
      - ``scan_clk``
      - input and output 10 ns
@@ -490,6 +490,5 @@ in the core domain, 16 to 19 in lanes 0 to 3 and 20 in the ``hclk`` domain.
 Each chain stays in one domain, so no lockup latches are needed. Every flop
 is a scan flop, and ``scan_en`` holds every clock gate open during shift. The
 scan stitching splits the core flops evenly into 16 stripes from west to
-east, so the chain lengths follow from the netlist. Shift and functional
-are the signed-off modes, and a project script reports capture-mode timing
-at both corners.
+east, so the chain lengths follow from the netlist. Functional, shift and
+capture are the signed-off modes.
