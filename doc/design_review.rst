@@ -13,7 +13,7 @@ eleven sign-off runs are ``lane``, ``workload``, ``resets``,
 further run, ``code_group`` (15 gaps), passes but stays out of the sign-off
 list for its length. The flow checks are the floorplan check in CI, the
 global route of the first placement in CI, ``signoff run --early`` in CI,
-``signoff run`` timing in ``shift`` and the scan-capture timing script. CI
+``signoff run`` timing in ``shift`` and ``capture``. CI
 also runs a four-state simulation from power-up, which fails if
 ``report_valid``, ``hreadyout`` or ``hresp`` is unknown after the resets.
 
@@ -216,18 +216,17 @@ All five of its cases are fixed.
        could reach the core synchronizers before the 4.5 ns core edge.
        Neither signed-off mode checks this.
      - serious
-     - A project script reports setup and hold in capture mode
-       (``test_mode`` 1, ``scan_en`` 0, ``scan_clk`` at every root) at both
-       corners, on the routed layout with its extracted parasitics, and
-       fails on negative slack. The clock trees and the hold repair in both
-       modes took the removal slack at the lane reset synchronizers from
-       -0.57 ns (ss_100C_1v60) and -0.20 ns (ff_n40C_1v95) before the trees
-       to +0.46 ns and +0.19 ns, with setup at +15.2 ns. The pointer paths
-       themselves are held to 6.0 ns and 1.0 ns of spread by the Gray-pointer
-       report.
+     - Scan capture is a signed-off mode (``test_mode`` 1, ``scan_en`` 0,
+       ``scan_clk`` at every root), timed by ``signoff run`` at
+       ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the tester budgets
+       of shift. The test clock is balanced at each root, and the flow
+       repairs hold in all three modes at once. The pointer paths themselves
+       are held to 6.0 ns and 1.0 ns of spread by the Gray-pointer report.
      - fixed
-     - ``make capture-timing``, ``make gray-report``, ``test_mode`` (the
-       test muxes and the reset bypass in function)
+     - ``signoff run`` timing in ``capture`` (run 2026-12-24-signoff-closure:
+       hold +0.078 ns at ff_n40C_1v95, setup +15.606 ns at ss_100C_1v60),
+       ``make gray-report``, ``test_mode`` (the test muxes and the reset
+       bypass in function)
    * - S5
      - Replacing a listed cell mixed the old cell's paths and filtered RSCP
        into the new cell's measurements.

@@ -1253,14 +1253,12 @@ each unit that is idle most of the time.
 In scan capture (``test_mode`` 1, ``scan_en`` 0) every root runs on
 ``scan_clk``. Paths between domains then become timed paths with the insertion
 delays of the functional trees, and a lane pointer bit launched from a 3.5 ns
-root can reach a core synchronizer before the 4.5 ns core edge. Neither
-signed-off mode covers this, so a project script times capture mode on the
-routed layout at both corners and fails on negative slack. The test clock is
-balanced at each root by delay cells on the test input of the faster muxes, so
-the mean arrival of ``scan_clk`` in every domain is within 0.1 ns of the core tree's, and the hold
-repair of the functional and shift modes leaves +0.455 ns (ss_100C_1v60) and
-+0.057 ns (ff_n40C_1v95) of capture hold, with the removal checks at the lane
-reset synchronizers among the passing ones (design review, S4).
+root can reach a core synchronizer before the 4.5 ns core edge. Capture is
+therefore a signed-off mode of its own, with the tester budgets of shift. The
+test clock is balanced at each root by delay cells on the test input of the
+faster muxes, so the mean arrival of ``scan_clk`` in every domain is within
+0.15 ns of the core tree's, and the flow repairs hold in the functional, shift
+and capture modes together (design review, S4).
 
 A scan shift simulation flushes every chain of the routed netlist with its own
 pseudo-random stream and checks that ``scan_out`` repeats it after exactly the

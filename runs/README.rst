@@ -5,10 +5,10 @@ The runs up to 2026-12-24-energy-channel took the flow from synthesis to a globa
 Their timing is the placed worst and total negative setup slack at ss_100C_1v60 with ideal clocks, the 5% derate and
 0.279 ns of uncertainty, with the scan flip-flops in, and their hold is the placed worst hold slack before any hold
 repair. Overflow is the global router's final overflow in tracks over the adjusted capacity. Area is the
-standard-cell area, taps included. The two sign-off runs took the flow to the GDS: their timing is sign-off's worst
-slack over both modes and three corners on extracted parasitics, their overflow counts the edges over the layers' own
-capacity in the routing stage's global route (25 edges are one track over the adjusted capacity, see
-2026-12-24-route-adjustment), and DRC counts the router's markers. A dash marks a figure that the run did not
+standard-cell area, taps included. The three sign-off runs took the flow to the GDS: their timing is sign-off's worst
+slack over every mode and three corners on extracted parasitics, their overflow counts the edges over the layers' own
+capacity in the routing stage's global route (25, 25 and 1 edges are one track over the adjusted capacity, see
+2026-12-24-route-adjustment and 2026-12-24-groute-causes), and DRC counts the router's markers. A dash marks a figure that the run did not
 record.
 
 =============================  =============  ========  ========  =========  ========  ===  ==========
@@ -27,13 +27,16 @@ Run                            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ove
 2026-12-24-energy-channel      global route   0.64      0.00      -0.17      4         -    1,059,523
 2026-12-24-signoff-first       GDS            0.438     0.00      0.096      0         0    1,058,600
 2026-12-24-signoff-final       GDS            0.337     0.00      0.085      0         0    1,057,235
+2026-12-24-signoff-closure     GDS            0.306     0.00      0.078      0         0    1,059,600
 =============================  =============  ========  ========  =========  ========  ===  ==========
 
 The first four runs routed with the upper layers allowed off their tracks, which the router does when a placement
 is crowded. Every later run keeps to the tracks, so that its overflow reads higher for the same placement. The
 first four runs also carried the unregistered hresetn crossing of the earlier RTL, which alone missed by about 3 ns.
 
-Records of other runs that decided something: 2026-12-24-signoff-first and 2026-12-24-signoff-final (the whole
-sign-off runs, with their failing classes, fixes and figures), 2026-12-24-route-adjustment (the routing stage's reservation for pin access), 2026-12-23-sizing (the ``NUM_CORR`` setting), 2026-12-24-mutants (the
+Records of other runs that decided something: 2026-12-24-signoff-first, 2026-12-24-signoff-final and
+2026-12-24-signoff-closure (the whole sign-off runs, with their failing classes, fixes and figures),
+2026-12-24-groute-causes (the global-route overflow, its causes and the three attempts), 2026-12-24-floorplan-script
+(the floorplan script on the frozen outline), 2026-12-24-redundant-logic (the RTL review after the mutant check), 2026-12-24-route-adjustment (the routing stage's reservation for pin access), 2026-12-23-sizing (the ``NUM_CORR`` setting), 2026-12-24-mutants (the
 mutation check and the tests that answered its survivors), 2026-12-24-xcheck-fault (the four-state check seen to
 fail) and 2026-12-24-equivalence (the proof of the placed netlist, seen to fail on a changed gate).

@@ -10,42 +10,47 @@ integration.
 
 ![routed layout](doc/layout.png)
 
-The block is routed to a GDS and **signed off**: the whole `signoff run signoff/srch.toml`, in both modes at three
-corners, ends in `SIGNOFF PASS` (run 2026-12-24-signoff-final), and every check of the project's own passes on the
-same layout. One item of the project's own stays open (below).
+The block is routed to a GDS and **signed off** in all three modes: the whole `signoff run signoff/srch.toml`, in
+`func`, `shift` and `capture` at three corners, ends in `SIGNOFF PASS` (run 2026-12-24-signoff-closure, commit
+70f1612), and every check of the project's own passes on the same layout in CI. One item of the project's own stays
+open (below). The clean-clone `make signoff` and release 1.0 have not been run on this layout.
 
 ## Targets and measured figures
 
-Each figure names the run that made it. Sign-off figures come from run 2026-12-24-signoff-final
-(`signoff run signoff/srch.toml --record` on the layout of commit e77f6ad), whose record is
-`runs/signoff.csv`; `runs/README.rst` holds the table of layout runs.
+Each figure names the run that made it. Sign-off figures come from run 2026-12-24-signoff-closure
+(`signoff run signoff/srch.toml --record` on the layout of commit 70f1612, final.def md5 ac125e4e), whose record is
+`runs/signoff.csv`. The project's own figures come from `make ci` in a clean clone of the same commit, which built
+the same layout. `runs/README.rst` holds the table of layout runs.
 
 | target | measured | run |
 |---|---|---|
-| about 82,000 cells | 83,921 cells after synthesis at `NUM_CORR` = 112 | 2026-12-24-signoff-final |
-| outline near 1.6:1 at 55% starting utilization | 2987.24 x 1841.44 um die (5.50 mm2), 1.62:1, 55.0% starting utilization, 78% after routing with macros | `make floorplan-check` at commit e77f6ad, 2026-12-24-signoff-final |
-| setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, both modes | +0.337 ns worst setup slack over both modes and three corners | 2026-12-24-signoff-final |
-| hold at ss and ff, 50 ps | +0.085 ns worst hold slack (ff_n40C_1v95) | 2026-12-24-signoff-final |
-| port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions and clocks pass | 2026-12-24-signoff-final |
-| skew 0.6 ns in any domain | 0.300 ns (core_clk, ss); lanes and hclk 0.063 ns or less | `make clock-report` at commit e77f6ad |
-| insertion 4.5 ns on core_clk, 3.5 ns on the others | 3.151 ns core_clk, 2.259 ns lanes, 1.198 ns hclk (ss); scan_clk 4.043 ns over all roots | `make clock-report` at commit e77f6ad |
-| clock-tree slew within the constraints' 1.0 ns | 0.368 ns worst tree pin; 115 ps at clock pins (tt) in sign-off | `make clock-report` at commit e77f6ad |
-| Gray pointers: 6.0 ns data path, 1.0 ns arrival spread | 2.098 ns worst path, 0.629 ns worst spread (every corner passes) | `make gray-report` at commit e77f6ad |
-| chip in the capture SRAM within 6 core cycles of the last elastic-buffer read | 3 core edges, held by assertions in the RTL that every testbench run checks | bench, 2026-12-24-signoff-final |
-| static IR drop 3% per rail, 4 mW per SRAM | 1.97% VGND, 1.66% VPWR, fed at both ends of each met5 strap; 214 mW | 2026-12-24-signoff-final |
-| lane test: five 256-chip captures bit-exact, two entries of margin | pass; link skew 7.88 words, deepest fill 9 of 32 | `lane` run, 2026-12-24-signoff-final |
-| search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-24-signoff-final |
-| routing on met1 to met5, no overflow before detailed routing | routing stage's global route 25 tracks over the adjusted capacity, one on each of 25 gcell edges, all with free tracks (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean | 2026-12-24-signoff-final, 2026-12-24-route-adjustment |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.5% of lines, 97.7% of branches; mutants 28 of 30 and 19 of 20 | 2026-12-24-signoff-final |
-| scan: 21 chains, each in one domain | all 21 flushed in the routed netlist against their stitched lengths | `make scan-shift` at commit e77f6ad |
+| about 82,000 cells | 84,085 cells after synthesis at `NUM_CORR` = 112 | 2026-12-24-signoff-closure |
+| outline near 1.6:1 at 55% starting utilization, die at most 5,501,000 um2 | 2987.24 x 1841.44 um die (5,500,823 um2), 1.62:1, 55.0% starting utilization | `make floorplan-check`, 2026-12-24-signoff-closure (goal die_area_um2) |
+| setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, every mode | +0.306 ns worst setup slack over func, shift and capture at three corners (func, ss_100C_1v60) | 2026-12-24-signoff-closure |
+| hold at ss and ff, 50 ps | +0.078 ns worst hold slack (ff_n40C_1v95, alike in all three modes) | 2026-12-24-signoff-closure |
+| scan_clk 40 ns, 1.2 ns setup and 0.05 ns hold uncertainty, in shift and capture | capture and shift pass at every corner; capture setup +15.606 ns (ss), hold +0.409 ns (ss), +0.174 ns (tt), +0.078 ns (ff) | 2026-12-24-signoff-closure |
+| port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions and clocks pass | 2026-12-24-signoff-closure |
+| skew 0.6 ns in any domain | 0.142 ns (core_clk, ss); lanes and hclk 0.036 ns or less | `make clock-report`, CI at commit 70f1612 |
+| insertion 4.5 ns on core_clk, 3.5 ns on the others | 2.999 ns core_clk, 2.262 ns lanes, 1.012 ns hclk (ss); scan_clk 4.253 ns over all roots | `make clock-report`, CI at commit 70f1612 |
+| clock-tree slew within the constraints' 1.0 ns | 0.364 ns worst tree pin | `make clock-report`, CI at commit 70f1612 |
+| Gray pointers: 6.0 ns data path, 1.0 ns arrival spread | 2.115 ns worst path, 0.729 ns worst spread (every corner passes) | `make gray-report`, CI at commit 70f1612 |
+| chip in the capture SRAM within 6 core cycles of the last elastic-buffer read | 3 core edges, held by assertions in the RTL that every testbench run checks | bench, 2026-12-24-signoff-closure |
+| static IR drop 3% per rail, 4 mW per SRAM | 1.90% VGND, 1.60% VPWR, fed at both ends of each met5 strap; 215.5 mW | 2026-12-24-signoff-closure |
+| lane test: five 256-chip captures bit-exact, two entries of margin | pass; link skew 7.88 words, deepest fill 9 of 32 | `lane` run, 2026-12-24-signoff-closure |
+| search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-24-signoff-closure |
+| routing on met1 to met5, no overflow before detailed routing | first placement's global route 0; routing stage's 1 track over the adjusted capacity on 1 gcell edge, with free tracks (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean | 2026-12-24-groute-causes, 2026-12-24-signoff-closure |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.5% of lines, 97.7% of branches; mutants 29 of 30 and 20 of 20 | 2026-12-24-signoff-closure |
+| scan: 21 chains, each in one domain | all 21 flushed in the routed netlist against their stitched lengths | `make scan-shift`, CI at commit 70f1612 |
 
 ## RTL freeze
 
-The RTL is frozen at commit becabfa, the last commit that changed `rtl/`. The whole sign-off runs called for no
-further RTL change: their findings were mended in the flow and in the sign-off configuration. The outline that
-55% starting utilization gave is a die of 2987.24 x 1841.44 um (5.501 mm2) around a core of 2967.00 x 1819.68 um
-(5.399 mm2), measured in run 2026-12-24-energy-channel and again by `make floorplan-check` on every later layout.
-A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit becabfa. One change followed, in commit 1b6492b: a review of the logic that the mutant
+check found without effect at the pins showed that the sequencer's wait for a window read and the clear of a
+correlator's running flag on load guarded cases that cannot occur, and that the sequencer reads only whether the
+report queue has room for two records. That logic came out (run 2026-12-24-redundant-logic). The outline that 55%
+starting utilization gave is a die of 2987.24 x 1841.44 um (5.501 mm2) around a core of 2967.00 x 1819.68 um
+(5.399 mm2), fixed in `flow/settings.tcl` and derived in the specification's floorplan section. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Building and testing
 
@@ -57,11 +62,12 @@ It runs `signoff run signoff/srch.toml --only lock,design,bench,coverage,mutants
 flow at full size from synthesis through detailed routing to the GDS. It then fails on a router DRC marker, an
 unrouted net, a wiring fault, an antenna fault, an unconnected supply pin or negative slack that `signoff/pending`
 does not list, proves the routed netlist equal to the RTL with `scan_en` and `test_mode` at 0, and runs the clock,
-Gray-pointer, scan-shift, scan-capture and PHY-view checks. It took 21 minutes in a clean clone at commit e77f6ad.
+Gray-pointer, scan-shift and PHY-view checks. It took 23 minutes in a clean clone with an empty HOME at commit
+70f1612, run beside a whole sign-off run.
 
 `make signoff` rebuilds from a clean checkout to the GDS, runs the whole `signoff run signoff/srch.toml`, and
 then every check of the project's own; any failure fails it. In a clean clone of commit 46b9494 it passed in 36
-minutes (runs/2026-12-24-signoff-final.rst). `make` alone rebuilds every result from the committed
+minutes (runs/2026-12-24-signoff-final.rst). It has not been run in a clean clone of the present layout. `make` alone rebuilds every result from the committed
 files into `build/`, and each stage is redone only when the content of its inputs changes.
 
 | target | what it builds or checks |
@@ -70,17 +76,17 @@ files into `build/`, and each stage is redone only when the content of its input
 | `make floorplan` | outline, macros, pins, taps, scan flops and power grid |
 | `make place` | placed design with 21 stitched scan chains and buffered ports, `build/srch/placed.def` |
 | `make groute` | global route of the first placement and its overflow |
-| `make cts` | clock trees from each root mux, SRAM clock balance, test-clock balance and hold repair in both modes |
+| `make cts` | clock trees from each root mux, SRAM clock balance, test-clock balance and hold repair in all three modes |
 | `make route` | global route, repair, antenna repair and detailed routing on met1 to met5 |
 | `make final` | fill, routed checks and extraction: `build/srch/final.def`, `final.spef` |
 | `make gds` | `build/srch/final.gds`, merged with the cell and SRAM layouts |
-| `make views` | hand-off views in `build/srch/handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, PHY view |
+| `make views` | hand-off views in `build/srch/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF by corner, self-contained SDC by mode, PHY view, pin order |
+| `make lef-check` | the LEF abstract against the routed DEF: size, pins, pin order, supply straps, obstructions (`scripts/check_lef.py`) |
 | `make signoff` | the whole sign-off and the project's own checks |
 | `make route-check` | router DRC, wiring, unrouted nets, antennas and slack against `signoff/pending` (`scripts/check_route.py`) |
 | `make clock-report` | insertion delay, skew and tree slew of every clock at each corner and mode (`scripts/clock_report.tcl`) |
 | `make gray-report` | path and arrival spread of every Gray-coded crossing at each corner (`scripts/gray_report.tcl`) |
 | `make scan-shift` | a flush of every scan chain of the routed netlist in the simulator (`scripts/scan_shift.sh`) |
-| `make capture-timing` | setup and hold in scan capture, which neither signed-off mode times (`scripts/capture_timing.tcl`) |
 | `make phy-view-check` | the link PHY's Liberty view against the lane budgets (`scripts/check_phy_view.tcl`) |
 | `make equivalence` | the routed netlist proved equal to the RTL with scan held off |
 | `make xcheck` | the four-state simulation: no control output unknown after reset |
@@ -113,28 +119,28 @@ there is no timing across levels to check and no script for it.
 
 Open, in `signoff/pending`:
 
-- `groute_overflow`: global routes overflow the adjusted capacity before detailed routing. The first placement's,
-  kept to the tracks, is 4 tracks over on 4 gcell edges (`make groute` at commit 162d056), and the routing stage's
-  is 25 tracks over, one on each of 25 gcell edges in the south band, every one with free tracks left (run
-  2026-12-24-route-adjustment). Detailed routing leaves no DRC marker. A smaller reservation for pin access
-  (met1 0.35, met2 0.25) left one edge and improved setup in a scratch run; it waits for the next layout change,
-  since it needs a new whole sign-off run.
+- `groute_overflow`: the routing stage's global route, after the trees and the repairs on global routes, is 1 track
+  over the adjusted capacity on 1 gcell edge, with free tracks left, where the dump buses of the western correlator
+  clusters cross the south band. Three attempts at its causes (the pin-access reservation, the placer's routability
+  target and port buffers above their pins) took the first placement's global route from 4 tracks to 0 and the
+  routing stage's from 25 to 1 (run 2026-12-24-groute-causes). Detailed routing leaves no DRC marker.
+
+Not yet done:
+
+- `make signoff` in a clean clone of the present layout, and release 1.0.
+- The LEF abstract check (`make lef-check`) fails on one VPWR met5 strap at y = 1337.9 um, which ends 16.2 um short
+  of the east core edge and has no feed point in the sign-off's power sources; it was read on the layout before the
+  last reroute and is not part of CI.
 
 Known weaknesses, none of them a failing check:
 
-- Three mutants survive (runs/2026-12-24-mutants.rst). A clock-gate enable stuck at 1 costs power only, and a probe
-  that sees it would have to sit inside the design, which the sign-off's bench rules refuse. The window-read
-  interlock of the sequencer and a correlator's running flag after load change nothing at the pins and look like
-  logic without a function; they are left for the next review of the RTL.
-- The RTL holds one register bit that nothing reads, `rq_space[0]` (the sequencer only compares the queue space
-  with 2), which synthesis removes.
+- One mutant survives (runs/2026-12-24-redundant-logic.rst): a clock-gate enable stuck at 1 costs power only, and a
+  probe that sees it would have to sit inside the design, which the sign-off's bench rules refuse.
 - The SRAMs have typical timing views only, so every figure that rests on SRAM timing is an estimate, and the DRC
   deck treats them as black boxes. Density was not checked.
-- Sign-off searched crossings in `func` only. Scan shift is checked by the flush of every chain in zero-delay
-  simulation and by shift-mode timing; capture by the scan-capture report. The equivalence proof holds scan off.
+- Sign-off searched crossings in `func` and `capture`, not in `shift`. Scan shift is also checked by the flush of
+  every chain in zero-delay simulation. The equivalence proof holds scan off.
 - The code-group allocation is the project's own comma-free code, not the table of 3GPP TS 25.213; a live network
   needs the standard's table in its place (see the specification).
-- The hand-off timing models share one extracted RC set across their three corners, and there is no model of the
-  shift mode.
 - `make signoff` and the whole sign-off take about 40 minutes and 10 GB; CI leaves the whole run out and runs the
-  flow, its checks and the sign-off's function checks in about 21 minutes.
+  flow, its checks and the sign-off's function checks in about 23 minutes.
