@@ -1354,7 +1354,9 @@ Measured figures
 ================
 
 Every figure below names the run that produced it. Sign-off figures come from
-the whole sign-off run 2026-12-24-signoff-final on the routed layout; the
+the whole sign-off run 2026-12-24-signoff-closure on the routed layout of
+commit 70f1612, and the project's own figures from ``make ci`` in a clean
+clone of that commit; the
 earlier figures of the first placement are kept in the run records.
 
 .. list-table::
@@ -1371,86 +1373,82 @@ earlier figures of the first placement are kept in the run records.
      - 2026-12-23-baseline-112
    * - cells after synthesis
      - about 82,000
-     - 83,921 at ``NUM_CORR`` = 112 (sign-off's count)
-     - 2026-12-24-signoff-final
+     - 84,085 at ``NUM_CORR`` = 112 (sign-off's count)
+     - 2026-12-24-signoff-closure
    * - search cycles of the workload
      - at most 494,592
      - 383,842 at ``NUM_CORR`` = 112, 22% to spare
-     - 2026-12-24-signoff-final (workload run)
+     - 2026-12-24-signoff-closure (workload run)
    * - search cycles of the workload at ``NUM_CORR`` = 128
      - at most 494,592
      - 314,474
      - the workload run of the testbench on the RTL of commit 8cbdeea
    * - die
-     - near 1.6:1
-     - 2987.24 x 1841.44 um (5.50 mm2), 1.62:1
-     - 2026-12-24-signoff-final
+     - near 1.6:1, at most 5,501,000 um2
+     - 2987.24 x 1841.44 um (5,500,823 um2), 1.62:1
+     - 2026-12-24-signoff-closure
    * - core
      -
      - 2967.00 x 1819.68 um (5.40 mm2)
-     - 2026-12-24-signoff-final
+     - 2026-12-24-signoff-closure
    * - starting utilization
      - 55% outside the macros and halos
      - 55.0% of 1,535,441 um2
-     - ``make floorplan-check`` at commit e77f6ad
-   * - utilization after routing, macros included
-     -
-     - 78%
-     - the finishing stage at commit e77f6ad
+     - ``make floorplan-check`` at commit 70f1612
    * - worst setup slack
-     - 0 or more, both modes, three corners
-     - +0.337 ns
-     - 2026-12-24-signoff-final
+     - 0 or more, func, shift and capture, three corners
+     - +0.306 ns (func, ss_100C_1v60)
+     - 2026-12-24-signoff-closure
    * - worst hold slack
      - 0 or more
-     - +0.085 ns
-     - 2026-12-24-signoff-final
+     - +0.078 ns (ff_n40C_1v95, every mode); capture +0.409 ns at ss
+     - 2026-12-24-signoff-closure
    * - clock skew
      - at most 0.6 ns in any domain
-     - 0.300 ns (core_clk, ss_100C_1v60)
-     - ``make clock-report`` at commit e77f6ad
+     - 0.142 ns (core_clk, ss_100C_1v60)
+     - ``make clock-report`` at commit 70f1612
    * - clock insertion delay
      - 4.5 ns core_clk, 3.5 ns the others
-     - 3.151 ns core_clk, 2.259 ns lanes, 1.198 ns hclk (ss_100C_1v60);
-       4.043 ns scan_clk over every root
-     - ``make clock-report`` at commit e77f6ad
+     - 2.999 ns core_clk, 2.262 ns lanes, 1.012 ns hclk (ss_100C_1v60);
+       4.253 ns scan_clk over every root
+     - ``make clock-report`` at commit 70f1612
    * - Gray-coded crossings
      - 6.0 ns path, 1.0 ns arrival spread
-     - 2.098 ns and 0.629 ns, the worst at any corner
-     - ``make gray-report`` at commit e77f6ad
+     - 2.115 ns and 0.729 ns, the worst at any corner
+     - ``make gray-report`` at commit 70f1612
    * - static IR drop
      - 3% per rail
-     - 1.97% VGND, 1.66% VPWR, fed at both ends of each met5 strap
-     - 2026-12-24-signoff-final
+     - 1.90% VGND, 1.60% VPWR, fed at both ends of each met5 strap
+     - 2026-12-24-signoff-closure
    * - power of the workload
      -
-     - 214 mW at tt_025C_1v80, 4 mW counted for each SRAM
-     - 2026-12-24-signoff-final
+     - 215.5 mW at tt_025C_1v80, 4 mW counted for each SRAM
+     - 2026-12-24-signoff-closure
    * - router DRC markers, antenna faults
      - none
      - none; KLayout DRC and LVS clean
-     - 2026-12-24-signoff-final
+     - 2026-12-24-signoff-closure
    * - global-route overflow of the first placement, kept to the tracks
      - none
-     - 4 tracks, one on each of 4 gcell edges
-     - ``make groute`` at commit 162d056
+     - none
+     - ``make groute`` at commit 70f1612
    * - global-route overflow of the routing stage
      - none
-     - 25 tracks over the adjusted capacity, one on each of 25 gcell
-       edges, all with free tracks; detailed routing then clean
-     - 2026-12-24-route-adjustment
+     - 1 track over the adjusted capacity on 1 gcell edge, with free
+       tracks; detailed routing then clean
+     - 2026-12-24-groute-causes
    * - mutants over all modules
      - 26 of 30 caught or proved
-     - 28 of 30
-     - 2026-12-24-signoff-final
+     - 29 of 30
+     - 2026-12-24-signoff-closure
    * - mutants in control logic
      - 14 of 20 caught or proved
-     - 19 of 20
-     - 2026-12-24-signoff-final
+     - 20 of 20
+     - 2026-12-24-signoff-closure
    * - line and branch coverage
      - 90%
      - 98.5% of lines, 97.7% of branches
-     - 2026-12-24-signoff-final
+     - 2026-12-24-signoff-closure
 
 ``NUM_CORR`` was set to 112 after the first synthesis. At 128 the block came
 out 14% above the planned 82,000 cells, 112 came nearest to it, and 96
