@@ -195,122 +195,122 @@ layout or its inputs change. Every file below came from one run.
      - all
      - all
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch.lef``
      - all
      - all
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch.v``
      - all
      - all
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_ss_100C_1v60.spef``
      - all
      - ss_100C_1v60
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_tt_025C_1v80.spef``
      - all
      - tt_025C_1v80
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_ff_n40C_1v95.spef``
      - all
      - ff_n40C_1v95
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_func.sdc``
      - func
      - all
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_shift.sdc``
      - shift
      - all
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_capture.sdc``
      - capture
      - all
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_func_ss_100C_1v60.lib``
      - func
      - ss_100C_1v60
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_func_tt_025C_1v80.lib``
      - func
      - tt_025C_1v80
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_func_ff_n40C_1v95.lib``
      - func
      - ff_n40C_1v95
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_shift_ss_100C_1v60.lib``
      - shift
      - ss_100C_1v60
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_shift_tt_025C_1v80.lib``
      - shift
      - tt_025C_1v80
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_shift_ff_n40C_1v95.lib``
      - shift
      - ff_n40C_1v95
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_capture_ss_100C_1v60.lib``
      - capture
      - ss_100C_1v60
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_capture_tt_025C_1v80.lib``
      - capture
      - tt_025C_1v80
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``srch_capture_ff_n40C_1v95.lib``
      - capture
      - ff_n40C_1v95
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``link_phy.lib``
      - func
      - all
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
    * - ``pins.txt``
      - all
      - all
      - ``views``
-     - RUN_NAME
-     - COMMIT
+     - ``make views``
+     - 70f1612
 
 The GDS is the merged layout with the cell and SRAM layouts. The netlist is
 the routed one without taps, fill and antenna diodes. ``link_phy.lib`` is a
@@ -353,38 +353,38 @@ The port budgets assume these mean clock arrivals at the registers, in ns.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 3.166
-     - 1.744
-     - 1.175
+     - 3.030
+     - 1.647
+     - 1.103
    * - ``lane0_clk``
-     - 2.360
-     - 1.311
-     - 0.888
+     - 1.796
+     - 1.002
+     - 0.685
    * - ``lane1_clk``
-     - 2.304
-     - 1.255
-     - 0.844
+     - 2.329
+     - 1.287
+     - 0.864
    * - ``lane2_clk``
-     - 2.075
-     - 1.169
-     - 0.796
+     - 2.222
+     - 1.207
+     - 0.806
    * - ``lane3_clk``
-     - 2.000
-     - 1.112
-     - 0.758
+     - 2.022
+     - 1.095
+     - 0.735
    * - ``hclk``
-     - 1.211
-     - 0.668
-     - 0.454
+     - 1.029
+     - 0.558
+     - 0.373
    * - ``scan_clk``
-     - 4.092
-     - 2.247
-     - 1.494
+     - 4.226
+     - 2.294
+     - 1.506
 
 ``make views`` reads each written file back in a fresh timing session beside
 the committed constraints of its mode, with the same three corners loaded.
 It fails unless the worst setup and hold slack agree at every corner and the
-written file reads without a warning. In the run above they agreed to the
+written file reads without a warning. In ``make views`` at commit 70f1612 they agreed to the
 printed 0.1 ps in all three modes.
 
 .. list-table:: Worst slack of the written constraints, in ns
@@ -395,20 +395,22 @@ printed 0.1 ps in all three modes.
      - setup at ss_100C_1v60
      - hold at ff_n40C_1v95
    * - func
-     - 0.4357
-     - 0.1150
+     - 0.4469
+     - 0.0979
    * - shift
-     - 15.1793
-     - 0.0872
+     - 15.6093
+     - 0.0867
    * - capture
-     - 15.1793
-     - 0.0872
+     - 15.6093
+     - 0.0867
 
 Read one corner at a time, as the sign-off reads them, the committed
-constraints choose the register nearest the mean at that corner alone. Setup
-at ss_100C_1v60 and hold at ff_n40C_1v95 still agreed in every mode, while
-hold at ss_100C_1v60 in shift and capture came out 1.6 ps higher and setup at
-ff_n40C_1v95 in func 1.2 ps higher than with the written files.
+constraints choose the register nearest the mean at that corner alone, so
+their slack can differ from the written files' by a few ps at the corners
+that do not bind. On the layout before the last reroute, hold at
+ss_100C_1v60 in shift and capture came out 1.6 ps higher and setup at
+ff_n40C_1v95 in func 1.2 ps higher; this was not repeated on the present
+layout.
 
 Timing models
 -------------
@@ -442,7 +444,7 @@ antenna figures, the well layers, whether another net's metal lies within the
 opened pitch around a pin, or the GDS. The abstract was not tried in a
 placement at the chip level.
 
-On the run above the check fails on one VPWR strap. It runs on met5 at
+On the layout of commit 70f1612 the check fails on one VPWR strap. It runs on met5 at
 y = 1337.9 um from the west core edge to x = 2960.92 um, 16.2 um short of
 the east core edge, and the chip grid's join points leave it out at both
 ends. Everything else matched.
@@ -455,10 +457,10 @@ straps, and the met5 straps cross the macros to reach their met4 rings. The
 chip grid connects to the block's met5 straps. The block's own static
 IR-drop budget is 3% per rail, with 4 mW counted for each of the 12 SRAMs
 (48 mW in all). The drops of the chip grid and of the block add, so the chip's
-analysis must leave room for the block's 3%. The workload draws 214 mW at tt_025C_1v80, SRAMs included,
+analysis must leave room for the block's 3%. The workload draws 215.5 mW at tt_025C_1v80, SRAMs included,
 and with each rail fed at both ends of its met5 straps, where the chip grid
-joins them, the static drop is 1.97% on VGND and 1.66% on VPWR (run
-2026-12-24-signoff-final). A chip grid that joins the straps along their
+joins them, the static drop is 1.90% on VGND and 1.60% on VPWR (run
+2026-12-24-signoff-closure). A chip grid that joins the straps along their
 length leaves less.
 
 Scan
