@@ -129,8 +129,9 @@ Not yet done:
 
 - `make signoff` in a clean clone of the present layout, and release 1.0.
 - The LEF abstract check (`make lef-check`) fails on one VPWR met5 strap at y = 1337.9 um, which ends 16.2 um short
-  of the east core edge and has no feed point in the sign-off's power sources; it was read on the layout before the
-  last reroute and is not part of CI.
+  of the east core edge and has no feed point in the sign-off's power sources (`make views` and `make lef-check` on
+  the layout of commit 70f1612). The other hand-off views are written and their constraints match the committed
+  ones' slack (doc/integration.rst). Neither target is part of CI or `make signoff`.
 
 Known weaknesses, none of them a failing check:
 
