@@ -59,11 +59,31 @@ same final.def and passed in 23 minutes: core_clk skew 0.142 ns and insertion 2.
 pointers within 2.115 ns of path and 0.729 ns of spread at every corner, all 21 scan chains flushed, the four-state
 check, the floorplan check, the PHY-view check, the route check and the equivalence proof of the routed netlist.
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` in a clean clone of commit b7555a7 (this layout with runs/signoff.csv recorded), with an empty
+HOME, rebuilt the design from the RTL to the GDS (the same final.def, md5 ac125e4e...), ran the whole sign-off and
+then every check of the project's own, and ended with exit 0 after 37 minutes:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS srch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   check_route: no router DRC marker, wiring fault, unrouted net or antenna fault; func_ss_100C_1v60 setup +0.612 ...
+   clock_report: every clock within core_clk 4.5 scan_clk 4.5 * 3.5 ns of insertion, 0.6 ns of skew and 1.0 ns of slew
+   gray_report: every Gray pointer within 6.0 ns of path and 1.0 ns of spread at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+   scan_shift: PASS (21 chains)
+   XCHECK PASS: 5376 cycles, no unknown control output
+   floorplan: 8 passed, 0 failed
+   check_phy_view: PASS 20 pins of 4 lanes match the budgets of constraints/func.sdc
+
+The clone had no lock to compare, so lock was not applicable there; the run in the working checkout passed it.
+
 Not checked
 -----------
 
-``make signoff`` was not run in a clean clone of this commit, so the clean-clone rebuild rests on CI's build of the
-same final.def. The DRC deck treats the SRAMs as black boxes and did not check density. The SRAMs have typical
+The DRC deck treats the SRAMs as black boxes and did not check density. The SRAMs have typical
 timing views only, so paths through them are estimates. Power and IR drop count each SRAM as Liberty and the 4 mW
 allowance give it, from an activity without cell delays. The rtl check rests 92 of 62,844 compare points on 20,000
 random cycles, and compares only with scan_en at 0. Crossings were searched in ``func`` and ``capture``; the shift

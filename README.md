@@ -13,7 +13,8 @@ integration.
 The block is routed to a GDS and **signed off** in all three modes: the whole `signoff run signoff/srch.toml`, in
 `func`, `shift` and `capture` at three corners, ends in `SIGNOFF PASS` (run 2026-12-24-signoff-closure, commit
 70f1612), and every check of the project's own passes on the same layout in CI. One item of the project's own stays
-open (below). The clean-clone `make signoff` and release 1.0 have not been run on this layout.
+open (below). `make signoff` in a clean clone of commit b7555a7 passed (exit 0, 37 minutes). Release 1.0 has not
+been run.
 
 ## Targets and measured figures
 
@@ -67,7 +68,8 @@ Gray-pointer, scan-shift and PHY-view checks. It took 23 minutes in a clean clon
 
 `make signoff` rebuilds from a clean checkout to the GDS, runs the whole `signoff run signoff/srch.toml`, and
 then every check of the project's own; any failure fails it. In a clean clone of commit 46b9494 it passed in 36
-minutes (runs/2026-12-24-signoff-final.rst). It has not been run in a clean clone of the present layout. `make` alone rebuilds every result from the committed
+minutes (runs/2026-12-24-signoff-final.rst), and in a clean clone of commit b7555a7, with an empty HOME, in 37 minutes
+(runs/2026-12-24-signoff-closure.rst). `make` alone rebuilds every result from the committed
 files into `build/`, and each stage is redone only when the content of its inputs changes.
 
 | target | what it builds or checks |
@@ -127,7 +129,7 @@ Open, in `signoff/pending`:
 
 Not yet done:
 
-- `make signoff` in a clean clone of the present layout, and release 1.0.
+- Release 1.0 (a release run and section).
 - The LEF abstract check (`make lef-check`) fails on one VPWR met5 strap at y = 1337.9 um, which ends 16.2 um short
   of the east core edge and has no feed point in the sign-off's power sources (`make views` and `make lef-check` on
   the layout of commit 70f1612). The other hand-off views are written and their constraints match the committed
