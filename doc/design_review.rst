@@ -2,20 +2,23 @@
 Tektite-SRCH design review
 ============================
 
-The architecture was reviewed against the requirements before design work
-began, by working concrete cases through it and recomputing its budgets.
-Each finding below gives the failing case, its severity, the fix now in the
-specification (or the reason for none) and the test or run that covers it.
-No requirement was eased. Testbench runs are named as in the testbench. The
-eleven sign-off runs are ``lane``, ``workload``, ``resets``,
-``random_start``, ``errors``, ``slot_timing``, ``cpich_phase``,
-``frame_boundary``, ``full_scale``, ``cell_replace`` and ``test_mode``. A
-further run, ``code_group`` (15 gaps), passes but stays out of the sign-off
-list for its length. The flow checks are the floorplan check in CI, the
-global route of the first placement in CI, ``signoff run --early`` in CI,
-``signoff run`` timing in ``shift`` and ``capture``. CI
-also runs a four-state simulation from power-up, which fails if
-``report_valid``, ``hreadyout`` or ``hresp`` is unknown after the resets.
+Tektite-SRCH (block ``srch``) is the compressed-mode interfrequency cell
+searcher of a WCDMA modem, specified in Tektite-SRCH specification. Its
+architecture was reviewed against the requirements before design work began,
+by working concrete cases through it and recomputing its budgets. Each
+finding below gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it. No requirement was eased.
+
+Testbench runs are named as in the testbench. The twelve sign-off runs are
+``lane``, ``workload``, ``resets``, ``random_start``, ``errors``,
+``slot_timing``, ``cpich_phase``, ``frame_boundary``, ``full_scale``,
+``cell_replace``, ``test_mode`` and ``search_reads``. A further run,
+``code_group`` (15 gaps), passes but stays out of the sign-off list for its
+length. The flow checks are the floorplan check, the global route of the
+first placement and ``signoff run --early``, all three in CI, and
+``signoff run`` timing in ``shift`` and ``capture``. CI also runs a four-state
+simulation from power-up, which fails if ``report_valid``, ``hreadyout`` or
+``hresp`` is unknown after the resets.
 
 First review
 ============
@@ -59,8 +62,9 @@ First review
      - serious
      - Each crossing is reset as one unit. A lane reset clears the core side
        and the deskew lock and ends the capture with an ERROR record. A core
-       reset clears every write side. A capture that gets no chip for 4,096
-       cycles is abandoned. The minimum reset length covers the round trip.
+       reset clears every write side. A capture that gets no chip within the
+       capture timeout is abandoned. The minimum reset length covers the
+       round trip.
      - ``resets`` (each lane reset alone in mid-capture, one held far
        beyond the capture timeout), ``random_start``, ``errors`` (a silent
        link times the capture out)
@@ -110,7 +114,7 @@ First review
    * - R8
      - The schedule left out the code-phase stepper. At one step a cycle a
        cell needed about 23,000 cycles, about 740,000 for 32 cells, against
-       494,592. At ``NUM_CORR`` = 80 the schedule left 2,722 cycles, fewer
+       the cycle budget. At ``NUM_CORR`` = 80 the schedule left 2,722 cycles, fewer
        than stepping the 8 candidate codes takes.
      - serious
      - The stepper applies 256 steps a cycle, then single steps, and works
@@ -132,8 +136,9 @@ First review
      - A 16-bit accumulator that added ``I + Q`` with both at -8 reached
        32,768 and wrapped.
      - minor
-     - The fix of R1 adds one operand of at most 8 a chip, at most 16,384
-       over 2,048 chips.
+     - The fix of R1 adds one operand of at most 8 in magnitude a chip, so
+       the accumulators cannot wrap (see Correlator arithmetic in the
+       specification).
      - ``full_scale``
    * - R11
      - As the write side counts it, a 16-entry elastic buffer filled to
@@ -143,19 +148,19 @@ First review
      - The buffer has 32 entries.
      - ``lane`` (high-water mark of each lane against the margin)
 
-Checked and found sound in the same review: the clock periods and
-uncertainties, the macro area of 3.13 mm2 and the outline of about 5.5 mm2,
-the 242 pins of the south edge, the falling-edge SRAM read into a register
-beside each macro, the capture capacity, the dump drain rate against the pass
-length, the gap arithmetic and the functional port budgets. The accumulate
-loop fits the period only with a carry-lookahead adder, since a 16-bit ripple
-adder takes about 11.5 ns at ss_100C_1v60.
+The same review checked the clock periods and uncertainties, the macro area
+and the outline, the pins of the south edge, the falling-edge SRAM read into
+a register beside each macro, the capture capacity, the dump drain rate
+against the pass length, the gap arithmetic and the functional port budgets,
+and found them sound. The accumulate loop fits the period only with a
+carry-lookahead adder (see Correlator arithmetic in the specification).
 
 R6 rests on the floorplan check and on the routed layout, which detailed
-routing leaves without a DRC marker (run 2026-12-24-signoff-first), though the
-global route of the first placement, kept to the tracks, is still 4 tracks
-over. R7 rests on the constraints that ``--early`` checks and on sign-off
-timing of the routed layout in both modes at three corners.
+routing leaves without a DRC marker (run 2026-12-24-signoff-closure at commit
+70f1612). The global route of the routing stage still overflows, as listed
+under Measured figures in the specification. R7 rests on the constraints that
+``--early`` checks and on sign-off timing of the routed layout in every mode
+at three corners.
 
 Second review
 =============
@@ -166,13 +171,12 @@ All five of its cases are fixed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 7 27 8 26
+   :widths: 5 30 8 30 27
 
    * - id
      - failing case
      - severity
      - fix
-     - status
      - covered by
    * - S1
      - A reset from another domain changed running logic in mid-cycle. A
@@ -183,7 +187,6 @@ All five of its cases are fixed.
      - Held registers have no reset. Each foreign reset is synchronized on
        both edges and applied as a synchronous clear. Pointers and toggles
        take one synchronizer stage more, so the clear arrives first.
-     - fixed
      - ``resets``, ``random_start`` (resets at the minimum length, alone and
        together, in each cycle of a transfer between clocks)
    * - S2
@@ -195,7 +198,6 @@ All five of its cases are fixed.
        chips are numbered from it, with the frame timer choosing only the
        multiple. A capture starts at an ALN chip and is stamped by its chip
        number.
-     - fixed
      - ``lane`` (lane 2 is reset between captures and relocks 8 words
        later with a new skew, and the stamps, words and GAP records stay
        those of the model)
@@ -208,7 +210,6 @@ All five of its cases are fixed.
        through an hclk flop and a synchronizer, and the hclk side starts out
        taking the core as running, so the first address phase after
        ``hresetn`` alone is served with OKAY.
-     - fixed
      - ``resets`` (the first transfers after each reset, and ``hresetn``
        at each point of a transfer)
    * - S4
@@ -220,11 +221,12 @@ All five of its cases are fixed.
        ``scan_clk`` at every root), timed by ``signoff run`` at
        ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the tester budgets
        of shift. The test clock is balanced at each root, and the flow
-       repairs hold in all three modes at once. The pointer paths themselves
-       are held to 6.0 ns and 1.0 ns of spread by the Gray-pointer report.
-     - fixed
-     - ``signoff run`` timing in ``capture`` (run 2026-12-24-signoff-closure:
-       hold +0.078 ns at ff_n40C_1v95, setup +15.606 ns at ss_100C_1v60),
+       repairs hold in all three modes at once. The Gray-pointer report
+       holds the pointer paths to the bounds given under Crossings in the
+       specification.
+     - ``signoff run`` timing in ``capture`` (run 2026-12-24-signoff-closure
+       at commit 70f1612, hold +0.078 ns at ff_n40C_1v95 and setup
+       +15.606 ns at ss_100C_1v60),
        ``make gray-report``, ``test_mode`` (the test muxes and the reset
        bypass in function)
    * - S5
@@ -234,5 +236,4 @@ All five of its cases are fixed.
      - Cell-list writes are refused with ERROR while a capture or search
        runs, ``STATUS.busy`` shows when, and each accepted write clears the
        entry's paths and filter.
-     - fixed
      - ``errors`` (a list write while busy), ``cell_replace``

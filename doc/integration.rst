@@ -6,15 +6,15 @@ Tektite-SRCH (block ``srch``) is delivered as one hardened sky130hd macro
 with its SRAMs inside. It sits between the receive front end, which drives
 the four lane links and the gap strobes, and the modem fabric, which reads
 the report stream and drives the AHB-Lite port. Every signal port is
-registered next to its pin (the report outputs through one 2:1 select after
-their registers), so the block's boundary timing is set by its own registers
-and the budgets below. The ports, registers and reset behaviour are specified
-in the interface document (Tektite-SRCH interface).
+registered next to its pin, so the block's boundary timing is set by its own
+registers and the port budgets. The ports, port budgets, registers and reset
+behaviour are specified in Tektite-SRCH interface, which these notes call the
+interface, and the design in Tektite-SRCH specification.
 
 Pins
 ====
 
-All 242 pins are on the south edge of the macro. From west to east the groups
+All pins are on the south edge of the macro. From west to east the groups
 follow the pin order of the neighbouring blocks:
 
 1. lanes 0 to 3 (``laneN_clk``, ``laneN_rst_n``, ``laneN_data[3:0]``,
@@ -29,122 +29,42 @@ and each scan chain's ``scan_in`` and ``scan_out`` beside the group of its
 domain. The full pin sequence is written once, in the pin-order file of the
 constraints, from which the pin placement step places the pins and the LEF
 view takes its order. A change of neighbour order is made in that file alone.
-The outline is given in the specification (Measured figures).
+The outline is given under Die and core in the specification.
 
 Clocks
 ======
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 22 28
-
-   * - clock pin
-     - source
-     - frequency
-     - note
-   * - ``core_clk``
-     - modem PLL
-     - 107.52 MHz (28 x 3.84 Mcps)
-     - the frame timer counts 28 cycles a chip
-   * - ``lane0_clk`` to ``lane3_clk``
-     - link PHY, recovered per lane
-     - 7.68 MHz +/-50 ppm
-     - independent phases
-   * - ``hclk``
-     - fabric
-     - 61.44 MHz
-     -
-   * - ``scan_clk``
-     - tester
-     - 25 MHz
-     - shift and capture
-
 The functional clocks are asynchronous to each other, and the block needs no
 phase relation between them. Inside the macro each clock root passes a test
-mux and its own tree (insertion delay 4.5 ns on the core clock and 3.5 ns on
-the others, skew 0.6 ns). Port budgets count from the mean clock arrival at
-the port registers.
-
-.. list-table:: Port budgets
-   :header-rows: 1
-   :widths: 14 36 20 30
-
-   * - mode
-     - ports
-     - clock
-     - budget
-   * - functional
-     - ``lane*_data*``, ``lane*_ctl``
-     - own lane clock
-     - input 52 ns
-   * - functional
-     - ``gap_start``, ``gap_frame``
-     - ``core_clk``
-     - input 3.7 ns
-   * - functional
-     - ``report_*``
-     - ``core_clk``
-     - input and output 5.1 ns
-   * - functional
-     - AHB-Lite signals and ``hresetn``
-     - ``hclk``
-     - input and output 8.1 ns
-   * - functional
-     - ``scan_in[N]``, ``scan_out[N]``
-     - clock of chain N
-     - input and output 1 ns
-   * - shift and capture
-     - every port
-     - ``scan_clk``
-     - input and output 10 ns
-
-Every input is characterized as driven by ``sky130_fd_sc_hd__buf_2`` and
-every output into 10 fF. The scan data pins are idle in functional mode and
-carry a nominal budget there.
+mux and its own tree. The frequencies and the limits of the trees are given
+under Clocks in the specification, and the port budgets, which count from the
+mean clock arrival at the port registers, under Port timing in the interface.
 
 Resets
 ======
 
-Each domain has its own active-low reset, and each may be asserted
-asynchronously at any time and alone. Every reset must stay low for at least
-1,042 ns (8 periods of the slowest lane clock), long enough for the other
-domains to clear their side of each crossing.
+Each domain has its own active-low reset, which may be asserted at any time
+and alone. The minimum length and the effect of each reset at the ports are
+given under Resets in the interface.
 
-* ``core_rst_n`` and ``laneN_rst_n`` may be released at any time. The block
-  synchronizes their release.
-* ``hresetn`` must be released synchronously to ``hclk``. It drives the AHB
-  flops directly, and its recovery and removal are timed from the pin within
-  the 8.1 ns AHB input budget. The first address phase after release is
-  captured and served normally. If the core is held in reset at that time,
-  the port sees it two ``hclk`` edges after release and ends the transfer
-  then in flight with ERROR. A fabric that can release ``hresetn`` while the
-  core is still in reset retries on ERROR.
-* After ``core_rst_n`` rises, AHB transfers get ERROR for 2 to 3 more
-  ``hclk`` cycles.
-* In ``test_mode`` the block's reset synchronizers are bypassed, and the
-  tester drives every reset directly.
+``hresetn`` must be released synchronously to ``hclk``, and the port serves
+the first address phase after its release. If the core is held in reset at
+that time, the transfer then in flight ends with ERROR. A fabric that can
+release ``hresetn`` while the core is still in reset therefore retries on
+ERROR.
 
 SRAM contents survive every reset and are undefined after power-up. After
-power-up and after every core reset the host must write all 32 ``CELL``
-entries (``valid`` 0 for unused ones) before the next search with path search
-enabled. After power-up it should also write ``CTRL`` with ``restart`` set.
+power-up and after every core reset the host writes the whole cell list, as
+given under ``CELL`` in the interface. After power-up it should also write
+``CTRL`` with ``restart`` set.
 
 Link PHY
 ========
 
-The link PHY is outside the block. At the block pins it must provide:
-
-* one 4-bit word and ``laneN_ctl`` per lane clock, with lane 0 chain 0 I,
-  lane 1 chain 0 Q, lane 2 chain 1 I and lane 3 chain 1 Q, two words per chip
-  on every lane, the early half-chip sample first
-* ALN on all four lanes right before the early sample of every chip whose
-  serving-frame chip number is a multiple of 512
-* SKP on each lane at least once every 1,024 words, anywhere between words
-* at most 8 words of skew between lanes
-* no reserved control codes (2 to 15), since the block counts them as errors
-* data valid at most 52 ns after its lane clock at the block pins
-* a link delay between 0 and 511 chips from a chip's serving time, as
-  ``gap_frame`` sets it, to its arrival in the block
+The link PHY is outside the block. It must keep to the link rules under Lane
+link in the interface and to the lane budget under Port timing there. It
+should send no reserved control codes, since the block counts them as
+errors.
 
 The testbench holds a behavioural model of the PHY (independent lane phases
 at +/-50 ppm, up to 8 words of skew, SKP and ALN placement). The Liberty view
@@ -153,171 +73,89 @@ clock pin per lane. Each word and control pin changes from 3.5 ns to 52.0 ns
 after the rising edge at that pin, and the lane resets have no arc. The
 block's constraints count the same budget, 0.0 ns to 52.0 ns, from the lane
 clock at its registers, which lags the PHY's clock pin by the lane-clock
-insertion delay (at most 3.5 ns, 2.57 ns measured at ss_100C_1v60). The
-PHY's 3.5 ns of hold therefore covers any layout within the insertion limit.
-``make phy-view-check`` compares the view with the lane budgets of the
-functional constraints and fails on any difference.
+insertion delay of at most 3.5 ns. The PHY's 3.5 ns of hold therefore covers
+any layout within the insertion limit. ``make phy-view-check`` compares the
+view with the lane budgets of the functional constraints and fails on any
+difference.
 
 Gap strobes
 ===========
 
-``gap_frame`` is a one-cycle pulse on chip 0 of each serving frame. The block
-must see one before its first capture, and a strobe each frame keeps the
-frame timer aligned.
-
-``gap_start`` is a one-cycle pulse per transmission gap. It should reach the
-pin at least one chip (28 core cycles) before the ALN chip at which the
-capture is to start, and no earlier than needed. The capture starts at the
-first ALN chip after the strobe, and every chip of waiting comes out of the
-search time before the next gap. At the shortest gap spacing of 8 slots the
-search has 494,592 core cycles after the capture when the strobe comes just
-ahead of the ALN chip. A strobe that arrives while a capture or search runs
-is reported as an overrun and that gap is not captured.
+``gap_frame`` is needed once before the first capture and then in every
+frame. ``gap_start`` should reach the pin at least one chip before the ALN
+chip at which the capture is to start, and no earlier than needed, because
+every chip of waiting comes out of the search time before the next gap (see
+Gap strobes in the interface and Cycle budget in the specification). A strobe
+that arrives while a capture or search runs is reported as an overrun, and
+that gap is not captured.
 
 Hand-off views
 ==============
 
 ``make views`` writes the hand-off views of the routed layout into
 ``build/srch/handoff``, and rebuilds each from the routed database when the
-layout or its inputs change. Every file below came from one run.
+layout or its inputs change. Every file below came from one run of
+``make views`` at commit 70f1612.
 
 .. list-table:: Hand-off files
    :header-rows: 1
-   :widths: 31 9 15 11 22 12
+   :widths: 30 10 18 42
 
    * - file
      - mode
      - corner
-     - make target
-     - run
-     - commit
+     - contents
    * - ``srch.gds``
      - all
      - all
-     - ``views``
-     - ``make views``
-     - 70f1612
+     - layout with the cell and SRAM layouts merged
    * - ``srch.lef``
      - all
      - all
-     - ``views``
-     - ``make views``
-     - 70f1612
+     - abstract (see Abstract)
    * - ``srch.v``
      - all
      - all
-     - ``views``
-     - ``make views``
-     - 70f1612
+     - routed netlist without taps, fill and antenna diodes
    * - ``srch_ss_100C_1v60.spef``
      - all
      - ss_100C_1v60
-     - ``views``
-     - ``make views``
-     - 70f1612
+     - parasitics (see Parasitics)
    * - ``srch_tt_025C_1v80.spef``
      - all
      - tt_025C_1v80
-     - ``views``
-     - ``make views``
-     - 70f1612
+     - parasitics
    * - ``srch_ff_n40C_1v95.spef``
      - all
      - ff_n40C_1v95
-     - ``views``
-     - ``make views``
-     - 70f1612
+     - parasitics
    * - ``srch_func.sdc``
      - func
      - all
-     - ``views``
-     - ``make views``
-     - 70f1612
+     - constraints (see Constraints)
    * - ``srch_shift.sdc``
      - shift
      - all
-     - ``views``
-     - ``make views``
-     - 70f1612
+     - constraints
    * - ``srch_capture.sdc``
      - capture
      - all
-     - ``views``
-     - ``make views``
-     - 70f1612
-   * - ``srch_func_ss_100C_1v60.lib``
-     - func
-     - ss_100C_1v60
-     - ``views``
-     - ``make views``
-     - 70f1612
-   * - ``srch_func_tt_025C_1v80.lib``
-     - func
-     - tt_025C_1v80
-     - ``views``
-     - ``make views``
-     - 70f1612
-   * - ``srch_func_ff_n40C_1v95.lib``
-     - func
-     - ff_n40C_1v95
-     - ``views``
-     - ``make views``
-     - 70f1612
-   * - ``srch_shift_ss_100C_1v60.lib``
-     - shift
-     - ss_100C_1v60
-     - ``views``
-     - ``make views``
-     - 70f1612
-   * - ``srch_shift_tt_025C_1v80.lib``
-     - shift
-     - tt_025C_1v80
-     - ``views``
-     - ``make views``
-     - 70f1612
-   * - ``srch_shift_ff_n40C_1v95.lib``
-     - shift
-     - ff_n40C_1v95
-     - ``views``
-     - ``make views``
-     - 70f1612
-   * - ``srch_capture_ss_100C_1v60.lib``
-     - capture
-     - ss_100C_1v60
-     - ``views``
-     - ``make views``
-     - 70f1612
-   * - ``srch_capture_tt_025C_1v80.lib``
-     - capture
-     - tt_025C_1v80
-     - ``views``
-     - ``make views``
-     - 70f1612
-   * - ``srch_capture_ff_n40C_1v95.lib``
-     - capture
-     - ff_n40C_1v95
-     - ``views``
-     - ``make views``
-     - 70f1612
+     - constraints
+   * - ``srch_MODE_CORNER.lib``
+     - each
+     - each
+     - timing models, nine in all (see Timing models)
    * - ``link_phy.lib``
      - func
      - all
-     - ``views``
-     - ``make views``
-     - 70f1612
+     - copy of the PHY view (see Link PHY)
    * - ``pins.txt``
      - all
      - all
-     - ``views``
-     - ``make views``
-     - 70f1612
+     - copy of the pin-order file
 
-The GDS is the merged layout with the cell and SRAM layouts. The netlist is
-the routed one without taps, fill and antenna diodes. ``link_phy.lib`` is a
-copy of the PHY view described under Link PHY, and ``pins.txt`` a copy of the
-pin-order file. The routed database itself is not handed off. A
-``README.rst`` beside the files repeats the notes of this section for the
-integrator.
+The routed database itself is not handed off. A ``README.rst`` beside the
+files repeats the notes of this section for the integrator.
 
 Parasitics
 ----------
@@ -332,8 +170,8 @@ Constraints
 -----------
 
 The SDC files are plain SDC. They source no file and call no procedure of
-the sign-off, and read with the Liberty views, the routed netlist and the
-SPEF of a corner alone. Each is written from the routed netlist with the
+the sign-off, and they can be read with the Liberty views, the routed netlist
+and the SPEF of a corner alone. Each is written from the routed netlist with the
 three corners' parasitics loaded and the clocks propagated, one session a
 mode. The written file keeps every port budget against a reference pin, the
 clock pin of the register whose clock arrival is nearest the mean arrival of
@@ -341,8 +179,9 @@ its clock at all three corners. The budgets then follow the tree at any
 corner in one file, which a mean arrival written in as a number would not.
 Read them with the clocks propagated.
 
-The port budgets assume these mean clock arrivals at the registers, in ns.
-``scan_clk`` has the same tree in shift and capture.
+The port budgets assume the mean clock arrivals at the registers below, in
+ns, from ``make views`` on the layout of commit 70f1612. ``scan_clk`` has the
+same tree in shift and capture.
 
 .. list-table:: Mean clock arrival
    :header-rows: 1
@@ -384,8 +223,8 @@ The port budgets assume these mean clock arrivals at the registers, in ns.
 ``make views`` reads each written file back in a fresh timing session beside
 the committed constraints of its mode, with the same three corners loaded.
 It fails unless the worst setup and hold slack agree at every corner and the
-written file reads without a warning. In ``make views`` at commit 70f1612 they agreed to the
-printed 0.1 ps in all three modes.
+written file reads without a warning. In ``make views`` at commit 70f1612
+they agreed to the printed 0.1 ps in all three modes.
 
 .. list-table:: Worst slack of the written constraints, in ns
    :header-rows: 1
@@ -405,12 +244,12 @@ printed 0.1 ps in all three modes.
      - 0.0867
 
 Read one corner at a time, as the sign-off reads them, the committed
-constraints choose the register nearest the mean at that corner alone, so
-their slack can differ from the written files' by a few ps at the corners
+constraints choose the register nearest the mean at that corner alone. Their
+slack can therefore differ from the written files' by a few ps at the corners
 that do not bind. On the layout before the last reroute, hold at
 ss_100C_1v60 in shift and capture came out 1.6 ps higher and setup at
-ff_n40C_1v95 in func 1.2 ps higher; this was not repeated on the present
-layout.
+ff_n40C_1v95 in func 1.2 ps higher. This comparison was not repeated on the
+layout of commit 70f1612.
 
 Timing models
 -------------
@@ -444,53 +283,29 @@ antenna figures, the well layers, whether another net's metal lies within the
 opened pitch around a pin, or the GDS. The abstract was not tried in a
 placement at the chip level.
 
-On the layout of commit 70f1612 the check fails on one VPWR strap. It runs on met5 at
-y = 1337.9 um from the west core edge to x = 2960.92 um, 16.2 um short of
-the east core edge, and the chip grid's join points leave it out at both
-ends. Everything else matched.
+On the layout of commit 70f1612, ``make lef-check`` fails on one VPWR strap.
+The strap runs on met5 at y = 1337.9 um from the west core edge to
+x = 2960.92 um, 16.2 um short of the east core edge, and the chip grid's join
+points leave it out at both ends. Everything else matched.
 
 Power
 =====
 
-The block's grid uses met1 rails, met4 vertical straps and met5 horizontal
-straps, and the met5 straps cross the macros to reach their met4 rings. The
-chip grid connects to the block's met5 straps. The block's own static
-IR-drop budget is 3% per rail, with 4 mW counted for each of the 12 SRAMs
-(48 mW in all). The drops of the chip grid and of the block add, so the chip's
-analysis must leave room for the block's 3%. The workload draws 215.5 mW at tt_025C_1v80, SRAMs included,
-and with each rail fed at both ends of its met5 straps, where the chip grid
-joins them, the static drop is 1.90% on VGND and 1.60% on VPWR (run
-2026-12-24-signoff-closure). A chip grid that joins the straps along their
-length leaves less.
+The chip grid connects to the block's met5 straps. The block's grid and its
+own static IR-drop limit are given under Floorplan in the specification. The
+drops of the chip grid and of the block add, so the chip's analysis must
+leave room for the block's limit. The power and the drop measured in run
+2026-12-24-signoff-closure are given under Measured figures in the
+specification. That drop holds with each rail fed at both ends of its met5
+straps, where the chip grid joins them, and a chip grid that joins the straps
+along their length leaves less.
 
 Scan
 ====
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 12 58
-
-   * - mode
-     - ``test_mode``
-     - ``scan_en``
-     - clocks
-   * - functional
-     - 0
-     - 0
-     - functional clocks at every root
-   * - shift
-     - 1
-     - 1
-     - ``scan_clk`` at every root, 25 MHz
-   * - capture
-     - 1
-     - 0
-     - ``scan_clk`` at every root
-
-There are 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``): chains 0 to 15
-in the core domain, 16 to 19 in lanes 0 to 3 and 20 in the ``hclk`` domain.
-Each chain stays in one domain, so no lockup latches are needed. Every flop
-is a scan flop, and ``scan_en`` holds every clock gate open during shift. The
-scan stitching splits the core flops evenly into 16 stripes from west to
-east, so the chain lengths follow from the netlist. Functional, shift and
-capture are the signed-off modes.
+The test modes and the scan chains are given under Test modes in the
+interface, and all three modes are signed off. Every flop is a scan flop, and
+``scan_en`` holds every clock gate open during shift. The scan stitching
+splits the core flops evenly into 16 stripes from west to east, so the chain
+lengths follow from the netlist. Each chain stays in one domain, so no lockup
+latches are needed.

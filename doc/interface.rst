@@ -2,10 +2,12 @@
 Tektite-SRCH interface
 ======================
 
-The block ``srch`` has four lane links from the receive front end, two gap
-strobes and a 64-bit report stream on the core clock, an AHB-Lite slave port
-on the fabric clock, and the scan ports. Internal structure and the
-derivations are in the specification (Tektite-SRCH specification).
+Tektite-SRCH, the block ``srch``, captures chips from four lane links during
+each transmission gap and reports the cells that it finds as 64-bit records.
+It has four lane links from the receive front end, two gap strobes and the
+report stream on the core clock, an AHB-Lite slave port on the fabric clock,
+and the scan ports. Its internal structure and the derivations are in
+Tektite-SRCH specification, which this document calls the specification.
 
 Ports
 =====
@@ -23,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 107.52 MHz
+     - core clock
    * - ``core_rst_n``
      - in
      - 1
@@ -33,7 +35,7 @@ Ports
      - in
      - 1
      -
-     - lane clock, 7.68 MHz +/-50 ppm
+     - lane clock, recovered by the link PHY
    * - ``laneN_rst_n``
      - in
      - 1
@@ -78,7 +80,7 @@ Ports
      - in
      - 1
      -
-     - fabric clock, 61.44 MHz
+     - fabric clock
    * - ``hresetn``
      - in
      - 1
@@ -100,7 +102,7 @@ Ports
      - in
      - 1
      -
-     - test clock, 25 MHz in shift
+     - test clock
    * - ``test_mode``
      - in
      - 1
@@ -123,12 +125,20 @@ Ports
      - ``scan_clk``
      - scan chain outputs
 
+The frequencies of the clocks are given under Clocks in the specification.
 ``gap_start``, ``gap_frame``, ``report_ready`` and every AHB input go to
 registers next to their pins. ``hreadyout``, ``hrdata`` and ``hresp`` come
 from flops. ``report_valid`` and ``report_data`` come from the two registers
 of the output skid buffer through one 2:1 select.
 
-.. list-table:: Port budgets, from the mean clock arrival at the port registers
+Port timing
+-----------
+
+Each budget counts from the mean clock arrival at the port registers of its
+clock, as input delay for inputs and output delay for outputs. The least
+delay is 0 ns for every port.
+
+.. list-table:: Port budgets
    :header-rows: 1
    :widths: 12 34 20 34
 
@@ -156,14 +166,45 @@ of the output skid buffer through one 2:1 select.
      - ``scan_in[N]``, ``scan_out[N]``
      - clock of chain N
      - input and output 1 ns
-   * - ``shift``
+   * - ``shift``, ``capture``
      - every port
      - ``scan_clk``
      - input and output 10 ns
 
-``func`` holds ``test_mode`` and ``scan_en`` at 0 and ``shift`` holds both
-at 1. Scan chains 0 to 15 run on ``core_clk``, 16 to 19 on ``lane0_clk`` to
-``lane3_clk`` and 20 on ``hclk``.
+Every input is taken as driven by ``sky130_fd_sc_hd__buf_2`` and every output
+as driving 10 fF, in every mode. The scan data pins are idle in ``func`` and
+carry a nominal budget there only so that no path end is left untimed. The
+10 ns budgets of ``shift`` and ``capture`` are the tester's. The 52 ns lane
+budget cannot fit the period of ``scan_clk`` and applies in ``func`` only.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 58
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - functional clocks at every root
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` at every root, every clock gate held open
+   * - ``capture``
+     - 1
+     - 0
+     - ``scan_clk`` at every root
+
+With ``test_mode`` at 1 the tester drives every reset directly. Scan chains 0
+to 15 run on ``core_clk``, 16 to 19 on ``lane0_clk`` to ``lane3_clk`` and 20
+on ``hclk``. Each chain stays in one domain, and its length follows from the
+netlist.
 
 Lane link
 =========
@@ -199,19 +240,19 @@ between any two words and must do so at least once every 1,024 words. The
 inter-lane skew must not exceed 8 words.
 
 The receiver aligns the lanes on ALN and then pairs words into chips. It
-drops to UNLOCKED, and waits for the next ALN on all four lanes, when the ALN
+drops to UNLOCKED and waits for the next ALN on all four lanes when the ALN
 tags of the four early words differ, when a late word carries ALN, or when a
 lane is reset. Misalignments are counted in ``LANE_STATUS``. While UNLOCKED,
-an ALN word that waits at the head of its lane while the other lanes drop 16
-words is taken as spurious and dropped. A lost or extra ALN on one lane
-therefore costs the lock until the next ALN but never fills a buffer. A word
-that would take a lane's buffer above 32 entries is dropped and sets the
-lane's sticky overflow bit.
+an ALN word that waits at the head of its lane for longer than any legal skew
+is dropped as spurious (see Deskew in the specification). A lost or extra ALN
+on one lane therefore costs the lock until the next ALN but never fills a
+buffer. A word that would take a lane's buffer above 32 entries is dropped
+and sets the lane's sticky overflow bit.
 
 The link delay, from a chip's serving time as the frame timer counts it to
-its arrival at the deskew output, must lie between 0 and 511 chips. The
-block numbers chips from ALN markers alone and never uses arrival time, so
-within that range the delay does not change any stamp or timing result.
+its arrival at the deskew output, must lie between 0 and 511 chips. Within
+that range the delay changes no stamp and no timing result, because the block
+numbers chips from the ALN markers and not from their arrival time.
 
 Capture word
 ------------
@@ -238,17 +279,20 @@ Gap strobes
 ``gap_frame`` is a one-cycle pulse at chip 0 of the serving frame. The frame
 timer takes the strobe cycle as chip 0, cycle 0, and counts 28 core cycles a
 chip. A strobe at any other time reloads the timer and counts as a frame slip
-at the next ALN chip whose number then changes. The timer must have seen one
-``gap_frame`` before a capture can start.
+at the next ALN chip whose number then changes. No capture starts before the
+timer has seen one ``gap_frame``, and a strobe in every frame keeps it
+aligned.
 
 ``gap_start`` is a one-cycle pulse. Every cycle in which it is 1 counts as a
 strobe. A strobe is accepted when ``CTRL.enable`` is 1 and the block is not
 busy (``STATUS.busy`` = 0). An accepted strobe increments the gap sequence
-number (modulo 64) and arms a capture, which starts at the first chip that
-carries ALN and has a valid chip number and that reaches the deskew output
-after the arm. The strobe must therefore reach the pin at least one chip (28
-core cycles) before the ALN chip at which the capture should start. An
-earlier strobe makes the capture wait for that ALN, up to 512 chips.
+number (modulo 64) and arms a capture. The capture starts at the first chip
+that carries ALN, has a valid chip number and reaches the deskew output after
+the arm. The strobe must therefore reach the pin at least one chip (28 core
+cycles) before the ALN chip at which the capture should start. An earlier
+strobe makes the capture wait for that ALN chip, up to 512 chips, and the
+wait comes out of the search time before the next gap (see Cycle budget in
+the specification).
 
 Report stream
 =============
@@ -258,7 +302,7 @@ A record moves at a rising edge of ``core_clk`` at which ``report_valid`` and
 ``report_data`` unchanged until the record moves, a core reset excepted.
 ``report_ready`` may be 0 for any length of time. Records wait in the 128
 places of the report queue and are not dropped. With the queue full, the
-search waits before each next cell, so a sink that stops for long enough
+search waits before its next cell, so a sink that stops for long enough
 delays the search.
 
 With ``report_ready`` held at 1, a backlog drains at the rate of the queue's
@@ -394,7 +438,7 @@ An ERROR response takes two cycles, the first with ``hreadyout`` 0 and
 the first data-phase cycle, with no wait state, when
 
 * ``hsize`` is not 3'b010 or ``haddr[1:0]`` is not 0,
-* the address is not mapped (see the map below), holes inside a window
+* the address is not mapped (see Register map), holes inside a window
   included,
 * the core is in reset (``core_in_reset_h`` is 1).
 
@@ -411,7 +455,8 @@ its own writes and reads of one register take effect in bus order.
 Register map
 ============
 
-Byte addresses, word access only. Bits not listed read 0 and ignore writes.
+Addresses are byte addresses, and every access is one word. Bits not listed
+read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -499,12 +544,11 @@ Byte addresses, word access only. Bits not listed read 0 and ignore writes.
      - undefined after power-up
      - slot-timing mantissas of positions ``4w`` to ``4w + 3``
 
-Every other address in 0x0000 to 0xFFFF is unmapped, and a transfer to it gets
-ERROR at once. The mapped ranges are 0x0000 to 0x002C, 0x0100 to 0x017C,
-0x0200 to 0x027C, 0x4000 to 0x6FFC, 0x7000 to 0x73BC and 0x8000 to 0x93FC,
-and in 0x0300 to 0x06EC the words whose address bit 4 is 0. ``CELL_PATH``,
-``CAPTURE``, ``CG`` and ``ST`` are the windows. They are read-only and are
-read only while ``STATUS.busy`` is 0.
+The mapped ranges are 0x0000 to 0x002C, 0x0100 to 0x017C, 0x0200 to 0x027C,
+0x4000 to 0x6FFC, 0x7000 to 0x73BC and 0x8000 to 0x93FC, and in 0x0300 to
+0x06EC the words whose address bit 4 is 0. Every other address in 0x0000 to
+0xFFFF is unmapped. ``CELL_PATH``, ``CAPTURE``, ``CG`` and ``ST`` are the
+windows.
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -811,9 +855,14 @@ Requests that meet
        valid and the next ALN chip arrives. The timeout does not run out
        while chips arrive.
    * - ``gap_start`` while the deskew is unlocked
-     - The capture ends with ERROR cause 2 unless the lanes lock within
-       4,096 core cycles. ALN comes every 14,336 cycles, so this is the
+     - The capture ends with ERROR cause 2 unless the lanes lock before the
+       capture timeout (see Capture writer in the specification). ALN comes
+       only every 512 chips, much later than the timeout, so this is the
        usual outcome.
+   * - ``gap_frame`` during a capture
+     - The capture goes on and keeps its stamp. The timer reloads, and the
+       next ALN chip takes its number from the new frame and counts a slip
+       if the number changes.
    * - ``CELL`` write while ``STATUS.busy`` is 1
      - ERROR, and the entry is unchanged.
    * - ``CELL`` write close to an accepted ``gap_start``

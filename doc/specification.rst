@@ -3,8 +3,8 @@ Tektite-SRCH specification
 ==========================
 
 Tektite-SRCH is the compressed-mode interfrequency cell searcher of a WCDMA
-handset modem. It is one flat block, ``srch``, on sky130hd, clocked at
-107.52 MHz (28 times the chip rate, a period of 9.300 ns). During each
+handset modem. It is one flat block, ``srch``, on sky130hd, clocked at 28
+times the chip rate of 3.84 Mcps (see Clocks). During each
 transmission gap it captures 2,816 chips, one slot and one symbol, from both
 receive chains into SRAM. Before the next gap it searches that capture for
 slot timing, code group and scrambling code, and then runs a path search over
@@ -19,8 +19,8 @@ cells at the first synthesis (see Measured figures). ``C = NUM_CORR / 16`` is
 the number of correlator clusters. All arithmetic is two's complement unless
 stated, and "saturated" means clamped to the range of the field.
 
-The ports, record formats and registers are specified in the interface
-document (Tektite-SRCH interface).
+The ports, record formats and registers are specified in Tektite-SRCH
+interface, which this document calls the interface.
 
 Function
 ========
@@ -184,10 +184,7 @@ more than any legal skew, is taken as spurious and dropped as well. A lost or
 extra ALN on one lane therefore never fills that lane's buffer, and all four
 lanes lock again at the next real ALN.
 
-The chip word holds lane ``L`` (0 to 3), half ``h`` (0 early, 1 late) in bits
-``[8*L + 4*h +: 4]``. With lane 0 chain 0 I, lane 1 chain 0 Q, lane 2 chain 1
-I and lane 3 chain 1 Q, chain ``c`` component ``q`` (0 I, 1 Q) half ``h`` is in
-bits ``[16*c + 8*q + 4*h +: 4]``.
+The chip word is laid out as given under Capture word in the interface.
 
 Capture writer
 --------------
@@ -197,8 +194,8 @@ The frame timer counts core cycles 0 to 27 within a chip and chips 0 to
 its own cycle and makes the timer valid. On a chip with ``chip_aln`` set while
 the timer is valid, the chip number becomes ``512 * (timer_chip >> 9)`` and is
 marked valid. Every other chip takes the previous number plus one, modulo
-38,400. The link delay from a chip's serving time to its arrival at the deskew
-output must therefore lie between 0 and 511 chips.
+38,400. This is why the link delay has the limit given under Lane link in the
+interface.
 
 A lock loss (``lock_lost``, from a lane reset or a misalignment) marks the
 number invalid, and the next ALN chip sets it afresh without counting a slip.
@@ -207,9 +204,9 @@ count takes the new number and counts in the 8-bit saturating
 ``frame_slip_count``. A slip is therefore seen only when chips go missing
 while the lock holds (a silent link, for example) or when ``gap_frame`` moves.
 
-Because ALN is sent at serving chips that are multiples of 512 and the chips
-are numbered from it, the stamp depends on the serving time of the chip alone.
-Link delay and lane relocking do not move the measured timing of a cell.
+Because the link sends ALN at fixed serving chips and the chips are numbered
+from it, the stamp depends on the serving time of the chip alone. Link delay
+and lane relocking do not move the measured timing of a cell.
 
 A capture arm from the gap sequencer waits for the first chip with
 ``chip_aln`` and a valid number. That chip becomes capture chip 0, and its
@@ -245,9 +242,9 @@ chip index and a valid bit travel with the data through every stage.
      - address and chip select into the macro (the input register inside
        the macro), only the macro of chip ``n >> 9`` selected
    * - 1
-     - ``dout0`` of each macro, in a register beside the macro enabled only
-       for that macro, with nothing else in the half cycle after the falling
-       edge
+     - ``dout0`` of each macro, in a register beside the macro that is
+       enabled only for that macro, with no logic in the half cycle after the
+       falling edge
    * - 2
      - 6:1 select
    * - 3
@@ -256,8 +253,8 @@ chip index and a valid bit travel with the data through every stage.
    * - 4
      - one copy at the input of each cluster
 
-``pass_busy`` is high from ``pass_start`` until the last chip has left stage
-4. Between passes the same read port serves one-word host reads of the
+``pass_busy`` is high from ``pass_start`` until the last chip has left
+stage 4. Between passes the same read port serves one-word host reads of the
 capture window. A host read accepted in the cycle of an accepted
 ``gap_start`` has its address in the macro one cycle before the capture takes
 the macros over, so the capture is armed without waiting for the read.
@@ -410,10 +407,11 @@ AHB-Lite port
 The port accepts a transfer in the hclk domain, holds its address, direction
 and write data, and flips a request toggle. The toggle reaches the core
 through a 3-stage synchronizer, and the core copies the held transfer into
-its own registers and performs the access in the register file within 16 core
-cycles. Reads through the path-state port (``CELL``, ``CELL_RSCP``,
-``CELL_PATH``) are answered 4 cycles after the request, and reads of the
-code-group and slot-timing windows 5 cycles after it. The acknowledge toggle,
+its own registers and performs the access in the register file, within the
+time given under AHB-Lite port in the interface. Reads through the
+path-state port (``CELL``, ``CELL_RSCP``, ``CELL_PATH``) are answered 4
+cycles after the request, and reads of the code-group and slot-timing windows
+5 cycles after it. The acknowledge toggle,
 with read data and an error flag held in the core, returns through a 3-stage
 synchronizer in the hclk domain, and the port completes the transfer with OKAY
 or ERROR.
@@ -421,9 +419,9 @@ or ERROR.
 Report output
 -------------
 
-Two producers write records into the report queue (RQ, 128 records of 64
-bits): the gap sequencer (GAP, ERROR and DONE) and the measurement unit (SYNC
-and CELL). The capture writer writes no records. A fixed-priority arbiter
+Two producers write 64-bit records into the report queue (RQ, see Memories),
+the gap sequencer (GAP, ERROR and DONE) and the measurement unit (SYNC and
+CELL). The capture writer writes no records. A fixed-priority arbiter
 takes the sequencer first. A producer holds its record until it is taken, so
 nothing is dropped, and when the queue is full the producers wait.
 
@@ -435,8 +433,9 @@ entry 0 for one cycle, so ``report_valid`` and ``report_data`` come from the
 two entry registers through one 2:1 select, which shows entry 1 in the cycle
 after a record has moved and entry 0 otherwise. The registered flag
 ``rq_room`` is 1 while the queue has room for two more records, which is all
-that the gap sequencer reads of its fill. The drain rate that follows from the
-two accesses a record is given in the interface document.
+that the gap sequencer reads of its fill. The queue's depth and the drain rate
+that follows from two accesses a record are given under Report stream in the
+interface.
 
 Search schedule
 ===============
@@ -513,8 +512,8 @@ writing of the DONE record and is reported in DONE and ``SEARCH_CYCLES``.
 
 The budget assumes that ``gap_start`` arrives shortly before the ALN chip at
 which the capture should begin. An earlier strobe makes the capture wait for
-the next ALN, up to 512 chips (14,336 cycles), and that wait comes out of the
-search budget.
+the next ALN chip (see Gap strobes in the interface), and that wait comes out
+of the search budget.
 
 The estimates below count one cycle per chip read on the bus and an overhead
 of ``C + 10`` cycles per pass for the configuration writes, the pipeline fill
@@ -618,9 +617,9 @@ cI    cQ    add to acc_i    add to acc_q
 -1    -1    -I              -Q
 ====  ====  ==============  ==============
 
-The sample is ``I = chip_word[16*chain + 4*half +: 4]`` and
-``Q = chip_word[16*chain + 8 + 4*half +: 4]``, signed 4-bit. Each accumulator
-adds one selected and conditionally negated operand per chip. The accumulate
+``I`` and ``Q`` are the signed 4-bit samples of the correlator's chain and
+half in the chip word. Each accumulator adds one selected and conditionally
+negated operand per chip. The accumulate
 loop is one cycle (select, conditional negate, 16-bit add), and the operand
 select may be pipelined in front of it from the registered sample and the
 registered code, provided every correlator pairs chip ``m`` with code chip
@@ -719,9 +718,9 @@ when ``m_new`` is strictly greater, starting below 0 so that the first
 position is taken. At the end of the step, when ``peak_m >= 128``, ``st_exp``
 becomes ``min(31, st_exp + 1)`` and ``st_halve`` becomes 1, so that the next
 step halves the old mantissas as it reads them. Otherwise ``st_exp`` stays and
-``st_halve`` becomes 0. ``st_clear`` is 1 for the first ST step after a reset
-or a restart only. A restart loads ``st_exp`` from ``CTRL.st_exp_init`` and
-clears ``st_halve``. With 256-chip integration ``Ep`` stays below 2^24, so an
+``st_halve`` becomes 0. ``st_clear`` is 1 only for the first ST step after a
+reset or a restart, and the rest of a restart is given under ``CTRL`` in the
+interface. With 256-chip integration ``Ep`` stays below 2^24, so an
 exponent of 24 or more always gives ``v`` = 0.
 
 Code-group accumulation and decision
@@ -828,11 +827,13 @@ All twelve macros are sky130 1RW+1R memories behind the wrappers
 ``sram_512x32`` (``sky130_sram_2kbyte_1rw1r_32x512_8``) and ``sram_256x32``
 (``sky130_sram_1kbyte_1rw1r_32x256_8``). Port 0 carries all traffic and port 1
 is tied off, since capture and search never overlap and every state update is
-a read-modify-write well below the rate of the port. Read data appears after the
-falling edge of the cycle after the address edge, and every user registers it
-at the next rising edge. The macros come with typical-corner timing only, so
-every SRAM timing figure is an estimate. No reset changes SRAM contents, and
-they are undefined after power-up.
+a read-modify-write well below the rate of the port. Read data appears after
+the falling edge of the cycle after the address edge, and every user registers
+it at the next rising edge. The 512 x 32 macro measures 683.10 x 416.54 um
+(0.2845 mm2) and the 256 x 32 macro 479.78 x 397.50 um (0.1907 mm2), so the
+nine and three of them take 3.13 mm2. The macros come with typical-corner
+timing only, so every SRAM timing figure is an estimate. No reset changes SRAM
+contents, and they are undefined after power-up.
 
 .. list-table::
    :header-rows: 1
@@ -865,7 +866,8 @@ they are undefined after power-up.
    * - RQ
      - 256 x 32
      - ``u_rq_ram``
-     - report queue, 128 records, low word at the even address
+     - report queue, one record in two words, the low word at the even
+       address
 
 .. list-table:: Path-state words of entry ``e``
    :header-rows: 1
@@ -877,7 +879,8 @@ they are undefined after power-up.
      - list entry ``{[26:10] T_e, [9:1] i_code, [0] valid}``, written only on
        accepted host writes
    * - 1 to 4
-     - paths, ``{[31:17] energy >> 16, [16:0] position T}``, strongest first
+     - paths ``{[31:17] energy >> 16, [16:0] position T}``, the strongest
+       first
    * - 5
      - ``F``
    * - 6
@@ -885,11 +888,11 @@ they are undefined after power-up.
    * - 7
      - unused
 
-An accepted host write of a list entry clears words 1 to 6 of that entry.
-Because no reset clears the list, the host writes all 32 entries after every
-core reset (interface document, register ``CELL``). While the block is not
-busy the host can read the stored paths, the code-group words and the
-slot-timing words through read-only windows of the register map.
+An accepted host write of a list entry clears words 1 to 6 of that entry. No
+reset clears the list, so the host writes it again after a core reset (see
+``CELL`` in the interface). While the block is not busy the host can read the
+stored paths, the code-group words and the slot-timing words through
+read-only windows of the register map.
 
 Clocks and resets
 =================
@@ -926,11 +929,11 @@ Clocks
      - 0.489 ns
      - 3.5 ns, 0.6 ns
    * - ``scan_clk``
-     - tester, shift only
+     - tester, shift and capture
      - 25 MHz
      - 40.000 ns
      - 1.200 ns
-     -
+     - 4.5 ns over every root, 0.6 ns
 
 Setup uncertainty is 3% of each period and hold uncertainty is 0.05 ns on
 every clock. The six functional clocks are mutually asynchronous. Each of the
@@ -938,49 +941,11 @@ six roots (``clk_core``, ``clk_lane[0..3]``, ``clk_h``) passes through a
 ``clock_mux`` (a ``sky130_fd_sc_hd__mux2_4``) that selects ``scan_clk`` when
 ``test_mode`` is 1, so every root has one test clock.
 
-There are two signed-off modes. ``func`` holds ``test_mode`` and ``scan_en``
-at 0, and ``shift`` holds both at 1 with every root on ``scan_clk``. Setup is
-signed off at ss_100C_1v60 in both modes, and hold at ss_100C_1v60 and
-ff_n40C_1v95, with 5% OCV.
-
-.. list-table:: Port budgets, from the mean clock arrival at the port registers
-   :header-rows: 1
-   :widths: 12 34 20 34
-
-   * - mode
-     - ports
-     - clock
-     - budget
-   * - ``func``
-     - ``lane*_data*``, ``lane*_ctl``
-     - own lane clock
-     - input 52 ns
-   * - ``func``
-     - ``gap_start``, ``gap_frame``
-     - ``core_clk``
-     - input 3.7 ns
-   * - ``func``
-     - ``report_*``
-     - ``core_clk``
-     - input and output 5.1 ns
-   * - ``func``
-     - AHB-Lite signals and ``hresetn``
-     - ``hclk``
-     - input and output 8.1 ns
-   * - ``func``
-     - ``scan_in[N]``, ``scan_out[N]``
-     - clock of chain N
-     - input and output 1 ns
-   * - ``shift``
-     - every port
-     - ``scan_clk``
-     - input and output 10 ns
-
-Every input is driven by ``sky130_fd_sc_hd__buf_2`` and every output drives
-10 fF in both modes. The scan data pins are idle in ``func`` and carry a
-nominal budget only so that no path end is left untimed. The 10 ns budgets in
-``shift`` are the tester's. The 52 ns lane budget cannot fit a 40 ns period
-and is not carried into ``shift``.
+The signed-off modes are ``func``, ``shift`` and scan capture (``capture``),
+which the interface defines under Test modes. Each is timed at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95 with a derate of 5% early and late, and of 10%
+on the SRAM cells, whose timing views are typical only. The port budgets of
+each mode are given under Port timing in the interface.
 
 Resets
 ------
@@ -991,18 +956,19 @@ asynchronous assertion, synchronous release) to give ``rst_core_n`` and
 ``rst_lane_n[N]``. ``hresetn`` goes directly to every hclk flop. The fabric
 releases it synchronously to ``hclk``, and its recovery and removal are timed
 from the port within the AHB input budget. With no synchronizer in the way,
-the first address phase after release is captured. In ``test_mode`` the
+the port captures the first address phase after release. In ``test_mode`` the
 reset synchronizers are bypassed so that the tester drives every reset.
 
 ``hresetn`` reaches the core through the hclk flop ``ahb_running``, which
 ``hresetn`` clears and which loads 1 on every edge, so the core sees the AHB
 side leave reset one hclk edge after ``hresetn``. The flop is needed because
-``hresetn`` arrives up to 8.1 ns into the hclk cycle, and from the pin the
-crossing would not meet the 6.0 ns bound.
+``hresetn`` arrives late in the hclk cycle, at the end of the AHB input
+budget, and from the pin the crossing would not meet its bound (see
+Crossings).
 
-A reset from another domain does not act asynchronously on running logic. It
-passes a 2-stage ``synchronizer`` (synchronous on both edges) and acts as a
-synchronous clear in the receiving domain.
+A reset from another domain does not act asynchronously on running logic.
+Its assertion and its release both pass a 2-stage ``synchronizer``, and it
+acts as a synchronous clear in the receiving domain.
 
 .. list-table::
    :header-rows: 1
@@ -1076,17 +1042,16 @@ conservative bound.
      - none
      - 93 ns
 
-Every reset must be held low for at least 8 periods of the slowest lane clock,
-8 x 130.2 ns = 1,041.6 ns, which is 112 core cycles or 64 hclk cycles. This
-covers the worst case above (809 ns) with 230 ns to spare and is the minimum
-that the testbench applies (1,042 ns).
+The minimum reset length under Resets in the interface covers the worst case
+above, 809 ns, with 230 ns to spare. The testbench holds its resets for that
+minimum.
 
 Floorplan
 =========
 
-All 242 signal pins are on the south edge, west to east in the order of the
-neighbouring blocks: lanes, gap strobes, report stream, AHB-Lite. Clock, reset
-and scan pins sit beside the group of their domain. The twelve macros stand in
+All signal pins are on the south edge, from west to east in the order of the
+neighbouring blocks, which is lanes, gap strobes, report stream and AHB-Lite.
+Clock, reset and scan pins sit beside the group of their domain. The twelve macros stand in
 three tiers in the north, and the standard cells fill the south band and the
 west end of tier 3.
 
@@ -1105,9 +1070,9 @@ The macro pins set the arrangement. In R0, ``clk0``, ``csb0``, ``web0`` and
 the upper address bits lie on the west edge between 40 and 185 um from the
 bottom, and the data and mask pins on the bottom edge. ``clk1`` and some
 ``addr1`` bits lie on the top edge and ``csb1`` on the east edge. These port-1
-ties need routing access too. Port-0 controls therefore face west in R0 and MX
-and east in MY and R180, and data faces south in R0 and MY and north in MX and
-R180.
+ties need routing access too. Port-0 controls therefore face west in R0 and
+MX and east in MY and R180, and data faces south in R0 and MY and north in MX
+and R180.
 
 Tier 1 (MY and R0) and tier 2 (R180 and MX) turn their data pins towards each
 other across channel A, which holds the read and write registers of C0 to C5,
@@ -1135,7 +1100,8 @@ Die and core
 ------------
 
 The outline was fixed at the RTL freeze, from the netlist signed off in run
-2026-12-24-signoff-final, whose standard cells take 844,306 um2 before taps.
+2026-12-24-signoff-final at commit e77f6ad, whose standard cells take
+844,306 um2 before taps.
 At a starting utilization of 55% they need 1,535,102 um2 of core outside the
 macros and their halos. The twelve macros take 3,132,984 um2, and their halos,
 clipped at the core edge and counted once where they overlap, 730,566 um2
@@ -1167,8 +1133,8 @@ surrounds the core.
      - 2,977.12, 1,830.56
      - 2,967.00 x 1,819.68, 5,398,991 um2
 
-The macros and halos leave 1,535,441 um2 of this core, which the cells fill to
-55.0%. The macros take 58% of the core.
+The macros take 58% of the core. The starting utilization that the floorplan
+check measured is given under Measured figures.
 
 Tiers and channels
 ------------------
@@ -1234,35 +1200,34 @@ Soft blockages cover the channels between neighbours in a tier, the gap from
 the east end of each tier to the core edge, and the gap between the backs of
 tiers 2 and 3. Taps stay out of the halos. The pins are spread evenly along
 the south edge from 40 um inside each corner, with six empty places between
-groups, each on the nearest met2 track, 0.28 um wide and 2.0 um deep. Run
-2026-12-24-floorplan-script shows that the floorplan script places exactly
-these sizes, the same floorplan that the signed-off layout was built on.
+groups, each on the nearest met2 track, 0.28 um wide and 2.0 um deep. In run
+2026-12-24-floorplan-script, on a working tree of commit a707e04, the floorplan script placed
+exactly these sizes, the floorplan on which the signed-off layout was built.
 
 Scan and clock gating
 =====================
 
-Every flop is a scan flop. Chains stay inside one domain, so no lockup latches
-are needed. Chains 0 to 15 are in the core domain, chains 16 to 19 in lanes 0
-to 3 and chain 20 in the ``hclk`` domain (``scan_in[20:0]``,
-``scan_out[20:0]``). No chain ends on the first stage of a synchronizer.
+Every flop is a scan flop. Each of the 21 chains stays inside one domain, as
+listed under Test modes in the interface, so no lockup latches are needed. No
+chain ends on the first stage of a synchronizer.
 ``scan_out`` is tied to 0 in the RTL and the flow stitches the chains. Clock
 gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind ``clock_gate``, with
 ``scan_en`` on the test enable, one for each correlator cluster and one for
 each unit that is idle most of the time.
 
-In scan capture (``test_mode`` 1, ``scan_en`` 0) every root runs on
-``scan_clk``. Paths between domains then become timed paths with the insertion
-delays of the functional trees, and a lane pointer bit launched from a 3.5 ns
-root can reach a core synchronizer before the 4.5 ns core edge. Capture is
-therefore a signed-off mode of its own, with the tester budgets of shift. The
-test clock is balanced at each root by delay cells on the test input of the
-faster muxes, so the mean arrival of ``scan_clk`` in every domain is within
-0.15 ns of the core tree's, and the flow repairs hold in the functional, shift
-and capture modes together (design review, S4).
+In scan capture every root runs on ``scan_clk``. Paths between domains then
+become timed paths with the insertion delays of the functional trees, and a
+lane pointer bit launched from a 3.5 ns root can reach a core synchronizer
+before the 4.5 ns core edge. Capture is therefore a signed-off mode of its
+own, with the tester budgets of shift. Delay cells on the test input of the
+faster muxes balance the test clock at each root, so the mean arrival of
+``scan_clk`` in every domain is within 0.15 ns of the core tree's. The flow
+repairs hold in the functional, shift and capture modes together (see S4 in
+Tektite-SRCH design review).
 
-A scan shift simulation flushes every chain of the routed netlist with its own
-pseudo-random stream and checks that ``scan_out`` repeats it after exactly the
-number of flops that placement stitched into that chain.
+The scan shift check simulates the routed netlist, flushes every chain with a
+pseudo-random stream of its own, and checks that ``scan_out`` repeats it after
+exactly the number of flops that placement stitched into that chain.
 
 Crossings
 =========
@@ -1313,42 +1278,40 @@ within 1.0 ns.
 Sizes and margins
 =================
 
-Elastic buffer. As the write side counts it, behind the head register, the
-fill can reach about 14 words: 8 of inter-lane skew, one for an SKP on one
-lane, one for word pairing and up to four for the read pointer still in its
-3-stage synchronizer. The 32 entries leave about 18 spare, against the two
+Elastic buffer
+--------------
+
+As the write side counts it, behind the head register, the fill can reach
+about 14 words. Of these, 8 come from inter-lane skew, one from an SKP on one
+lane, one from word pairing and up to four from the read pointer still in its
+3-stage synchronizer. The 32 entries leave about 18 spare against the two
 entries required, so the lane test must see a high-water mark of 30 or less.
 
-Chip to SRAM. The last late word of a chip enters its lane's head register at
-one core edge, which is the last elastic-buffer read of that chip. The deskew
-takes the pair in the next cycle and registers the chip word at the next
-edge, and the capture writer registers the RAM port at the edge after that.
-The macro's input register therefore takes the chip at the third core edge
-after the last head load, against the 6 cycles allowed. The RTL assertions
+Chip to SRAM
+------------
+
+The last late word of a chip enters its lane's head register at one core
+edge, which is the last elastic-buffer read of that chip. The deskew takes the
+pair in the next cycle and registers the chip word at the next edge, and the
+capture writer registers the RAM port at the edge after that. The macro's
+input register therefore takes the chip at the third core edge after the last
+head load, against the 6 cycles allowed. The RTL assertions
 ``late_words_taken_after_load``, ``chip_follows_late_words`` and
 ``chip_reaches_ram`` hold each of these steps in every simulation.
 
-SRAM area. The 512 x 32 macro measures 683.10 x 416.54 um (0.2845 mm2) and the
-256 x 32 macro 479.78 x 397.50 um (0.1907 mm2). Nine and three of them take
-2.561 + 0.572 = 3.13 mm2.
+Pins
+----
 
-Outline. The outline is a rectangle near 1.6:1, long side east-west, sized
-from the synthesized netlist so that standard cells fill 55% of the core area
-outside the macros and their halos. Tier 2 is the widest tier, with 2,732 um
-of macros and at least 220 um of channels and edges, and the flow widens the
-core from there to the width that leaves the tallest south band, 2,967 um in
-the placed design. Tier 3 holds 2,122 um of macros and 211 um of channels and
-leaves 634 um open at its west end. Three tiers stand 1,250 um tall, and the
-rest of the core height goes to the gaps given under Floorplan and the south
-band. The macros take 3.13 mm2, 58% of the core.
-
-Pins. The south edge carries 242 pins: 28 for the lanes, 2 for the gap
+The south edge carries 242 pins. They are 28 for the lanes, 2 for the gap
 strobes, 66 for the report stream, 99 for AHB-Lite with ``hclk`` and
 ``hresetn``, 2 for the core clock and reset, and 45 for scan and test. Along
 the 2,987 um edge that is an average pitch of 12.3 um.
 
-Report queue. One gap writes at most 35 records (GAP, SYNC, 32 CELL and DONE)
-plus any ERROR records, so the 128 records of RQ hold more than three gaps.
+Report queue
+------------
+
+One gap writes at most 35 records (GAP, SYNC, 32 CELL and DONE) and any ERROR
+records, so the report queue holds more than three gaps.
 
 Measured figures
 ================
@@ -1356,8 +1319,8 @@ Measured figures
 Every figure below names the run that produced it. Sign-off figures come from
 the whole sign-off run 2026-12-24-signoff-closure on the routed layout of
 commit 70f1612, and the project's own figures from ``make ci`` in a clean
-clone of that commit; the
-earlier figures of the first placement are kept in the run records.
+clone of that commit. The figures of earlier layouts are kept in the run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -1382,7 +1345,8 @@ earlier figures of the first placement are kept in the run records.
    * - search cycles of the workload at ``NUM_CORR`` = 128
      - at most 494,592
      - 314,474
-     - the workload run of the testbench on the RTL of commit 8cbdeea
+     - 2026-12-23-sizing, the workload run of the testbench on the RTL of
+       commit 8cbdeea
    * - die
      - near 1.6:1, at most 5,501,000 um2
      - 2987.24 x 1841.44 um (5,500,823 um2), 1.62:1
@@ -1451,25 +1415,20 @@ earlier figures of the first placement are kept in the run records.
      - 2026-12-24-signoff-closure
 
 ``NUM_CORR`` was set to 112 after the first synthesis. At 128 the block came
-out 14% above the planned 82,000 cells, 112 came nearest to it, and 96
-gave 75,164 (run 2026-12-23-sizing). The search at 112 still leaves more than a fifth
-of its budget. The search cycles are counted at the report port from the GAP
-record to the DONE record.
+out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
+75,164 (run 2026-12-23-sizing, RTL of commit 8cbdeea). The search at 112
+still leaves more than a fifth of its budget. The search cycles are counted
+at the report port from the GAP record to the DONE record.
 
-One mutant survives on the present RTL, which caught 29 of 30 over all
-modules and 20 of 20 in control logic (run 2026-12-24-redundant-logic).
-Holding the enable of the clock gate of cluster 0 at 1 costs power only, and
-the sign-off's bench rules forbid a probe inside the design that could see it.
-Two survivors of run 2026-12-24-signoff-final, the sequencer's wait for a
-capture-window read before the arm and the clear of a correlator's running
-flag on a load, guarded cases that cannot occur, and that logic was taken out
-(run 2026-12-24-redundant-logic). The order of the measurement unit's
+One mutant survives on the present RTL, in run 2026-12-24-redundant-logic at
+commit 1b6492b and in the sign-off run. It holds the enable of the clock gate of cluster
+0 at 1, which costs power only, and the sign-off's bench rules forbid a probe
+inside the design that could see it. The order of the measurement unit's
 path-state writes (``write_index[0]``) is caught by the ``search_reads`` run,
 which reads the cell list and filtered RSCP while a search writes them.
 
-The RTL was frozen at commit becabfa. The one change since then takes out
-logic without a function and narrows the queue-space port to the flag that
-the sequencer reads, for the reasons given in run
-2026-12-24-redundant-logic. The outline above is the one that 55% starting
-utilization gave, and a later RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit becabfa. The one change since then, in commit
+1b6492b, takes out logic without a function and narrows the queue-space port
+to the flag that the sequencer reads, for the reasons given in run
+2026-12-24-redundant-logic. A further RTL change needs a reason from a report,
+a review or a failing test.

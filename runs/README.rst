@@ -1,15 +1,20 @@
 Layout runs
 ===========
 
+Each record in this folder describes one run on the block ``srch``, with its commit, its inputs and its figures. The
+table below lists the runs that took the layout forward, and ``signoff.csv`` holds the sign-off's own record.
+
 The runs up to 2026-12-24-energy-channel took the flow from synthesis to a global route of the first placement.
 Their timing is the placed worst and total negative setup slack at ss_100C_1v60 with ideal clocks, the 5% derate and
-0.279 ns of uncertainty, with the scan flip-flops in, and their hold is the placed worst hold slack before any hold
-repair. Overflow is the global router's final overflow in tracks over the adjusted capacity. Area is the
-standard-cell area, taps included. The three sign-off runs took the flow to the GDS: their timing is sign-off's worst
-slack over every mode and three corners on extracted parasitics, their overflow counts the edges over the layers' own
-capacity in the routing stage's global route (25, 25 and 1 edges are one track over the adjusted capacity, see
-2026-12-24-route-adjustment and 2026-12-24-groute-causes), and DRC counts the router's markers. A dash marks a figure that the run did not
-record.
+0.279 ns of uncertainty, with the scan flip-flops in. Their hold is the placed worst hold slack before any hold
+repair, and their overflow is the global router's final overflow in tracks over the adjusted capacity. Area is the
+standard-cell area, taps included.
+
+The three sign-off runs took the flow to the GDS. Their timing is the sign-off's worst slack over every mode and
+three corners on extracted parasitics, and DRC counts the router's markers. Their overflow counts the edges over the
+layers' own capacity in the routing stage's global route. Over the adjusted capacity the same global routes had 25,
+25 and 1 edges one track over (see 2026-12-24-route-adjustment and 2026-12-24-groute-causes). A dash marks a figure
+that the run did not record.
 
 =============================  =============  ========  ========  =========  ========  ===  ==========
 Run                            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
@@ -34,9 +39,15 @@ The first four runs routed with the upper layers allowed off their tracks, which
 is crowded. Every later run keeps to the tracks, so that its overflow reads higher for the same placement. The
 first four runs also carried the unregistered hresetn crossing of the earlier RTL, which alone missed by about 3 ns.
 
-Records of other runs that decided something: 2026-12-24-signoff-first, 2026-12-24-signoff-final and
-2026-12-24-signoff-closure (the whole sign-off runs, with their failing classes, fixes and figures),
-2026-12-24-groute-causes (the global-route overflow, its causes and the three attempts), 2026-12-24-floorplan-script
-(the floorplan script on the frozen outline), 2026-12-24-redundant-logic (the RTL review after the mutant check), 2026-12-24-route-adjustment (the routing stage's reservation for pin access), 2026-12-23-sizing (the ``NUM_CORR`` setting), 2026-12-24-mutants (the
-mutation check and the tests that answered its survivors), 2026-12-24-xcheck-fault (the four-state check seen to
-fail) and 2026-12-24-equivalence (the proof of the placed netlist, seen to fail on a changed gate).
+Other records hold runs that decided something.
+
+- 2026-12-24-signoff-first, 2026-12-24-signoff-final and 2026-12-24-signoff-closure, the whole sign-off runs, with
+  their failing classes, fixes and figures.
+- 2026-12-24-groute-causes, the global-route overflow, its causes and the three attempts.
+- 2026-12-24-floorplan-script, the floorplan script on the frozen outline.
+- 2026-12-24-redundant-logic, the RTL review after the mutant check.
+- 2026-12-24-route-adjustment, the routing stage's reservation for pin access.
+- 2026-12-23-sizing, the ``NUM_CORR`` setting.
+- 2026-12-24-mutants, the mutation check and the tests that answered its survivors.
+- 2026-12-24-xcheck-fault, the four-state check seen to fail.
+- 2026-12-24-equivalence, the proof of the placed netlist, seen to fail on a changed gate.
