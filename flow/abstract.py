@@ -38,24 +38,24 @@ def core_box(def_file):
     if not scale or not boxes:
         sys.exit(f"abstract: no rows in {def_file}")
     # rows of one site each in height, which the DEF gives only as their spacing
-    heights = sorted({b[1] for b in boxes})
+    heights = sorted({row[1] for row in boxes})
     height = min((upper - lower for lower, upper in zip(heights, heights[1:])), default=0)
-    box = (min(b[0] for b in boxes), heights[0], max(b[2] for b in boxes), heights[-1] + height)
+    box = (min(row[0] for row in boxes), heights[0], max(row[2] for row in boxes), heights[-1] + height)
     return tuple(value * UNITS // scale for value in box)
 
 
 # rectangles of the die that no cut covers, merged into bands
 def free_rectangles(die, cuts):
-    xs = sorted({die[0], die[2]} | {c[0] for c in cuts} | {c[2] for c in cuts})
-    ys = sorted({die[1], die[3]} | {c[1] for c in cuts} | {c[3] for c in cuts})
+    xs = sorted({die[0], die[2]} | {cut[0] for cut in cuts} | {cut[2] for cut in cuts})
+    ys = sorted({die[1], die[3]} | {cut[1] for cut in cuts} | {cut[3] for cut in cuts})
     bands = []
     for bottom, top in zip(ys, ys[1:]):
         middle_y = (bottom + top) / 2
-        row = [c for c in cuts if c[1] < middle_y < c[3]]
+        row = [cut for cut in cuts if cut[1] < middle_y < cut[3]]
         runs = []
         for left, right in zip(xs, xs[1:]):
             middle_x = (left + right) / 2
-            if any(c[0] < middle_x < c[2] for c in row):
+            if any(cut[0] < middle_x < cut[2] for cut in row):
                 continue
             if runs and runs[-1][1] == left:
                 runs[-1] = (runs[-1][0], right)
@@ -81,9 +81,6 @@ def main():
     args = parser.parse_args()
 
     lines = open(args.lef).read().split("\n")
-    layer_pitch = pitches(args.tech)
-    core = core_box(args.def_file)
-
     die = None
     shapes = {}
     section = None
@@ -99,12 +96,14 @@ def main():
         elif words[:1] == ["LAYER"] and section == "pin":
             layer = words[1]
         elif words[:1] == ["RECT"] and section == "pin":
-            shapes.setdefault(layer, []).append(tuple(microns(w) for w in words[1:5]))
+            shapes.setdefault(layer, []).append(tuple(microns(word) for word in words[1:5]))
     if die is None or not shapes:
         sys.exit(f"abstract: {args.lef} has no size or no pins")
 
-    # Around every pin shape the obstruction of its layer is cut back by one routing pitch, and a pin that reaches
-    # the core boundary is open from there to the die edge, where the router of the next level comes in.
+    # around every pin shape the obstruction of its layer is cut back by one routing pitch, and a pin that reaches the
+    # core boundary is open from there to the die edge, where the router of the next level comes in
+    layer_pitch = pitches(args.tech)
+    core = core_box(args.def_file)
     cuts = {}
     for layer, rects in shapes.items():
         if layer not in layer_pitch:
@@ -120,10 +119,10 @@ def main():
                 grown.append((x1 - pitch, die[1], x2 + pitch, y1))
             if y2 >= core[3]:
                 grown.append((x1 - pitch, y2, x2 + pitch, die[3]))
-            for c in grown:
-                c = (max(c[0], die[0]), max(c[1], die[1]), min(c[2], die[2]), min(c[3], die[3]))
-                if c[0] < c[2] and c[1] < c[3]:
-                    cuts.setdefault(layer, []).append(c)
+            for cut in grown:
+                cut = (max(cut[0], die[0]), max(cut[1], die[1]), min(cut[2], die[2]), min(cut[3], die[3]))
+                if cut[0] < cut[2] and cut[1] < cut[3]:
+                    cuts.setdefault(layer, []).append(cut)
 
     # obstructions of the layers with pins, written anew
     output = []

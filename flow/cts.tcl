@@ -1,11 +1,10 @@
 source flow/settings.tcl
 source flow/scenes.tcl
 read_db $build_dir/placed.odb
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# SRAM tie-offs: each tied SRAM pin gets a tie cell of its own beside it, in place of the tie nets and their buffers
-# that placement strung across the core. These pins are constant without any constraint, which is read after this.
+# each tied SRAM pin gets a tie cell of its own beside it, in place of the buffered tie nets that placement strung
+# across the core. No constraint is read yet, so only pins tied in the netlist count as constant
+set block [ord::get_db_block]
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 set loose_nets {}
 set tie_count 0
@@ -36,7 +35,7 @@ foreach macro [$block getInsts] {
 }
 puts "cts: $tie_count SRAM pins tied off by tie cells of their own"
 
-# ties, buffers and inverters left driving nothing go
+# tie drivers left unused
 proc drives_nothing {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -71,16 +70,16 @@ global_connect
 
 read_mode func $func_sdc
 set_mode func
-# scan enable left free, so that scan paths get hold repair in this mode too
+# scan enable is freed, so that scan paths get hold repair in this mode too
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# the tie cell and and2_0 break npc.2 beside some cells, so each keeps a site free on both sides
+# tie cells and and2_0 keep a site free on both sides, since beside some cells they break npc.2
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
-# rising clock edge at a pin, midway between early and late, in one scene
+# rising clock arrival, midway between early and late
 proc clock_arrival {pin scene} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
     if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -89,7 +88,7 @@ proc clock_arrival {pin scene} {
     return ""
 }
 
-# clock roots: each functional clock port feeds one clock mux, which goes next to its port and stays there
+# clock muxes fixed beside their ports
 set clock_ports {core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk}
 set core_box [$block getCoreArea]
 set roots {}
@@ -108,13 +107,14 @@ foreach port $clock_ports {
     dict set roots $port $mux
 }
 
-# the test clock and test mode nets now reach further. test_mode is constant in the functional constraints, and
-# repair leaves constant nets alone, so it is freed for this repair.
+# repair of the test nets, which now reach further. test_mode is freed for it, since repair leaves nets alone that the
+# functional constraints hold constant
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
+set dbu [$block getDbUnitsPerMicron]
 dict for {port mux} $roots {
     $mux setPlacementStatus FIRM
     set_dont_touch [get_cells [$mux getName]]
@@ -122,8 +122,9 @@ dict for {port mux} $roots {
     puts [format "cts: root of %s at %.2f %.2f" $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# trees: the builder's insertion swings by up to 0.9 ns with its settings, so each of a few is tried and taken back,
-# and the one whose last core register is clocked earliest at the slow corner is built
+# clock trees
+# each option set is tried and taken back, and the one that clocks the last core register earliest at the slow corner
+# is built, since the insertion swings by up to 0.9 ns with these options
 set max_skew 0.3
 set clock_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
 set tree_options [list {} {-sink_clustering_size 32} [list -buf_list $clock_cells]]
@@ -147,7 +148,7 @@ clock_tree_synthesis {*}[hook_tree_options $max_skew] {*}$best_options
 puts "cts: tree built with {$best_options}"
 report_cts
 
-# a clock of few registers can be left without a tree, which sign-off fails
+# a clock left without a tree gets a buffer at its root, since sign-off fails a clock of few registers with no tree
 set tree_buffer sky130_fd_sc_hd__clkbuf_4
 dict for {port mux} $roots {
     set root_net [[$mux findITerm X] getNet]
@@ -169,7 +170,7 @@ dict for {port mux} $roots {
     }
 }
 
-# port budgets follow the tree, so the constraints are read again now that it is built
+# constraints read again, since the port budgets follow the built tree
 set ::clock_tree_built 1
 read_mode func $func_sdc
 set_mode func
@@ -193,8 +194,8 @@ proc move_pin {iterm net} {
 }
 
 proc insert_delay {pin cell name} {
-    # plain names: one with escaped brackets came back from the router's naming with escapes that the SPEF
-    # reader refuses
+    # names are made plain, since one with brackets came back from the router with escapes that the SPEF reader
+    # refuses
     set name [regsub -all {[^A-Za-z0-9_]+} $name _]
     set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name $name -net_name $name]]
     estimate_parasitics -placement
@@ -223,7 +224,7 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# SRAM clock pins against the registers that feed them and take their read data
+# SRAM clocks against their registers
 set sram_balance 0.15
 set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 set register_clocks {}
@@ -261,7 +262,7 @@ foreach macro [$block getInsts] {
     set iterm [$macro findITerm clk0]
     set leaf [$iterm getNet]
 
-    # early: the delay cell in front of the pin that comes closest
+    # early clock, best delay cell in front
     if {$offset < -$sram_balance} {
         set best {}
         foreach cell $delay_cells {
@@ -278,7 +279,7 @@ foreach macro [$block getInsts] {
         }
     }
 
-    # late: up the tree, past an even number of inverters, while that comes closer
+    # late clock, pin moved up the tree
     set net $leaf
     set inverted 0
     while {$offset > $sram_balance && $net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
@@ -304,14 +305,14 @@ foreach macro [$block getInsts] {
     puts [format "cts: %s clock %+.3f ns from the mean of its %d registers, %+.3f as built" $name $offset [llength $times] $before]
 }
 
-# setup repair at both corners, with the functional constraints alone: with the shift mode read too, the repair
-# leaves paths that it closes without it
+# setup repair with the functional constraints alone, since with the shift mode read it leaves paths open that it
+# closes otherwise
 estimate_parasitics -placement
 report_slack "cts before repair"
 repair_timing -setup
 
-# in shift and capture one test clock reaches every root, and crossings and port budgets see the roots as one tree:
-# delay cells on the test input of each faster mux bring its registers to the mean arrival of the core tree
+# delay cells on the test input of each faster clock mux bring its registers to the mean arrival of the core tree.
+# In shift and capture one test clock reaches every root, and crossings and port budgets see the roots as one tree
 set shift_balance 0.15
 read_mode shift $shift_sdc
 set_mode shift
@@ -358,19 +359,20 @@ dict for {port mux} $roots {
 }
 set_mode func
 
-# capture shares the test clock and its balance, with the flops on their functional inputs
+# capture mode, balanced as shift
 read_mode capture $capture_sdc
 set_mode capture
 set_propagated_clock [all_clocks]
 set_mode func
 
-# hold repair in all three modes at both corners
+# hold repair in every mode
 set hold_margin 0.1
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+# reports
 estimate_parasitics -placement
 report_slack cts
 foreach corner $corners {

@@ -6,7 +6,7 @@ set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 read_db $build_dir/final.odb
 
-# each corner with the kit's rules of its own RC corner
+# parasitics from the corner's own RC rules
 extract_parasitics -ext_model_file $rules
 write_spef $handoff_dir/srch_$corner.spef
 puts "extract: wrote $handoff_dir/srch_$corner.spef from [file tail $rules]"

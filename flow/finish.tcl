@@ -14,14 +14,13 @@ set_propagated_clock [all_clocks]
 set_mode func
 source $platform_dir/setRC.tcl
 
-set block [ord::get_db_block]
-
-# fill, without decap cells, whose metal could come too close to the routed wires
+# fill without decap cells, whose metal could come too close to the routed wires
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 filler_placement $fill_cells
 global_connect
 
 # every supply pin on its net
+set block [ord::get_db_block]
 set loose 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -72,6 +71,8 @@ foreach line [scene_slacks] {
 set handle [open $build_dir/final_summary.txt w]
 puts $handle [join $summary \n]
 close $handle
+
+# reports
 report_design_area
 foreach scene [sta::scenes] {
     report_checks -path_delay max -scenes [$scene name] -group_path_count 3 -format end

@@ -15,7 +15,7 @@ link_design srch
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 make_tracks
 
-# macros by kind, in the order of their index
+# macros by kind and index
 set block [ord::get_db_block]
 foreach {kind query} $macro_kinds {
     lassign $query master_name pattern
@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# soft blockages over the channels between neighbours in a tier, and from its east end to the core edge
+# soft blockages along each tier
 lassign $core_area core_x0 core_y0 core_x1 core_y1
 set tier_boxes {}
 foreach tier $tiers {
@@ -76,7 +76,7 @@ foreach tier $tiers {
 }
 lassign $tier_boxes tier1 tier2 tier3
 
-# soft blockage over the gap between the backs of tiers 2 and 3
+# soft blockage between tiers 2 and 3
 set x0 [lindex $tier3 0 0]
 set x1 [lindex $tier3 end 2]
 set y0 [tcl::mathfunc::max {*}[lmap box $tier3 {lindex $box 3}]]
@@ -84,16 +84,16 @@ set y1 [tcl::mathfunc::min {*}[lmap box $tier2 {lindex $box 1}]]
 set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
 $blockage setSoft
 
-# density limit over channel A, so that it takes the registers of the macros' ports and keeps room for the routes
+# density limit over channel A, so that it holds the registers at the macro ports and keeps room for their routes
 set y0 [expr {[tcl::mathfunc::max {*}[lmap box $tier2 {lindex $box 3}]] / double($dbu)}]
 set y1 [expr {[tcl::mathfunc::min {*}[lmap box $tier1 {lindex $box 1}]] / double($dbu)}]
 create_blockage -region [list $core_x0 $y0 $core_x1 $y1] -max_density $channel_density
 
-# taps, with rows cut around the macros and their halos
+# taps around the macro halos
 lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $halo_x -halo_width_y $halo_y
 
-# pin order, a blank line between groups
+# pin order and groups
 set order {}
 set groups 0
 set fresh 1
@@ -119,6 +119,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
+# every port listed once
 set ports [lsort [lmap bterm [$block getBTerms] {$bterm getName}]]
 set listed [lsort [lmap entry $order {lindex $entry 0}]]
 if {$listed ne $ports} {
@@ -127,7 +128,7 @@ if {$listed ne $ports} {
     error "floorplan: $pin_file and the ports differ: unlisted $unlisted, unknown or twice $unknown"
 }
 
-# pins on the south edge, evenly spaced with empty slots between groups, each on the nearest track
+# pins along the south edge
 set layer [[[ord::get_db] getTech] findLayer $pin_layer]
 set track_pitch [expr {[$layer getPitchX] / double($dbu)}]
 set track_offset [expr {[$layer getOffsetX] / double($dbu)}]

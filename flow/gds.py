@@ -13,8 +13,8 @@ parser.add_argument("--top", required=True, help="name of the design")
 parser.add_argument("--output", required=True, help="GDS file to write")
 args = parser.parse_args()
 
-# the technology's layer map, with the LEF files given here: its own list names files beside the DEF,
-# and a via whose LEF is not read is dropped with a warning only
+# the technology's layer map with the LEF files given here, since its own list names files beside the DEF and a via
+# whose LEF is not read is dropped with only a warning
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
@@ -38,26 +38,27 @@ empty_vias = sorted(cell.name for cell in layout.each_cell() if cell.name.starts
 if empty_vias:
     sys.exit(f"gds: {len(empty_vias)} vias without shapes, such as {empty_vias[0]}")
 
-# cell layouts; the two SRAMs share bit cells of the same name and content
+# cell layouts, overwriting on a name clash, since the two SRAMs share bit cells of the same name and content
 cell_options = db.LoadLayoutOptions()
 cell_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
 for path in args.gds:
     layout.read(path, cell_options)
 
+# every used cell drawn
 used = set()
-top_index = top.cell_index()
 for index in top.called_cells():
     used.add(index)
 missing = sorted(layout.cell(index).name for index in used if layout.cell(index).is_empty() or layout.cell(index).is_ghost_cell())
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells: {' '.join(missing[:10])}")
 
-# one top cell: the cells of the libraries that the design does not use go
+# one top cell, without the library cells that the design does not use
+top_index = top.cell_index()
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top_index:
         layout.prune_cell(cell.cell_index(), -1)
 
-# pins are drawn on the pin datatype alone, where the DRC deck does not count them as metal: copy them to drawing
+# pin shapes copied to drawing, since the DRC deck does not count the pin datatype as metal
 pin_datatype = 16
 drawing_datatype = 20
 routing_layers = {"li1": 67, "met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}

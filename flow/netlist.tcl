@@ -4,7 +4,7 @@ set source_db [expr {[info exists ::env(NETLIST_DB)] ? $::env(NETLIST_DB) : "$bu
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/placed.v"}]
 read_db $source_db
 
-# taps, fill and antenna diodes have no function in the kit's Liberty
+# taps, fill and antenna diodes left out, since the kit's Liberty gives them no function
 set block [ord::get_db_block]
 set no_function {}
 foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {

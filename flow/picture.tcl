@@ -9,5 +9,5 @@ set layout_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build_dir/placed_full.png"}]
 read_def $layout_def
 
-# Supplies are hidden, so that the cells show. The picture is drawn large, since cells under a pixel are left out.
+# supplies hidden so that the cells show, and the picture drawn large, since cells under a pixel are left out
 save_image -width 3200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

@@ -5,8 +5,9 @@ foreach lib $macro_libs {
     read_liberty $lib
 }
 read_db $build_dir/pdn.odb
+
 read_sdc $func_sdc
-# scan enable left free here, so that the resizer buffers its net like any other
+# scan enable is freed, so that repair buffers its net like any other
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
@@ -15,13 +16,10 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# first placement, for the order of the chains
+# first placement for chain order
 global_placement -density $place_density
 
-# scan chains by location, each in one clock domain
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
+# scan chains by location
 proc root_of {net} {
     set start [$net getName]
     if {[info exists ::clock_roots($start)]} {
@@ -52,6 +50,8 @@ proc root_of {net} {
     return $root
 }
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 foreach {root count} $scan_domains {
     set flops($root) {}
 }
@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
     lappend flops($root) [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst]
 }
 
-# a chain runs north in the west half of its stripe and back south in the east half, in bands
+# chain order within a stripe
 proc order_band {entries north band} {
     set keyed {}
     foreach entry $entries {
@@ -107,15 +107,7 @@ foreach {root count} $scan_domains {
     }
 }
 
-proc q_net {inst} {
-    set q [$inst findITerm Q]
-    if {[set net [$q getNet]] eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]__q]
-        $q connect $net
-    }
-    return $net
-}
-
+# stitching
 foreach {chain root order} $chains {
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set out_port [$block findBTerm "scan_out\[$chain\]"]
@@ -125,10 +117,14 @@ foreach {chain root order} $chains {
     }
     foreach inst $order {
         [$inst findITerm SCD] connect $net
-        set net [q_net $inst]
+        set output_pin [$inst findITerm Q]
+        if {[set net [$output_pin getNet]] eq "NULL"} {
+            set net [odb::dbNet_create $block [$inst getName]__q]
+            $output_pin connect $net
+        }
     }
 
-    # the tie that the netlist holds on the scan output gives way to the end of the chain
+    # scan output from the chain end
     set tied [$out_port getNet]
     set buffered 0
     foreach iterm [$tied getITerms] {
@@ -146,6 +142,7 @@ foreach {chain root order} $chains {
     puts "place: chain $chain in $root, [llength $order] flip-flops, ends at [[lindex $order end] getName]"
 }
 
+# unused tie cells
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
         set used 0
@@ -160,22 +157,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-# placement with the chains, timed
+# timed placement with the chains
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $routing_target -density $place_density
-# The density limits serve global placement only: the legalizer would carry cells far out of them, and
-# check_placement takes the taps under them for faults.
+
+# density limits go after global placement, since the legalizer would carry cells far out of them and
+# check_placement takes the taps under them for faults
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
         odb::dbBlockage_destroy $blockage
     }
 }
 
-# a tie cell that abuts some cells breaks npc.2, so each keeps a site free on both sides
+# each tie cell keeps a site free on both sides, since one that abuts some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# a buffer at each port that switches: buffer_ports leaves out inputs under case analysis, so every input whose net
-# still meets logic gets one here; clock ports go straight to their clock mux, which stays the root of the tree
+# port buffers
 buffer_ports -inputs -outputs
+
+# inputs under case analysis, which buffer_ports leaves out, get a buffer here where they still drive logic other than
+# a clock mux, the root of a tree
 set port_buffer sky130_fd_sc_hd__buf_4
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -197,16 +197,15 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffers inputs buffered after buffer_ports"
 
-# The test clock's port buffer drives the test inputs of every clock mux. scan_clk is no clock in the functional
-# constraints, so repair left the smallest buffer there and the test clock reached the core registers 0.02 ns
-# past the core tree's insertion limit.
+# the scan_clk port buffer drives the test input of every clock mux and is upsized here. Repair left the smallest
+# buffer, since scan_clk is no functional clock, and the core registers were clocked 0.02 ns past the insertion limit
 set test_clock_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
 replace_cell [$test_clock_buffer getName] sky130_fd_sc_hd__clkbuf_8
 
-# Each buffer on a port stands in the first row right above its pin and stays there: left to the placer, port
-# buffers drifted up to 400 um along the pin edge, and their wires crowded the gcells there. The clock muxes
-# go to their pins with the trees. The test ports stay free: each drives the clock muxes or flops of every root,
-# and a buffer held at the pin left the clock-mux selects over the slew limit.
+# port buffers are fixed in the first row above their pins, since the placer let them drift up to 400 um along the
+# edge, where their wires crowded the gcells
+# the test ports stay free, since each drives the clock muxes or flops of every root and a buffer held at the pin
+# left the clock mux selects over the slew limit
 set free_ports {test_mode scan_en scan_clk}
 set first_row ""
 foreach row [$block getRows] {
@@ -223,6 +222,8 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set inst [[lindex [$net getITerms] 0] getInst]
+
+    # clock muxes move with the trees
     if {[string match *mux2* [[$inst getMaster] getName]]} {
         continue
     }
@@ -239,23 +240,25 @@ foreach inst $port_cells {
 }
 puts "place: [llength $port_cells] port buffers above their pins"
 
+# repair
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
 
-# cells that legalization carried far leave slew and load faults behind, so repair once more
+# repair once more, since cells that legalization carried far leave slew and load faults behind
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
 
-# annealing for wire length, timing and room for routes
+# annealing
 estimate_parasitics -placement
 improve_placement {*}$improve_options
 check_placement -verbose
 global_connect
 
+# reports
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

@@ -10,7 +10,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# scan twins: each kit flip-flop has one of the same name with an s in front
+# flip-flops to their scan twins
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
         continue
     }
 
-    # the new instance takes the old one's name, so registers keep their names
+    # the scan flip-flop takes the old name, so that registers keep their names
     set name [$inst getName]
     set nets {}
     foreach iterm [$inst getITerms] {

@@ -1,4 +1,3 @@
-# each mode at the slow and the fast corner; the SRAMs have a typical view only, read at both
 set library_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corners {ss_100C_1v60 ff_n40C_1v95}
 lassign $corners slow_corner fast_corner
@@ -7,11 +6,12 @@ set capture_sdc constraints/capture.sdc
 foreach corner $corners {
     read_liberty $library_dir/sky130_fd_sc_hd__$corner.lib
 }
+# the SRAMs have a typical view only, which both corners read
 foreach lib $macro_libs {
     read_liberty $lib
 }
 
-# at_mean_arrival in the constraints times the tree in the scenes of their mode, so these come first
+# the scenes of a mode come before its constraints, since at_mean_arrival in them times the tree in those scenes
 proc read_mode {mode sdc} {
     set_mode $mode
     foreach corner $::corners {
@@ -22,7 +22,7 @@ proc read_mode {mode sdc} {
     read_sdc -mode $mode $sdc
 }
 
-# worst and total slack of every scene, one line each
+# slack of every scene
 proc scene_slacks {} {
     set lines {}
     foreach scene [sta::scenes] {

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/routed_timing.tcl
 
-# the same session for the constraints as committed and as written for the hand-off
+# the lines around read_sdc mark off its warnings, which a written file must not give
 set ::clock_tree_built 1
 puts "sdc_slack: reading $::env(VIEW_SDC)"
 read_sdc $::env(VIEW_SDC)

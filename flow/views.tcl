@@ -2,11 +2,10 @@ source flow/settings.tcl
 
 set handoff_dir $::env(HANDOFF_DIR)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
-set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 file mkdir $handoff_dir
 
 # abstract, when no mode is named
-# Every layer in use is obstructed over the whole block here; the pin access is cut into it afterwards.
+# every layer in use is obstructed over the whole block, and the pin access is cut into it afterwards
 if {$mode eq ""} {
     read_db $build_dir/final.odb
     write_abstract_lef -bloat_occupied_layers $build_dir/handoff_covered.lef
@@ -14,8 +13,9 @@ if {$mode eq ""} {
     exit
 }
 
-# One corner a session: with several loaded, the fast view took the slow corner's clock-to-output and hid hold
-# misses at the top. The SRAMs have a typical view only, which every corner reads.
+# one corner a session, since with several loaded the fast view took the slow corner's clock-to-output and hid hold
+# misses at the top. The SRAMs have a typical view only, which every corner reads
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach lib $macro_libs {
     read_liberty $lib
@@ -23,7 +23,7 @@ foreach lib $macro_libs {
 read_db $build_dir/final.odb
 read_spef $handoff_dir/srch_$corner.spef
 
-# The model counts a driving cell into every arc of its port, so the constraints go in without set_driving_cell.
+# constraints without set_driving_cell, since the model would count a driving cell into every arc of its port
 set mode_sdc $handoff_dir/srch_$mode.sdc
 set handle [open $mode_sdc]
 set lines [split [read $handle] \n]

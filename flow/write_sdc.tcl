@@ -1,14 +1,14 @@
 source flow/settings.tcl
 source flow/routed_timing.tcl
 
-# port budgets follow the routed trees at every corner
-set mode $::env(VIEW_MODE)
+# port budgets on the routed trees
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Each port budget keeps its -reference_pin, the register whose clock arrival is nearest the mean at all corners.
-# One file then serves every corner, where a mean arrival written in as a number would hold at one corner only.
+# each port budget keeps its -reference_pin, the register nearest the mean clock arrival at all corners, so that one
+# file serves every corner where a mean arrival written as a number would hold at one corner only
+set mode $::env(VIEW_MODE)
 write_sdc -digits 4 -no_timestamp $handoff_dir/srch_$mode.sdc
 puts "write_sdc: wrote $handoff_dir/srch_$mode.sdc"
 

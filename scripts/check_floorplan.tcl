@@ -8,7 +8,6 @@ foreach lef $macro_lefs {
 read_def $::env(PLACED_DEF)
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set passed 0
 set failed 0
@@ -52,7 +51,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# starting utilization: the netlist's cells over the core outside the macros and their halos, overlaps counted once
+# starting utilization, overlapping halos counted once
 set problems {}
 set cell_area 0.0
 set handle [open $build_dir/synth_cells.txt]
@@ -100,7 +99,7 @@ if {abs($start - $utilization) > 0.01} {
 }
 verdict utilization $problems
 
-# macros: inside the core, on the grid, apart, and flush with the core edge or at least 14 um from it
+# macros inside the core and on the grid
 set problems {}
 foreach inst $macros {
     set name [$inst getName]
@@ -134,7 +133,7 @@ foreach inst $macros {
 }
 verdict macros $problems
 
-# orientation and tier of each macro, found as the flow finds them
+# macro orientation and tier
 set problems {}
 foreach {kind query} $macro_kinds {
     lassign $query master_name pattern
@@ -181,7 +180,7 @@ foreach tier $tiers {
 }
 verdict orientation $problems
 
-# keep-outs: no row in a macro's halo, and no free rows in a channel between macros but under a soft blockage
+# halos and channel blockages
 set problems {}
 foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
@@ -213,8 +212,7 @@ foreach inst $macros {
 }
 verdict keep-outs $problems
 
-# channels: room on the side of the port-0 controls of every macro and on the side of its port-1 ties, free of other
-# macros, and no macro flush with the core edge on its control side
+# control and tie channels
 set problems {}
 foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
@@ -250,7 +248,7 @@ foreach inst $macros {
 }
 verdict channels $problems
 
-# pins: every signal pin on the south edge, on its layer, in the order of the pin file
+# pin edge, layer and order
 set problems {}
 set expected {}
 set handle [open $pin_file]
@@ -303,8 +301,9 @@ if {$order ne $expected} {
 }
 verdict pins $problems
 
-# routing layers: signals on met1 to met5
+# signal routing layers
 set problems {}
+set tech [[ord::get_db] getTech]
 if {$signal_layers ne "met1-met5"} {
     lappend problems "the flow routes signals on $signal_layers"
 }
@@ -331,8 +330,8 @@ foreach net [$block getNets] {
 }
 verdict routing-layers $problems
 
-# scan chains: from each scan input through scan data pins to its scan output, in one clock domain
-# buffers and inverter pairs that repair put on the way are followed, and an odd number of inverters is a fault
+# scan chains
+# buffers and inverters that repair put on a chain are followed, and an odd number of inverters is a fault
 proc onward {net} {
     set found {}
     set waiting [list $net 0]

@@ -24,8 +24,8 @@ def show(value):
     return f"{value / UNITS:.3f}"
 
 
-def overlap(a, b):
-    return min(a[2], b[2]) > max(a[0], b[0]) and min(a[3], b[3]) > max(a[1], b[1])
+def overlap(first, second):
+    return min(first[2], second[2]) > max(first[0], second[0]) and min(first[3], second[3]) > max(first[1], second[1])
 
 
 def read_lef(path):
@@ -56,7 +56,7 @@ def read_lef(path):
         elif words[0] == "LAYER":
             layer = words[1]
         elif words[0] == "RECT":
-            rect = tuple(microns(w) for w in words[1:5])
+            rect = tuple(microns(word) for word in words[1:5])
             if in_obstructions:
                 obstructions.setdefault(layer, []).append(rect)
             elif pin is not None:
@@ -79,7 +79,7 @@ def read_def(path):
             if line.startswith("UNITS DISTANCE MICRONS"):
                 scale = int(line.split()[3])
             elif line.startswith("DIEAREA"):
-                numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                numbers = [int(number) for number in re.findall(r"-?\d+", line)]
                 die = (numbers[0], numbers[1], numbers[2], numbers[3])
             elif line.startswith("ROW "):
                 words = line.split()
@@ -95,7 +95,7 @@ def read_def(path):
     factor = UNITS / scale
     heights = sorted({row[1] for row in rows})
     height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
-    core = (min(r[0] for r in rows), heights[0], max(r[2] for r in rows), heights[-1] + height)
+    core = (min(row[0] for row in rows), heights[0], max(row[2] for row in rows), heights[-1] + height)
 
     for entry in " ".join(text).split(";"):
         words = entry.split()
@@ -112,7 +112,7 @@ def read_def(path):
             elif word == "USE":
                 pin["use"] = words[index + 1]
             elif word == "LAYER":
-                numbers = [int(n) for n in words[index + 2:index + 10] if re.fullmatch(r"-?\d+", n)][:4]
+                numbers = [int(number) for number in words[index + 2:index + 10] if re.fullmatch(r"-?\d+", number)][:4]
                 pending.append((words[index + 1], numbers))
             elif word in ("FIXED", "PLACED"):
                 x, y, orientation = int(words[index + 2]), int(words[index + 3]), words[index + 5]
@@ -124,9 +124,9 @@ def read_def(path):
             index += 1
     scaled = {}
     for name, pin in pins.items():
-        pin["shapes"] = [(layer, tuple(round(v * factor) for v in rect)) for layer, rect in pin["shapes"]]
+        pin["shapes"] = [(layer, tuple(round(value * factor) for value in rect)) for layer, rect in pin["shapes"]]
         scaled[name] = pin
-    box = lambda r: tuple(round(v * factor) for v in r)
+    box = lambda rect: tuple(round(value * factor) for value in rect)
     return box(die), box(core), scaled
 
 
@@ -175,25 +175,25 @@ def reaches(rect, core, die, grow):
         strips.append((x1 - grow, die[1], x2 + grow, y1))
     if y2 >= core[3]:
         strips.append((x1 - grow, y2, x2 + grow, die[3]))
-    return [s for s in strips if s[0] < s[2] and s[1] < s[3]]
+    return [strip for strip in strips if strip[0] < strip[2] and strip[1] < strip[3]]
 
 
 # area of the die that no obstruction covers and no allowed rectangle holds, with one example
 def open_outside(die, obstructions, allowed):
     rects = obstructions + allowed
-    xs = sorted({die[0], die[2]} | {v for r in rects for v in (r[0], r[2]) if die[0] < v < die[2]})
-    ys = sorted({die[1], die[3]} | {v for r in rects for v in (r[1], r[3]) if die[1] < v < die[3]})
+    xs = sorted({die[0], die[2]} | {value for rect in rects for value in (rect[0], rect[2]) if die[0] < value < die[2]})
+    ys = sorted({die[1], die[3]} | {value for rect in rects for value in (rect[1], rect[3]) if die[1] < value < die[3]})
     area = 0
     example = None
     for bottom, top in zip(ys, ys[1:]):
         middle_y = (bottom + top) / 2
-        band_obstructions = [r for r in obstructions if r[1] < middle_y < r[3]]
-        band_allowed = [r for r in allowed if r[1] < middle_y < r[3]]
+        band_obstructions = [rect for rect in obstructions if rect[1] < middle_y < rect[3]]
+        band_allowed = [rect for rect in allowed if rect[1] < middle_y < rect[3]]
         for left, right in zip(xs, xs[1:]):
             middle_x = (left + right) / 2
-            if any(r[0] < middle_x < r[2] for r in band_obstructions):
+            if any(rect[0] < middle_x < rect[2] for rect in band_obstructions):
                 continue
-            if any(r[0] < middle_x < r[2] for r in band_allowed):
+            if any(rect[0] < middle_x < rect[2] for rect in band_allowed):
                 continue
             area += (right - left) * (top - bottom)
             example = example or (left, bottom, right, top)
@@ -237,23 +237,24 @@ def main():
     else:
         passed(f"{len(lef_pins)} pins with the DEF's shapes, directions and uses")
 
-    # signal pins: the south edge, in the order of the pin file
+    # signal pins on the south edge, in order
     signals = {name: pin for name, pin in lef_pins.items() if pin["use"] == "SIGNAL"}
     if set(signals) != set(order) or len(order) != len(set(order)):
         fail(f"signal pins not in {args.pins}: {sorted(set(signals) - set(order))}, listed but not in the LEF: "
              f"{sorted(set(order) - set(signals))}")
     off_edge = [name for name, pin in signals.items()
-                if not pin["shapes"] or min(r[1] for _, r in pin["shapes"]) != die[1]
-                or any(r[0] < die[0] or r[2] > die[2] or r[3] > die[3] for _, r in pin["shapes"])]
+                if not pin["shapes"] or min(rect[1] for _, rect in pin["shapes"]) != die[1]
+                or any(rect[0] < die[0] or rect[2] > die[2] or rect[3] > die[3] for _, rect in pin["shapes"])]
     if off_edge:
         fail(f"{len(off_edge)} signal pins not on the south edge, such as {sorted(off_edge)[:5]}")
     else:
         passed(f"{len(signals)} signal pins on the south edge")
-    centre = {name: min((r[0] + r[2]) / 2 for _, r in pin["shapes"]) for name, pin in signals.items() if pin["shapes"]}
+    centre = {name: min((rect[0] + rect[2]) / 2 for _, rect in pin["shapes"])
+              for name, pin in signals.items() if pin["shapes"]}
     placed = sorted(centre, key=lambda name: centre[name])
     listed = [name for name in order if name in centre]
     if placed != listed:
-        first = next(i for i, (a, b) in enumerate(zip(placed, listed)) if a != b)
+        first = next(position for position, (found, wanted) in enumerate(zip(placed, listed)) if found != wanted)
         fail(f"pin order differs from {args.pins} at position {first + 1}: {placed[first]} stands where "
              f"{listed[first]} is listed")
     elif len(set(centre.values())) != len(centre):
@@ -261,7 +262,7 @@ def main():
     else:
         passed(f"signal pins west to east in the order of {args.pins}")
 
-    # supply pins where the chip grid joins the block: both ends of each strap, at the core's west and east edges
+    # supply pins where the chip grid joins the block, at both ends of each strap on the core's west and east edges
     for net, points in sorted(sources.items()):
         pin = lef_pins.get(net)
         expected_use = "GROUND" if net in ("VGND", "VSS") else "POWER"
@@ -274,15 +275,16 @@ def main():
         if elsewhere:
             fail(f"{net} has {len(elsewhere)} shapes off {sorted(layers)}, such as {elsewhere[0][0]}")
         unmet = [(layer, x, y) for layer, x, y in points
-                 if not any(l == layer and r[0] <= microns(x) <= r[2] and r[1] <= microns(y) <= r[3] for l, r in shapes)]
+                 if not any(shape_layer == layer and rect[0] <= microns(x) <= rect[2]
+                            and rect[1] <= microns(y) <= rect[3] for shape_layer, rect in shapes)]
         if unmet:
             fail(f"{net}: {len(unmet)} of {len(points)} join points on no pin shape, such as {unmet[0]}")
         loose = []
         for layer, rect in shapes:
             if layer not in layers:
                 continue
-            inside = [(microns(x), microns(y)) for l, x, y in points
-                      if l == layer and rect[0] <= microns(x) <= rect[2] and rect[1] <= microns(y) <= rect[3]]
+            inside = [(microns(x), microns(y)) for point_layer, x, y in points
+                      if point_layer == layer and rect[0] <= microns(x) <= rect[2] and rect[1] <= microns(y) <= rect[3]]
             ends = ((rect[0], rect[2]), 0) if rect[2] - rect[0] >= rect[3] - rect[1] else ((rect[1], rect[3]), 1)
             (low, high), axis = ends
             reach = 2 * UNITS
@@ -290,7 +292,7 @@ def main():
             at_high = any(high - point[axis] <= reach for point in inside)
             at_core = (low == core[axis], high == core[axis + 2])
             if not (at_low and at_high and all(at_core)):
-                loose.append(f"{layer} {' '.join(show(v) for v in rect)}"
+                loose.append(f"{layer} {' '.join(show(value) for value in rect)}"
                              f"{'' if at_low else ', no join point at its low end'}"
                              f"{'' if at_high else ', no join point at its high end'}"
                              f"{'' if all(at_core) else ', not from core edge to core edge'}")
@@ -303,27 +305,28 @@ def main():
     if others:
         fail(f"supply pins without join points: {sorted(others)}")
 
-    # obstructions: every routing layer covered but for the pins and the way to them
+    # obstructions but for the pins and their access
     for layer in sorted(pitch):
         if layer not in obstructions:
             fail(f"no obstruction on {layer}")
             continue
         grow = pitch[layer]
         rects = obstructions[layer]
-        pin_shapes = [rect for pin in lef_pins.values() for l, rect in pin["shapes"] if l == layer]
-        covered = [rect for rect in pin_shapes if any(overlap(rect, o) for o in rects)]
+        pin_shapes = [rect for pin in lef_pins.values() for shape_layer, rect in pin["shapes"] if shape_layer == layer]
+        covered = [rect for rect in pin_shapes if any(overlap(rect, obstruction) for obstruction in rects)]
         blocked = [strip for rect in pin_shapes for strip in reaches(rect, core, die, 0)
-                   if any(overlap(strip, o) for o in rects)]
-        allowed = [(r[0] - grow, r[1] - grow, r[2] + grow, r[3] + grow) for r in pin_shapes]
+                   if any(overlap(strip, obstruction) for obstruction in rects)]
+        allowed = [(rect[0] - grow, rect[1] - grow, rect[2] + grow, rect[3] + grow) for rect in pin_shapes]
         allowed += [strip for rect in pin_shapes for strip in reaches(rect, core, die, grow)]
         area, example = open_outside(die, rects, allowed)
         if covered:
-            fail(f"{layer}: {len(covered)} pin shapes under an obstruction, such as {' '.join(show(v) for v in covered[0])}")
+            fail(f"{layer}: {len(covered)} pin shapes under an obstruction, such as "
+                 f"{' '.join(show(value) for value in covered[0])}")
         if blocked:
             fail(f"{layer}: {len(blocked)} pins obstructed between them and the die edge")
         if area:
             fail(f"{layer}: {area / UNITS ** 2:.2f} um2 open away from any pin, such as "
-                 f"{' '.join(show(v) for v in example)}")
+                 f"{' '.join(show(value) for value in example)}")
         if not covered and not blocked and not area:
             passed(f"{layer}: obstructed but for {len(pin_shapes)} pin shapes and their access")
 

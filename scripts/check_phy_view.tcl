@@ -6,9 +6,8 @@ set phy_view [setting PHY_VIEW views/link_phy.lib]
 set func_sdc [setting FUNC_SDC constraints/func.sdc]
 # 1 ps, in ns
 set tolerance 0.001
-# The constraints count the lane budgets from the lane clock at the block's registers, which comes up to the
-# lane-clock insertion limit of the statement of work (3.5 ns) after the clock at the PHY's pin. The PHY therefore
-# holds its outputs that much longer than the constraints' -min.
+# the PHY holds its outputs past the constraints' -min by the lane-clock insertion limit, since the budgets count from
+# the lane clock at the block's registers, which arrives up to that limit after the clock at the PHY's pin
 set insertion_limit [setting LANE_INSERTION_NS 3.5]
 set failures {}
 
@@ -18,8 +17,8 @@ proc fail {message} {
 }
 
 # lane budgets of the constraints
-# The constraints run in an interpreter of their own, in which the object commands return the names and patterns
-# that they were given and every other command does nothing. Loops and variables then count as written.
+# the constraints run in an interpreter of their own, where object commands return the names and patterns they were
+# given and every other command does nothing, so that loops and variables count as written
 set sdc [interp create]
 $sdc eval {
     set clocks {}
@@ -68,7 +67,7 @@ set sdc_clocks [$sdc eval {set clocks}]
 set input_delays [$sdc eval {set input_delays}]
 interp delete $sdc
 
-# {side {{clock delay remark} ...}} of a port, the later command replacing the earlier unless it adds
+# budget of a port by side, a later command replacing an earlier one unless it adds
 proc port_budget {port} {
     set budget {max {} min {}}
     foreach command $::input_delays {
@@ -123,9 +122,8 @@ proc port_budget {port} {
     return $budget
 }
 
-# the view's cell alone, each lane clock created on its own pin
-# The arcs start at output pins, which OpenSTA warns of at each one. The warnings are held back while the view is
-# read, since every arc's pins are checked below.
+# the view's cell alone
+# warnings of arcs that start at output pins are held back while the view is read, since every arc is checked below
 suppress_msg 1212 1214
 read_liberty $phy_view
 unsuppress_msg 1212 1214
@@ -152,7 +150,7 @@ if {[llength $lanes]} {
     set_propagated_clock [all_clocks]
 }
 
-# every lane of the constraints in the view, with a control pin and data
+# every lane in the view
 foreach clock $sdc_clocks {
     if {[regexp {^lane(\d+)_clk$} $clock -> lane]} {
         if {$lane ni $lanes} {
@@ -176,7 +174,7 @@ foreach pin $view_pins {
     }
 }
 
-# each data and control pin: rising-edge arcs from its own lane clock alone, latest and earliest against the budget
+# data and control pins against the budgets
 puts [format "%-16s %-10s %8s %8s %8s %8s %8s %8s" pin clock "late ^" "late v" max "early ^" "early v" min]
 dict for {pin lane} $word_pins {
     set clock lane${lane}_clk

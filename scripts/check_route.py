@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-"""Fails the routed design on router DRC markers, wiring faults, unrouted nets, antenna faults, or negative slack
-that signoff/pending does not list."""
 import argparse
 import fnmatch
 import sys
 
-parser = argparse.ArgumentParser(description=__doc__)
+parser = argparse.ArgumentParser(description="Fails the routed design on router DRC markers, wiring faults, "
+                                 "unrouted nets, antenna faults, or negative slack that signoff/pending does not list.")
 parser.add_argument("--summary", default="build/srch/final_summary.txt", help="summary that the finishing stage writes")
 parser.add_argument("--pending", default="signoff/pending", help="list of open items")
 parser.add_argument("--design", default="srch", help="design name in the open items' keys")
@@ -42,7 +41,8 @@ for name in ("router_drc_violations", "wiring_faults", "unrouted_nets", "antenna
 if not slacks:
     failures.append("no slack in the summary")
 
-# a scene is named MODE_CORNER; the open item's key follows sign-off's items, such as srch:slack:setup/func/ss_100C_1v60
+# a scene is named MODE_CORNER, and its open item's key follows sign-off's items, such as
+# srch:slack:setup/func/ss_100C_1v60
 for scene, setup, hold in slacks:
     mode, corner = scene.split("_", 1)
     for kind, value in (("setup", setup), ("hold", hold)):

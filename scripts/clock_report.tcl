@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
-# limits in ns; a clock takes the first insertion entry whose pattern matches its name. The test clock drives the
-# core tree too, so it has the core clock's limit
+# limits in ns, a clock taking the first insertion entry that matches its name
+# scan_clk has the core clock's limit, since it drives the core tree too
 set insertion_limits {core_clk 4.5 scan_clk 4.5 * 3.5}
 set skew_limit 0.6
 if {[info exists ::env(CLOCK_INSERTION_NS)] && $::env(CLOCK_INSERTION_NS) ne ""} {
@@ -18,9 +18,6 @@ file delete $report_file
 set library_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set modes {func constraints/func.sdc shift constraints/shift.sdc capture constraints/capture.sdc}
-set clock_ports {core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk}
-set test_clock scan_clk
-set test_modes {shift capture}
 
 foreach corner $corners {
     read_liberty $library_dir/sky130_fd_sc_hd__$corner.lib
@@ -50,7 +47,7 @@ if {$parasitics eq ""} {
     read_spef $parasitics
 }
 
-# sinks of each root: register and SRAM clock pins behind its clock mux, through buffers, inverters and clock gates
+# clock sinks behind each root mux
 set block [ord::get_db_block]
 set register_pins {}
 set_mode func
@@ -94,6 +91,7 @@ proc tree_sinks {net} {
     list $registers $macros $pins
 }
 
+set clock_ports {core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk}
 set roots {}
 foreach port $clock_ports {
     set loads [[[$block findBTerm $port] getNet] getITerms]
@@ -104,7 +102,7 @@ foreach port $clock_ports {
     dict set roots $port [tree_sinks [[$mux findITerm X] getNet]]
 }
 
-# rising edge at a pin, midway between early and late
+# rising clock arrival, midway between early and late
 proc arrival {pin clock scene} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
     if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -133,7 +131,9 @@ proc figures {times} {
     list [format %.3f [mean $times]] [format %.3f [tcl::mathfunc::max {*}$times]]
 }
 
-# a row for each root; in the test modes the test clock reaches every root, and is judged over all of them
+# a row for each root, and in the test modes a row over all roots, which the test clock reaches
+set test_clock scan_clk
+set test_modes {shift capture}
 set lines {}
 set failures {}
 set judged {}
@@ -192,7 +192,7 @@ foreach entry $judged {
 }
 lappend lines "insertion and skew in ns, midway between early and late arrival, over the registers and SRAMs of a row"
 
-# slew at every pin of each tree, the worst over all modes and corners, against the constraints' max transition
+# worst tree slew against the maximum transition
 set slew_limit ""
 foreach {mode sdc} $modes {
     set handle [open $sdc]

@@ -88,7 +88,7 @@ foreach line [split $text \n] {
     }
 }
 
-# {bit names} of the registers that match, by the bit in the name
+# matching registers by the bit in their name
 proc registers_by_bit {pattern name_rule} {
     set found {}
     foreach cell [get_cells -quiet $pattern] {
@@ -140,8 +140,8 @@ foreach lane $lanes {
     }
 }
 
-# The data path of the set_max_delay -ignore_clock_latency check runs from the launching clock pin to the D pin,
-# without latency. The arrival at D is taken with the launching clock's latency, latest of rise and fall.
+# the path of the set_max_delay -ignore_clock_latency check runs from the launching clock pin to D without latency,
+# and the arrival at D is taken with the launching clock's latency, the latest of rise and fall
 proc measure {launch capture source target scene} {
     set clock_pin [get_pins -quiet $launch/CLK]
     set data_pin [get_pins -quiet $capture/D]

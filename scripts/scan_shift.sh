@@ -1,11 +1,7 @@
 #!/usr/bin/env bash
-# Shift simulation of a gate-level netlist: every scan chain must pass a pseudo-random stream from scan_in to scan_out
-# after exactly the number of flip-flops that the flow stitched into it.
-# Usage: scripts/scan_shift.sh [NETLIST [CHAIN_LIST [OUT_DIR]]]
-#   NETLIST defaults to build/srch/final.v, CHAIN_LIST (the placement log) to build/srch/place.log,
-#   OUT_DIR to build/scan_shift. SCAN_SHIFT_TIMEOUT bounds the simulation in seconds (default 600).
 set -euo pipefail
 cd "$(dirname "$0")/.."
+
 netlist=${1:-build/srch/final.v}
 chain_list=${2:-build/srch/place.log}
 out=${3:-build/scan_shift}
@@ -27,10 +23,11 @@ done
 mkdir -p "$out"
 rm -f "$out/scan_shift.log"
 
-# expected lengths, from the flow's own record of the stitching
+# expected lengths from the place log
 python3 tests/scan/scan_chains.py "$chain_list" "$netlist" "$out/scan_chains_pkg.sv" || fail "chain list $chain_list against $netlist"
 chains=$(grep -c '^place: chain ' "$chain_list")
 
+# shift simulation
 {
     echo "+define+FUNCTIONAL"
     echo "+define+UNIT_DELAY="

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Four-state simulation from power-up: no control output of srch may be unknown once the resets have acted.
-# Usage: scripts/xcheck.sh [RTL_DIR]   (RTL_DIR defaults to rtl; a copy with a planted fault shows the check failing)
 set -euo pipefail
 cd "$(dirname "$0")/.."
+
+# another RTL folder, such as a copy with a planted fault, may be given
 rtl=${1:-rtl}
 out=build/xcheck
 mkdir -p "$out"
@@ -18,6 +18,8 @@ pdk=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
     echo "$pdk/primitives.v"
     echo "$pdk/sky130_fd_sc_hd.v"
 } > "$out/files.f"
+
+# no control output unknown after reset
 set +e
 $SIMULATOR_SIM -f "$out/files.f" --top xcheck_tb --seed 1 > "$out/xcheck.log" 2>&1
 status=$?
