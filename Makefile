@@ -186,13 +186,14 @@ gray-report: $(BUILD)/final.def
 phy-view-check:
 	sta -no_init -no_splash -exit scripts/check_phy_view.tcl
 
-# the whole sign-off, then the project's own checks; every one runs, and any failure fails the target
-OWN_CHECKS := route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check
+# the whole sign-off, then the project's own checks and the hand-off views; every one runs, and any failure fails
+# the target
+OWN_CHECKS := route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check
 signoff: $(BUILD)/final.gds $(BUILD)/final.v
 	@status=0; \
 	$(SIGNOFF) run signoff/srch.toml || status=1; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+		$(MAKE) --no-print-directory -j3 $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

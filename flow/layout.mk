@@ -238,7 +238,7 @@ Link PHY
 --------
 
 The PHY drives ``laneN_data[3:0]`` and ``laneN_ctl`` from the rising edge of its ``laneN_clk``, at the earliest
-0.0 ns and at the latest 52.0 ns later, with a transition of 1.0 ns. ``laneN_rst_n`` is asynchronous and has no
+3.5 ns and at the latest 52.0 ns later, with a transition of 1.0 ns. ``laneN_rst_n`` is asynchronous and has no
 arc. OpenSTA warns of each arc (STA-1212, STA-1214) because the lane clocks are outputs, and times them as
 written. The behavioural model of the PHY is part of the testbench.
 endef
