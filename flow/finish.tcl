@@ -14,13 +14,47 @@ set_propagated_clock [all_clocks]
 set_mode func
 source $platform_dir/setRC.tcl
 
+# level straps to both core edges
+# the grid generator ends the VPWR strap that it adds along channel A at the last upright strap, so a level strap that
+# stops short is lengthened here, pin shape included, and the chip grid can join it at both ends like the others
+set block [ord::get_db_block]
+set level [lindex $strap_layers 1]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {round([lindex $core_area 0] * $dbu)}]
+set core_right [expr {round([lindex $core_area 2] * $dbu)}]
+foreach net [list [$block findNet VPWR] [$block findNet VGND]] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne $level} {
+                continue
+            }
+            if {[$shape xMin] == $core_left && [$shape xMax] == $core_right} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            set bottom [$shape yMin]
+            set top [$shape yMax]
+            odb::dbSBox_create $swire $layer $core_left $bottom $core_right $top STRIPE
+            odb::dbSBox_destroy $shape
+            foreach bpin [[$block findBTerm [$net getName]] getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[$box getTechLayer] eq $layer && [$box yMin] == $bottom && [$box yMax] == $top} {
+                        odb::dbBox_destroy $box
+                        odb::dbBox_create $bpin $layer $core_left $bottom $core_right $top
+                    }
+                }
+            }
+            puts "finish: [$net getName] strap at y = [expr {($bottom + $top) / 2.0 / $dbu}] um lengthened to the core edges"
+        }
+    }
+}
+
 # fill without decap cells, whose metal could come too close to the routed wires
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 filler_placement $fill_cells
 global_connect
 
 # every supply pin on its net
-set block [ord::get_db_block]
 set loose 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

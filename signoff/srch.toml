@@ -127,7 +127,7 @@ reason = "synthesis rebuilds the next-state logic of the divider's data stages a
 
 # The chip grid joins each met5 strap of the block at both ends, on the west and east edges of the core, so the
 # supplies are fed there and not along the whole strap. Straps run every 60 um, VPWR from y = 40.88 um and VGND
-# from y = 70.88 um (flow/pdn.tcl).
+# from y = 70.88 um, and one more VPWR strap runs along channel A at y = 1337.9 um (flow/pdn.tcl).
 [power]
 workload = "test=workload"
 sources.VPWR = [
@@ -142,6 +142,7 @@ sources.VPWR = [
     ["met5", 11.0, 1000.88], ["met5", 2976.0, 1000.88], ["met5", 11.0, 1060.88], ["met5", 2976.0, 1060.88],
     ["met5", 11.0, 1120.88], ["met5", 2976.0, 1120.88], ["met5", 11.0, 1180.88], ["met5", 2976.0, 1180.88],
     ["met5", 11.0, 1240.88], ["met5", 2976.0, 1240.88], ["met5", 11.0, 1300.88], ["met5", 2976.0, 1300.88],
+    ["met5", 11.0, 1337.9], ["met5", 2976.0, 1337.9],
     ["met5", 11.0, 1360.88], ["met5", 2976.0, 1360.88], ["met5", 11.0, 1420.88], ["met5", 2976.0, 1420.88],
     ["met5", 11.0, 1480.88], ["met5", 2976.0, 1480.88], ["met5", 11.0, 1540.88], ["met5", 2976.0, 1540.88],
     ["met5", 11.0, 1600.88], ["met5", 2976.0, 1600.88], ["met5", 11.0, 1660.88], ["met5", 2976.0, 1660.88],
