@@ -95,7 +95,8 @@ Hand-off views
 ``make views`` writes the hand-off views of the routed layout into
 ``build/srch/handoff``, and rebuilds each from the routed database when the
 layout or its inputs change. Every file below came from one run of
-``make views`` at commit 70f1612.
+``make views`` at commit a80aee8, the layout of release 1.0, and ``make
+signoff`` writes them too.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -141,10 +142,42 @@ layout or its inputs change. Every file below came from one run of
      - capture
      - all
      - constraints
-   * - ``srch_MODE_CORNER.lib``
-     - each
-     - each
-     - timing models, nine in all (see Timing models)
+   * - ``srch_func_ss_100C_1v60.lib``
+     - func
+     - ss_100C_1v60
+     - timing model (see Timing models)
+   * - ``srch_func_tt_025C_1v80.lib``
+     - func
+     - tt_025C_1v80
+     - timing model
+   * - ``srch_func_ff_n40C_1v95.lib``
+     - func
+     - ff_n40C_1v95
+     - timing model
+   * - ``srch_shift_ss_100C_1v60.lib``
+     - shift
+     - ss_100C_1v60
+     - timing model
+   * - ``srch_shift_tt_025C_1v80.lib``
+     - shift
+     - tt_025C_1v80
+     - timing model
+   * - ``srch_shift_ff_n40C_1v95.lib``
+     - shift
+     - ff_n40C_1v95
+     - timing model
+   * - ``srch_capture_ss_100C_1v60.lib``
+     - capture
+     - ss_100C_1v60
+     - timing model
+   * - ``srch_capture_tt_025C_1v80.lib``
+     - capture
+     - tt_025C_1v80
+     - timing model
+   * - ``srch_capture_ff_n40C_1v95.lib``
+     - capture
+     - ff_n40C_1v95
+     - timing model
    * - ``link_phy.lib``
      - func
      - all
@@ -180,7 +213,7 @@ corner in one file, which a mean arrival written in as a number would not.
 Read them with the clocks propagated.
 
 The port budgets assume the mean clock arrivals at the registers below, in
-ns, from ``make views`` on the layout of commit 70f1612. ``scan_clk`` has the
+ns, from ``make views`` on the layout of commit a80aee8. ``scan_clk`` has the
 same tree in shift and capture.
 
 .. list-table:: Mean clock arrival
@@ -223,7 +256,7 @@ same tree in shift and capture.
 ``make views`` reads each written file back in a fresh timing session beside
 the committed constraints of its mode, with the same three corners loaded.
 It fails unless the worst setup and hold slack agree at every corner and the
-written file reads without a warning. In ``make views`` at commit 70f1612
+written file reads without a warning. In ``make views`` at commit a80aee8
 they agreed to the printed 0.1 ps in all three modes.
 
 .. list-table:: Worst slack of the written constraints, in ns
@@ -249,7 +282,7 @@ slack can therefore differ from the written files' by a few ps at the corners
 that do not bind. On the layout before the last reroute, hold at
 ss_100C_1v60 in shift and capture came out 1.6 ps higher and setup at
 ff_n40C_1v95 in func 1.2 ps higher. This comparison was not repeated on the
-layout of commit 70f1612.
+layout of commit a80aee8.
 
 Timing models
 -------------
@@ -283,22 +316,40 @@ antenna figures, the well layers, whether another net's metal lies within the
 opened pitch around a pin, or the GDS. The abstract was not tried in a
 placement at the chip level.
 
-On the layout of commit 70f1612, ``make lef-check`` fails on one VPWR strap.
-The strap runs on met5 at y = 1337.9 um from the west core edge to
-x = 2960.92 um, 16.2 um short of the east core edge, and the chip grid's join
-points leave it out at both ends. Everything else matched.
+On the layout of commit a80aee8, ``make lef-check`` passes. It finds the 242
+signal pins on the south edge in the order of the pin-order file, and 31 VPWR
+and 30 VGND straps, each from core edge to core edge with a join point at both
+ends. It was seen to fail on an abstract with two pins exchanged, and on the
+layout of commit 70f1612, whose VPWR strap along channel A ended 16.2 um short
+of the east core edge (run 2026-12-24-release-1.0).
 
 Power
 =====
 
-The chip grid connects to the block's met5 straps. The block's grid and its
-own static IR-drop limit are given under Floorplan in the specification. The
-drops of the chip grid and of the block add, so the chip's analysis must
-leave room for the block's limit. The power and the drop measured in run
-2026-12-24-signoff-closure are given under Measured figures in the
-specification. That drop holds with each rail fed at both ends of its met5
-straps, where the chip grid joins them, and a chip grid that joins the straps
-along their length leaves less.
+The chip grid joins the block's met5 straps at both ends, at the west and
+east edges of the core. Every strap is 1.6 um wide and runs from x = 10.12 to
+2,977.12 um, and it is a pin of its net in the abstract.
+
+.. list-table:: Join points of the chip grid, in um
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - net
+     - strap centres (y)
+     - join points (x)
+   * - VPWR
+     - 40.88 + 60 k for k = 0 to 29, and 1,337.9 in channel A
+     - 11.0 and 2,976.0
+   * - VGND
+     - 70.88 + 60 k for k = 0 to 29
+     - 11.0 and 2,976.0
+
+The block's grid and its own static IR-drop limit are given under Floorplan
+in the specification. The drops of the chip grid and of the block add, so the
+chip's analysis must leave room for the block's limit. The sign-off reads the
+block's drop with the supplies fed at these join points, and the power and the
+drop that it measured are given under Measured figures in the specification.
+A chip grid that joins the straps along their length leaves less drop.
 
 Scan
 ====

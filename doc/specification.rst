@@ -1091,10 +1091,17 @@ east of the south band. Every macro keeps at least 14 um from the core edge,
 has a halo of 20 um beside it and 40 um above and below it, and stands on a
 row that puts its top edge on the routing grid.
 
-Power uses met1 rails, met4 vertical straps and met5 horizontal straps, and
-the met5 straps cross the macros to reach their met4 rings. Signals route on
-met1 to met5. The static drop limit is 3% per rail, with 4 mW counted for each
-SRAM.
+Power uses met1 rails, met4 vertical straps every 100 um and met5 horizontal
+straps every 60 um, each 1.6 um wide, and the met5 straps cross the macros to
+reach their met4 rings. Signals route on met1 to met5. The static drop limit
+is 3% per rail, with 4 mW counted for each SRAM.
+
+The halos leave 28.4 um of rows free in channel A, between y = 1,324.22 and
+1,352.64 um, where the strap pattern has a VGND strap but no VPWR strap. The
+grid generator adds a VPWR strap there at y = 1,337.9 um and ends it at the
+last vertical strap, 16.2 um short of the east core edge. The finishing stage
+lengthens it to both core edges, so that the chip grid joins all 61 met5
+straps at their ends like the others (see Power in the integration notes).
 
 Die and core
 ------------
@@ -1317,10 +1324,10 @@ Measured figures
 ================
 
 Every figure below names the run that produced it. Sign-off figures come from
-the whole sign-off run 2026-12-24-signoff-closure on the routed layout of
-commit 70f1612, and the project's own figures from ``make ci`` in a clean
-clone of that commit. The figures of earlier layouts are kept in the run
-records.
+the whole sign-off run 2026-12-24-release-1.0 on the routed layout of commit
+a80aee8, the layout of release 1.0, and the project's own figures from its
+make targets on the same layout. The figures of earlier layouts are kept in
+the run records.
 
 .. list-table::
    :header-rows: 1
@@ -1337,11 +1344,11 @@ records.
    * - cells after synthesis
      - about 82,000
      - 84,085 at ``NUM_CORR`` = 112 (sign-off's count)
-     - 2026-12-24-signoff-closure
+     - 2026-12-24-release-1.0
    * - search cycles of the workload
      - at most 494,592
      - 383,842 at ``NUM_CORR`` = 112, 22% to spare
-     - 2026-12-24-signoff-closure (workload run)
+     - 2026-12-24-release-1.0 (workload run)
    * - search cycles of the workload at ``NUM_CORR`` = 128
      - at most 494,592
      - 314,474
@@ -1350,52 +1357,52 @@ records.
    * - die
      - near 1.6:1, at most 5,501,000 um2
      - 2987.24 x 1841.44 um (5,500,823 um2), 1.62:1
-     - 2026-12-24-signoff-closure
+     - 2026-12-24-release-1.0
    * - core
      -
      - 2967.00 x 1819.68 um (5.40 mm2)
-     - 2026-12-24-signoff-closure
+     - 2026-12-24-release-1.0
    * - starting utilization
      - 55% outside the macros and halos
      - 55.0% of 1,535,441 um2
-     - ``make floorplan-check`` at commit 70f1612
+     - ``make floorplan-check`` at commit a80aee8
    * - worst setup slack
      - 0 or more, func, shift and capture, three corners
      - +0.306 ns (func, ss_100C_1v60)
-     - 2026-12-24-signoff-closure
+     - 2026-12-24-release-1.0
    * - worst hold slack
      - 0 or more
      - +0.078 ns (ff_n40C_1v95, every mode); capture +0.409 ns at ss
-     - 2026-12-24-signoff-closure
+     - 2026-12-24-release-1.0
    * - clock skew
      - at most 0.6 ns in any domain
      - 0.142 ns (core_clk, ss_100C_1v60)
-     - ``make clock-report`` at commit 70f1612
+     - ``make clock-report`` at commit a80aee8
    * - clock insertion delay
      - 4.5 ns core_clk, 3.5 ns the others
      - 2.999 ns core_clk, 2.262 ns lanes, 1.012 ns hclk (ss_100C_1v60);
        4.253 ns scan_clk over every root
-     - ``make clock-report`` at commit 70f1612
+     - ``make clock-report`` at commit a80aee8
    * - Gray-coded crossings
      - 6.0 ns path, 1.0 ns arrival spread
      - 2.115 ns and 0.729 ns, the worst at any corner
-     - ``make gray-report`` at commit 70f1612
+     - ``make gray-report`` at commit a80aee8
    * - static IR drop
      - 3% per rail
      - 1.90% VGND, 1.60% VPWR, fed at both ends of each met5 strap
-     - 2026-12-24-signoff-closure
+     - 2026-12-24-release-1.0
    * - power of the workload
      -
      - 215.5 mW at tt_025C_1v80, 4 mW counted for each SRAM
-     - 2026-12-24-signoff-closure
+     - 2026-12-24-release-1.0
    * - router DRC markers, antenna faults
      - none
      - none; KLayout DRC and LVS clean
-     - 2026-12-24-signoff-closure
+     - 2026-12-24-release-1.0
    * - global-route overflow of the first placement, kept to the tracks
      - none
      - none
-     - ``make groute`` at commit 70f1612
+     - ``make groute`` at commit a80aee8
    * - global-route overflow of the routing stage
      - none
      - 1 track over the adjusted capacity on 1 gcell edge, with free
@@ -1404,15 +1411,15 @@ records.
    * - mutants over all modules
      - 26 of 30 caught or proved
      - 29 of 30
-     - 2026-12-24-signoff-closure
+     - 2026-12-24-release-1.0
    * - mutants in control logic
      - 14 of 20 caught or proved
      - 20 of 20
-     - 2026-12-24-signoff-closure
+     - 2026-12-24-release-1.0
    * - line and branch coverage
      - 90%
      - 98.5% of lines, 97.7% of branches
-     - 2026-12-24-signoff-closure
+     - 2026-12-24-release-1.0
 
 ``NUM_CORR`` was set to 112 after the first synthesis. At 128 the block came
 out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave

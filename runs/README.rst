@@ -10,10 +10,10 @@ Their timing is the placed worst and total negative setup slack at ss_100C_1v60 
 repair, and their overflow is the global router's final overflow in tracks over the adjusted capacity. Area is the
 standard-cell area, taps included.
 
-The three sign-off runs took the flow to the GDS. Their timing is the sign-off's worst slack over every mode and
+The four sign-off runs took the flow to the GDS. Their timing is the sign-off's worst slack over every mode and
 three corners on extracted parasitics, and DRC counts the router's markers. Their overflow counts the edges over the
 layers' own capacity in the routing stage's global route. Over the adjusted capacity the same global routes had 25,
-25 and 1 edges one track over (see 2026-12-24-route-adjustment and 2026-12-24-groute-causes). A dash marks a figure
+25, 1 and 1 edges one track over (see 2026-12-24-route-adjustment and 2026-12-24-groute-causes). A dash marks a figure
 that the run did not record.
 
 =============================  =============  ========  ========  =========  ========  ===  ==========
@@ -33,6 +33,7 @@ Run                            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ove
 2026-12-24-signoff-first       GDS            0.438     0.00      0.096      0         0    1,058,600
 2026-12-24-signoff-final       GDS            0.337     0.00      0.085      0         0    1,057,235
 2026-12-24-signoff-closure     GDS            0.306     0.00      0.078      0         0    1,059,600
+2026-12-24-release-1.0         GDS            0.306     0.00      0.078      0         0    1,059,600
 =============================  =============  ========  ========  =========  ========  ===  ==========
 
 The first four runs routed with the upper layers allowed off their tracks, which the router does when a placement
@@ -41,8 +42,9 @@ first four runs also carried the unregistered hresetn crossing of the earlier RT
 
 Other records hold runs that decided something.
 
-- 2026-12-24-signoff-first, 2026-12-24-signoff-final and 2026-12-24-signoff-closure, the whole sign-off runs, with
-  their failing classes, fixes and figures.
+- 2026-12-24-signoff-first, 2026-12-24-signoff-final, 2026-12-24-signoff-closure and 2026-12-24-release-1.0, the
+  whole sign-off runs, with their failing classes, fixes and figures; the last also holds the release run of
+  ``make signoff``.
 - 2026-12-24-groute-causes, the global-route overflow, its causes and the three attempts.
 - 2026-12-24-floorplan-script, the floorplan script on the frozen outline.
 - 2026-12-24-redundant-logic, the RTL review after the mutant check.

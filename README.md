@@ -11,37 +11,36 @@ integration.
 ![routed layout](doc/layout.png)
 
 The block is routed to a GDS and **signed off** in all three modes: the whole `signoff run signoff/srch.toml`, in
-`func`, `shift` and `capture` at three corners, ends in `SIGNOFF PASS` (run 2026-12-24-signoff-closure, commit
-70f1612), and every check of the project's own passes on the same layout in CI. One item of the project's own stays
-open (below). `make signoff` in a clean clone of commit b7555a7 passed (exit 0, 37 minutes). Release 1.0 has not
-been run.
+`func`, `shift` and `capture` at three corners, ends in `SIGNOFF PASS` (run 2026-12-24-release-1.0, on the layout of
+commit a80aee8), and every check of the project's own passes on the same layout. One item stays open in
+`signoff/pending` (below).
 
 ## Targets and measured figures
 
-Each figure names the run that made it. Sign-off figures come from run 2026-12-24-signoff-closure
-(`signoff run signoff/srch.toml --record` on the layout of commit 70f1612, final.def md5 ac125e4e), whose record is
-`runs/signoff.csv`. The project's own figures come from `make ci` in a clean clone of the same commit, which built
-the same layout. `runs/README.rst` holds the table of layout runs.
+Each figure names the run that made it. Sign-off figures come from run 2026-12-24-release-1.0
+(`signoff run signoff/srch.toml --record` on the layout of commit a80aee8, final.def md5 2d1b1e21), whose record is
+`runs/signoff.csv`. The project's own figures come from its make targets on the same layout. `runs/README.rst` holds
+the table of layout runs.
 
 | target | measured | run |
 |---|---|---|
-| about 82,000 cells | 84,085 cells after synthesis at `NUM_CORR` = 112 | 2026-12-24-signoff-closure |
-| outline near 1.6:1 at 55% starting utilization, die at most 5,501,000 um2 | 2987.24 x 1841.44 um die (5,500,823 um2), 1.62:1, 55.0% starting utilization | `make floorplan-check`, 2026-12-24-signoff-closure (goal die_area_um2) |
-| setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, every mode | +0.306 ns worst setup slack over func, shift and capture at three corners (func, ss_100C_1v60) | 2026-12-24-signoff-closure |
-| hold at ss and ff, 50 ps | +0.078 ns worst hold slack (ff_n40C_1v95, alike in all three modes) | 2026-12-24-signoff-closure |
-| scan_clk 40 ns, 1.2 ns setup and 0.05 ns hold uncertainty, in shift and capture | capture and shift pass at every corner; capture setup +15.606 ns (ss), hold +0.409 ns (ss), +0.174 ns (tt), +0.078 ns (ff) | 2026-12-24-signoff-closure |
-| port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions and clocks pass | 2026-12-24-signoff-closure |
-| skew 0.6 ns in any domain | 0.142 ns (core_clk, ss); lanes and hclk 0.036 ns or less | `make clock-report`, CI at commit 70f1612 |
-| insertion 4.5 ns on core_clk, 3.5 ns on the others | 2.999 ns core_clk, 2.262 ns lanes, 1.012 ns hclk (ss); scan_clk 4.253 ns over all roots | `make clock-report`, CI at commit 70f1612 |
-| clock-tree slew within the constraints' 1.0 ns | 0.364 ns worst tree pin | `make clock-report`, CI at commit 70f1612 |
-| Gray pointers: 6.0 ns data path, 1.0 ns arrival spread | 2.115 ns worst path, 0.729 ns worst spread (every corner passes) | `make gray-report`, CI at commit 70f1612 |
-| chip in the capture SRAM within 6 core cycles of the last elastic-buffer read | 3 core edges, held by assertions in the RTL that every testbench run checks | bench, 2026-12-24-signoff-closure |
-| static IR drop 3% per rail, 4 mW per SRAM | 1.90% VGND, 1.60% VPWR, fed at both ends of each met5 strap; 215.5 mW | 2026-12-24-signoff-closure |
-| lane test: five 256-chip captures bit-exact, two entries of margin | pass; link skew 7.88 words, deepest fill 9 of 32 | `lane` run, 2026-12-24-signoff-closure |
-| search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-24-signoff-closure |
-| routing on met1 to met5, no overflow before detailed routing | first placement's global route 0; routing stage's 1 track over the adjusted capacity on 1 gcell edge, with free tracks (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean | 2026-12-24-groute-causes, 2026-12-24-signoff-closure |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.5% of lines, 97.7% of branches; mutants 29 of 30 and 20 of 20 | 2026-12-24-signoff-closure |
-| scan: 21 chains, each in one domain | all 21 flushed in the routed netlist against their stitched lengths | `make scan-shift`, CI at commit 70f1612 |
+| about 82,000 cells | 84,085 cells after synthesis at `NUM_CORR` = 112 | 2026-12-24-release-1.0 |
+| outline near 1.6:1 at 55% starting utilization, die at most 5,501,000 um2 | 2987.24 x 1841.44 um die (5,500,823 um2), 1.62:1, 55.0% starting utilization | `make floorplan-check`, 2026-12-24-release-1.0 (goal die_area_um2) |
+| setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, every mode | +0.306 ns worst setup slack over func, shift and capture at three corners (func, ss_100C_1v60) | 2026-12-24-release-1.0 |
+| hold at ss and ff, 50 ps | +0.078 ns worst hold slack (ff_n40C_1v95, alike in all three modes) | 2026-12-24-release-1.0 |
+| scan_clk 40 ns, 1.2 ns setup and 0.05 ns hold uncertainty, in shift and capture | capture and shift pass at every corner; capture setup +15.606 ns (ss), hold +0.409 ns (ss), +0.174 ns (tt), +0.078 ns (ff) | 2026-12-24-release-1.0 |
+| port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions and clocks pass | 2026-12-24-release-1.0 |
+| skew 0.6 ns in any domain | 0.142 ns (core_clk, ss); lanes and hclk 0.036 ns or less | `make clock-report` at commit a80aee8 |
+| insertion 4.5 ns on core_clk, 3.5 ns on the others | 2.999 ns core_clk, 2.262 ns lanes, 1.012 ns hclk (ss); scan_clk 4.253 ns over all roots | `make clock-report` at commit a80aee8 |
+| clock-tree slew within the constraints' 1.0 ns | 0.364 ns worst tree pin | `make clock-report` at commit a80aee8 |
+| Gray pointers: 6.0 ns data path, 1.0 ns arrival spread | 2.115 ns worst path, 0.729 ns worst spread (every corner passes) | `make gray-report` at commit a80aee8 |
+| chip in the capture SRAM within 6 core cycles of the last elastic-buffer read | 3 core edges, held by assertions in the RTL that every testbench run checks | bench, 2026-12-24-release-1.0 |
+| static IR drop 3% per rail, 4 mW per SRAM | 1.90% VGND, 1.60% VPWR, fed at both ends of each met5 strap; 215.5 mW | 2026-12-24-release-1.0 |
+| lane test: five 256-chip captures bit-exact, two entries of margin | pass; link skew 7.88 words, deepest fill 9 of 32 | `lane` run, 2026-12-24-release-1.0 |
+| search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-24-release-1.0 |
+| routing on met1 to met5, no overflow before detailed routing | first placement's global route 0; routing stage's 1 track over the adjusted capacity on 1 gcell edge, with free tracks (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean | 2026-12-24-groute-causes, 2026-12-24-release-1.0 |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.5% of lines, 97.7% of branches; mutants 29 of 30 and 20 of 20 | 2026-12-24-release-1.0 |
+| scan: 21 chains, each in one domain | all 21 flushed in the routed netlist against their stitched lengths | `make scan-shift` at commit a80aee8 |
 
 ## RTL freeze
 
@@ -63,14 +62,12 @@ It runs `signoff run signoff/srch.toml --only lock,design,bench,coverage,mutants
 flow at full size from synthesis through detailed routing to the GDS. It then fails on a router DRC marker, an
 unrouted net, a wiring fault, an antenna fault, an unconnected supply pin or negative slack that `signoff/pending`
 does not list, proves the routed netlist equal to the RTL with `scan_en` and `test_mode` at 0, and runs the clock,
-Gray-pointer, scan-shift and PHY-view checks. It took 23 minutes in a clean clone with an empty HOME at commit
-70f1612, run beside a whole sign-off run.
+Gray-pointer, scan-shift and PHY-view checks. It takes about 23 minutes.
 
-`make signoff` rebuilds from a clean checkout to the GDS, runs the whole `signoff run signoff/srch.toml`, and
-then every check of the project's own; any failure fails it. In a clean clone of commit 46b9494 it passed in 36
-minutes (runs/2026-12-24-signoff-final.rst), and in a clean clone of commit b7555a7, with an empty HOME, in 37 minutes
-(runs/2026-12-24-signoff-closure.rst). `make` alone rebuilds every result from the committed
-files into `build/`, and each stage is redone only when the content of its inputs changes.
+`make signoff` rebuilds from a clean checkout to the GDS, runs the whole `signoff run signoff/srch.toml`, then
+every check of the project's own, writes the hand-off views and reads the LEF abstract against the layout. Any
+failure fails it. Its release run is described under Release 1.0. `make` alone rebuilds every result from the
+committed files into `build/`, and each stage is redone only when the content of its inputs changes.
 
 | target | what it builds or checks |
 |---|---|
@@ -127,14 +124,6 @@ Open, in `signoff/pending`:
   target and port buffers above their pins) took the first placement's global route from 4 tracks to 0 and the
   routing stage's from 25 to 1 (run 2026-12-24-groute-causes). Detailed routing leaves no DRC marker.
 
-Not yet done:
-
-- Release 1.0 (a release run and section).
-- The LEF abstract check (`make lef-check`) fails on one VPWR met5 strap at y = 1337.9 um, which ends 16.2 um short
-  of the east core edge and has no feed point in the sign-off's power sources (`make views` and `make lef-check` on
-  the layout of commit 70f1612). The other hand-off views are written and their constraints match the committed
-  ones' slack (doc/integration.rst). Neither target is part of CI or `make signoff`.
-
 Known weaknesses, none of them a failing check:
 
 - One mutant survives (runs/2026-12-24-redundant-logic.rst): a clock-gate enable stuck at 1 costs power only, and a
@@ -145,5 +134,8 @@ Known weaknesses, none of them a failing check:
   every chain in zero-delay simulation. The equivalence proof holds scan off.
 - The code-group allocation is the project's own comma-free code, not the table of 3GPP TS 25.213; a live network
   needs the standard's table in its place (see the specification).
-- `make signoff` and the whole sign-off take about 40 minutes and 10 GB; CI leaves the whole run out and runs the
-  flow, its checks and the sign-off's function checks in about 23 minutes.
+- The LEF abstract was read against the layout by `make lef-check` but was not tried in a placement at the chip
+  level. The level straps are completed by an ECO in the finishing stage, because the grid generator ends the
+  VPWR strap that it adds along channel A short of the east core edge (run 2026-12-24-release-1.0).
+- `make signoff` takes about an hour and 10 GB; CI leaves the whole sign-off and the views out and runs the flow,
+  its checks and the sign-off's function checks in about 23 minutes.
