@@ -82,3 +82,31 @@ Power and IR drop count each SRAM as Liberty and the 4 mW allowance give it, fro
 The rtl check rests 92 of 62,844 compare points on 20,000 random cycles and compares only with scan_en at 0.
 Crossings were searched in ``func`` and ``capture``, not in ``shift``. One mutant survives (see
 2026-12-24-redundant-logic). The abstract was not tried in a placement at the chip level.
+
+Release run
+-----------
+
+Release 1.0 is commit d9060d9, which holds the layout of commit a80aee8 and the record of this run.
+``make signoff`` in a clean clone of d9060d9, with an empty HOME, rebuilt the design from the RTL to the GDS (the
+same final.def, md5 2d1b1e21...), ran the whole sign-off, every check of the project's own, ``make views`` and
+``make lef-check``, and ended with exit 0 after 46 minutes:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS srch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   check_route: no router DRC marker, wiring fault, unrouted net or antenna fault; func_ss_100C_1v60 setup +0.612 ...
+   clock_report: every clock within core_clk 4.5 scan_clk 4.5 * 3.5 ns of insertion, 0.6 ns of skew and 1.0 ns of slew
+   gray_report: every Gray pointer within 6.0 ns of path and 1.0 ns of spread at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+   scan_shift: PASS (21 chains)
+   XCHECK PASS: 5376 cycles, no unknown control output
+   floorplan: 8 passed, 0 failed
+   check_phy_view: PASS 20 pins of 4 lanes match the budgets of constraints/func.sdc
+   sdc_slack: ss_100C_1v60 setup 0.4469 hold 0.5206      (func, committed and written constraints alike)
+   sdc_slack: ss_100C_1v60 setup 15.6093 hold 0.4012     (shift and capture, alike)
+   lef_check: PASS VPWR: 31 straps on met5, each joined at both ends, 62 join points
+   lef_check: build/srch/handoff/srch.lef matches the layout
+
+The clone had no lock to compare, so lock was not applicable there; the run in the working checkout passed it.
+``.ci/run`` in another clean clone of d9060d9 with an empty HOME passed in 19 minutes, run beside it, and built the
+same final.def.

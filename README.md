@@ -13,7 +13,7 @@ integration.
 The block is routed to a GDS and **signed off** in all three modes: the whole `signoff run signoff/srch.toml`, in
 `func`, `shift` and `capture` at three corners, ends in `SIGNOFF PASS` (run 2026-12-24-release-1.0, on the layout of
 commit a80aee8), and every check of the project's own passes on the same layout. One item stays open in
-`signoff/pending` (below).
+`signoff/pending` (below). Release 1.0 is commit d9060d9 (see Release 1.0).
 
 ## Targets and measured figures
 
@@ -41,6 +41,28 @@ the table of layout runs.
 | routing on met1 to met5, no overflow before detailed routing | first placement's global route 0; routing stage's 1 track over the adjusted capacity on 1 gcell edge, with free tracks (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean | 2026-12-24-groute-causes, 2026-12-24-release-1.0 |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.5% of lines, 97.7% of branches; mutants 29 of 30 and 20 of 20 | 2026-12-24-release-1.0 |
 | scan: 21 chains, each in one domain | all 21 flushed in the routed netlist against their stitched lengths | `make scan-shift` at commit a80aee8 |
+
+## Release 1.0
+
+Release 1.0 is commit d9060d9. `make signoff` in a clean clone of it, with an empty HOME, rebuilt the block from the
+RTL to the GDS, ended in `SIGNOFF PASS` (29 checks in `func`, `shift` and `capture` at three corners, record 16 of
+16), passed every check of the project's own, wrote the hand-off views and passed the LEF check, with exit 0 after
+46 minutes (runs/2026-12-24-release-1.0.rst). CI passed on the same commit in 19 minutes.
+
+The hand-off set is written by `make views` into `build/srch/handoff`: `srch.gds`, the LEF abstract `srch.lef`, the
+routed netlist `srch.v`, SPEF for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, self-contained SDC for `func`,
+`shift` and `capture`, nine Liberty models (each mode at each corner), the PHY view `link_phy.lib` and the pin order
+`pins.txt`. The routed database is rebuilt by `make` and is not committed. [doc/integration.rst](doc/integration.rst)
+describes each file and the join points of the chip grid.
+
+Open at the release, each with its figure and cause (see Open items):
+
+- `groute_overflow` in `signoff/pending`: 1 track over the adjusted capacity on 1 gcell edge in the routing stage's
+  global route, where the dump buses of the western correlator clusters cross the south band; detailed routing is
+  clean.
+- One surviving mutant of 30 (a clock-gate enable stuck at 1), which costs power only.
+- SRAM timing and power are estimates from typical views, and DRC density was not checked.
+- Crossings were not searched in `shift`, and the abstract was not tried at the chip level.
 
 ## RTL freeze
 
