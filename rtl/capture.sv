@@ -1,6 +1,7 @@
 module capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        gap_frame_q,
   input  logic        chip_valid,
   input  logic [31:0] chip_word,

@@ -1,6 +1,7 @@
 module energy (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        dump_valid,
   output logic        dump_ready,
   input  logic [3:0]  dump_cluster,

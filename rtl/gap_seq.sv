@@ -3,6 +3,7 @@ module gap_seq #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         gap_start_q,
 
   input  logic         reg_req,

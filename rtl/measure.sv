@@ -1,6 +1,7 @@
 module measure (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        decide_start,
   output logic        decide_done,
   input  logic [12:0] peak_pos,

@@ -1,6 +1,7 @@
 module report_out (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic [1:0]     rec_valid,
   output logic [1:0]     rec_ready,
   input  logic [127:0]   rec_data,

@@ -1,6 +1,7 @@
 module sample_bus (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         pass_start,
   input  logic [11:0]  first_chip,
   input  logic [11:0]  last_chip,

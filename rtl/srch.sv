@@ -238,6 +238,7 @@ module srch #(
   capture u_capture (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .gap_frame_q     (gap_frame_q),
     .chip_valid      (chip_valid),
     .chip_word       (chip_word),
@@ -278,6 +279,7 @@ module srch #(
   sample_bus u_sample_bus (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
     .pass_start (pass_start),
     .first_chip (first_chip),
     .last_chip  (last_chip),
@@ -380,6 +382,7 @@ module srch #(
   energy u_energy (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .dump_valid  (dump_valid),
     .dump_ready  (dump_ready),
     .dump_cluster(dump_cluster),
@@ -462,6 +465,7 @@ module srch #(
   measure u_measure (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .decide_start  (decide_start),
     .decide_done   (decide_done),
     .peak_pos      (peak_pos),
@@ -529,6 +533,7 @@ module srch #(
   gap_seq #(.NUM_CORR(NUM_CORR)) u_gap_seq (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .gap_start_q     (gap_start_q),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
@@ -630,6 +635,7 @@ module srch #(
   report_out u_report_out (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .rec_valid   ({measure_rec_valid, seq_rec_valid}),
     .rec_ready   ({measure_rec_ready, seq_rec_ready}),
     .rec_data    ({measure_rec_data, seq_rec_data}),
