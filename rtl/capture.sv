@@ -2,6 +2,7 @@ module capture (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        gate_open,
   input  logic        gap_frame_q,
   input  logic        chip_valid,
   input  logic [31:0] chip_word,
@@ -37,23 +38,41 @@ module capture (
   logic [8:0] timer_offset;
   logic [6:0] timer_chip_block;
   logic       chip_end;
+  logic       timer_enable;
+  logic       timer_clk;
 
   assign chip_end = timer_cycle == LAST_CYCLE;
 
+  // the frame timer and the chip numbering step once a chip
+  assign timer_enable = gap_frame_q || chip_end || chip_valid || lock_lost;
+
+  clock_gate u_timer_gate (
+    .clk      (clk),
+    .enable   (timer_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(timer_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      timer_cycle <= 5'd0;
+    end else if (gap_frame_q) begin
+      timer_cycle <= 5'd1;
+    end else begin
+      timer_cycle <= chip_end ? 5'd0 : timer_cycle + 5'd1;
+    end
+  end
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       timer_valid      <= 1'b0;
-      timer_cycle      <= 5'd0;
       timer_offset     <= 9'd0;
       timer_chip_block <= 7'd0;
     end else if (gap_frame_q) begin
       timer_valid      <= 1'b1;
-      timer_cycle      <= 5'd1;
       timer_offset     <= 9'd0;
       timer_chip_block <= 7'd0;
     end else begin
-      timer_cycle <= chip_end ? 5'd0 : timer_cycle + 5'd1;
-
       if (chip_end) begin
         timer_offset <= timer_offset + 9'd1;
       end
@@ -82,7 +101,7 @@ module capture (
   assign aln_taken  = chip_valid && chip_aln && timer_known;
   assign slip       = aln_taken && number_valid && {expected_block, expected_offset} != aln_number;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
       expected_block   <= 7'd0;
       expected_offset  <= 9'd0;
@@ -134,6 +153,9 @@ module capture (
   logic        add_last;
   logic        sum_last;
   logic [6:0]  stamp_block;
+  logic        control_enable;
+  logic        control_clk;
+  logic        store_clk;
 
   assign start       = state == WAIT && aln_taken;
   assign store       = start || (state == STORE && chip_valid);
@@ -142,13 +164,28 @@ module capture (
   assign waiting     = state == WAIT || state == STORE;
   assign timeout     = quiet_cycles == QUIET_LIMIT && !chip_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open until the strobes and the quiet count have cleared
+  assign control_enable = arm || capturing || done || abort || (quiet_cycles != 12'd0);
+
+  clock_gate u_control_gate (
+    .clk      (clk),
+    .enable   (control_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(control_clk)
+  );
+
+  clock_gate u_store_gate (
+    .clk      (clk),
+    .enable   (store || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(store_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       short_run    <= 1'b0;
-      chip_index   <= 12'd0;
       quiet_cycles <= 12'd0;
-      stamp_block  <= 7'd0;
       done         <= 1'b0;
       abort        <= 1'b0;
       abort_cause  <= 2'd0;
@@ -160,14 +197,6 @@ module capture (
         quiet_cycles <= 12'd0;
       end else begin
         quiet_cycles <= quiet_cycles + 12'd1;
-      end
-
-      if (store) begin
-        chip_index <= store_index + 12'd1;
-      end
-
-      if (start) begin
-        stamp_block <= timer_block;
       end
 
       if (arm) begin
@@ -205,6 +234,21 @@ module capture (
     end
   end
 
+  always_ff @(posedge store_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_index  <= 12'd0;
+      stamp_block <= 7'd0;
+    end else begin
+      if (store) begin
+        chip_index <= store_index + 12'd1;
+      end
+
+      if (start) begin
+        stamp_block <= timer_block;
+      end
+    end
+  end
+
   assign capturing = state != IDLE;
   assign stamp     = {stamp_block, 9'd0};
 
@@ -221,7 +265,7 @@ module capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge store_clk) begin
     if (store) begin
       ram_addr  <= store_index[8:0];
       ram_wdata <= chip_word;
@@ -242,6 +286,8 @@ module capture (
   logic        rssi_carry;
   logic [8:0]  rssi_high;
   logic        carry_last;
+  logic        sum_enable;
+  logic        sum_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,8 +310,17 @@ module capture (
                  + 10'(square(ram_wdata[27:24])) + 10'(square(ram_wdata[31:28]));
   end
 
+  assign sum_enable = start || energy_valid || rssi_carry;
+
+  clock_gate u_sum_gate (
+    .clk      (clk),
+    .enable   (sum_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(sum_clk)
+  );
+
   // the carry out of the low part reaches the high part one cycle later
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       rssi_low   <= 12'd0;
       rssi_carry <= 1'b0;

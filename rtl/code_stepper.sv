@@ -1,6 +1,8 @@
 module code_stepper (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        gate_open,
   input  logic        start,
   input  logic [12:0] code,
   input  logic [15:0] phase,
@@ -53,6 +55,9 @@ module code_stepper (
   logic [17:0] x_1;
   logic [17:0] y_1;
 
+  logic        gate_enable;
+  logic        gated_clk;
+
   always_comb begin
     for (int i = 0; i < 18; i++) begin
       x_256[i]     = ^(x_reg & X_JUMP_256[i]);
@@ -65,8 +70,17 @@ module code_stepper (
   assign x_1 = {x_reg[0] ^ x_reg[7], x_reg[17:1]};
   assign y_1 = {y_reg[0] ^ y_reg[5] ^ y_reg[7] ^ y_reg[10], y_reg[17:1]};
 
+  assign gate_enable = start || advance || (stage != IDLE);
+
+  clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (gate_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(gated_clk)
+  );
+
   // control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage      <= IDLE;
       jumps_left <= '0;
@@ -110,7 +124,7 @@ module code_stepper (
   end
 
   // shift registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     case (stage)
       IDLE: begin
         if (start) begin

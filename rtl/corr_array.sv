@@ -132,7 +132,20 @@ module corr_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic output_enable;
+  logic output_clk;
+
+  // the enable leaves out the energy unit's ready, whose path is too long for the gate's early clock
+  assign output_enable = |(current & cluster_valid);
+
+  clock_gate u_output_gate (
+    .clk      (clk),
+    .enable   (output_enable),
+    .scan_en  (scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (|cluster_take) begin
       dump_cluster <= select_cluster;
       dump_index   <= select_index;

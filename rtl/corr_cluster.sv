@@ -77,7 +77,20 @@ module corr_cluster #(
   assign cfg_mode   = cfg_data[2:1];
   assign frame_left = cfg_data[87:72];
 
-  always_ff @(posedge clk) begin
+  // configuration clock, also for the chip bounds that arming adds up
+  logic cfg_enable;
+  logic cfg_clk;
+
+  assign cfg_enable = cfg_hit || arm;
+
+  clock_gate u_cfg_gate (
+    .clk      (clk),
+    .enable   (cfg_enable),
+    .scan_en  (scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     if (cfg_hit) begin
       mode      <= cfg_mode;
       base_chip <= cfg_data[14:3];
@@ -102,7 +115,7 @@ module corr_cluster #(
   end
 
   // last chip and frame end as capture chips, added up while arming to keep the configuration input short
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (cfg_hit) begin
       wrap_chip <= frame_left[11:0];
     end else if (arm) begin
@@ -216,6 +229,7 @@ module corr_cluster #(
     correlator #(.INDEX(k)) u_corr (
       .clk        (gated_clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .mode       (mode),
       .load       (arm),
       .start_code (start_code),
@@ -245,21 +259,35 @@ module corr_cluster #(
     end
   end
 
+  // collector clock, for the pass tag and the output slot
+  logic [3:0] pointer;
+  logic       fill;
+  logic       collect_enable;
+  logic       collect_clk;
+
+  assign fill           = corr_dump_full[pointer] && (!slot_valid || dump_take);
+  // any full dump register in place of the take, which comes from the energy unit too late for the gate's
+  // early clock
+  assign collect_enable = (|corr_dump_full) || corr_dump_write[0];
+
+  clock_gate u_collect_gate (
+    .clk      (gated_clk),
+    .enable   (collect_enable),
+    .scan_en  (scan_en),
+    .gated_clk(collect_clk)
+  );
+
   // correlator 0 is always among the first to dump; the tag is held again with dump 0 because the next pass
   // can start dumping before this one is collected
   logic [15:0] pass_tag;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge collect_clk) begin
     if (corr_dump_write[0]) begin
       pass_tag <= tag;
     end
   end
 
   // collector: dumps leave in correlator order through one output slot
-  logic [3:0] pointer;
-  logic       fill;
-
-  assign fill       = corr_dump_full[pointer] && (!slot_valid || dump_take);
   assign corr_take  = fill ? 16'd1 << pointer : 16'd0;
   assign dump_valid = slot_valid;
 
@@ -275,7 +303,7 @@ module corr_cluster #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge collect_clk) begin
     if (fill) begin
       dump_index <= pointer;
       dump_i     <= corr_dump_i[pointer];

@@ -3,6 +3,7 @@ module correlator #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  mode,
   input  logic        load,
   input  logic [1:0]  start_code,
@@ -77,7 +78,17 @@ module correlator #(
     acc_q <= sum_q;
   end
 
-  always_ff @(posedge clk) begin
+  // dump register
+  logic dump_clk;
+
+  clock_gate u_dump_gate (
+    .clk      (clk),
+    .enable   (dump_write),
+    .scan_en  (scan_en),
+    .gated_clk(dump_clk)
+  );
+
+  always_ff @(posedge dump_clk) begin
     if (dump_write) begin
       dump_i <= acc_i;
       dump_q <= acc_q;

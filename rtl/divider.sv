@@ -5,6 +5,7 @@ module divider #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  in_valid,
   input  logic [DIVIDEND_W-1:0] dividend,
   input  logic [DIVISOR_W-1:0]  divisor,
@@ -22,6 +23,8 @@ module divider #(
   logic [QUOTIENT_W-1:0]  stage_bits      [QUOTIENT_W+1];
   logic [DIVISOR_W-1:0]   stage_divisor   [QUOTIENT_W];
   logic                   stage_overflow  [QUOTIENT_W+1];
+  logic                   stage_enable;
+  logic                   stage_clk;
 
   // input register
   logic                  input_valid;
@@ -36,12 +39,27 @@ module divider #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (in_valid) begin
       input_dividend <= dividend;
       input_divisor  <= divisor;
     end
   end
+
+  // data stage gate
+  always_comb begin
+    stage_enable = in_valid || input_valid;
+    for (int n = 0; n < QUOTIENT_W; n++) begin
+      stage_enable = stage_enable || stage_valid[n];
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk      (clk),
+    .enable   (stage_enable),
+    .scan_en  (scan_en),
+    .gated_clk(stage_clk)
+  );
 
   // The quotient fits only if the upper dividend bits are below the divisor. The same test saturates a
   // zero divisor.
@@ -53,7 +71,7 @@ module divider #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (input_valid) begin
       stage_overflow[0]  <= input_dividend[DIVIDEND_W-1 -: UPPER_W] >= UPPER_W'(input_divisor);
       stage_remainder[0] <= REMAINDER_W'(input_dividend[DIVIDEND_W-1 -: UPPER_W]);
@@ -80,7 +98,7 @@ module divider #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (stage_valid[n]) begin
         stage_bits[n+1]     <= {stage_bits[n][QUOTIENT_W-2:0], !next_remainder[REMAINDER_W]};
         stage_overflow[n+1] <= stage_overflow[n];
@@ -88,7 +106,7 @@ module divider #(
     end
 
     if (n < QUOTIENT_W - 1) begin : g_carry
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         if (stage_valid[n]) begin
           stage_remainder[n+1] <= next_remainder[REMAINDER_W-1:0];
           stage_divisor[n+1]   <= stage_divisor[n];

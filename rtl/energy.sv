@@ -2,6 +2,7 @@ module energy (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        gate_open,
   input  logic        dump_valid,
   output logic        dump_ready,
   input  logic [3:0]  dump_cluster,
@@ -79,6 +80,7 @@ module energy (
   logic [3:0]  in_cluster;
   logic [3:0]  in_index;
   logic [15:0] in_tag;
+  logic        in_clk;
 
   assign accept = dump_valid && dump_ready;
 
@@ -93,7 +95,14 @@ module energy (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_in_gate (
+    .clk      (clk),
+    .enable   (accept),
+    .scan_en  (scan_en),
+    .gated_clk(in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     if (accept) begin
       in_i       <= dump_i;
       in_q       <= dump_q;
@@ -117,6 +126,7 @@ module energy (
   logic [3:0]  prod_cluster;
   logic [3:0]  prod_index;
   logic [15:0] prod_tag;
+  logic        prod_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,6 +135,13 @@ module energy (
       prod_valid <= in_valid;
     end
   end
+
+  clock_gate u_prod_gate (
+    .clk      (clk),
+    .enable   (in_valid),
+    .scan_en  (scan_en),
+    .gated_clk(prod_clk)
+  );
 
   for (genvar c = 0; c < 2; c++) begin : g_component
     logic        [15:0] x;
@@ -155,7 +172,7 @@ module energy (
     assign ll_low  = x[7:0] * x[3:0];
     assign ll_high = x[7:0] * x[7:4];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge prod_clk) begin
       if (in_valid) begin
         prod_hh_low[c]  <= hh_low;
         prod_hh_high[c] <= hh_high;
@@ -167,7 +184,7 @@ module energy (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge prod_clk) begin
     if (in_valid) begin
       prod_mode    <= in_mode;
       prod_cluster <= in_cluster;
@@ -185,6 +202,7 @@ module energy (
   logic [3:0]  sum_cluster;
   logic [3:0]  sum_index;
   logic [15:0] sum_tag;
+  logic        sum_clk;
 
   function automatic logic [17:0] widen(logic [11:0] value);
     return {{6{value[11]}}, value};
@@ -213,7 +231,14 @@ module energy (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_sum_gate (
+    .clk      (clk),
+    .enable   (prod_valid),
+    .scan_en  (scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (prod_valid) begin
       sum_hh      <= hh_low_sum + {hh_high_sum, 4'd0};
       sum_hl      <= hl_low_sum + {hl_high_sum, 4'd0};
@@ -232,6 +257,7 @@ module energy (
   logic [3:0]  dump_energy_cluster;
   logic [3:0]  dump_energy_index;
   logic [15:0] dump_energy_tag;
+  logic        dump_energy_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,7 +267,14 @@ module energy (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_dump_energy_gate (
+    .clk      (clk),
+    .enable   (sum_valid),
+    .scan_en  (scan_en),
+    .gated_clk(dump_energy_clk)
+  );
+
+  always_ff @(posedge dump_energy_clk) begin
     if (sum_valid) begin
       dump_energy         <= {sum_hh, 16'd0} + {{3{sum_hl[17]}}, sum_hl, 9'd0} + {13'd0, sum_ll};
       dump_energy_mode    <= sum_mode;
@@ -260,6 +293,7 @@ module energy (
   logic [15:0] pair_tag;
   logic [29:0] chain0_energy;
   logic        completes_pair;
+  logic        pair_clk;
 
   assign completes_pair = (dump_energy_mode == STEP_SSC) || dump_energy_index[0];
 
@@ -271,7 +305,14 @@ module energy (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_pair_gate (
+    .clk      (clk),
+    .enable   (dump_energy_valid),
+    .scan_en  (scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     if (dump_energy_valid && !completes_pair) begin
       chain0_energy <= dump_energy;
     end
@@ -295,6 +336,7 @@ module energy (
   logic [23:0] lanes_held;
   logic [ITEM_W-1:0] item;
   logic [15:0] seen_slots;
+  logic        item_clk;
 
   assign seen_slots = {1'b1, cg_seen};
 
@@ -304,7 +346,14 @@ module energy (
 
   assign push = pair_valid && (pair_mode != STEP_ST || pair_offset[1:0] == 2'd3);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_item_gate (
+    .clk      (clk),
+    .enable   (pair_valid),
+    .scan_en  (scan_en),
+    .gated_clk(item_clk)
+  );
+
+  always_ff @(posedge item_clk) begin
     if (pair_valid && pair_mode == STEP_ST) begin
       case (pair_offset[1:0])
         2'd0:    lanes_held[7:0]   <= mantissa_step;
@@ -341,7 +390,7 @@ module energy (
   assign head       = queue_item[queue_rd_ptr];
   assign head_valid = queue_count != 3'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge item_clk) begin
     if (push) begin
       queue_item[queue_wr_ptr] <= item;
     end
@@ -411,6 +460,9 @@ module energy (
   logic [10:0] head_addr;
   logic        in_flight;
   logic        issue_read;
+  logic        rmw1_clk;
+  logic        rmw2_clk;
+  logic        rmw3_clk;
 
   assign head_rmw  = head_valid && !head[MODE_LSB + 1];
   assign head_st   = head[MODE_LSB +: 2] == STEP_ST;
@@ -438,19 +490,48 @@ module energy (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the first stage opens on any queue head that waits for a read, so the address compare of issue_read stays
+  // off the gate's enable path
+  clock_gate u_rmw1_gate (
+    .clk      (clk),
+    .enable   (head_rmw),
+    .scan_en  (scan_en),
+    .gated_clk(rmw1_clk)
+  );
+
+  clock_gate u_rmw2_gate (
+    .clk      (clk),
+    .enable   (rmw1_valid),
+    .scan_en  (scan_en),
+    .gated_clk(rmw2_clk)
+  );
+
+  clock_gate u_rmw3_gate (
+    .clk      (clk),
+    .enable   (rmw2_valid),
+    .scan_en  (scan_en),
+    .gated_clk(rmw3_clk)
+  );
+
+  always_ff @(posedge rmw1_clk) begin
     if (issue_read) begin
       rmw1_st    <= head_st;
       rmw1_addr  <= head_addr;
       rmw1_value <= head[VALUE_LSB +: 32];
       rmw1_first <= head[FIRST_BIT];
     end
+  end
+
+  always_ff @(posedge rmw2_clk) begin
     if (rmw1_valid) begin
       rmw2_st    <= rmw1_st;
       rmw2_addr  <= rmw1_addr;
       rmw2_value <= rmw1_value;
       rmw2_first <= rmw1_first;
     end
+  end
+
+  always_ff @(posedge rmw3_clk) begin
     if (rmw2_valid) begin
       rmw3_st    <= rmw2_st;
       rmw3_addr  <= rmw2_addr;
@@ -476,18 +557,43 @@ module energy (
     end
   end
 
-  // read data registered beside each macro
+  // read data registered beside each macro, each behind its own gate
   logic [31:0] e_read [3];
+  logic [2:0]  e_read_load;
+  logic [2:0]  e_read_clk;
   logic [31:0] cg_read;
+  logic        cg_read_load;
+  logic        cg_read_clk;
 
-  always_ff @(posedge clk) begin
-    for (int macro = 0; macro < 3; macro++) begin
-      if ((rmw2_valid && rmw2_st && rmw2_addr[10:9] == 2'(macro))
-          || (host2_valid && !host_cg && host_addr[10:9] == 2'(macro))) begin
+  for (genvar macro = 0; macro < 3; macro++) begin : g_e_read
+    assign e_read_load[macro] = (rmw2_valid && rmw2_st && rmw2_addr[10:9] == 2'(macro))
+                             || (host2_valid && !host_cg && host_addr[10:9] == 2'(macro));
+
+    clock_gate u_e_read_gate (
+      .clk      (clk),
+      .enable   (e_read_load[macro]),
+      .scan_en  (scan_en),
+      .gated_clk(e_read_clk[macro])
+    );
+
+    always_ff @(posedge e_read_clk[macro]) begin
+      if (e_read_load[macro]) begin
         e_read[macro] <= e_rdata[32*macro +: 32];
       end
     end
-    if ((rmw2_valid && !rmw2_st) || (host2_valid && host_cg)) begin
+  end
+
+  assign cg_read_load = (rmw2_valid && !rmw2_st) || (host2_valid && host_cg);
+
+  clock_gate u_cg_read_gate (
+    .clk      (clk),
+    .enable   (cg_read_load),
+    .scan_en  (scan_en),
+    .gated_clk(cg_read_clk)
+  );
+
+  always_ff @(posedge cg_read_clk) begin
+    if (cg_read_load) begin
       cg_read <= cg_rdata;
     end
   end
@@ -549,6 +655,8 @@ module energy (
   logic        port_read;
   logic        port_read_st;
   logic [10:0] port_read_addr;
+  logic        port_enable;
+  logic        port_clk;
 
   // a host read never meets a queue item, so its early select keeps issue_read off the address path
   assign port_read      = issue_read || host_read;
@@ -583,7 +691,17 @@ module energy (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // head_rmw covers issue_read here as well
+  assign port_enable = rmw3_valid || head_rmw || host_read;
+
+  clock_gate u_port_gate (
+    .clk      (clk),
+    .enable   (port_enable),
+    .scan_en  (scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (rmw3_valid) begin
       port_addr  <= rmw3_addr[8:0];
       port_wdata <= rmw3_st ? st_word : cg_word;
@@ -609,17 +727,30 @@ module energy (
   logic [7:0]  best_upper;
   logic [7:0]  word_best;
   logic [1:0]  word_best_lane;
+  logic        peak_stage_load;
+  logic        peak_stage_clk;
+  logic        peak_enable;
+  logic        peak_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_stage_valid <= 1'b0;
     end else begin
-      peak_stage_valid <= rmw3_valid && rmw3_st;
+      peak_stage_valid <= peak_stage_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rmw3_valid && rmw3_st) begin
+  assign peak_stage_load = rmw3_valid && rmw3_st;
+
+  clock_gate u_peak_stage_gate (
+    .clk      (clk),
+    .enable   (peak_stage_load),
+    .scan_en  (scan_en),
+    .gated_clk(peak_stage_clk)
+  );
+
+  always_ff @(posedge peak_stage_clk) begin
+    if (peak_stage_load) begin
       peak_stage_word  <= rmw3_addr;
       peak_stage_lanes <= st_word;
     end
@@ -633,7 +764,16 @@ module energy (
   assign word_best      = take_upper ? best_upper : best_lower;
   assign word_best_lane = take_upper ? {1'b1, take_lane3} : {1'b0, take_lane1};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign peak_enable = (step_begin && step == STEP_ST) || peak_stage_valid;
+
+  clock_gate u_peak_gate (
+    .clk      (clk),
+    .enable   (peak_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_none <= 1'b1;
       peak_m    <= 8'd0;
@@ -650,7 +790,19 @@ module energy (
   end
 
   // exponent and seen slots, updated at step end
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic step_state_enable;
+  logic step_state_clk;
+
+  assign step_state_enable = st_restart || step_end;
+
+  clock_gate u_step_state_gate (
+    .clk      (clk),
+    .enable   (step_state_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(step_state_clk)
+  );
+
+  always_ff @(posedge step_state_clk or negedge rst_n) begin
     if (!rst_n) begin
       st_exp   <= 5'd0;
       st_halve <= 1'b0;

@@ -4,6 +4,7 @@ module gap_seq #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         gate_open,
   input  logic         gap_start_q,
 
   input  logic         reg_req,
@@ -178,6 +179,7 @@ module gap_seq #(
   logic [3:0]  ctrl_cg_shift;
   logic        ctrl_short;
   logic        restart_pending;
+  logic        restart_go;
 
   // settings of the running job
   logic        run_short;
@@ -217,6 +219,7 @@ module gap_seq #(
   logic        load_overrun;
   logic        load_dump;
   logic        load_done;
+  logic        record_load;
   logic        rec_valid_q;
   logic [63:0] rec_data_q;
 
@@ -354,6 +357,24 @@ module gap_seq #(
   logic [3:0]  addr_index;
   logic [31:0] read_word;
 
+  // clock gates
+  logic        register_enable;
+  logic        register_clk;
+  logic        job_enable;
+  logic        job_clk;
+  logic        count_enable;
+  logic        count_clk;
+  logic        step_enable;
+  logic        step_clk;
+  logic        pass_enable;
+  logic        pass_clk;
+  logic        window_enable;
+  logic        window_clk;
+  logic        fetch_enable;
+  logic        fetch_clk;
+  logic        port_enable;
+  logic        port_clk;
+
   assign busy      = (job_state != JOB_IDLE);
   assign search_go = (job_state == JOB_CAPTURE) && capture_done && !capture_abort && !run_short;
 
@@ -421,6 +442,7 @@ module gap_seq #(
   assign load_dump    = !rec_valid_q && !gap_pending && !abort_pending && !overrun_pending && dump_pending;
   assign load_done    = !rec_valid_q && !gap_pending && !abort_pending && !overrun_pending && !dump_pending
                         && (seq_state == SQ_REPORT);
+  assign record_load  = load_gap || load_abort || load_overrun || load_dump || load_done;
 
   assign cycle_count_next = cycle_count + 32'd1;
 
@@ -658,87 +680,125 @@ module gap_seq #(
   assign stepper_advance  = cfg_write && (step_q == STEP_SC);
 
   code_stepper u_code_stepper (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (stepper_start),
-    .code   (stepper_code),
-    .phase  (win_phase),
-    .advance(stepper_advance),
-    .busy   (stepper_busy),
-    .x_state(stepper_x),
-    .y_state(stepper_y),
-    .x_zero (stepper_x_zero)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .gate_open(gate_open),
+    .start    (stepper_start),
+    .code     (stepper_code),
+    .phase    (win_phase),
+    .advance  (stepper_advance),
+    .busy     (stepper_busy),
+    .x_state  (stepper_x),
+    .y_state  (stepper_y),
+    .x_zero   (stepper_x_zero)
   );
 
-  // control state
+  // a restart waits for the running search to end
+  assign restart_go = restart_pending && (job_state != JOB_SEARCH);
+
+  // clock gates
+
+  // open also for the cycle that clears an acknowledge or read strobe
+  assign register_enable = reg_req || (reg_state != R_IDLE) || reg_ack_q || word_read_q || host_read_q || restart_go;
+
+  assign job_enable = (gap_start_q && ctrl_enable) || arm_pending
+                      || ((job_state == JOB_CAPTURE) && (capture_done || capture_abort))
+                      || record_load || (rec_valid_q && rec_ready) || (dump_overrun && !dump_overrun_seen);
+
+  assign count_enable = search_go || (job_state == JOB_SEARCH);
+
+  assign step_enable = search_go || setup_reduce || sc_begin || restart_go
+                       || (seq_state == SQ_ST_CHECK) || (seq_state == SQ_SSC_CHECK) || (seq_state == SQ_SSC_DIFF)
+                       || (seq_state == SQ_SSC_SLOT) || (seq_state == SQ_SSC_CHIPS) || (seq_state == SQ_SC_CHECK)
+                       || (seq_state == SQ_PS_CHECK) || ((seq_state == SQ_DRAIN) && drained)
+                       || ((seq_state == SQ_DECIDE_WAIT) && decide_done);
+
+  assign pass_enable = group_begin || cfg_write || pass_next || (seq_state == SQ_CHIPS);
+
+  assign window_enable = win_go || win_busy;
+
+  assign fetch_enable = fetch_kick || fetch_ps_go || (fetch_state == F_WAIT_MACRO) || (fetch_state == F_WAIT_DATA)
+                        || (fetch_state == F_CHECK) || fetch_stepper_go || ((fetch_state == F_STEPPER) && !stepper_busy)
+                        || fetch_take || ((seq_state == SQ_IDLE) && (fetch_state != F_IDLE));
+
+  // the port registers load in every cycle, and between requests only a new scan_entry changes them
+  assign port_enable = reg_ps_req || fetch_ps_go || gps_we || (gps_addr != {scan_entry, 3'd0})
+                       || (gps_wdata != 32'd0);
+
+  clock_gate u_register_gate (
+    .clk      (clk),
+    .enable   (register_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(register_clk)
+  );
+
+  clock_gate u_job_gate (
+    .clk      (clk),
+    .enable   (job_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(job_clk)
+  );
+
+  clock_gate u_count_gate (
+    .clk      (clk),
+    .enable   (count_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(count_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk      (clk),
+    .enable   (step_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(step_clk)
+  );
+
+  clock_gate u_pass_gate (
+    .clk      (clk),
+    .enable   (pass_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk      (clk),
+    .enable   (window_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(window_clk)
+  );
+
+  clock_gate u_fetch_gate (
+    .clk      (clk),
+    .enable   (fetch_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(fetch_clk)
+  );
+
+  clock_gate u_port_gate (
+    .clk      (clk),
+    .enable   (port_enable),
+    .scan_en  (scan_en),
+    .gated_clk(port_clk)
+  );
+
+  // strobes and per-cycle state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_enable       <= 1'b0;
-      ctrl_st_en        <= 1'b0;
-      ctrl_cg_en        <= 1'b0;
-      ctrl_sc_en        <= 1'b0;
-      ctrl_ps_en        <= 1'b0;
-      ctrl_st_exp_init  <= 5'd0;
-      ctrl_cg_shift     <= 4'd0;
-      ctrl_short        <= 1'b0;
-      restart_pending   <= 1'b0;
-      st_restart_q      <= 1'b0;
-      run_short         <= 1'b0;
-      run_st_en         <= 1'b0;
-      run_cg_en         <= 1'b0;
-      run_sc_en         <= 1'b0;
-      run_ps_en         <= 1'b0;
-      run_cg_shift      <= 4'd0;
-      job_state         <= JOB_IDLE;
       capture_arm       <= 1'b0;
-      arm_pending       <= 1'b0;
-      seq_number        <= 6'd0;
-      stamp_q           <= 16'd0;
-      rssi_q            <= 21'd0;
-      cycle_count       <= 32'd0;
-      search_cycles_q   <= 32'd0;
-      decision_valid    <= 1'b0;
-      peak_known        <= 1'b0;
-      gap_pending       <= 1'b0;
-      gap_record_seq    <= 6'd0;
-      abort_pending     <= 1'b0;
-      abort_cause_q     <= 2'd0;
-      abort_seq         <= 6'd0;
-      overrun_pending   <= 1'b0;
-      overrun_seq       <= 6'd0;
-      dump_pending      <= 1'b0;
-      dump_seq          <= 6'd0;
+      st_restart_q      <= 1'b0;
       dump_overrun_seen <= 1'b0;
-      rec_valid_q       <= 1'b0;
       seq_state         <= SQ_IDLE;
-      step_q            <= STEP_ST;
       step_begin_q      <= 1'b0;
       step_end_q        <= 1'b0;
       decide_start_q    <= 1'b0;
       pass_start_q      <= 1'b0;
       cfg_valid_q       <= 1'b0;
-      unit              <= 10'd0;
-      pass_index        <= 7'd0;
-      cfg_index         <= 4'd0;
       busy_seen         <= 1'b0;
       idle_count        <= 3'd0;
       fetch_kicked      <= 1'b0;
       queue_room        <= 1'b0;
-      cg_slot_q         <= 4'd0;
-      cg_shift_q        <= 4'd0;
-      base_pos_q        <= 17'd0;
-      cell_entry_q      <= 5'd0;
-      sc_group_base_q   <= 9'd0;
-      fetch_state       <= F_IDLE;
-      scan_entry        <= 5'd0;
-      win_stage         <= 3'd0;
       gps_cs            <= 1'b0;
-      reg_state         <= R_IDLE;
-      reg_count         <= 3'd0;
-      reg_ack_q         <= 1'b0;
-      reg_error_q       <= 1'b0;
-      word_read_q       <= 1'b0;
-      host_read_q       <= 1'b0;
     end else begin
       capture_arm    <= 1'b0;
       st_restart_q   <= 1'b0;
@@ -747,97 +807,17 @@ module gap_seq #(
       decide_start_q <= 1'b0;
       pass_start_q   <= 1'b0;
       cfg_valid_q    <= 1'b0;
-      reg_ack_q      <= 1'b0;
-      word_read_q    <= 1'b0;
-      host_read_q    <= 1'b0;
-
-      // records
-      if (rec_valid_q && rec_ready) begin
-        rec_valid_q <= 1'b0;
-      end
-      if (load_gap || load_abort || load_overrun || load_dump || load_done) begin
-        rec_valid_q <= 1'b1;
-      end
-      if (load_gap) begin
-        gap_pending <= 1'b0;
-      end
-      if (load_abort) begin
-        abort_pending <= 1'b0;
-      end
-      if (load_overrun) begin
-        overrun_pending <= 1'b0;
-      end
-      if (load_dump) begin
-        dump_pending <= 1'b0;
-      end
 
       dump_overrun_seen <= dump_overrun;
-      if (dump_overrun && !dump_overrun_seen) begin
-        dump_pending <= 1'b1;
-        dump_seq     <= seq_number;
-      end
-
-      // job control
-      if (gap_start_q && ctrl_enable) begin
-        if (busy) begin
-          overrun_pending <= 1'b1;
-          overrun_seq     <= seq_number;
-        end else begin
-          arm_pending <= 1'b1;
-          run_short   <= ctrl_short;
-          seq_number  <= seq_number + 6'd1;
-          job_state   <= JOB_CAPTURE;
-        end
-      end
 
       // a capture-window read accepted with the strobe has its address in the macro one cycle before the
       // capture takes the macros over, so the arm does not wait for the read
       if (arm_pending) begin
-        arm_pending <= 1'b0;
         capture_arm <= 1'b1;
       end
 
-      case (job_state)
-        JOB_CAPTURE: begin
-          if (capture_abort) begin
-            abort_pending <= 1'b1;
-            abort_cause_q <= abort_cause;
-            abort_seq     <= seq_number;
-            job_state     <= JOB_IDLE;
-          end else if (capture_done) begin
-            gap_pending    <= 1'b1;
-            gap_record_seq <= seq_number;
-            stamp_q        <= stamp;
-            rssi_q         <= rssi_total;
-            if (run_short) begin
-              job_state <= JOB_IDLE;
-            end else begin
-              job_state    <= JOB_SEARCH;
-              cycle_count  <= 32'd0;
-              run_st_en    <= ctrl_st_en;
-              run_cg_en    <= ctrl_cg_en;
-              run_sc_en    <= ctrl_sc_en;
-              run_ps_en    <= ctrl_ps_en;
-              run_cg_shift <= ctrl_cg_shift;
-            end
-          end
-        end
-        JOB_SEARCH: begin
-          cycle_count <= cycle_count_next;
-          if (load_done) begin
-            job_state       <= JOB_IDLE;
-            search_cycles_q <= cycle_count_next;
-          end
-        end
-        default: begin
-        end
-      endcase
-
-      // a restart waits for the running search to end
-      if (restart_pending && job_state != JOB_SEARCH) begin
-        restart_pending <= 1'b0;
-        st_restart_q    <= 1'b1;
-        decision_valid  <= 1'b0;
+      if (restart_go) begin
+        st_restart_q <= 1'b1;
       end
 
       // sequencer
@@ -852,43 +832,14 @@ module gap_seq #(
         fetch_kicked <= 1'b1;
       end
 
-      if (seq_state == SQ_ST_CHECK) begin
-        step_q <= STEP_ST;
-      end
-      if (seq_state == SQ_SSC_SLOT) begin
-        step_q     <= STEP_SSC;
-        cg_slot_q  <= (slot_sum == 4'd15) ? 4'd0 : slot_sum;
-        cg_shift_q <= run_cg_shift;
-      end
-      if (sc_begin) begin
-        step_q          <= STEP_SC;
-        base_pos_q      <= win_w;
-        sc_group_base_q <= {group, 3'd0};
-      end
       if (seq_state == SQ_PS_CHECK && run_ps_en) begin
-        step_q       <= STEP_PS;
         step_begin_q <= 1'b1;
-      end
-      if (cell_switch) begin
-        base_pos_q   <= win_w;
-        cell_entry_q <= scan_entry;
       end
       if (group_begin && !cell_switch) begin
         step_begin_q <= 1'b1;
       end
-
-      if (group_begin) begin
-        unit       <= 10'd0;
-        pass_index <= 7'd0;
-        cfg_index  <= 4'd0;
-      end
       if (cfg_write) begin
-        unit        <= unit + 10'd1;
-        cfg_index   <= (cfg_index == LAST_CLUSTER) ? 4'd0 : cfg_index + 4'd1;
         cfg_valid_q <= 1'b1;
-      end
-      if (pass_next) begin
-        pass_index <= pass_index + 7'd1;
       end
       if (seq_state == SQ_CHIPS) begin
         pass_start_q <= 1'b1;
@@ -901,84 +852,43 @@ module gap_seq #(
       end
       if (seq_state == SQ_DRAIN && drained) begin
         step_end_q <= 1'b1;
-        if (step_q == STEP_ST) begin
-          peak_known <= 1'b1;
-        end
       end
       if (seq_state == SQ_DECIDE) begin
         decide_start_q <= 1'b1;
       end
-      if (seq_state == SQ_DECIDE_WAIT && decide_done && decision_made) begin
-        decision_valid <= 1'b1;
-      end
-
-      // window arithmetic
-      if (win_go) begin
-        win_stage <= 3'd1;
-      end else if (win_stage == 3'd4) begin
-        win_stage <= 3'd0;
-      end else if (win_busy) begin
-        win_stage <= win_stage + 3'd1;
-      end
-
-      // cell fetch
-      case (fetch_state)
-        F_IDLE: begin
-          if (fetch_kick) begin
-            fetch_state <= F_READ;
-            scan_entry  <= 5'd0;
-          end
-        end
-        F_READ: begin
-          if (fetch_ps_go) begin
-            fetch_state <= F_WAIT_MACRO;
-          end
-        end
-        F_WAIT_MACRO: begin
-          fetch_state <= F_WAIT_DATA;
-        end
-        F_WAIT_DATA: begin
-          fetch_state <= F_CHECK;
-        end
-        F_CHECK: begin
-          if (entry_q[0]) begin
-            fetch_state <= F_WINDOW;
-          end else if (scan_entry == 5'd31) begin
-            fetch_state <= F_NONE;
-          end else begin
-            fetch_state <= F_READ;
-            scan_entry  <= scan_entry + 5'd1;
-          end
-        end
-        F_WINDOW: begin
-          if (fetch_stepper_go) begin
-            fetch_state <= F_STEPPER;
-          end
-        end
-        F_STEPPER: begin
-          if (!stepper_busy) begin
-            fetch_state <= F_READY;
-          end
-        end
-        F_READY: begin
-          if (fetch_take && scan_entry == 5'd31) begin
-            fetch_state <= F_NONE;
-          end else if (fetch_take) begin
-            fetch_state <= F_READ;
-            scan_entry  <= scan_entry + 5'd1;
-          end
-        end
-        default: begin
-        end
-      endcase
-      if (seq_state == SQ_IDLE) begin
-        fetch_state <= F_IDLE;
-      end
 
       // path-state port, register access first
       gps_cs <= reg_ps_req || fetch_ps_go;
+    end
+  end
 
-      // register access
+  // register access
+  always_ff @(posedge register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_enable      <= 1'b0;
+      ctrl_st_en       <= 1'b0;
+      ctrl_cg_en       <= 1'b0;
+      ctrl_sc_en       <= 1'b0;
+      ctrl_ps_en       <= 1'b0;
+      ctrl_st_exp_init <= 5'd0;
+      ctrl_cg_shift    <= 4'd0;
+      ctrl_short       <= 1'b0;
+      restart_pending  <= 1'b0;
+      reg_state        <= R_IDLE;
+      reg_count        <= 3'd0;
+      reg_ack_q        <= 1'b0;
+      reg_error_q      <= 1'b0;
+      word_read_q      <= 1'b0;
+      host_read_q      <= 1'b0;
+    end else begin
+      reg_ack_q   <= 1'b0;
+      word_read_q <= 1'b0;
+      host_read_q <= 1'b0;
+
+      if (restart_go) begin
+        restart_pending <= 1'b0;
+      end
+
       case (reg_state)
         R_IDLE: begin
           if (reg_req) begin
@@ -1054,8 +964,191 @@ module gap_seq #(
     end
   end
 
-  // data registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
+    if (reg_state == R_IDLE && reg_req) begin
+      reg_rdata_q <= read_word;
+    end
+    if (reg_state == R_PS_WAIT_DATA) begin
+      reg_rdata_q <= ps_rdata;
+    end
+    if (reg_state == R_CAPTURE && word_valid) begin
+      reg_rdata_q <= word_data;
+    end
+    if (reg_state == R_ENERGY && host_valid) begin
+      reg_rdata_q <= host_data;
+    end
+  end
+
+  // job and records
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_short       <= 1'b0;
+      run_st_en       <= 1'b0;
+      run_cg_en       <= 1'b0;
+      run_sc_en       <= 1'b0;
+      run_ps_en       <= 1'b0;
+      run_cg_shift    <= 4'd0;
+      job_state       <= JOB_IDLE;
+      arm_pending     <= 1'b0;
+      seq_number      <= 6'd0;
+      stamp_q         <= 16'd0;
+      rssi_q          <= 21'd0;
+      search_cycles_q <= 32'd0;
+      gap_pending     <= 1'b0;
+      gap_record_seq  <= 6'd0;
+      abort_pending   <= 1'b0;
+      abort_cause_q   <= 2'd0;
+      abort_seq       <= 6'd0;
+      overrun_pending <= 1'b0;
+      overrun_seq     <= 6'd0;
+      dump_pending    <= 1'b0;
+      dump_seq        <= 6'd0;
+      rec_valid_q     <= 1'b0;
+    end else begin
+      // records
+      if (rec_valid_q && rec_ready) begin
+        rec_valid_q <= 1'b0;
+      end
+      if (record_load) begin
+        rec_valid_q <= 1'b1;
+      end
+      if (load_gap) begin
+        gap_pending <= 1'b0;
+      end
+      if (load_abort) begin
+        abort_pending <= 1'b0;
+      end
+      if (load_overrun) begin
+        overrun_pending <= 1'b0;
+      end
+      if (load_dump) begin
+        dump_pending <= 1'b0;
+      end
+
+      if (dump_overrun && !dump_overrun_seen) begin
+        dump_pending <= 1'b1;
+        dump_seq     <= seq_number;
+      end
+
+      // job control
+      if (gap_start_q && ctrl_enable) begin
+        if (busy) begin
+          overrun_pending <= 1'b1;
+          overrun_seq     <= seq_number;
+        end else begin
+          arm_pending <= 1'b1;
+          run_short   <= ctrl_short;
+          seq_number  <= seq_number + 6'd1;
+          job_state   <= JOB_CAPTURE;
+        end
+      end
+
+      if (arm_pending) begin
+        arm_pending <= 1'b0;
+      end
+
+      case (job_state)
+        JOB_CAPTURE: begin
+          if (capture_abort) begin
+            abort_pending <= 1'b1;
+            abort_cause_q <= abort_cause;
+            abort_seq     <= seq_number;
+            job_state     <= JOB_IDLE;
+          end else if (capture_done) begin
+            gap_pending    <= 1'b1;
+            gap_record_seq <= seq_number;
+            stamp_q        <= stamp;
+            rssi_q         <= rssi_total;
+            if (run_short) begin
+              job_state <= JOB_IDLE;
+            end else begin
+              job_state    <= JOB_SEARCH;
+              run_st_en    <= ctrl_st_en;
+              run_cg_en    <= ctrl_cg_en;
+              run_sc_en    <= ctrl_sc_en;
+              run_ps_en    <= ctrl_ps_en;
+              run_cg_shift <= ctrl_cg_shift;
+            end
+          end
+        end
+        JOB_SEARCH: begin
+          if (load_done) begin
+            job_state       <= JOB_IDLE;
+            search_cycles_q <= cycle_count_next;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge job_clk) begin
+    if (load_gap) begin
+      rec_data_q <= {RECORD_GAP, stamp_q, rssi_q, gap_record_seq, 17'd0};
+    end
+    if (load_abort) begin
+      rec_data_q <= {RECORD_ERROR, 2'd0, abort_cause_q, abort_seq, 50'd0};
+    end
+    if (load_overrun) begin
+      rec_data_q <= {RECORD_ERROR, CAUSE_OVERRUN, overrun_seq, 50'd0};
+    end
+    if (load_dump) begin
+      rec_data_q <= {RECORD_ERROR, CAUSE_DUMP_OVERRUN, dump_seq, 50'd0};
+    end
+    if (load_done) begin
+      rec_data_q <= {RECORD_DONE, seq_number, 22'd0, cycle_count_next};
+    end
+  end
+
+  // search cycle count
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= 32'd0;
+    end else if (search_go) begin
+      cycle_count <= 32'd0;
+    end else if (job_state == JOB_SEARCH) begin
+      cycle_count <= cycle_count_next;
+    end
+  end
+
+  // step state
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_q         <= STEP_ST;
+      cg_slot_q      <= 4'd0;
+      cg_shift_q     <= 4'd0;
+      peak_known     <= 1'b0;
+      decision_valid <= 1'b0;
+    end else begin
+      if (restart_go) begin
+        decision_valid <= 1'b0;
+      end
+
+      if (seq_state == SQ_ST_CHECK) begin
+        step_q <= STEP_ST;
+      end
+      if (seq_state == SQ_SSC_SLOT) begin
+        step_q     <= STEP_SSC;
+        cg_slot_q  <= (slot_sum == 4'd15) ? 4'd0 : slot_sum;
+        cg_shift_q <= run_cg_shift;
+      end
+      if (sc_begin) begin
+        step_q <= STEP_SC;
+      end
+      if (seq_state == SQ_PS_CHECK && run_ps_en) begin
+        step_q <= STEP_PS;
+      end
+      if (seq_state == SQ_DRAIN && drained && step_q == STEP_ST) begin
+        peak_known <= 1'b1;
+      end
+      if (seq_state == SQ_DECIDE_WAIT && decide_done && decision_made) begin
+        decision_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge step_clk) begin
     // stamp reduction modulo one slot
     if (search_go) begin
       stamp_mod <= stamp;
@@ -1063,12 +1156,6 @@ module gap_seq #(
     end else if (setup_reduce) begin
       stamp_mod[15:9] <= stamp_mod[15:9] - 7'd5;
       stamp_div       <= stamp_div + 4'd1;
-    end
-
-    if (group_begin) begin
-      block <= stamp_mod[11:2];
-    end else if (cfg_write) begin
-      block <= (block == 10'd639) ? 10'd0 : block + 10'd1;
     end
 
     // slot-code positions
@@ -1090,39 +1177,48 @@ module gap_seq #(
     if (seq_state == SQ_SC_CHECK) begin
       sc_position <= {shift_times_5 + {4'd0, decision_pos[12:10]}, decision_pos[9:0]};
     end
+  end
 
-    // window W or B, code phase at the first chip, chips to the frame end
-    if (win_go) begin
-      win_diff <= {1'b0, win_pos} - (win_go_sc ? 18'd4 : 18'd128);
-    end
-    if (win_stage == 3'd1) begin
-      if (win_diff[17]) begin
-        win_w <= {win_up[16:1], 1'b0};
-      end else if (!win_down[17]) begin
-        win_w <= {win_down[16:1], 1'b0};
-      end else begin
-        win_w <= {win_diff[16:1], 1'b0};
+  // passes and cluster configuration
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit            <= 10'd0;
+      pass_index      <= 7'd0;
+      cfg_index       <= 4'd0;
+      base_pos_q      <= 17'd0;
+      cell_entry_q    <= 5'd0;
+      sc_group_base_q <= 9'd0;
+    end else begin
+      if (sc_begin) begin
+        base_pos_q      <= win_w;
+        sc_group_base_q <= {group, 3'd0};
+      end
+      if (cell_switch) begin
+        base_pos_q   <= win_w;
+        cell_entry_q <= scan_entry;
+      end
+
+      if (group_begin) begin
+        unit       <= 10'd0;
+        pass_index <= 7'd0;
+        cfg_index  <= 4'd0;
+      end
+      if (cfg_write) begin
+        unit      <= unit + 10'd1;
+        cfg_index <= (cfg_index == LAST_CLUSTER) ? 4'd0 : cfg_index + 4'd1;
+      end
+      if (pass_next) begin
+        pass_index <= pass_index + 7'd1;
       end
     end
-    if (win_stage == 3'd2) begin
-      win_phase_raw <= {1'b0, stamp_q} - {1'b0, win_w[16:1]};
-    end
-    if (win_stage == 3'd3) begin
-      win_phase <= win_phase_raw[16] ? win_phase_raw[15:0] + 16'd38400 : win_phase_raw[15:0];
-    end
-    if (win_stage == 3'd4) begin
-      win_frame_left <= 16'd38400 - win_phase;
-    end
+  end
 
-    // list entry under test
-    if (fetch_state == F_WAIT_DATA) begin
-      entry_q <= ps_rdata[26:0];
+  always_ff @(posedge pass_clk) begin
+    if (group_begin) begin
+      block <= stamp_mod[11:2];
+    end else if (cfg_write) begin
+      block <= (block == 10'd639) ? 10'd0 : block + 10'd1;
     end
-
-    // path-state port
-    gps_we    <= reg_ps_req ? reg_ps_we : 1'b0;
-    gps_addr  <= reg_ps_req ? reg_ps_addr : {scan_entry, 3'd0};
-    gps_wdata <= reg_ps_wdata;
 
     // configuration word of the next cluster
     if (cfg_write) begin
@@ -1166,37 +1262,119 @@ module gap_seq #(
       first_chip_q <= pass_min;
       last_chip_q  <= pass_max + extent;
     end
+  end
 
-    // register read data
-    if (reg_state == R_IDLE && reg_req) begin
-      reg_rdata_q <= read_word;
+  // window arithmetic
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_stage <= 3'd0;
+    end else if (win_go) begin
+      win_stage <= 3'd1;
+    end else if (win_stage == 3'd4) begin
+      win_stage <= 3'd0;
+    end else if (win_busy) begin
+      win_stage <= win_stage + 3'd1;
     end
-    if (reg_state == R_PS_WAIT_DATA) begin
-      reg_rdata_q <= ps_rdata;
-    end
-    if (reg_state == R_CAPTURE && word_valid) begin
-      reg_rdata_q <= word_data;
-    end
-    if (reg_state == R_ENERGY && host_valid) begin
-      reg_rdata_q <= host_data;
-    end
+  end
 
-    // record word
-    if (load_gap) begin
-      rec_data_q <= {RECORD_GAP, stamp_q, rssi_q, gap_record_seq, 17'd0};
+  // window W or B, code phase at the first chip, chips to the frame end
+  always_ff @(posedge window_clk) begin
+    if (win_go) begin
+      win_diff <= {1'b0, win_pos} - (win_go_sc ? 18'd4 : 18'd128);
     end
-    if (load_abort) begin
-      rec_data_q <= {RECORD_ERROR, 2'd0, abort_cause_q, abort_seq, 50'd0};
+    if (win_stage == 3'd1) begin
+      if (win_diff[17]) begin
+        win_w <= {win_up[16:1], 1'b0};
+      end else if (!win_down[17]) begin
+        win_w <= {win_down[16:1], 1'b0};
+      end else begin
+        win_w <= {win_diff[16:1], 1'b0};
+      end
     end
-    if (load_overrun) begin
-      rec_data_q <= {RECORD_ERROR, CAUSE_OVERRUN, overrun_seq, 50'd0};
+    if (win_stage == 3'd2) begin
+      win_phase_raw <= {1'b0, stamp_q} - {1'b0, win_w[16:1]};
     end
-    if (load_dump) begin
-      rec_data_q <= {RECORD_ERROR, CAUSE_DUMP_OVERRUN, dump_seq, 50'd0};
+    if (win_stage == 3'd3) begin
+      win_phase <= win_phase_raw[16] ? win_phase_raw[15:0] + 16'd38400 : win_phase_raw[15:0];
     end
-    if (load_done) begin
-      rec_data_q <= {RECORD_DONE, seq_number, 22'd0, cycle_count_next};
+    if (win_stage == 3'd4) begin
+      win_frame_left <= 16'd38400 - win_phase;
     end
+  end
+
+  // cell fetch
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_state <= F_IDLE;
+      scan_entry  <= 5'd0;
+    end else begin
+      case (fetch_state)
+        F_IDLE: begin
+          if (fetch_kick) begin
+            fetch_state <= F_READ;
+            scan_entry  <= 5'd0;
+          end
+        end
+        F_READ: begin
+          if (fetch_ps_go) begin
+            fetch_state <= F_WAIT_MACRO;
+          end
+        end
+        F_WAIT_MACRO: begin
+          fetch_state <= F_WAIT_DATA;
+        end
+        F_WAIT_DATA: begin
+          fetch_state <= F_CHECK;
+        end
+        F_CHECK: begin
+          if (entry_q[0]) begin
+            fetch_state <= F_WINDOW;
+          end else if (scan_entry == 5'd31) begin
+            fetch_state <= F_NONE;
+          end else begin
+            fetch_state <= F_READ;
+            scan_entry  <= scan_entry + 5'd1;
+          end
+        end
+        F_WINDOW: begin
+          if (fetch_stepper_go) begin
+            fetch_state <= F_STEPPER;
+          end
+        end
+        F_STEPPER: begin
+          if (!stepper_busy) begin
+            fetch_state <= F_READY;
+          end
+        end
+        F_READY: begin
+          if (fetch_take && scan_entry == 5'd31) begin
+            fetch_state <= F_NONE;
+          end else if (fetch_take) begin
+            fetch_state <= F_READ;
+            scan_entry  <= scan_entry + 5'd1;
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (seq_state == SQ_IDLE) begin
+        fetch_state <= F_IDLE;
+      end
+    end
+  end
+
+  // list entry under test
+  always_ff @(posedge fetch_clk) begin
+    if (fetch_state == F_WAIT_DATA) begin
+      entry_q <= ps_rdata[26:0];
+    end
+  end
+
+  // path-state port
+  always_ff @(posedge port_clk) begin
+    gps_we    <= reg_ps_req ? reg_ps_we : 1'b0;
+    gps_addr  <= reg_ps_req ? reg_ps_addr : {scan_entry, 3'd0};
+    gps_wdata <= reg_ps_wdata;
   end
 
   assign win_up   = win_diff + 18'd76800;

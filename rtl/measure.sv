@@ -2,6 +2,7 @@ module measure (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        gate_open,
   input  logic        decide_start,
   output logic        decide_done,
   input  logic [12:0] peak_pos,
@@ -62,6 +63,8 @@ module measure (
   logic        scan_final;
   logic [3:0]  scan_code;
   logic [15:0] seen_slots;
+  logic        decision_enable;
+  logic        decision_clk;
 
   assign scan_last_slot  = scan_slot == 4'd14;
   assign scan_last_shift = scan_shift == 4'd14;
@@ -73,7 +76,7 @@ module measure (
                    ^ (scan_group[4] ? power_2s : 4'd0)
                    ^ (scan_group[5] ? times_alpha(power_2s) : 4'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_run      <= 1'b0;
       scan_group    <= 6'd0;
@@ -114,7 +117,7 @@ module measure (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     if (decide_start && !scan_run) begin
       pending_pos <= peak_pos;
     end
@@ -158,7 +161,7 @@ module measure (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     if (scan_run) begin
       cg_addr    <= {scan_relative, scan_code};
       read_seen  <= seen_slots[scan_relative];
@@ -202,7 +205,7 @@ module measure (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     if (data_valid) begin
       scan_sum  <= (data_first ? 36'd0 : scan_sum) + (data_seen ? 36'(data_word) : 36'd0);
       sum_final <= data_final;
@@ -220,19 +223,23 @@ module measure (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_none <= 1'b1;
       scan_done <= 1'b0;
     end else begin
       scan_done <= sum_valid && sum_final;
-      if (decide_start && !scan_run) begin
-        best_none <= 1'b1;
-      end else if (sum_valid && (best_none || scan_sum > best_sum)) begin
-        best_none <= 1'b0;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_none <= 1'b1;
+    end else if (decide_start && !scan_run) begin
+      best_none <= 1'b1;
+    end else if (sum_valid && (best_none || scan_sum > best_sum)) begin
+      best_none <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge decision_clk) begin
     if (sum_valid && (best_none || scan_sum > best_sum)) begin
       best_sum   <= scan_sum;
       best_group <= sum_group;
@@ -242,21 +249,36 @@ module measure (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decide_done   <= 1'b0;
+      decide_done <= 1'b0;
+    end else begin
+      decide_done <= scan_done;
+    end
+  end
+
+  always_ff @(posedge decision_clk or negedge rst_n) begin
+    if (!rst_n) begin
       decision_made <= 1'b0;
       group         <= 6'd0;
       shift         <= 4'd0;
       decision_pos  <= 13'd0;
-    end else begin
-      decide_done <= scan_done;
-      if (scan_done) begin
-        decision_made <= 1'b1;
-        group         <= best_group;
-        shift         <= best_shift;
-        decision_pos  <= pending_pos;
-      end
+    end else if (scan_done) begin
+      decision_made <= 1'b1;
+      group         <= best_group;
+      shift         <= best_shift;
+      decision_pos  <= pending_pos;
     end
   end
+
+  // code-group scan gate
+  assign decision_enable = decide_start || scan_run || read_valid || access_valid || data_valid || sum_valid
+                        || scan_done || gate_open;
+
+  clock_gate u_decision_gate (
+    .clk      (clk),
+    .enable   (decision_enable),
+    .scan_en  (scan_en),
+    .gated_clk(decision_clk)
+  );
 
   // pair intake
   typedef enum logic [3:0] {
@@ -282,6 +304,8 @@ module measure (
   logic       take_final;
   logic [5:0] sc_count;
   logic       report_taken;
+  logic       pair_enable;
+  logic       pair_clk;
 
   assign take         = ps_valid && ps_ready;
   assign report_taken = rec_valid && rec_ready;
@@ -290,7 +314,16 @@ module measure (
   assign take_final = (step == STEP_SC) ? sc_count == 6'd63
                                         : ps_tag[13] && ps_tag[4:0] == 5'd31 && ps_offset == 3'd7;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign pair_enable = take || step_begin || (state == REPORT && report_taken) || gate_open;
+
+  clock_gate u_pair_gate (
+    .clk      (clk),
+    .enable   (pair_enable),
+    .scan_en  (scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
       ps_ready <= 1'b1;
       busy     <= 1'b0;
@@ -332,7 +365,7 @@ module measure (
 
   // The code index of an SC pair comes from its arrival order, so a second pass below 8 clusters continues
   // the count.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pair_clk) begin
     if (take) begin
       pair_sc     <= step == STEP_SC;
       pair_final  <= take_final;
@@ -349,10 +382,20 @@ module measure (
   logic [2:0]  sc_code;
   logic [2:0]  sc_offset;
   logic        sc_better;
+  logic        sc_enable;
+  logic        sc_clk;
 
   assign sc_better = pair_valid && pair_sc && (sc_none || pair_energy > sc_energy);
+  assign sc_enable = sc_better || step_begin || gate_open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_sc_gate (
+    .clk      (clk),
+    .enable   (sc_enable),
+    .scan_en  (scan_en),
+    .gated_clk(sc_clk)
+  );
+
+  always_ff @(posedge sc_clk or negedge rst_n) begin
     if (!rst_n) begin
       sc_none <= 1'b1;
     end else if (step_begin) begin
@@ -362,7 +405,7 @@ module measure (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sc_clk) begin
     if (sc_better) begin
       sc_energy <= pair_energy;
       sc_code   <= pair_code;
@@ -379,6 +422,8 @@ module measure (
   logic        insert_final;
   logic [16:0] insert_pos;
   logic [30:0] insert_energy;
+  logic        path_enable;
+  logic        path_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -390,7 +435,16 @@ module measure (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign path_enable = (pair_valid && !pair_sc) || position_valid;
+
+  clock_gate u_path_gate (
+    .clk      (clk),
+    .enable   (path_enable),
+    .scan_en  (scan_en),
+    .gated_clk(path_clk)
+  );
+
+  always_ff @(posedge path_clk) begin
     if (pair_valid && !pair_sc) begin
       position_raw    <= base_pos + {9'd0, pair_block, pair_offset};
       position_energy <= pair_energy;
@@ -408,6 +462,8 @@ module measure (
   logic [16:0] list_pos    [4];
   logic [3:0]  list_used;
   logic [3:0]  not_smaller;
+  logic        list_enable;
+  logic        list_clk;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -415,7 +471,17 @@ module measure (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign list_enable = step_begin || (state == REPORT && report_taken) || (insert_valid && !(&not_smaller))
+                    || gate_open;
+
+  clock_gate u_list_gate (
+    .clk      (clk),
+    .enable   (list_enable),
+    .scan_en  (scan_en),
+    .gated_clk(list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       list_used <= 4'd0;
     end else if (step_begin || (state == REPORT && report_taken)) begin
@@ -425,7 +491,7 @@ module measure (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (insert_valid) begin
       if (!not_smaller[0]) begin
         list_energy[0] <= insert_energy;
@@ -458,6 +524,7 @@ module measure (
   logic [4:0]  entry;
   logic        granted;
   logic        divide_start;
+  logic        rscp_step;
   logic        divide_valid;
   logic [15:0] divide_quotient;
   logic [15:0] ecio;
@@ -468,9 +535,35 @@ module measure (
   logic [16:0] sync_raw;
   logic [16:0] sync_pos;
   logic [8:0]  sync_code;
+  logic        result_enable;
+  logic        result_clk;
 
   assign granted    = ps_cs && ps_grant;
   assign total_wide = {1'b0, sum_upper} + {1'b0, sum_lower};
+
+  // result and record gate
+  assign result_enable = (state == COLLECT && insert_valid && insert_final)
+                      || state == CELL_SUM
+                      || state == CELL_TOTAL
+                      || state == CELL_DIFF
+                      || state == CELL_FILTER
+                      || flag_capture
+                      || old_capture
+                      || divide_start
+                      || rscp_step
+                      || divide_valid
+                      || state == SYNC_SUM
+                      || (state == CELL_DIVIDE && ecio_ready)
+                      || state == SYNC_WRAP
+                      || report_taken
+                      || gate_open;
+
+  clock_gate u_result_gate (
+    .clk      (clk),
+    .enable   (result_enable),
+    .scan_en  (scan_en),
+    .gated_clk(result_clk)
+  );
 
   always_comb begin
     state_next = state;
@@ -506,7 +599,7 @@ module measure (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (state == COLLECT && insert_valid && insert_final) begin
       entry <= cell_entry;
     end
@@ -536,7 +629,7 @@ module measure (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (flag_capture) begin
       filter_valid <= ps_rdata[0];
     end
@@ -578,8 +671,6 @@ module measure (
   end
 
   // Ec/Io, started once the filtered value is registered
-  logic rscp_step;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       divide_start <= 1'b0;
@@ -597,6 +688,7 @@ module measure (
   ) u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_valid (divide_start),
     .dividend ({filtered, 6'd0}),
     .divisor  (rssi_total),
@@ -604,7 +696,7 @@ module measure (
     .quotient (divide_quotient)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       ecio_ready <= 1'b0;
     end else if (divide_start) begin
@@ -614,14 +706,14 @@ module measure (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (divide_valid) begin
       ecio <= divide_quotient;
     end
   end
 
   // RSCP code: 11 significant bits and a 5-bit shift
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (divide_start) begin
       rscp_large <= |filtered[31:11];
       rscp_shift <= 5'd0;
@@ -639,7 +731,7 @@ module measure (
   // SYNC position T = (B + o*) mod 76800
   assign sync_pos = (sync_raw >= FRAME_HALVES) ? sync_raw - FRAME_HALVES : sync_raw;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (state == SYNC_SUM) begin
       sync_raw  <= base_pos + {14'd0, sc_offset};
       sync_code <= sc_group_base + {6'd0, sc_code};
@@ -647,7 +739,7 @@ module measure (
   end
 
   // records
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
     end else if (state_next == REPORT && state != REPORT) begin
@@ -657,7 +749,7 @@ module measure (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (state == CELL_DIVIDE && ecio_ready) begin
       rec_data <= {TYPE_CELL, entry, list_pos[0], ecio, rscp_code, gap_seq_number};
     end else if (state == SYNC_WRAP) begin

@@ -2,6 +2,7 @@ module report_out (
   input  logic           clk,
   input  logic           rst_n,
   input  logic           scan_en,
+  input  logic           gate_open,
   input  logic [1:0]     rec_valid,
   output logic [1:0]     rec_ready,
   input  logic [127:0]   rec_data,
@@ -80,6 +81,21 @@ module report_out (
   assign space = CAPACITY - stored - 8'(finish_write) + 8'(port_state == PORT_READ_HIGH)
                - 8'(accepted || (hold_valid && !finish_write));
 
+  // port clock gate
+  logic port_enable;
+  logic port_clk;
+
+  // rq_wdata reloads the low word in every idle cycle, so outside the accesses the gate opens only when that
+  // reload would change it
+  assign port_enable = accepted || start_write || (port_state != PORT_IDLE) || (rq_wdata != hold_data[31:0]);
+
+  clock_gate u_port_gate (
+    .clk      (clk),
+    .enable   (port_enable || gate_open),
+    .scan_en  (scan_en),
+    .gated_clk(port_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_ready  <= 2'd0;
@@ -98,7 +114,7 @@ module report_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (accepted) begin
       hold_data <= offered_data;
     end
@@ -106,12 +122,10 @@ module report_out (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_state   <= PORT_IDLE;
-      write_record <= 8'd0;
-      read_record  <= 8'd0;
-      rq_cs        <= 1'b0;
-      rq_we        <= 1'b0;
-      rq_room      <= 1'b1;
+      port_state <= PORT_IDLE;
+      rq_cs      <= 1'b0;
+      rq_we      <= 1'b0;
+      rq_room    <= 1'b1;
     end else begin
       rq_cs <= 1'b0;
       rq_we <= 1'b0;
@@ -127,18 +141,34 @@ module report_out (
           end
         end
         PORT_WRITE_HIGH: begin
-          rq_cs        <= 1'b1;
-          rq_we        <= 1'b1;
-          write_record <= write_record + 8'd1;
-          port_state   <= PORT_IDLE;
+          rq_cs      <= 1'b1;
+          rq_we      <= 1'b1;
+          port_state <= PORT_IDLE;
         end
         default: begin
-          rq_cs       <= 1'b1;
-          read_record <= read_record + 8'd1;
-          port_state  <= PORT_IDLE;
+          rq_cs      <= 1'b1;
+          port_state <= PORT_IDLE;
         end
       endcase
       rq_room <= space >= 8'd2;
+    end
+  end
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_record <= 8'd0;
+      read_record  <= 8'd0;
+    end else begin
+      case (port_state)
+        PORT_IDLE: begin
+        end
+        PORT_WRITE_HIGH: begin
+          write_record <= write_record + 8'd1;
+        end
+        default: begin
+          read_record <= read_record + 8'd1;
+        end
+      endcase
     end
   end
 
@@ -148,16 +178,29 @@ module report_out (
         if (start_read) begin
           rq_addr <= {read_record[6:0], 1'b0};
         end else begin
-          rq_addr  <= {write_record[6:0], 1'b0};
+          rq_addr <= {write_record[6:0], 1'b0};
+        end
+      end
+      PORT_WRITE_HIGH: begin
+        rq_addr <= {write_record[6:0], 1'b1};
+      end
+      default: begin
+        rq_addr <= {read_record[6:0], 1'b1};
+      end
+    endcase
+  end
+
+  always_ff @(posedge port_clk) begin
+    case (port_state)
+      PORT_IDLE: begin
+        if (!start_read) begin
           rq_wdata <= hold_data[31:0];
         end
       end
       PORT_WRITE_HIGH: begin
-        rq_addr  <= {write_record[6:0], 1'b1};
         rq_wdata <= hold_data[63:32];
       end
       default: begin
-        rq_addr <= {read_record[6:0], 1'b1};
       end
     endcase
   end
@@ -171,6 +214,8 @@ module report_out (
   logic        read_data_high;
   logic [31:0] read_word;
   logic [31:0] low_word;
+  logic        read_enable;
+  logic        read_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,6 +234,9 @@ module report_out (
   always_ff @(posedge clk) begin
     read_issued_high <= port_state == PORT_READ_HIGH;
     read_access_high <= read_issued_high;
+  end
+
+  always_ff @(posedge read_clk) begin
     if (read_access) begin
       read_word      <= rq_rdata;
       read_data_high <= read_access_high;
@@ -211,6 +259,16 @@ module report_out (
   assign taken        = ready_q && shown_q;
   assign report_valid = taken ? skid_valid1 : skid_valid0;
   assign report_data  = taken ? skid_data1 : skid_data0;
+
+  // read words and skid entries
+  assign read_enable = read_access || read_data_valid || taken;
+
+  clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (read_enable),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,7 +296,7 @@ module report_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (taken) begin
       if (push && !skid_valid1) begin
         skid_data0 <= {read_word, low_word};

@@ -27,6 +27,8 @@ module sample_bus (
   logic        issue_pass;
   logic        issue_word;
   logic [11:0] chip_next;
+  logic        address_enable;
+  logic        address_clk;
 
   assign more       = read_valid && read_chip != final_chip;
   assign issue_pass = pass_start || more;
@@ -54,7 +56,16 @@ module sample_bus (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign address_enable = pass_start || more || word_read;
+
+  clock_gate u_address_gate (
+    .clk      (clk),
+    .enable   (address_enable),
+    .scan_en  (scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (pass_start) begin
       final_chip <= last_chip;
     end
@@ -115,6 +126,8 @@ module sample_bus (
   logic        valid_2;
   logic [11:0] chip_2;
   logic [31:0] data_2;
+  logic        data_2_enable;
+  logic        data_2_clk;
 
   always_comb begin
     selected = 32'd0;
@@ -125,8 +138,22 @@ module sample_bus (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // selected is zero while no bank is selected, so data_2 and bus_word need a clock only while a bank is
+  // selected or while they still hold a nonzero word
+  assign data_2_enable = (|bank_1) || (|data_2);
+
+  clock_gate u_data_2_gate (
+    .clk      (clk),
+    .enable   (data_2_enable),
+    .scan_en  (scan_en),
+    .gated_clk(data_2_clk)
+  );
+
+  always_ff @(posedge data_2_clk) begin
     data_2 <= selected;
+  end
+
+  always_ff @(posedge clk) begin
     chip_2 <= chip_1;
   end
 
@@ -144,9 +171,23 @@ module sample_bus (
 
   // stage 3 at the array centre, and a copy of the valid bit of the cluster stage 4
   logic valid_4;
+  logic bus_word_enable;
+  logic bus_word_clk;
+
+  assign bus_word_enable = (|data_2) || (|bus_word);
+
+  clock_gate u_bus_word_gate (
+    .clk      (clk),
+    .enable   (bus_word_enable),
+    .scan_en  (scan_en),
+    .gated_clk(bus_word_clk)
+  );
+
+  always_ff @(posedge bus_word_clk) begin
+    bus_word <= data_2;
+  end
 
   always_ff @(posedge clk) begin
-    bus_word <= data_2;
     bus_chip <= chip_2;
   end
 

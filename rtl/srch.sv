@@ -89,6 +89,18 @@ module srch #(
     .rst_out_n(rst_core_n)
   );
 
+  // The clock gates of registers with an asynchronous reset stay open through a core reset and the cycle after it,
+  // so that those registers see clock edges during reset as they do without the gates.
+  logic core_gate_open;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_gate_open <= 1'b1;
+    end else begin
+      core_gate_open <= 1'b0;
+    end
+  end
+
   // hresetn arrives late in the hclk cycle, so it is registered in its own domain before the crossing
   logic ahb_running;
 
@@ -239,6 +251,7 @@ module srch #(
     .clk             (clk_core),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
+    .gate_open       (core_gate_open),
     .gap_frame_q     (gap_frame_q),
     .chip_valid      (chip_valid),
     .chip_word       (chip_word),
@@ -383,6 +396,7 @@ module srch #(
     .clk         (clk_core),
     .rst_n       (rst_core_n),
     .scan_en     (scan_en),
+    .gate_open   (core_gate_open),
     .dump_valid  (dump_valid),
     .dump_ready  (dump_ready),
     .dump_cluster(dump_cluster),
@@ -466,6 +480,7 @@ module srch #(
     .clk           (clk_core),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
+    .gate_open     (core_gate_open),
     .decide_start  (decide_start),
     .decide_done   (decide_done),
     .peak_pos      (peak_pos),
@@ -534,6 +549,7 @@ module srch #(
     .clk             (clk_core),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
+    .gate_open       (core_gate_open),
     .gap_start_q     (gap_start_q),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
@@ -636,6 +652,7 @@ module srch #(
     .clk         (clk_core),
     .rst_n       (rst_core_n),
     .scan_en     (scan_en),
+    .gate_open   (core_gate_open),
     .rec_valid   ({measure_rec_valid, seq_rec_valid}),
     .rec_ready   ({measure_rec_ready, seq_rec_ready}),
     .rec_data    ({measure_rec_data, seq_rec_data}),
