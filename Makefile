@@ -41,7 +41,7 @@ define stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place groute xcheck equivalence picture early floorplan-check ci clean FORCE \
+.PHONY: all synth floorplan place groute xcheck equivalence revision-equivalence picture early floorplan-check ci clean FORCE \
 	route-check scan-shift gray-report phy-view-check signoff views
 
 all: place $(BUILD)/placed.png
@@ -133,6 +133,12 @@ equivalence: $(BUILD)/synth.v $(BUILD)/final.v
 	EQUIVALENCE_BUILD=$(BUILD) EQUIVALENCE_DESIGN=$(DESIGN) EQUIVALENCE_LIBS="$(SLOW_LIB) $(VIEW_LIBS)" \
 	EQUIVALENCE_SYNTHESIZED=$(BUILD)/synth.v EQUIVALENCE_LAYOUT=$(BUILD)/final.v $(EQUIVALENCE)
 
+# the RTL of this revision against that of release 1.0, unit by unit, clock gates taken as enables and resets free
+# in every cycle
+RELEASE_1_0 := d9060d9
+revision-equivalence:
+	$(REVISION_EQUIVALENCE) --release $(RELEASE_1_0) --work $(BUILD)/revision_eq
+
 # four-state simulation from power-up: no control output unknown after reset
 xcheck:
 	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/xcheck.sh
@@ -188,7 +194,7 @@ phy-view-check:
 
 # the whole sign-off, then the project's own checks and the hand-off views; every one runs, and any failure fails
 # the target
-OWN_CHECKS := route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check
+OWN_CHECKS := revision-equivalence route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check
 signoff: $(BUILD)/final.gds $(BUILD)/final.v
 	@status=0; \
 	$(SIGNOFF) run signoff/srch.toml || status=1; \
@@ -207,6 +213,7 @@ ci:
 	$(MAKE) gds
 	$(MAKE) route-check
 	$(MAKE) equivalence
+	$(MAKE) revision-equivalence
 	$(MAKE) clock-report
 	$(MAKE) gray-report
 	$(MAKE) scan-shift

@@ -19,6 +19,11 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# workload power at tt_025C_1v80 in func, with 4 mW for each SRAM: the specification's target for revision 1.1
+[[goal]]
+figure = "power_mw"
+max = 185.0
+
 # tester budgets in shift and capture, against scan_clk, for every port
 [[timing.port]]
 name = ["*"]
