@@ -70,13 +70,13 @@ global_connect
 
 read_mode func $func_sdc
 set_mode func
-# scan enable is freed, so that scan paths get hold repair in this mode too
+# scan enable free for hold repair
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# tie cells and and2_0 keep a site free on both sides, since beside some cells they break npc.2
+# tie and and2_0 padding
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # rising clock arrival, midway between early and late
@@ -170,7 +170,7 @@ dict for {port mux} $roots {
     }
 }
 
-# constraints read again, since the port budgets follow the built tree
+# constraints on the built trees
 set ::clock_tree_built 1
 read_mode func $func_sdc
 set_mode func

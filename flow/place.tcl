@@ -7,7 +7,7 @@ foreach lib $macro_libs {
 read_db $build_dir/pdn.odb
 
 read_sdc $func_sdc
-# scan enable is freed, so that repair buffers its net like any other
+# scan enable free for repair
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
@@ -15,6 +15,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# density limit over the open west end of tier 3
+# Two correlator clusters fill the pocket between the core's west edge, tier 3's first macro and the halo of tier 2.
+# With the clock gates of revision 1.1 the pocket reached 85% of its rows after placement, and after the clock
+# trees its routes overflowed around the halo of C3 and detoured by up to 0.7 pF.
+lassign [lindex $tiers 2 1] - - - tier3_x tier3_y
+lassign [lindex $tiers 1 1] - - - - tier2_y
+lassign $macro_halo halo_x halo_y
+set pocket [list [lindex $core_area 0] $tier3_y [expr {$tier3_x - $halo_x}] [expr {$tier2_y - $halo_y}]]
+create_blockage -region $pocket -max_density $pocket_density
+puts "place: density limit of $pocket_density% over {$pocket} um"
 
 # first placement for chain order
 global_placement -density $place_density
@@ -168,14 +179,13 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# each tie cell keeps a site free on both sides, since one that abuts some cells breaks npc.2
+# tie cells keep a free site on each side, since one abutting some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # port buffers
 buffer_ports -inputs -outputs
 
-# inputs under case analysis, which buffer_ports leaves out, get a buffer here where they still drive logic other than
-# a clock mux, the root of a tree
+# inputs that buffer_ports skips
 set port_buffer sky130_fd_sc_hd__buf_4
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -234,11 +244,196 @@ foreach bterm [$block getBTerms] {
     $inst setLocation $x $row_y
     lappend port_cells $inst
 }
+
+# reset synchronizers beside their pins
+# A raw reset reaches its synchronizers under the 6.0 ns crossing bound, which starts at the port's budget, so the
+# cells that a reset port drives are fixed beside its port buffer like the buffer itself. Strung across the die, the
+# core reset missed the bound, and annealing carried them back to their scan neighbours.
+proc is_plain_buffer {inst} {
+    expr {[regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]] && [$inst getPlacementStatus] ni {FIRM LOCKED}}
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# loads of a net through plain buffers, and those buffers
+proc buffered_loads {net} {
+    set loads {}
+    set buffers {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_plain_buffer $inst] && [set next [output_net $inst]] ne "NULL"} {
+                lappend buffers $inst
+                lappend pending $next
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    list $loads $buffers
+}
+
+# cells that a net reaches through buffers and inverters, with every stage of a synchronizer among them
+proc reached_cells {net} {
+    set cells {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $cells [$inst getName]]} {
+                continue
+            }
+            dict set cells [$inst getName] $inst
+            if {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]] &&
+                [set next [output_net $inst]] ne "NULL"} {
+                lappend pending $next
+            }
+        }
+    }
+    foreach name [dict keys $cells] {
+        if {[regexp {^(.*)\.stage\[\d+\]} [string map {\\ {}} $name] -> synchronizer]} {
+            foreach inst [$::block getInsts] {
+                if {[string first "$synchronizer.stage\[" [string map {\\ {}} [$inst getName]]] == 0} {
+                    dict set cells [$inst getName] $inst
+                }
+            }
+        }
+    }
+    dict values $cells
+}
+
+set row_height [[$first_row getSite] getHeight]
+foreach port {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n} {
+    set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    lassign [$buffer getLocation] x y
+    set cells [reached_cells [output_net $buffer]]
+    foreach inst $cells {
+        $inst setLocation $x [expr {$y + 2 * $row_height}]
+        lappend port_cells $inst
+    }
+    puts "place: [llength $cells] cells beside the $port pin"
+}
+
 detailed_placement
 foreach inst $port_cells {
     $inst setPlacementStatus FIRM
 }
-puts "place: [llength $port_cells] port buffers above their pins"
+puts "place: [llength $port_cells] port buffers and reset synchronizers fixed beside their pins"
+
+# reset trees
+# Each reset net that reaches many asynchronous clear and preset pins is rebuilt as a buffer tree from its driver,
+# by splitting its sinks into quadrants. The buffers that synthesis strung along it go first, since repair on top of
+# them left the core reset about 25 buffers deep.
+set reset_leaf_buffer sky130_fd_sc_hd__buf_8
+set reset_node_buffer sky130_fd_sc_hd__buf_16
+set reset_leaf_size 32
+set reset_least_sinks 16
+
+proc centroid {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 1]}]
+        set y [expr {$y + [lindex $point 2]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+proc halves {points axis} {
+    set sorted [lsort -real -index $axis $points]
+    set middle [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]
+}
+
+# a buffer driving the points, each {iterm x y}, returned as a point of its own
+proc reset_node {points name} {
+    global block reset_leaf_size
+    set master [[ord::get_db] findMaster $::reset_leaf_buffer]
+    if {[llength $points] > $reset_leaf_size} {
+        set master [[ord::get_db] findMaster $::reset_node_buffer]
+        set children {}
+        set index 0
+        foreach half [halves $points 1] {
+            foreach quarter [halves $half 2] {
+                if {[llength $quarter]} {
+                    lappend children [reset_node $quarter ${name}_$index]
+                }
+                incr index
+            }
+        }
+        set points $children
+    }
+    lassign [centroid $points] x y
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType SIGNAL
+    foreach point $points {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    list [$buffer findITerm A] $x $y
+}
+
+set reset_roots {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" || [is_plain_buffer [$driver getInst]]} {
+        continue
+    }
+    lassign [buffered_loads $net] loads buffers
+    set clears [llength [lmap iterm $loads {expr {[[$iterm getMTerm] getName] in {RESET_B SET_B} ? 1 : [continue]}}]]
+    if {$clears >= $reset_least_sinks} {
+        lappend reset_roots [list $net $loads $buffers $clears]
+    }
+}
+foreach root $reset_roots {
+    lassign $root net loads buffers clears
+    set name [$net getName]
+    foreach buffer $buffers {
+        set buffer_net [output_net $buffer]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+    }
+    set sinks {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] - x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set tree_name reset_tree_[regsub -all {[^A-Za-z0-9]+} $name _]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set root [lindex [reset_node [list [list [lindex [reset_node $sinks $tree_name] 0] $x $y]] ${tree_name}_root] 0]
+    [$root getInst] swapMaster [[ord::get_db] findMaster $reset_node_buffer]
+    $root connect $net
+    puts "place: reset tree on $name, [llength $sinks] sinks of which $clears clear or preset pins, in place of\
+        [llength $buffers] buffers"
+}
+global_connect
+puts "place: [llength $reset_roots] reset trees"
+
+# Repair would string buffers along the long branches of the trees again, so the trees are kept from it. The
+# routing stage releases them for antenna repair.
+foreach root $reset_roots {
+    set_dont_touch [get_nets [[lindex $root 0] getName]]
+}
+set_dont_touch [get_nets reset_tree_*]
+set_dont_touch [get_cells reset_tree_*]
 
 # repair
 estimate_parasitics -placement
@@ -246,7 +441,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 
-# repair once more, since cells that legalization carried far leave slew and load faults behind
+# repair after legalization
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -98,6 +98,8 @@ set clock_layers met3-met5
 # half the rows or less, and the detailed router needed as many passes with the smaller reservation.
 set layer_adjustment {met1 0.30 met2 0.25 met3 0.1 met4 0.1 met5 0.1}
 set place_density 0.75
+# highest cell density in the pocket at the open west end of tier 3, in percent
+set pocket_density 65
 # routing demand over capacity that the placer aims at as it makes room in crowded places
 set routing_target 0.8
 # options that only the layout tool takes, from its make include
