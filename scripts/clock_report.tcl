@@ -56,7 +56,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set tree_cells {^sky130_fd_sc_hd__(clk|buf|inv|dly|s?dlclkp)}
 
-proc tree_sinks {net} {
+proc tree_sinks {net {through ""}} {
+    if {$through eq ""} {
+        set through $::tree_cells
+    }
     set registers {}
     set macros {}
     set pins {}
@@ -79,7 +82,7 @@ proc tree_sinks {net} {
                 lappend macros $name
             } elseif {[dict exists $::register_pins [string map {\\ {}} $name]]} {
                 lappend registers $name
-            } elseif {[regexp $::tree_cells [[$inst getMaster] getName]]} {
+            } elseif {[regexp $through [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
@@ -231,6 +234,36 @@ if {$slew_limit eq ""} {
         }
     }
     lappend lines "slew in ns, the worst of rise and fall over the corners of a mode, at every pin of the tree"
+}
+# clock gates: the registers that each gate clocks without a further gate, and the gate's distance from their centre
+set gate_lines {}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [tree_sinks [[$inst findITerm GCLK] getNet] {^sky130_fd_sc_hd__(clk|buf|inv|dly)}] registers
+    if {![llength $registers]} {
+        lappend failures "clock gate [$inst getName] drives no register"
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach name $registers {
+        lassign [[$block findITerm $name] getAvgXY] - register_x register_y
+        set x [expr {$x + $register_x}]
+        set y [expr {$y + $register_y}]
+    }
+    lassign [[$inst findITerm GCLK] getAvgXY] - gate_x gate_y
+    set distance [expr {(abs($gate_x - $x / [llength $registers]) + abs($gate_y - $y / [llength $registers])) / $dbu}]
+    lappend gate_lines [list $distance [llength $registers] [$inst getName]]
+}
+set gate_lines [lsort -real -decreasing -index 0 $gate_lines]
+set distances [lmap line $gate_lines {lindex $line 0}]
+set counts [lmap line $gate_lines {lindex $line 1}]
+if {[llength $gate_lines]} {
+    lappend lines [format "%d clock gates before %d registers, %.1f um mean and %.1f um worst from the centre of their registers (%s)" \
+        [llength $gate_lines] [tcl::mathop::+ {*}$counts] [mean $distances] [lindex $distances 0] [lindex $gate_lines 0 2]]
 }
 lappend lines "layout $layout_db, parasitics $parasitics"
 
