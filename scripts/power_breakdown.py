@@ -30,7 +30,7 @@ def unit_of(name):
             return unit
     if "." in name:
         return "top level"
-    return "flat logic"
+    return "flat names"
 
 
 def class_of(name, cell):
@@ -83,6 +83,8 @@ with open(args.table) as table:
         if kind == "SRAM":
             srams += 1
             unit = "SRAMs"
+        elif kind == "clock tree":
+            unit = "clock trees"
         power[unit, kind] += watts * 1e3
         count[unit, kind] += 1
         if args.registers and unit == args.registers and kind in ("flip-flops", "clock gates"):
