@@ -237,3 +237,79 @@ All five of its cases are fixed.
        runs, ``STATUS.busy`` shows when, and each accepted write clears the
        entry's paths and filter.
      - ``errors`` (a list write while busy), ``cell_replace``
+
+Review of revision 1.1
+======================
+
+Revision 1.1 gates the clocks of ``core_clk`` register groups that hold their
+value, to bring the workload's power to the goal given under Power in the
+specification. The revision was read against the requirements and the
+architecture for faults at limits, errors and mode changes and against the
+power budget, and each case was checked against the RTL and constraints of
+release 1.0 before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - An enable taken from a register that the asynchronous reset clears
+       keeps the gate shut through a reset. A group cleared synchronously
+       then keeps its value from before the reset, and a load at reset exit
+       lands a cycle late, so an access in the first cycle after the reset
+       reads the old value.
+     - serious
+     - Synchronous clears and reset-exit loads enter the gate enable
+       directly from their source, and an enable register resets to 1
+       (open).
+     - The proof of the 1.1 RTL against the 1.0 RTL with the gates taken as
+       enables and the resets as free inputs (``make revision-equivalence``),
+       ``resets`` and ``random_start`` unchanged
+   * - P2
+     - A reset flag asserted asynchronously into ``core_clk`` and used in a
+       gate enable races the gate's latch, which closes before the leaf
+       flops are clocked, so a register misses the edge that its state
+       machine took.
+     - serious (checked)
+     - In the 1.0 RTL ``lane_in_reset`` comes from a two-stage synchronizer
+       and foreign resets already act as synchronous clears (S1). Every
+       enable is built from synchronous ``core_clk`` signals only.
+     - Sign-off ``crossings``, and the enables as read in the RTL of the
+       revision
+   * - P3
+     - In ``capture`` every root runs on ``scan_clk``, so a former crossing
+       is a same-clock path. Deeper gated core trees against shallow lane
+       and ``hclk`` trees would make hold repair on those paths eat the
+       6.0 ns Gray-pointer budget of ``func``.
+     - minor (checked)
+     - ``capture`` already times the crossings with hold and carries no
+       crossing exception. ``scan_clk`` stays balanced across the six
+       roots, and the Gray pointers are measured again on the new trees.
+     - ``signoff run`` timing in ``capture``, ``make gray-report``,
+       ``make clock-report``
+   * - P4
+     - Where a gate takes the place of a register's hold path, an enable
+       stuck at 1 reloads the register every cycle, which changes function.
+       Listed as a power-only mutant, it would hide a test gap.
+     - minor
+     - Every gated register keeps its own load condition, so the gate
+       enable only saves power. A survivor on a gate enable is listed as
+       power-only once it is proved equal to the design, and any other
+       survivor gets a test.
+     - Sign-off ``mutants`` and the mutant record of the revision
+   * - P5
+     - 185 mW needs 30.5 mW from the standard cells. The units outside the
+       correlator array give about 20 mW, so without gates inside each
+       correlator the goal is missed, and the lane, ``hclk`` and small
+       groups offer under 2 mW and sit at the crossings.
+     - budget
+     - Each correlator gets a gate for its dump registers, and each cluster
+       gates its configuration and output registers. The lane domains and
+       ``hclk`` stay ungated.
+     - Sign-off ``power_mw`` goal, and the power breakdown by unit
+       (``scripts/power_breakdown.py``)

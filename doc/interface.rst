@@ -199,7 +199,7 @@ Test modes
    * - ``capture``
      - 1
      - 0
-     - ``scan_clk`` at every root
+     - ``scan_clk`` at every root, each clock gate on its functional enable
 
 With ``test_mode`` at 1 the tester drives every reset directly. Scan chains 0
 to 15 run on ``core_clk``, 16 to 19 on ``lane0_clk`` to ``lane3_clk`` and 20

@@ -1211,16 +1211,89 @@ groups, each on the nearest met2 track, 0.28 um wide and 2.0 um deep. In run
 2026-12-24-floorplan-script, on a working tree of commit a707e04, the floorplan script placed
 exactly these sizes, the floorplan on which the signed-off layout was built.
 
+Power
+=====
+
+The power goal is 185 mW for the workload run of the testbench at
+tt_025C_1v80 in ``func``, with 4 mW counted for each SRAM, as the sign-off
+measures it on the routed netlist. It is the target of revision 1.1 and
+stands beside the specification's limits as the goal ``power_mw``.
+
+Release 1.0 used 215.5 mW on the workload (run 2026-12-24-release-1.0): 48.0
+mW of SRAM allowance, 33.4 mW of SRAM Liberty power and 134.1 mW in standard
+cells. Of the cells, 76.6 mW was flip-flop power, almost all of it at clock
+pins, 35.9 mW the clock trees and 21.5 mW combinational logic. Registers that
+hold their value for long stretches clocked on every cycle: 10.3 mW in the
+correlators' dump registers, 4.4 mW in the clusters' configuration and output
+registers, and 19.8 mW in the measurement unit, the energy unit, the gap
+sequencer, the report output and the capture writer (run
+2026-12-24-power-breakdown). Putting these 34.5 mW behind gates that are
+closed most of the time, with the tree below each gate, leaves about 180 mW
+less the gates' own power, and the goal keeps about 5 mW for the gates, the
+registers that must stay open and the estimate's error. The accumulators and
+code generators of the correlators move on every cycle of a pass and stay
+behind the cluster gates only. The lane domains and ``hclk`` hold under 2 mW
+and stay ungated.
+
+The SRAMs have typical Liberty views only, so the SRAM power and every power
+figure are estimates.
+
 Scan and clock gating
 =====================
 
 Every flop is a scan flop. Each of the 21 chains stays inside one domain, as
 listed under Test modes in the interface, so no lockup latches are needed. No
 chain ends on the first stage of a synchronizer.
-``scan_out`` is tied to 0 in the RTL and the flow stitches the chains. Clock
-gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind ``clock_gate``, with
-``scan_en`` on the test enable, one for each correlator cluster and one for
-each unit that is idle most of the time.
+``scan_out`` is tied to 0 in the RTL and the flow stitches the chains.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind ``clock_gate``,
+with ``scan_en`` on the test enable, so every gate is open in shift. In
+capture the functional enables act. There are 176 gates, all in
+``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - unit
+     - gates
+     - register groups
+   * - correlator array
+     - 134
+     - each cluster's bus and correlator state (7), each correlator's dump
+       registers (112), each cluster's configuration and collector (14), the
+       array's output registers (1)
+   * - energy accumulation
+     - 17
+     - each pipeline stage behind its valid bit, the energy and code-group
+       read registers, the SRAM port, the peak and the step state
+   * - measurement unit
+     - 7
+     - decision, pair, scrambling-code, path, path list and result
+       registers, and the divider's stages
+   * - gap sequencer
+     - 9
+     - register file, job, cycle count, step state, pass configuration,
+       window, cell fetch, path-state port, and the code-phase stepper
+   * - capture writer
+     - 4
+     - frame timer, control, SRAM write and RSSI sums
+   * - sample bus
+     - 3
+     - read address, select stage and broadcast word
+   * - report output
+     - 2
+     - queue port and read registers
+
+Every gated register keeps its own load condition, so a gate that opens in
+more cycles than its registers load costs power and never changes a value.
+A gate's enable is the OR of the load conditions of its group, built from
+``core_clk`` registers and logic only, with synchronous clears and loads at
+reset exit entering it directly. The gates of registers with an asynchronous
+reset are also held open by a register that the core reset sets and that
+clears in the first cycle after it, so that those registers see clock edges
+through the reset as they did without the gates. The lane domains and
+``hclk`` have no gates.
 
 In scan capture every root runs on ``scan_clk``. Paths between domains then
 become timed paths with the insertion delays of the functional trees, and a

@@ -74,6 +74,14 @@ starting utilization gave is a die of 2987.24 x 1841.44 um (5.501 mm2) around a 
 (5.399 mm2), fixed in `flow/settings.tcl` and derived in the specification's floorplan section. A later RTL change
 needs a reason from a report, a review or a failing test.
 
+Revision 1.1 changed the RTL after the freeze for the reason of the power report of release 1.0: 20,705 flip-flops
+clocked on every cycle behind 7 clock gates, 76.6 mW of flip-flop power of the 215.5 mW (run
+2026-12-24-power-breakdown). It adds 169 clock gates in front of `core_clk` register groups that hold their value,
+and one register (`core_gate_open`) that holds the gates of registers with an asynchronous reset open through a core
+reset. Every gated register keeps its own load condition. The eleven changed units are proved equal to those of
+release 1.0 with the gates taken as enables (`make revision-equivalence`), and the locked testbench passes unchanged.
+The review of the revision is in [doc/design_review.rst](doc/design_review.rst) (P1 to P5).
+
 ## Building and testing
 
 The test command, which CI runs from a clean checkout, is
