@@ -25,3 +25,19 @@ proc hook_keep_layers {layers nets} {
 proc hook_wiring_faults {} {
     check_wiring
 }
+
+# Names of the nets with faults in their routed wiring, from check_wiring's report; a line that can't be read fails.
+proc hook_wiring_fault_nets {} {
+    with_output_to_variable report {check_wiring}
+    set nets {}
+    foreach line [split $report \n] {
+        if {[regexp {^\[INFO} $line] || [string trim $line] eq ""} {
+            continue
+        }
+        if {![regexp {^[A-Za-z ]+? (\S+) (li1|met[1-5]|via[1-4]?|mcon) \(} $line -> net]} {
+            error "hook_wiring_fault_nets: unread line of check_wiring: $line"
+        }
+        dict set nets $net 1
+    }
+    dict keys $nets
+}
