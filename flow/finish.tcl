@@ -2,6 +2,20 @@ source flow/settings.tcl
 source flow/scenes.tcl
 read_db $build_dir/route.odb
 
+# wiring faults rerouted
+# The detailed router can leave a net with a loop through a pin shape, which is no DRC marker but a wiring fault:
+# such a net loses its wiring and is routed again alone, which takes seconds. This comes before the constraints are
+# read, since with them read the router laid the same loop again.
+set block [ord::get_db_block]
+set fault_nets [hook_wiring_fault_nets]
+foreach name $fault_nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+if {[llength $fault_nets]} {
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $build_dir/final_eco_drc.rpt
+}
+puts "finish: [llength $fault_nets] nets with wiring faults routed again ([join $fault_nets { }])"
+
 set ::clock_tree_built 1
 read_mode func $func_sdc
 set_mode func
@@ -13,19 +27,6 @@ read_mode capture $capture_sdc
 set_propagated_clock [all_clocks]
 set_mode func
 source $platform_dir/setRC.tcl
-
-# wiring faults rerouted
-# The detailed router can leave a net with a loop through a pin shape, which is no DRC marker but a wiring fault:
-# such a net loses its wiring and is routed again alone, which takes seconds.
-set block [ord::get_db_block]
-set fault_nets [hook_wiring_fault_nets]
-foreach name $fault_nets {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-}
-if {[llength $fault_nets]} {
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $build_dir/final_eco_drc.rpt
-}
-puts "finish: [llength $fault_nets] nets with wiring faults routed again ([join $fault_nets { }])"
 
 # level straps to both core edges
 # the grid generator ends the VPWR strap that it adds along channel A at the last upright strap, so a level strap that
