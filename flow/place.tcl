@@ -427,13 +427,16 @@ foreach root $reset_roots {
 global_connect
 puts "place: [llength $reset_roots] reset trees"
 
-# Repair would string buffers along the long branches of the trees again, so the trees are kept from it. The
-# routing stage releases them for antenna repair.
-foreach root $reset_roots {
-    set_dont_touch [get_nets [[lindex $root 0] getName]]
-}
+# Repair would string buffers along the long branches of the trees again, so the trees below their top nodes are
+# kept from it. The trunk from the driver to the top node stays free, since a lane reset's trunk crosses the die
+# and needs repeaters. The routing stage releases the trees for antenna repair.
 set_dont_touch [get_nets reset_tree_*]
 set_dont_touch [get_cells reset_tree_*]
+foreach root $reset_roots {
+    set trunk reset_tree_[regsub -all {[^A-Za-z0-9]+} [[lindex $root 0] getName] _]_root_net
+    unset_dont_touch [get_nets $trunk]
+    unset_dont_touch [get_cells [string range $trunk 0 end-4]]
+}
 
 # repair
 estimate_parasitics -placement
