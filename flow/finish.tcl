@@ -2,6 +2,15 @@ source flow/settings.tcl
 source flow/scenes.tcl
 read_db $build_dir/route.odb
 
+# antenna margin
+# Sign-off's antenna check failed a net at exactly the rule's ratio (400.00 on met4), which the router's check
+# passes, so nets within 10% of a ratio get a diode here and are routed again.
+set detail_options [list -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $build_dir/final_eco_drc.rpt]
+set antenna_margin 10
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
+detailed_route {*}$detail_options
+puts "finish: [check_antennas] antenna violations after the margin repair"
+
 # wiring faults rerouted
 # The detailed router can leave a net with a loop through a pin shape, which is no DRC marker but a wiring fault:
 # such a net loses its wiring and is routed again alone, which takes seconds. This comes before the constraints are
@@ -12,7 +21,7 @@ foreach name $fault_nets {
     odb::dbWire_destroy [[$block findNet $name] getWire]
 }
 if {[llength $fault_nets]} {
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $build_dir/final_eco_drc.rpt
+    detailed_route {*}$detail_options
 }
 puts "finish: [llength $fault_nets] nets with wiring faults routed again ([join $fault_nets { }])"
 
