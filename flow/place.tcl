@@ -335,11 +335,14 @@ puts "place: [llength $port_cells] port buffers and reset synchronizers fixed be
 
 # reset trees
 # Each reset net that reaches many asynchronous clear and preset pins is rebuilt as a buffer tree from its driver,
-# by splitting its sinks into quadrants. The buffers that synthesis strung along it go first, since repair on top of
-# them left the core reset about 25 buffers deep.
+# by splitting its sinks into quadrants down to 32 sinks within 250 um, with repeaters along the trunk. The buffers
+# that synthesis strung along it go first, since repair on top of them left the core reset about 25 buffers deep.
 set reset_leaf_buffer sky130_fd_sc_hd__buf_8
 set reset_node_buffer sky130_fd_sc_hd__buf_16
 set reset_leaf_size 32
+set reset_leaf_span 250
+set reset_trunk_step 400
+set dbu [$block getDbUnitsPerMicron]
 set reset_least_sinks 16
 
 proc centroid {points} {
@@ -362,7 +365,11 @@ proc halves {points axis} {
 proc reset_node {points name} {
     global block reset_leaf_size
     set master [[ord::get_db] findMaster $::reset_leaf_buffer]
-    if {[llength $points] > $reset_leaf_size} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+        [tcl::mathfunc::min {*}$ys]) / $::dbu}]
+    if {[llength $points] > $reset_leaf_size || ([llength $points] > 1 && $span > $::reset_leaf_span)} {
         set master [[ord::get_db] findMaster $::reset_node_buffer]
         set children {}
         set index 0
@@ -417,26 +424,29 @@ foreach root $reset_roots {
         lappend sinks [list $iterm $x $y]
     }
     set tree_name reset_tree_[regsub -all {[^A-Za-z0-9]+} $name _]
+
+    # trunk from the driver to the top node, a repeater every step and the first beside the driver
+    set point [reset_node $sinks $tree_name]
+    lassign $point - top_x top_y
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set root [lindex [reset_node [list [list [lindex [reset_node $sinks $tree_name] 0] $x $y]] ${tree_name}_root] 0]
-    [$root getInst] swapMaster [[ord::get_db] findMaster $reset_node_buffer]
-    $root connect $net
-    puts "place: reset tree on $name, [llength $sinks] sinks of which $clears clear or preset pins, in place of\
+    set steps [expr {max(1, int(ceil((abs($top_x - $x) + abs($top_y - $y)) / ($reset_trunk_step * $dbu))))}]
+    for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
+        set repeater_x [expr {$x + ($top_x - $x) * $step / double($steps)}]
+        set repeater_y [expr {$y + ($top_y - $y) * $step / double($steps)}]
+        set point [reset_node [list [list [lindex $point 0] $repeater_x $repeater_y]] ${tree_name}_trunk_$step]
+        [[lindex $point 0] getInst] swapMaster [[ord::get_db] findMaster $reset_node_buffer]
+    }
+    [lindex $point 0] connect $net
+    puts "place: reset tree on $name, [llength $sinks] sinks of which $clears clear or preset pins, $steps trunk buffers, in place of\
         [llength $buffers] buffers"
 }
 global_connect
 puts "place: [llength $reset_roots] reset trees"
 
-# Repair would string buffers along the long branches of the trees again, so the trees below their top nodes are
-# kept from it. The trunk from the driver to the top node stays free, since a lane reset's trunk crosses the die
-# and needs repeaters. The routing stage releases the trees for antenna repair.
+# Repair would string buffers along the long branches and the trunk again, so the trees are kept from it. The
+# routing stage releases them for antenna repair.
 set_dont_touch [get_nets reset_tree_*]
 set_dont_touch [get_cells reset_tree_*]
-foreach root $reset_roots {
-    set trunk reset_tree_[regsub -all {[^A-Za-z0-9]+} [[lindex $root 0] getName] _]_root_net
-    unset_dont_touch [get_nets $trunk]
-    unset_dont_touch [get_cells [string range $trunk 0 end-4]]
-}
 
 # repair
 estimate_parasitics -placement
