@@ -335,8 +335,9 @@ puts "place: [llength $port_cells] port buffers and reset synchronizers fixed be
 
 # reset trees
 # Each reset net that reaches many asynchronous clear and preset pins is rebuilt as a buffer tree from its driver,
-# by splitting its sinks into quadrants down to 32 sinks within 250 um, with repeaters along the trunk. The buffers
-# that synthesis strung along it go first, since repair on top of them left the core reset about 25 buffers deep.
+# by splitting its sinks into quadrants down to 32 sinks within 250 um, with a repeater every 400 um of a branch.
+# The buffers that synthesis strung along it go first, since repair on top of them left the core reset about 25
+# buffers deep.
 set reset_leaf_buffer sky130_fd_sc_hd__buf_8
 set reset_node_buffer sky130_fd_sc_hd__buf_16
 set reset_leaf_size 32
@@ -361,6 +362,19 @@ proc halves {points axis} {
     list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]
 }
 
+# repeaters from x y towards the point, one every trunk step, returned as the point to drive
+proc reset_link {point x y name} {
+    lassign $point - point_x point_y
+    set steps [expr {int(ceil((abs($point_x - $x) + abs($point_y - $y)) / ($::reset_trunk_step * $::dbu)))}]
+    for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+        set repeater_x [expr {$x + ($point_x - $x) * $step / double($steps)}]
+        set repeater_y [expr {$y + ($point_y - $y) * $step / double($steps)}]
+        set point [reset_node [list [list [lindex $point 0] $repeater_x $repeater_y]] ${name}_link_$step]
+        [[lindex $point 0] getInst] swapMaster [[ord::get_db] findMaster $::reset_node_buffer]
+    }
+    return $point
+}
+
 # a buffer driving the points, each {iterm x y}, returned as a point of its own
 proc reset_node {points name} {
     global block reset_leaf_size
@@ -381,7 +395,11 @@ proc reset_node {points name} {
                 incr index
             }
         }
-        set points $children
+        lassign [centroid $children] x y
+        set points {}
+        foreach child $children {
+            lappend points [reset_link $child $x $y [[[lindex $child 0] getInst] getName]]
+        }
     }
     lassign [centroid $points] x y
     set buffer [odb::dbInst_create $block $master $name]
@@ -425,20 +443,14 @@ foreach root $reset_roots {
     }
     set tree_name reset_tree_[regsub -all {[^A-Za-z0-9]+} $name _]
 
-    # trunk from the driver to the top node, a repeater every step and the first beside the driver
-    set point [reset_node $sinks $tree_name]
-    lassign $point - top_x top_y
+    # trunk from the driver to the top node, with its root beside the driver
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set steps [expr {max(1, int(ceil((abs($top_x - $x) + abs($top_y - $y)) / ($reset_trunk_step * $dbu))))}]
-    for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
-        set repeater_x [expr {$x + ($top_x - $x) * $step / double($steps)}]
-        set repeater_y [expr {$y + ($top_y - $y) * $step / double($steps)}]
-        set point [reset_node [list [list [lindex $point 0] $repeater_x $repeater_y]] ${tree_name}_trunk_$step]
-        [[lindex $point 0] getInst] swapMaster [[ord::get_db] findMaster $reset_node_buffer]
-    }
+    set point [reset_link [reset_node $sinks $tree_name] $x $y ${tree_name}_trunk]
+    set point [reset_node [list [list [lindex $point 0] $x $y]] ${tree_name}_root]
+    [[lindex $point 0] getInst] swapMaster [[ord::get_db] findMaster $reset_node_buffer]
     [lindex $point 0] connect $net
-    puts "place: reset tree on $name, [llength $sinks] sinks of which $clears clear or preset pins, $steps trunk buffers, in place of\
-        [llength $buffers] buffers"
+    puts "place: reset tree on $name, [llength $sinks] sinks of which $clears clear or preset pins,\
+        [llength [get_cells ${tree_name}*]] buffers in place of [llength $buffers]"
 }
 global_connect
 puts "place: [llength $reset_roots] reset trees"
