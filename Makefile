@@ -41,7 +41,7 @@ define stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place groute xcheck equivalence revision-equivalence picture early floorplan-check ci clean FORCE \
+.PHONY: all synth floorplan place groute xcheck equivalence revision-equivalence picture early floorplan-check ci ci-function ci-layout clean FORCE \
 	route-check scan-shift gray-report phy-view-check signoff views
 
 all: place $(BUILD)/placed.png
@@ -197,15 +197,21 @@ phy-view-check:
 OWN_CHECKS := revision-equivalence route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check
 signoff: $(BUILD)/final.gds $(BUILD)/final.v
 	@status=0; \
-	$(SIGNOFF) run signoff/srch.toml || status=1; \
+	$(SIGNOFF) run signoff/srch.toml --record || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory -j3 $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
+# the function checks and the layout run side by side, each with its own build folder
 ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
 	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,coverage,mutants -j 6
 	$(MAKE) xcheck
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) groute
 	$(MAKE) early
