@@ -558,7 +558,7 @@ module energy (
   end
 
   // read data registered beside each macro, each behind its own gate
-  logic [31:0] e_read [3];
+  logic [2:0][31:0] e_read;
   logic [2:0]  e_read_load;
   logic [2:0]  e_read_clk;
   logic [31:0] cg_read;
