@@ -3,7 +3,7 @@
 
 The layout runs that took the clock gates of revision 1.1 (176 gates, 169 of them new) through routing, on the
 outline, macros, pins and power grid of release 1.0. Each ran ``make gds`` from synthesis on a working tree; the RTL
-is that of commit 0e1bac9 from the second attempt on, and the flow that of commit cf38e0f at the last. Setup is the
+is that of commit 0e1bac9 from the second attempt on, and the flow that of commit 068fabc at the last. Setup is the
 finishing stage's own figure for ``func`` at ss_100C_1v60.
 
 Reset trees
@@ -12,24 +12,31 @@ Reset trees
 In release 1.0 synthesis strung the core reset along about 125 buffers, and repair turned the string into chains:
 the recovery path from ``u_core_reset_sync.stage[1]`` to ``dump_full`` of correlator 0 in cluster 0 ran 7.8 ns from
 the synchronizer's clock pin at ss_100C_1v60, with +1.336 ns of slack. The placement stage now rebuilds each net that
-reaches 16 or more clear or preset pins as a tree from its driver, splitting the sinks into quadrants down to 32 a
-leaf (``buf_16`` at the nodes, ``buf_8`` at the leaves), and keeps the trees from repair until antenna repair. A first
-tree left to repair came back with chains of ``load_slew`` buffers between its nodes (about 20 on the way to cluster
-3), so the trees are now kept from it. The raw resets then missed their 6.0 ns crossing bound, because the reset
-synchronizers lay across the die from their pins and annealing carried them back to their scan neighbours, so the
-cells that each reset port reaches are fixed beside its port buffer.
+reaches 16 or more clear or preset pins as a tree from its driver. It splits the sinks into quadrants down to 32
+sinks within 250 um a leaf (``buf_8``), puts a ``buf_16`` at each node and a repeater every 400 um of a branch, the
+trunk from the driver included, and keeps the trees from repair until antenna repair. The raw resets had missed their
+6.0 ns crossing bound once the reset synchronizers lay across the die from their pins, and annealing carried them
+back to their scan neighbours, so the cells that each reset port reaches are fixed beside its port buffer.
+
+The tree took three tries. Left to repair, the first tree's branches came back with chains of ``load_slew`` buffers,
+about 20 on the way to cluster 3. Kept from repair, with the trunk alone left to it, the core trunk came back as 17
+repair buffers, and in the sign-off run on that layout the wide leaves of the core reset in the lane domains reached
+2.09 ns of slew (144 pins over 1.0 ns at ss_100C_1v60). With leaves held to 250 um, 14 node inputs of the lane trees
+still reached 1.27 ns, because their quadrants lay across the die. With a repeater every 400 um of every branch the
+trees reach 0.35 ns at placement, and the sign-off's electrical check passes.
 
 =============================  ==========================  ==================================================
-figure                         release 1.0                 revision 1.1 (last run)
+figure                         release 1.0                 revision 1.1
 =============================  ==========================  ==================================================
-core reset tree                synthesis string, repaired  6 trees; core reset 1,579 sinks in 5 buffer levels
-path to cluster 0's dump_full  7.8 ns, about 25 buffers    4.70 ns, mux and 5 buffers
-recovery slack (ss_100C_1v60)  +1.336 ns                   +4.424 ns
-removal slack (ff_n40C_1v95)   -                           +1.281 ns
+core reset distribution        synthesis string, repaired  tree of 1,579 sinks, 448 buffers
+path to cluster 0's dump_full  7.8 ns, about 25 buffers    5.94 ns, mux and 13 buffers
+recovery slack (ss_100C_1v60)  +1.336 ns                   +3.262 ns
+removal slack (ff_n40C_1v95)   -                           +1.818 ns
 =============================  ==========================  ==================================================
 
-The figures of the last run come from ``report_checks`` on ``final.odb`` and ``final.spef`` with the functional
-constraints.
+The figures of revision 1.1 come from ``report_checks`` on the routed layout of the release run with the functional
+constraints and the extracted parasitics of the flow. Of the 13 buffers one is repair's, between the synchronizer and
+its bypass mux, 3 are trunk repeaters, 2 branch repeaters and 7 the root, nodes and leaf of the tree.
 
 Attempt 1: enables from the energy unit's ready
 -----------------------------------------------
@@ -70,21 +77,35 @@ found one loop, on the leaf net ``reset_tree__002898__0_0_0_net`` through a pin 
 The finishing stage now routes such a net again on its own before the constraints are read, and the check then finds
 none. ``signoff run --only power,ir`` on this layout gave 171.13 mW and passed the IR drop.
 
-=================  ==========  =========  =========  ========  ==========  =====================
-run                setup (ns)  TNS (ns)   hold (ns)  DRC       antennas    wiring faults
-=================  ==========  =========  =========  ========  ==========  =====================
-attempt 1          -           -          -          -         -           global route stopped
-attempt 2          -4.411      -303.714   0.000      0         40          0
-attempt 3          +0.213      0.000      +0.071     0         0           1
-last (cf38e0f)     +0.213      0.000      +0.071     0         0           0
-=================  ==========  =========  =========  ========  ==========  =====================
+Attempt 4: reset trees and antennas
+-----------------------------------
+
+The whole sign-off, started on the layout of commit cf38e0f and stopped once two checks had failed, found 126 pins
+over the 1.0 ns slew limit at ss_100C_1v60, led by the top node of a lane reset tree at 2.62 ns, whose trunk, kept
+from repair, crossed the die from the lane pins without a repeater. The antenna check failed one met4 net at exactly
+the rule's ratio (400.00), which the router's own check passes. The finishing stage now gives every net within 10%
+of an antenna ratio a diode and routes it again. A second whole run, on the layout of commit aaf62a0 with the trunks
+left to repair, passed every check but the electrical one (2.09 ns at the core reset's lane-domain leaves), and the
+reset trees were then rebuilt as described above. The last layout (commit 068fabc) passes
+``signoff run --only parasitics,electrical,antenna``.
+
+===================  ==========  ========  =========  ===  ========  ====================
+run                  setup (ns)  TNS (ns)  hold (ns)  DRC  antennas  wiring faults
+===================  ==========  ========  =========  ===  ========  ====================
+attempt 1            -           -         -          -    -         global route stopped
+attempt 2            -4.411      -303.714  0.000      0    40        0
+attempt 3            +0.213      0.000     +0.071     0    0         1
+attempt 4 (aaf62a0)  +0.213      0.000     +0.105     0    0         0
+last (068fabc)       +0.183      0.000     +0.067     0    0         0
+===================  ==========  ========  =========  ===  ========  ====================
 
 Global routes
 -------------
 
-The first placement's global route (``make groute``) ends 8 tracks over the adjusted capacity on 8 gcell edges, one
-track each: six in the first rows along the south pins between x = 700 and 1,450 um, where the port buffers and now
-the reset synchronizers are fixed, and two at the mouth of the PS to RQ control channel (x = 2,408 and 2,422 um,
-y = 407 um). The routing stage's global route ends 22 tracks over on 21 edges after the repairs, every edge with free
-tracks left. Detailed routing leaves no DRC marker. Both figures stand in ``signoff/pending``; no attempt at them was
-made in this revision.
+On the last layout (commit 068fabc) the first placement's global route (``make groute``) ends 9 tracks over the
+adjusted capacity on 9 gcell edges, one track each, and the routing stage's global route, after the trees and the
+repairs, 20 tracks over on 20 edges, every edge with free tracks left. The routing stage's edges lie in the first
+rows along the south pins between x = 704 and 2,450 um, where the port buffers and now the reset synchronizers are
+fixed, and in the south band under the western correlator clusters (x = 152 to 235 um, y = 90 to 180 um). Release
+1.0 had 0 and 1. Detailed routing leaves no DRC marker. Both figures stand in ``signoff/pending``, and no attempt at
+them was made in this revision.
