@@ -56,7 +56,7 @@ set_propagated_clock [all_clocks]
 set_mode func
 estimate_parasitics -global_routing
 set hold_margin 0.1
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
