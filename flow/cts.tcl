@@ -368,10 +368,7 @@ set_mode func
 # hold repair in every mode
 set hold_margin 0.1
 estimate_parasitics -placement
-# Hold repair keeps setup in hand, since its delay cells on the raw core reset, short beside its pin, took the
-# whole 6.0 ns crossing bound once routed.
-set setup_margin 0.15
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
