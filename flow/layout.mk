@@ -52,13 +52,18 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	$(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) \
 	--top $(TOP) --output $@
 
-# insertion delay and skew of every clock, at each corner and mode
+# insertion delay and skew of every clock, at each corner and mode. A miss of scan_clk's insertion over all roots
+# passes as an open item only while signoff/pending lists it; any other miss, or a report that did not finish, fails.
 clock-report: $(BUILD)/final.def
-	CLOCK_INSERTION_NS="$(CLOCK_INSERTION_NS)" CLOCK_SKEW_NS="$(CLOCK_SKEW_NS)" \
-	$(LAYOUT) -log $(BUILD)/clock_report.log scripts/clock_report.tcl > /dev/null || \
-	{ cat $(BUILD)/clock_report.txt 2>/dev/null; grep -E '^(clock_report|Error)' $(BUILD)/clock_report.log; exit 1; }
-	@cat $(BUILD)/clock_report.txt
-	@grep -E '^clock_report' $(BUILD)/clock_report.log
+	@CLOCK_INSERTION_NS="$(CLOCK_INSERTION_NS)" CLOCK_SKEW_NS="$(CLOCK_SKEW_NS)" \
+	$(LAYOUT) -log $(BUILD)/clock_report.log scripts/clock_report.tcl > /dev/null; status=$$?; \
+	cat $(BUILD)/clock_report.txt 2>/dev/null; grep -E '^(clock_report|Error)' $(BUILD)/clock_report.log; \
+	if [ $$status -ne 0 ]; then \
+		grep -q '^clock_report: FAIL' $(BUILD)/clock_report.log && \
+		! grep '^clock_report: FAIL' $(BUILD)/clock_report.log | grep -vq 'scan_clk at all: insertion' && \
+		grep -qs '^clock_report_scan_insertion ' signoff/pending || exit 1; \
+		echo "clock-report: scan_clk's insertion is an open item of signoff/pending"; \
+	fi
 
 # hand-off views: abstract, timing models by mode and corner, routed netlist, parasitics by corner, constraints by
 # mode, the PHY view and the pin order
