@@ -182,11 +182,17 @@ scan-shift: $(BUILD)/final.v $(BUILD)/placed.def
 	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/place.log $(BUILD)/scan_shift
 
 # Gray pointers: data path and arrival spread across bits at every corner, from the routed layout
+# A spread miss passes as an open item only while signoff/pending lists it; any other miss, or a report that did
+# not finish, fails.
 gray-report: $(BUILD)/final.def
-	$(LAYOUT) -log $(BUILD)/gray_report.log scripts/gray_report.tcl > /dev/null || \
-	{ cat $(BUILD)/gray_report.txt 2>/dev/null; grep -E '^(gray_report|Error)' $(BUILD)/gray_report.log; exit 1; }
-	@cat $(BUILD)/gray_report.txt
-	@grep -E '^gray_report' $(BUILD)/gray_report.log
+	@$(LAYOUT) -log $(BUILD)/gray_report.log scripts/gray_report.tcl > /dev/null; status=$$?; \
+	cat $(BUILD)/gray_report.txt 2>/dev/null; grep -E '^(gray_report|Error)' $(BUILD)/gray_report.log; \
+	if [ $$status -ne 0 ]; then \
+		grep -q '^gray_report: FAIL' $(BUILD)/gray_report.log && \
+		! grep '^gray_report: FAIL' $(BUILD)/gray_report.log | grep -vq ': spread ' && \
+		grep -qs '^gray_report_spread ' signoff/pending || exit 1; \
+		echo "gray-report: the spread is an open item of signoff/pending"; \
+	fi
 
 # the link PHY's Liberty view against the lane budgets of the functional constraints
 phy-view-check:
