@@ -267,9 +267,11 @@ release 1.0 before the RTL changed.
      - Synchronous clears and reset-exit loads enter the gate enable
        directly from their source, and an enable register resets to 1
        (open).
-     - The proof of the 1.1 RTL against the 1.0 RTL with the gates taken as
-       enables and the resets as free inputs (``make revision-equivalence``),
-       ``resets`` and ``random_start`` unchanged
+     - The proofs of the eleven changed units of the 1.1 RTL against those
+       of the 1.0 RTL with the gates taken as enables and the resets free in
+       every cycle (``make revision-equivalence``; the top level's own change
+       is not proved), ``resets`` and ``random_start`` unchanged, and
+       sign-off ``gatesim`` from random starts (run 2026-12-25-release-1.1)
    * - P2
      - A reset flag asserted asynchronously into ``core_clk`` and used in a
        gate enable races the gate's latch, which closes before the leaf
@@ -301,7 +303,8 @@ release 1.0 before the RTL changed.
        enable only saves power. A survivor on a gate enable is listed as
        power-only once it is proved equal to the design, and any other
        survivor gets a test.
-     - Sign-off ``mutants`` and the mutant record of the revision
+     - Sign-off ``mutants`` and the mutant record of the revision (run
+       2026-12-25-release-1.1: no survivor on a gate enable)
    * - P5
      - 185 mW needs 30.5 mW from the standard cells. The units outside the
        correlator array give about 20 mW, so without gates inside each

@@ -1397,10 +1397,10 @@ Measured figures
 ================
 
 Every figure below names the run that produced it. Sign-off figures come from
-the whole sign-off run 2026-12-24-release-1.0 on the routed layout of commit
-a80aee8, the layout of release 1.0, and the project's own figures from its
-make targets on the same layout. The figures of earlier layouts are kept in
-the run records.
+the release run 2026-12-25-release-1.1 on the routed layout of commit
+814d918, the layout of release 1.1, and the project's own figures from its
+make targets in the same run. The figures of earlier layouts, release 1.0's
+among them, are kept in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -1416,12 +1416,12 @@ the run records.
      - 2026-12-23-baseline-112
    * - cells after synthesis
      - about 82,000
-     - 84,085 at ``NUM_CORR`` = 112 (sign-off's count)
-     - 2026-12-24-release-1.0
+     - 84,712 at ``NUM_CORR`` = 112 (sign-off's count)
+     - 2026-12-25-release-1.1
    * - search cycles of the workload
      - at most 494,592
      - 383,842 at ``NUM_CORR`` = 112, 22% to spare
-     - 2026-12-24-release-1.0 (workload run)
+     - 2026-12-25-release-1.1 (workload run)
    * - search cycles of the workload at ``NUM_CORR`` = 128
      - at most 494,592
      - 314,474
@@ -1441,58 +1441,58 @@ the run records.
      - ``make floorplan-check`` at commit a80aee8
    * - worst setup slack
      - 0 or more, func, shift and capture, three corners
-     - +0.306 ns (func, ss_100C_1v60)
-     - 2026-12-24-release-1.0
+     - -0.266 ns, on the core reset's crossing into lane 1 (open)
+     - 2026-12-25-release-1.1
    * - worst hold slack
      - 0 or more
-     - +0.078 ns (ff_n40C_1v95, every mode); capture +0.409 ns at ss
-     - 2026-12-24-release-1.0
+     - +0.073 ns
+     - 2026-12-25-release-1.1
    * - clock skew
      - at most 0.6 ns in any domain
-     - 0.142 ns (core_clk, ss_100C_1v60)
-     - ``make clock-report`` at commit a80aee8
+     - 0.335 ns (core_clk, ss_100C_1v60); lanes and hclk 0.058 ns or less
+     - ``make clock-report``, 2026-12-25-release-1.1
    * - clock insertion delay
      - 4.5 ns core_clk, 3.5 ns the others
-     - 2.999 ns core_clk, 2.262 ns lanes, 1.012 ns hclk (ss_100C_1v60);
-       4.253 ns scan_clk over every root
-     - ``make clock-report`` at commit a80aee8
+     - 3.921 ns core_clk, 2.467 ns lanes, 1.800 ns hclk (ss_100C_1v60); scan_clk 5.425 ns over all roots in shift and capture, over the report's 4.5 ns (open)
+     - ``make clock-report``, 2026-12-25-release-1.1
    * - Gray-coded crossings
      - 6.0 ns path, 1.0 ns arrival spread
-     - 2.115 ns and 0.729 ns, the worst at any corner
-     - ``make gray-report`` at commit a80aee8
+     - 2.258 ns worst path, 1.273 ns worst spread (lane 2 reserved-code pointer, over 1.0 ns, open), the worst at any corner
+     - ``make gray-report``, 2026-12-25-release-1.1
    * - static IR drop
      - 3% per rail
-     - 1.90% VGND, 1.60% VPWR, fed at both ends of each met5 strap
-     - 2026-12-24-release-1.0
+     - 1.30% on the worst rail, fed at both ends of each met5 strap
+     - 2026-12-25-release-1.1
    * - power of the workload
-     -
-     - 215.5 mW at tt_025C_1v80, 4 mW counted for each SRAM
-     - 2026-12-24-release-1.0
+     - at most 185 mW (revision 1.1)
+     - 169.2 mW at tt_025C_1v80, 4 mW counted for each SRAM; 215.5 mW in
+       release 1.0
+     - 2026-12-25-release-1.1, 2026-12-24-release-1.0
    * - router DRC markers, antenna faults
      - none
      - none; KLayout DRC and LVS clean
-     - 2026-12-24-release-1.0
+     - 2026-12-25-release-1.1
    * - global-route overflow of the first placement, kept to the tracks
      - none
-     - none
-     - ``make groute`` at commit a80aee8
+     - 35 tracks
+     - 2026-12-25-release-1.1
    * - global-route overflow of the routing stage
      - none
-     - 1 track over the adjusted capacity on 1 gcell edge, with free
+     - 19 tracks over the adjusted capacity on 19 gcell edges, with free
        tracks; detailed routing then clean
-     - 2026-12-24-groute-causes
+     - 2026-12-25-release-1.1
    * - mutants over all modules
      - 26 of 30 caught or proved
-     - 29 of 30
-     - 2026-12-24-release-1.0
+     - 30 of 30
+     - 2026-12-25-release-1.1
    * - mutants in control logic
      - 14 of 20 caught or proved
      - 20 of 20
-     - 2026-12-24-release-1.0
+     - 2026-12-25-release-1.1
    * - line and branch coverage
      - 90%
-     - 98.5% of lines, 97.7% of branches
-     - 2026-12-24-release-1.0
+     - 98.5% of lines, 96.1% of branches
+     - 2026-12-25-release-1.1
 
 ``NUM_CORR`` was set to 112 after the first synthesis. At 128 the block came
 out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
@@ -1500,15 +1500,16 @@ out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
 still leaves more than a fifth of its budget. The search cycles are counted
 at the report port from the GAP record to the DONE record.
 
-One mutant survives on the present RTL, in run 2026-12-24-redundant-logic at
-commit 1b6492b and in the sign-off run. It holds the enable of the clock gate of cluster
-0 at 1, which costs power only, and the sign-off's bench rules forbid a probe
-inside the design that could see it. The order of the measurement unit's
-path-state writes (``write_index[0]``) is caught by the ``search_reads`` run,
-which reads the cell list and filtered RSCP while a search writes them.
+Every mutant of the draw of run 2026-12-25-release-1.1 is caught or proved
+equal to the design; none of the replaced ones is a clock-gate enable. The order of the
+measurement unit's path-state writes (``write_index[0]``) is caught by the
+``search_reads`` run, which reads the cell list and filtered RSCP while a
+search writes them.
 
 The RTL was frozen at commit becabfa. The one change since then, in commit
 1b6492b, takes out logic without a function and narrows the queue-space port
 to the flag that the sequencer reads, for the reasons given in run
-2026-12-24-redundant-logic. A further RTL change needs a reason from a report,
-a review or a failing test.
+2026-12-24-redundant-logic. Revision 1.1 added the clock gates for the reason
+of the power report of release 1.0 (run 2026-12-24-power-breakdown), as given
+under Power and under Scan and clock gating. A further RTL change needs a
+reason from a report, a review or a failing test.

@@ -29,9 +29,9 @@ trees reach 0.35 ns at placement, and the sign-off's electrical check passes.
 figure                         release 1.0                 revision 1.1
 =============================  ==========================  ==================================================
 core reset distribution        synthesis string, repaired  tree of 1,579 sinks, 448 buffers
-path to cluster 0's dump_full  7.8 ns, about 25 buffers    5.94 ns, mux and 13 buffers
-recovery slack (ss_100C_1v60)  +1.336 ns                   +3.262 ns
-removal slack (ff_n40C_1v95)   -                           +1.818 ns
+path to cluster 0's dump_full  7.8 ns, about 25 buffers    6.01 ns, mux and 13 buffers
+recovery slack (ss_100C_1v60)  +1.336 ns                   +3.233 ns
+removal slack (ff_n40C_1v95)   -                           +1.783 ns
 =============================  ==========================  ==================================================
 
 The figures of revision 1.1 come from ``report_checks`` on the routed layout of the release run with the functional
@@ -96,7 +96,7 @@ attempt 1            -           -         -          -    -         global rout
 attempt 2            -4.411      -303.714  0.000      0    40        0
 attempt 3            +0.213      0.000     +0.071     0    0         1
 attempt 4 (aaf62a0)  +0.213      0.000     +0.105     0    0         0
-last (068fabc)       +0.183      0.000     +0.067     0    0         0
+068fabc              +0.183      0.000     +0.067     0    0         0
 ===================  ==========  ========  =========  ===  ========  ====================
 
 Global routes
@@ -109,3 +109,16 @@ rows along the south pins between x = 704 and 2,450 um, where the port buffers a
 fixed, and in the south band under the western correlator clusters (x = 152 to 235 um, y = 90 to 180 um). Release
 1.0 had 0 and 1. Detailed routing leaves no DRC marker. Both figures stand in ``signoff/pending``, and no attempt at
 them was made in this revision.
+
+Release layout
+--------------
+
+The energy unit's read registers then became one packed register (commit 3827214), so that the sign-off's RTL reader
+saw no memory, and the layout moved with the netlist. On it the raw core reset reaches the lane-1 core-reset
+synchronizer 0.043 ns over its 6.0 ns crossing bound at ss_100C_1v60, through a 1.17 ns delay cell that hold repair
+put in for ``shift`` and ``capture`` at ff_n40C_1v95. Two runs gave hold repair a setup margin: 0.15 ns at the
+clock-tree stage and 0.1 ns at the routing stage left three lane-0 input paths 0.024 ns short of hold at ff in
+``shift`` and ``capture``, and 0.15 and 0 ns left the same crossing 0.079 ns over. The margins were taken out again,
+and the release stands on the layout of commit 3827214. The sign-off's own extraction finds that crossing 0.266 ns
+over and two more of the raw core reset (into hclk and lane 0) 0.037 and 0.030 ns over; all three stand in
+``signoff/pending`` (run 2026-12-25-release-1.1).

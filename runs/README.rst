@@ -34,13 +34,25 @@ Run                            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ove
 2026-12-24-signoff-final       GDS            0.337     0.00      0.085      0         0    1,057,235
 2026-12-24-signoff-closure     GDS            0.306     0.00      0.078      0         0    1,059,600
 2026-12-24-release-1.0         GDS            0.306     0.00      0.078      0         0    1,059,600
+2026-12-24-clock-gating-1      global route   -         -         -          -         -    -
+2026-12-24-clock-gating-2      GDS            -4.411    -303.71   0.000      -         0    -
+2026-12-24-clock-gating-3      GDS            0.213     0.00      0.071      -         0    -
+2026-12-25-release-1.1         GDS            -0.266   0.00      +0.073     19        0    1,087,438
 =============================  =============  ========  ========  =========  ========  ===  ==========
 
 The first four runs routed with the upper layers allowed off their tracks, which the router does when a placement
 is crowded. Every later run keeps to the tracks, so that its overflow reads higher for the same placement. The
 first four runs also carried the unregistered hresetn crossing of the earlier RTL, which alone missed by about 3 ns.
 
+The three clock-gating runs are the attempts of record 2026-12-24-clock-gating-layout, with the finishing stage's own
+slack figures; the first stopped in the routing stage's global route.
+
 Other records hold runs that decided something.
+
+- 2026-12-25-release-1.1, the whole sign-off of revision 1.1 and its release run, with the power by unit and class
+  before and after.
+- 2026-12-24-clock-gating-layout, the layout of the clock gates, the reset trees and the attempts that led to them.
+- 2026-12-24-power-breakdown, the power of release 1.0 by unit and class.
 
 - 2026-12-24-signoff-first, 2026-12-24-signoff-final, 2026-12-24-signoff-closure and 2026-12-24-release-1.0, the
   whole sign-off runs, with their failing classes, fixes and figures; the last also holds the release run of
