@@ -41,3 +41,10 @@ proc hook_wiring_fault_nets {} {
     }
     dict keys $nets
 }
+
+# Setup repair on a routed database, on the cells of failing paths alone: laypnr sizes every cell together otherwise,
+# and only tries steps whose gain pays for their area at its default price of period.
+proc hook_eco_setup_repair {margin} {
+    set_opt_config -area_per_period 20
+    repair_timing -setup -setup_margin $margin -few_cells
+}
