@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/scenes.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # antenna margin
 # Sign-off's antenna check failed a net at exactly the rule's ratio (400.00 on met4), which the router's check

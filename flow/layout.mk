@@ -15,10 +15,11 @@ SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 CLOCK_INSERTION_NS ?=
 CLOCK_SKEW_NS ?=
 
-.PHONY: cts route final gds clock-report
+.PHONY: cts route eco final gds clock-report
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 
@@ -36,8 +37,22 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(LAYOUT) -log $(BUILD)/route.log flow/route.tcl > /dev/null || { tail -20 $(BUILD)/route.log; exit 1; }
 	@grep -E '^route: [0-9]+ antenna' $(BUILD)/route.log | tail -1
 
-$(BUILD)/final.stamp: FORCE $(BUILD)/route.odb
-	$(call stamp,$(BUILD)/route.odb flow/finish.tcl $(STAGE_INPUTS),$(LAYOUT_VERSION))
+# the kit's RC rules of each corner: the slow corner takes the maximum, the fast one the minimum
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_ss_100C_1v60 := max
+RC_tt_025C_1v80 := nom
+RC_ff_n40C_1v95 := min
+rc_rules = $(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(1)).calibre
+
+$(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(call rc_rules,ss_100C_1v60) $(call rc_rules,ff_n40C_1v95) $(STAGE_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
+	@grep -E '^eco: [0-9]+ (hold cells|crossing branches|cells added|nets routed)|^eco: .* worst slack' $(BUILD)/eco.log
+
+$(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
+	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl $(STAGE_INPUTS),$(LAYOUT_VERSION))
 
 $(BUILD)/final.def: $(BUILD)/final.stamp
 	$(LAYOUT) -log $(BUILD)/final.log flow/finish.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }
@@ -80,13 +95,6 @@ HANDOFF_KEPT := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/handoff_rc_$(corner
 	$(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff_sdc_$(mode).stamp $(BUILD)/handoff_slack_$(mode)_committed.log \
 	$(BUILD)/handoff_slack_$(mode)_written.log)
 .SECONDARY: $(HANDOFF_KEPT)
-
-# the kit's RC rules of each corner: the slow corner takes the maximum, the fast one the minimum
-RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
-RC_ss_100C_1v60 := max
-RC_tt_025C_1v80 := nom
-RC_ff_n40C_1v95 := min
-rc_rules = $(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(1)).calibre
 
 # the committed constraints source the sign-off SDC procedures, whose port budgets follow the routed trees
 SDC_PROCEDURES := /opt/signoff/sdc.tcl

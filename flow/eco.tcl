@@ -1,0 +1,363 @@
+source flow/settings.tcl
+read_db $build_dir/route.odb
+set block [ord::get_db_block]
+
+# parasitics
+# The kit's RC rules of each corner, as the sign-off extraction takes them: the maximum for the slow corner and the
+# minimum for the fast one. The platform's rules of the earlier stages read the test-mode select net at 0.34 pF, where
+# the maximum rules read 0.48 pF.
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+proc extract_corners {} {
+    foreach {name rules} {slow max fast min} {
+        extract_parasitics -ext_model_file $::rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $::build_dir/eco_$name.spef
+        read_spef -name $name $::build_dir/eco_$name.spef
+    }
+}
+extract_corners
+
+# scenes
+# Each mode is read with the one corner that binds the checks below: func at the slow corner for the crossing bounds
+# and slew, shift and capture at the fast corner for hold. A mode's port budgets then come from that corner's clock
+# arrivals alone, as in sign-off.
+set library_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set eco_scenes [list func ss_100C_1v60 slow $func_sdc shift ff_n40C_1v95 fast constraints/shift.sdc \
+    capture ff_n40C_1v95 fast constraints/capture.sdc]
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_liberty $library_dir/sky130_fd_sc_hd__$corner.lib
+}
+foreach lib $macro_libs {
+    read_liberty $lib
+}
+set ::clock_tree_built 1
+foreach {mode corner spef sdc} $eco_scenes {
+    set_mode $mode
+    define_scene ${mode}_$corner -mode $mode -liberty [concat $library_dir/sky130_fd_sc_hd__$corner.lib $macro_libs] \
+        -spef $spef
+    read_sdc -mode $mode $sdc
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+set slow_scene func_ss_100C_1v60
+set fast_scenes {shift_ff_n40C_1v95 capture_ff_n40C_1v95}
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+
+# margins
+set hold_margin 0.1
+set setup_margin 0.1
+set slew_target 0.9
+# repair of those nets aims lower, since the sign-off extraction read the branch that it laid to hclk's mux at
+# 1.016 ns, where this one reads under 0.9 ns
+set slew_margin 25
+set slew_wire_length 400
+
+# worst slack at a pin over the scenes; a pin without a timed path stops the stage
+proc slack_at {pin kind scenes} {
+    set ends [find_timing_paths -path_delay $kind -scenes $scenes -to $pin -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        error "eco: no $kind path to [get_full_name $pin] in $scenes"
+    }
+    set worst 1e9
+    foreach end $ends {
+        set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+    }
+    return $worst
+}
+
+# hold cells on crossings
+# Hold repair for shift and capture puts delay cells on the crossings into synchronizer first stages, whose paths the
+# functional mode bounds (6.0 ns from a reset port, a 1.0 ns spread over a Gray pointer's bits). Each chain of hold
+# cells that feeds such a stage alone takes the least delay that keeps hold at the fast corner with the margin, from
+# masters no wider than the cell it replaces, so that no cell moves. The chain runs back from the stage through
+# single-input cells on nets of one load.
+set delay_masters {
+    sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__dlygate4sd1_1
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd3_1
+}
+set db [ord::get_db]
+proc width_of {master_name} {
+    [$::db findMaster $master_name] getWidth
+}
+proc hold_chain {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inputs {}
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+                lappend inputs $input
+            }
+        }
+        if {[llength $inputs] != 1} {
+            break
+        }
+        if {[string match hold* [$driver getName]] && [[$driver getMaster] getName] in $::delay_masters} {
+            set chain [linsert $chain 0 $driver]
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return $chain
+}
+proc choices {chain} {
+    set combos {{}}
+    foreach inst $chain {
+        set width [[$inst getMaster] getWidth]
+        set next {}
+        foreach combo $combos {
+            foreach master $::delay_masters {
+                if {[width_of $master] <= $width} {
+                    lappend next [concat $combo $master]
+                }
+            }
+        }
+        set combos $next
+    }
+    return $combos
+}
+proc apply {chain combo} {
+    foreach inst $chain master $combo {
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$::db findMaster $master]
+        }
+    }
+}
+
+# the design before the changes: each cell's master and each net's pin count
+proc snapshot {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set nets {}
+    foreach net [$::block getNets] {
+        dict set nets [$net getName] [llength [$net getITerms]]
+    }
+    list $cells $nets
+}
+lassign [snapshot] cells_before nets_before
+global_route -start_incremental
+
+set resized 0
+set chains 0
+set first_stages {}
+foreach inst [$block getInsts] {
+    if {![regexp $sync_first_stage [$inst getName]] || [set d [$inst findITerm D]] eq "NULL"} {
+        continue
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
+    # stages whose input is tied, such as the first stage of a reset synchronizer, have no path
+    if {![llength [find_timing_paths -path_delay max -scenes $slow_scene -to $pin]]} {
+        continue
+    }
+    lappend first_stages $inst $pin
+    if {[set chain [hold_chain $d]] eq ""} {
+        continue
+    }
+    incr chains
+    set before [lmap cell $chain {[$cell getMaster] getName}]
+    set before_setup [slack_at $pin max $slow_scene]
+    set before_hold [slack_at $pin min $fast_scenes]
+    set best {}
+    foreach combo [choices $chain] {
+        apply $chain $combo
+        set setup [slack_at $pin max $slow_scene]
+        set hold [slack_at $pin min $fast_scenes]
+        set key [list [expr {$hold >= $hold_margin}] [expr {$hold >= $hold_margin ? $setup : $hold}]]
+        if {$best eq "" || [lindex $key 0] > [lindex $best 0] ||
+            ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] > [lindex $best 1])} {
+            set best [concat $key [list $combo $setup $hold]]
+        }
+    }
+    lassign $best - - combo setup hold
+    apply $chain $combo
+    if {$combo ne $before} {
+        incr resized [llength $chain]
+    }
+    puts [format "eco: %s: %s to %s, setup %.3f to %.3f ns, hold %.3f to %.3f ns" [$inst getName] \
+        [join [lmap name $before {string map {sky130_fd_sc_hd__ {}} $name}] +] \
+        [join [lmap name $combo {string map {sky130_fd_sc_hd__ {}} $name}] +] $before_setup $setup $before_hold $hold]
+    if {$setup < $setup_margin} {
+        puts "eco: [$inst getName] keeps [format %.3f $setup] ns of setup, under the margin of $setup_margin ns"
+    }
+}
+puts "eco: $resized hold cells resized on $chains crossing chains"
+
+# setup
+# Setup repair on the paths that miss the margin at the slow corner, the crossings' chains resized above included.
+hook_eco_setup_repair $setup_margin
+
+# branch points on crossings
+# A crossing whose stage still misses the setup margin takes its branch off an earlier net of the buffer chain that
+# feeds it, as far up as hold at the fast corner keeps its margin: the core reset reaches hclk's synchronizer at the
+# end of a chain of four buffers that repair laid for the core's own synchronizer.
+proc single_input {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set moved 0
+foreach {inst pin} $first_stages {
+    if {[slack_at $pin max $slow_scene] >= $setup_margin} {
+        continue
+    }
+    set branch [$inst findITerm D]
+    set net [$branch getNet]
+    while {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]] && [set driver [net_driver $net]] ne "" &&
+           [set input [single_input $driver]] ne ""} {
+        set branch $input
+        set net [$input getNet]
+    }
+    set shared $net
+    set taps {}
+    while {[set driver [net_driver $net]] ne "" &&
+           [regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} [[$driver getMaster] getName]] &&
+           [set input [single_input $driver]] ne ""} {
+        set net [$input getNet]
+        lappend taps $net
+    }
+    set before_setup [slack_at $pin max $slow_scene]
+    set before_hold [slack_at $pin min $fast_scenes]
+    set held_before [expr {$before_hold >= $hold_margin}]
+    set best [list $held_before [expr {$held_before ? $before_setup : $before_hold}] $shared $before_setup $before_hold]
+    foreach tap $taps {
+        $branch disconnect
+        $branch connect $tap
+        set setup [slack_at $pin max $slow_scene]
+        set hold [slack_at $pin min $fast_scenes]
+        set key [list [expr {$hold >= $hold_margin}] [expr {$hold >= $hold_margin ? $setup : $hold}]]
+        if {[lindex $key 0] > [lindex $best 0] ||
+            ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] > [lindex $best 1])} {
+            set best [concat $key [list $tap $setup $hold]]
+        }
+    }
+    lassign $best - - tap setup hold
+    $branch disconnect
+    $branch connect $tap
+    if {$tap ne $shared} {
+        incr moved
+    }
+    puts [format "eco: %s: branch at %s from net %s to %s, setup %.3f to %.3f ns, hold %.3f to %.3f ns" [$inst getName] \
+        [[$branch getInst] getName] [$shared getName] [$tap getName] $before_setup $setup $before_hold $hold]
+}
+puts "eco: $moved crossing branches moved"
+
+# slew
+# The tool's slew repair, to the target above, on the nets that break it and on no other. Sign-off times slew on nets
+# that a mode holds constant too, such as the test-mode select net, so the ports under case analysis in func are freed
+# for this step.
+set case_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $case_ports
+set_max_transition $slew_target [current_design]
+with_output_to_variable report {report_check_types -max_slew -violators -scenes $slow_scene}
+set slow_nets {}
+foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+    } elseif {[regexp {VIOLATED} $line]} {
+        error "eco: unread line of the slew report: $line"
+    }
+}
+puts "eco: [dict size $slow_nets] nets over $slew_target ns of slew at the slow corner: [join [dict keys $slow_nets] { }]"
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $slow_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+if {[dict size $slow_nets]} {
+    repair_design -case_ports -slew_margin $slew_margin -max_wire_length $slew_wire_length
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+set_case_analysis 0 $case_ports
+
+# changed nets: those of new, resized and moved cells, and those whose pins changed
+lassign [snapshot] cells_after nets_after
+set changed_nets {}
+set added 0
+set resized_cells 0
+dict for {name entry} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $entry} {
+        continue
+    }
+    incr [expr {[dict exists $cells_before $name] ? "resized_cells" : "added"}]
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            dict set changed_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set removed [expr {[dict size $cells_before] + $added - [dict size $cells_after]}]
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != $pins} {
+        dict set changed_nets $name 1
+    }
+}
+puts "eco: $added cells added, $resized_cells resized or moved and $removed removed, [dict size $changed_nets] nets changed"
+
+# legal places for new cells, the others held
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wiring of every changed net routed again
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $build_dir/eco_drc.rpt
+puts "eco: [dict size $changed_nets] nets routed again, [hook_wiring_faults] wiring faults, [check_antennas] antenna violations"
+
+# timing after the changes
+extract_corners
+foreach scene [sta::scenes] {
+    set kind [expr {[$scene name] eq $slow_scene ? "max" : "min"}]
+    puts [format "eco: %s %s worst slack %.3f ns" [$scene name] [expr {$kind eq "max" ? "setup" : "hold"}] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $kind]]]
+}
+unset_case_analysis $case_ports
+report_check_types -max_slew -violators -scenes $slow_scene
+set_case_analysis 0 $case_ports
+
+write_db $build_dir/eco.odb
