@@ -122,6 +122,103 @@ dict for {port mux} $roots {
     puts [format "cts: root of %s at %.2f %.2f" $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# test clock distribution
+# The test clock's port buffer drives the core clock mux's test input and one branch for the muxes on each side of it,
+# with a repeater every test_clock_step um. Repair had strung the net as three inverters in series, which took the
+# test clock 2.15 ns from its pin through the core mux at the slow corner, against 0.41 ns for core_clk, and so past
+# the insertion limit. The lane and hclk muxes get their delay from the balancing below.
+set test_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set test_branch_buffer sky130_fd_sc_hd__clkbuf_8
+set test_clock_step 500.0
+set scan_bterm [$block findBTerm scan_clk]
+set port_buffer [[lindex [[$scan_bterm getNet] getITerms] 0] getInst]
+set test_net [[$port_buffer findITerm X] getNet]
+set mux_cells [get_cells [lmap mux [dict values $roots] {$mux getName}]]
+unset_dont_touch $mux_cells
+set test_pins {}
+set pending [list $test_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {$inst in [dict values $roots]} {
+            lappend test_pins $iterm
+        } elseif {[regexp {__(buf|inv|clkbuf|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+            $iterm disconnect
+            foreach load [$output getITerms] {
+                if {[$load getInst] ne $inst} {
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            lappend pending $net
+            break
+        } else {
+            error "cts: the test clock reaches [$inst getName] ([[$inst getMaster] getName]), which is no clock mux"
+        }
+    }
+    set pending [lsort -unique $pending]
+}
+set test_pins [lsort -unique $test_pins]
+if {[llength $test_pins] != [dict size $roots]} {
+    error "cts: the test clock reaches [llength $test_pins] clock mux pins, where there are [dict size $roots] roots"
+}
+$port_buffer swapMaster [[ord::get_db] findMaster $test_clock_buffer]
+$test_net rename test_clock_root
+lassign [$port_buffer getLocation] port_x port_y
+set core_mux [dict get $roots core_clk]
+proc test_branch {name x y} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::test_branch_buffer] $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    [$inst findITerm X] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+set branches 0
+foreach side {west east} {
+    set side_pins {}
+    foreach iterm $test_pins {
+        lassign [$iterm getAvgXY] - x y
+        if {[$iterm getInst] ne $core_mux && (($side eq "west") == ($x < $port_x))} {
+            lappend side_pins [list $iterm [expr {abs($x - $port_x) / double($dbu)}]]
+        }
+    }
+    if {![llength $side_pins]} {
+        continue
+    }
+    set driver [test_branch test_clock_$side $port_x $port_y]
+    [$driver findITerm A] connect $test_net
+    set reach 0.0
+    foreach pin [lsort -real -index 1 $side_pins] {
+        lassign $pin iterm distance
+        if {$distance - $reach > $test_clock_step} {
+            set reach [expr {$reach + $test_clock_step}]
+            set step [expr {round($reach * $dbu) * ($side eq "west" ? -1 : 1)}]
+            set repeater [test_branch test_clock_${side}_[expr {round($reach)}] [expr {$port_x + $step}] $port_y]
+            [$repeater findITerm A] connect [[$driver findITerm X] getNet]
+            set driver $repeater
+        }
+        $iterm disconnect
+        $iterm connect [[$driver findITerm X] getNet]
+    }
+    incr branches
+}
+[$core_mux findITerm A1] disconnect
+[$core_mux findITerm A1] connect $test_net
+detailed_placement
+set_dont_touch $mux_cells
+set_dont_touch [get_cells [list [$port_buffer getName] test_clock_*]]
+puts "cts: test clock from a [string map {sky130_fd_sc_hd__ {}} $test_clock_buffer] at its port to the core mux and\
+    $branches branches of [llength [get_cells test_clock_*]] buffers"
+
 # clock trees
 # each option set is tried and taken back, and the one that clocks the last core register earliest at the slow corner
 # is built, since the insertion swings by up to 0.9 ns with these options
@@ -357,6 +454,8 @@ dict for {port mux} $roots {
     set_dont_touch [get_cells [$mux getName]]
     puts [format "cts: %s in shift mode %+.3f ns from the core tree, %+.3f as built" $port [expr {-$gap}] [expr {-$before}]]
 }
+# the test clock's nets kept from later repair, with their balance
+set_dont_touch [get_nets test_clock_*]
 set_mode func
 
 # capture mode, balanced as shift

@@ -63,7 +63,7 @@ estimate_parasitics -global_routing
 report_slack "global route repaired"
 
 # antenna repair
-unset_dont_touch [get_nets reset_tree_*]
+unset_dont_touch [get_nets {reset_tree_* test_clock_*}]
 set antenna_margin 30
 set diode_cell sky130_fd_sc_hd__diode_2
 repair_antennas $diode_cell -ratio_margin $antenna_margin
