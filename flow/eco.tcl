@@ -199,9 +199,12 @@ puts "eco: $resized hold cells resized on $chains crossing chains"
 hook_eco_setup_repair $setup_margin
 
 # branch points on crossings
-# A crossing whose stage still misses the setup margin takes its branch off an earlier net of the buffer chain that
-# feeds it, as far up as hold at the fast corner keeps its margin: the core reset reaches hclk's synchronizer at the
-# end of a chain of four buffers that repair laid for the core's own synchronizer.
+# A crossing whose stage still misses the setup margin, or another end of a reset port's bounded paths that does,
+# takes its branch off the nearest earlier net of the buffer chain that feeds it where it meets the margin, while
+# hold at the fast corner keeps its margin: the core reset reaches hclk's synchronizer at the end of a chain of four
+# buffers that repair laid for the core's own synchronizer. An end that no hold path reaches, such as the test input
+# of the core reset's bypass mux, which shift and capture time through, is held to the worst hold slack of the fast
+# scenes, or to what that was where it is under the margin.
 proc single_input {inst} {
     set inputs {}
     foreach iterm [$inst getITerms] {
@@ -219,12 +222,29 @@ proc net_driver {net} {
     }
     return ""
 }
-set moved 0
-foreach {inst pin} $first_stages {
-    if {[slack_at $pin max $slow_scene] >= $setup_margin} {
-        continue
+proc hold_at {pin} {
+    if {[llength [find_timing_paths -path_delay min -scenes $::fast_scenes -to $pin]]} {
+        return [slack_at $pin min $::fast_scenes]
     }
-    set branch [$inst findITerm D]
+    tcl::mathfunc::min {*}[lmap scene [sta::scenes] {
+        if {[$scene name] ni $::fast_scenes} continue
+        sta::time_sta_ui [sta::worst_slack_scene $scene min]
+    }]
+}
+set targets {}
+foreach {inst pin} $first_stages {
+    if {[slack_at $pin max $slow_scene] < $setup_margin} {
+        dict set targets [get_full_name $pin] [list [$inst findITerm D] $pin]
+    }
+}
+foreach end [find_timing_paths -path_delay max -scenes $slow_scene -from [get_ports {core_rst_n lane*_rst_n}] \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set pin [$end pin]
+    dict set targets [get_full_name $pin] [list [sta::sta_to_db_pin $pin] $pin]
+}
+set moved 0
+foreach {name target} $targets {
+    lassign $target branch pin
     set net [$branch getNet]
     while {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]] && [set driver [net_driver $net]] ne "" &&
            [set input [single_input $driver]] ne ""} {
@@ -240,18 +260,22 @@ foreach {inst pin} $first_stages {
         lappend taps $net
     }
     set before_setup [slack_at $pin max $slow_scene]
-    set before_hold [slack_at $pin min $fast_scenes]
-    set held_before [expr {$before_hold >= $hold_margin}]
+    set before_hold [hold_at $pin]
+    set floor [expr {min($hold_margin, $before_hold)}]
+    set held_before [expr {$before_hold >= $floor}]
     set best [list $held_before [expr {$held_before ? $before_setup : $before_hold}] $shared $before_setup $before_hold]
     foreach tap $taps {
         $branch disconnect
         $branch connect $tap
         set setup [slack_at $pin max $slow_scene]
-        set hold [slack_at $pin min $fast_scenes]
-        set key [list [expr {$hold >= $hold_margin}] [expr {$hold >= $hold_margin ? $setup : $hold}]]
+        set hold [hold_at $pin]
+        set key [list [expr {$hold >= $floor}] [expr {$hold >= $floor ? $setup : $hold}]]
         if {[lindex $key 0] > [lindex $best 0] ||
             ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] > [lindex $best 1])} {
             set best [concat $key [list $tap $setup $hold]]
+        }
+        if {$hold >= $floor && $setup >= $setup_margin} {
+            break
         }
     }
     lassign $best - - tap setup hold
@@ -260,10 +284,149 @@ foreach {inst pin} $first_stages {
     if {$tap ne $shared} {
         incr moved
     }
-    puts [format "eco: %s: branch at %s from net %s to %s, setup %.3f to %.3f ns, hold %.3f to %.3f ns" [$inst getName] \
+    puts [format "eco: %s: branch at %s from net %s to %s, setup %.3f to %.3f ns, hold %.3f to %.3f ns" $name \
         [[$branch getInst] getName] [$shared getName] [$tap getName] $before_setup $setup $before_hold $hold]
 }
 puts "eco: $moved crossing branches moved"
+
+# Gray pointer spread
+# Where the bits of a Gray pointer reach their first stages more than spread_target apart at the slow corner, the
+# cells on the latest bit's path up from its Gray register are sized up in turn, each to the drive that brings that
+# bit earliest, as long as hold at the fast corner and the slow corner's worst setup keep their floors. Only sizes that
+# fit where the cell stands count, since legalization moved a larger buffer 350 um and its branch came out slower.
+# Repair had left an inverter of the smallest drive on a long branch of such a path.
+set spread_target 0.8
+proc arrival_at {pin} {
+    set worst -1e9
+    foreach end [find_timing_paths -path_delay max -scenes $::slow_scene -to $pin -group_path_count 1 \
+            -endpoint_path_count 1] {
+        set worst [expr {max($worst, [sta::time_sta_ui [$end data_arrival_time]])}]
+    }
+    return $worst
+}
+proc setup_worst {} {
+    foreach scene [sta::scenes] {
+        if {[$scene name] eq $::slow_scene} {
+            return [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        }
+    }
+}
+proc drive_masters {master} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> base drive]} {
+        return {}
+    }
+    set found {}
+    foreach lib [$::db getLibs] {
+        foreach other [$lib getMasters] {
+            if {[regexp "^${base}_(\\d+)\$" [$other getName] -> size] && $size > $drive} {
+                lappend found [list $size [$other getName]]
+            }
+        }
+    }
+    lmap item [lsort -integer -index 0 $found] {lindex $item 1}
+}
+# cells by row, for sizes that fit where a cell stands
+set row_cells {}
+foreach other [$block getInsts] {
+    lassign [$other getLocation] x y
+    dict lappend row_cells $y $other
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc fit_location {inst master_name} {
+    set width [[$::db findMaster $master_name] getWidth]
+    lassign [$inst getLocation] x y
+    set old_width [[$inst getMaster] getWidth]
+    set core [$::block getCoreArea]
+    set left [expr {$x - (($width - $old_width) / 2 / $::site_width) * $::site_width}]
+    foreach start [list $x [expr {$x + $old_width - $width}] $left] {
+        if {$start < [$core xMin] || $start + $width > [$core xMax]} {
+            continue
+        }
+        set free 1
+        foreach other [dict get $::row_cells $y] {
+            if {$other eq $inst} {
+                continue
+            }
+            set box [$other getBBox]
+            if {[$box xMin] < $start + $width && [$box xMax] > $start && [$box yMin] < $y + 1} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            return [list $start $y]
+        }
+    }
+    return ""
+}
+set pointers {}
+foreach {inst pin} $first_stages {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(.*\.g_[a-z_]+_sync)\[([0-9]+)\]\.u_sync\.stage\[0\]} $name -> pointer bit]} {
+        dict lappend pointers $pointer [list $inst $pin]
+    }
+}
+set sized 0
+dict for {pointer stages} $pointers {
+    set arrivals [lmap stage $stages {arrival_at [lindex $stage 1]}]
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    if {$spread <= $spread_target} {
+        continue
+    }
+    set latest [lindex $stages [lsearch -exact $arrivals [tcl::mathfunc::max {*}$arrivals]]]
+    lassign $latest inst pin
+    set before $spread
+    set floor_setup [expr {min($setup_margin, [setup_worst])}]
+    set floor_hold [expr {min($hold_margin, [hold_at $pin])}]
+    set path [[lindex [find_timing_paths -path_delay max -scenes $slow_scene -to $pin] 0] path]
+    set cells {}
+    foreach path_pin [$path pins] {
+        set owner [get_cells -quiet -of_objects $path_pin]
+        if {![llength $owner] || [set cell [sta::sta_to_db_inst $owner]] eq "NULL"} {
+            continue
+        }
+        if {$cell eq $inst} {
+            continue
+        }
+        # the path runs back from the stage; the Gray register ends it, ahead of its clock tree
+        if {[[$cell getMaster] isSequential]} {
+            break
+        }
+        if {$cell ni $cells} {
+            lappend cells $cell
+        }
+    }
+    foreach cell $cells {
+        set original [[$cell getMaster] getName]
+        set origin [$cell getLocation]
+        set best [list $original $origin]
+        set best_arrival [arrival_at $pin]
+        foreach master [drive_masters $original] {
+            if {[set place [fit_location $cell $master]] eq ""} {
+                continue
+            }
+            $cell swapMaster [$db findMaster $master]
+            $cell setLocation {*}$place
+            set arrival [arrival_at $pin]
+            if {$arrival < $best_arrival - 0.005 && [hold_at $pin] >= $floor_hold && [setup_worst] >= $floor_setup} {
+                set best [list $master $place]
+                set best_arrival $arrival
+            }
+            $cell swapMaster [$db findMaster $original]
+            $cell setLocation {*}$origin
+        }
+        lassign $best master place
+        $cell swapMaster [$db findMaster $master]
+        $cell setLocation {*}$place
+        if {$master ne $original} {
+            incr sized
+        }
+    }
+    set arrivals [lmap stage $stages {arrival_at [lindex $stage 1]}]
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts [format "eco: %s spread %.3f to %.3f ns at the slow corner" $pointer $before $spread]
+}
+puts "eco: $sized cells sized up on Gray pointer paths"
 
 # slew
 # The tool's slew repair, to the target above, on the nets that break it and on no other. Sign-off times slew on nets
@@ -282,7 +445,8 @@ foreach line [split $report \n] {
         error "eco: unread line of the slew report: $line"
     }
 }
-puts "eco: [dict size $slow_nets] nets over $slew_target ns of slew at the slow corner: [join [dict keys $slow_nets] { }]"
+puts "eco: [dict size $slow_nets] nets over $slew_target ns of slew at the slow corner:\
+    [join [dict keys $slow_nets] { }]"
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $slow_nets [$net getName]]} {
@@ -320,7 +484,8 @@ dict for {name pins} $nets_after {
         dict set changed_nets $name 1
     }
 }
-puts "eco: $added cells added, $resized_cells resized or moved and $removed removed, [dict size $changed_nets] nets changed"
+puts "eco: $added cells added, $resized_cells resized or moved and $removed removed,\
+    [dict size $changed_nets] nets changed"
 
 # legal places for new cells, the others held
 set held {}
@@ -347,7 +512,8 @@ foreach name [dict keys $changed_nets] {
 }
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $build_dir/eco_drc.rpt
-puts "eco: [dict size $changed_nets] nets routed again, [hook_wiring_faults] wiring faults, [check_antennas] antenna violations"
+puts "eco: [dict size $changed_nets] nets routed again, [hook_wiring_faults] wiring faults,\
+    [check_antennas] antenna violations"
 
 # timing after the changes
 extract_corners

@@ -49,7 +49,7 @@ $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
-	@grep -E '^eco: [0-9]+ (hold cells|crossing branches|cells added|nets routed)|^eco: .* worst slack' $(BUILD)/eco.log
+	@grep -E '^eco: [0-9]+ (hold cells|crossing branches|cells sized|cells added|nets routed)|^eco: .* worst slack' $(BUILD)/eco.log
 
 $(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
 	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl $(STAGE_INPUTS),$(LAYOUT_VERSION))
