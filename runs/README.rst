@@ -37,7 +37,9 @@ Run                            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ove
 2026-12-24-clock-gating-1      global route   -         -         -          -         -    -
 2026-12-24-clock-gating-2      GDS            -4.411    -303.71   0.000      -         0    -
 2026-12-24-clock-gating-3      GDS            0.213     0.00      0.071      -         0    -
-2026-12-25-release-1.1         GDS            -0.266   0.00      +0.073     19        0    1,087,438
+2026-12-25-release-1.1         GDS            -0.266    -0.33     0.073      19        0    1,087,438
+2026-12-25-eco-trials          GDS            0.114     0.00      0.047      19        0    1,087,455
+2026-12-25-release-1.1b        GDS            0.105     0.00      0.037      22        0    1,078,403
 =============================  =============  ========  ========  =========  ========  ===  ==========
 
 The first four runs routed with the upper layers allowed off their tracks, which the router does when a placement
@@ -47,10 +49,17 @@ first four runs also carried the unregistered hresetn crossing of the earlier RT
 The three clock-gating runs are the attempts of record 2026-12-24-clock-gating-layout, with the finishing stage's own
 slack figures; the first stopped in the routing stage's global route.
 
+The row of 2026-12-25-eco-trials is its trial 4, ``make signoff`` on commit a5a440b, which carried the trees of
+commit 3827214 through the new ECO stage; its overflow is the routing stage's, unchanged from the first run.
+
 Other records hold runs that decided something.
 
-- 2026-12-25-release-1.1, the whole sign-off of revision 1.1 and its release run, with the power by unit and class
-  before and after.
+- 2026-12-25-release-1.1b, the release run of revision 1.1: ``SIGNOFF PASS`` with every check of the project's own,
+  and the before-and-after table against release 1.0 and the first run of the revision.
+- 2026-12-25-eco-trials, the causes of the first run's misses, the ECO stage on the routed database and the test
+  clock's distribution, and the trials that led to them.
+- 2026-12-25-release-1.1, the first whole sign-off of revision 1.1 (``SIGNOFF FAIL`` on slew), with the power by unit
+  and class before and after.
 - 2026-12-24-clock-gating-layout, the layout of the clock gates, the reset trees and the attempts that led to them.
 - 2026-12-24-power-breakdown, the power of release 1.0 by unit and class.
 
