@@ -271,7 +271,8 @@ release 1.0 before the RTL changed.
        of the 1.0 RTL with the gates taken as enables and the resets free in
        every cycle (``make revision-equivalence``; the top level's own change
        is not proved), ``resets`` and ``random_start`` unchanged, and
-       sign-off ``gatesim`` from random starts (run 2026-12-25-release-1.1)
+       sign-off ``gatesim`` from random starts (runs 2026-12-25-release-1.1
+       and 2026-12-25-release-1.1b)
    * - P2
      - A reset flag asserted asynchronously into ``core_clk`` and used in a
        gate enable races the gate's latch, which closes before the leaf
@@ -292,8 +293,14 @@ release 1.0 before the RTL changed.
      - ``capture`` already times the crossings with hold and carries no
        crossing exception. ``scan_clk`` stays balanced across the six
        roots, and the Gray pointers are measured again on the new trees.
+       The first layout of the revision showed the risk: a hold cell put in
+       for ``capture`` spread lane 2's reserved-code pointer over 1.273 ns
+       (run 2026-12-25-release-1.1). The ECO stage now gives each hold cell
+       on a crossing into a first stage the least delay that keeps hold,
+       and sizes up the latest bit of a pointer that spreads over 0.8 ns.
      - ``signoff run`` timing in ``capture``, ``make gray-report``,
-       ``make clock-report``
+       ``make clock-report`` (run 2026-12-25-release-1.1b: 0.838 ns of
+       spread at worst)
    * - P4
      - Where a gate takes the place of a register's hold path, an enable
        stuck at 1 reloads the register every cycle, which changes function.
@@ -303,8 +310,9 @@ release 1.0 before the RTL changed.
        enable only saves power. A survivor on a gate enable is listed as
        power-only once it is proved equal to the design, and any other
        survivor gets a test.
-     - Sign-off ``mutants`` and the mutant record of the revision (run
-       2026-12-25-release-1.1: no survivor on a gate enable)
+     - Sign-off ``mutants`` and the mutant record of the revision (runs
+       2026-12-25-release-1.1 and 2026-12-25-release-1.1b: no survivor on a
+       gate enable)
    * - P5
      - 185 mW needs 30.5 mW from the standard cells. The units outside the
        correlator array give about 20 mW, so without gates inside each

@@ -95,8 +95,8 @@ Hand-off views
 ``make views`` writes the hand-off views of the routed layout into
 ``build/srch/handoff``, and rebuilds each from the routed database when the
 layout or its inputs change. Every file below came from one run of
-``make views`` at commit a80aee8, the layout of release 1.0, and ``make
-signoff`` writes them too.
+``make views`` within ``make signoff`` at commit 23946dd, the layout of
+release 1.1 (run 2026-12-25-release-1.1b).
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -213,8 +213,9 @@ corner in one file, which a mean arrival written in as a number would not.
 Read them with the clocks propagated.
 
 The port budgets assume the mean clock arrivals at the registers below, in
-ns, from ``make views`` on the layout of commit a80aee8. ``scan_clk`` has the
-same tree in shift and capture.
+ns, from ``make views`` on the layout of release 1.1 (commit 23946dd, run
+2026-12-25-release-1.1b). ``scan_clk`` has the same tree in shift and
+capture.
 
 .. list-table:: Mean clock arrival
    :header-rows: 1
@@ -225,39 +226,39 @@ same tree in shift and capture.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 3.030
-     - 1.647
-     - 1.103
+     - 3.888
+     - 2.114
+     - 1.398
    * - ``lane0_clk``
-     - 1.796
-     - 1.002
-     - 0.685
+     - 2.061
+     - 1.156
+     - 0.784
    * - ``lane1_clk``
-     - 2.329
-     - 1.287
-     - 0.864
+     - 2.187
+     - 1.197
+     - 0.799
    * - ``lane2_clk``
-     - 2.222
-     - 1.207
-     - 0.806
+     - 2.093
+     - 1.153
+     - 0.773
    * - ``lane3_clk``
-     - 2.022
-     - 1.095
-     - 0.735
+     - 2.162
+     - 1.182
+     - 0.791
    * - ``hclk``
-     - 1.029
-     - 0.558
-     - 0.373
+     - 1.299
+     - 0.705
+     - 0.473
    * - ``scan_clk``
-     - 4.226
-     - 2.294
-     - 1.506
+     - 4.213
+     - 2.298
+     - 1.520
 
 ``make views`` reads each written file back in a fresh timing session beside
 the committed constraints of its mode, with the same three corners loaded.
 It fails unless the worst setup and hold slack agree at every corner and the
-written file reads without a warning. In ``make views`` at commit a80aee8
-they agreed to the printed 0.1 ps in all three modes.
+written file reads without a warning. In run 2026-12-25-release-1.1b they
+agreed to the printed 0.1 ps in all three modes.
 
 .. list-table:: Worst slack of the written constraints, in ns
    :header-rows: 1
@@ -267,22 +268,29 @@ they agreed to the printed 0.1 ps in all three modes.
      - setup at ss_100C_1v60
      - hold at ff_n40C_1v95
    * - func
-     - 0.4469
-     - 0.0979
+     - -0.0418
+     - 0.1035
    * - shift
-     - 15.6093
-     - 0.0867
+     - 15.2738
+     - 0.0613
    * - capture
-     - 15.6093
-     - 0.0867
+     - 15.2738
+     - 0.0613
+
+The setup figure of ``func`` is below zero on the hand-off SPEF: one
+accumulator path of correlator 9 in cluster 0 (to ``acc_q[15]``) reads
+-0.042 ns there, where the sign-off's own extraction of the same layout reads
+it at +0.442 ns and the block's worst at +0.105 ns. The hand-off SPEF is
+extracted with the kit's RC rules of each corner and sets no cut resistance of
+its own; the sign-off sets cut resistances before it extracts.
+The difference was not traced further in revision 1.1. A chip-level timing
+run on the hand-off SPEF will show this path; the block's sign-off figures
+are those of the sign-off.
 
 Read one corner at a time, as the sign-off reads them, the committed
 constraints choose the register nearest the mean at that corner alone. Their
 slack can therefore differ from the written files' by a few ps at the corners
-that do not bind. On the layout before the last reroute, hold at
-ss_100C_1v60 in shift and capture came out 1.6 ps higher and setup at
-ff_n40C_1v95 in func 1.2 ps higher. This comparison was not repeated on the
-layout of commit a80aee8.
+that do not bind. This comparison was last made on a layout of release 1.0.
 
 Timing models
 -------------
@@ -316,7 +324,8 @@ antenna figures, the well layers, whether another net's metal lies within the
 opened pitch around a pin, or the GDS. The abstract was not tried in a
 placement at the chip level.
 
-On the layout of commit a80aee8, ``make lef-check`` passes. It finds the 242
+On the layout of commit 23946dd (run 2026-12-25-release-1.1b), as on that of
+release 1.0, ``make lef-check`` passes. It finds the 242
 signal pins on the south edge in the order of the pin-order file, and 31 VPWR
 and 30 VGND straps, each from core edge to core edge with a join point at both
 ends. It was seen to fail on an abstract with two pins exchanged, and on the

@@ -1397,8 +1397,8 @@ Measured figures
 ================
 
 Every figure below names the run that produced it. Sign-off figures come from
-the release run 2026-12-25-release-1.1 on the routed layout of commit
-814d918, the layout of release 1.1, and the project's own figures from its
+the release run 2026-12-25-release-1.1b on the routed layout of commit
+23946dd, the layout of release 1.1, and the project's own figures from its
 make targets in the same run. The figures of earlier layouts, release 1.0's
 among them, are kept in the run records.
 
@@ -1417,11 +1417,11 @@ among them, are kept in the run records.
    * - cells after synthesis
      - about 82,000
      - 84,712 at ``NUM_CORR`` = 112 (sign-off's count)
-     - 2026-12-25-release-1.1
+     - 2026-12-25-release-1.1b
    * - search cycles of the workload
      - at most 494,592
      - 383,842 at ``NUM_CORR`` = 112, 22% to spare
-     - 2026-12-25-release-1.1 (workload run)
+     - 2026-12-25-release-1.1b (workload run)
    * - search cycles of the workload at ``NUM_CORR`` = 128
      - at most 494,592
      - 314,474
@@ -1441,58 +1441,58 @@ among them, are kept in the run records.
      - ``make floorplan-check`` at commit a80aee8
    * - worst setup slack
      - 0 or more, func, shift and capture, three corners
-     - -0.266 ns, on the core reset's crossing into lane 1 (open)
-     - 2026-12-25-release-1.1
+     - +0.105 ns, on the core reset's crossing into hclk
+     - 2026-12-25-release-1.1b
    * - worst hold slack
      - 0 or more
-     - +0.073 ns
-     - 2026-12-25-release-1.1
+     - +0.037 ns (shift and capture, ff_n40C_1v95)
+     - 2026-12-25-release-1.1b
    * - clock skew
      - at most 0.6 ns in any domain
-     - 0.335 ns (core_clk, ss_100C_1v60); lanes and hclk 0.058 ns or less
-     - ``make clock-report``, 2026-12-25-release-1.1
+     - 0.352 ns (core_clk, ss_100C_1v60); lanes and hclk 0.061 ns or less
+     - ``make clock-report``, 2026-12-25-release-1.1b
    * - clock insertion delay
      - 4.5 ns core_clk, 3.5 ns the others
-     - 3.921 ns core_clk, 2.467 ns lanes, 1.800 ns hclk (ss_100C_1v60); scan_clk 5.425 ns over all roots in shift and capture, over the report's 4.5 ns (open)
-     - ``make clock-report``, 2026-12-25-release-1.1
+     - 3.909 ns core_clk, 2.126 ns lanes, 1.269 ns hclk (ss_100C_1v60); scan_clk 4.232 ns over all roots in shift and capture
+     - ``make clock-report``, 2026-12-25-release-1.1b
    * - Gray-coded crossings
      - 6.0 ns path, 1.0 ns arrival spread
-     - 2.258 ns worst path, 1.273 ns worst spread (lane 2 reserved-code pointer, over 1.0 ns, open), the worst at any corner
-     - ``make gray-report``, 2026-12-25-release-1.1
+     - 1.711 ns worst path, 0.838 ns worst spread (lane 1 high-water pointer), the worst at any corner
+     - ``make gray-report``, 2026-12-25-release-1.1b
    * - static IR drop
      - 3% per rail
      - 1.30% on the worst rail, fed at both ends of each met5 strap
-     - 2026-12-25-release-1.1
+     - 2026-12-25-release-1.1b
    * - power of the workload
      - at most 185 mW (revision 1.1)
-     - 169.2 mW at tt_025C_1v80, 4 mW counted for each SRAM; 215.5 mW in
+     - 168.4 mW at tt_025C_1v80, 4 mW counted for each SRAM; 215.5 mW in
        release 1.0
-     - 2026-12-25-release-1.1, 2026-12-24-release-1.0
+     - 2026-12-25-release-1.1b, 2026-12-24-release-1.0
    * - router DRC markers, antenna faults
      - none
      - none; KLayout DRC and LVS clean
-     - 2026-12-25-release-1.1
+     - 2026-12-25-release-1.1b
    * - global-route overflow of the first placement, kept to the tracks
      - none
      - 35 tracks
-     - 2026-12-25-release-1.1
+     - ``make groute`` in the CI run of commit 23946dd
    * - global-route overflow of the routing stage
      - none
-     - 19 tracks over the adjusted capacity on 19 gcell edges, with free
+     - 22 tracks over the adjusted capacity on 22 gcell edges, with free
        tracks; detailed routing then clean
-     - 2026-12-25-release-1.1
+     - 2026-12-25-release-1.1b
    * - mutants over all modules
      - 26 of 30 caught or proved
      - 30 of 30
-     - 2026-12-25-release-1.1
+     - 2026-12-25-release-1.1b
    * - mutants in control logic
      - 14 of 20 caught or proved
      - 20 of 20
-     - 2026-12-25-release-1.1
+     - 2026-12-25-release-1.1b
    * - line and branch coverage
      - 90%
      - 98.5% of lines, 96.1% of branches
-     - 2026-12-25-release-1.1
+     - 2026-12-25-release-1.1b
 
 ``NUM_CORR`` was set to 112 after the first synthesis. At 128 the block came
 out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
@@ -1500,7 +1500,7 @@ out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
 still leaves more than a fifth of its budget. The search cycles are counted
 at the report port from the GAP record to the DONE record.
 
-Every mutant of the draw of run 2026-12-25-release-1.1 is caught or proved
+Every mutant of the draw of run 2026-12-25-release-1.1b is caught or proved
 equal to the design; none of the replaced ones is a clock-gate enable. The order of the
 measurement unit's path-state writes (``write_index[0]``) is caught by the
 ``search_reads`` run, which reads the cell list and filtered RSCP while a

@@ -10,61 +10,57 @@ integration.
 
 ![routed layout](doc/layout.png)
 
-Revision 1.1 (release commit 814d918) is routed to a GDS but **not signed off**: the whole `signoff run
-signoff/srch.toml`, in `func`, `shift` and `capture` at three corners, ended in `SIGNOFF FAIL` (run
-2026-12-25-release-1.1) on slew: 7 pins at up to 1.164 ns against 1.0 ns at ss_100C_1v60, now listed in
-`signoff/pending`. Every other check passes, the workload's power goal of 185 mW included at 169.2 mW, but setup
-at ss_100C_1v60 in `func`: the raw core reset reaches three of its synchronizers (into lane 1, hclk and lane 0) up to
-0.266 ns over their 6.0 ns crossing bound, which stands in `signoff/pending` with its cause. Of the project's own checks, the clock report finds
-`scan_clk` 0.925 ns over the 4.5 ns insertion it holds the test clock to, and the Gray-pointer report one pointer
-with 1.273 ns of arrival spread against 1.0 ns, both also in `signoff/pending`; every other one passes on the same
-layout. Release 1.0 (commit d9060d9) is the signed-off release (see Release 1.1 and Release 1.0).
+Revision 1.1 is signed off at commit 23946dd: `make signoff` in a clean clone with an empty HOME ended in
+`SIGNOFF PASS` (29 checks in `func`, `shift` and `capture` at three corners) with the workload's power at 168.4 mW
+against the 185 mW goal, and every check of the project's own passed (run 2026-12-25-release-1.1b). One item stays
+open in `signoff/pending`, the global-route overflow before detailed routing, which leaves detailed routing clean.
+Release 1.0 (commit d9060d9) stays buildable (see Release 1.1 and Release 1.0).
 
 ## Targets and measured figures
 
-Each figure names the run that made it. Sign-off figures come from run 2026-12-25-release-1.1 (`make signoff` in a
-clean clone of commit 814d918, which runs `signoff run signoff/srch.toml --record`; final.def md5 e7621179), whose
-record is `runs/signoff.csv`. The project's own figures come from its make targets in the same run. `runs/README.rst`
-holds the table of layout runs.
+Each figure names the run that made it. Sign-off figures come from run 2026-12-25-release-1.1b (`make signoff` in a
+clean clone of commit 23946dd, which runs `signoff run signoff/srch.toml --record`; final.def md5 42b7f8c2), whose
+record is `runs/signoff.csv`. The project's own figures come from its make targets in the same run, and the first
+placement's global route from `make groute` in the CI run of the same commit. `runs/README.rst` holds the table of
+layout runs.
 
 | target | measured | run |
 |---|---|---|
-| about 82,000 cells | 84,712 cells after synthesis at `NUM_CORR` = 112 | 2026-12-25-release-1.1 |
-| outline near 1.6:1 at 55% starting utilization, die at most 5,501,000 um2 | 2987.24 x 1841.44 um die (5,500,823 um2), 1.62:1, 55.0% starting utilization | `make floorplan-check`, 2026-12-25-release-1.1 (goal die_area_um2) |
-| workload power at most 185 mW (tt_025C_1v80, `func`, 4 mW for each SRAM), revision 1.1 | 169.2 mW, 176 clock gates; release 1.0 215.5 mW | 2026-12-25-release-1.1 (goal power_mw) |
-| setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, every mode | -0.266 ns worst setup slack, on the core reset's crossing into lane 1; 3 of 42,094 endpoints miss, all raw core reset crossings (open, see Open items) | 2026-12-25-release-1.1 |
-| hold at ss and ff, 50 ps | +0.073 ns worst hold slack | 2026-12-25-release-1.1 |
-| scan_clk 40 ns, 1.2 ns setup and 0.05 ns hold uncertainty, in shift and capture | shift and capture pass at every corner | 2026-12-25-release-1.1 |
-| port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions and clocks pass; three raw core reset crossings up to 0.266 ns over their bound (open) | 2026-12-25-release-1.1 |
-| skew 0.6 ns in any domain | 0.335 ns (core_clk, ss_100C_1v60); lanes and hclk 0.058 ns or less | `make clock-report`, 2026-12-25-release-1.1 |
-| insertion 4.5 ns on core_clk, 3.5 ns on the others | 3.921 ns core_clk, 2.467 ns lanes, 1.800 ns hclk (ss_100C_1v60); scan_clk 5.425 ns over all roots in shift and capture, over the report's 4.5 ns (open) | `make clock-report`, 2026-12-25-release-1.1 |
-| clock-tree slew within the constraints' 1.0 ns | 0.369 ns worst tree pin, clock gates included | `make clock-report`, 2026-12-25-release-1.1 |
-| Gray pointers: 6.0 ns data path, 1.0 ns arrival spread | 2.258 ns worst path, 1.273 ns worst spread (lane 2 reserved-code pointer, over 1.0 ns, open) (every corner passes) | `make gray-report`, 2026-12-25-release-1.1 |
-| chip in the capture SRAM within 6 core cycles of the last elastic-buffer read | 3 core edges, held by assertions in the RTL that every testbench run checks | bench, 2026-12-25-release-1.1 |
-| static IR drop 3% per rail, 4 mW per SRAM | 1.30% on the worst rail, fed at both ends of each met5 strap | 2026-12-25-release-1.1 |
-| lane test: five 256-chip captures bit-exact, two entries of margin | pass | `lane` run, 2026-12-25-release-1.1 |
-| search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-25-release-1.1 |
-| routing on met1 to met5, no overflow before detailed routing | first placement's global route 35 tracks over, the routing stage's 19 on 19 gcell edges (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean | 2026-12-25-release-1.1 |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.5% of lines, 96.1% of branches; mutants 30 of 30 and 20 of 20 | 2026-12-25-release-1.1 |
-| scan: 21 chains, each in one domain | all 21 flushed in the routed netlist against their stitched lengths | `make scan-shift`, 2026-12-25-release-1.1 |
+| about 82,000 cells | 84,712 cells after synthesis at `NUM_CORR` = 112 | 2026-12-25-release-1.1b |
+| outline near 1.6:1 at 55% starting utilization, die at most 5,501,000 um2 | 2987.24 x 1841.44 um die (5,500,823 um2), 1.62:1, 55.0% starting utilization | `make floorplan-check`, 2026-12-25-release-1.1b (goal die_area_um2) |
+| workload power at most 185 mW (tt_025C_1v80, `func`, 4 mW for each SRAM), revision 1.1 | 168.4 mW, 176 clock gates; release 1.0 215.5 mW | 2026-12-25-release-1.1b (goal power_mw) |
+| setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, every mode | +0.105 ns worst setup slack (the core reset's crossing into hclk) | 2026-12-25-release-1.1b |
+| hold at ss and ff, 50 ps | +0.037 ns worst hold slack (`shift` and `capture`, ff_n40C_1v95) | 2026-12-25-release-1.1b |
+| scan_clk 40 ns, 1.2 ns setup and 0.05 ns hold uncertainty, in shift and capture | shift and capture pass at every corner | 2026-12-25-release-1.1b |
+| port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions, crossings and clocks pass | 2026-12-25-release-1.1b |
+| skew 0.6 ns in any domain | 0.352 ns (core_clk, ss_100C_1v60); lanes and hclk 0.061 ns or less | `make clock-report`, 2026-12-25-release-1.1b |
+| insertion 4.5 ns on core_clk, 3.5 ns on the others | 3.909 ns core_clk, 2.126 ns lanes, 1.269 ns hclk (ss_100C_1v60); scan_clk 4.232 ns over all roots in shift and capture | `make clock-report`, 2026-12-25-release-1.1b |
+| clock-tree slew within the constraints' 1.0 ns | 0.364 ns worst tree pin, clock gates included | `make clock-report`, 2026-12-25-release-1.1b |
+| Gray pointers: 6.0 ns data path, 1.0 ns arrival spread | 1.711 ns worst path, 0.838 ns worst spread (lane 1 high-water pointer), every corner passes | `make gray-report`, 2026-12-25-release-1.1b |
+| chip in the capture SRAM within 6 core cycles of the last elastic-buffer read | 3 core edges, held by assertions in the RTL that every testbench run checks | bench, 2026-12-25-release-1.1b |
+| static IR drop 3% per rail, 4 mW per SRAM | 1.30% on the worst rail, fed at both ends of each met5 strap | 2026-12-25-release-1.1b |
+| lane test: five 256-chip captures bit-exact, two entries of margin | pass | `lane` run, 2026-12-25-release-1.1b |
+| search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-25-release-1.1b |
+| routing on met1 to met5, no overflow before detailed routing | first placement's global route 35 tracks over, the routing stage's 22 on 22 gcell edges (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean | 2026-12-25-release-1.1b |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.5% of lines, 96.1% of branches; mutants 30 of 30 and 20 of 20 | 2026-12-25-release-1.1b |
+| scan: 21 chains, each in one domain | all 21 flushed in the routed netlist against their stitched lengths | `make scan-shift`, 2026-12-25-release-1.1b |
 
 ## Release 1.1
 
-Release 1.1 is commit 814d918, whose RTL and flow are those of commit 3827214. `make signoff` in a clean clone of it,
-with an empty HOME, rebuilt the block from the RTL to the GDS and ran the sign-off in `func`, `shift` and `capture`
-at three corners: the power goal met, the setup misses of three raw core reset crossings listed in
-`signoff/pending`, and `SIGNOFF FAIL` on 7 pins over the slew limit. Of its own checks the clock report failed on
-`scan_clk`'s insertion and the Gray-pointer report on one pointer's spread (runs/2026-12-25-release-1.1.rst). The
-three misses now stand in `signoff/pending` (commits 7d95990, dac6a42 and the head), and the make targets of the
-two own checks pass a listed miss of that kind only. CI was run on commit 7d95990 and failed on the Gray-pointer
-report, whose remaining steps then passed on the head's Makefile; the landing's CI is the first whole run on it. Revision 1.1 is therefore
-handed over as not signed off, from its best routed database.
+Release 1.1 is commit 23946dd. `make signoff` in a clean clone of it, with an empty HOME, rebuilt the block from the
+RTL to the GDS, ran the sign-off in `func`, `shift` and `capture` at three corners and ended in `SIGNOFF PASS` (29
+checks) with the power goal met at 168.45 mW, passed every check of the project's own, wrote the hand-off views and
+passed the LEF check, with exit 0 after 50 minutes (runs/2026-12-25-release-1.1b.rst). CI passed on the same commit in
+17 minutes. The first release run of the revision, on commit 814d918, had ended in `SIGNOFF FAIL` on slew with three
+raw core reset crossings over their bound and two of the project's own checks over their limits (run
+2026-12-25-release-1.1); commit 23946dd cures these in the flow alone, with the RTL unchanged (run
+2026-12-25-eco-trials).
 
 Changes since release 1.0:
 
 - 169 clock gates in front of `core_clk` register groups that hold their value, and one register that holds the
   gates of registers with an asynchronous reset open through a core reset (see RTL freeze). The workload's power
-  fell from 215.5 to 169.2 mW, most of it in flip-flop clock pins and the clock trees.
+  fell from 215.5 to 168.4 mW (run 2026-12-25-release-1.1b), most of it in flip-flop clock pins and the clock trees.
 - Reset nets rebuilt as buffer trees from their synchronizers before the clock trees, and the reset synchronizers
   fixed beside their pins. The core reset reaches correlator 0 of cluster 0 in 6.01 ns with +3.233 ns of recovery
   slack, against 7.8 ns and +1.336 ns (run 2026-12-24-clock-gating-layout).
@@ -72,11 +68,17 @@ Changes since release 1.0:
   every net within 10% of an antenna ratio in the finishing stage.
 - `make revision-equivalence` proves the eleven changed units equal to release 1.0, and the power breakdown script
   sums the sign-off's power by unit and class.
+- The test clock's port buffer drives the core clock mux alone, with one branch of repeaters for the other roots on
+  each side: `scan_clk` reaches the core registers at 4.232 ns, against 5.425 ns in the first run.
+- An ECO stage on the routed database (`flow/eco.tcl`): the hold cells on crossings into synchronizer first stages
+  take the least delay that keeps hold in `shift` and `capture`, a crossing's branch moves up its buffer chain where
+  it still misses setup, a Gray pointer's latest bit has its cells sized up in place, and nets over 0.9 ns of slew
+  are repaired, the test-mode select net among them; the changed nets are then routed again.
 
-Open at the release, each with its figure and cause (see Open items): the core reset's crossings, the slew of 7
-pins, `scan_clk`'s insertion, a Gray pointer's spread and the global-route overflow in `signoff/pending`, the top level's change not proved
-against release 1.0, SRAM figures that are estimates, DRC density unchecked, crossings not searched in `shift`, the
-abstract untried at the chip level, and a testbench that runs over the sign-off's advised 40 s.
+Open at the release, each with its figure and cause (see Open items): the global-route overflow in
+`signoff/pending`, the top level's change not proved against release 1.0, SRAM figures that are estimates, DRC
+density unchecked, crossings not searched in `shift`, the abstract untried at the chip level, and a testbench that
+runs over the sign-off's advised 40 s.
 
 Release 1.0 stays buildable from its commit: `git checkout d9060d9` in a clone and `make signoff` there rebuild and
 sign off release 1.0 as described below.
@@ -144,8 +146,9 @@ committed files into `build/`, and each stage is redone only when the content of
 | `make floorplan` | outline, macros, pins, taps, scan flops and power grid |
 | `make place` | placed design with 21 stitched scan chains and buffered ports, `build/srch/placed.def` |
 | `make groute` | global route of the first placement and its overflow |
-| `make cts` | clock trees from each root mux, SRAM clock balance, test-clock balance and hold repair in all three modes |
+| `make cts` | test clock distribution, clock trees from each root mux, SRAM clock balance, test-clock balance and hold repair in all three modes |
 | `make route` | global route, repair, antenna repair and detailed routing on met1 to met5 |
+| `make eco` | the ECO on the routed database: crossing hold cells, setup, branch points, Gray pointer sizing and slew, and the changed nets routed again (`flow/eco.tcl`) |
 | `make final` | fill, routed checks and extraction: `build/srch/final.def`, `final.spef` |
 | `make gds` | `build/srch/final.gds`, merged with the cell and SRAM layouts |
 | `make views` | hand-off views in `build/srch/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF by corner, self-contained SDC by mode, PHY view, pin order |
@@ -191,29 +194,9 @@ there is no timing across levels to check and no script for it.
 
 Open, in `signoff/pending`:
 
-- `srch:slack:setup/func/ss_100C_1v60`: the raw core reset reaches the D pins of its synchronizers into lane 1, hclk
-  and lane 0 0.266, 0.037 and 0.030 ns over the 6.0 ns crossing bound at ss_100C_1v60 (3 of 42,094 endpoints),
-  through delay cells that hold repair put in for `shift` and `capture` at ff_n40C_1v95 (1.17 ns into lane 1). The
-  synchronizers now sit beside the `core_rst_n` pin, so the tester's input budget needs delay on these paths, and the
-  bound leaves a narrow window. Hold repair with setup margins missed it the other way, by 0.024 ns of hold at ff in
-  `shift` and `capture` (runs/2026-12-25-release-1.1.rst). A fix is left for the next revision: delay cells sized for
-  the window by a scripted ECO, or the lane- and hclk-domain synchronizers of the core reset placed where the wire
-  gives the delay.
-- `clock_report_scan_insertion`: `scan_clk` reaches the core registers at 5.425 ns at ss_100C_1v60 in `shift` and
-  `capture`, over the 4.5 ns that `make clock-report` holds the test clock to, while `core_clk` reaches them at
-  3.921 ns. The 1.5 ns lie between the `scan_clk` pin and the core clock mux, where the test clock's port buffer is
-  left free of the pin row; on earlier layouts of the revision the test clock reached them in about 4.1 ns. The
-  sign-off's own clocks check passes in both modes. `make clock-report` passes this one miss only while the row
-  stands.
-- `srch:electrical:slew/*/ss_100C_1v60`: 7 pins over the 1.0 ns slew limit at ss_100C_1v60 in every mode, worst
-  the select pins of muxes `_085856_` and `_085857_` at 1.164 ns, on the release layout. The net was not traced;
-  the layout of commit 068fabc passed this check.
-- `gray_report_spread`: lane 2's reserved-code count pointer arrives over its bits with 1.273 ns of spread at
-  ss_100C_1v60, over 1.0 ns; its path, 2.258 ns, is within 6.0 ns. Earlier layouts of the revision had 0.85 ns or
-  less. `make gray-report` passes only this kind of miss, and only while the row stands.
 - `groute_overflow`: the first placement's global route is 35 tracks over the adjusted capacity and the routing
-  stage's, after the trees and the repairs, 19 tracks on 19 gcell edges, one track each with free tracks left (run
-  2026-12-25-release-1.1). On an earlier layout of the revision they were 9 and 20, in the first rows along the south
+  stage's, after the trees and the repairs, 22 tracks on 22 gcell edges, one track each with free tracks left (run
+  2026-12-25-release-1.1b). On an earlier layout of the revision they were 9 and 20, in the first rows along the south
   pins, where the port buffers and now the reset synchronizers are fixed, and under the western correlator clusters
   (run 2026-12-24-clock-gating-layout). Release 1.0 had 0 and 1 after three attempts
   (run 2026-12-24-groute-causes); revision 1.1 made none. Detailed routing leaves no DRC marker.
@@ -238,5 +221,12 @@ Known weaknesses, none of them a failing check:
 - The testbench's runs take about 60 to 75 s together on this machine with the clock gates in, over the 40 s that
   the sign-off's bench rules advise, which makes the gate-level and mutant checks slow; the bench is locked for this
   release.
-- `make signoff` takes about an hour and 10 GB; CI leaves the whole sign-off and the views out and runs the
-  flow, its checks and the sign-off's function checks side by side; on commit 7d95990 it reached the Gray-pointer report in about 17 minutes.
+- `make signoff` takes about 50 minutes and 10 GB; CI leaves the whole sign-off and the views out and runs the
+  flow, its checks and the sign-off's function checks side by side, in 17 minutes on commit 23946dd.
+- The flow's extraction with the kit's maximum RC rules, which the ECO stage and the hand-off SPEF use, reads one
+  accumulator path of correlator 9 in cluster 0 at -0.042 ns of setup at ss_100C_1v60, where the sign-off's own
+  extraction of the same layout reads +0.442 ns (run 2026-12-25-release-1.1b). The sign-off sets its own cut
+  resistances; the difference was not traced further. A chip-level timing run on the hand-off SPEF will show this
+  path ([doc/integration.rst](doc/integration.rst), Constraints).
+- The worst Gray pointer spreads 0.838 ns against 1.0 ns and the worst hold slack is +0.037 ns; both pass, with less
+  margin than release 1.0 had (0.729 ns and +0.078 ns).
