@@ -48,3 +48,9 @@ proc hook_eco_setup_repair {margin} {
     set_opt_config -area_per_period 20
     repair_timing -setup -setup_margin $margin -few_cells
 }
+
+# Slew repair that buffers the nets of ports under case analysis too: laypnr leaves such a net with all its loads
+# otherwise (RSZ-9702), and the test-mode select net is one of them.
+proc hook_repair_slew_case_ports {slew_margin wire_length} {
+    repair_design -case_ports -slew_margin $slew_margin -max_wire_length $wire_length
+}
