@@ -455,7 +455,7 @@ foreach net [$block getNets] {
     }
 }
 if {[dict size $slow_nets]} {
-    repair_design -case_ports -slew_margin $slew_margin -max_wire_length $slew_wire_length
+    hook_repair_slew_case_ports $slew_margin $slew_wire_length
 }
 foreach net $held_nets {
     $net setDoNotTouch 0
