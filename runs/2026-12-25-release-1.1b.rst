@@ -9,7 +9,8 @@ ends in ``SIGNOFF PASS`` (29 checks), with the power goal met at 168.45 mW, and 
 passed: route check, clock report, Gray-pointer report, scan flush, four-state check, floorplan check, PHY view,
 proof against release 1.0, hand-off views and LEF check. ``.ci/run`` in another clean clone of the same commit passed
 in 16 minutes 43 seconds. This is the release run of revision 1.1; the trials that led to commit 23946dd are in
-run 2026-12-25-eco-trials.
+run 2026-12-25-eco-trials. Commit dc81ae3 moves the ECO stage's slew repair call into a layout hook with the same
+options; ``make gds`` in a clean clone of it gave the same final.def (md5 42b7f8c2).
 
 .. code-block:: text
 

@@ -54,7 +54,9 @@ passed the LEF check, with exit 0 after 50 minutes (runs/2026-12-25-release-1.1b
 17 minutes. The first release run of the revision, on commit 814d918, had ended in `SIGNOFF FAIL` on slew with three
 raw core reset crossings over their bound and two of the project's own checks over their limits (run
 2026-12-25-release-1.1); commit 23946dd cures these in the flow alone, with the RTL unchanged (run
-2026-12-25-eco-trials).
+2026-12-25-eco-trials). Later commits change records and documents, and move one slew repair call of the ECO stage
+into a layout hook with the same options; `make gds` in a clean clone of commit dc81ae3 gave the release's final.def
+again (md5 42b7f8c2).
 
 Changes since release 1.0:
 
