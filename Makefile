@@ -200,7 +200,8 @@ phy-view-check:
 
 # the whole sign-off, then the project's own checks and the hand-off views; every one runs, and any failure fails
 # the target
-OWN_CHECKS := revision-equivalence route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check
+OWN_CHECKS := revision-equivalence route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check \
+	handoff-timing
 signoff: $(BUILD)/final.gds $(BUILD)/final.v
 	@status=0; \
 	$(SIGNOFF) run signoff/srch.toml --record || status=1; \

@@ -6,11 +6,21 @@ set block [ord::get_db_block]
 # The kit's RC rules of each corner, as the sign-off extraction takes them: the maximum for the slow corner and the
 # minimum for the fast one. The platform's rules of the earlier stages read the test-mode select net at 0.34 pF, where
 # the maximum rules read 0.48 pF.
+# The layout goes out as DEF to OpenROAD's extractor (flow/extract.tcl), as sign-off extracts it. The router's own
+# extraction reads short nets about a quarter heavier than sign-off does, and put one accumulator path 0.48 ns behind.
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 proc extract_corners {} {
+    write_def $::build_dir/eco_rc.def
+    set runs {}
     foreach {name rules} {slow max fast min} {
-        extract_parasitics -ext_model_file $::rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
-        write_spef $::build_dir/eco_$name.spef
+        lappend runs $::rc_rules_dir/rules.openrcx.sky130A.$rules.calibre $::build_dir/eco_$name.spef
+    }
+    set ::env(RC_LAYOUT) $::build_dir/eco_rc.def
+    set ::env(RC_RUNS) $runs
+    if {[catch {exec {*}$::env(RC_EXTRACTOR) flow/extract.tcl >& $::build_dir/eco_rc.log}]} {
+        error "eco: extraction failed, see $::build_dir/eco_rc.log"
+    }
+    foreach name {slow fast} {
         read_spef -name $name $::build_dir/eco_$name.spef
     }
 }

@@ -1,12 +1,18 @@
 source flow/settings.tcl
 
-set corner $::env(VIEW_CORNER)
-set rules $::env(VIEW_RULES)
-set handoff_dir $::env(HANDOFF_DIR)
-file mkdir $handoff_dir
-read_db $build_dir/final.odb
+# layout as written, with the kit's cut resistances
+foreach lef [concat $tech_lef $cell_lef $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(RC_LAYOUT)
+set tech [ord::get_db_tech]
+dict for {layer ohms} $cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+}
 
-# parasitics from the corner's own RC rules
-extract_parasitics -ext_model_file $rules
-write_spef $handoff_dir/srch_$corner.spef
-puts "extract: wrote $handoff_dir/srch_$corner.spef from [file tail $rules]"
+# parasitics of each corner from its own RC rules, as rules and SPEF pairs
+foreach {rules spef} $::env(RC_RUNS) {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    puts "extract: wrote $spef from [file tail $rules]"
+}

@@ -43,12 +43,17 @@ RC_ss_100C_1v60 := max
 RC_tt_025C_1v80 := nom
 RC_ff_n40C_1v95 := min
 rc_rules = $(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(1)).calibre
+# Parasitics come from OpenROAD's extractor on the DEF, as sign-off extracts them. The router's own extraction reads
+# short nets about a quarter heavier than sign-off does, and put one accumulator path 0.48 ns behind sign-off's.
+RC_EXTRACTOR := $(OPENROAD) -threads 4
+RC_INPUTS := flow/extract.tcl $(TECH_LEF) $(CELL_LEF) $(VIEW_LEFS)
 
 $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
-	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(call rc_rules,ss_100C_1v60) $(call rc_rules,ff_n40C_1v95) $(STAGE_INPUTS),$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(call rc_rules,ss_100C_1v60) $(call rc_rules,ff_n40C_1v95) $(RC_INPUTS) $(STAGE_INPUTS),$(LAYOUT_VERSION) $(OPENROAD_VERSION))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	$(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
+	RC_EXTRACTOR="$(RC_EXTRACTOR)" $(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || \
+	{ tail -20 $(BUILD)/eco.log; exit 1; }
 	@grep -E '^eco: [0-9]+ (hold cells|crossing branches|cells sized|cells added|nets routed)|^eco: .* worst slack' $(BUILD)/eco.log
 
 $(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
@@ -129,11 +134,13 @@ $(HANDOFF)/srch.lef: $(BUILD)/handoff_lef.stamp
 
 # parasitics, one session for each corner
 $(BUILD)/handoff_rc_%.stamp: FORCE $(BUILD)/final.def
-	$(call stamp,$(BUILD)/final.odb flow/extract.tcl flow/settings.tcl $(call rc_rules,$*) tools/tools.mk $(LAYOUT_HOOKS),$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/final.def $(RC_INPUTS) flow/settings.tcl $(call rc_rules,$*) tools/tools.mk,$(OPENROAD_VERSION))
 
 $(HANDOFF)/srch_%.spef: $(BUILD)/handoff_rc_%.stamp
-	VIEW_CORNER=$* VIEW_RULES=$(call rc_rules,$*) HANDOFF_DIR=$(HANDOFF) \
-	$(LAYOUT) -log $(BUILD)/handoff_rc_$*.log flow/extract.tcl > /dev/null || { tail -20 $(BUILD)/handoff_rc_$*.log; exit 1; }
+	@mkdir -p $(@D)
+	RC_LAYOUT=$(BUILD)/final.def RC_RUNS="$(call rc_rules,$*) $@" \
+	$(RC_EXTRACTOR) -log $(BUILD)/handoff_rc_$*.log flow/extract.tcl > /dev/null || \
+	{ tail -20 $(BUILD)/handoff_rc_$*.log; exit 1; }
 
 # constraints, one session for each mode, with the procedures' results written in
 $(BUILD)/handoff_sdc_%.stamp: FORCE $(BUILD)/final.v $(HANDOFF_SPEFS) $(VIEW_LIBS)
@@ -269,3 +276,47 @@ LEF_CHECK_INPUT ?= $(HANDOFF)/srch.lef
 lef-check: $(LEF_CHECK_INPUT) $(BUILD)/final.def
 	python3 scripts/check_lef.py --lef $(LEF_CHECK_INPUT) --def $(BUILD)/final.def --tech $(TECH_LEF) \
 	--pins constraints/pins.txt --power signoff/srch.toml
+
+# hand-off timing against sign-off's parasitics
+# Each mode and corner is timed in two fresh sessions on the routed netlist and the written SDC, one on the hand-off
+# SPEF as chip integration reads it and one on the sign-off's SPEF of that corner. Any negative slack of the hand-off
+# set fails (setup at ss and tt, hold at every corner), and so does a port endpoint or an endpoint near the worst of
+# either reading whose two slacks differ by more than the limit. HANDOFF_TIMING_SPEF_<corner> names another hand-off
+# SPEF for the sessions of one corner.
+.PHONY: handoff-timing
+SIGNOFF_PARASITICS ?= build/signoff/srch/parasitics
+HANDOFF_TIMING_LIMIT_NS ?= 0.050
+HANDOFF_TIMING_WINDOW_NS ?= 0.5
+HANDOFF_SETUP_CORNERS := ss_100C_1v60 tt_025C_1v80
+$(foreach corner,$(HANDOFF_CORNERS),$(eval HANDOFF_TIMING_SPEF_$(corner) ?= $(HANDOFF)/srch_$(corner).spef))
+HANDOFF_TIMING := $(BUILD)/handoff_timing
+HANDOFF_TIMING_REPORT := $(BUILD)/handoff_timing.txt
+# one thread each, since make runs the sessions side by side
+HANDOFF_TIMER := sta -threads 1 -no_init -no_splash -exit
+
+# one session: mode, corner, reading, SPEF
+define handoff_timing_session
+$(HANDOFF_TIMING)/$(1)_$(2)_$(3).txt: FORCE
+	@mkdir -p $$(@D)
+	@for file in $(BUILD)/final.v $(4) $(HANDOFF)/srch_$(1).sdc $(LIBRARY_DIR)/sky130_fd_sc_hd__$(2).lib $(VIEW_LIBS); do \
+		test -s $$$$file || { echo "handoff-timing: $$$$file is missing"; exit 1; }; \
+	done
+	@TIMING_CORNER=$(2) TIMING_NETLIST=$(BUILD)/final.v TIMING_SPEF=$(4) TIMING_SDC=$(HANDOFF)/srch_$(1).sdc \
+	TIMING_SLACKS=$$@ $(HANDOFF_TIMER) flow/handoff_timing.tcl > $$(basename $$@).log 2>&1 || \
+	{ grep -v '^Warning' $$(basename $$@).log | tail -20; echo "handoff-timing: $(1) $(2) $(3) session failed"; exit 1; }
+	@grep '^handoff_timing: ' $$(basename $$@).log | sed 's/^/$(1) $(2) $(3): /'
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_timing_session,$(mode),$(corner),handoff,$(HANDOFF_TIMING_SPEF_$(corner)))) \
+	$(eval $(call handoff_timing_session,$(mode),$(corner),signoff,$(SIGNOFF_PARASITICS)/$(corner).spef))))
+
+handoff-timing: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_TIMING)/$(mode)_$(corner)_handoff.txt $(HANDOFF_TIMING)/$(mode)_$(corner)_signoff.txt))
+	@rm -f $(HANDOFF_TIMING_REPORT)
+	@TIMING_DIR=$(HANDOFF_TIMING) TIMING_MODES="$(HANDOFF_MODES)" TIMING_CORNERS="$(HANDOFF_CORNERS)" \
+	TIMING_SETUP_CORNERS="$(HANDOFF_SETUP_CORNERS)" TIMING_LIMIT=$(HANDOFF_TIMING_LIMIT_NS) \
+	TIMING_WINDOW=$(HANDOFF_TIMING_WINDOW_NS) TIMING_REPORT=$(HANDOFF_TIMING_REPORT) \
+	$(HANDOFF_TIMER) flow/handoff_timing.tcl > $(HANDOFF_TIMING)/compare.log 2>&1; status=$$?; \
+	if [ -s $(HANDOFF_TIMING_REPORT) ]; then cat $(HANDOFF_TIMING_REPORT); \
+	else tail -5 $(HANDOFF_TIMING)/compare.log; fi; \
+	if [ $$status -ne 0 ]; then echo "handoff-timing: FAIL"; exit 1; fi

@@ -102,6 +102,13 @@ set place_density 0.75
 set pocket_density 65
 # routing demand over capacity that the placer aims at as it makes room in crowded places
 set routing_target 0.8
+
+# extraction
+# Cut resistances in ohms, from the RESISTANCE of each cut layer in the kit's sky130_fd_sc_hd__nom.tlef
+# (libs.ref/sky130_fd_sc_hd/techlef). The platform's technology LEF gives the cuts none, and sign-off sets these
+# values at every corner.
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 # options that only the layout tool takes, from its make include
 set improve_options [expr {[info exists ::env(IMPROVE_PLACEMENT_OPTIONS)] ? $::env(IMPROVE_PLACEMENT_OPTIONS) : ""}]
 set route_options [expr {[info exists ::env(GLOBAL_ROUTE_OPTIONS)] ? $::env(GLOBAL_ROUTE_OPTIONS) : ""}]
