@@ -27,6 +27,14 @@ set pocket [list [lindex $core_area 0] $tier3_y [expr {$tier3_x - $halo_x}] [exp
 create_blockage -region $pocket -max_density $pocket_density
 puts "place: density limit of $pocket_density% over {$pocket} um"
 
+# density limit over the first rows along the south pins
+# The port nets come up from the pins and turn along these rows, and the met4 straps' via stacks take tracks from
+# them. Both global routes of revision 1.1 overflowed there by one track on each of many edges.
+lassign $core_area core_x0 core_y0 core_x1 -
+set south_rows [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $south_rows_height}]]
+create_blockage -region $south_rows -max_density $south_rows_density
+puts "place: density limit of $south_rows_density% over {$south_rows} um"
+
 # first placement for chain order
 global_placement -density $place_density
 

@@ -100,6 +100,9 @@ set layer_adjustment {met1 0.30 met2 0.25 met3 0.1 met4 0.1 met5 0.1}
 set place_density 0.75
 # highest cell density in the pocket at the open west end of tier 3, in percent
 set pocket_density 65
+# highest cell density in the first rows along the south pins, in percent, and their height in um
+set south_rows_density 60
+set south_rows_height 100.0
 # routing demand over capacity that the placer aims at as it makes room in crowded places
 set routing_target 0.8
 
