@@ -95,10 +95,10 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 	$(LAYOUT) -log $(BUILD)/pdn.log flow/pdn.tcl > /dev/null || { tail -20 $(BUILD)/pdn.log; exit 1; }
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/pdn.odb
-	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/settings.tcl $(FUNC_SDC) $(PLATFORM)/setRC.tcl tools/tools.mk,$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/first_route.tcl flow/settings.tcl scripts/route_usage.py $(FUNC_SDC) $(PLATFORM)/setRC.tcl tools/tools.mk,$(LAYOUT_VERSION))
 
 $(BUILD)/placed.def: $(BUILD)/place.stamp
-	$(LAYOUT) -log $(BUILD)/place.log flow/place.tcl > /dev/null || { tail -20 $(BUILD)/place.log; exit 1; }
+	FIRST_ROUTER="$(LAYOUT)" $(LAYOUT) -log $(BUILD)/place.log flow/place.tcl > /dev/null || { tail -20 $(BUILD)/place.log; exit 1; }
 
 # global route of the placement, kept when it overflows so that its congestion map can be read
 $(BUILD)/groute.stamp: FORCE $(BUILD)/placed.def
@@ -168,10 +168,16 @@ picture: $(BUILD)/placed.png $(BUILD)/layout.png
 early: $(BUILD)/placed.def
 	$(SIGNOFF) run signoff/srch.toml --early $(BUILD)/placed.def
 
-floorplan-check: $(BUILD)/placed.def
-	PLACED_DEF=$(BUILD)/placed.def $(OPENROAD) -log $(BUILD)/floorplan_check.log scripts/check_floorplan.tcl > /dev/null || \
-	{ grep -E '^(PASS|FAIL|floorplan:)' $(BUILD)/floorplan_check.log; exit 1; }
-	@grep -E '^(PASS|FAIL|floorplan:|starting|scan chains)' $(BUILD)/floorplan_check.log
+# usage of each gcell on met1 to met3 in the routing stage's global route
+$(BUILD)/route_usage.txt: $(BUILD)/route.odb scripts/route_usage.py flow/settings.tcl
+	python3 scripts/route_usage.py --def $(BUILD)/placed.def --tech-lef $(TECH_LEF) \
+	$(foreach lef,$(VIEW_LEFS),--macro-lef $(lef)) --segments $(BUILD)/route_segments.txt --settings flow/settings.tcl \
+	--report $(BUILD)/route_congestion.rpt --output $@
+
+floorplan-check: $(BUILD)/placed.def $(BUILD)/route_usage.txt
+	PLACED_DEF=$(BUILD)/placed.def ROUTE_USAGE=$(BUILD)/route_usage.txt $(OPENROAD) -log $(BUILD)/floorplan_check.log scripts/check_floorplan.tcl > /dev/null || \
+	{ grep -E '^(PASS|FAIL|floorplan:|spare groups)' $(BUILD)/floorplan_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL|floorplan:|starting|scan chains|spare groups)' $(BUILD)/floorplan_check.log
 
 # routed design: router DRC, wiring, unrouted nets, antennas, and slack that signoff/pending does not list
 route-check: $(BUILD)/final.def

@@ -176,8 +176,513 @@ foreach inst [$block getInsts] {
     }
 }
 
+# spare groups
+# Each group is fixed before the timed placement, so that the placer spreads the logic around it. Groups go first on
+# a grid over every area that holds core_clk registers, then wherever a register is still out of reach, then to each
+# unit in proportion to its registers. A group moves from its point to the place nearby with the fewest pins of the
+# first placement, out of the gcells that the first placement's global route fills.
+set spare_masters {}
+foreach row $spare_rows {
+    foreach {name master} $row {
+        dict set spare_masters $name [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+    }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_box [$block getCoreArea]
+set core_clock_net ""
+set net [[$block findBTerm core_clk] getNet]
+foreach iterm [$net getITerms] {
+    if {[string match *mux2* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
+        set core_clock_net [[[$iterm getInst] findITerm X] getNet]
+    }
+}
+if {$core_clock_net eq ""} {
+    error "place: no clock mux on the core_clk port"
+}
+
+# rows
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+
+# whether a point of the first placement, which is not legalized, lies on a row
+proc on_row {x y} {
+    set row_y [expr {[$::core_box yMin] + ($y - [$::core_box yMin]) / $::row_height * $::row_height}]
+    if {![dict exists $::rows $row_y]} {
+        return 0
+    }
+    foreach segment [dict get $::rows $row_y] {
+        if {$x >= [lindex $segment 0] && $x < [lindex $segment 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# core_clk registers by unit
+# The first placement is not legalized, and a register that it leaves over a macro counts at the nearest point of a
+# row, where legalization will take it.
+proc nearest_on_row {x y} {
+    set nearest ""
+    dict for {row_y segments} $::rows {
+        if {$nearest ne "" && abs($row_y - $y) >= [lindex $nearest 0]} {
+            continue
+        }
+        foreach segment $segments {
+            lassign $segment s0 s1
+            set row_x [expr {min(max($x, $s0), $s1 - 1)}]
+            set distance [expr {hypot($row_x - $x, $row_y - $y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $row_x $row_y]
+            }
+        }
+    }
+    lrange $nearest 1 2
+}
+
+proc core_registers {{units ""}} {
+    set registers {}
+    foreach inst [$::block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock getNet] eq "NULL" ||
+            [string match spare_* [$inst getName]] || [root_of [$clock getNet]] ne "core_clk"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {![on_row $x $y]} {
+            lassign [nearest_on_row $x $y] x y
+        }
+        lappend registers [list $x $y]
+        if {$units ne ""} {
+            set name [string map {\\ {}} [$inst getName]]
+            set unit [expr {[string first . $name] > 0 ? [regsub {\[.*} [lindex [split $name .] 0] {}] : "top level"}]
+            dict lappend ::$units $unit [list $x $y]
+        }
+    }
+    return $registers
+}
+set unit_registers {}
+set registers [core_registers unit_registers]
+
+# what is fixed in the rows or blocked over them
+set occupied {}
+set blocked {}
+proc occupy {x0 y0 x1 y1 {map occupied}} {
+    foreach y [dict keys $::rows] {
+        if {$y < $y1 && $y + $::row_height > $y0} {
+            dict lappend ::$map $y [list $x0 $x1]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        set box [$blockage getBBox]
+        occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax] blocked
+    }
+}
+
+# usage of the first placement's global route, by gcell on met1 to met3
+# A group keeps out of the gcells that this route already fills, since the routing stage's global route has its
+# crowded places in the same rows and channel mouths. The route runs in a session of its own, since with global
+# routes in memory the timed placement and its repair read other parasitics and added 2,800 buffers.
+write_db $build_dir/first_placement.odb
+exec {*}$::env(FIRST_ROUTER) -log $build_dir/first_route.log flow/first_route.tcl >& /dev/null
+exec python3 scripts/route_usage.py --def $build_dir/first_placement.def --tech-lef $tech_lef \
+    {*}[concat {*}[lmap lef $macro_lefs {list --macro-lef $lef}]] --segments $build_dir/first_segments.txt \
+    --settings flow/settings.tcl --report $build_dir/first_congestion.rpt --output $build_dir/first_usage.txt
+set handle [open $build_dir/first_usage.txt]
+if {![regexp {^gcell ([0-9.]+) } [gets $handle] -> gcell]} {
+    error "place: no gcell grid in $build_dir/first_usage.txt"
+}
+set gcell [expr {round($gcell * $dbu)}]
+set first_usage {}
+while {[gets $handle line] >= 0} {
+    lassign $line i j ratio
+    dict set first_usage $i,$j $ratio
+}
+close $handle
+
+proc crowded {x0 y0 x1 y1} {
+    for {set i [expr {$x0 / $::gcell - 1}]} {$i <= $x1 / $::gcell + 1} {incr i} {
+        for {set j [expr {$y0 / $::gcell - 1}]} {$j <= $y1 / $::gcell + 1} {incr j} {
+            if {[dict exists $::first_usage $i,$j] && [dict get $::first_usage $i,$j] > $::spare_usage_first} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# pins of the first placement in bins
+set bin [expr {round(10.0 * $dbu)}]
+set pins {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lassign [$inst getLocation] x y
+        dict incr pins [expr {$x / $bin}],[expr {$y / $bin}] [llength [$inst getITerms]]
+    }
+}
+proc pins_near {x0 y0 x1 y1} {
+    set count 0
+    for {set i [expr {$x0 / $::bin - 1}]} {$i <= $x1 / $::bin + 1} {incr i} {
+        for {set j [expr {$y0 / $::bin - 1}]} {$j <= $y1 / $::bin + 1} {incr j} {
+            if {[dict exists $::pins $i,$j]} {
+                incr count [dict get $::pins $i,$j]
+            }
+        }
+    }
+    return $count
+}
+
+# first free x from x on, in the row at y, for a cell of the width
+# The channels that soft blockages keep free take a group only where a register has no other group in reach.
+set spare_in_channels 0
+proc free_x {y x width} {
+    set x [expr {int(ceil(double($x) / $::site_width)) * $::site_width}]
+    set blocked {}
+    if {[dict exists $::occupied $y]} {
+        set blocked [dict get $::occupied $y]
+    }
+    if {!$::spare_in_channels && [dict exists $::blocked $y]} {
+        lappend blocked {*}[dict get $::blocked $y]
+    }
+    for {set tries 0} {$tries < 100} {incr tries} {
+        set moved 0
+        foreach interval $blocked {
+            lassign $interval b0 b1
+            if {$x < $b1 && $x + $width > $b0} {
+                set x [expr {int(ceil(double($b1) / $::site_width)) * $::site_width}]
+                set moved 1
+            }
+        }
+        if {$moved} {
+            continue
+        }
+        set next ""
+        foreach segment [dict get $::rows $y] {
+            lassign $segment s0 s1
+            if {$x >= $s0 && $x + $width <= $s1} {
+                return $x
+            }
+            if {$s0 > $x && ($next eq "" || $s0 < $next)} {
+                set next $s0
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+        set x [expr {int(ceil(double($next) / $::site_width)) * $::site_width}]
+    }
+    return ""
+}
+
+# places of a group's cells with its lower row at y, from x on, or empty where it does not fit in a compact form
+proc group_layout {x y {rows spare_rows}} {
+    set places {}
+    set row_y $y
+    foreach row [set ::$rows] {
+        if {![dict exists $::rows $row_y]} {
+            return ""
+        }
+        set start $x
+        set first ""
+        foreach {name master} $row {
+            set width [[dict get $::spare_masters $name] getWidth]
+            set pad [expr {$master eq "conb_1" ? $::site_width : 0}]
+            set cell_x [free_x $row_y $start [expr {$width + 2 * $pad}]]
+            if {$cell_x eq ""} {
+                return ""
+            }
+            if {$first eq ""} {
+                set first $cell_x
+            }
+            if {$cell_x + $width - $first > 40 * $::dbu || $first - $x > 40 * $::dbu} {
+                return ""
+            }
+            lappend places $name [expr {$cell_x + $pad}] $row_y
+            set start [expr {$cell_x + $width + 2 * $pad}]
+        }
+        incr row_y $::row_height
+    }
+    return $places
+}
+
+proc group_box {places} {
+    set xs {}
+    set ys {}
+    foreach {name x y} $places {
+        lappend xs $x [expr {$x + [[dict get $::spare_masters $name] getWidth]}]
+        lappend ys $y [expr {$y + $::row_height}]
+    }
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+# the least crowded place for a group within the search distance of x y, away from the other groups
+set spare_points {}
+proc spare_place {x y search} {
+    set step [expr {round($::spare_search * $::dbu / 2)}]
+    set reach [expr {int(round($search / ($::spare_search / 2)))}]
+    set best ""
+    set lowest [expr {[$::core_box yMin] + round($::spare_edge * $::dbu)}]
+    set row_ys [lsort -integer [dict keys $::rows]]
+    for {set dx -$reach} {$dx <= $reach} {incr dx} {
+        for {set dy -$reach} {$dy <= $reach} {incr dy} {
+            set cx [expr {$x + $dx * $step}]
+            set cy [expr {$y + $dy * $step}]
+            set row_y ""
+            foreach candidate $row_ys {
+                if {$candidate >= $lowest && ($row_y eq "" || abs($candidate - $cy) < abs($row_y - $cy))} {
+                    set row_y $candidate
+                }
+            }
+            set places [group_layout [expr {$cx - 14 * $::dbu}] $row_y]
+            if {$places eq "" && $::spare_in_channels} {
+                set places [group_layout [expr {$cx - 7 * $::dbu}] $row_y spare_rows_narrow]
+            }
+            if {$places eq ""} {
+                continue
+            }
+            lassign [group_box $places] x0 y0 x1 y1
+            if {[crowded $x0 $y0 $x1 $y1]} {
+                continue
+            }
+            set center_x [expr {($x0 + $x1) / 2}]
+            set center_y [expr {($y0 + $y1) / 2}]
+            set near 0
+            foreach point $::spare_points {
+                if {hypot([lindex $point 0] - $center_x, [lindex $point 1] - $center_y) < $::spare_spacing * $::dbu} {
+                    set near 1
+                }
+            }
+            if {$near} {
+                continue
+            }
+            set score [expr {[pins_near $x0 $y0 $x1 $y1] + 5 * hypot($dx, $dy)}]
+            if {$best eq "" || $score < [lindex $best 0]} {
+                set best [list $score $places $center_x $center_y]
+            }
+        }
+    }
+    return $best
+}
+
+# a group near x y, or none where no room lies within reach, unless it may go far
+proc spare_group {x y {far 0}} {
+    set search $::spare_search
+    set best ""
+    set steps [list 0 $search 0 [expr {2 * $search}] 1 $search 1 [expr {2 * $search}] 0 [expr {4 * $search}] \
+        1 [expr {4 * $search}]]
+    if {$far} {
+        lappend steps 0 [expr {8 * $search}] 0 [expr {16 * $search}]
+    }
+    foreach {channels search} $steps {
+        set ::spare_in_channels $channels
+        set best [spare_place $x $y $search]
+        if {$best ne ""} {
+            break
+        }
+    }
+    set ::spare_in_channels 0
+    if {$best ne "" && ($channels || $search > 4 * $::spare_search)} {
+        puts "place: spare group [llength $::spare_points] [expr {$channels ? "in a channel" : "up to $search um"}] from\
+            [expr {$x / $::dbu}] [expr {$y / $::dbu}] um"
+    }
+    if {$best eq "" && $far} {
+        error "place: no room for a spare group near [expr {$x / $::dbu}] [expr {$y / $::dbu}] um"
+    }
+    if {$best eq ""} {
+        puts "place: no room for a spare group within [expr {4 * $::spare_search}] um of [expr {$x / $::dbu}] [expr {$y / $::dbu}] um"
+        return {}
+    }
+    lassign $best - places center_x center_y
+    set group [format spare_g%02d [llength $::spare_points]]
+    lappend ::spare_points [list $center_x $center_y]
+
+    # the group's tie drives every input, low but for the flops' clear and preset
+    set tie [odb::dbInst_create $::block [dict get $::spare_masters tie] ${group}_tie]
+    set low [odb::dbNet_create $::block ${group}_low]
+    set high [odb::dbNet_create $::block ${group}_high]
+    [$tie findITerm LO] connect $low
+    [$tie findITerm HI] connect $high
+    foreach {name cell_x cell_y} $places {
+        if {$name eq "tie"} {
+            set inst $tie
+        } else {
+            set inst [odb::dbInst_create $::block [dict get $::spare_masters $name] ${group}_$name]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                switch [[$iterm getMTerm] getName] {
+                    CLK {$iterm connect $::core_clock_net}
+                    RESET_B -
+                    SET_B {$iterm connect $high}
+                    default {$iterm connect $low}
+                }
+            }
+        }
+        foreach segment [dict get $::rows $cell_y] {
+            lassign $segment s0 s1 orient
+            if {$cell_x >= $s0 && $cell_x < $s1} {
+                $inst setOrient $orient
+            }
+        }
+        $inst setLocation $cell_x $cell_y
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    list $center_x $center_y
+}
+
+
+# the register on a row nearest the centroid of the registers, since the centroid itself may lie on a macro
+proc centroid_of {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    set x [expr {$x / [llength $points]}]
+    set y [expr {$y / [llength $points]}]
+    set nearest ""
+    foreach point $points {
+        set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+        if {($nearest eq "" || $distance < [lindex $nearest 0]) && [on_row {*}$point]} {
+            set nearest [list $distance {*}$point]
+        }
+    }
+    lrange $nearest 1 2
+}
+
+proc out_of_reach {points reach} {
+    set far {}
+    foreach point $points {
+        lassign $point x y
+        set near 0
+        foreach group $::spare_points {
+            if {hypot([lindex $group 0] - $x, [lindex $group 1] - $y) <= $reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            lappend far $point
+        }
+    }
+    return $far
+}
+
+# first grid
+set pitch [expr {round($spare_grid * $dbu)}]
+set cells {}
+foreach point $registers {
+    lassign $point x y
+    dict lappend cells [expr {($x - [$core_box xMin]) / $pitch}],[expr {($y - [$core_box yMin]) / $pitch}] $point
+}
+foreach key [lsort -dictionary [dict keys $cells]] {
+    set point [centroid_of [dict get $cells $key]]
+    if {[llength $point]} {
+        spare_group {*}$point
+    }
+}
+set on_grid [llength $spare_points]
+
+# registers still out of reach, with margin for the timed placement to move them
+proc reach_pass {registers} {
+    set added 0
+    set reach [expr {0.9 * $::spare_reach * $::dbu}]
+    set off_rows {}
+    for {set far [out_of_reach $registers $reach]} {[llength $far]} {set far [out_of_reach $far $reach]} {
+        lassign [lindex $far 0] x y
+        set cluster {}
+        set others {}
+        foreach point $far {
+            if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach / 2} {
+                lappend cluster $point
+            } else {
+                lappend others $point
+            }
+        }
+        set point [centroid_of $cluster]
+        if {[llength $point]} {
+            set center [spare_group {*}$point]
+            if {[llength $center]} {
+                incr added
+                if {hypot([lindex $center 0] - $x, [lindex $center 1] - $y) <= $reach} {
+                    continue
+                }
+            }
+        }
+        lappend off_rows {*}$cluster
+        set far $others
+    }
+    if {[llength $off_rows]} {
+        puts "place: [llength $off_rows] core_clk registers left out of the reach of a group"
+    }
+    return $added
+}
+reach_pass $registers
+set for_reach [expr {[llength $spare_points] - $on_grid}]
+
+# the rest by each unit's registers, largest remainder first
+set rest [expr {$spare_groups - [llength $spare_points]}]
+set shares {}
+set given 0
+set remainders {}
+foreach unit [dict keys $unit_registers] {
+    set exact [expr {double($rest) * [llength [dict get $unit_registers $unit]] / [llength $registers]}]
+    dict set shares $unit [expr {int($exact)}]
+    incr given [expr {int($exact)}]
+    lappend remainders [list $unit [expr {$exact - int($exact)}]]
+}
+foreach item [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$rest - $given - 1}]] {
+    dict incr shares [lindex $item 0]
+}
+foreach unit [lsort [dict keys $shares]] {
+    set share [dict get $shares $unit]
+    if {$share < 1} {
+        continue
+    }
+    set members [lsort -integer -index 0 [dict get $unit_registers $unit]]
+    for {set part 0} {$part < $share} {incr part} {
+        set first [expr {$part * [llength $members] / $share}]
+        set last [expr {($part + 1) * [llength $members] / $share - 1}]
+        spare_group {*}[centroid_of [lrange $members $first $last]] 1
+    }
+    puts "place: $share spare groups for $unit, [llength $members] core_clk registers"
+}
+
+# the flops stay free for the tree builder
+set spare_logic {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] eq "NULL"} {
+        lappend spare_logic [$inst getName]
+    }
+}
+set_dont_touch [get_cells $spare_logic]
+set_dont_touch [get_nets spare_*]
+puts "place: [llength $spare_points] spare groups, $on_grid on the $spare_grid um grid, $for_reach for registers out\
+    of reach, [expr {[llength $spare_points] - $on_grid - $for_reach}] by unit"
+
 # timed placement with the chains
+# Registers that it carries out of the groups' reach get groups of their own, and it runs again with those fixed.
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $routing_target -density $place_density
+set late [reach_pass [core_registers]]
+if {$late} {
+    puts "place: $late spare groups for registers that the timed placement carried out of reach, placed again"
+    global_placement -timing_driven -routability_driven -routability_target_rc_metric $routing_target -density $place_density
+}
 
 # density limits go after global placement, since the legalizer would carry cells far out of them and
 # check_placement takes the taps under them for faults

@@ -37,7 +37,7 @@ puts "route: [dict size $sram_nets] nets into SRAM inputs kept to met1-met4"
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route {*}$route_options -guide_file $build_dir/route.guide -congestion_report_file $build_dir/congestion.rpt
+global_route {*}$route_options -guide_file $build_dir/route.guide -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 report_slack "global route"
 
@@ -59,6 +59,7 @@ set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+write_global_route_segments $build_dir/route_segments.txt
 estimate_parasitics -global_routing
 report_slack "global route repaired"
 

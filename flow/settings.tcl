@@ -106,6 +106,33 @@ set south_rows_height 100.0
 # routing demand over capacity that the placer aims at as it makes room in crowded places
 set routing_target 0.8
 
+# spare groups for metal-only changes
+# total count, pitch of the first grid and reach to every core_clk register, in um
+set spare_groups 70
+set spare_grid 240.0
+set spare_reach 200.0
+# highest global-route usage on met1 to met3 in or beside a group's gcells, in the routing stage's route and, with
+# margin, in the first placement's
+set spare_usage 0.9
+set spare_usage_first 0.8
+# least distance between groups, and how far a group may move from its point to a less crowded place, in um
+set spare_spacing 60.0
+set spare_search 40.0
+# no group in the first rows along the south pins, where the port buffers and reset synchronizers are fixed
+set spare_edge 25.0
+# cells of a group, each as name and master, in two rows
+set spare_rows {
+    {sdfrtp sdfrtp_2 sdfstp sdfstp_2 inv_0 inv_2 inv_1 inv_2}
+    {tie conb_1 nand2_0 nand2_2 nand2_1 nand2_2 nor2_0 nor2_2 nor2_1 nor2_2 a21oi a21oi_2 o21ai o21ai_2 mux2 mux2_2 xor2 xor2_2}
+}
+# the same in four rows of about 15 um, for the narrow channels
+set spare_rows_narrow {
+    {sdfstp sdfstp_2 inv_0 inv_2}
+    {sdfrtp sdfrtp_2 inv_1 inv_2}
+    {tie conb_1 nand2_0 nand2_2 nand2_1 nand2_2 nor2_0 nor2_2 nor2_1 nor2_2 a21oi a21oi_2}
+    {o21ai o21ai_2 mux2 mux2_2 xor2 xor2_2}
+}
+
 # extraction
 # Cut resistances in ohms, from the RESISTANCE of each cut layer in the kit's sky130_fd_sc_hd__nom.tlef
 # (libs.ref/sky130_fd_sc_hd/techlef). The platform's technology LEF gives the cuts none, and sign-off sets these

@@ -345,7 +345,7 @@ proc onward {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found [list flop $inst $inverted]
-            } elseif {[regexp {__(clk)?buf_[0-9]+$} $master]} {
+            } elseif {[regexp {__(clk|buf)?buf_[0-9]+$} $master]} {
                 lappend waiting [[$inst findITerm X] getNet] $inverted
             } elseif {[regexp {__(clk|buf)?inv_[0-9]+$} $master]} {
                 lappend waiting [[$inst findITerm Y] getNet] [expr {!$inverted}]
@@ -443,6 +443,175 @@ if {$chains != $expected_chains || $stitched != $expected_chains} {
     lappend problems "$stitched chains stitched of $chains, not $expected_chains"
 }
 verdict scan-chains $problems
+
+# spare groups
+# Each group holds these cells, its inputs on its own tie, its outputs unloaded, and the flops clocked from core_clk.
+set spare_contents {
+    sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__nand2_2 2 sky130_fd_sc_hd__nor2_2 2 sky130_fd_sc_hd__a21oi_2 1
+    sky130_fd_sc_hd__o21ai_2 1 sky130_fd_sc_hd__mux2_2 1 sky130_fd_sc_hd__xor2_2 1 sky130_fd_sc_hd__sdfrtp_2 1
+    sky130_fd_sc_hd__sdfstp_2 1 sky130_fd_sc_hd__conb_1 1
+}
+set problems {}
+set groups {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_(g[0-9]+)_} $name -> group]} {
+        dict lappend groups $group $inst
+    } elseif {[string match spare_* $name]} {
+        lappend problems "$name belongs to no group"
+    }
+}
+if {[dict size $groups] < $spare_groups || [dict size $groups] > 1.1 * $spare_groups} {
+    lappend problems "[dict size $groups] spare groups, not $spare_groups to [expr {int(1.1 * $spare_groups)}]"
+}
+
+proc pin_net {iterm} {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+}
+
+set group_boxes {}
+dict for {group members} $groups {
+    set counts {}
+    set tie ""
+    foreach inst $members {
+        dict incr counts [[$inst getMaster] getName]
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+            set tie $inst
+        }
+    }
+    foreach {master count} $spare_contents {
+        if {![dict exists $counts $master] || [dict get $counts $master] != $count} {
+            lappend problems "spare group $group holds [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}] $master, not $count"
+        }
+    }
+    if {[llength $members] != 13} {
+        lappend problems "spare group $group holds [llength $members] cells, not 13"
+    }
+    if {$tie eq ""} {
+        continue
+    }
+    set low [pin_net [$tie findITerm LO]]
+    set high [pin_net [$tie findITerm HI]]
+    foreach net [list $low $high] {
+        if {$net eq ""} {
+            lappend problems "the tie of spare group $group drives nothing"
+            continue
+        }
+        foreach iterm [[$block findNet $net] getITerms] {
+            if {![string match spare_${group}_* [[$iterm getInst] getName]]} {
+                lappend problems "$net of spare group $group reaches [[$iterm getInst] getName]"
+            }
+        }
+        if {[llength [[$block findNet $net] getBTerms]]} {
+            lappend problems "$net of spare group $group reaches a port"
+        }
+    }
+
+    set x0 ""
+    foreach inst $members {
+        lassign [box_of $inst] bx0 by0 bx1 by1
+        if {$x0 eq ""} {
+            lassign [list $bx0 $by0 $bx1 $by1] x0 y0 x1 y1
+        }
+        set x0 [expr {min($x0, $bx0)}]
+        set y0 [expr {min($y0, $by0)}]
+        set x1 [expr {max($x1, $bx1)}]
+        set y1 [expr {max($y1, $by1)}]
+        if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+            lappend problems "[$inst getName] is not fixed"
+        }
+        if {$inst eq $tie} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [pin_net $iterm]
+            if {[$iterm isOutputSignal]} {
+                if {$net ne "" && [llength [[$block findNet $net] getITerms]] + [llength [[$block findNet $net] getBTerms]] > 1} {
+                    lappend problems "[$inst getName]/$pin drives $net"
+                }
+            } elseif {[$iterm isInputSignal]} {
+                if {$pin eq "CLK"} {
+                    if {$net eq "" || [root_of [$iterm getNet]] ne "core_clk"} {
+                        lappend problems "[$inst getName]/CLK is not clocked from core_clk"
+                    }
+                } elseif {$net ne [expr {$pin in {RESET_B SET_B} ? $high : $low}]} {
+                    lappend problems "[$inst getName]/$pin is on [expr {$net eq "" ? "no net" : $net}], not its group's tie"
+                }
+            }
+        }
+    }
+    dict set group_boxes $group [list $x0 $y0 $x1 $y1]
+}
+
+# every core_clk register within reach of a group
+set far 0
+set registers 0
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock getNet] eq "NULL" ||
+        [string match spare_* [$inst getName]] || [root_of [$clock getNet]] ne "core_clk"} {
+        continue
+    }
+    incr registers
+    lassign [box_of $inst] rx0 ry0 rx1 ry1
+    set x [expr {($rx0 + $rx1) / 2}]
+    set y [expr {($ry0 + $ry1) / 2}]
+    set nearest ""
+    foreach box [dict values $group_boxes] {
+        lassign $box x0 y0 x1 y1
+        set distance [expr {hypot(($x0 + $x1) / 2 - $x, ($y0 + $y1) / 2 - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest eq "" || $nearest > $spare_reach} {
+        incr far
+        if {$far <= 5} {
+            lappend problems [format "%s is %s um from the nearest spare group" [$inst getName] \
+                [expr {$nearest eq "" ? "infinitely" : [format %.1f $nearest]}]]
+        }
+    }
+}
+if {$far > 5} {
+    lappend problems "[expr {$far - 5}] more core_clk registers out of reach"
+}
+puts "spare groups: [dict size $groups], $registers core_clk registers, $far farther than $spare_reach um from a group"
+
+# no group in or beside a crowded gcell of the routing stage's global route
+set handle [open $::env(ROUTE_USAGE)]
+set header [gets $handle]
+if {![regexp {^gcell ([0-9.]+) columns ([0-9]+) rows ([0-9]+)} $header -> gcell columns rows]} {
+    error "floorplan: no gcell grid in $::env(ROUTE_USAGE)"
+}
+set usage {}
+while {[gets $handle line] >= 0} {
+    if {![regexp {^([0-9]+) ([0-9]+) ([0-9.]+)$} $line -> i j ratio]} {
+        error "floorplan: unparsed line in $::env(ROUTE_USAGE): $line"
+    }
+    dict set usage $i,$j $ratio
+}
+close $handle
+set crowded 0
+dict for {group box} $group_boxes {
+    lassign $box x0 y0 x1 y1
+    set worst 0.0
+    for {set i [expr {int($x0 / $gcell) - 1}]} {$i <= int($x1 / $gcell) + 1} {incr i} {
+        for {set j [expr {int($y0 / $gcell) - 1}]} {$j <= int($y1 / $gcell) + 1} {incr j} {
+            if {[dict exists $usage $i,$j]} {
+                set worst [expr {max($worst, [dict get $usage $i,$j])}]
+            }
+        }
+    }
+    if {$worst > $spare_usage} {
+        incr crowded
+        lappend problems [format "spare group %s at %.1f %.1f um stands in or beside a gcell at %.0f%% on met1 to met3" \
+            $group $x0 $y0 [expr {100 * $worst}]]
+    }
+}
+puts "spare groups: $crowded in or beside a gcell over [expr {round(100 * $spare_usage)}]% of met1 to met3"
+verdict spares $problems
 
 puts "floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
