@@ -42,7 +42,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place groute xcheck equivalence revision-equivalence picture early floorplan-check ci ci-function ci-layout clean FORCE \
-	route-check scan-shift gray-report phy-view-check signoff views
+	route-check scan-shift gray-report phy-view-check signoff views base-identity
 
 all: place $(BUILD)/placed.png
 
@@ -200,6 +200,13 @@ gray-report: $(BUILD)/final.def
 		echo "gray-report: the spread is an open item of signoff/pending"; \
 	fi
 
+# hashes of the placement and of the GDS base layers; a later metal-only change starts only from a rebuild that matches
+# the released ones in signoff/base_identity.txt
+BASE_IDENTITY := signoff/base_identity.txt
+base-identity: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/base_identity.py --def $(BUILD)/final.def --gds $(BUILD)/final.gds --output $(BUILD)/base_identity.txt \
+	$(if $(wildcard $(BASE_IDENTITY)),--expect $(BASE_IDENTITY))
+
 # the link PHY's Liberty view against the lane budgets of the functional constraints
 phy-view-check:
 	sta -no_init -no_splash -exit scripts/check_phy_view.tcl
@@ -207,7 +214,7 @@ phy-view-check:
 # the whole sign-off, then the project's own checks and the hand-off views; every one runs, and any failure fails
 # the target
 OWN_CHECKS := revision-equivalence route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check \
-	handoff-timing
+	handoff-timing base-identity
 signoff: $(BUILD)/final.gds $(BUILD)/final.v
 	@status=0; \
 	$(SIGNOFF) run signoff/srch.toml --record || status=1; \
@@ -237,6 +244,7 @@ ci-layout:
 	$(MAKE) gray-report
 	$(MAKE) scan-shift
 	$(MAKE) phy-view-check
+	$(MAKE) base-identity
 
 clean:
 	rm -rf $(BUILD)

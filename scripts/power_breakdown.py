@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Sums the sign-off's per-instance power table by unit and by class.
 
-usage: power_breakdown.py INSTANCES.tsv [--sram-mw 4.0] [--registers UNIT] [--top N]
+usage: power_breakdown.py INSTANCES.tsv [--sram-mw 4.0] [--registers UNIT] [--top N] [--liberty LIB]
 """
 import argparse
 import csv
+import os
 import re
 import sys
 from collections import defaultdict
@@ -21,7 +22,8 @@ UNITS = [
     ("u_report_out.", "report output"),
     ("u_ahb_port.", "AHB port"),
 ]
-CLASSES = ["flip-flops", "clock gates", "clock tree", "combinational", "SRAM"]
+CLASSES = ["flip-flops", "clock gates", "clock tree", "combinational", "SRAM", "spare cells"]
+SPARE_PREFIX = "spare_"
 
 
 def unit_of(name):
@@ -33,17 +35,54 @@ def unit_of(name):
     return "flat names"
 
 
+def is_flip_flop(cell):
+    return re.search(r"__(s?e?df|dfr|dfs|dfx|dfb)", cell) is not None
+
+
 def class_of(name, cell):
+    if name.startswith(SPARE_PREFIX):
+        return "spare cells"
     if cell.startswith("sky130_sram_"):
         return "SRAM"
     if "dlclkp" in cell:
         return "clock gates"
-    if re.search(r"__(s?e?df|dfr|dfs|dfx|dfb)", cell):
+    if is_flip_flop(cell):
         return "flip-flops"
     # tree cells, root buffers and the balancing delays at SRAM clock pins and test-clock inputs
     if name.startswith("clkbuf_") or re.search(r"_(root_buffer|clock_delay|test_delay)$", name):
         return "clock tree"
     return "combinational"
+
+
+def clock_pin_capacitance(path, cells):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"power_breakdown: cannot read the Liberty file: {error}")
+    unit = re.search(r'capacitive_load_unit\s*\(\s*([0-9.eE+-]+)\s*,\s*"?(pf|ff)"?\s*\)', text, re.IGNORECASE)
+    if not unit:
+        sys.exit(f"power_breakdown: {path} has no capacitive_load_unit")
+    scale = float(unit[1]) * (1.0 if unit[2].lower() == "pf" else 1e-3)
+    starts = [(match.start(), match[1]) for match in re.finditer(r'\bcell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{', text)]
+    bounds = {name: (start, end) for (start, name), (end, _) in zip(starts, starts[1:] + [(len(text), None)])}
+    picofarads = {}
+    for cell in cells:
+        if cell not in bounds:
+            sys.exit(f"power_breakdown: no cell {cell} in {path}")
+        body = text[bounds[cell][0]:bounds[cell][1]]
+        pin = re.search(r'\bpin\s*\(\s*"?CLK"?\s*\)\s*\{', body)
+        if not pin:
+            sys.exit(f"power_breakdown: no CLK pin of {cell} in {path}")
+        depth = 0
+        for end in range(pin.end() - 1, len(body)):
+            depth += {"{": 1, "}": -1}.get(body[end], 0)
+            if depth == 0:
+                break
+        value = re.search(r"(?<![A-Za-z_])capacitance\s*:\s*([0-9.eE+-]+)\s*;", body[pin.end():end])
+        if not value:
+            sys.exit(f"power_breakdown: no capacitance on the CLK pin of {cell} in {path}")
+        picofarads[cell] = float(value[1]) * scale
+    return picofarads
 
 
 def register_group(name):
@@ -58,6 +97,10 @@ parser.add_argument("table")
 parser.add_argument("--sram-mw", type=float, default=4.0)
 parser.add_argument("--registers", metavar="UNIT")
 parser.add_argument("--top", type=int, default=25)
+parser.add_argument("--liberty", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                    "sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"))
+parser.add_argument("--volts", type=float, default=1.8)
+parser.add_argument("--clock-mhz", type=float, default=107.52)
 args = parser.parse_args()
 
 power = defaultdict(float)
@@ -66,6 +109,7 @@ groups = defaultdict(float)
 group_count = defaultdict(int)
 srams = 0
 rows = 0
+spare_flops = defaultdict(int)
 with open(args.table) as table:
     reader = csv.DictReader(table, delimiter="\t")
     if reader.fieldnames is None or not {"instance", "cell", "total_w"} <= set(reader.fieldnames):
@@ -85,6 +129,10 @@ with open(args.table) as table:
             unit = "SRAMs"
         elif kind == "clock tree":
             unit = "clock trees"
+        elif kind == "spare cells":
+            unit = "spare cells"
+            if is_flip_flop(cell):
+                spare_flops[cell] += 1
         power[unit, kind] += watts * 1e3
         count[unit, kind] += 1
         if args.registers and unit == args.registers and kind in ("flip-flops", "clock gates"):
@@ -107,7 +155,24 @@ flops = sum(count[unit, "flip-flops"] for unit in units)
 print(f"{'total':<{width}}" + "".join(f"{value:15.2f}" for value in totals)
       + f"{sum(totals) + allowance:12.2f}{flops:8d}")
 gates = sum(count[unit, "clock gates"] for unit in units)
-print(f"\n{srams} SRAMs at {args.sram_mw} mW each, {gates} clock gates, {flops} flip-flops, {rows} instances")
+spares = sum(count[unit, "spare cells"] for unit in units)
+print(f"\n{srams} SRAMs at {args.sram_mw} mW each, {gates} clock gates, {flops} flip-flops, {rows} instances, "
+      f"{spares} spare cells with {sum(spare_flops.values())} flip-flops")
+
+spare_power = totals[CLASSES.index("spare cells")]
+total = sum(totals) + allowance
+print(f"total {total:.2f} mW with the spare cells, {total - spare_power:.2f} mW without their own {spare_power:.3f} mW")
+
+# the clock pins of the spare flip-flops load the core tree, whose buffers carry that switching power in their rows
+if spare_flops:
+    picofarads = clock_pin_capacitance(args.liberty, sorted(spare_flops))
+    load = sum(picofarads[cell] * number for cell, number in spare_flops.items())
+    clock_mw = load * 1e-12 * args.volts ** 2 * args.clock_mhz * 1e6 * 1e3
+    print(f"estimate: the clock pins of the {sum(spare_flops.values())} spare flip-flops, {load * 1e3:.1f} fF in all, "
+          f"add about {clock_mw:.3f} mW of switching power at {args.volts} V and {args.clock_mhz} MHz to the clock "
+          f"tree's rows, the leaf wires and the buffers' internal power not counted")
+else:
+    print("estimate: no spare flip-flops, so no clock pin load on the tree")
 
 if args.registers:
     print(f"\nregister groups of {args.registers}, mW and flops")
