@@ -122,6 +122,25 @@ dict for {port mux} $roots {
     puts [format "cts: root of %s at %.2f %.2f" $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# a buffer or inverter taken out, its loads moved to the net that drives it
+proc remove_buffer {buffer} {
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 # test clock distribution
 # The test clock's port buffer drives the core clock mux's test input and one branch for the muxes on each side of it,
 # with a repeater every test_clock_step um. Repair had strung the net as three inverters in series, which took the
@@ -148,16 +167,7 @@ while {[llength $pending]} {
         if {$inst in [dict values $roots]} {
             lappend test_pins $iterm
         } elseif {[regexp {__(buf|inv|clkbuf|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
-            $iterm disconnect
-            foreach load [$output getITerms] {
-                if {[$load getInst] ne $inst} {
-                    $load disconnect
-                    $load connect $net
-                }
-            }
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
+            remove_buffer $inst
             lappend pending $net
             break
         } else {
@@ -300,20 +310,7 @@ proc insert_delay {pin cell name} {
 }
 
 proc remove_delay {buffer} {
-    set input [input_net $buffer]
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set output [$iterm getNet]
-        }
-    }
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $buffer} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+    remove_buffer $buffer
     estimate_parasitics -placement
 }
 
