@@ -45,6 +45,46 @@ def drop_outputs(source, target, top, names):
     target.write_text(text)
 
 
+def output_pins(libraries, cells):
+    outputs = {}
+    for library in libraries:
+        text = library.read_text()
+        for match in re.finditer(r'\bcell\s*\(\s*"?([^")\s]+)"?\s*\)', text):
+            if match.group(1) not in cells:
+                continue
+            end = text.find("\n    cell", match.end())
+            body = text[match.end():end if end > 0 else len(text)]
+            outputs[match.group(1)] = set(re.findall(
+                r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{[^{}]*?\bdirection\s*:\s*"?output', body))
+    missing = sorted(set(cells) - set(outputs))
+    if missing:
+        fail(f"no Liberty cell {', '.join(missing)}")
+    return outputs
+
+
+# spare cells, which the synthesized netlist lacks, are left out of the copy, once it is clear that what they drive
+# reaches no other cell and no port
+def drop_spares(path, libraries):
+    text = path.read_text()
+    statement = re.compile(r"^\s*(\S+)\s+(\\?spare_\S+)\s*\((.*?)\);\s*$\n?", re.M | re.S)
+    spares = list(statement.finditer(text))
+    if not spares:
+        return 0
+    outputs = output_pins(libraries, {match.group(1) for match in spares})
+    driven = set()
+    for match in spares:
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)):
+            if pin in outputs[match.group(1)]:
+                driven.add(net.strip())
+    kept = statement.sub("", text)
+    for net in driven:
+        kept = re.sub(rf"^\s*wire\s+{re.escape(net)}\s*;\s*$\n?", "", kept, flags=re.M)
+        if re.search(rf"(?<![\w\\]){re.escape(net)}(?![\w\[])", kept):
+            fail(f"the spare net {net} reaches a cell or port that is no spare")
+    path.write_text(kept)
+    return len(spares)
+
+
 def check(name, golden, fields):
     job = string.Template((tools / f"eqcheck_{name}.yaml").read_text()).substitute(fields)
     (work / f"{name}.yaml").write_text(job)
@@ -100,6 +140,8 @@ if run(reference, work / "ref.log") != 0:
 # netlist copies without the removed outputs
 drop_outputs(synthesized, work / "synth.v", top, removed)
 drop_outputs(layout, work / "layout.v", top, removed)
+spares = drop_spares(work / "layout.v", libraries)
+print(f"eqcheck: {spares} spare cells, unloaded, left out of the routed netlist's copy")
 
 fields = {
     "top": top,
