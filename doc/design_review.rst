@@ -324,3 +324,104 @@ release 1.0 before the RTL changed.
        ``hclk`` stay ungated.
      - Sign-off ``power_mw`` goal, and the power breakdown by unit
        (``scripts/power_breakdown.py``)
+
+Review of revision 1.2
+======================
+
+Revision 1.2 adds spare cells for metal-only changes, makes the hand-off
+timing agree with sign-off endpoint by endpoint, and works on the global-route
+overflow, with the RTL unchanged. The revision was read against the
+requirements and the plan for faults in the spare cells, the hand-off
+agreement and the routability rule, and in a later metal-only ECO that must
+use the spares. The channel-A figures were recomputed from the macro sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - Agreement judged on the worst slack alone passes a flow fix that moves
+       the accumulator path from +0.03 to +0.50 ns while the next path, at
+       +0.06 ns, stays within 50 ps of sign-off's worst. Port paths, which
+       chip integration times from this set, are never compared.
+     - serious
+     - ``make handoff-timing`` times each mode and corner in fresh sessions
+       on the routed netlist and the written SDC, once with the hand-off SPEF
+       and once with the sign-off's SPEF, and compares every port endpoint
+       and every endpoint within 0.5 ns of the worst, setup at ss and tt and
+       hold at every corner, against a 50 ps limit. It names the accumulator
+       path of correlator 9 in cluster 0.
+     - ``make handoff-timing`` in the release run, and its failure with the
+       ff SPEF in the ss sessions (run 2026-12-25-handoff-timing)
+   * - Q2
+     - Shared by register count, channel A (about 680 of 20,700 ``core_clk``
+       registers) gets about 2 of 70 groups, but it runs about 2,730 um
+       between macro rows about 417 um tall, so a port register of C1 or C2
+       is over 200 um from any group.
+     - serious
+     - Groups go first on a 240 um grid over every area that holds
+       ``core_clk`` registers, channel A and the channels between macros
+       included, then wherever a register is still out of reach, and only
+       then by register count. The floorplan check holds every ``core_clk``
+       register within 200 um of a group.
+     - Floorplan check's spare rule in the release run, and its failure on
+       a layout with a group removed (run 2026-12-25-spare-cells)
+   * - Q3
+     - No database or GDS is committed, so a metal-only ECO runs on a rebuild.
+       A thread-count or tool change that moves one cell by one site still
+       passes the ECO's sign-off, while its metal no longer fits the
+       fabricated base layers.
+     - serious
+     - The release records a hash of the placement (name, master, location
+       and orientation of every instance) and one of the GDS base layers
+       (``make base-identity``), committed in ``signoff/base_identity.txt``,
+       and the target fails on a rebuild that differs. The ECO flow of a
+       later revision starts only from a rebuild that matches.
+     - Release 1.2 record, and the script's failure on a layout with one cell
+       moved by one site (run 2026-12-25-spare-cells); the ECO flow of
+       revision 1.3 is not written yet
+   * - Q4
+     - Most groups by register count fall in the correlator array, about a
+       third under the western clusters, a named hot spot. 0 overflow still
+       allows 100% usage there, or can be reached by raising assumed
+       capacity, so a later three-net fix finds no tracks.
+     - serious
+     - A group moves away from gcells that the first placement's global
+       route fills over 80%, and the floorplan check fails on any group in or
+       beside a gcell over 90% on met1 to met3 in the routing stage's global
+       route. Overflow was worked on by lowering demand only, with the layer
+       adjustments of release 1.1 kept.
+     - Floorplan check's spare rule on the routing stage's usage map, and
+       ``make groute``, in the release run
+   * - Q5
+     - With ``dfrtp_2`` alone, spare flops have no scan input and reset only
+       to 0, so a fix to a clock-gate enable register (which resets to 1)
+       spends both inverters.
+     - minor
+     - Each group has one ``sdfrtp_2`` and one ``sdfstp_2`` with ``SCE`` and
+       ``SCD`` tied low, and the chain checks leave ``spare_*`` out until an
+       ECO uses one.
+     - Floorplan check (contents, ties, chains) and ``make scan-shift`` in
+       the release run
+   * - Q6
+     - About 140 always-clocked spare flops at about 5.5 uW each, plus new
+       clock branches into gated areas, cost about 1 mW, not under 0.5 mW.
+     - minor
+     - The plan states about 1 mW, and the workload's power is reported with
+       and without the spares.
+     - Power breakdown of the release run (``scripts/power_breakdown.py``,
+       spare row)
+   * - Q7
+     - Spares inserted after global placement are not seen by the placer, so
+       legalization pushes about 11,000 um2 into rows at target density, hot
+       spots and channel A included.
+     - minor
+     - Groups are fixed before the timed global placement. Where that
+       placement carries registers out of reach, the added groups are fixed
+       and the timed placement runs again.
+     - Placement density and ``make groute`` of the release run

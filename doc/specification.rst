@@ -1211,6 +1211,71 @@ groups, each on the nearest met2 track, 0.28 um wide and 2.0 um deep. In run
 2026-12-24-floorplan-script, on a working tree of commit a707e04, the floorplan script placed
 exactly these sizes, the floorplan on which the signed-off layout was built.
 
+Spare cells
+-----------
+
+Revision 1.2 adds spare cells, so that a functional fix after tape-out can be
+made in metal alone.
+
+A group holds 12 spare cells of sky130_fd_sc_hd: two ``inv_2``, two
+``nand2_2``, two ``nor2_2``, one each of ``a21oi_2``, ``o21ai_2``,
+``mux2_2`` and ``xor2_2``, and one each of the scan flip-flops ``sdfrtp_2``
+(reset to 0) and ``sdfstp_2`` (set to 1). The group's own ``conb_1`` ties
+every input: data, selects, ``SCE`` and ``SCD`` low, ``RESET_B`` and
+``SET_B`` high. No output is connected. The cells stand in two rows, the
+flip-flops and inverters in one and the tie and the gates in the other, about
+30 um long.
+
+There are 70 groups, 910 cells or about 1% of the synthesized cells, and a
+few more where the timed placement carries registers out of reach (one on the
+release 1.2 layout). The placement script sets the 70 in three passes, by
+query on the first placement, which orders the scan chains:
+
+- one group in each square of a 240 um grid over the core that holds
+  ``core_clk`` registers, at the register nearest the square's centroid. This
+  covers the south band, the west end of tier 3, channel A and every channel
+  between macros that holds registers;
+- one more group wherever a ``core_clk`` register is still farther than
+  180 um from a group, 90% of the 200 um rule, since the timed placement still
+  moves the registers;
+- the rest in proportion to the ``core_clk`` registers of each unit, at the
+  centroids of equal slices of the unit's registers.
+
+Each group moves from its point to the place within 40 um, then 80 um, where
+the first placement has the fewest pins. It keeps out of every gcell, and its
+neighbours, that the first placement's global route fills over 80% on met1 to
+met3, keeps 60 um from every other group and 25 um from the south core edge,
+and stands in a channel that a soft blockage keeps free only when no other
+place lies within 80 um, in four rows of about 15 um where the channel is
+narrow. Then it may go up to 160 um away. A register
+that the first placement leaves over a macro counts at the nearest point of a
+row. The groups are fixed before the timed global placement, so that the
+placer spreads the logic around them. Where the timed placement leaves a
+register farther than 180 um from every group, a group is added near it and
+the timed placement runs again with it fixed.
+
+The floorplan check holds the groups to these rules: 70 to 77 groups of the
+cells above, every ``core_clk`` register within 200 um of the centre of a group,
+every spare input on its group's tie but the flip-flops' clocks, every spare
+output unloaded, every spare fixed, and no group in or beside a gcell whose
+usage on met1 to met3 in the routing stage's global route is over 90%. Usage
+counts the nets that cross each gcell edge in the router's segments against
+the edge's tracks less the layer adjustment, and an edge that the router
+reports over capacity counts as full.
+
+Spare flip-flops are leaves of the ``core_clk`` tree, clocked always, and
+join no scan chain. The scan flush and the chain checks leave ``spare_*``
+out. The combinational spares, the ties and the tie nets are kept from repair.
+Every name begins with ``spare_``, group by group as ``spare_gNN_CELL``, so
+that an ECO and the checks find them by query.
+
+A metal-only ECO that uses a spare disconnects the spare's inputs from the
+tie net and connects them to the nets of the fix, and connects its output to
+the loads, on met1 and above. A register built from a spare flip-flop keeps
+its ``core_clk`` leaf and joins no scan chain, and the ECO says so. The ECO
+starts only from a rebuild whose placement and base-layer hashes match those
+of the release (see the README).
+
 Power
 =====
 
