@@ -544,17 +544,20 @@ proc spare_group {x y {far 0}} {
     list $center_x $center_y
 }
 
-
-# the register on a row nearest the centroid of the registers, since the centroid itself may lie on a macro
-proc centroid_of {points} {
+# centroid of points, each {object x y}
+proc centroid {points} {
     set x 0.0
     set y 0.0
     foreach point $points {
-        set x [expr {$x + [lindex $point 0]}]
-        set y [expr {$y + [lindex $point 1]}]
+        set x [expr {$x + [lindex $point 1]}]
+        set y [expr {$y + [lindex $point 2]}]
     }
-    set x [expr {$x / [llength $points]}]
-    set y [expr {$y / [llength $points]}]
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# the register on a row nearest the centroid of the registers, since the centroid itself may lie on a macro
+proc centroid_of {points} {
+    lassign [centroid [lmap point $points {list {} {*}$point}]] x y
     set nearest ""
     foreach point $points {
         set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
@@ -858,16 +861,6 @@ set reset_leaf_span 250
 set reset_trunk_step 400
 set dbu [$block getDbUnitsPerMicron]
 set reset_least_sinks 16
-
-proc centroid {points} {
-    set x 0.0
-    set y 0.0
-    foreach point $points {
-        set x [expr {$x + [lindex $point 1]}]
-        set y [expr {$y + [lindex $point 2]}]
-    }
-    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-}
 
 proc halves {points axis} {
     set sorted [lsort -real -index $axis $points]
