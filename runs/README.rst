@@ -40,6 +40,8 @@ Run                            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ove
 2026-12-25-release-1.1         GDS            -0.266    -0.33     0.073      19        0    1,087,438
 2026-12-25-eco-trials          GDS            0.114     0.00      0.047      19        0    1,087,455
 2026-12-25-release-1.1b        GDS            0.105     0.00      0.037      22        0    1,078,403
+2026-12-25-spare-cells         GDS            -         -         -          9         0    -
+2026-12-25-release-1.2         GDS            0.165     0.00      0.016      9         0    1,102,103
 =============================  =============  ========  ========  =========  ========  ===  ==========
 
 The first four runs routed with the upper layers allowed off their tracks, which the router does when a placement
@@ -52,8 +54,17 @@ slack figures; the first stopped in the routing stage's global route.
 The row of 2026-12-25-eco-trials is its trial 4, ``make signoff`` on commit a5a440b, which carried the trees of
 commit 3827214 through the new ECO stage; its overflow is the routing stage's, unchanged from the first run.
 
+The row of 2026-12-25-spare-cells is its trial S3, the layout that the release run then built; its overflow is
+the routing stage's over the adjusted capacity, and the record's table gives the other trials'.
+
 Other records hold runs that decided something.
 
+- 2026-12-25-release-1.2, the release run of revision 1.2: ``SIGNOFF PASS`` with every check of the project's own,
+  the hand-off timing and the base identity, and the before-and-after table against release 1.1.
+- 2026-12-25-spare-cells, the spare groups, their rule and usage map, the base identity and the four attempts at
+  the global-route overflow.
+- 2026-12-25-handoff-timing, the trace of the hand-off SPEF against sign-off's, the extraction moved to OpenROAD and
+  ``make handoff-timing``.
 - 2026-12-25-release-1.1b, the release run of revision 1.1: ``SIGNOFF PASS`` with every check of the project's own,
   and the before-and-after table against release 1.0 and the first run of the revision.
 - 2026-12-25-eco-trials, the causes of the first run's misses, the ECO stage on the routed database and the test
