@@ -95,8 +95,8 @@ Hand-off views
 ``make views`` writes the hand-off views of the routed layout into
 ``build/srch/handoff``, and rebuilds each from the routed database when the
 layout or its inputs change. Every file below came from one run of
-``make views`` within ``make signoff`` at commit 23946dd, the layout of
-release 1.1 (run 2026-12-25-release-1.1b).
+``make views`` within ``make signoff`` at commit 9b73a88, the layout of
+release 1.2 (run 2026-12-25-release-1.2).
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -195,9 +195,35 @@ Parasitics
 
 Each corner is extracted from the routed layout with the kit's RC rules for
 sign-off, the maximum set for ss_100C_1v60, the nominal set for tt_025C_1v80
-and the minimum set for ff_n40C_1v95. The SPEF files also hold the antenna
-diodes, which the netlist leaves out, so a timer reports their nodes as not
-found and times those nets without the diodes' small load.
+and the minimum set for ff_n40C_1v95, by OpenROAD's extractor on the routed
+DEF with the kit's cut resistances, as the sign-off extracts it. On the layouts
+of releases 1.1 and 1.2 the files equal the sign-off's own to the byte, apart
+from the date line. The SPEF files also hold the antenna diodes, which the
+netlist leaves out, so a timer reports their nodes as not found and times those
+nets without the diodes' small load.
+
+``make handoff-timing`` reads the set as chip integration does, in a fresh
+timing session for each mode and corner: the routed netlist, the SPEF of one
+corner, the written SDC of one mode and the Liberty views. It compares every
+port endpoint and every endpoint within 0.5 ns of the worst with a session on
+the sign-off's SPEF of the same corner, and fails on a difference over 50 ps
+or on any negative slack of the hand-off set. On the release 1.2 layout every
+compared endpoint agreed to 0.1 ps (run 2026-12-25-release-1.2). Release 1.1's
+hand-off SPEF had come from the layout tool's own extraction, which read the
+accumulator path of correlator 9 in cluster 0 at -0.042 ns of setup, 0.48 ns
+worse than the sign-off (run 2026-12-25-handoff-timing).
+
+Spare cells
+-----------
+
+The netlist holds 923 spare cells in 71 groups, every instance named
+``spare_gNN_CELL``: inverters, NAND, NOR, AOI, OAI, mux and XOR gates and one
+``sdfrtp_2`` and one ``sdfstp_2`` flip-flop a group, each group tied by its own
+``conb_1``. Their inputs are tied, their outputs unloaded, and the spare
+flip-flops are clocked by ``core_clk`` and join no scan chain. A timer that
+reports unloaded outputs or pins without parasitics counts their 852 outputs
+among them. A metal-only ECO of the block uses them (see Spare cells in the
+specification).
 
 Constraints
 -----------
@@ -213,8 +239,8 @@ corner in one file, which a mean arrival written in as a number would not.
 Read them with the clocks propagated.
 
 The port budgets assume the mean clock arrivals at the registers below, in
-ns, from ``make views`` on the layout of release 1.1 (commit 23946dd, run
-2026-12-25-release-1.1b). ``scan_clk`` has the same tree in shift and
+ns, from ``make views`` on the layout of release 1.2 (commit 9b73a88, run
+2026-12-25-release-1.2). ``scan_clk`` has the same tree in shift and
 capture.
 
 .. list-table:: Mean clock arrival
@@ -226,38 +252,38 @@ capture.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 3.888
-     - 2.114
-     - 1.398
+     - 3.981
+     - 2.163
+     - 1.436
    * - ``lane0_clk``
-     - 2.061
-     - 1.156
-     - 0.784
+     - 2.435
+     - 1.375
+     - 0.927
    * - ``lane1_clk``
-     - 2.187
-     - 1.197
-     - 0.799
+     - 2.314
+     - 1.294
+     - 0.864
    * - ``lane2_clk``
-     - 2.093
-     - 1.153
-     - 0.773
+     - 2.205
+     - 1.257
+     - 0.846
    * - ``lane3_clk``
-     - 2.162
-     - 1.182
-     - 0.791
+     - 2.441
+     - 1.353
+     - 0.906
    * - ``hclk``
-     - 1.299
-     - 0.705
-     - 0.473
+     - 1.295
+     - 0.710
+     - 0.480
    * - ``scan_clk``
-     - 4.213
-     - 2.298
-     - 1.520
+     - 4.222
+     - 2.303
+     - 1.530
 
 ``make views`` reads each written file back in a fresh timing session beside
 the committed constraints of its mode, with the same three corners loaded.
 It fails unless the worst setup and hold slack agree at every corner and the
-written file reads without a warning. In run 2026-12-25-release-1.1b they
+written file reads without a warning. In run 2026-12-25-release-1.2 they
 agreed to the printed 0.1 ps in all three modes.
 
 .. list-table:: Worst slack of the written constraints, in ns
@@ -268,24 +294,14 @@ agreed to the printed 0.1 ps in all three modes.
      - setup at ss_100C_1v60
      - hold at ff_n40C_1v95
    * - func
-     - -0.0418
-     - 0.1035
+     - 0.1652
+     - 0.0159
    * - shift
-     - 15.2738
-     - 0.0613
+     - 14.7180
+     - 0.0159
    * - capture
-     - 15.2738
-     - 0.0613
-
-The setup figure of ``func`` is below zero on the hand-off SPEF: one
-accumulator path of correlator 9 in cluster 0 (to ``acc_q[15]``) reads
--0.042 ns there, where the sign-off's own extraction of the same layout reads
-it at +0.442 ns and the block's worst at +0.105 ns. The hand-off SPEF is
-extracted with the kit's RC rules of each corner and sets no cut resistance of
-its own; the sign-off sets cut resistances before it extracts.
-The difference was not traced further in revision 1.1. A chip-level timing
-run on the hand-off SPEF will show this path; the block's sign-off figures
-are those of the sign-off.
+     - 14.7180
+     - 0.0159
 
 Read one corner at a time, as the sign-off reads them, the committed
 constraints choose the register nearest the mean at that corner alone. Their
@@ -324,8 +340,8 @@ antenna figures, the well layers, whether another net's metal lies within the
 opened pitch around a pin, or the GDS. The abstract was not tried in a
 placement at the chip level.
 
-On the layout of commit 23946dd (run 2026-12-25-release-1.1b), as on that of
-release 1.0, ``make lef-check`` passes. It finds the 242
+On the layout of commit 9b73a88 (run 2026-12-25-release-1.2), as on those of
+releases 1.0 and 1.1, ``make lef-check`` passes. It finds the 242
 signal pins on the south edge in the order of the pin-order file, and 31 VPWR
 and 30 VGND straps, each from core edge to core edge with a join point at both
 ends. It was seen to fail on an abstract with two pins exchanged, and on the

@@ -1462,10 +1462,10 @@ Measured figures
 ================
 
 Every figure below names the run that produced it. Sign-off figures come from
-the release run 2026-12-25-release-1.1b on the routed layout of commit
-23946dd, the layout of release 1.1, and the project's own figures from its
-make targets in the same run. The figures of earlier layouts, release 1.0's
-among them, are kept in the run records.
+the release run 2026-12-25-release-1.2 on the routed layout of commit 9b73a88, the
+layout of release 1.2, and the project's own figures from its
+make targets in the same run. The figures of earlier layouts, those of releases
+1.0 and 1.1 among them, are kept in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -1482,11 +1482,11 @@ among them, are kept in the run records.
    * - cells after synthesis
      - about 82,000
      - 84,712 at ``NUM_CORR`` = 112 (sign-off's count)
-     - 2026-12-25-release-1.1b
+     - 2026-12-25-release-1.2
    * - search cycles of the workload
      - at most 494,592
      - 383,842 at ``NUM_CORR`` = 112, 22% to spare
-     - 2026-12-25-release-1.1b (workload run)
+     - 2026-12-25-release-1.2 (workload run)
    * - search cycles of the workload at ``NUM_CORR`` = 128
      - at most 494,592
      - 314,474
@@ -1506,58 +1506,70 @@ among them, are kept in the run records.
      - ``make floorplan-check`` at commit a80aee8
    * - worst setup slack
      - 0 or more, func, shift and capture, three corners
-     - +0.105 ns, on the core reset's crossing into hclk
-     - 2026-12-25-release-1.1b
+     - +0.165 ns (func, ss_100C_1v60)
+     - 2026-12-25-release-1.2
    * - worst hold slack
      - 0 or more
-     - +0.037 ns (shift and capture, ff_n40C_1v95)
-     - 2026-12-25-release-1.1b
+     - +0.016 ns (every mode, ff_n40C_1v95)
+     - 2026-12-25-release-1.2
    * - clock skew
      - at most 0.6 ns in any domain
-     - 0.352 ns (core_clk, ss_100C_1v60); lanes and hclk 0.061 ns or less
-     - ``make clock-report``, 2026-12-25-release-1.1b
+     - 0.286 ns (core_clk, ss_100C_1v60); lanes and hclk 0.071 ns or less
+     - ``make clock-report``, 2026-12-25-release-1.2
    * - clock insertion delay
      - 4.5 ns core_clk, 3.5 ns the others
-     - 3.909 ns core_clk, 2.126 ns lanes, 1.269 ns hclk (ss_100C_1v60); scan_clk 4.232 ns over all roots in shift and capture
-     - ``make clock-report``, 2026-12-25-release-1.1b
+     - 3.988 ns core_clk, 2.364 ns lanes, 1.248 ns hclk (ss_100C_1v60); scan_clk 4.238 ns over all roots in shift and capture
+     - ``make clock-report``, 2026-12-25-release-1.2
    * - Gray-coded crossings
      - 6.0 ns path, 1.0 ns arrival spread
-     - 1.711 ns worst path, 0.838 ns worst spread (lane 1 high-water pointer), the worst at any corner
-     - ``make gray-report``, 2026-12-25-release-1.1b
+     - 1.691 ns worst path, 0.634 ns worst spread (lane 1 high-water pointer), the worst at any corner
+     - ``make gray-report``, 2026-12-25-release-1.2
    * - static IR drop
      - 3% per rail
-     - 1.30% on the worst rail, fed at both ends of each met5 strap
-     - 2026-12-25-release-1.1b
+     - 1.36% on the worst rail, fed at both ends of each met5 strap
+     - 2026-12-25-release-1.2
    * - power of the workload
      - at most 185 mW (revision 1.1)
-     - 168.4 mW at tt_025C_1v80, 4 mW counted for each SRAM; 215.5 mW in
-       release 1.0
-     - 2026-12-25-release-1.1b, 2026-12-24-release-1.0
+     - 173.0 mW at tt_025C_1v80, 4 mW counted for each SRAM, 172.3 mW
+       without the spare cells' own power; 168.4 mW in release 1.1 and
+       215.5 mW in release 1.0
+     - 2026-12-25-release-1.2, 2026-12-25-release-1.1b, 2026-12-24-release-1.0
    * - router DRC markers, antenna faults
      - none
      - none; KLayout DRC and LVS clean
-     - 2026-12-25-release-1.1b
+     - 2026-12-25-release-1.2
    * - global-route overflow of the first placement, kept to the tracks
      - none
-     - 35 tracks
-     - ``make groute`` in the CI run of commit 23946dd
+     - 3 tracks
+     - ``make groute`` in the CI run of commit 08c752a, the same layout
    * - global-route overflow of the routing stage
      - none
-     - 22 tracks over the adjusted capacity on 22 gcell edges, with free
+     - 9 tracks over the adjusted capacity on 9 gcell edges, with free
        tracks; detailed routing then clean
-     - 2026-12-25-release-1.1b
+     - 2026-12-25-release-1.2
    * - mutants over all modules
      - 26 of 30 caught or proved
      - 30 of 30
-     - 2026-12-25-release-1.1b
+     - 2026-12-25-release-1.2
    * - mutants in control logic
      - 14 of 20 caught or proved
      - 20 of 20
-     - 2026-12-25-release-1.1b
+     - 2026-12-25-release-1.2
    * - line and branch coverage
      - 90%
      - 98.5% of lines, 96.1% of branches
-     - 2026-12-25-release-1.1b
+     - 2026-12-25-release-1.2
+   * - spare groups
+     - about 70, every ``core_clk`` register within 200 um, none by a gcell
+       over 90%
+     - 71 groups of 13 cells; all 19,758 registers within reach; none by a
+       crowded gcell
+     - ``make floorplan-check``, 2026-12-25-release-1.2
+   * - hand-off timing against sign-off
+     - no negative slack, 50 ps at ports and near the worst
+     - every compared endpoint within 0.1 ps, in all three modes and
+       corners
+     - ``make handoff-timing``, 2026-12-25-release-1.2
 
 ``NUM_CORR`` was set to 112 after the first synthesis. At 128 the block came
 out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
@@ -1565,7 +1577,7 @@ out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
 still leaves more than a fifth of its budget. The search cycles are counted
 at the report port from the GAP record to the DONE record.
 
-Every mutant of the draw of run 2026-12-25-release-1.1b is caught or proved
+Every mutant of the draw of run 2026-12-25-release-1.2 is caught or proved
 equal to the design; none of the replaced ones is a clock-gate enable. The order of the
 measurement unit's path-state writes (``write_index[0]``) is caught by the
 ``search_reads`` run, which reads the cell list and filtered RSCP while a

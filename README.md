@@ -10,40 +10,91 @@ integration.
 
 ![routed layout](doc/layout.png)
 
-Revision 1.1 is signed off at commit 23946dd: `make signoff` in a clean clone with an empty HOME ended in
-`SIGNOFF PASS` (29 checks in `func`, `shift` and `capture` at three corners) with the workload's power at 168.4 mW
-against the 185 mW goal, and every check of the project's own passed (run 2026-12-25-release-1.1b). One item stays
-open in `signoff/pending`, the global-route overflow before detailed routing, which leaves detailed routing clean.
-Release 1.0 (commit d9060d9) stays buildable (see Release 1.1 and Release 1.0).
+Revision 1.2 is signed off at commit 9b73a88: `make signoff` in a clean clone with an empty HOME ended in
+`SIGNOFF PASS` (29 checks in `func`, `shift` and `capture` at three corners) with the workload's power at 173.0 mW
+against the 185 mW goal, and every check of the project's own passed, the hand-off timing against sign-off and the
+spare-cell rule among them (run 2026-12-25-release-1.2). It adds 71 groups of spare cells for metal-only changes and
+extracts the hand-off parasitics as sign-off does. One item stays open in `signoff/pending`, the global-route
+overflow before detailed routing (3 and 9 tracks), which leaves detailed routing clean. Releases 1.1 (commit 23946dd)
+and 1.0 (commit d9060d9) stay buildable (see Release 1.2).
 
 ## Targets and measured figures
 
-Each figure names the run that made it. Sign-off figures come from run 2026-12-25-release-1.1b (`make signoff` in a
-clean clone of commit 23946dd, which runs `signoff run signoff/srch.toml --record`; final.def md5 42b7f8c2), whose
-record is `runs/signoff.csv`. The project's own figures come from its make targets in the same run, and the first
-placement's global route from `make groute` in the CI run of the same commit. `runs/README.rst` holds the table of
-layout runs.
+Each figure names the run that made it. Sign-off figures come from run 2026-12-25-release-1.2 (`make signoff` in a clean clone of
+commit 9b73a88, which runs `signoff run signoff/srch.toml --record`; final.def md5 1ee13e04), whose record is
+`runs/signoff.csv`. The project's own figures come from its make targets in the same run, and the first placement's
+global route from `make groute` in the CI run of the same layout (commit 08c752a, same final.def).
+`runs/README.rst` holds the table of layout runs.
 
 | target | measured | run |
 |---|---|---|
-| about 82,000 cells | 84,712 cells after synthesis at `NUM_CORR` = 112 | 2026-12-25-release-1.1b |
-| outline near 1.6:1 at 55% starting utilization, die at most 5,501,000 um2 | 2987.24 x 1841.44 um die (5,500,823 um2), 1.62:1, 55.0% starting utilization | `make floorplan-check`, 2026-12-25-release-1.1b (goal die_area_um2) |
-| workload power at most 185 mW (tt_025C_1v80, `func`, 4 mW for each SRAM), revision 1.1 | 168.4 mW, 176 clock gates; release 1.0 215.5 mW | 2026-12-25-release-1.1b (goal power_mw) |
-| setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, every mode | +0.105 ns worst setup slack (the core reset's crossing into hclk) | 2026-12-25-release-1.1b |
-| hold at ss and ff, 50 ps | +0.037 ns worst hold slack (`shift` and `capture`, ff_n40C_1v95) | 2026-12-25-release-1.1b |
-| scan_clk 40 ns, 1.2 ns setup and 0.05 ns hold uncertainty, in shift and capture | shift and capture pass at every corner | 2026-12-25-release-1.1b |
-| port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions, crossings and clocks pass | 2026-12-25-release-1.1b |
-| skew 0.6 ns in any domain | 0.352 ns (core_clk, ss_100C_1v60); lanes and hclk 0.061 ns or less | `make clock-report`, 2026-12-25-release-1.1b |
-| insertion 4.5 ns on core_clk, 3.5 ns on the others | 3.909 ns core_clk, 2.126 ns lanes, 1.269 ns hclk (ss_100C_1v60); scan_clk 4.232 ns over all roots in shift and capture | `make clock-report`, 2026-12-25-release-1.1b |
-| clock-tree slew within the constraints' 1.0 ns | 0.364 ns worst tree pin, clock gates included | `make clock-report`, 2026-12-25-release-1.1b |
-| Gray pointers: 6.0 ns data path, 1.0 ns arrival spread | 1.711 ns worst path, 0.838 ns worst spread (lane 1 high-water pointer), every corner passes | `make gray-report`, 2026-12-25-release-1.1b |
-| chip in the capture SRAM within 6 core cycles of the last elastic-buffer read | 3 core edges, held by assertions in the RTL that every testbench run checks | bench, 2026-12-25-release-1.1b |
-| static IR drop 3% per rail, 4 mW per SRAM | 1.30% on the worst rail, fed at both ends of each met5 strap | 2026-12-25-release-1.1b |
-| lane test: five 256-chip captures bit-exact, two entries of margin | pass | `lane` run, 2026-12-25-release-1.1b |
-| search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-25-release-1.1b |
-| routing on met1 to met5, no overflow before detailed routing | first placement's global route 35 tracks over, the routing stage's 22 on 22 gcell edges (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean | 2026-12-25-release-1.1b |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.5% of lines, 96.1% of branches; mutants 30 of 30 and 20 of 20 | 2026-12-25-release-1.1b |
-| scan: 21 chains, each in one domain | all 21 flushed in the routed netlist against their stitched lengths | `make scan-shift`, 2026-12-25-release-1.1b |
+| about 82,000 cells | 84,712 cells after synthesis at `NUM_CORR` = 112; 100,558 placed with taps, fill aside, 923 of them spare cells | 2026-12-25-release-1.2 |
+| outline near 1.6:1 at 55% starting utilization, die at most 5,501,000 um2 | 2987.24 x 1841.44 um die (5,500,823 um2), 1.62:1, 55.0% starting utilization | `make floorplan-check`, 2026-12-25-release-1.2 (goal die_area_um2) |
+| workload power at most 185 mW (tt_025C_1v80, `func`, 4 mW for each SRAM) | 173.0 mW with the spare cells, 172.3 mW without their own 0.68 mW; release 1.1 168.4 mW | 2026-12-25-release-1.2 (goal power_mw), power breakdown |
+| setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, every mode | +0.165 ns worst setup slack (`func`) | 2026-12-25-release-1.2 |
+| hold at ss and ff, 50 ps | +0.016 ns worst hold slack (every mode at ff_n40C_1v95) | 2026-12-25-release-1.2 |
+| scan_clk 40 ns, 1.2 ns setup and 0.05 ns hold uncertainty, in shift and capture | shift and capture pass at every corner | 2026-12-25-release-1.2 |
+| port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions, crossings and clocks pass | 2026-12-25-release-1.2 |
+| skew 0.6 ns in any domain | 0.286 ns (core_clk, ss_100C_1v60); lanes and hclk 0.071 ns or less | `make clock-report`, 2026-12-25-release-1.2 |
+| insertion 4.5 ns on core_clk, 3.5 ns on the others | 3.988 ns core_clk, 2.364 ns lanes, 1.248 ns hclk (ss_100C_1v60); scan_clk 4.238 ns over all roots in shift and capture | `make clock-report`, 2026-12-25-release-1.2 |
+| clock-tree slew within the constraints' 1.0 ns | 0.393 ns worst tree pin, clock gates included | `make clock-report`, 2026-12-25-release-1.2 |
+| Gray pointers: 6.0 ns data path, 1.0 ns arrival spread | 1.691 ns worst path, 0.634 ns worst spread (lane 1 high-water pointer), every corner passes | `make gray-report`, 2026-12-25-release-1.2 |
+| chip in the capture SRAM within 6 core cycles of the last elastic-buffer read | 3 core edges, held by assertions in the RTL that every testbench run checks | bench, 2026-12-25-release-1.2 |
+| static IR drop 3% per rail, 4 mW per SRAM | 1.36% on the worst rail, fed at both ends of each met5 strap | 2026-12-25-release-1.2 |
+| lane test: five 256-chip captures bit-exact, two entries of margin | pass | `lane` run, 2026-12-25-release-1.2 |
+| search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-25-release-1.2 |
+| routing on met1 to met5, no overflow before detailed routing | first placement's global route 3 tracks over, the routing stage's 9 on 9 gcell edges (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean | 2026-12-25-release-1.2, 2026-12-25-spare-cells |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.5% of lines, 96.1% of branches; mutants 30 of 30 and 20 of 20 | 2026-12-25-release-1.2 |
+| scan: 21 chains, each in one domain | all 21 flushed in the routed netlist against their stitched lengths, 142 spare flip-flops outside them | `make scan-shift`, 2026-12-25-release-1.2 |
+| spare groups within 200 um of every `core_clk` register, none by a gcell over 90% on met1 to met3 | 71 groups; 19,758 registers all within reach; no group in or beside a crowded gcell | `make floorplan-check`, 2026-12-25-release-1.2 |
+| hand-off set against sign-off: no negative slack, 50 ps at ports and near the worst | no negative slack; every compared endpoint within 0.1 ps of sign-off's SPEF in all 15 mode, corner and check pairs (worst +0.165 ns setup, +0.016 ns hold); the accumulator path of cluster 0 +1.425 ns on both | `make handoff-timing`, 2026-12-25-release-1.2 |
+
+## Release 1.2
+
+Release 1.2 is commit 9b73a88. `make signoff` in a clean clone of it, with an empty HOME, rebuilt the block from the
+RTL to the GDS, ran the sign-off in `func`, `shift` and `capture` at three corners and ended in `SIGNOFF PASS` (29
+checks) with the power goal met at 173.0 mW, passed every check of the project's own, wrote the hand-off views,
+passed the LEF check and `make handoff-timing`, and wrote the base identity, with exit 0 after 61 minutes
+(runs/2026-12-25-release-1.2.rst). The same layout had passed the same run on commit 08c752a. Later commits change
+documents and records, and take the spare groups' centroid from the reset trees' procedure; CI in a clean clone of
+commit ee4f07f passed in 22 minutes on the same final.def (md5 1ee13e04).
+
+Base identity of the release, from `make base-identity` (`scripts/base_identity.py`) in the release run, and in
+`signoff/base_identity.txt`, against which `make base-identity` checks every rebuild:
+
+    placement    257174adc6e01cd16a08642cca1916cd1c34ac9e506b9e4421d1c89635fa7ebb
+    base_layers  7ba6155de256480bbf40d22c5e3dd62de9f8de8675c586f8519d7809403e397c
+
+The placement hash covers the name, master, location and orientation of every one of the 199,086 instances of
+`final.def`, fill and taps included. The base-layer hash covers the GDS layers from the wells and diffusion up to
+the contacts, the cells' own li1 and mcon included and the router's pin vias left out, placed as in the layout. A
+metal-only ECO of a later revision starts only from a rebuild that matches both.
+
+Changes since release 1.1:
+
+- 71 spare groups of 12 cells and a tie each (923 cells, 142 spare flip-flops on the `core_clk` tree and in no
+  chain), fixed before the timed placement on a 240 um grid over every area with `core_clk` registers, then where a
+  register is out of reach and then by unit, away from gcells that the first placement's route fills. The floorplan
+  check holds them to their rule (specification, Spare cells; run 2026-12-25-spare-cells). Their own power is
+  0.68 mW; the clock trees use 2.3 mW more than in release 1.1 and the combinational cells 1.3 mW more, on a layout
+  that moved everywhere.
+- The ECO stage and the hand-off SPEF are extracted in OpenROAD with the kit's cut resistances, which gives
+  sign-off's SPEF to the byte, and `make handoff-timing` compares the hand-off set with sign-off's parasitics
+  endpoint by endpoint. On release 1.1 the layout tool's own extraction had read the accumulator path of cluster 0
+  0.48 ns worse than sign-off (run 2026-12-25-handoff-timing).
+- A 60% density limit over the first 100 um of rows along the south pins: the first placement's global route fell
+  from 35 to 3 tracks over and the routing stage's from 22 to 9.
+- `make base-identity`, a spare row in the power breakdown, the chain count and the equivalence copy leaving
+  `spare_*` out, and one procedure for taking a buffer out in the clock-tree script.
+
+Open at the release, each with its figure and cause (see Open items): the global-route overflow in
+`signoff/pending` (3 and 9 tracks, the south band 75 to 87% full), hold slack of +0.016 ns, the top level's change of
+1.1 not proved against release 1.0, SRAM figures that are estimates, DRC density unchecked, crossings not searched in
+`shift`, the abstract untried at the chip level, and a testbench that runs over the sign-off's advised 40 s.
+
+Earlier releases stay buildable from their commits: `git checkout 23946dd` (release 1.1) or `git checkout d9060d9`
+(release 1.0) in a clean clone, and `make signoff` there, rebuild and sign off that release with the flow and
+checks it had, as described below.
 
 ## Release 1.1
 
@@ -81,9 +132,6 @@ Open at the release, each with its figure and cause (see Open items): the global
 `signoff/pending`, the top level's change not proved against release 1.0, SRAM figures that are estimates, DRC
 density unchecked, crossings not searched in `shift`, the abstract untried at the chip level, and a testbench that
 runs over the sign-off's advised 40 s.
-
-Release 1.0 stays buildable from its commit: `git checkout d9060d9` in a clone and `make signoff` there rebuild and
-sign off release 1.0 as described below.
 
 ## Release 1.0
 
@@ -135,11 +183,13 @@ It runs `signoff run signoff/srch.toml --only lock,design,bench,coverage,mutants
 the flow at full size from synthesis through detailed routing to the GDS. It then fails on a router DRC marker, an
 unrouted net, a wiring fault, an antenna fault, an unconnected supply pin or negative slack that `signoff/pending`
 does not list, proves the routed netlist equal to the RTL with `scan_en` and `test_mode` at 0, proves each unit that
-revision 1.1 changed equal to release 1.0, and runs the clock, Gray-pointer, scan-shift and PHY-view checks.
+revision 1.1 changed equal to release 1.0, and runs the floorplan check with the spare rule, the clock,
+Gray-pointer, scan-shift and PHY-view checks and the base identity against the release's.
 
 `make signoff` rebuilds from a clean checkout to the GDS, runs the whole `signoff run signoff/srch.toml --record`,
-then every check of the project's own, writes the hand-off views and reads the LEF abstract against the layout. Any
-failure fails it. Its release runs are described under Release 1.1 and Release 1.0. `make` alone rebuilds every result from the
+then every check of the project's own, writes the hand-off views, reads the LEF abstract against the layout, times
+the hand-off set against the sign-off's parasitics and writes the base identity. Any failure fails it. Its release
+runs are described under Release 1.2, Release 1.1 and Release 1.0. `make` alone rebuilds every result from the
 committed files into `build/`, and each stage is redone only when the content of its inputs changes.
 
 | target | what it builds or checks |
@@ -164,7 +214,9 @@ committed files into `build/`, and each stage is redone only when the content of
 | `make equivalence` | the routed netlist proved equal to the RTL with scan held off |
 | `make revision-equivalence` | each unit that revision 1.1 changed proved equal to release 1.0, clock gates as enables (`tools/revision_eq.py`) |
 | `make xcheck` | the four-state simulation: no control output unknown after reset |
-| `make floorplan-check` | the floorplan check of the placed design and the flow's settings |
+| `make floorplan-check` | the floorplan check of the placed design and the flow's settings, with the spare rule on the routing stage's usage map (`scripts/route_usage.py`) |
+| `make handoff-timing` | the hand-off set timed against sign-off's SPEF in each mode and corner, endpoint by endpoint (`flow/handoff_timing.tcl`) |
+| `make base-identity` | hashes of the placement and of the GDS base layers, checked against `signoff/base_identity.txt` (`scripts/base_identity.py`) |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make picture` | `doc/placed.png` and `doc/layout.png` |
 | `python3 scripts/power_breakdown.py T` | the sign-off's per-instance power table `T` summed by unit and by class |
@@ -177,7 +229,11 @@ DRC markers and unlisted hold slack, the Gray-pointer report on a layout with de
 (`tests/scan/break_chain.py`), the PHY-view check with the lane-clock insertion allowance taken away, the clock
 report's limits on lowered figures, the four-state check on a planted fault (run 2026-12-24-xcheck-fault), the proof
 against release 1.0 on a capture writer whose timer gate lost one load condition, and the power breakdown on tables
-without its columns or with a power it cannot read (run 2026-12-24-power-breakdown).
+without its columns or with a power it cannot read (run 2026-12-24-power-breakdown). The checks of revision 1.2 were
+seen to fail too: the spare rule on a layout with one group removed, the base identity on a layout with one cell
+moved by one site, the chain count on a netlist with a scan flip-flop outside the chains (run 2026-12-25-spare-cells),
+`make handoff-timing` with the fast SPEF in the slow sessions (run 2026-12-25-handoff-timing), and the equivalence
+script on a netlist where a spare's tie net reaches another cell (run 2026-12-25-release-1.2).
 
 The testbench (`tb/`, top `srch_tb`) has twelve runs, each selected by `+test=NAME` and listed in
 `design.json`. A further run, `code_group`, spans 15 gaps and is kept out of the sign-off list for its length.
@@ -196,20 +252,33 @@ there is no timing across levels to check and no script for it.
 
 Open, in `signoff/pending`:
 
-- `groute_overflow`: the first placement's global route is 35 tracks over the adjusted capacity and the routing
-  stage's, after the trees and the repairs, 22 tracks on 22 gcell edges, one track each with free tracks left (run
-  2026-12-25-release-1.1b). On an earlier layout of the revision they were 9 and 20, in the first rows along the south
-  pins, where the port buffers and now the reset synchronizers are fixed, and under the western correlator clusters
-  (run 2026-12-24-clock-gating-layout). Release 1.0 had 0 and 1 after three attempts
-  (run 2026-12-24-groute-causes); revision 1.1 made none. Detailed routing leaves no DRC marker.
+- `groute_overflow`: the first placement's global route is 3 tracks over the adjusted capacity and the routing
+  stage's, after the trees and the repairs, 9 tracks on 9 gcell edges, one track each with free tracks left, under
+  the western correlator clusters, at the mouths of tier 3's two control channels and at three columns of the south
+  band (run 2026-12-25-release-1.2). Release 1.1 had 35 and 22 and release 1.0 0 and 1. The density limit over the
+  first rows along the south pins took most of it; three further attempts, density limits below the mouths of all
+  three or of the two control channels of tier 3 and over the rows under the western clusters, each made it worse,
+  since the south band holds 75 to 87% of its rows in cells and a limit in one part fills the rest (run
+  2026-12-25-spare-cells). Detailed routing leaves no DRC marker.
 
 Known weaknesses, none of them a failing check:
 
-- The RTL of revision 1.1 is proved equal to release 1.0 unit by unit. The whole block gave eqcheck no answer within
-  815 s with free registers and 1,337 s with the resets named, and registers paired one to one were refused, so the
-  top level's own change (the `core_gate_open` register and the connections of `scan_en` and `gate_open` to the
-  units) is not proved against release 1.0 (see [tools/README.rst](tools/README.rst)). The whole design is proved
-  against its own RTL by `make equivalence`, and the locked testbench passes unchanged.
+- Hold slack is +0.016 ns at ff_n40C_1v95 in every mode (release 1.1 +0.037 ns), from a correlator's code
+  generator of cluster 4 into the sample bus's `data_2[23]`; the routing stage's hold repair aims at 0.1 ns on
+  global-route parasitics, and the margin was lost after it.
+- The spare groups' usage rule counts the tracks of each gcell edge less the layer adjustment, and leaves out the
+  tracks that the power grid's via stacks take beside each met4 strap, except on edges that the router reports over
+  capacity (run 2026-12-25-spare-cells).
+- The workload's power rose by 4.6 mW over release 1.1, of which the spare cells' own is 0.68 mW; the rest is in the
+  clock trees (+2.3 mW) and combinational cells (+1.3 mW) of a layout that moved everywhere, and was not split
+  further between the spares' clock branches and the new placement.
+- The RTL of revision 1.1 is proved equal to release 1.0 unit by unit. The whole block gave the equivalence checker
+  no answer within 815 s with free registers and 1,337 s with the resets named, and registers paired one to one
+  were refused, so the top level's own change (the `core_gate_open` register and the connections of `scan_en` and
+  `gate_open` to the units) is not proved against release 1.0 (see [tools/README.rst](tools/README.rst)). The whole
+  design is proved against its own RTL by `make equivalence`, and the locked testbench passes unchanged.
+- The equivalence proof leaves the spare cells out of its copy of the routed netlist, after checking that nothing
+  they drive reaches another cell or a port; sign-off's own `equiv` and `rtl` checks read them in.
 - The SRAMs have typical timing views only, so every figure that rests on SRAM timing or power is an estimate, and
   the DRC deck treats them as black boxes. Density was not checked.
 - Sign-off searched crossings in `func` and `capture`, not in `shift`. Scan shift is also checked by the flush of
@@ -224,11 +293,7 @@ Known weaknesses, none of them a failing check:
   the sign-off's bench rules advise, which makes the gate-level and mutant checks slow; the bench is locked for this
   release.
 - `make signoff` takes about 50 minutes and 10 GB; CI leaves the whole sign-off and the views out and runs the
-  flow, its checks and the sign-off's function checks side by side, in 17 minutes on commit 23946dd.
-- The flow's extraction with the kit's maximum RC rules, which the ECO stage and the hand-off SPEF use, reads one
-  accumulator path of correlator 9 in cluster 0 at -0.042 ns of setup at ss_100C_1v60, where the sign-off's own
-  extraction of the same layout reads +0.442 ns (run 2026-12-25-release-1.1b). The sign-off sets its own cut
-  resistances; the difference was not traced further. A chip-level timing run on the hand-off SPEF will show this
-  path ([doc/integration.rst](doc/integration.rst), Constraints).
-- The worst Gray pointer spreads 0.838 ns against 1.0 ns and the worst hold slack is +0.037 ns; both pass, with less
-  margin than release 1.0 had (0.729 ns and +0.078 ns).
+  flow, its checks and the sign-off's function checks side by side.
+- The hand-off timing sessions find 1,559 output pins without parasitics, 852 of them the unconnected outputs of the
+  spare cells; both readings see the same pins.
+- The ECO flow of a later revision, which must start from a rebuild that matches the base identity, is not written.
