@@ -251,3 +251,38 @@ clean:
 
 # clock trees, routing, finishing and the GDS
 include flow/layout.mk
+
+# revision 1.3: the refused-transfer flag, made as a metal-only change on the release 1.2 layout
+# The release's RTL, model and testbench stay as they are; the revision's changes are patches applied to a copy.
+REFUSED := build/refused
+REFUSED_PATCHES := $(wildcard eco/refused/*.patch)
+REFUSED_SOURCES := $(DESIGN) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)
+REFUSED_DESIGN := $(REFUSED)/design.json
+
+$(REFUSED)/sources.stamp: FORCE
+	$(call stamp,$(REFUSED_SOURCES) $(REFUSED_PATCHES) scripts/revision_design.py,)
+
+$(REFUSED_DESIGN): $(REFUSED)/sources.stamp
+	rm -rf $(REFUSED)/rtl $(REFUSED)/tb $(REFUSED)/model
+	mkdir -p $(REFUSED)
+	cp -r rtl tb model $(REFUSED)/
+	for patch in $(REFUSED_PATCHES); do \
+		patch --quiet --no-backup-if-mismatch -d $(REFUSED) -p1 < $$patch || { echo "refused: $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/revision_design.py --design $(DESIGN) --copy $(REFUSED) --output $@
+
+refused-sources: $(REFUSED_DESIGN)
+
+# the patched RTL, synthesized as release 1.2 was, for the proof of the edited netlist
+REFUSED_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REFUSED_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(REFUSED)/synth.stamp: FORCE $(REFUSED_DESIGN) $(VIEW_LIBS) $(VIEW_LEFS)
+	$(call stamp,$(REFUSED_DESIGN) $(REFUSED_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(VIEW_LIBS) $(VIEW_LEFS),$(SYNTHESIS_VERSION) $(SYNTH_DONT_USE))
+
+$(REFUSED)/synth.v: $(REFUSED)/synth.stamp
+	SYNTH_BUILD=$(REFUSED) SYNTH_THREADS=$(SYNTHESIS_THREADS) SYNTH_TOP=$(TOP) \
+	SYNTH_FILES="$(REFUSED_RTL)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS="$(VIEW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEW_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTHESIS) tools/synth.tcl > $(REFUSED)/synth.log 2>&1 || { tail -20 $(REFUSED)/synth.log; exit 1; }
+	@tail -4 $(REFUSED)/synth_results.txt
