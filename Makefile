@@ -42,7 +42,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place groute xcheck equivalence revision-equivalence picture early floorplan-check ci ci-function ci-layout clean FORCE \
-	route-check scan-shift gray-report phy-view-check signoff views base-identity
+	route-check scan-shift gray-report phy-view-check signoff signoff-release-1.2 views base-identity refused-sources refused-layout refused-masks refused-xcheck
 
 all: place $(BUILD)/placed.png
 
@@ -174,8 +174,10 @@ $(BUILD)/route_usage.txt: $(BUILD)/route.odb scripts/route_usage.py flow/setting
 	$(foreach lef,$(VIEW_LEFS),--macro-lef $(lef)) --segments $(BUILD)/route_segments.txt --settings flow/settings.tcl \
 	--report $(BUILD)/route_congestion.rpt --output $@
 
-floorplan-check: $(BUILD)/placed.def $(BUILD)/route_usage.txt
-	PLACED_DEF=$(BUILD)/placed.def ROUTE_USAGE=$(BUILD)/route_usage.txt $(OPENROAD) -log $(BUILD)/floorplan_check.log scripts/check_floorplan.tcl > /dev/null || \
+# the placed design by default; a metal-only change gives its routed DEF
+FLOORPLAN_DEF ?= $(BUILD)/placed.def
+floorplan-check: $(FLOORPLAN_DEF) $(BUILD)/route_usage.txt
+	PLACED_DEF=$(FLOORPLAN_DEF) ROUTE_USAGE=$(BUILD)/route_usage.txt $(OPENROAD) -log $(BUILD)/floorplan_check.log scripts/check_floorplan.tcl > /dev/null || \
 	{ grep -E '^(PASS|FAIL|floorplan:|spare groups)' $(BUILD)/floorplan_check.log; exit 1; }
 	@grep -E '^(PASS|FAIL|floorplan:|starting|scan chains|spare groups)' $(BUILD)/floorplan_check.log
 
@@ -200,22 +202,22 @@ gray-report: $(BUILD)/final.def
 		echo "gray-report: the spread is an open item of signoff/pending"; \
 	fi
 
-# hashes of the placement and of the GDS base layers; a later metal-only change starts only from a rebuild that matches
-# the released ones in signoff/base_identity.txt
+# hashes of the placement, of the GDS base layers and of each routed layer; a later metal-only change starts only from
+# a rebuild that matches the released ones in signoff/base_identity.txt
 BASE_IDENTITY := signoff/base_identity.txt
 base-identity: $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/base_identity.py --def $(BUILD)/final.def --gds $(BUILD)/final.gds --output $(BUILD)/base_identity.txt \
-	$(if $(wildcard $(BASE_IDENTITY)),--expect $(BASE_IDENTITY))
+	--expect $(BASE_IDENTITY)
 
 # the link PHY's Liberty view against the lane budgets of the functional constraints
 phy-view-check:
 	sta -no_init -no_splash -exit scripts/check_phy_view.tcl
 
-# the whole sign-off, then the project's own checks and the hand-off views; every one runs, and any failure fails
-# the target
+# the whole sign-off of release 1.2, then the project's own checks and the hand-off views; every one runs, and any
+# failure fails the target
 OWN_CHECKS := revision-equivalence route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check \
 	handoff-timing base-identity
-signoff: $(BUILD)/final.gds $(BUILD)/final.v
+signoff-release-1.2: $(BUILD)/final.gds $(BUILD)/final.v
 	@status=0; \
 	$(SIGNOFF) run signoff/srch.toml --record || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -230,6 +232,8 @@ ci:
 ci-function:
 	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,coverage,mutants -j 6
 	$(MAKE) xcheck
+	$(MAKE) refused-sources
+	$(SIGNOFF) run signoff/srch-refused.toml --only lock,design,bench --out build/signoff/srch-refused-function
 
 ci-layout:
 	$(MAKE) place
@@ -245,6 +249,9 @@ ci-layout:
 	$(MAKE) scan-shift
 	$(MAKE) phy-view-check
 	$(MAKE) base-identity
+	$(MAKE) refused-layout REFUSED_PROVE=0
+	$(REFUSED_MAKE) route-check
+	$(MAKE) refused-masks REFUSED_PROVE=0
 
 clean:
 	rm -rf $(BUILD)
@@ -258,6 +265,7 @@ REFUSED := build/refused
 REFUSED_PATCHES := $(wildcard eco/refused/*.patch)
 REFUSED_SOURCES := $(DESIGN) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)
 REFUSED_DESIGN := $(REFUSED)/design.json
+REFUSED_LAYOUT := $(REFUSED)/layout
 
 $(REFUSED)/sources.stamp: FORCE
 	$(call stamp,$(REFUSED_SOURCES) $(REFUSED_PATCHES) scripts/revision_design.py,)
@@ -286,3 +294,85 @@ $(REFUSED)/synth.v: $(REFUSED)/synth.stamp
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTHESIS) tools/synth.tcl > $(REFUSED)/synth.log 2>&1 || { tail -20 $(REFUSED)/synth.log; exit 1; }
 	@tail -4 $(REFUSED)/synth_results.txt
+
+# the rebuilt start must be the release: placement, base layers and every routed layer
+$(REFUSED)/start.stamp: FORCE $(BUILD)/final.gds
+	$(call stamp,$(BUILD)/final.def $(BUILD)/final.gds $(BASE_IDENTITY) scripts/base_identity.py,$(KLAYOUT_VERSION))
+
+$(REFUSED)/start_identity.txt: $(REFUSED)/start.stamp
+	$(PYTHON_EXE) scripts/base_identity.py --def $(BUILD)/final.def --gds $(BUILD)/final.gds --output $@ --expect $(BASE_IDENTITY)
+
+# nets of the release netlist that the change taps, found by their function
+$(REFUSED)/taps.stamp: FORCE $(BUILD)/final.v
+	$(call stamp,$(BUILD)/final.v eco/refused/taps.py $(LIBRARY_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib,)
+
+$(REFUSED)/taps.txt: $(REFUSED)/taps.stamp
+	python3 eco/refused/taps.py --netlist $(BUILD)/final.v --liberty $(LIBRARY_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib --output $@
+
+# The change on the routed database writes the edited netlist (edit.def) and the routed layout (final.odb, final.def,
+# final.spef) into the revision's layout folder, beside copies of the release files that the checks there read.
+REFUSED_COPIES := placed.def place.log synth_cells.txt route_usage.txt
+$(REFUSED)/eco.stamp: FORCE $(REFUSED)/start_identity.txt $(REFUSED)/taps.txt $(REFUSED)/synth.v
+	$(call stamp,$(BUILD)/final.odb $(REFUSED)/start_identity.txt $(REFUSED)/taps.txt $(REFUSED)/synth.v eco/refused/eco.tcl $(STAGE_INPUTS),$(LAYOUT_VERSION))
+
+# the edited netlist alone, proved against the patched RTL before the layout is touched
+REFUSED_EDIT := $(REFUSED)/edit
+REFUSED_PROOF := build/signoff/srch-refused-edit
+$(REFUSED)/proof.done: $(REFUSED)/eco.stamp
+	rm -rf $(REFUSED_EDIT)
+	mkdir -p $(REFUSED_EDIT)
+	ECO_EDIT_ONLY=1 ECO_START=$(BUILD) ECO_LAYOUT=$(REFUSED_EDIT) ECO_TAPS=$(REFUSED)/taps.txt $(LAYOUT) \
+	-log $(REFUSED_EDIT)/eco.log eco/refused/eco.tcl > /dev/null || { tail -20 $(REFUSED_EDIT)/eco.log; exit 1; }
+	$(SIGNOFF) run signoff/srch-refused.toml --only equiv,rtl -D layout_def=$(REFUSED_EDIT)/edit.def --out $(REFUSED_PROOF)
+	touch $@
+
+# CI makes the change without the proof (REFUSED_PROVE=0), which the sign-off run gives
+REFUSED_PROVE ?= 1
+$(REFUSED)/eco.done: $(if $(filter 1,$(REFUSED_PROVE)),$(REFUSED)/proof.done,$(REFUSED)/eco.stamp) \
+	$(foreach copy,$(REFUSED_COPIES),$(BUILD)/$(copy))
+	rm -rf $(REFUSED_LAYOUT)
+	mkdir -p $(REFUSED_LAYOUT)
+	ECO_START=$(BUILD) ECO_LAYOUT=$(REFUSED_LAYOUT) ECO_TAPS=$(REFUSED)/taps.txt $(LAYOUT) -log $(REFUSED_LAYOUT)/eco.log \
+	eco/refused/eco.tcl > /dev/null || { tail -20 $(REFUSED_LAYOUT)/eco.log; exit 1; }
+	$(if $(filter 1,$(REFUSED_PROVE)),cmp $(REFUSED_EDIT)/edit.def $(REFUSED_LAYOUT)/edit.def || \
+	{ echo "refused: the routed change is not the proved edit"; exit 1; })
+	cp $(foreach copy,$(REFUSED_COPIES),$(BUILD)/$(copy)) $(REFUSED)/synth.v $(REFUSED_LAYOUT)/
+	cp -r $(BUILD)/views $(REFUSED_LAYOUT)/
+	@grep -E '^eco: ([0-9]+ (nets|antenna)|through)' $(REFUSED_LAYOUT)/eco.log
+	touch $@
+
+# The revision's own make runs in its layout folder, where the files of the change and the release copies stand
+# for the stages that made them in the release's folder.
+REFUSED_MAKE := $(MAKE) --no-print-directory BUILD=$(REFUSED_LAYOUT) DESIGN=$(REFUSED_DESIGN) \
+	SIGNOFF_PARASITICS=build/signoff/srch-refused/parasitics FLOORPLAN_DEF=$(REFUSED_LAYOUT)/final.def \
+	$(foreach file,final.def final.odb final.spef synth.v $(REFUSED_COPIES),-o $(REFUSED_LAYOUT)/$(file))
+
+refused-layout: $(REFUSED)/eco.done
+	$(REFUSED_MAKE) $(REFUSED_LAYOUT)/final.gds $(REFUSED_LAYOUT)/final.v
+
+# the masks that the change draws anew: its GDS against the release identity, where only the layers of a metal-only
+# change may differ
+REFUSED_LAYERS := mcon met1 via met2 via2 met3
+refused-masks: refused-layout
+	$(PYTHON_EXE) scripts/base_identity.py --def $(REFUSED_LAYOUT)/final.def --gds $(REFUSED_LAYOUT)/final.gds \
+	--output $(REFUSED_LAYOUT)/base_identity.txt --expect $(BASE_IDENTITY) --mask-table $(REFUSED_LAYOUT)/masks.txt \
+	--may-change $(REFUSED_LAYERS)
+
+# sign-off of revision 1.3: the release 1.2 database is rebuilt and matched to the release identity, the change is
+# proved, made and signed off, and the project's own checks run on its layout; every one runs, and any failure fails
+# the target
+REFUSED_CHECKS := route-check clock-report gray-report scan-shift floorplan-check phy-view-check views lef-check \
+	handoff-timing equivalence
+signoff: refused-layout
+	@status=0; \
+	$(SIGNOFF) run signoff/srch-refused.toml --record || status=1; \
+	$(MAKE) --no-print-directory refused-masks || { echo "signoff: refused-masks failed"; status=1; }; \
+	$(MAKE) --no-print-directory refused-xcheck || { echo "signoff: refused-xcheck failed"; status=1; }; \
+	for check in $(REFUSED_CHECKS); do \
+		$(REFUSED_MAKE) -j3 $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# four-state simulation of the patched RTL from power-up, with the flag read back after reset
+refused-xcheck: $(REFUSED_DESIGN)
+	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/xcheck.sh $(REFUSED)/rtl $(REFUSED)/xcheck

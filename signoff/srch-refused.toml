@@ -3,12 +3,14 @@ design = "build/refused/design.json"
 patience = 4
 
 # the metal-only change of revision 1.3 on the rebuilt release 1.2 layout
+# the proof of the edited netlist before routing reads edit.def (-D layout_def=...)
 [vars]
 layout = "build/refused/layout"
+layout_def = "build/refused/layout/final.def"
 
 [files]
 synth = "build/refused/synth.v"
-def = "$layout/final.def"
+def = "$layout_def"
 gds = "$layout/final.gds"
 
 # A spare cell's pins lie on li1, so its first connection needs a new mcon; every rerouted net keeps to met1 to met3.
