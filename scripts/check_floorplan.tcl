@@ -313,17 +313,27 @@ foreach name {met1 met2 met3 met4 met5} {
         lappend problems "$name is no routing layer"
     }
 }
+# wires of a routed DEF, with the top layer of each via
+set top_level [[$tech findLayer met5] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+            $odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } else {
             continue
         }
-        set level [[$shape getTechLayer] getRoutingLevel]
-        if {$level > 5} {
-            lappend problems "[$net getName] runs on [[$shape getTechLayer] getName]"
+        if {[$layer getRoutingLevel] > $top_level} {
+            lappend problems "[$net getName] runs on [$layer getName]"
             break
         }
     }
@@ -331,12 +341,15 @@ foreach net [$block getNets] {
 verdict routing-layers $problems
 
 # scan chains
-# buffers and inverters that repair put on a chain are followed, and an odd number of inverters is a fault
+# buffers, inverters and hold delays that repair put on a chain are followed, and an odd number of inverters is a fault
 proc onward {net} {
     set found {}
     set waiting [list $net 0]
     while {[llength $waiting]} {
         set waiting [lassign $waiting net inverted]
+        if {$net eq "NULL"} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -345,9 +358,9 @@ proc onward {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found [list flop $inst $inverted]
-            } elseif {[regexp {__(clk|buf)?buf_[0-9]+$} $master]} {
+            } elseif {[regexp {__((clk|buf)?buf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} $master]} {
                 lappend waiting [[$inst findITerm X] getNet] $inverted
-            } elseif {[regexp {__(clk|buf)?inv_[0-9]+$} $master]} {
+            } elseif {[regexp {__((clk|buf)?inv|clkinvlp)_[0-9]+$} $master]} {
                 lappend waiting [[$inst findITerm Y] getNet] [expr {!$inverted}]
             }
         }
@@ -380,7 +393,7 @@ proc root_of {net} {
             set net [[$inst findITerm A0] getNet]
         } elseif {[string match *dlclkp* $master]} {
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {__(clk)?(buf|inv)_[0-9]+$} $master]} {
+        } elseif {[regexp {__(clk)?(buf|inv|bufbuf|bufinv|invlp)_[0-9]+$} $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             break
@@ -445,11 +458,18 @@ if {$chains != $expected_chains || $stitched != $expected_chains} {
 verdict scan-chains $problems
 
 # spare groups
-# Each group holds these cells, its inputs on its own tie, its outputs unloaded, and the flops clocked from core_clk.
+# A spare is used once an input other than its clock leaves its group's tie, or once its output drives a load. An
+# unused spare keeps its inputs on the tie, its outputs unloaded and its flop clocked from core_clk.
 set spare_contents {
     sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__nand2_2 2 sky130_fd_sc_hd__nor2_2 2 sky130_fd_sc_hd__a21oi_2 1
     sky130_fd_sc_hd__o21ai_2 1 sky130_fd_sc_hd__mux2_2 1 sky130_fd_sc_hd__xor2_2 1 sky130_fd_sc_hd__sdfrtp_2 1
     sky130_fd_sc_hd__sdfstp_2 1 sky130_fd_sc_hd__conb_1 1
+}
+set spare_masters {}
+foreach row $spare_rows {
+    foreach {name master} $row {
+        dict set spare_masters $name sky130_fd_sc_hd__$master
+    }
 }
 set problems {}
 set groups {}
@@ -470,7 +490,29 @@ proc pin_net {iterm} {
     expr {$net eq "NULL" ? "" : [$net getName]}
 }
 
+proc loaded {iterm} {
+    set net [$iterm getNet]
+    expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
+}
+
+proc spare_used {inst low high} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[loaded $iterm]} {
+                return 1
+            }
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+            if {[pin_net $iterm] ni [list "" $low $high]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set group_boxes {}
+set reach_boxes {}
+set used {}
 dict for {group members} $groups {
     set counts {}
     set tie ""
@@ -509,6 +551,7 @@ dict for {group members} $groups {
     }
 
     set x0 ""
+    set unused_flops 0
     foreach inst $members {
         lassign [box_of $inst] bx0 by0 bx1 by1
         if {$x0 eq ""} {
@@ -521,14 +564,73 @@ dict for {group members} $groups {
         if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
             lappend problems "[$inst getName] is not fixed"
         }
+        set kind [string range [$inst getName] [string length spare_${group}_] end]
+        if {![dict exists $spare_masters $kind]} {
+            lappend problems "[$inst getName] is no cell of a spare group"
+        } elseif {[[$inst getMaster] getName] ne [dict get $spare_masters $kind]} {
+            lappend problems "[$inst getName] is [[$inst getMaster] getName], not [dict get $spare_masters $kind]"
+        }
         if {$inst eq $tie} {
             continue
+        }
+
+        # used spare
+        if {[spare_used $inst $low $high]} {
+            dict lappend used $group $kind
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set net [pin_net $iterm]
+                if {[$iterm isOutputSignal]} {
+                    if {$net eq ""} {
+                        continue
+                    }
+                    if {[loaded $iterm]} {
+                        incr loads
+                    }
+                    if {$net in [list $low $high]} {
+                        lappend problems "[$inst getName]/$pin drives its group's tie net $net"
+                        continue
+                    }
+                    foreach other [[$iterm getNet] getITerms] {
+                        if {$other ne $iterm && [$other isOutputSignal]} {
+                            set driver [[$other getInst] getName]/[[$other getMTerm] getName]
+                            lappend problems "[$inst getName]/$pin and $driver both drive $net"
+                        }
+                    }
+                    foreach bterm [[$iterm getNet] getBTerms] {
+                        if {[$bterm getIoType] ne "OUTPUT"} {
+                            lappend problems "[$inst getName]/$pin and the port [$bterm getName] both drive $net"
+                        }
+                    }
+                } elseif {[$iterm isInputSignal]} {
+                    if {$net eq ""} {
+                        lappend problems "[$inst getName]/$pin is on no net"
+                    } elseif {$pin eq "CLK"} {
+                        if {[root_of [$iterm getNet]] eq ""} {
+                            lappend problems "[$inst getName]/CLK is clocked from no clock port"
+                        }
+                    } elseif {$pin in {SCE SCD} && $net ne $low} {
+                        lappend problems "[$inst getName]/$pin is on $net, not its group's low tie, and takes the flop\
+                            onto a scan chain"
+                    }
+                }
+            }
+            if {!$loads} {
+                lappend problems "[$inst getName] is used but drives no load"
+            }
+            continue
+        }
+
+        # unused spare
+        if {[$inst findITerm CLK] ne "NULL"} {
+            incr unused_flops
         }
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             set net [pin_net $iterm]
             if {[$iterm isOutputSignal]} {
-                if {$net ne "" && [llength [[$block findNet $net] getITerms]] + [llength [[$block findNet $net] getBTerms]] > 1} {
+                if {[loaded $iterm]} {
                     lappend problems "[$inst getName]/$pin drives $net"
                 }
             } elseif {[$iterm isInputSignal]} {
@@ -543,9 +645,111 @@ dict for {group members} $groups {
         }
     }
     dict set group_boxes $group [list $x0 $y0 $x1 $y1]
+    if {$unused_flops} {
+        dict set reach_boxes $group [list $x0 $y0 $x1 $y1]
+    }
 }
 
-# every core_clk register within reach of a group
+# used spares by group and by type
+set by_group {}
+set by_type {}
+set used_count 0
+foreach group [lsort [dict keys $used]] {
+    set used_kinds [lsort [dict get $used $group]]
+    lappend by_group "spare_$group [join $used_kinds { }]"
+    incr used_count [llength $used_kinds]
+    foreach kind $used_kinds {
+        dict incr by_type [regsub {_[0-9]+$} $kind ""]
+    }
+}
+set type_counts [lmap {kind count} [lsort -stride 2 $by_type] {list $kind $count}]
+puts "spare groups: [dict size $groups], used spares $used_count[expr {$used_count ? ": [join $by_group {, }]" : ""}]"
+puts "spare groups: used spares by type: [expr {$used_count ? [join $type_counts {, }] : "none"}]"
+
+# every spare at its place in the reference placement, with its master and orientation
+# A metal-only change moves no cell, so the release's placed DEF is the reference of a later revision's layout.
+set reference [expr {[info exists ::env(SPARE_PLACES)] ? $::env(SPARE_PLACES) : "$build_dir/placed.def"}]
+set places {}
+set reference_units ""
+if {[catch {open $reference} handle]} {
+    lappend problems "no spare places, since $reference cannot be read"
+} else {
+    set inside 0
+    set statement ""
+    while {[gets $handle line] >= 0} {
+        if {!$inside} {
+            regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)\s*;} $line -> reference_units
+            set inside [regexp {^\s*COMPONENTS\s+[0-9]+\s*;} $line]
+            continue
+        }
+        if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+            break
+        }
+        append statement " " $line
+        if {[string first ";" $line] < 0} {
+            continue
+        }
+        if {[string first "spare_" $statement] >= 0 && [regexp {^\s*-\s+(spare_\S+)\s} $statement -> name]} {
+            set place {^\s*-\s+\S+\s+(\S+)\s.*\+\s*(?:FIXED|FIRM|PLACED|COVER)\s*\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)\s*(\S+)}
+            if {![regexp $place $statement -> master x y orientation]} {
+                error "floorplan: unparsed component in $reference: [string trim $statement]"
+            }
+            dict set places $name [list $master $x $y $orientation]
+        }
+        set statement ""
+    }
+    close $handle
+    if {$reference_units eq ""} {
+        lappend problems "$reference gives no distance units"
+    } elseif {![dict size $places]} {
+        lappend problems "$reference places no spare cell"
+    }
+}
+set def_orientations {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+set moved 0
+set spares 0
+if {$reference_units ne "" && [dict size $places]} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        incr spares
+        if {![dict exists $places $name]} {
+            incr moved
+            lappend problems "$name is no spare cell of $reference"
+            continue
+        }
+        lassign [dict get $places $name] master x y orientation
+        lassign [$inst getLocation] inst_x inst_y
+        set changes {}
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend changes "is [[$inst getMaster] getName], not $master"
+        }
+        if {abs($inst_x / double($dbu) - $x / double($reference_units)) > 1e-4 ||
+            abs($inst_y / double($dbu) - $y / double($reference_units)) > 1e-4} {
+            lappend changes [format "stands at %.3f %.3f um, not %.3f %.3f" [microns $inst_x] [microns $inst_y] \
+                [expr {$x / double($reference_units)}] [expr {$y / double($reference_units)}]]
+        }
+        if {![dict exists $def_orientations $orientation] ||
+            [$inst getOrient] ne [dict get $def_orientations $orientation]} {
+            lappend changes "is [$inst getOrient], not $orientation"
+        }
+        if {[llength $changes]} {
+            incr moved
+            lappend problems "$name [join $changes {, }]"
+        }
+    }
+    foreach name [dict keys $places] {
+        if {[$block findInst $name] eq "NULL"} {
+            incr moved
+            lappend problems "$name of $reference is missing"
+        }
+    }
+    puts "spare groups: $spares cells against the places of $reference, $moved moved, changed or missing"
+}
+
+# every core_clk register within reach of a group that still holds an unused flip-flop
 set far 0
 set registers 0
 foreach inst [$block getInsts] {
@@ -559,7 +763,7 @@ foreach inst [$block getInsts] {
     set x [expr {($rx0 + $rx1) / 2}]
     set y [expr {($ry0 + $ry1) / 2}]
     set nearest ""
-    foreach box [dict values $group_boxes] {
+    foreach box [dict values $reach_boxes] {
         lassign $box x0 y0 x1 y1
         set distance [expr {hypot(($x0 + $x1) / 2 - $x, ($y0 + $y1) / 2 - $y)}]
         if {$nearest eq "" || $distance < $nearest} {
@@ -569,15 +773,16 @@ foreach inst [$block getInsts] {
     if {$nearest eq "" || $nearest > $spare_reach} {
         incr far
         if {$far <= 5} {
-            lappend problems [format "%s is %s um from the nearest spare group" [$inst getName] \
-                [expr {$nearest eq "" ? "infinitely" : [format %.1f $nearest]}]]
+            lappend problems [format "%s is %s um from the nearest spare group with an unused flip-flop" \
+                [$inst getName] [expr {$nearest eq "" ? "infinitely" : [format %.1f $nearest]}]]
         }
     }
 }
 if {$far > 5} {
     lappend problems "[expr {$far - 5}] more core_clk registers out of reach"
 }
-puts "spare groups: [dict size $groups], $registers core_clk registers, $far farther than $spare_reach um from a group"
+puts "spare groups: [dict size $reach_boxes] with an unused flip-flop, $registers core_clk registers, $far farther than\
+    $spare_reach um from one"
 
 # no group in or beside a crowded gcell of the routing stage's global route
 set handle [open $::env(ROUTE_USAGE)]

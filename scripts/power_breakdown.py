@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Sums the sign-off's per-instance power table by unit and by class.
 
-usage: power_breakdown.py INSTANCES.tsv [--sram-mw 4.0] [--registers UNIT] [--top N] [--liberty LIB]
+usage: power_breakdown.py INSTANCES.tsv [--netlist NETLIST.v] [--sram-mw 4.0] [--registers UNIT] [--top N]
+                          [--liberty LIB]
 """
 import argparse
 import csv
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 UNITS = [
     ("g_lane[", "lane receivers"),
@@ -24,6 +25,7 @@ UNITS = [
 ]
 CLASSES = ["flip-flops", "clock gates", "clock tree", "combinational", "SRAM", "spare cells"]
 SPARE_PREFIX = "spare_"
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO", "GCLK", "COUT", "SUM"}
 
 
 def unit_of(name):
@@ -39,8 +41,8 @@ def is_flip_flop(cell):
     return re.search(r"__(s?e?df|dfr|dfs|dfx|dfb)", cell) is not None
 
 
-def class_of(name, cell):
-    if name.startswith(SPARE_PREFIX):
+def class_of(name, cell, used):
+    if name.startswith(SPARE_PREFIX) and name not in used:
         return "spare cells"
     if cell.startswith("sky130_sram_"):
         return "SRAM"
@@ -85,6 +87,54 @@ def clock_pin_capacitance(path, cells):
     return picofarads
 
 
+def read_netlist(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"power_breakdown: cannot read the netlist: {error}")
+    instances = {}
+    for match in re.finditer(r"^\s*(sky130_\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match[3])}
+        instances[match[2].strip().lstrip("\\")] = pins
+    if not instances:
+        sys.exit(f"power_breakdown: {path} holds no cells")
+    return instances
+
+
+# A spare is used once a pin other than its clock leaves its group's tie. It is counted in the unit whose cells its
+# outputs reach, through other used spares, since its name tells no unit.
+def used_spares(instances):
+    loads = defaultdict(list)
+    for name, pins in instances.items():
+        for pin, net in pins.items():
+            if net and pin not in OUTPUT_PINS:
+                loads[net].append(name)
+    used = set()
+    for name, pins in instances.items():
+        group = re.match(rf"({SPARE_PREFIX}g[0-9]+)_", name)
+        if group and any(net not in ("", f"{group[1]}_low", f"{group[1]}_high")
+                         for pin, net in pins.items() if pin != "CLK"):
+            used.add(name)
+    units = {}
+    for name in used:
+        reached = Counter()
+        seen = {name}
+        waiting = [name]
+        while waiting:
+            pins = instances[waiting.pop()]
+            for net in [net for pin, net in pins.items() if pin in OUTPUT_PINS and net]:
+                for load in loads[net]:
+                    if load in seen:
+                        continue
+                    seen.add(load)
+                    if load in used:
+                        waiting.append(load)
+                    else:
+                        reached[unit_of(load)] += 1
+        units[name] = min(reached, key=lambda unit: (-reached[unit], unit)) if reached else "top level"
+    return units
+
+
 def register_group(name):
     # bus bits and generate indices folded, so that a register bus reads as one group
     name = re.sub(r"\$_[A-Z0-9_]+_$", "", name)
@@ -94,6 +144,7 @@ def register_group(name):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("table")
+parser.add_argument("--netlist", help="routed netlist of the same layout, which tells the used spares from the others")
 parser.add_argument("--sram-mw", type=float, default=4.0)
 parser.add_argument("--registers", metavar="UNIT")
 parser.add_argument("--top", type=int, default=25)
@@ -103,6 +154,13 @@ parser.add_argument("--volts", type=float, default=1.8)
 parser.add_argument("--clock-mhz", type=float, default=107.52)
 args = parser.parse_args()
 
+used_units = {}
+netlist_spares = None
+if args.netlist:
+    instances = read_netlist(args.netlist)
+    used_units = used_spares(instances)
+    netlist_spares = {name for name in instances if name.startswith(SPARE_PREFIX)}
+
 power = defaultdict(float)
 count = defaultdict(int)
 groups = defaultdict(float)
@@ -110,6 +168,8 @@ group_count = defaultdict(int)
 srams = 0
 rows = 0
 spare_flops = defaultdict(int)
+table_spares = set()
+used_power = defaultdict(float)
 with open(args.table) as table:
     reader = csv.DictReader(table, delimiter="\t")
     if reader.fieldnames is None or not {"instance", "cell", "total_w"} <= set(reader.fieldnames):
@@ -122,8 +182,12 @@ with open(args.table) as table:
         rows += 1
         name = row["instance"]
         cell = row["cell"]
-        unit = unit_of(name)
-        kind = class_of(name, cell)
+        unit = used_units.get(name) or unit_of(name)
+        kind = class_of(name, cell, used_units)
+        if name.startswith(SPARE_PREFIX):
+            table_spares.add(name)
+        if name in used_units:
+            used_power[unit] += watts * 1e3
         if kind == "SRAM":
             srams += 1
             unit = "SRAMs"
@@ -140,6 +204,10 @@ with open(args.table) as table:
             group_count[register_group(name)] += 1
 if rows == 0:
     sys.exit(f"power_breakdown: {args.table} has no rows")
+if netlist_spares is not None and netlist_spares != table_spares:
+    sys.exit(f"power_breakdown: {args.table} and {args.netlist} hold different spare cells "
+             f"({len(table_spares - netlist_spares)} only in the table, {len(netlist_spares - table_spares)} only "
+             f"in the netlist), so they come from different layouts")
 
 units = sorted({unit for unit, _ in power}, key=lambda unit: -sum(power[unit, kind] for kind in CLASSES))
 width = max(len(unit) for unit in units + ["SRAM allowance", "unit"])
@@ -157,18 +225,26 @@ print(f"{'total':<{width}}" + "".join(f"{value:15.2f}" for value in totals)
 gates = sum(count[unit, "clock gates"] for unit in units)
 spares = sum(count[unit, "spare cells"] for unit in units)
 print(f"\n{srams} SRAMs at {args.sram_mw} mW each, {gates} clock gates, {flops} flip-flops, {rows} instances, "
-      f"{spares} spare cells with {sum(spare_flops.values())} flip-flops")
+      f"{spares} {'unused ' if args.netlist else ''}spare cells with {sum(spare_flops.values())} flip-flops")
+if args.netlist:
+    served = Counter(used_units.values())
+    print(f"{len(used_units)} used spare cells, counted in the units that they drive"
+          + "".join(f", {unit} {served[unit]} with {used_power[unit]:.3f} mW" for unit in sorted(served)))
+else:
+    print("used and unused spare cells not told apart, since no --netlist was given")
 
 spare_power = totals[CLASSES.index("spare cells")]
 total = sum(totals) + allowance
-print(f"total {total:.2f} mW with the spare cells, {total - spare_power:.2f} mW without their own {spare_power:.3f} mW")
+print(f"total {total:.2f} mW with the spare cells, {total - spare_power:.2f} mW without the "
+      f"{'unused ones' if args.netlist else 'spare cells'}' own {spare_power:.3f} mW")
 
 # the clock pins of the spare flip-flops load the core tree, whose buffers carry that switching power in their rows
 if spare_flops:
     picofarads = clock_pin_capacitance(args.liberty, sorted(spare_flops))
     load = sum(picofarads[cell] * number for cell, number in spare_flops.items())
     clock_mw = load * 1e-12 * args.volts ** 2 * args.clock_mhz * 1e6 * 1e3
-    print(f"estimate: the clock pins of the {sum(spare_flops.values())} spare flip-flops, {load * 1e3:.1f} fF in all, "
+    print(f"estimate: the clock pins of the {sum(spare_flops.values())} {'unused ' if args.netlist else ''}spare "
+          f"flip-flops, {load * 1e3:.1f} fF in all, "
           f"add about {clock_mw:.3f} mW of switching power at {args.volts} V and {args.clock_mhz} MHz to the clock "
           f"tree's rows, the leaf wires and the buffers' internal power not counted")
 else:

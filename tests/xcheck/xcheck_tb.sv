@@ -2,6 +2,8 @@
 
 module xcheck_tb;
 
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
   logic [3:0]  lane_clk = 4'b0;
@@ -9,6 +11,9 @@ module xcheck_tb;
   logic        hclk = 1'b0;
   logic        hresetn = 1'b0;
   logic        scan_clk = 1'b0;
+  logic        hsel = 1'b0;
+  logic [15:0] haddr = 16'h0;
+  logic [1:0]  htrans = 2'b00;
   logic        report_valid;
   logic [63:0] report_data;
   logic        hreadyout;
@@ -17,6 +22,9 @@ module xcheck_tb;
   logic [20:0] scan_out;
   int          unknown_cycles = 0;
   int          checked_cycles = 0;
+  logic [31:0] status;
+  string       unknown_bits;
+  int          waits;
 
   always #4.65 core_clk = ~core_clk;
   always #8.138 hclk = ~hclk;
@@ -51,9 +59,9 @@ module xcheck_tb;
     .report_ready(1'b1),
     .hclk        (hclk),
     .hresetn     (hresetn),
-    .hsel        (1'b0),
-    .haddr       (16'h0),
-    .htrans      (2'b00),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
     .hwrite      (1'b0),
     .hsize       (3'b010),
     .hburst      (3'b000),
@@ -100,6 +108,40 @@ module xcheck_tb;
       $fatal(1);
     end
     $display("XCHECK PASS: %0d cycles, no unknown control output", checked_cycles);
+
+    // one single-word read of STATUS
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = ADDR_STATUS;
+    @(negedge hclk);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    haddr  = 16'h0;
+    if (hreadyout !== 1'b0) begin
+      $display("XCHECK FAIL: the read of STATUS was not taken, hreadyout=%b", hreadyout);
+      $fatal(1);
+    end
+    for (waits = 0; waits < 1000 && hreadyout !== 1'b1; waits++) begin
+      @(negedge hclk);
+    end
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+      $display("XCHECK FAIL: the read of STATUS ended with hreadyout=%b hresp=%b after %0d wait cycles",
+               hreadyout, hresp, waits);
+      $fatal(1);
+    end
+    status = hrdata;
+    unknown_bits = "";
+    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+      if ($isunknown(status[bit_index])) begin
+        unknown_bits = {unknown_bits, $sformatf(" %0d%s", bit_index, bit_index == 6 ? " (refused)" : "")};
+      end
+    end
+    if (unknown_bits != "") begin
+      $display("XCHECK FAIL: STATUS read as %b, unknown bits%s", status, unknown_bits);
+      $fatal(1);
+    end
+    $display("XCHECK PASS: STATUS read as 0x%08h after %0d wait cycles, bit 6 (refused) %b", status, waits, status[6]);
     $finish;
   end
 
