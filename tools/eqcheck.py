@@ -62,27 +62,47 @@ def output_pins(libraries, cells):
     return outputs
 
 
-# spare cells, which the synthesized netlist lacks, are left out of the copy, once it is clear that what they drive
-# reaches no other cell and no port
-def drop_spares(path, libraries):
+# spare cells, which the synthesized netlist lacks
+# A spare is used once its outputs drive a cell that is no spare, a used spare or a port, and stays in the copy. The
+# others are left out, once it is clear that what they drive reaches no cell and no port that stays.
+def drop_unused_spares(path, libraries):
     text = path.read_text()
     statement = re.compile(r"^\s*(\S+)\s+(\\?spare_\S+)\s*\((.*?)\);\s*$\n?", re.M | re.S)
     spares = list(statement.finditer(text))
     if not spares:
-        return 0
+        return [], []
     outputs = output_pins(libraries, {match.group(1) for match in spares})
-    driven = set()
+    driven = {}
+    read = {}
     for match in spares:
-        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)):
-            if pin in outputs[match.group(1)]:
-                driven.add(net.strip())
-    kept = statement.sub("", text)
-    for net in driven:
-        kept = re.sub(rf"^\s*wire\s+{re.escape(net)}\s*;\s*$\n?", "", kept, flags=re.M)
-        if re.search(rf"(?<![\w\\]){re.escape(net)}(?![\w\[])", kept):
-            fail(f"the spare net {net} reaches a cell or port that is no spare")
+        pins = [(pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)) if net.strip()]
+        driven[match.group(2)] = {net for pin, net in pins if pin in outputs[match.group(1)]}
+        read[match.group(2)] = {net for pin, net in pins if pin not in outputs[match.group(1)]}
+
+    def undeclared(body, nets):
+        return re.sub(r"^\s*wire\s+(\S+)\s*;\s*$\n?", lambda match: "" if match.group(1) in nets else match.group(0),
+                      body, flags=re.M)
+
+    def named(net, body):
+        return net in body and re.search(rf"(?<![\w\\]){re.escape(net)}(?![\w\[])", body) is not None
+
+    # used spares, then the spares that drive them, until none is added
+    others = undeclared(statement.sub("", text), set().union(*driven.values()))
+    used = {name for name, nets in driven.items() if any(named(net, others) for net in nets)}
+    added = set(used)
+    while added:
+        wanted = set().union(*(read[name] for name in added))
+        added = {name for name, nets in driven.items() if name not in used and nets & wanted}
+        used |= added
+
+    dropped = [name for name in driven if name not in used]
+    left = {net for name in dropped for net in driven[name]}
+    kept = undeclared(statement.sub(lambda match: match.group(0) if match.group(2) in used else "", text), left)
+    for net in left:
+        if named(net, kept):
+            fail(f"the net {net} of an unused spare reaches a cell or port that stays")
     path.write_text(kept)
-    return len(spares)
+    return dropped, sorted(used)
 
 
 def check(name, golden, fields):
@@ -140,8 +160,9 @@ if run(reference, work / "ref.log") != 0:
 # netlist copies without the removed outputs
 drop_outputs(synthesized, work / "synth.v", top, removed)
 drop_outputs(layout, work / "layout.v", top, removed)
-spares = drop_spares(work / "layout.v", libraries)
-print(f"eqcheck: {spares} spare cells, unloaded, left out of the routed netlist's copy")
+dropped, used = drop_unused_spares(work / "layout.v", libraries)
+print(f"eqcheck: {len(dropped)} unused spare cells left out of the routed netlist's copy, {len(used)} used ones kept"
+      + (f": {' '.join(used)}" if used else ""))
 
 fields = {
     "top": top,
