@@ -42,7 +42,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place groute xcheck equivalence revision-equivalence picture early floorplan-check ci ci-function ci-layout clean FORCE \
-	route-check scan-shift gray-report phy-view-check signoff signoff-release-1.2 views base-identity refused-sources refused-layout refused-masks refused-xcheck
+	route-check scan-shift gray-report phy-view-check signoff signoff-release-1.2 views base-identity refused-sources refused-layout refused-masks refused-xcheck bridge-reset-order
 
 all: place $(BUILD)/placed.png
 
@@ -216,7 +216,7 @@ phy-view-check:
 # the whole sign-off of release 1.2, then the project's own checks and the hand-off views; every one runs, and any
 # failure fails the target
 OWN_CHECKS := revision-equivalence route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check \
-	handoff-timing base-identity
+	handoff-timing base-identity bridge-reset-order
 signoff-release-1.2: $(BUILD)/final.gds $(BUILD)/final.v
 	@status=0; \
 	$(SIGNOFF) run signoff/srch.toml --record || status=1; \
@@ -337,7 +337,7 @@ $(REFUSED)/eco.done: $(if $(filter 1,$(REFUSED_PROVE)),$(REFUSED)/proof.done,$(R
 	$(if $(filter 1,$(REFUSED_PROVE)),cmp $(REFUSED_EDIT)/edit.def $(REFUSED_LAYOUT)/edit.def || \
 	{ echo "refused: the routed change is not the proved edit"; exit 1; })
 	cp $(foreach copy,$(REFUSED_COPIES),$(BUILD)/$(copy)) $(REFUSED)/synth.v $(REFUSED_LAYOUT)/
-	cp -r $(BUILD)/views $(REFUSED_LAYOUT)/
+	cp -r $(BUILD)/views $(REFUSED)/stages $(REFUSED_LAYOUT)/
 	@grep -E '^eco: ([0-9]+ (nets|antenna)|through)' $(REFUSED_LAYOUT)/eco.log
 	touch $@
 
@@ -368,10 +368,19 @@ signoff: refused-layout
 	$(SIGNOFF) run signoff/srch-refused.toml --record || status=1; \
 	$(MAKE) --no-print-directory refused-masks || { echo "signoff: refused-masks failed"; status=1; }; \
 	$(MAKE) --no-print-directory refused-xcheck || { echo "signoff: refused-xcheck failed"; status=1; }; \
+	$(MAKE) --no-print-directory bridge-reset-order BRIDGE_RTL=$(REFUSED)/rtl || { echo "signoff: bridge-reset-order failed"; status=1; }; \
 	for check in $(REFUSED_CHECKS); do \
 		$(REFUSED_MAKE) -j3 $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# queued reads across a release of hresetn ahead of core_rst_n, each answer against its own register; a miss passes as an
+# open item only while signoff/pending lists it
+BRIDGE_RTL ?= rtl
+bridge-reset-order:
+	@SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/bridge_reset_order.sh $(BRIDGE_RTL) $(dir $(BUILD))bridge || \
+	{ grep -qs '^bridge_reset_order ' signoff/pending || exit 1; \
+	echo "bridge-reset-order: the miss is an open item of signoff/pending"; }
 
 # four-state simulation of the patched RTL from power-up, with the flag read back after reset
 refused-xcheck: $(REFUSED_DESIGN)

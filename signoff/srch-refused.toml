@@ -13,11 +13,12 @@ synth = "build/refused/synth.v"
 def = "$layout_def"
 gds = "$layout/final.gds"
 
-# A spare cell's pins lie on li1, so its first connection needs a new mcon; every rerouted net keeps to met1 to met3.
+# The layers listed stay as in the start. The change draws mcon, met1, via, met2, via2 and met3, where every rerouted
+# net runs, and li1: a spare's pins lie on li1, and each new pin via (L1M1_PR) brings its li1 pad with its contact.
 [frozen]
 start = "build/srch/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3"]
+layers = ["via3", "met4", "via4", "met5"]
 reason = "metal-only change on the release 1.2 base: spares are reconnected and the changed nets routed again on met1 to met3"
 
 [[goal]]
@@ -36,6 +37,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the 39 nets of the gate list (13 nets of the release whose pins it changes, 5 tie nets of the three groups and the 21
+# nets that it adds), and up to six held neighbours that the router may free beside a taken pin
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 45

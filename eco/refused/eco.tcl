@@ -4,10 +4,7 @@ set layout_dir $::env(ECO_LAYOUT)
 read_db $start_dir/final.odb
 set block [ord::get_db_block]
 
-# taps
-# Each tap is a net of the release netlist found by its function (eco/refused/taps.py). Where several nets carry the
-# same function, the first one whose wiring stays on met1 to met3 is taken, since destroying a wire above met3 would
-# change a mask that the change must keep.
+# wiring layers of a net; the change may destroy and draw wires on these alone
 set allowed_layers {li1 mcon met1 via met2 via2 met3}
 proc net_layers {net} {
     set wire [$net getWire]
@@ -43,29 +40,17 @@ proc above_met3 {net} {
     return $high
 }
 
-set taps {}
+# nets of the release that carry each tap's function, and the two next states, which are confirmed below
+set candidates {}
 set handle [open $::env(ECO_TAPS)]
 foreach line [split [string trim [read $handle]] \n] {
-    set name [lindex $line 0]
-    foreach candidate [lrange $line 1 end] {
-        set net [$block findNet $candidate]
-        if {$net eq "NULL"} {
-            error "eco: tap $name: no net $candidate in the start database"
-        }
-        set high [above_met3 $net]
-        if {[llength $high]} {
-            puts "eco: tap $name: $candidate not taken, wired on [join $high { }]"
-            continue
-        }
-        dict set taps $name $net
-        puts "eco: tap $name: $candidate, wired on [join [net_layers $net] { }]"
-        break
-    }
-    if {![dict exists $taps $name]} {
-        error "eco: tap $name: every net that carries it is wired above met3"
-    }
+    dict set candidates [lindex $line 0] [lrange $line 1 end]
 }
 close $handle
+set taps {}
+foreach name {error_next read_data_6_hold} {
+    dict set taps $name [$block findNet [lindex [dict get $candidates $name] 0]]
+}
 
 # registers that change
 # reg_error_q takes a new next state, so that a STATUS write is answered OKAY, and the cell that loads
@@ -101,27 +86,108 @@ if {[[$read_next findITerm B1] getNet] ne [dict get $taps read_data_6_hold]} {
 }
 
 # gate list
-# Spares from the three groups nearest the register file. spare_g35, south of it, builds the STATUS decode and holds
-# the flag, which is set or cleared in the cycle in which the register file takes a request, from the held address,
-# write bit and write data. spare_g68 gives reg_error_q its new next state, and spare_g39 gives the flag to the read
-# data's hold term. A pin left out keeps its tie, so the a21oi's B1 stays low. The flag's register is spare_g35's
-# sdfrtp, reset by the register file's clear, with its output named as the RTL names the register.
+# Three groups near the register file. The release's decode cells are weak and lie 60 um or more from any spare, so
+# each weak net feeds one pin of the spare nearest to it, and the other taps are buffered address bits. spare_g66,
+# west of the register file beside the buffers of address bit 9, decodes the STATUS address from address bits 15 to
+# 9 and index 2, from buffered bits and the release's own decode of bits 11 to 14; spare_g35 adds bits 8 to 6.
+# spare_g35's mux2 sends the set term, and not reg_error_q's next state, on the long way to spare_g39. spare_g35, straight below the request strobe and reg_error_q's old next state, gives reg_error_q its
+# new next state, so that a STATUS write is answered OKAY, and forms the clear. spare_g39 holds the flag, which is set
+# or cleared in the cycle in which the register file takes a request, and puts it on the hold term of the read data,
+# so that a STATUS read returns it. A pin left out keeps its tie. The flag's register is spare_g39's sdfrtp, reset by
+# the register file's clear, with its output named as the RTL names the register.
+set flag_name spare_g39_sdfrtp
 set gates [list \
-    spare_g35_nand2_0 {A address_low B index_2 Y refused_status_n} \
-    spare_g35_nor2_0 {A idle_request_n B refused_status_n Y refused_status_request} \
-    spare_g68_mux2 {S refused_status_request A0 error_next X refused_error_next} \
+    spare_g66_inv_1 {A address_11_to_14 Y refused_low_11_14} \
+    spare_g66_nand2_0 {A address_9_n B refused_low_11_14 Y refused_high_9_14} \
+    spare_g66_nor2_0 {A address_10 B address_15 Y refused_low_10_15} \
+    spare_g66_nor2_1 {A refused_high_9_14 B index_2_n Y refused_index_2_low_9_14} \
+    spare_g66_nand2_1 {A refused_index_2_low_9_14 B refused_low_10_15 Y refused_status_9_15_n} \
+    spare_g35_nor2_0 {A refused_status_9_15_n B address_6_to_8 Y refused_status} \
+    spare_g35_nand2_0 {A idle_request_n B spare_g35_high Y refused_request} \
+    spare_g35_a21oi {A1 refused_request A2 refused_status Y refused_status_request_n} \
+    spare_g35_nand2_1 {A error_next B refused_status_request_n Y refused_error_next_n} \
+    spare_g35_xor2 {A refused_error_next_n B spare_g35_high X refused_error_next} \
     [$error_register getName] {D refused_error_next} \
-    spare_g35_nand2_1 {A error_next B refused_status_n Y refused_error_next_n} \
-    spare_g35_a21oi {A1 write A2 write_data_6 Y refused_write_6_n} \
-    spare_g35_nor2_1 {A refused_write_6_n B refused_status_n Y refused_clear} \
-    spare_g35_inv_0 {A u_gap_seq.refused Y refused_flag_n} \
-    spare_g35_o21ai {A1 refused_flag_n A2 refused_clear B1 refused_error_next_n Y refused_request_next} \
-    spare_g35_mux2 {S idle_request_n A0 refused_request_next A1 u_gap_seq.refused X refused_next} \
-    spare_g35_sdfrtp {D refused_next RESET_B core_reset Q u_gap_seq.refused} \
-    spare_g39_nor2_0 {A idle_request_n B index_2_n Y refused_index_2_request} \
+    spare_g35_o21ai {A1 write B1 write_data_6 Y refused_write_6_n} \
+    spare_g35_nor2_1 {A refused_status_request_n B refused_write_6_n Y refused_clear} \
+    spare_g35_inv_0 {A refused_clear Y refused_clear_n} \
+    spare_g35_mux2 {S refused_request A0 spare_g35_high A1 refused_error_next_n X refused_set_n} \
+    spare_g39_inv_1 {A refused_request Y refused_request_n} \
+    spare_g39_nor2_1 {A refused_request_n B index_2_n_read Y refused_index_2_request} \
+    spare_g39_nor2_0 {A refused_clear_n Y refused_clear_again} \
+    spare_g39_inv_0 {A u_gap_seq.refused Y refused_flag_n} \
+    spare_g39_a21oi {A1 refused_set_n A2 refused_flag_n B1 refused_clear_again Y refused_next} \
+    spare_g39_sdfrtp {D refused_next RESET_B core_reset Q u_gap_seq.refused} \
     spare_g39_mux2 {S refused_index_2_request A0 read_data_6_hold A1 refused_flag_n X refused_read_hold} \
     [$read_next getName] {B1 refused_read_hold} \
 ]
+
+# taps
+# Each tap is a net of the release netlist found by its function (eco/refused/taps.py). Among the nets that carry it,
+# a net wired above met3 is never taken, since destroying its wire would change a mask that the change must keep, nor
+# a net that reaches a port or that another tap has taken. Of the others, the one whose driver is nearest, for its
+# drive strength, to the pins that the tap gains is taken.
+proc distance {inst x y} {
+    set box [$inst getBBox]
+    expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
+}
+dict for {name nets} $candidates {
+    if {[dict exists $taps $name]} {
+        continue
+    }
+    set users {}
+    foreach {inst_name pins} $gates {
+        foreach {pin net_name} $pins {
+            if {$net_name eq $name} {
+                lappend users [$block findInst $inst_name]
+            }
+        }
+    }
+    if {![llength $users]} {
+        continue
+    }
+    set x 0
+    set y 0
+    foreach inst $users {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2 / [llength $users]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2 / [llength $users]}]
+    }
+    set best ""
+    foreach candidate $nets {
+        set net [$block findNet $candidate]
+        if {$net eq "NULL"} {
+            error "eco: tap $name: no net $candidate in the start database"
+        }
+        set high [above_met3 $net]
+        if {[llength $high]} {
+            puts "eco: tap $name: $candidate not taken, wired on [join $high { }]"
+            continue
+        }
+        if {[llength [$net getBTerms]]} {
+            puts "eco: tap $name: $candidate not taken, it reaches a port"
+            continue
+        }
+        if {$net in [dict values $taps]} {
+            puts "eco: tap $name: $candidate not taken, another tap has it"
+            continue
+        }
+        # a far strong driver is worth a near weak one: distance over drive strength
+        set drive [lindex [split [[[driver $net] getMaster] getName] _] end]
+        set reach [distance [driver $net] $x $y]
+        if {$best eq "" || double($reach) / $drive < double($best_reach) / $best_drive} {
+            set best_drive $drive
+            set best $net
+            set best_reach $reach
+        }
+    }
+    if {$best eq ""} {
+        error "eco: tap $name: every net that carries it is wired above met3 or reaches a port"
+    }
+    dict set taps $name $best
+    puts [format "eco: tap %s: %s, driven %.0f um from its new pins, wired on %s" $name [$best getName] \
+        [expr {$best_reach / [$block getDbUnitsPerMicron]}] [join [net_layers $best] { }]]
+}
 
 # every spare taken must still be unused: inputs on its group's ties and outputs unloaded
 foreach {name pins} $gates {
@@ -149,10 +215,11 @@ foreach {name pins} $gates {
 }
 
 # the flag's register: a spare scan flop with a clear, clocked by core_clk and kept out of the chains
-set flag [$block findInst spare_g35_sdfrtp]
-if {[[$flag getMaster] getName] ne "sky130_fd_sc_hd__sdfrtp_2" || [[$flag findITerm SCE] getNet] ne \
-    [$block findNet spare_g35_low] || [[[$flag findITerm CLK] getNet] getSigType] ne "CLOCK"} {
-    error "eco: spare_g35_sdfrtp is not a free-running sdfrtp_2 with its scan enable low"
+set flag [$block findInst $flag_name]
+if {[[$flag getMaster] getName] ne "sky130_fd_sc_hd__sdfrtp_2" || \
+    ![string match spare_g*_low [[[$flag findITerm SCE] getNet] getName]] || \
+    [[[$flag findITerm CLK] getNet] getSigType] ne "CLOCK"} {
+    error "eco: $flag_name is not a free-running sdfrtp_2 with its scan enable low"
 }
 
 # nets of the change: every net that gains or loses a pin
@@ -412,6 +479,10 @@ foreach line [scene_slacks] {
 set handle [open $layout_dir/final_summary.txt w]
 puts $handle [join $summary \n]
 close $handle
+
+# slew and load limits, which every new branch of a weak net of the release must keep
+report_check_types -max_slew -max_capacitance -violators
+set_mode func
 
 # the new paths: worst setup and hold through each output of a spare taken, in every scene
 foreach {name pins} $gates {

@@ -108,10 +108,16 @@ def evaluate(variables, depth):
     return {net: value_of(net) for net in sorted(reached) if value_of(net) is not None}, values, every
 
 
+# The nets that carry a function are given strongest driver first, since every tap gains a long wire.
+def strength(net):
+    master = instances[drivers[net][0]][0]
+    return -int(re.search(r"_(\d+)$", master).group(1))
+
+
 def find(name, variables, target, depth=8):
     results, values, every = evaluate(variables, depth)
     wanted = target(values) & every
-    nets = [net for net, value in results.items() if value == wanted]
+    nets = sorted((net for net, value in results.items() if value == wanted), key=lambda net: (strength(net), net))
     if not nets:
         raise SystemExit(f"taps: no net is {name}")
     return nets
@@ -135,9 +141,35 @@ state = [output_net(f"u_gap_seq.reg_state[{bit}]") for bit in range(3)]
 request = output_net("u_ahb_port.reg_req")
 
 taps = collections.OrderedDict()
-taps["address_low"] = find("address bits 15 to 6 at zero", address, lambda v: address_zero(v, range(6, 16)))
-taps["index_2"] = find("address bits 5 to 2 at 2", address, lambda v: address_zero(v, (5, 4, 2)) & bit(v, 3))
-taps["index_2_n"] = find("address bits 5 to 2 not at 2", address, lambda v: ~(address_zero(v, (5, 4, 2)) & bit(v, 3)))
+# the decode of a low register that a read may address (index 0 to 11), inverted
+def low_read(values):
+    index_low = 0
+    for index in range(12):
+        term = -1
+        for number in range(2, 6):
+            term &= bit(values, number) if index >> (number - 2) & 1 else ~bit(values, number)
+        index_low |= term
+    return address_zero(values, range(6, 16)) & index_low
+
+
+# address bits 15 to 6 at zero, from the buffered bits and the partial decodes that the release's own decode reads
+def address_any(values, bits):
+    result = 0
+    for number in bits:
+        result |= bit(values, number)
+    return result
+
+
+# Bit 9 is taken inverted, since every net that carries it upright runs on met4.
+for number in (10, 15):
+    taps[f"address_{number}"] = find(f"address bit {number}", address, lambda v, n=number: bit(v, n))
+taps["address_9_n"] = find("address bit 9 inverted", address, lambda v: ~bit(v, 9))
+taps["address_11_to_14"] = find("any of address bits 11 to 14", address, lambda v: address_any(v, range(11, 15)))
+taps["address_6_to_8"] = find("any of address bits 6 to 8", address, lambda v: address_any(v, range(6, 9)))
+# The read data's select, east of the register file, takes index 2 from a net of its own, since one net cannot reach
+# both sides; it comes first, so that the longer way gets the stronger net.
+taps["index_2_n_read"] = find("address bits 5 to 2 not at 2", address, lambda v: ~(address_zero(v, (5, 4, 2)) & bit(v, 3)))
+taps["index_2_n"] = taps["index_2_n_read"]
 taps["idle_request_n"] = find("no request in the idle state", state + [request],
                               lambda v: ~(~v[state[0]] & ~v[state[1]] & ~v[state[2]] & v[request]))
 taps["write"] = [output_net("u_ahb_port.core_write")]
