@@ -105,6 +105,29 @@ def drop_unused_spares(path, libraries):
     return dropped, sorted(used)
 
 
+# A spare flip-flop that a change uses keeps its place and name in the layout, while synthesis of the changed RTL
+# names the register after its RTL net, which the change gives to the spare's output. eqcheck pairs registers by
+# name and takes no guess, so the copy gives each used spare flip-flop the name of the synthesized register that
+# drives the same net.
+def name_spare_registers(path, golden):
+    text = path.read_text()
+    reference = golden.read_text()
+    pairs = []
+    for match in re.finditer(r"^\s*(\S+__s?df\S+)\s+(\\?spare_\S+)\s*\((.*?)\);", text, re.M | re.S):
+        output = re.search(r"\.Q\(([^()]*)\)", match.group(3))
+        if not output:
+            fail(f"the spare flip-flop {match.group(2)} has no Q connection")
+        net = output.group(1).strip()
+        register = re.search(rf"^\s*\S+\s+(\S+)\s*\((?:(?!\);).)*?\.Q\({re.escape(net)}\s*\)", reference, re.M | re.S)
+        if not register:
+            fail(f"no synthesized register drives {net}, the net of the spare flip-flop {match.group(2)}")
+        pairs.append((match.group(2), register.group(1)))
+    for spare, register in pairs:
+        text = re.sub(rf"(?<=\s){re.escape(spare)}(?=\s*\()", lambda _: register + " ", text, count=1)
+    path.write_text(text)
+    return pairs
+
+
 def check(name, golden, fields):
     job = string.Template((tools / f"eqcheck_{name}.yaml").read_text()).substitute(fields)
     (work / f"{name}.yaml").write_text(job)
@@ -163,6 +186,8 @@ drop_outputs(layout, work / "layout.v", top, removed)
 dropped, used = drop_unused_spares(work / "layout.v", libraries)
 print(f"eqcheck: {len(dropped)} unused spare cells left out of the routed netlist's copy, {len(used)} used ones kept"
       + (f": {' '.join(used)}" if used else ""))
+for spare, register in name_spare_registers(work / "layout.v", work / "synth.v"):
+    print(f"eqcheck: the spare flip-flop {spare} is named {register} in the copy, after the net that both drive")
 
 fields = {
     "top": top,
