@@ -383,8 +383,8 @@ use the spares. The channel-A figures were recomputed from the macro sizes.
        and the target fails on a rebuild that differs. The ECO flow of a
        later revision starts only from a rebuild that matches.
      - Release 1.2 record, and the script's failure on a layout with one cell
-       moved by one site (run 2026-12-25-spare-cells); the ECO flow of
-       revision 1.3 is not written yet
+       moved by one site (run 2026-12-25-spare-cells); the routed layers of
+       the start are checked as well since revision 1.3 (E5)
    * - Q4
      - Most groups by register count fall in the correlator array, about a
        third under the western clusters, a named hot spot. 0 overflow still
@@ -425,3 +425,81 @@ use the spares. The channel-A figures were recomputed from the macro sizes.
        placement carries registers out of reach, the added groups are fixed
        and the timed placement runs again.
      - Placement density and ``make groute`` of the release run
+
+Review of revision 1.3
+======================
+
+Revision 1.3 adds the sticky ``STATUS.refused`` as a metal-only ECO on the
+release 1.2 layout, built from its spare cells, with the RTL, testbench,
+constraints and layout scripts of release 1.2 frozen. The revision was read
+against the interface, the release 1.2 netlist and the rules of a metal-only
+change for faults in the proof of the edited netlist, the decode that it
+needs, the layers that it may change, the reset of the flag and the identity
+of the layout that it starts from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The flag is a spare flip-flop and keeps its ``spare_*`` name, while
+       synthesis of the patched RTL names the register ``refused`` inside
+       ``gap_seq``. A register-by-register proof that cannot pair the two
+       fails.
+     - serious
+     - The edited netlist is proved against the patched RTL by sign-off's
+       ``equiv`` before the layout is touched, with the spare flip-flop
+       paired with the RTL register. The ECO script confirms by name the
+       instance that it reconnects.
+     - Sign-off ``equiv`` and ``rtl`` on the netlist edit, then on the ECO
+       layout
+   * - E2
+     - A ``STATUS`` write with bit 6 at 1 and at 0. Release 1.2 has no
+       ``STATUS`` write decode, only a minimized error term shared with the
+       other read-only registers, so gating that term with an existing net
+       would answer the write of another read-only register with OKAY too.
+     - serious
+     - The taps are found by their function. The ``STATUS`` decode is built
+       from the held address bits of the core side, through buffered bits
+       and the release's own partial decodes, since its address-low decode
+       is too weak to reach a spare. The gate list is given by cell type
+       and drawn from the nearest groups.
+     - The patched testbench (``STATUS`` and every other read-only register
+       written with bit 6 at 0 and at 1), ``equiv``
+   * - E3
+     - A spare's pins lie on li1, so its first connection needs a new mcon.
+       Destroying the wire of a net routed partly above met3 removes its
+       upper-layer shapes too, so a frozen list of met1 to met3 fails
+       whatever the new route.
+     - serious
+     - The contact layer mcon is allowed. The ECO script lists the layers of
+       each net that it will touch and stops on one above met3. Another tap
+       is then chosen, as for ``reg_ack_q``, ``reg_error_q`` and the
+       buffered write bit, or the allowed layers are widened.
+     - The ECO script's layer listing, sign-off ``frozen``
+   * - E4
+     - A refusal, then ``hresetn`` alone, then a ``STATUS`` read. The
+       nearest reset leaf can be the bridge's reset, which ``hresetn`` also
+       asserts, and the flag then reads 0.
+     - moderate
+     - The reset net is chosen by function, traced back to the core reset
+       synchronizer.
+     - The patched testbench (a refusal, then ``hresetn`` alone and each
+       lane reset alone at the minimum length, then a ``STATUS`` read that
+       expects 1), ``equiv`` on the resets
+   * - E5
+     - ``make`` rebuilds release 1.2 with different routing that still
+       matches the placement and base-layer hashes. ``frozen`` then passes
+       against that start, while the GDS of revision 1.3 needs new via3 to
+       met5 masks.
+     - moderate
+     - The release identity gains a hash of every routed layer, taken from a
+       rebuild with the release's DEF md5. The ECO starts only on a full
+       match, and the changed masks are listed against those hashes.
+     - ``make base-identity``, seen failing on a start with one rerouted
+       net, and the mask list of the release 1.3 record

@@ -444,19 +444,27 @@ the first data-phase cycle, with no wait state, when
 
 ERROR comes after the wait states of a carried transfer when
 
-* a read-only register or a window is written,
+* a read-only register other than ``STATUS``, or a window, is written,
 * a ``CELL`` entry is written while ``STATUS.busy`` is 1,
 * a ``CELL_PATH``, ``CAPTURE``, ``CG`` or ``ST`` word is read while
   ``STATUS.busy`` is 1.
 
-A rejected transfer has no effect. The host sees one transfer at a time, so
-its own writes and reads of one register take effect in bus order.
+Each ERROR of this second list sets ``STATUS.refused``, and those of the first
+list do not (revision 1.3). A write of ``STATUS`` is carried and gets OKAY,
+after the wait states that its ERROR took before, and clears ``refused`` where
+data bit 6 is 1. In releases 1.0 to 1.2 it gets ERROR, as any write of a
+read-only register does.
+
+Apart from setting ``refused``, a rejected transfer has no effect. The host
+sees one transfer at a time, so its own writes and reads of one register take
+effect in bus order.
 
 Register map
 ============
 
 Addresses are byte addresses, and every access is one word. Bits not listed
-read 0 and ignore writes.
+read 0 and ignore writes. A bit marked W1C is cleared by a write of 1 and
+kept by a write of 0.
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +487,7 @@ read 0 and ignore writes.
      - enables and settings
    * - 0x0008
      - ``STATUS``
-     - RO
+     - RO, bit 6 W1C
      - 0x0000_0000
      - state of the block
    * - 0x000C
@@ -620,9 +628,20 @@ search ends. A core reset leaves the accumulation state as a restart with
    * - [5]
      - ``cg_valid``
      - a code-group decision has been made since the last restart
+   * - [6]
+     - ``refused``
+     - sticky, the register file has answered a carried transfer with ERROR
+       since the last clear (revision 1.3, reads 0 in releases 1.0 to 1.2)
    * - [30:16]
      - ``cg_seen``
      - bit ``r`` set when slot ``r`` holds code-group energy
+
+A write of ``STATUS`` clears ``refused`` when data bit 6 is 1 and leaves it
+when bit 6 is 0, and the other bits ignore writes. The ERRORs that set
+``refused`` are listed under AHB-Lite port. The flag changes at the core edge
+at which the register file takes the transfer, so a ``STATUS`` read that
+follows a refused transfer returns 1. A core reset clears it, and ``hresetn``
+or a lane reset alone leaves it (see Resets).
 
 .. list-table:: ST_STATE
    :header-rows: 1
@@ -824,6 +843,18 @@ in reset.
        release is served normally. If the core is in fact in reset, the port
        sees it two hclk edges after release, and a transfer then in flight
        ends with ERROR. It is neither lost nor replayed.
+   * - ``core_rst_n``, for ``STATUS.refused`` (revision 1.3)
+     - Clears the flag with the rest of the register file.
+     - ``refused`` reads 0 after release until a transfer is refused.
+   * - ``hresetn``, for ``STATUS.refused`` (revision 1.3)
+     - Keeps the flag, which is cleared by the core reset alone and not by
+       the reset of the bridge's core side. A refused access that the core
+       has already begun completes and sets the flag, although its ERROR is
+       discarded.
+     - ``refused`` reads as before the reset, or 1 after such an access.
+   * - ``laneN_rst_n``, for ``STATUS.refused`` (revision 1.3)
+     - Keeps the flag.
+     - ``refused`` reads as before the reset.
 
 An access whose ERROR came from a core reset may still have been performed
 before the reset. A ``CELL`` write performed in this way stays in the cell
@@ -864,7 +895,7 @@ Requests that meet
        next ALN chip takes its number from the new frame and counts a slip
        if the number changes.
    * - ``CELL`` write while ``STATUS.busy`` is 1
-     - ERROR, and the entry is unchanged.
+     - ERROR, and the entry is unchanged. ``STATUS.refused`` is set.
    * - ``CELL`` write close to an accepted ``gap_start``
      - The order is free. The write either completes with OKAY before busy
        rises, and the entry takes part in that gap's search, or gets ERROR.
@@ -878,7 +909,11 @@ Requests that meet
      - The order is free. The write applies to this gap or the next.
    * - ``CELL_PATH``, ``CAPTURE``, ``CG`` or ``ST`` read while
        ``STATUS.busy`` is 1
-     - ERROR.
+     - ERROR, and ``STATUS.refused`` is set.
+   * - a refused transfer and a ``STATUS`` write that clears ``refused``
+     - They do not meet. One transfer is in flight at a time, and the flag
+       changes only at the core edge at which the register file takes a
+       transfer.
    * - window read close to an accepted ``gap_start``
      - The order is free. The read either completes with OKAY and returns
        the word as it stood before the strobe, or gets ERROR.

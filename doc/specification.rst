@@ -1271,10 +1271,277 @@ that an ECO and the checks find them by query.
 
 A metal-only ECO that uses a spare disconnects the spare's inputs from the
 tie net and connects them to the nets of the fix, and connects its output to
-the loads, on met1 and above. A register built from a spare flip-flop keeps
+the loads. A spare's pins lie on li1, so each new connection starts with a new
+mcon and runs on met1 and above. A register built from a spare flip-flop keeps
 its ``core_clk`` leaf and joins no scan chain, and the ECO says so. The ECO
-starts only from a rebuild whose placement and base-layer hashes match those
-of the release (see the README).
+starts only from a rebuild that matches the release's identity (see Frozen
+release under Revision 1.3).
+
+Revision 1.3
+============
+
+Revision 1.3 adds one sticky status bit, made as a metal-only ECO on the
+layout of release 1.2 with its spare cells. In release 1.2 a host that posts
+``CELL`` writes or window reads learns of a refusal only from ``hresp`` on
+that transfer. The new bit keeps the refusal for a later poll.
+
+Function
+--------
+
+``STATUS[6]``, ``refused``, is set when the register file answers a carried
+transfer with ERROR. These are a write to a read-only register other than
+``STATUS`` or to a window, a ``CELL`` write while ``STATUS.busy`` is 1 and a
+window read while busy. The ERRORs that the ``hclk`` side gives at once
+(size, alignment, unmapped address, core in reset) leave it, because they are
+decided in a domain where no spare flip-flop is clocked.
+
+A write of ``STATUS`` is now answered OKAY. It clears ``refused`` when data
+bit 6 is 1, and its other bits still ignore writes. One transfer is in flight
+at a time, so a set and a clear never meet in one cycle. A core reset clears
+the flag. ``hresetn`` alone, which also clears the core side of the bridge,
+and a lane reset alone leave it. Everything else stays cycle for cycle as in
+release 1.2, the wait states of a ``STATUS`` write included. The bit reads 0
+in releases 1.0 to 1.2. The register is given under Register map in the
+interface.
+
+The flag is set or cleared at the edge at which the register file takes the
+request, the same edge that loads ``reg_ack_q`` and ``reg_error_q``. It
+decodes the held address, write bit and write data of the bridge's core side,
+and the bridge takes the answer one cycle later. The change to the RTL is the
+patch ``eco/refused/rtl.patch`` on ``gap_seq``, where the flag is a
+``core_clk`` register cleared by the core reset.
+
+Netlist edit
+------------
+
+Release 1.2 has no decode of a ``STATUS`` write. Its register file answers
+the writes of every read-only register through one minimized error term, so
+no existing net tells a ``STATUS`` write from another. The edit builds the
+decode and the flag from nets of the 1.2 netlist, each found there by its
+function (``eco/refused/taps.py`` evaluates the candidate nets over every
+value of the registers that they depend on):
+
+- the request strobe qualified by the idle state (``reg_state`` idle and
+  ``reg_req``), inverted, a ``nand2_1`` output,
+- the D net of ``reg_error_q``, an ``o2bb2ai_1`` output,
+- the hold term of the ``o21ai`` that loads ``reg_rdata_q[6]`` (its B1, a
+  ``nand2`` of the register's own output),
+- the held write bit and write data bit 6 of the bridge's core side,
+- index 2 inverted (address bits 5 to 2 not equal to 2), two nets,
+- address bits 10 and 15, bit 9 inverted, and the release's own partial
+  decodes of bits 11 to 14 and of bits 8 to 6,
+- the clear net of ``reg_error_q``, traced back through buffers and the
+  test-mode bypass to the last stage of the core reset synchronizer.
+
+The register file's own decode cells are weak, ``nor4_2`` to ``o21ai_1``,
+and lie 60 um or more from any spare group. A branch of that length took
+their slew over the 1.0 ns limit of the constraints, at 1.1 to 2.0 ns in the
+first layouts of the change. Each weak net therefore feeds a single pin of
+the spare nearest to it, and the other taps are buffered address bits, which
+drive far. Where several nets carry a function, the ECO script takes the
+one whose driver is nearest, for its drive strength, to the new pins, and
+never one wired above met3 or reaching a port. Address bits 9, 10 and 15 are
+each carried upright by a ``met4`` net, which is why bit 9 is taken
+inverted and bits 10 and 15 from other buffers.
+
+The gates come from three spare groups near the register file, 21 cells in
+all, 20 of them combinational. No instance is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - group
+     - spare
+     - count
+     - job
+   * - g66
+     - ``inv_2``, ``nand2_2``, ``nor2_2``
+     - 1, 2, 2
+     - ``STATUS`` decode of address bits 15 to 9 and index 2, given east as
+       one ``nand2_2`` output
+   * - g35
+     - ``nor2_2``
+     - 2
+     - bits 8 to 6 added to the decode, and the clear (a ``STATUS`` write
+       with data bit 6 at 1)
+   * - g35
+     - ``nand2_2``
+     - 2
+     - the request strobe upright, and reg_error_q's new next state,
+       inverted
+   * - g35
+     - ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - request to ``STATUS``, and write with data bit 6, both inverted
+   * - g35
+     - ``xor2_2``, ``inv_2``, ``mux2_2``
+     - 1 each
+     - reg_error_q's new next state to its D pin, so that a ``STATUS`` write
+       is answered OKAY; the clear and the set term driven to g39
+   * - g39
+     - ``inv_2``, ``nor2_2``, ``a21oi_2``
+     - 2, 2, 1
+     - the flag's next state (set, clear or hold), and the request to
+       index 2
+   * - g39
+     - ``sdfrtp_2``
+     - 1
+     - the flag
+   * - g39
+     - ``mux2_2``
+     - 1
+     - the flag on the hold term of ``reg_rdata_q[6]``, so that a ``STATUS``
+       read returns it
+
+The flag enters the read data on the hold term because, with index 2 read,
+the other inputs of that ``o21ai`` already force it to follow the hold term,
+while its data input carries the SRAM read path, which has no time for a
+further cell. The proof of the edited netlist checks this.
+
+Clock, reset and scan of the flag
+---------------------------------
+
+The flag is a spare ``sdfrtp_2`` on its existing ``core_clk`` leaf, clocked
+on every cycle, and it holds through its ``mux2_2`` outside the request
+cycle. The RTL puts the flag on the free clock as well, in a block of its own
+beside the register file, rather than behind the register file's clock gate.
+Both forms give the same function, since the flag changes only in the request
+cycle, when that gate is open, but the equivalence checker of the project
+pairs a register only with one on the same clock.
+
+Its ``RESET_B`` takes the reset net of a register-file register that the core
+reset alone clears, traced back through the reset tree to the core reset
+synchronizer. The reset of the bridge's core side, which ``hresetn`` also
+asserts, is not taken, although it may run nearer.
+
+``SCE`` and ``SCD`` stay on the group's tie, so the flag joins no chain. It
+is one new register outside the scan chains, and the 21 chains keep their
+lengths.
+
+ECO script
+----------
+
+One Tcl script of OpenROAD commands makes the change on the routed database
+of the rebuilt release 1.2 layout. It finds every tapped net and every spare
+by query, and confirms by name the flip-flop that it reconnects. Before any
+change it lists the wiring layers of each net it will touch, and it stops when
+one has shapes above met3. ``reg_ack_q``, ``reg_error_q`` and a buffered copy
+of the write bit were first found with met4 wiring and are not tapped for
+this reason. This is why the flag takes its next state in the request cycle,
+from the held transfer.
+
+The script then takes the spares' inputs off their ties and connects the gate
+list. It destroys the wires of every net whose pins changed and routes those
+nets again on met1 to met3 while every other net is held. The router moves
+sound wires of other nets to make way, met4 and met5 included, and neither
+dont_touch nor a fixed wire type stops it, so every other net is marked
+special for the route and cleared again afterwards with its wiring as it
+was. Where the router leaves a violation or finds a pin without a way in, a
+held net at that place with no wiring above met3 is routed again as well. The
+route of revision 1.3 freed two held nets beside the cells of spare_g39, so
+41 nets are routed again: the 39 nets of the gate list (13 nets of the
+release whose pins change, 5 tie nets and 21 new nets) and those two.
+
+The script then extracts the parasitics as release 1.2 does, and make writes
+the GDS and the hand-off set from its database. No cell is added, removed,
+moved or resized, and fill and taps stay.
+
+Frozen release
+--------------
+
+The RTL, testbench, constraints, pin order and every layout script of release
+1.2 stay as released, and ``make`` rebuilds release 1.2 first. The lock holds
+``rtl/``, ``design.json`` and ``constraints/`` as released in 1.2. The
+revision's changes to the RTL, the model and the testbench are patches in
+``eco/refused``, which ``make refused-sources`` applies to a copy in
+``build/refused``, with a design file of its own that points at the copy.
+The copy is synthesized as release 1.2 was.
+
+The ECO starts only when the rebuilt start matches the release's identity.
+The identity holds the placement hash, the base-layer hash and a hash of each
+routed layer, mcon to met5 with their vias, taken from a rebuild whose routed
+DEF equals the release's (md5 1ee13e04). A rebuild that routes one net
+differently therefore fails ``make base-identity`` although its placement and
+base layers match. The changed masks of revision 1.3 are listed by comparing
+its GDS with these hashes layer by layer.
+
+Sign-off of revision 1.3
+------------------------
+
+Revision 1.3 has a sign-off configuration of its own,
+``signoff/srch-refused.toml``. It includes the locked limits and the part
+that it shares with the release's configuration, which holds the modes, the
+port budgets, the crossings, the macros, the inserted scan and the power goal.
+It takes the patched RTL and testbench.
+
+Its frozen table compares the ECO layout with the rebuilt start and keeps the
+ports, the clock tree, the placement, the base layers, the pins, the pin
+order and the outline. Changes are allowed on mcon, met1, via, met2, via2 and
+met3 alone. The contact layer is among them because a spare's pins lie on
+li1, so its first connection needs a new mcon. Its own goals admit no cell
+added, removed, moved or resized, and at most 45 rerouted nets, a bound set
+from the 39 nets of the gate list with room for six held neighbours.
+
+The configuration of release 1.2, ``signoff/srch.toml``, stays, and
+``make signoff-release-1.2`` still signs off release 1.2 with it. ``make
+signoff`` rebuilds release 1.2, checks its identity, proves the edited
+netlist, makes the change and signs off revision 1.3.
+
+The figures of revision 1.3 come from run @@release_run@@ at commit
+@@release_commit@@.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - figure
+     - target
+     - measured
+   * - sign-off
+     - ``SIGNOFF PASS`` in ``func``, ``shift`` and ``capture`` at three
+       corners
+     - @@signoff_result@@
+   * - power of the workload
+     - at most 185 mW
+     - @@power_mw@@ mW
+   * - worst setup slack
+     - 0 or more
+     - @@setup_ns@@ ns
+   * - worst hold slack through the new nets
+     - 0 or more at ff_n40C_1v95, with the 0.05 ns hold uncertainty
+     - @@hold_new_nets_ns@@ ns
+   * - cells added, removed, moved or resized
+     - none
+     - @@cells_changed@@
+   * - rerouted nets
+     - at most 45
+     - @@nets_rerouted@@
+   * - checks of the project's own
+     - every one passes
+     - @@own_checks@@
+   * - hand-off timing against sign-off
+     - no negative slack, 50 ps at ports and near the worst, as in release
+       1.2
+     - @@handoff_agreement@@
+   * - changed masks
+     - mcon to met3 only, listed by layer
+     - @@changed_masks@@
+
+Earlier releases
+----------------
+
+Release 1.2 is rebuilt by ``make`` on the head or on commit 9b73a88, with
+final.def md5 1ee13e04. ``make signoff-release-1.2`` signs it off on the head,
+and ``make signoff`` on commit 9b73a88. Release 1.1
+is rebuilt and signed off by ``make signoff`` in a clean clone of commit
+23946dd (final.def md5 42b7f8c2), and release 1.0 in one of commit d9060d9
+(final.def md5 2d1b1e21).
+
+The lock holds the RTL of release 1.2, which is that of release 1.1. The
+sign-off of release 1.0 on its own commit therefore fails the lock's file
+comparison, on the RTL alone. This is expected, since revision 1.1 changed the
+RTL after release 1.0.
 
 Power
 =====
@@ -1308,7 +1575,8 @@ Scan and clock gating
 
 Every flop is a scan flop. Each of the 21 chains stays inside one domain, as
 listed under Test modes in the interface, so no lockup latches are needed. No
-chain ends on the first stage of a synchronizer.
+chain ends on the first stage of a synchronizer. The spare flip-flops and the
+flag of revision 1.3 stay outside the chains.
 ``scan_out`` is tied to 0 in the RTL and the flow stitches the chains.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind ``clock_gate``,
@@ -1588,5 +1856,7 @@ The RTL was frozen at commit becabfa. The one change since then, in commit
 to the flag that the sequencer reads, for the reasons given in run
 2026-12-24-redundant-logic. Revision 1.1 added the clock gates for the reason
 of the power report of release 1.0 (run 2026-12-24-power-breakdown), as given
-under Power and under Scan and clock gating. A further RTL change needs a
-reason from a report, a review or a failing test.
+under Power and under Scan and clock gating. Revision 1.3 changes the
+register file, as a patch on the frozen RTL, for the reason given under
+Revision 1.3. A further RTL change needs a reason from a report, a review or a
+failing test.
