@@ -275,7 +275,7 @@ $(HANDOFF)/README.rst: $(BUILD)/handoff_readme.stamp
 LEF_CHECK_INPUT ?= $(HANDOFF)/srch.lef
 lef-check: $(LEF_CHECK_INPUT) $(BUILD)/final.def
 	python3 scripts/check_lef.py --lef $(LEF_CHECK_INPUT) --def $(BUILD)/final.def --tech $(TECH_LEF) \
-	--pins constraints/pins.txt --power signoff/srch.toml
+	--pins constraints/pins.txt --power signoff/srch-common.toml
 
 # hand-off timing against sign-off's parasitics
 # Each mode and corner is timed in two fresh sessions on the routed netlist and the written SDC, one on the hand-off
