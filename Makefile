@@ -62,18 +62,23 @@ $(BUILD)/views/%.lef: $(BUILD)/views.stamp
 	@mkdir -p $(@D)
 	$(ADD_GATE_AREA) $(SRAM_DIR)/lef/$(@F) > $@
 
-# synthesis
-$(BUILD)/synth.stamp: FORCE $(VIEW_LIBS) $(VIEW_LEFS)
-	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN) lists no RTL"; exit 1; }
-	$(call stamp,$(DESIGN) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(VIEW_LIBS) $(VIEW_LEFS),$(SYNTHESIS_VERSION) $(SYNTH_DONT_USE))
-
-$(BUILD)/synth.v: $(BUILD)/synth.stamp
-	SYNTH_BUILD=$(BUILD) SYNTH_THREADS=$(SYNTHESIS_THREADS) SYNTH_TOP=$(TOP) \
-	SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FUNC_SDC) \
+# synthesis of the RTL files given second into the folder given first
+SYNTH_INPUTS = $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(VIEW_LIBS) $(VIEW_LEFS)
+define synthesize
+	SYNTH_BUILD=$(1) SYNTH_THREADS=$(SYNTHESIS_THREADS) SYNTH_TOP=$(TOP) \
+	SYNTH_FILES="$(2)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS="$(VIEW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEW_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	$(SYNTHESIS) tools/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
-	@tail -4 $(BUILD)/synth_results.txt
+	$(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@tail -4 $(1)/synth_results.txt
+endef
+
+$(BUILD)/synth.stamp: FORCE $(VIEW_LIBS) $(VIEW_LEFS)
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN) lists no RTL"; exit 1; }
+	$(call stamp,$(DESIGN) $(RTL_FILES) $(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(SYNTH_DONT_USE))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call synthesize,$(BUILD),$(RTL_FILES))
 
 # layout stages, each from the database of the one before
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v
@@ -285,15 +290,10 @@ refused-sources: $(REFUSED_DESIGN)
 REFUSED_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REFUSED_DESIGN)"))["files"]))' 2>/dev/null)
 
 $(REFUSED)/synth.stamp: FORCE $(REFUSED_DESIGN) $(VIEW_LIBS) $(VIEW_LEFS)
-	$(call stamp,$(REFUSED_DESIGN) $(REFUSED_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(VIEW_LIBS) $(VIEW_LEFS),$(SYNTHESIS_VERSION) $(SYNTH_DONT_USE))
+	$(call stamp,$(REFUSED_DESIGN) $(REFUSED_RTL) $(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(SYNTH_DONT_USE))
 
 $(REFUSED)/synth.v: $(REFUSED)/synth.stamp
-	SYNTH_BUILD=$(REFUSED) SYNTH_THREADS=$(SYNTHESIS_THREADS) SYNTH_TOP=$(TOP) \
-	SYNTH_FILES="$(REFUSED_RTL)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FUNC_SDC) \
-	SYNTH_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS="$(VIEW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEW_LEFS)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	$(SYNTHESIS) tools/synth.tcl > $(REFUSED)/synth.log 2>&1 || { tail -20 $(REFUSED)/synth.log; exit 1; }
-	@tail -4 $(REFUSED)/synth_results.txt
+	$(call synthesize,$(REFUSED),$(REFUSED_RTL))
 
 # the rebuilt start must be the release: placement, base layers and every routed layer
 $(REFUSED)/start.stamp: FORCE $(BUILD)/final.gds

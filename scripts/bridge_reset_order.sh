@@ -14,19 +14,13 @@ rm -rf "$out"
 mkdir -p "$out"
 cp -r tb "$out/"
 patch --quiet --no-backup-if-mismatch -d "$out" -p1 < tests/bridge/reset_order.patch
-pdk=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 {
     echo "+define+FUNCTIONAL"
     echo "+define+UNIT_DELAY="
     for file in srch_tb_pkg.sv lane_phy.sv ahb_master.sv report_sink.sv srch_tb.sv; do
         echo "$out/tb/$file"
     done
-    echo "$out/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"
-    echo "$out/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"
-    echo "-y $rtl"
-    echo "+libext+.sv"
-    echo "$pdk/primitives.v"
-    echo "$pdk/sky130_fd_sc_hd.v"
+    scripts/rtl_files.sh "$rtl" "$out/tb/models"
 } > "$out/files.f"
 
 set +e

@@ -17,17 +17,11 @@ if [ ! -d "$rtl" ]; then
     exit 1
 fi
 mkdir -p "$out"
-pdk=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 {
     echo "+define+FUNCTIONAL"
     echo "+define+UNIT_DELAY="
     echo "tests/xcheck/xcheck_tb.sv"
-    echo "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"
-    echo "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"
-    echo "-y $rtl"
-    echo "+libext+.sv"
-    echo "$pdk/primitives.v"
-    echo "$pdk/sky130_fd_sc_hd.v"
+    scripts/rtl_files.sh "$rtl" tb/models
 } > "$out/files.f"
 
 # no control output unknown after reset, and no bit of STATUS unknown in a read after reset
