@@ -42,7 +42,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place groute xcheck equivalence revision-equivalence picture early floorplan-check ci ci-function ci-layout clean FORCE \
-	route-check scan-shift gray-report phy-view-check signoff signoff-release-1.2 views base-identity refused-sources refused-layout refused-masks refused-xcheck bridge-reset-order
+	route-check scan-shift gray-report phy-view-check signoff signoff-release-1.2 views base-identity refused-sources refused-layout refused-masks refused-xcheck bridge-reset-order refused-picture
 
 all: place $(BUILD)/placed.png
 
@@ -385,3 +385,12 @@ bridge-reset-order:
 # four-state simulation of the patched RTL from power-up, with the flag read back after reset
 refused-xcheck: $(REFUSED_DESIGN)
 	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/xcheck.sh $(REFUSED)/rtl $(REFUSED)/xcheck
+
+# picture of the change: the nets that it routed again, over the region of its three spare groups
+$(REFUSED_LAYOUT)/change.png: $(REFUSED)/eco.done eco/refused/picture.tcl
+	PICTURE_DEF=$(REFUSED_LAYOUT)/final.def PICTURE_NETS=$(REFUSED_LAYOUT)/eco_nets.txt PICTURE=$(REFUSED_LAYOUT)/change_full.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(REFUSED_LAYOUT)/change_picture.log eco/refused/picture.tcl > /dev/null
+	convert $(REFUSED_LAYOUT)/change_full.png -resize 800x -colors 64 PNG8:$@
+
+refused-picture: $(REFUSED_LAYOUT)/change.png
+	cp $< doc/refused_change.png
