@@ -94,9 +94,13 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the routed layout into
 ``build/srch/handoff``, and rebuilds each from the routed database when the
-layout or its inputs change. Every file below came from one run of
-``make views`` within ``make signoff`` at commit 9b73a88, the layout of
-release 1.2 (run 2026-12-25-release-1.2).
+layout or its inputs change. ``make signoff`` writes those of revision 1.3,
+the layout of release 1.2 with the metal-only change of the refused flag, into
+``build/refused/layout/handoff``, with the same files and the same checks.
+The figures below came from one run of ``make views`` within ``make signoff``
+at commit 9b73a88, the layout of release 1.2 (run 2026-12-25-release-1.2);
+revision 1.3 changes the timing of the register file's nets alone (run
+2026-12-25-release-1.3).
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -224,6 +228,12 @@ flip-flops are clocked by ``core_clk`` and join no scan chain. A timer that
 reports unloaded outputs or pins without parasitics counts their 852 outputs
 among them. A metal-only ECO of the block uses them (see Spare cells in the
 specification).
+
+Revision 1.3 uses 21 of them, in groups g66, g35 and g39, for the refused
+flag (see Revision 1.3 in the specification). They keep their ``spare_*``
+names in the netlist; the flag itself is ``spare_g39_sdfrtp``, whose output
+net is ``u_gap_seq.refused``, and it is the one register of the revision
+outside the scan chains. The other 902 spare cells stay tied and unloaded.
 
 Constraints
 -----------

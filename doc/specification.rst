@@ -1488,8 +1488,8 @@ The configuration of release 1.2, ``signoff/srch.toml``, stays, and
 signoff`` rebuilds release 1.2, checks its identity, proves the edited
 netlist, makes the change and signs off revision 1.3.
 
-The figures of revision 1.3 come from run @@release_run@@ at commit
-@@release_commit@@.
+The figures of revision 1.3 come from run 2026-12-25-release-1.3 at commit
+87d7c63.
 
 .. list-table::
    :header-rows: 1
@@ -1501,32 +1501,32 @@ The figures of revision 1.3 come from run @@release_run@@ at commit
    * - sign-off
      - ``SIGNOFF PASS`` in ``func``, ``shift`` and ``capture`` at three
        corners
-     - @@signoff_result@@
+     - ``SIGNOFF PASS``, 30 checks, ``frozen`` among them
    * - power of the workload
      - at most 185 mW
-     - @@power_mw@@ mW
+     - 173.0 mW
    * - worst setup slack
      - 0 or more
-     - @@setup_ns@@ ns
+     - +0.164 ns
    * - worst hold slack through the new nets
      - 0 or more at ff_n40C_1v95, with the 0.05 ns hold uncertainty
-     - @@hold_new_nets_ns@@ ns
+     - +0.340 ns (layout tool's extraction); the whole block's +0.016 ns at sign-off
    * - cells added, removed, moved or resized
      - none
-     - @@cells_changed@@
+     - 0, 0, 0 and 0
    * - rerouted nets
      - at most 45
-     - @@nets_rerouted@@
+     - 41
    * - checks of the project's own
      - every one passes
-     - @@own_checks@@
+     - all pass; the bridge run is an open item
    * - hand-off timing against sign-off
      - no negative slack, 50 ps at ports and near the worst, as in release
        1.2
-     - @@handoff_agreement@@
+     - every compared endpoint within 0.1 ps, no negative slack
    * - changed masks
      - mcon to met3 only, listed by layer
-     - @@changed_masks@@
+     - mcon, met1, via, met2, via2, met3; placement, base layers and via3 to met5 unchanged
 
 Earlier releases
 ----------------

@@ -42,6 +42,8 @@ Run                            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ove
 2026-12-25-release-1.1b        GDS            0.105     0.00      0.037      22        0    1,078,403
 2026-12-25-spare-cells         GDS            -         -         -          9         0    -
 2026-12-25-release-1.2         GDS            0.165     0.00      0.016      9         0    1,102,103
+2026-12-25-refused-eco         GDS            0.295     0.00      0.065      -         0    -
+2026-12-25-release-1.3         GDS            0.164     0.00      0.016      9         0    1,102,103
 =============================  =============  ========  ========  =========  ========  ===  ==========
 
 The first four runs routed with the upper layers allowed off their tracks, which the router does when a placement
@@ -57,8 +59,15 @@ commit 3827214 through the new ECO stage; its overflow is the routing stage's, u
 The row of 2026-12-25-spare-cells is its trial S3, the layout that the release run then built; its overflow is
 the routing stage's over the adjusted capacity, and the record's table gives the other trials'.
 
+The row of 2026-12-25-refused-eco is its final layout of the change, with the layout tool's own slack figures; the
+change does not route globally, and the release runs' overflow is release 1.2's.
+
 Other records hold runs that decided something.
 
+- 2026-12-25-release-1.3, the release run of revision 1.3: ``SIGNOFF PASS`` on ``signoff/srch-refused.toml`` with
+  ``frozen``, every check of the project's own on the changed layout, the masks and the hand-off against sign-off.
+- 2026-12-25-refused-eco, the change of revision 1.3: held nets, the seven gate lists and their slews, the pairing of
+  the spare register in the proofs, the frozen layers and the bridge's ordering fault.
 - 2026-12-25-release-1.2, the release run of revision 1.2: ``SIGNOFF PASS`` with every check of the project's own,
   the hand-off timing and the base identity, and the before-and-after table against release 1.1.
 - 2026-12-25-spare-cells, the spare groups, their rule and usage map, the base identity and the four attempts at

@@ -13,3 +13,17 @@ srch,setup_slack_ns,0.165489
 srch,synth_cells,84712
 srch,timed_endpoints,132170
 srch,wire_length_um,4.73e+06
+srch-refused,bench_search_cycles,383842
+srch-refused,cell_area_um2,1.1021e+06
+srch-refused,core_area_um2,5.39899e+06
+srch-refused,die_area_um2,5.50082e+06
+srch-refused,excepted_endpoints,468
+srch-refused,exceptions,22
+srch-refused,hold_slack_ns,0.015916
+srch-refused,max_delays_ns,6
+srch-refused,period_ns,9.3
+srch-refused,power_mw,173.014
+srch-refused,setup_slack_ns,0.164146
+srch-refused,synth_cells,84555
+srch-refused,timed_endpoints,132176
+srch-refused,wire_length_um,4.734e+06

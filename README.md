@@ -10,44 +10,119 @@ integration.
 
 ![routed layout](doc/layout.png)
 
-Revision 1.2 is signed off at commit 9b73a88: `make signoff` in a clean clone with an empty HOME ended in
-`SIGNOFF PASS` (29 checks in `func`, `shift` and `capture` at three corners) with the workload's power at 173.0 mW
-against the 185 mW goal, and every check of the project's own passed, the hand-off timing against sign-off and the
-spare-cell rule among them (run 2026-12-25-release-1.2). It adds 71 groups of spare cells for metal-only changes and
-extracts the hand-off parasitics as sign-off does. One item stays open in `signoff/pending`, the global-route
-overflow before detailed routing (3 and 9 tracks), which leaves detailed routing clean. Releases 1.1 (commit 23946dd)
-and 1.0 (commit d9060d9) stay buildable (see Release 1.2).
+Revision 1.3 is signed off at commit 87d7c63: `make signoff` in a clean clone with an empty HOME rebuilt release 1.2,
+matched it to the release identity, proved and made the metal-only change that adds the refused-transfer flag
+`STATUS[6]`, and ended in `SIGNOFF PASS` on `signoff/srch-refused.toml` (30 checks in `func`, `shift` and
+`capture` at three corners, `frozen` among them) with the workload's power at 173.0 mW against the 185 mW goal;
+every check of the project's own passed on the changed layout (run 2026-12-25-release-1.3). The change uses 21
+spare cells, adds, removes, moves or resizes no cell, routes 41 nets again and changes the masks mcon to met3 alone.
+Two items stay open in `signoff/pending`: the global-route overflow of release 1.2 before detailed routing (3 and 9
+tracks), which leaves detailed routing clean, and an ordering fault of the AHB bridge that a new test found in
+every release (`make bridge-reset-order`), which a metal-only revision does not change. Release 1.2 (commit
+9b73a88) is signed off by `make signoff-release-1.2`, and releases 1.1 and 1.0 stay buildable (see Release 1.3).
+
+![the change of revision 1.3: the 41 rerouted nets over the region of its spare groups](doc/refused_change.png)
 
 ## Targets and measured figures
 
-Each figure names the run that made it. Sign-off figures come from run 2026-12-25-release-1.2 (`make signoff` in a clean clone of
-commit 9b73a88, which runs `signoff run signoff/srch.toml --record`; final.def md5 1ee13e04), whose record is
-`runs/signoff.csv`. The project's own figures come from its make targets in the same run, and the first placement's
-global route from `make groute` in the CI run of the same layout (commit 08c752a, same final.def).
-`runs/README.rst` holds the table of layout runs.
+Each figure names the run that made it. Sign-off figures come from run 2026-12-25-release-1.3 (`make signoff` in a
+clean clone of commit 87d7c63, which rebuilds release 1.2 to final.def md5 1ee13e04, makes the change to final.def md5
+c3b06bb4 and runs `signoff run signoff/srch-refused.toml --record`), whose record is `runs/signoff.csv`. The
+project's own figures come from its make targets on the changed layout in the same run, and the first placement's
+global route from `make groute` in the CI runs of the release 1.2 layout (commits 08c752a and 87d7c63, same
+placement). `runs/README.rst` holds the table of layout runs.
 
 | target | measured | run |
 |---|---|---|
-| about 82,000 cells | 84,712 cells after synthesis at `NUM_CORR` = 112; 100,558 placed with taps, fill aside, 923 of them spare cells | 2026-12-25-release-1.2 |
-| outline near 1.6:1 at 55% starting utilization, die at most 5,501,000 um2 | 2987.24 x 1841.44 um die (5,500,823 um2), 1.62:1, 55.0% starting utilization | `make floorplan-check`, 2026-12-25-release-1.2 (goal die_area_um2) |
-| workload power at most 185 mW (tt_025C_1v80, `func`, 4 mW for each SRAM) | 173.0 mW with the spare cells, 172.3 mW without their own 0.68 mW; release 1.1 168.4 mW | 2026-12-25-release-1.2 (goal power_mw), power breakdown |
-| setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, every mode | +0.165 ns worst setup slack (`func`) | 2026-12-25-release-1.2 |
-| hold at ss and ff, 50 ps | +0.016 ns worst hold slack (every mode at ff_n40C_1v95) | 2026-12-25-release-1.2 |
-| scan_clk 40 ns, 1.2 ns setup and 0.05 ns hold uncertainty, in shift and capture | shift and capture pass at every corner | 2026-12-25-release-1.2 |
-| port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions, crossings and clocks pass | 2026-12-25-release-1.2 |
-| skew 0.6 ns in any domain | 0.286 ns (core_clk, ss_100C_1v60); lanes and hclk 0.071 ns or less | `make clock-report`, 2026-12-25-release-1.2 |
-| insertion 4.5 ns on core_clk, 3.5 ns on the others | 3.988 ns core_clk, 2.364 ns lanes, 1.248 ns hclk (ss_100C_1v60); scan_clk 4.238 ns over all roots in shift and capture | `make clock-report`, 2026-12-25-release-1.2 |
-| clock-tree slew within the constraints' 1.0 ns | 0.393 ns worst tree pin, clock gates included | `make clock-report`, 2026-12-25-release-1.2 |
-| Gray pointers: 6.0 ns data path, 1.0 ns arrival spread | 1.691 ns worst path, 0.634 ns worst spread (lane 1 high-water pointer), every corner passes | `make gray-report`, 2026-12-25-release-1.2 |
-| chip in the capture SRAM within 6 core cycles of the last elastic-buffer read | 3 core edges, held by assertions in the RTL that every testbench run checks | bench, 2026-12-25-release-1.2 |
-| static IR drop 3% per rail, 4 mW per SRAM | 1.36% on the worst rail, fed at both ends of each met5 strap | 2026-12-25-release-1.2 |
-| lane test: five 256-chip captures bit-exact, two entries of margin | pass | `lane` run, 2026-12-25-release-1.2 |
-| search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-25-release-1.2 |
-| routing on met1 to met5, no overflow before detailed routing | first placement's global route 3 tracks over, the routing stage's 9 on 9 gcell edges (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean | 2026-12-25-release-1.2, 2026-12-25-spare-cells |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.5% of lines, 96.1% of branches; mutants 30 of 30 and 20 of 20 | 2026-12-25-release-1.2 |
-| scan: 21 chains, each in one domain | all 21 flushed in the routed netlist against their stitched lengths, 142 spare flip-flops outside them | `make scan-shift`, 2026-12-25-release-1.2 |
-| spare groups within 200 um of every `core_clk` register, none by a gcell over 90% on met1 to met3 | 71 groups; 19,758 registers all within reach; no group in or beside a crowded gcell | `make floorplan-check`, 2026-12-25-release-1.2 |
-| hand-off set against sign-off: no negative slack, 50 ps at ports and near the worst | no negative slack; every compared endpoint within 0.1 ps of sign-off's SPEF in all 15 mode, corner and check pairs (worst +0.165 ns setup, +0.016 ns hold); the accumulator path of cluster 0 +1.425 ns on both | `make handoff-timing`, 2026-12-25-release-1.2 |
+| about 82,000 cells | 84,555 cells after synthesis of the patched RTL at `NUM_CORR` = 112 (release 1.2: 84,712); 100,558 placed with taps, fill aside, 923 of them spare cells, 21 of those used | 2026-12-25-release-1.3 |
+| outline near 1.6:1 at 55% starting utilization, die at most 5,501,000 um2 | 2987.24 x 1841.44 um die (5,500,823 um2), 1.62:1, 55.0% starting utilization | `make floorplan-check`, 2026-12-25-release-1.3 (goal die_area_um2) |
+| workload power at most 185 mW (tt_025C_1v80, `func`, 4 mW for each SRAM) | 173.0 mW with the spare cells, 172.3 mW without the unused ones' own 0.67 mW; release 1.2 173.0 mW, release 1.1 168.4 mW | 2026-12-25-release-1.3 (goal power_mw), power breakdown |
+| setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, every mode | +0.164 ns worst setup slack (`func`) | 2026-12-25-release-1.3 |
+| hold at ss and ff, 50 ps | +0.016 ns worst hold slack (every mode at ff_n40C_1v95) | 2026-12-25-release-1.3 |
+| scan_clk 40 ns, 1.2 ns setup and 0.05 ns hold uncertainty, in shift and capture | shift and capture pass at every corner | 2026-12-25-release-1.3 |
+| port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions, crossings and clocks pass | 2026-12-25-release-1.3 |
+| skew 0.6 ns in any domain | 0.286 ns (core_clk, ss_100C_1v60); lanes and hclk 0.071 ns or less | `make clock-report`, 2026-12-25-release-1.3 |
+| insertion 4.5 ns on core_clk, 3.5 ns on the others | 3.988 ns core_clk, 2.364 ns lanes, 1.248 ns hclk (ss_100C_1v60); scan_clk 4.238 ns over all roots in shift and capture | `make clock-report`, 2026-12-25-release-1.3 |
+| clock-tree slew within the constraints' 1.0 ns | 0.393 ns worst tree pin, clock gates included | `make clock-report`, 2026-12-25-release-1.3 |
+| Gray pointers: 6.0 ns data path, 1.0 ns arrival spread | 1.691 ns worst path, 0.634 ns worst spread (lane 1 high-water pointer), every corner passes | `make gray-report`, 2026-12-25-release-1.3 |
+| chip in the capture SRAM within 6 core cycles of the last elastic-buffer read | 3 core edges, held by assertions in the RTL that every testbench run checks | bench, 2026-12-25-release-1.3 |
+| static IR drop 3% per rail, 4 mW per SRAM | 1.36% on the worst rail, fed at both ends of each met5 strap | 2026-12-25-release-1.3 |
+| lane test: five 256-chip captures bit-exact, two entries of margin | pass | `lane` run, 2026-12-25-release-1.3 |
+| search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-25-release-1.3 |
+| routing on met1 to met5, no overflow before detailed routing | first placement's global route 3 tracks over, the routing stage's 9 on 9 gcell edges (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean on the changed layout | 2026-12-25-release-1.2, 2026-12-25-spare-cells, 2026-12-25-release-1.3 |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.6% of lines, 96.2% of branches of the patched RTL; mutants 100% of all and of control | 2026-12-25-release-1.3 |
+| scan: 21 chains, each in one domain | all 21 flushed in the routed netlist of the changed layout against their stitched lengths; the 141 unused spare flip-flops and the flag `spare_g39_sdfrtp` outside them | `make scan-shift`, 2026-12-25-release-1.3 |
+| spare groups within 200 um of every `core_clk` register, none by a gcell over 90% on met1 to met3 | 71 groups, each still with an unused flip-flop; 19,758 registers all within reach; no group in or beside a crowded gcell; 21 spares used, none moved or changed | `make floorplan-check`, 2026-12-25-release-1.3 |
+| hand-off set against sign-off: no negative slack, 50 ps at ports and near the worst | no negative slack; every compared endpoint within 0.1 ps of sign-off's SPEF in all 15 mode, corner and check pairs (worst +0.164 ns setup, +0.016 ns hold) | `make handoff-timing`, 2026-12-25-release-1.3 |
+| revision 1.3: a metal-only change, no cell added, removed, moved or resized | `frozen` passes (ports, clock tree, placement, base layers, pins, pin order, outline; via3 to met5 kept); 0, 0, 0 and 0 cells | 2026-12-25-release-1.3 (goals) |
+| revision 1.3: rerouted nets within the gate list's bound | 41 of at most 45: the 39 nets of the gate list and 2 held nets freed beside spare_g39 | 2026-12-25-release-1.3 (goal nets_rerouted) |
+| revision 1.3: the start equal to the release, and the changed masks listed | all 12 hashes of `signoff/base_identity.txt` matched; masks mcon, met1, via, met2, via2 and met3 changed, placement, base layers and via3 to met5 unchanged | `make refused-masks`, 2026-12-25-release-1.3 |
+| revision 1.3: hold at least 0 on every new net at ff, with the 50 ps uncertainty | +0.340 ns the worst through an output of a taken spare (ff_n40C_1v95, layout tool's extraction); sign-off hold passes at every corner | eco log and sign-off, 2026-12-25-release-1.3 |
+| revision 1.3: function of the flag, the patched testbench and mutants | bench 21 of 21 runs, gate simulation 24 of 24, coverage and mutants pass on the patched design; `equiv` and `rtl` prove the edited netlist before routing and the changed layout after | 2026-12-25-release-1.3 |
+
+## Release 1.3
+
+Release 1.3 is commit 87d7c63, the refused-transfer flag `STATUS[6]` made as a metal-only change on the layout of
+release 1.2 with 21 of its spare cells. `make signoff` in a clean clone of it, with an empty HOME, rebuilt release
+1.2 from the RTL to the GDS, matched it to the release identity in `signoff/base_identity.txt` (placement, base
+layers and each routed layer), applied the patches of `eco/refused` to a copy of the RTL, model and testbench,
+synthesized the patched RTL, proved the edited netlist against it with sign-off's `equiv` and `rtl` before any wire
+was laid, made the change (`eco/refused/eco.tcl`), ran the whole `signoff run signoff/srch-refused.toml --record` in
+`func`, `shift` and `capture` at three corners and every check of the project's own on the changed layout, and
+ended in `SIGNOFF PASS` (30 checks, `frozen` and the goals of no cell added, removed, moved or resized and 41 rerouted nets of at most 45 among them) with the power goal met at 173.0 mW, with every check of the project's own passing and exit 0 after 64 minutes. CI passed on the same commit in 19 minutes with the same layouts (runs/2026-12-25-release-1.3.rst).
+
+The change taps 13 nets of the release, found by their function, and takes 21 spares from groups g66, g35 and g39
+(specification, Revision 1.3). It routes 41 nets again on met1 to met3 while every other net is held: the 39 nets of
+its gate list and two held nets that the router freed beside spare_g39. No cell is added, removed, moved or resized.
+The masks that change are mcon, met1, via, met2, via2 and met3; via3, met4, via4 and met5 are the release's, and so
+are the placement and the base layers (`make refused-masks`). Sign-off's `frozen` keeps via3 to met5 and allows li1,
+since each new pin via brings its li1 pad; the merged li1 of the change's region compared equal to the release's in
+a KLayout comparison run once by hand (run 2026-12-25-refused-eco).
+
+Identity of the start, against which the change's flow checks every rebuild (`signoff/base_identity.txt`), and the
+layers of release 1.3:
+
+    line         release 1.2 and the rebuilt start                                  release 1.3
+    placement    257174adc6e01cd16a08642cca1916cd1c34ac9e506b9e4421d1c89635fa7ebb   unchanged
+    base_layers  7ba6155de256480bbf40d22c5e3dd62de9f8de8675c586f8519d7809403e397c   unchanged
+    mcon         ac3ccc247417c55a3ce5c7f2e309a831a3ae86e78860e2b5d5b44cdaac93fd4d   de701397c6e3c0f2740ee5e36ff6a45a06caf0ac0a8f20a2dc6c38cece447fa3
+    met1         25d7d8be3326069a1bb6de88167ffec383a97a394e3740eb29a0439fb9838970   3fa24610659b23858997dc9df3abcb6995b1fa4913cc2a4115c8a2cf90a5b1ea
+    via          60398144193a15cb0a0ee0c73dc9e65f4976e209028519637021e44426ea303a   6179d5f7bee35fa3a84336b4bb03c3c71b4047740e47c5a9071ad11e3d85dba8
+    met2         19dd79c106e53489ba7d70b6ba5a6e167d9e3156387017c3eb872c5fcc4ef3c2   06328b547bb16aa980cfeffee879229c9f05c09fc157af45f4da26716548bcb3
+    via2         fdf97eae87539bd1d25c767f4565bcc9eb6855c58558e4085531dd801f7f29cb   b972b6a813c822cbd7758c608750b1766edfa1ed2c0fdd7e67f72244042398c3
+    met3         dccec46079a38b1942be88ee300827b254cc82cf0dec89343357f61aecbd74a1   6ac5828e1beeed13ba209c4890c452a3aabadf593a0342b62a7f66ee424b1e2e
+    via3         6e22b800caea4b899fb9bf3782d019d5b650b4d8284878b9c00b5ebc68fb8013   unchanged
+    met4         a4d85232d7c86f88e8e4055dd35bde928ca8867ca1ef7f3f3c9b467b3071afa4   unchanged
+    via4         479af31c55307914093c09bdf35ab272181602337feb2132bbb357f89cdaef46   unchanged
+    met5         bf6c3370a73248e48e7f54f8e2541fc19054fca8a54c8daa0658ea5c874989de   unchanged
+
+`signoff/srch.toml` stays and signs off release 1.2: `make signoff-release-1.2` on the head or `make signoff` on
+commit 9b73a88 rebuild and sign it off (final.def md5 1ee13e04). Release 1.1 is rebuilt and signed off by `make
+signoff` in a clean clone of commit 23946dd (final.def md5 42b7f8c2), and release 1.0 in one of commit d9060d9
+(final.def md5 2d1b1e21). The lock now holds the RTL, design file and constraints of release 1.2, which are those of
+release 1.1, so the sign-off of release 1.0 on its own commit fails the lock's file comparison on the RTL alone.
+
+Later commits record the release and change documents, and take the two synthesis rules and two simulator file lists
+from one recipe each; the release's synthesis stamp is unchanged, and CI on the landed head rebuilds both layouts.
+
+Changes since release 1.2:
+
+- The patches `eco/refused/rtl.patch` (the flag on the free clock in its own block of `gap_seq`, with the refused
+  requests decoded beside the register file's branches, and a `STATUS` write answered OKAY), `bench.patch` and
+  `model.patch`, applied by `make refused-sources` to `build/refused`, with a design file that points at the copy.
+- `eco/refused/taps.py` finds the tapped nets by their function; `eco/refused/eco.tcl` picks, for each tap, the
+  unused net nearest to its new pins for its drive, stops on any touched net wired above met3, writes the edited
+  netlist for the proof, reconnects 21 spares, routes the changed nets with every other net held, and checks and
+  extracts the result.
+- `signoff/srch-refused.toml` beside `signoff/srch.toml`, both on a common part and the locked limits; `make
+  signoff` signs off the revision and `make signoff-release-1.2` the release.
+- A hash of each routed layer in the release identity, `make refused-masks` for the mask list, the floorplan check's
+  count of used spares, a `STATUS` read in the four-state check, the equivalence script's handling of used spares,
+  and `make bridge-reset-order` (see Open items).
+
+Open at the release, each with its figure and cause (see Open items): the global-route overflow of release 1.2, the
+bridge's ordering fault, hold slack of +0.016 ns, the new paths' slews within 1% of the limit on two tapped nets,
+and the items carried from release 1.2.
 
 ## Release 1.2
 
@@ -179,18 +254,23 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs `signoff run signoff/srch.toml --only lock,design,bench,coverage,mutants` and the four-state check beside
-the flow at full size from synthesis through detailed routing to the GDS. It then fails on a router DRC marker, an
-unrouted net, a wiring fault, an antenna fault, an unconnected supply pin or negative slack that `signoff/pending`
-does not list, proves the routed netlist equal to the RTL with `scan_en` and `test_mode` at 0, proves each unit that
-revision 1.1 changed equal to release 1.0, and runs the floorplan check with the spare rule, the clock,
-Gray-pointer, scan-shift and PHY-view checks and the base identity against the release's.
+It runs `signoff run signoff/srch.toml --only lock,design,bench,coverage,mutants`, the four-state check and
+`signoff run signoff/srch-refused.toml --only lock,design,bench` on the patched copy beside the flow at full size
+from synthesis through detailed routing to the GDS. It then fails on a router DRC marker, an unrouted net, a wiring
+fault, an antenna fault, an unconnected supply pin or negative slack that `signoff/pending` does not list, proves
+the routed netlist equal to the RTL with `scan_en` and `test_mode` at 0, proves each unit that revision 1.1 changed
+equal to release 1.0, runs the floorplan check with the spare rule, the clock, Gray-pointer, scan-shift and PHY-view
+checks and the release identity, and then makes the change of revision 1.3 without its proof and checks its route
+and its masks.
 
-`make signoff` rebuilds from a clean checkout to the GDS, runs the whole `signoff run signoff/srch.toml --record`,
-then every check of the project's own, writes the hand-off views, reads the LEF abstract against the layout, times
-the hand-off set against the sign-off's parasitics and writes the base identity. Any failure fails it. Its release
-runs are described under Release 1.2, Release 1.1 and Release 1.0. `make` alone rebuilds every result from the
-committed files into `build/`, and each stage is redone only when the content of its inputs changes.
+`make signoff` rebuilds release 1.2 from a clean checkout to the GDS, checks the release identity, applies the
+patches, proves the edited netlist with sign-off's `equiv` and `rtl`, makes the change, runs the whole `signoff run
+signoff/srch-refused.toml --record`, then every check of the project's own on the changed layout: mask list,
+four-state check, bridge run, route check, clock and Gray-pointer reports, scan flush, floorplan check with the used
+spares, PHY view, hand-off views, LEF check, hand-off timing and the equivalence proof. Any failure fails it.
+`make signoff-release-1.2` runs the sign-off of release 1.2 and its checks as they were. `make` alone rebuilds every
+result from the committed files into `build/`, and each stage is redone only when the content of its inputs
+changes.
 
 | target | what it builds or checks |
 |---|---|
@@ -205,7 +285,14 @@ committed files into `build/`, and each stage is redone only when the content of
 | `make gds` | `build/srch/final.gds`, merged with the cell and SRAM layouts |
 | `make views` | hand-off views in `build/srch/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF by corner, self-contained SDC by mode, PHY view, pin order |
 | `make lef-check` | the LEF abstract against the routed DEF: size, pins, pin order, supply straps, obstructions (`scripts/check_lef.py`) |
-| `make signoff` | the whole sign-off and the project's own checks |
+| `make signoff` | revision 1.3: release 1.2 rebuilt and matched to its identity, the change proved and made, the whole sign-off and the project's own checks on the changed layout |
+| `make signoff-release-1.2` | the whole sign-off of release 1.2 and the project's own checks on its layout |
+| `make refused-sources` | the patches of `eco/refused` applied to copies of the RTL, model and testbench in `build/refused` |
+| `make refused-layout` | the change of revision 1.3 on the rebuilt database, its GDS and routed netlist in `build/refused/layout` (`REFUSED_PROVE=0` leaves out the proof) |
+| `make refused-masks` | the changed layout's GDS against the release identity, layer by layer, with only mcon to met3 allowed to change |
+| `make refused-xcheck` | the four-state check on the patched RTL |
+| `make refused-picture` | `doc/refused_change.png`, the nets that the change routed again |
+| `make bridge-reset-order` | queued reads across a release of `hresetn` ahead of `core_rst_n`, each answer against its register (open item) |
 | `make route-check` | router DRC, wiring, unrouted nets, antennas and slack against `signoff/pending` (`scripts/check_route.py`) |
 | `make clock-report` | insertion delay, skew and tree slew of every clock at each corner and mode, and the clock gates with their registers (`scripts/clock_report.tcl`) |
 | `make gray-report` | path and arrival spread of every Gray-coded crossing at each corner (`scripts/gray_report.tcl`) |
@@ -216,7 +303,7 @@ committed files into `build/`, and each stage is redone only when the content of
 | `make xcheck` | the four-state simulation: no control output unknown after reset |
 | `make floorplan-check` | the floorplan check of the placed design and the flow's settings, with the spare rule on the routing stage's usage map (`scripts/route_usage.py`) |
 | `make handoff-timing` | the hand-off set timed against sign-off's SPEF in each mode and corner, endpoint by endpoint (`flow/handoff_timing.tcl`) |
-| `make base-identity` | hashes of the placement and of the GDS base layers, checked against `signoff/base_identity.txt` (`scripts/base_identity.py`) |
+| `make base-identity` | hashes of the placement, of the GDS base layers and of each routed layer, checked against `signoff/base_identity.txt` (`scripts/base_identity.py`) |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make picture` | `doc/placed.png` and `doc/layout.png` |
 | `python3 scripts/power_breakdown.py T` | the sign-off's per-instance power table `T` summed by unit and by class |
@@ -233,7 +320,12 @@ without its columns or with a power it cannot read (run 2026-12-24-power-breakdo
 seen to fail too: the spare rule on a layout with one group removed, the base identity on a layout with one cell
 moved by one site, the chain count on a netlist with a scan flip-flop outside the chains (run 2026-12-25-spare-cells),
 `make handoff-timing` with the fast SPEF in the slow sessions (run 2026-12-25-handoff-timing), and the equivalence
-script on a netlist where a spare's tie net reaches another cell (run 2026-12-25-release-1.2).
+script on a netlist where a spare's tie net reaches another cell (run 2026-12-25-release-1.2). Those of revision 1.3
+were seen to fail as well: the routed-layer hashes on a start with one net rerouted, the change's script on a tap
+wired on met4, the floorplan check on a used spare moved by one site, on an output left on its tie and on a spare
+flip-flop's scan enable taken off its tie, the four-state check on a flag without reset, the equivalence script on a
+spare flip-flop whose net no synthesized register drives, and the patched testbench on release 1.2's RTL and on ten
+planted faults of the flag (run 2026-12-25-refused-eco).
 
 The testbench (`tb/`, top `srch_tb`) has twelve runs, each selected by `+test=NAME` and listed in
 `design.json`. A further run, `code_group`, spans 15 gaps and is kept out of the sign-off list for its length.
@@ -260,8 +352,22 @@ Open, in `signoff/pending`:
   three or of the two control channels of tier 3 and over the rows under the western clusters, each made it worse,
   since the south band holds 75 to 87% of its rows in cells and a limit in one part fills the rest (run
   2026-12-25-spare-cells). Detailed routing leaves no DRC marker.
+- `bridge_reset_order`: the AHB bridge of every release answers a run of queued transfers out of order when
+  `hresetn` is released first and `core_rst_n` rises 1 to 6 ns after the address phase of the first. That transfer
+  gets ERROR but the core performs it, and each later read gets the answer of the one before until an idle gap
+  (`make bridge-reset-order`, 5 of 36 reads wrong, run 2026-12-25-release-1.3). A testbench written for revision 1.3
+  found it; the fault lies in the frozen RTL of the bridge's core side, which a metal-only revision cannot change,
+  and needs a base-layer revision. The revision's testbench reads `STATUS` after the idle cycles that follow its own
+  release of all resets together.
 
 Known weaknesses, none of them a failing check:
+
+- The change of revision 1.3 taps the register file's weak decode cells, and two of the tapped nets end within 1% of
+  the 1.0 ns slew limit at ss on sign-off's parasitics: the release's decode of address bits 11 to 14 (0.991 ns) and
+  the index-2 net that reaches spare_g39 (0.984 ns). The nearest spare group lies 60 um or more from those cells
+  (run 2026-12-25-refused-eco); sign-off's `electrical` passes.
+- The change's script repeats the finishing stage's routed checks and extraction, since the layout scripts of
+  release 1.2 are frozen and its finishing stage has no procedure to call.
 
 - Hold slack is +0.016 ns at ff_n40C_1v95 in every mode (release 1.1 +0.037 ns), from a correlator's code
   generator of cluster 4 into the sample bus's `data_2[23]`; the routing stage's hold repair aims at 0.1 ns on
@@ -277,8 +383,9 @@ Known weaknesses, none of them a failing check:
   were refused, so the top level's own change (the `core_gate_open` register and the connections of `scan_en` and
   `gate_open` to the units) is not proved against release 1.0 (see [tools/README.rst](tools/README.rst)). The whole
   design is proved against its own RTL by `make equivalence`, and the locked testbench passes unchanged.
-- The equivalence proof leaves the spare cells out of its copy of the routed netlist, after checking that nothing
-  they drive reaches another cell or a port; sign-off's own `equiv` and `rtl` checks read them in.
+- The equivalence proof leaves the unused spare cells out of its copy of the routed netlist, after checking that
+  nothing they drive reaches another cell or a port, and names the used spare flip-flop after the synthesized
+  register that drives the same net; sign-off's own `equiv` and `rtl` checks read the netlist as it is.
 - The SRAMs have typical timing views only, so every figure that rests on SRAM timing or power is an estimate, and
   the DRC deck treats them as black boxes. Density was not checked.
 - Sign-off searched crossings in `func` and `capture`, not in `shift`. Scan shift is also checked by the flush of
