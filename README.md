@@ -21,8 +21,6 @@ tracks), which leaves detailed routing clean, and an ordering fault of the AHB b
 every release (`make bridge-reset-order`), which a metal-only revision does not change. Release 1.2 (commit
 9b73a88) is signed off by `make signoff-release-1.2`, and releases 1.1 and 1.0 stay buildable (see Release 1.3).
 
-![the change of revision 1.3: the 41 rerouted nets over the region of its spare groups](doc/refused_change.png)
-
 ## Targets and measured figures
 
 Each figure names the run that made it. Sign-off figures come from run 2026-12-25-release-1.3 (`make signoff` in a
@@ -69,7 +67,10 @@ layers and each routed layer), applied the patches of `eco/refused` to a copy of
 synthesized the patched RTL, proved the edited netlist against it with sign-off's `equiv` and `rtl` before any wire
 was laid, made the change (`eco/refused/eco.tcl`), ran the whole `signoff run signoff/srch-refused.toml --record` in
 `func`, `shift` and `capture` at three corners and every check of the project's own on the changed layout, and
-ended in `SIGNOFF PASS` (30 checks, `frozen` and the goals of no cell added, removed, moved or resized and 41 rerouted nets of at most 45 among them) with the power goal met at 173.0 mW, with every check of the project's own passing and exit 0 after 64 minutes. CI passed on the same commit in 19 minutes with the same layouts (runs/2026-12-25-release-1.3.rst).
+ended in `SIGNOFF PASS` (30 checks, `frozen` and the goals of no cell added, removed, moved or resized and 41
+rerouted nets of at most 45 among them) with the power goal met at 173.0 mW, with every check of the project's own
+passing and exit 0 after 64 minutes. CI passed on the same commit in 19 minutes with the same layouts
+(runs/2026-12-25-release-1.3.rst).
 
 The change taps 13 nets of the release, found by their function, and takes 21 spares from groups g66, g35 and g39
 (specification, Revision 1.3). It routes 41 nets again on met1 to met3 while every other net is held: the 39 nets of
@@ -77,7 +78,8 @@ its gate list and two held nets that the router freed beside spare_g39. No cell 
 The masks that change are mcon, met1, via, met2, via2 and met3; via3, met4, via4 and met5 are the release's, and so
 are the placement and the base layers (`make refused-masks`). Sign-off's `frozen` keeps via3 to met5 and allows li1,
 since each new pin via brings its li1 pad; the merged li1 of the change's region compared equal to the release's in
-a KLayout comparison run once by hand (run 2026-12-25-refused-eco).
+a KLayout comparison run once by hand (run 2026-12-25-refused-eco). The nets that the change routed again are drawn
+in [doc/refused_change.png](doc/refused_change.png) (`make refused-picture`).
 
 Identity of the start, against which the change's flow checks every rebuild (`signoff/base_identity.txt`), and the
 layers of release 1.3:
