@@ -42,7 +42,8 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place groute xcheck equivalence revision-equivalence picture early floorplan-check ci ci-function ci-layout clean FORCE \
-	route-check scan-shift gray-report phy-view-check signoff signoff-release-1.2 views base-identity refused-sources refused-layout refused-masks refused-xcheck bridge-reset-order refused-picture
+	route-check scan-shift gray-report phy-view-check signoff signoff-release-1.2 views base-identity refused-sources refused-layout refused-masks refused-xcheck bridge-reset-order refused-picture \
+	bridge-sources
 
 all: place $(BUILD)/placed.png
 
@@ -378,7 +379,7 @@ signoff: refused-layout
 # open item only while signoff/pending lists it
 BRIDGE_RTL ?= rtl
 bridge-reset-order:
-	@SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/bridge_reset_order.sh $(BRIDGE_RTL) $(dir $(BUILD))bridge || \
+	@SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/bridge_reset_order.sh $(BRIDGE_RTL) $(dir $(BUILD))bridge-reset-order || \
 	{ grep -qs '^bridge_reset_order ' signoff/pending || exit 1; \
 	echo "bridge-reset-order: the miss is an open item of signoff/pending"; }
 
@@ -394,3 +395,24 @@ $(REFUSED_LAYOUT)/change.png: $(REFUSED)/eco.done eco/refused/picture.tcl
 
 refused-picture: $(REFUSED_LAYOUT)/change.png
 	cp $< doc/refused_change.png
+
+
+# revision 1.4: the reset order of the AHB bridge, fixed as a metal-only change on the release 1.3 layout
+BRIDGE := build/bridge
+BRIDGE_PATCHES := $(wildcard eco/bridge/*.patch)
+BRIDGE_DESIGN := $(BRIDGE)/design.json
+BRIDGE_LAYOUT := $(BRIDGE)/layout
+
+$(BRIDGE)/sources.stamp: FORCE
+	$(call stamp,$(REFUSED_SOURCES) $(REFUSED_PATCHES) $(BRIDGE_PATCHES) scripts/revision_design.py,)
+
+$(BRIDGE_DESIGN): $(BRIDGE)/sources.stamp
+	rm -rf $(BRIDGE)/rtl $(BRIDGE)/tb $(BRIDGE)/model
+	mkdir -p $(BRIDGE)
+	cp -r rtl tb model $(BRIDGE)/
+	for patch in $(REFUSED_PATCHES) $(BRIDGE_PATCHES); do \
+		patch --quiet --no-backup-if-mismatch -d $(BRIDGE) -p1 < $$patch || { echo "bridge: $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/revision_design.py --design $(DESIGN) --copy $(BRIDGE) --output $@
+
+bridge-sources: $(BRIDGE_DESIGN)
