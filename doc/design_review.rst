@@ -238,6 +238,11 @@ All five of its cases are fixed.
        entry's paths and filter.
      - ``errors`` (a list write while busy), ``cell_replace``
 
+Revision 1.4 takes back the last part of the S3 fix. After ``hresetn`` the
+hclk side now takes the core as in reset until it has seen ``core_rst_n``
+high on two hclk edges, so with the core running the first carried address
+phase is at the third hclk edge (see Review of revision 1.4).
+
 Review of revision 1.1
 ======================
 
@@ -503,3 +508,112 @@ of the layout that it starts from.
        match, and the changed masks are listed against those hashes.
      - ``make base-identity``, seen failing on a start with one rerouted
        net, and the mask list of the release 1.3 record
+
+Review of revision 1.4
+======================
+
+Revision 1.4 corrects the reset order of the AHB bridge as a metal-only ECO
+on the release 1.3 layout, built from three of its spare cells, with the RTL,
+testbench, constraints and layout scripts of the releases frozen. The
+revision's plan was read against the specification, the RTL of the bridge
+and the rules of a metal-only change, for faults in the port's outcome after
+each reset, the test that must show the fault, the nets that the change
+touches and the timing argument that no request can go stale. B5 comes from
+reading the netlist of release 1.3 against the plan's gate list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The plan's reset paragraph said that every reset is released through
+       a synchronizer in its own domain. With one on ``hresetn`` the bridge
+       stays in reset for two edges after the release while ``hreadyout`` is
+       high, so address phases at H1 and H2 end OKAY with no effect and those
+       at H3 and H4 get ERROR. The outcome that the plan gives, ERROR at H1
+       and H2 and carried from H3, is then wrong. Checked against the
+       specification, where ``hresetn`` goes directly to every hclk flop
+       since S3, so the bridge acts at H1.
+     - serious (checked)
+     - The plan states the direct ``hresetn`` of S3 and gives the port's
+       outcome edge by edge, ERROR at H1 and H2 with the core running and
+       carried from H3. Tektite-SRCH integration notes tell the fabric,
+       under Resets, to start no transfer before H3.
+     - Reset-order test, second part (a read or a write on each of the
+       first eight edges after ``hresetn``, with the core running and in
+       reset, an OKAY without effect failing)
+   * - B2
+     - A 1 ns sweep with nominal clocks. 107.52 MHz is exactly 1.75 times
+       61.44 MHz, so hclk edges fall at only four phases of the core period.
+       In RTL, or in a netlist without timing checks, every first
+       synchronizer stage then resolves the same way, and the late path that
+       the timing argument counts is never taken. With the library's checks
+       on, some steps land in a recovery or setup window, and an X fails a
+       correct netlist.
+     - moderate
+     - A random hclk start phase and hclk a few hundred ppm off nominal. On
+       the RTL the first stage takes the old or the new value at random when
+       its input changed within about 0.5 ns of the edge, over several
+       seeds, and the late resolutions are counted.
+     - Reset-order test on the RTL (``make reset-order``, several seeds,
+       counts reported) and on the routed netlist. It must still fail on
+       release 1.3.
+   * - B3
+     - The plan moved the first D onto the raw ``core_rst_n`` net, which
+       runs along the south band to the core and lane reset synchronizers.
+       Its pins change, so the ECO would destroy and route again a net of
+       about two millimetres through the most crowded rows. The route can
+       fail, a met4 segment stops the script, and the bound on rerouted nets
+       taken from the gate list does not count it.
+     - minor
+     - The raw net is left as it is. A spare inverter on the existing
+       inverted net drives the first D, and a second one on the last Q
+       drives ``core_in_reset_h``. An inverted net shared with other loads
+       would either trade the first D for the spare's input at the same
+       place or be routed again on met1 to met3 and counted in the bound.
+       The script lists every net whose pins change and stops on one that
+       the gate list does not name.
+     - The script's listing of nets and layers before the edit against the
+       gate list, sign-off ``frozen`` and ``equiv``, and the
+       ``nets_rerouted`` goal
+   * - B4
+     - The timing argument counted "three edges, about 49 ns" from the
+       release of ``core_rst_n`` to the request. This mixes the first
+       carried address phase (E3, at least 32.6 ns) with the toggle (E4, at
+       least 48.8 ns).
+     - minor
+     - The toggle at E4, at least 48.8 ns after the release, and the request
+       at the core side's compare at least 67.4 ns after it, against the
+       core side's release by about 37.2 ns.
+     - The B2 run with random first-stage resolution
+   * - B5
+     - The plan's gate list had two inverters. In the release 1.3 netlist
+       the scan chain runs on from the last stage of the synchronizer,
+       through the buffer line of ``core_in_reset_h``, to the scan input of
+       ``u_ahb_port.bus_state[2]``. An inverter on the last stage's Q alone
+       turns the chain's data over from there on, so the chain no longer
+       shifts what it shifted in release 1.3.
+     - moderate
+     - A third spare, a ``nor2_2`` of the same group with its other input on
+       the low tie, inverts the first stage's Q onto the last stage's scan
+       input, so the chain shifts exactly as in release 1.3. The script
+       stops unless exactly one scan input lies below the buffer line.
+     - The project's scan shift check on the routed netlist, sign-off
+       ``equiv``
+
+One note needs no fix. ``core_in_reset_h`` clears ``req_toggle`` in every
+state, so a core reset alone while the bridge is idle after an odd number of
+transfers leaves both toggles at 0.
+
+The same review worked ordinary traffic through the revision, ``hresetn``
+first at every offset of ``core_rst_n``, ``core_rst_n`` first and both
+together, one late stage in any of the three reset synchronizers, and
+``hresetn`` or ``core_rst_n`` asserted in mid-transfer, and found them
+sound. It also found sound the metal-only build with the existing
+``sdfrtp`` cells, scan, and the flag of revision 1.3, which the new ERRORs
+given at once do not set.

@@ -47,11 +47,17 @@ Each domain has its own active-low reset, which may be asserted at any time
 and alone. The minimum length and the effect of each reset at the ports are
 given under Resets in the interface.
 
-``hresetn`` must be released synchronously to ``hclk``, and the port serves
-the first address phase after its release. If the core is held in reset at
-that time, the transfer then in flight ends with ERROR. A fabric that can
-release ``hresetn`` while the core is still in reset therefore retries on
-ERROR.
+``hresetn`` must be released synchronously to ``hclk``. From revision 1.4
+the port takes the core as in reset after ``hresetn`` until it has seen
+``core_rst_n`` high on two hclk edges. The fabric therefore starts no
+transfer to the port before the third hclk edge, H3, after ``hresetn``
+rises, and none while ``core_rst_n`` is low or within two hclk edges after
+it rises. A transfer started earlier gets ERROR at once and has no effect, so
+a fabric that cannot wait may retry it. The outcome at each edge is given
+under First access after a reset in the interface.
+
+Releases 1.0 to 1.3 carry a reset-order fault of the bridge, listed under
+Hand-off views. The second rule above keeps a fabric clear of it.
 
 SRAM contents survive every reset and are undefined after power-up. After
 power-up and after every core reset the host writes the whole cell list, as
@@ -94,13 +100,43 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the routed layout into
 ``build/srch/handoff``, and rebuilds each from the routed database when the
-layout or its inputs change. ``make signoff`` writes those of revision 1.3,
-the layout of release 1.2 with the metal-only change of the refused flag, into
-``build/refused/layout/handoff``, with the same files and the same checks.
-The figures below came from one run of ``make views`` within ``make signoff``
-at commit 9b73a88, the layout of release 1.2 (run 2026-12-25-release-1.2);
-revision 1.3 changes the timing of the register file's nets alone (run
-2026-12-25-release-1.3).
+layout or its inputs change. ``make signoff`` writes those of revision 1.4,
+the layout of release 1.3 with the metal-only change of the bridge's core
+reset synchronizer, into ``build/bridge/layout/handoff``. ``make
+signoff-release-1.3`` writes those of release 1.3, the layout of release 1.2
+with the metal-only change of the refused flag, into
+``build/refused/layout/handoff``. Both have the same files and the same
+checks. The figures below came from one run of ``make views`` within ``make
+signoff`` at commit 9b73a88, the layout of release 1.2 (run
+2026-12-25-release-1.2). Revision 1.3 changes the timing of the register
+file's nets alone (run 2026-12-25-release-1.3), and revision 1.4 that of the
+nets that it routes again at the synchronizer, as the release 1.4 record
+gives them.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - release
+     - layout
+     - reset-order fault of the bridge
+   * - 1.0, 1.1, 1.2
+     - placed and routed from the RTL
+     - carried
+   * - 1.3
+     - release 1.2 with the refused flag in metal
+     - carried
+   * - 1.4
+     - release 1.3 with the bridge's core reset synchronizer changed in
+       metal
+     - corrected
+
+The fault needs both resets low, ``hresetn`` released first and
+``core_rst_n`` rising within about one hclk cycle of the first queued address
+phase. The port then answers that transfer with ERROR, but the core performs
+it, and each later read returns the answer of the read before it until the
+bus has been idle for a while. The fix is given under Revision 1.4 in the
+specification, and the fabric's rule that avoids the fault under Resets.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -222,18 +258,24 @@ Spare cells
 
 The netlist holds 923 spare cells in 71 groups, every instance named
 ``spare_gNN_CELL``: inverters, NAND, NOR, AOI, OAI, mux and XOR gates and one
-``sdfrtp_2`` and one ``sdfstp_2`` flip-flop a group, each group tied by its own
-``conb_1``. Their inputs are tied, their outputs unloaded, and the spare
+``sdfrtp_2`` and one ``sdfstp_2`` flip-flop a group, each group tied by its
+own ``conb_1``. Their inputs are tied, their outputs unloaded, and the spare
 flip-flops are clocked by ``core_clk`` and join no scan chain. A timer that
-reports unloaded outputs or pins without parasitics counts their 852 outputs
-among them. A metal-only ECO of the block uses them (see Spare cells in the
-specification).
+reports unloaded outputs or pins without parasitics counts the outputs of the
+unused spares among them. A metal-only ECO of the block uses them (see Spare
+cells in the specification).
 
 Revision 1.3 uses 21 of them, in groups g66, g35 and g39, for the refused
 flag (see Revision 1.3 in the specification). They keep their ``spare_*``
 names in the netlist; the flag itself is ``spare_g39_sdfrtp``, whose output
 net is ``u_gap_seq.refused``, and it is the one register of the revision
-outside the scan chains. The other 902 spare cells stay tied and unloaded.
+outside the scan chains.
+
+Revision 1.4 uses three more, ``spare_g10_inv_0``, ``spare_g10_inv_1`` and
+``spare_g10_nor2_0``, for the bridge's core reset synchronizer (see Revision
+1.4 in the specification). None of them is a flip-flop. The scan chains keep
+their lengths, and the chain through the synchronizer shifts the same data
+as in release 1.3. The other spare cells stay tied and unloaded.
 
 Constraints
 -----------

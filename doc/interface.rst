@@ -440,7 +440,9 @@ the first data-phase cycle, with no wait state, when
 * ``hsize`` is not 3'b010 or ``haddr[1:0]`` is not 0,
 * the address is not mapped (see Register map), holes inside a window
   included,
-* the core is in reset (``core_in_reset_h`` is 1).
+* the core is in reset, or from revision 1.4 not yet seen out of reset on
+  two hclk edges since ``hresetn`` rose (``core_in_reset_h`` is 1, see First
+  access after a reset).
 
 ERROR comes after the wait states of a carried transfer when
 
@@ -458,6 +460,74 @@ read-only register does.
 Apart from setting ``refused``, a rejected transfer has no effect. The host
 sees one transfer at a time, so its own writes and reads of one register take
 effect in bus order.
+
+First access after a reset
+--------------------------
+
+``hresetn`` rises just after hclk edge H0, and H1, H2 and H3 are the hclk
+edges that follow. ``core_rst_n`` rises at t0, and E1, E2 and E3 are the
+first hclk edges after t0. Each row gives the outcome of a transfer whose
+address phase is sampled at that edge, with no transfer before it. "ERROR at
+once" is the two-cycle ERROR in the first data-phase cycle, without effect,
+and "carried" a transfer performed in the register file and answered after
+its wait states.
+
+From revision 1.4 the hclk side takes the core as in reset after ``hresetn``
+until it has seen ``core_rst_n`` high on two hclk edges.
+
+.. list-table:: After ``hresetn``
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - address phase
+     - core running, revision 1.4
+     - core in reset, revision 1.4
+     - core running, releases 1.0 to 1.3
+     - core in reset, releases 1.0 to 1.3
+   * - H1
+     - ERROR at once
+     - ERROR at once
+     - carried
+     - ERROR after two wait states, without effect while the core stays in
+       reset
+   * - H2
+     - ERROR at once
+     - ERROR at once
+     - carried
+     - ERROR after one wait state
+   * - H3 and later
+     - carried
+     - ERROR at once before E3
+     - carried
+     - ERROR at once before E3
+
+.. list-table:: After ``core_rst_n``, with ``hresetn`` high
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - address phase
+     - revision 1.4
+     - releases 1.0 to 1.3
+   * - E1
+     - ERROR at once
+     - ERROR at once, or carried where ``hresetn`` rose shortly before and
+       the port still takes the core as running
+   * - E2
+     - ERROR at once
+     - as at E1
+   * - E3 and later
+     - carried, from E4 when the first stage of the synchronizer takes
+       ``core_rst_n`` late at E1
+     - carried, from E4 when the first stage takes ``core_rst_n`` late at E1
+
+In releases 1.0 to 1.3, with both resets low, ``hresetn`` released first and
+``core_rst_n`` rising within about one hclk cycle of the first queued address
+phase, that transfer gets ERROR but the core performs it. The acknowledges
+then run one ahead of the requests, and each later read returns the answer of
+the read before it until the bus has been idle for a while. Revision 1.4
+corrects this (see Revision 1.4 in the specification).
+
+The ERRORs given at once leave ``STATUS.refused`` unchanged.
 
 Register map
 ============
@@ -799,7 +869,8 @@ lane clock, 112 core cycles or 64 hclk cycles). Resets may be asserted at any
 time and in any combination. ``core_rst_n`` and ``laneN_rst_n`` may be
 released at any time. ``hresetn`` must be released synchronously to
 ``hclk``. No port accepts a transfer while the logic behind it is known to be
-in reset.
+in reset. From revision 1.4 the AHB port carries a transfer into the core
+only once it has seen the core out of reset since ``hresetn`` rose.
 
 .. list-table::
    :header-rows: 1
@@ -831,7 +902,7 @@ in reset.
      - Lane N words are dropped from assertion until about 4 lane cycles
        after release. The deskew relocks at the next ALN on all four lanes.
        The other ports are not affected.
-   * - ``hresetn``
+   * - ``hresetn`` (revision 1.4)
      - Clears the hclk side of the AHB port (``hreadyout`` 1, ``hresp`` 0)
        and, through the hclk flop ``ahb_running`` and a synchronizer, the
        core side of the bridge. The core side leaves reset 2 to 3 core
@@ -839,10 +910,21 @@ in reset.
        ``hresetn``. A register access that the core has already begun
        completes in the core, and its acknowledge is discarded.
      - No transfer is accepted while ``hresetn`` is 0. The hclk side starts
+       out taking the core as in reset. With the core running, an address
+       phase at the first or second hclk edge after release, H1 or H2, gets
+       ERROR at once without effect, and the first carried address phase is
+       at H3. With the core in reset, ERROR at once lasts until two hclk
+       edges after ``core_rst_n`` rises (see First access after a reset).
+   * - ``hresetn`` (releases 1.0 to 1.3)
+     - As in revision 1.4.
+     - No transfer is accepted while ``hresetn`` is 0. The hclk side starts
        out taking the core as running, so the first address phase after
        release is served normally. If the core is in fact in reset, the port
        sees it two hclk edges after release, and a transfer then in flight
-       ends with ERROR. It is neither lost nor replayed.
+       ends with ERROR. When ``core_rst_n`` rises within about one hclk cycle
+       of the first queued address phase, the core still performs that
+       transfer, and later reads get the answers of the reads before them
+       until the bus has been idle for a while.
    * - ``core_rst_n``, for ``STATUS.refused`` (revision 1.3)
      - Clears the flag with the rest of the register file.
      - ``refused`` reads 0 after release until a transfer is refused.

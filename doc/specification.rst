@@ -956,8 +956,10 @@ asynchronous assertion, synchronous release) to give ``rst_core_n`` and
 ``rst_lane_n[N]``. ``hresetn`` goes directly to every hclk flop. The fabric
 releases it synchronously to ``hclk``, and its recovery and removal are timed
 from the port within the AHB input budget. With no synchronizer in the way,
-the port captures the first address phase after release. In ``test_mode`` the
-reset synchronizers are bypassed so that the tester drives every reset.
+the port answers the first address phase after release. From revision 1.4 it
+carries a transfer into the core only once it has seen the core out of reset,
+as given below. In ``test_mode`` the reset synchronizers are bypassed so that
+the tester drives every reset.
 
 ``hresetn`` reaches the core through the hclk flop ``ahb_running``, which
 ``hresetn`` clears and which loads 1 on every edge, so the core sees the AHB
@@ -989,23 +991,33 @@ acts as a synchronous clear in the receiving domain.
    * - ``ahb_in_reset = sync(~ahb_running)``
      - core
      - core side of the bridge (acknowledge toggle, request state)
-   * - ``core_in_reset_h = sync(~core_rst_n)``
+   * - ``core_in_reset_h = ~sync(core_rst_n)``
      - hclk
      - hclk side of the bridge (request toggle, acknowledge state), and
        makes the port answer ERROR at once while it is 1
 
-Each of these synchronizers but the last resets to 1 under the reset of its
-receiving domain, so a domain treats the other side as in reset until it has
-seen otherwise. ``core_in_reset_h`` resets to 0 ("core running") under
-``hresetn``, so the first address phase after ``hresetn`` alone is served
-normally. A core that is in fact in reset shows two hclk edges later, and a
-transfer then in flight ends with ERROR. It is neither lost nor replayed. Gray
-pointers and bridge toggles cross through 3-stage synchronizers, one stage
-more than the reset synchronizers, so the clear that a reset causes always
-arrives one cycle before the pointer or toggle change that the same reset
-causes. Held data registers (the AHB held address and write data, the
-elastic-buffer storage, the read data held in the core) have no reset, so a
-foreign reset cannot change them in mid-cycle.
+Each of these synchronizers starts, under the reset of its receiving domain,
+from the value that shows the other side in reset, so a domain treats the
+other side as in reset until it has seen otherwise. The synchronizer of
+``core_in_reset_h`` holds "core running" and resets to 0 under ``hresetn``
+(revision 1.4). After ``hresetn`` the port therefore answers ERROR at once
+until it has seen ``core_rst_n`` high on two hclk edges, and with the core
+running it carries the address phases from the third hclk edge on (see
+Revision 1.4).
+
+In releases 1.0 to 1.3 the synchronizer holds ``~core_rst_n`` and resets to
+0, "core running", so the first address phase after ``hresetn`` is carried at
+once. A core that is in fact in reset shows two hclk edges later, and the
+reset-order fault given under Revision 1.4 comes from this assumed view.
+
+A core reset that begins during a transfer shows at the port two hclk edges
+later, and the transfer then in flight ends with ERROR. It is neither lost nor
+replayed. Gray pointers and bridge toggles cross through 3-stage
+synchronizers, one stage more than the reset synchronizers, so the clear that
+a reset causes always arrives one cycle before the pointer or toggle change
+that the same reset causes. Held data registers (the AHB held address and
+write data, the elastic-buffer storage, the read data held in the core) have
+no reset, so a foreign reset cannot change them in mid-cycle.
 
 Minimum reset length
 --------------------
@@ -1275,7 +1287,7 @@ the loads. A spare's pins lie on li1, so each new connection starts with a new
 mcon and runs on met1 and above. A register built from a spare flip-flop keeps
 its ``core_clk`` leaf and joins no scan chain, and the ECO says so. The ECO
 starts only from a rebuild that matches the release's identity (see Frozen
-release under Revision 1.3).
+release under Revision 1.3 and Frozen releases under Revision 1.4).
 
 Revision 1.3
 ============
@@ -1485,8 +1497,9 @@ from the 39 nets of the gate list with room for six held neighbours.
 
 The configuration of release 1.2, ``signoff/srch.toml``, stays, and
 ``make signoff-release-1.2`` still signs off release 1.2 with it. ``make
-signoff`` rebuilds release 1.2, checks its identity, proves the edited
-netlist, makes the change and signs off revision 1.3.
+signoff`` on commit 87d7c63, and ``make signoff-release-1.3`` on the head,
+rebuild release 1.2, check its identity, prove the edited netlist, make the
+change and sign off revision 1.3.
 
 The figures of revision 1.3 come from run 2026-12-25-release-1.3 at commit
 87d7c63.
@@ -1528,8 +1541,365 @@ The figures of revision 1.3 come from run 2026-12-25-release-1.3 at commit
      - mcon to met3 only, listed by layer
      - mcon, met1, via, met2, via2, met3; placement, base layers and via3 to met5 unchanged
 
+Revision 1.4
+============
+
+Revision 1.4 corrects the order in which the AHB bridge leaves its resets,
+as a second metal-only ECO, on the layout of release 1.3 with its spare
+cells. In releases 1.0 to 1.3 the hclk side of the bridge can issue a request
+while its view of the core reset is only assumed, and a run of queued
+transfers is then answered out of order.
+
+Function
+--------
+
+``hresetn`` goes directly to every ``hclk`` flop, and the fabric releases it
+synchronously to ``hclk`` (S3 in Tektite-SRCH design review), so the bridge
+acts on the first ``hclk`` edge after the release. The hclk side takes an
+address phase only while ``core_in_reset_h`` is 0. It then holds
+``hreadyout`` low and flips ``req_toggle`` in the next cycle, as it goes from
+BUS_DATA to BUS_WAIT. When ``core_in_reset_h`` is 1 in BUS_DATA or BUS_WAIT
+it answers the two-cycle ERROR, and in every state it clears ``req_toggle``
+to 0 while ``core_in_reset_h`` is 1.
+
+The core side passes ``req_toggle`` through a 3-flop synchronizer that the
+core reset clears and compares it with ``req_seen``, which resets to 0. It
+takes a difference as a request unless ``ahb_in_reset`` is 1, and flips
+``ack_toggle`` when the register file answers. The hclk side ends BUS_WAIT
+on an edge of ``ack_toggle`` seen through its own 3-flop synchronizer.
+
+``ahb_in_reset`` is a 2-flop ``core_clk`` synchronizer of the registered
+``hresetn`` (``ahb_running``), which the core reset sets to 1. Up to release
+1.3, ``core_in_reset_h`` is a 2-flop ``hclk`` synchronizer,
+``u_core_reset_to_hclk``, of the inverted ``core_rst_n`` input. ``hresetn``
+resets it to 0, which means "core running".
+
+Revision 1.4 changes this one synchronizer. After ``hresetn`` the hclk side
+takes the core as in reset until its synchronizer has seen ``core_rst_n``
+high on two ``hclk`` edges. The port then answers differently from release
+1.3 only in the first ``hclk`` edges after a release of ``hresetn``, as given
+under Cost at the port.
+
+Cause
+-----
+
+Releases 1.0 to 1.3 fail when both resets are low, ``hresetn`` rises first,
+and ``core_rst_n`` rises within about one ``hclk`` cycle of the first queued
+address phase. The hclk side takes that transfer as if the core were running
+and flips ``req_toggle``. One or two edges later ``core_in_reset_h`` shows
+the reset, which has already ended, so the transfer is answered ERROR and
+``req_toggle`` is cleared. The core side, out of reset by then, reads both
+edges of the toggle as requests. It performs the refused transfer and
+acknowledges twice.
+
+The acknowledges then run one ahead of the requests, and each later read
+gets the answer of the read before it until an idle gap. In the project's
+run ``make bridge-reset-order``, 5 of 36 reads were wrong.
+
+The root cause is on the hclk side, which issues a request while its view of
+the core reset is only assumed.
+
+Fix
+---
+
+The patch ``eco/bridge/rtl.patch`` on ``srch``, applied after those of
+revision 1.3, writes the synchronizer as one of ``core_rst_n`` with reset
+value 0 under the old instance name ``u_core_reset_to_hclk``. It holds "core
+running", and ``core_in_reset_h`` is its complement. After ``hresetn`` the
+hclk side therefore takes the core as in reset until the synchronizer has
+seen ``core_rst_n`` high on two edges.
+
+``ahb_in_reset``, the toggles and the core side stay as they are. In metal,
+the two flops of the synchronizer keep their cells, names and reset, and
+three spare cells invert their input, their output and the scan path between
+them (see Netlist edit).
+
+Why no request can go stale
+---------------------------
+
+Let ``core_rst_n`` rise at t0, with ``hresetn`` already high. Edges E1 to E4
+are the ``hclk`` edges that follow t0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - event
+     - edge
+     - time after t0
+   * - the first stage samples ``core_rst_n`` high
+     - E1
+     - 0 to 16.3 ns
+   * - ``core_in_reset_h`` falls
+     - after E2
+     - at least 16.3 ns
+   * - the first carried address phase is sampled
+     - E3
+     - at least 32.6 ns
+   * - ``req_toggle`` flips
+     - E4
+     - at least 48.8 ns
+   * - the request reaches the core side's compare, through its three flops
+     -
+     - at least 67.4 ns
+   * - the core reset synchronizer releases
+     -
+     - by about 18.6 ns
+   * - ``ahb_in_reset`` falls
+     -
+     - by about 37.2 ns
+
+By the time the core side leaves both of its resets, ``req_toggle``,
+``req_seen``, ``ack_toggle`` and the hclk side's view of ``ack_toggle`` are
+all 0. Every later edge of ``req_toggle`` is therefore a real request.
+
+The same holds when ``core_rst_n`` rises first or both rise together. When
+``core_rst_n`` rises first, the count starts at the first ``hclk`` edge after
+``hresetn`` rises, H1, at which ``ahb_running`` loads 1, and ``ahb_in_reset``
+falls 2 to 3 core cycles later, well before H4. A first stage that resolves
+late delays its release by one edge only, which the margins above cover.
+
+Cost at the port
+----------------
+
+With the core running and ``hresetn`` released just after ``hclk`` edge H0,
+an address phase sampled at H1 or H2 gets the two-cycle ERROR at once,
+without effect. The first carried address phase is sampled at H3. With the
+core in reset, ERROR at once lasts until two edges after ``core_rst_n``
+rises, as in release 1.3. The outcome of each edge is given under First
+access after a reset in the interface, and the fabric's rule under Resets in
+Tektite-SRCH integration notes.
+
+A stall in place of the ERROR would need a new ``hclk`` flip-flop. Every
+spare flip-flop is a ``core_clk`` leaf, so a stall is left to a base-layer
+revision. The ERRORs at H1 and H2 are given by the hclk side, like the other
+ERRORs given at once, and do not set ``STATUS.refused``.
+
+Netlist edit
+------------
+
+In the netlist of release 1.3 the synchronizer is two ``sdfrtp`` flops on
+``hclk`` leaves, ``u_core_reset_to_hclk.stage[0]`` and ``stage[1]``. The
+first stage's D is an inverted ``core_rst_n`` net, of which it is the only
+load. The last stage takes the first stage's Q on its D and on its scan input
+``SCD``, and its Q drives the buffer line that carries ``core_in_reset_h``
+across the die to the bridge.
+
+The two flops keep their cells, names and reset. Three spares of group g10,
+the nearest group, about 150 um from the synchronizer, make the change. No
+cell is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - group
+     - spare
+     - count
+     - job
+   * - g10
+     - ``inv_2``
+     - 1
+     - ``spare_g10_inv_0``, on the existing inverted ``core_rst_n`` net,
+       drives the first stage's D, so that the pair holds "core running"
+   * - g10
+     - ``inv_2``
+     - 1
+     - ``spare_g10_inv_1``, on the last stage's Q, drives
+       ``core_in_reset_h`` into the buffer line
+   * - g10
+     - ``nor2_2``
+     - 1
+     - ``spare_g10_nor2_0``, on the first stage's Q with its other input
+       left on the group's low tie, drives the last stage's ``SCD``
+
+Two inverters alone would not do. The scan chain runs on from the last stage,
+through the same buffer line, to the scan input of ``u_ahb_port.bus_state[2]``
+at the bridge. An inverter on the last stage's Q alone would turn the chain's
+data over from there on and change what the chain shifts. The ``nor2_2``, an
+inverter with its other input low, turns it back on the last stage's scan
+input, so the chain shifts exactly as in release 1.3. In shift only the last
+stage itself holds the complement of its release 1.3 bit.
+
+The raw ``core_rst_n`` net is not touched (B3 in Tektite-SRCH design review).
+It runs along the south band to the core reset synchronizer and, through
+inverters of its own, to the four lane-domain synchronizers. The inverted
+net of the bridge is a net of its own, and only its branch to the first
+stage changes.
+
+The equivalence checker proves the edited netlist against the patched RTL
+with the same flops paired, and so proves the double inversion on each path.
+
+ECO script
+----------
+
+One Tcl script of OpenROAD commands makes the change on the routed database of
+the rebuilt release 1.3 layout. It finds both stages by name and confirms that
+they are reset-to-0 scan flops on a clock net, the last fed by the first on D
+and ``SCD``, and that the first stage's D comes from an inverter of
+``core_rst_n`` through buffers alone. It follows the last stage's output
+through the buffer line and stops unless exactly one scan input lies below it.
+It takes the nearest group that still has both inverters and the ``nor2_2``
+unused, with the ``nor2_2``'s other input on the group's low tie.
+
+Before any edit the script lists every net whose pins change, with its
+layers. It stops on a net that the gate list does not name and on one wired
+above met3. The change has seven nets, all on met3 or lower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - net
+     - change
+   * - inverted core reset
+     - loses the first stage's D, gains the input of ``spare_g10_inv_0``
+   * - ``bridge_core_running_d``
+     - new, from ``spare_g10_inv_0`` to the first stage's D
+   * - first stage's Q
+     - loses the last stage's ``SCD``, gains the input of
+       ``spare_g10_nor2_0``
+   * - ``bridge_scan_inverted``
+     - new, from ``spare_g10_nor2_0`` to the last stage's ``SCD``
+   * - last stage's Q
+     - loses the first buffer of the line, gains the input of
+       ``spare_g10_inv_1``
+   * - ``core_in_reset_h``
+     - new, from ``spare_g10_inv_1`` to the first buffer of the line
+   * - ``spare_g10_low``
+     - loses the inputs of the three spares that the change takes, and keeps
+       the ``nor2_2``'s other input
+
+A first run stops after the edit and writes it, and the edited netlist is
+proved against the patched RTL before any wire is laid. The full run then
+makes the same edit, destroys the wires of the changed nets and routes them
+again on met1 to met3 while every other net is held, as the script of
+revision 1.3 does. Where the router leaves a violation or finds a pin without
+a way in, a held net at that place with no wiring above met3 is routed again
+as well. No cell is added, removed, moved or resized, and fill and taps stay.
+
+The script then extracts the parasitics as the releases do, and reports the
+slew at every load and the worst setup and hold through the driver of each
+changed net. ``make`` writes the GDS and the hand-off set from its database.
+The procedures of a metal-only change are shared from revision 1.4 on, and the
+script of revision 1.3 keeps its own copies, since it stays as released.
+
+Frozen releases
+---------------
+
+Release 1.3 becomes the start. Its identity, final.def md5 c3b06bb4 with the
+placement, the base layers and each routed layer, is recorded in
+``signoff/refused_identity.txt`` from a rebuild. ``make`` rebuilds release
+1.2 and matches it against ``signoff/base_identity.txt``. It then applies the
+change of revision 1.3, matches that against the release 1.3 identity, and
+applies the change of revision 1.4.
+
+The lock holds ``rtl/``, ``design.json``, ``constraints/``, ``tb/`` and
+``tests/cases/`` as released. The revision's changes to the RTL, the model
+and the testbench are patches in ``eco/bridge``, which ``make
+bridge-sources`` applies after those of ``eco/refused`` to a copy in
+``build/bridge``, with a design file of its own that points at the copy. The
+copy is synthesized as the releases were.
+
+The patches, script and configuration of revision 1.3 stay as they are. The
+changed masks of revision 1.4 are listed by comparing its GDS layer by layer
+with the identities of release 1.3 and of release 1.2.
+
+Tests
+-----
+
+The reset-order test joins the patched testbench within an existing run,
+since the bench holds twelve runs. Its first part takes each release order,
+``hresetn`` first, ``core_rst_n`` first and both together. It sweeps the
+second release in steps of 1 ns or less from before the first queued
+address phase to three ``hclk`` cycles after it, over queued reads and
+writes. Every OKAY read must return its own register and every OKAY write
+must have landed. Every ERROR write must be without effect, and no transfer
+may wait forever.
+
+Its second part releases ``hresetn`` on an ``hclk`` edge, with the core
+running and with it in reset, and puts a read or a write on each of the
+first eight edges. Each outcome is checked against the row of ``hresetn``
+under First access after a reset in the interface, and an OKAY without
+effect fails (B1 in Tektite-SRCH design review).
+
+The ``hclk`` start phase is random, and ``hclk`` runs a few hundred ppm off
+nominal. At nominal frequencies ``core_clk`` is exactly 1.75 times ``hclk``,
+so the ``hclk`` edges fall at only four phases of the core period and a
+fixed sweep never takes the late path of a first stage (B2 in Tektite-SRCH
+design review).
+
+A check of the project's own, ``make reset-order``, runs the test in a bench
+run outside sign-off, on the RTL, with the first stage of each synchronizer on
+the bridge's reset and toggle paths taking the old or the new value at random
+when its input changed within about 0.5 ns of the edge. It runs several seeds
+and reports the count of late resolutions.
+
+The test fails on the RTL of release 1.3 and passes on the RTL of revision
+1.4 and on its routed netlist, which sign-off's gate simulation runs.
+
+Sign-off of revision 1.4
+------------------------
+
+Revision 1.4 has a sign-off configuration of its own,
+``signoff/srch-bridge.toml``. It includes the locked limits and the part
+that it shares with the releases' configurations, and takes the patched RTL
+and testbench.
+
+Its frozen table compares the ECO layout with the rebuilt release 1.3 layout
+and keeps the ports, the clock tree, the placement, the base layers, the pins,
+the pin order and the outline. The layers via3, met4, via4 and met5 stay as in
+the start. Its own goals admit no cell added, removed, moved or resized, and
+at most 13 rerouted nets. The bound is the seven nets of the gate list with
+room for six held neighbours that the router may free beside a taken pin.
+
+The configuration of revision 1.3, ``signoff/srch-refused.toml``, stays, and
+``make signoff-release-1.3`` still signs off release 1.3 with it. ``make
+signoff`` rebuilds release 1.2 and checks its identity, makes the change of
+revision 1.3 and checks the identity of release 1.3, proves the edited
+netlist of revision 1.4, makes the change and signs off revision 1.4. The
+project's own checks then run on its layout.
+
+The figures below are the targets of revision 1.4. The release 1.4 record
+gives the measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - figure
+     - target
+   * - sign-off
+     - ``SIGNOFF PASS`` in ``func``, ``shift`` and ``capture`` at three
+       corners
+   * - power of the workload
+     - at most 185 mW
+   * - hold through the changed nets
+     - 0 or more on every changed net at ff_n40C_1v95, with the 0.05 ns hold
+       uncertainty
+   * - slew of the changed nets
+     - within the 1.0 ns limit of the constraints on every changed net, with
+       no less margin than release 1.3 left on its tapped nets (0.991 and
+       0.984 ns)
+   * - cells added, removed, moved or resized
+     - none
+   * - rerouted nets
+     - at most 13
+   * - checks of the project's own
+     - every one passes, the reset-order runs included
+   * - hand-off timing against sign-off
+     - no negative slack, 50 ps at ports and near the worst, as in release
+       1.3
+   * - changed masks
+     - via3 to met5 unchanged, and every changed mask listed by layer
+       against release 1.3 and against release 1.2
+
 Earlier releases
 ----------------
+
+Release 1.3 is rebuilt by ``make`` on the head or on commit 87d7c63, with
+final.def md5 c3b06bb4. ``make signoff-release-1.3`` signs it off on the
+head, and ``make signoff`` on commit 87d7c63.
 
 Release 1.2 is rebuilt by ``make`` on the head or on commit 9b73a88, with
 final.def md5 1ee13e04. ``make signoff-release-1.2`` signs it off on the head,
@@ -1542,6 +1912,8 @@ The lock holds the RTL of release 1.2, which is that of release 1.1. The
 sign-off of release 1.0 on its own commit therefore fails the lock's file
 comparison, on the RTL alone. This is expected, since revision 1.1 changed the
 RTL after release 1.0.
+
+Releases 1.0 to 1.3 carry the reset-order fault given under Cause.
 
 Power
 =====
@@ -1858,5 +2230,7 @@ to the flag that the sequencer reads, for the reasons given in run
 of the power report of release 1.0 (run 2026-12-24-power-breakdown), as given
 under Power and under Scan and clock gating. Revision 1.3 changes the
 register file, as a patch on the frozen RTL, for the reason given under
-Revision 1.3. A further RTL change needs a reason from a report, a review or a
-failing test.
+Revision 1.3. Revision 1.4 changes the bridge's synchronizer of the core
+reset, as a patch on top of those of revision 1.3, for the fault given under
+Revision 1.4. A further RTL change needs a reason from a report, a review or
+a failing test.
