@@ -42,8 +42,8 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place groute xcheck equivalence revision-equivalence picture early floorplan-check ci ci-function ci-layout clean FORCE \
-	route-check scan-shift gray-report phy-view-check signoff signoff-release-1.2 views base-identity refused-sources refused-layout refused-masks refused-xcheck bridge-reset-order refused-picture \
-	bridge-sources
+	route-check scan-shift gray-report phy-view-check signoff signoff-release-1.2 signoff-release-1.3 views base-identity refused-sources refused-layout refused-masks refused-xcheck bridge-reset-order refused-picture \
+	bridge-sources bridge-layout bridge-masks bridge-xcheck bridge-picture reset-order
 
 all: place $(BUILD)/placed.png
 
@@ -240,6 +240,8 @@ ci-function:
 	$(MAKE) xcheck
 	$(MAKE) refused-sources
 	$(SIGNOFF) run signoff/srch-refused.toml --only lock,design,bench --out build/signoff/srch-refused-function
+	$(MAKE) bridge-sources
+	$(SIGNOFF) run signoff/srch-bridge.toml --only lock,design,bench --out build/signoff/srch-bridge-function
 
 ci-layout:
 	$(MAKE) place
@@ -258,6 +260,9 @@ ci-layout:
 	$(MAKE) refused-layout REFUSED_PROVE=0
 	$(REFUSED_MAKE) route-check
 	$(MAKE) refused-masks REFUSED_PROVE=0
+	$(MAKE) bridge-layout BRIDGE_PROVE=0
+	$(BRIDGE_MAKE) route-check
+	$(MAKE) bridge-masks BRIDGE_PROVE=0
 
 clean:
 	rm -rf $(BUILD)
@@ -310,6 +315,30 @@ $(REFUSED)/taps.stamp: FORCE $(BUILD)/final.v
 $(REFUSED)/taps.txt: $(REFUSED)/taps.stamp
 	python3 eco/refused/taps.py --netlist $(BUILD)/final.v --liberty $(LIBRARY_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib --output $@
 
+# A metal-only change runs its script twice on the start's routed database: once to the edited netlist alone, which
+# sign-off's equiv and rtl prove against the patched RTL, and once to the routed layout, whose edit must be the proved
+# one. The arguments are the script, the start folder, the output folder, the script's own environment, and then the
+# configuration and proof folder, or the proof flag, the edit folder and the revision's folder.
+define eco_proof
+	rm -rf $(3)
+	mkdir -p $(3)
+	ECO_EDIT_ONLY=1 ECO_START=$(2) ECO_LAYOUT=$(3) $(4) $(LAYOUT) -log $(3)/eco.log $(1) > /dev/null || \
+	{ tail -20 $(3)/eco.log; exit 1; }
+	$(SIGNOFF) run $(5) --only equiv,rtl -D layout_def=$(3)/edit.def --out $(6)
+	touch $@
+endef
+
+define eco_route
+	rm -rf $(3)
+	mkdir -p $(3)
+	ECO_START=$(2) ECO_LAYOUT=$(3) $(4) $(LAYOUT) -log $(3)/eco.log $(1) > /dev/null || { tail -20 $(3)/eco.log; exit 1; }
+	$(if $(filter 1,$(5)),cmp $(6)/edit.def $(3)/edit.def || { echo "$(1): the routed change is not the proved edit"; exit 1; })
+	cp $(foreach copy,$(REFUSED_COPIES),$(2)/$(copy)) $(7)/synth.v $(3)/
+	cp -r $(2)/views $(7)/stages $(3)/
+	@grep -E '^eco: ([0-9]+ (nets|antenna)|spare group|through)' $(3)/eco.log
+	touch $@
+endef
+
 # The change on the routed database writes the edited netlist (edit.def) and the routed layout (final.odb, final.def,
 # final.spef) into the revision's layout folder, beside copies of the release files that the checks there read.
 REFUSED_COPIES := placed.def place.log synth_cells.txt route_usage.txt
@@ -320,33 +349,19 @@ $(REFUSED)/eco.stamp: FORCE $(REFUSED)/start_identity.txt $(REFUSED)/taps.txt $(
 REFUSED_EDIT := $(REFUSED)/edit
 REFUSED_PROOF := build/signoff/srch-refused-edit
 $(REFUSED)/proof.done: $(REFUSED)/eco.stamp
-	rm -rf $(REFUSED_EDIT)
-	mkdir -p $(REFUSED_EDIT)
-	ECO_EDIT_ONLY=1 ECO_START=$(BUILD) ECO_LAYOUT=$(REFUSED_EDIT) ECO_TAPS=$(REFUSED)/taps.txt $(LAYOUT) \
-	-log $(REFUSED_EDIT)/eco.log eco/refused/eco.tcl > /dev/null || { tail -20 $(REFUSED_EDIT)/eco.log; exit 1; }
-	$(SIGNOFF) run signoff/srch-refused.toml --only equiv,rtl -D layout_def=$(REFUSED_EDIT)/edit.def --out $(REFUSED_PROOF)
-	touch $@
+	$(call eco_proof,eco/refused/eco.tcl,$(BUILD),$(REFUSED_EDIT),ECO_TAPS=$(REFUSED)/taps.txt,signoff/srch-refused.toml,$(REFUSED_PROOF))
 
 # CI makes the change without the proof (REFUSED_PROVE=0), which the sign-off run gives
 REFUSED_PROVE ?= 1
 $(REFUSED)/eco.done: $(if $(filter 1,$(REFUSED_PROVE)),$(REFUSED)/proof.done,$(REFUSED)/eco.stamp) \
 	$(foreach copy,$(REFUSED_COPIES),$(BUILD)/$(copy))
-	rm -rf $(REFUSED_LAYOUT)
-	mkdir -p $(REFUSED_LAYOUT)
-	ECO_START=$(BUILD) ECO_LAYOUT=$(REFUSED_LAYOUT) ECO_TAPS=$(REFUSED)/taps.txt $(LAYOUT) -log $(REFUSED_LAYOUT)/eco.log \
-	eco/refused/eco.tcl > /dev/null || { tail -20 $(REFUSED_LAYOUT)/eco.log; exit 1; }
-	$(if $(filter 1,$(REFUSED_PROVE)),cmp $(REFUSED_EDIT)/edit.def $(REFUSED_LAYOUT)/edit.def || \
-	{ echo "refused: the routed change is not the proved edit"; exit 1; })
-	cp $(foreach copy,$(REFUSED_COPIES),$(BUILD)/$(copy)) $(REFUSED)/synth.v $(REFUSED_LAYOUT)/
-	cp -r $(BUILD)/views $(REFUSED)/stages $(REFUSED_LAYOUT)/
-	@grep -E '^eco: ([0-9]+ (nets|antenna)|through)' $(REFUSED_LAYOUT)/eco.log
-	touch $@
+	$(call eco_route,eco/refused/eco.tcl,$(BUILD),$(REFUSED_LAYOUT),ECO_TAPS=$(REFUSED)/taps.txt,$(REFUSED_PROVE),$(REFUSED_EDIT),$(REFUSED))
 
 # The revision's own make runs in its layout folder, where the files of the change and the release copies stand
 # for the stages that made them in the release's folder.
-REFUSED_MAKE := $(MAKE) --no-print-directory BUILD=$(REFUSED_LAYOUT) DESIGN=$(REFUSED_DESIGN) \
-	SIGNOFF_PARASITICS=build/signoff/srch-refused/parasitics FLOORPLAN_DEF=$(REFUSED_LAYOUT)/final.def \
-	$(foreach file,final.def final.odb final.spef synth.v $(REFUSED_COPIES),-o $(REFUSED_LAYOUT)/$(file))
+revision_make = $(MAKE) --no-print-directory BUILD=$(1) DESIGN=$(2) SIGNOFF_PARASITICS=build/signoff/$(3)/parasitics \
+	FLOORPLAN_DEF=$(1)/final.def $(foreach file,final.def final.odb final.spef synth.v $(REFUSED_COPIES),-o $(1)/$(file))
+REFUSED_MAKE := $(call revision_make,$(REFUSED_LAYOUT),$(REFUSED_DESIGN),srch-refused)
 
 refused-layout: $(REFUSED)/eco.done
 	$(REFUSED_MAKE) $(REFUSED_LAYOUT)/final.gds $(REFUSED_LAYOUT)/final.v
@@ -359,12 +374,12 @@ refused-masks: refused-layout
 	--output $(REFUSED_LAYOUT)/base_identity.txt --expect $(BASE_IDENTITY) --mask-table $(REFUSED_LAYOUT)/masks.txt \
 	--may-change $(REFUSED_LAYERS)
 
-# sign-off of revision 1.3: the release 1.2 database is rebuilt and matched to the release identity, the change is
+# sign-off of release 1.3: the release 1.2 database is rebuilt and matched to the release identity, the change is
 # proved, made and signed off, and the project's own checks run on its layout; every one runs, and any failure fails
 # the target
 REFUSED_CHECKS := route-check clock-report gray-report scan-shift floorplan-check phy-view-check views lef-check \
 	handoff-timing equivalence
-signoff: refused-layout
+signoff-release-1.3: refused-layout
 	@status=0; \
 	$(SIGNOFF) run signoff/srch-refused.toml --record || status=1; \
 	$(MAKE) --no-print-directory refused-masks || { echo "signoff: refused-masks failed"; status=1; }; \
@@ -388,9 +403,10 @@ refused-xcheck: $(REFUSED_DESIGN)
 	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/xcheck.sh $(REFUSED)/rtl $(REFUSED)/xcheck
 
 # picture of the change: the nets that it routed again, over the region of its three spare groups
-$(REFUSED_LAYOUT)/change.png: $(REFUSED)/eco.done eco/refused/picture.tcl
+$(REFUSED_LAYOUT)/change.png: $(REFUSED)/eco.done eco/picture.tcl
 	PICTURE_DEF=$(REFUSED_LAYOUT)/final.def PICTURE_NETS=$(REFUSED_LAYOUT)/eco_nets.txt PICTURE=$(REFUSED_LAYOUT)/change_full.png \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(REFUSED_LAYOUT)/change_picture.log eco/refused/picture.tcl > /dev/null
+	PICTURE_AREA="2170 0 2530 260" QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(REFUSED_LAYOUT)/change_picture.log \
+	eco/picture.tcl > /dev/null
 	convert $(REFUSED_LAYOUT)/change_full.png -resize 800x -colors 64 PNG8:$@
 
 refused-picture: $(REFUSED_LAYOUT)/change.png
@@ -416,3 +432,82 @@ $(BRIDGE_DESIGN): $(BRIDGE)/sources.stamp
 	python3 scripts/revision_design.py --design $(DESIGN) --copy $(BRIDGE) --output $@
 
 bridge-sources: $(BRIDGE_DESIGN)
+
+BRIDGE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BRIDGE_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(BRIDGE)/synth.stamp: FORCE $(BRIDGE_DESIGN) $(VIEW_LIBS) $(VIEW_LEFS)
+	$(call stamp,$(BRIDGE_DESIGN) $(BRIDGE_RTL_FILES) $(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(SYNTH_DONT_USE))
+
+$(BRIDGE)/synth.v: $(BRIDGE)/synth.stamp
+	$(call synthesize,$(BRIDGE),$(BRIDGE_RTL_FILES))
+
+# the start: release 1.3 rebuilt on the rebuilt release 1.2, each matched to its release's identity, the change of 1.3
+# made without its proof, which its release gave
+BRIDGE_IDENTITY := signoff/refused_identity.txt
+$(BRIDGE)/start.stamp: FORCE
+	$(MAKE) --no-print-directory refused-layout REFUSED_PROVE=0
+	$(call stamp,$(REFUSED_LAYOUT)/final.def $(REFUSED_LAYOUT)/final.gds $(BRIDGE_IDENTITY) scripts/base_identity.py,$(KLAYOUT_VERSION))
+
+$(BRIDGE)/start_identity.txt: $(BRIDGE)/start.stamp
+	$(PYTHON_EXE) scripts/base_identity.py --def $(REFUSED_LAYOUT)/final.def --gds $(REFUSED_LAYOUT)/final.gds --output $@ \
+	--expect $(BRIDGE_IDENTITY)
+
+# the netlist edit, proved against the patched RTL before any wire is laid
+$(BRIDGE)/eco.stamp: FORCE $(BRIDGE)/start_identity.txt $(BRIDGE)/synth.v
+	$(call stamp,$(REFUSED_LAYOUT)/final.odb $(BRIDGE)/start_identity.txt $(BRIDGE)/synth.v eco/bridge/eco.tcl eco/procs.tcl $(STAGE_INPUTS),$(LAYOUT_VERSION))
+
+BRIDGE_EDIT := $(BRIDGE)/edit
+BRIDGE_PROOF := build/signoff/srch-bridge-edit
+$(BRIDGE)/proof.done: $(BRIDGE)/eco.stamp
+	$(call eco_proof,eco/bridge/eco.tcl,$(REFUSED_LAYOUT),$(BRIDGE_EDIT),,signoff/srch-bridge.toml,$(BRIDGE_PROOF))
+
+# CI makes the change without the proof (BRIDGE_PROVE=0), which the sign-off run gives
+BRIDGE_PROVE ?= 1
+$(BRIDGE)/eco.done: $(if $(filter 1,$(BRIDGE_PROVE)),$(BRIDGE)/proof.done,$(BRIDGE)/eco.stamp)
+	$(call eco_route,eco/bridge/eco.tcl,$(REFUSED_LAYOUT),$(BRIDGE_LAYOUT),,$(BRIDGE_PROVE),$(BRIDGE_EDIT),$(BRIDGE))
+
+# the routed change as a build folder of its own, in which the layout's own targets write the GDS, the netlist and the
+# hand-off set and run the checks
+BRIDGE_MAKE := $(call revision_make,$(BRIDGE_LAYOUT),$(BRIDGE_DESIGN),srch-bridge)
+
+bridge-layout: $(BRIDGE)/eco.done
+	$(BRIDGE_MAKE) $(BRIDGE_LAYOUT)/final.gds $(BRIDGE_LAYOUT)/final.v
+
+# changed masks by layer, against release 1.3 and against release 1.2
+BRIDGE_LAYERS := mcon met1 via met2 via2 met3
+bridge-masks: bridge-layout
+	$(PYTHON_EXE) scripts/base_identity.py --def $(BRIDGE_LAYOUT)/final.def --gds $(BRIDGE_LAYOUT)/final.gds \
+	--output $(BRIDGE_LAYOUT)/base_identity.txt --expect $(BRIDGE_IDENTITY) --mask-table $(BRIDGE_LAYOUT)/masks.txt \
+	--may-change $(BRIDGE_LAYERS)
+	$(PYTHON_EXE) scripts/base_identity.py --def $(BRIDGE_LAYOUT)/final.def --gds $(BRIDGE_LAYOUT)/final.gds \
+	--expect $(BASE_IDENTITY) --mask-table $(BRIDGE_LAYOUT)/masks_1.2.txt --may-change $(BRIDGE_LAYERS)
+
+# sign-off of revision 1.4: releases 1.2 and 1.3 are rebuilt and matched to their identities, the change is proved,
+# made and signed off, and the project's own checks run on its layout, the reset-order run with no open item to fall
+# back on; every one runs, and any failure fails the target
+BRIDGE_CHECKS := $(REFUSED_CHECKS)
+signoff: bridge-layout
+	@status=0; \
+	$(SIGNOFF) run signoff/srch-bridge.toml --record || status=1; \
+	$(MAKE) --no-print-directory bridge-masks || { echo "signoff: bridge-masks failed"; status=1; }; \
+	$(MAKE) --no-print-directory bridge-xcheck || { echo "signoff: bridge-xcheck failed"; status=1; }; \
+	$(MAKE) --no-print-directory reset-order || { echo "signoff: reset-order failed"; status=1; }; \
+	for check in $(BRIDGE_CHECKS); do \
+		$(BRIDGE_MAKE) -j3 $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# four-state simulation of the patched RTL from power-up
+bridge-xcheck: $(BRIDGE_DESIGN)
+	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/xcheck.sh $(BRIDGE)/rtl $(BRIDGE)/xcheck
+
+# picture of the change: the nets that it routed again, over the region of its spare group
+$(BRIDGE_LAYOUT)/change.png: $(BRIDGE)/eco.done eco/picture.tcl
+	PICTURE_DEF=$(BRIDGE_LAYOUT)/final.def PICTURE_NETS=$(BRIDGE_LAYOUT)/eco_nets.txt PICTURE=$(BRIDGE_LAYOUT)/change_full.png \
+	PICTURE_AREA="$(BRIDGE_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BRIDGE_LAYOUT)/change_picture.log \
+	eco/picture.tcl > /dev/null
+	convert $(BRIDGE_LAYOUT)/change_full.png -resize 800x -colors 64 PNG8:$@
+
+BRIDGE_PICTURE_AREA := 650 0 870 125
+bridge-picture: $(BRIDGE_LAYOUT)/change.png
+	cp $< doc/bridge_change.png

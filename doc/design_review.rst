@@ -519,7 +519,8 @@ revision's plan was read against the specification, the RTL of the bridge
 and the rules of a metal-only change, for faults in the port's outcome after
 each reset, the test that must show the fault, the nets that the change
 touches and the timing argument that no request can go stale. B5 comes from
-reading the netlist of release 1.3 against the plan's gate list.
+reading the netlist of release 1.3 against the plan's gate list, and B6 from
+sign-off's slack on the first edit.
 
 .. list-table::
    :header-rows: 1
@@ -599,12 +600,29 @@ reading the netlist of release 1.3 against the plan's gate list.
        turns the chain's data over from there on, so the chain no longer
        shifts what it shifted in release 1.3.
      - moderate
-     - A third spare, a ``nor2_2`` of the same group with its other input on
-       the low tie, inverts the first stage's Q onto the last stage's scan
-       input, so the chain shifts exactly as in release 1.3. The script
-       stops unless exactly one scan input lies below the buffer line.
-     - The project's scan shift check on the routed netlist, sign-off
-       ``equiv``
+     - A second spare inverter of the same group inverts the first stage's
+       Q onto the last stage's scan input, so the chain shifts exactly as in
+       release 1.3. The script stops unless exactly one scan input lies
+       below the buffer line.
+     - The project's scan shift check on the routed netlist, seen failing
+       the hclk chain in every bit on an edit without the second inverter
+       (run 2026-12-25-bridge-eco), and sign-off ``equiv``
+   * - B6
+     - The first D on a spare inverter of the inverted net, as B3 fixes it.
+       The nearest spare group lies about 100 um from the synchronizer, and
+       the way there and back with one more stage put the path from
+       ``core_rst_n`` to the first stage 0.037 ns over the 6.0 ns bound of
+       the reset crossing at ss in sign-off. B3's premise does not hold in
+       this layout: the port enters beside the synchronizers, and every net
+       of its buffer tree lies within 25 um of the pin.
+     - serious
+     - The first D takes ``net43``, the buffered ``core_rst_n`` 6 um away,
+       and the old inverter is left without a load. ``net43`` is a short net
+       of met1 and met2, routed again on met1 to met3 and counted in the
+       bound. The port's own net is not touched. The script picks the net by
+       its place in the port's buffer tree and its driver's reach.
+     - Sign-off ``slack``, ``frozen``, ``equiv`` and the ``nets_rerouted``
+       goal (run 2026-12-25-bridge-eco and the release 1.4 record)
 
 One note needs no fix. ``core_in_reset_h`` clears ``req_toggle`` in every
 state, so a core reset alone while the bridge is idle after an odd number of

@@ -271,9 +271,10 @@ names in the netlist; the flag itself is ``spare_g39_sdfrtp``, whose output
 net is ``u_gap_seq.refused``, and it is the one register of the revision
 outside the scan chains.
 
-Revision 1.4 uses three more, ``spare_g10_inv_0``, ``spare_g10_inv_1`` and
-``spare_g10_nor2_0``, for the bridge's core reset synchronizer (see Revision
-1.4 in the specification). None of them is a flip-flop. The scan chains keep
+Revision 1.4 uses two more, ``spare_g10_inv_0`` and ``spare_g10_inv_1``,
+for the bridge's core reset synchronizer, and leaves the inverter
+``rebuffer18246`` without a load (see Revision 1.4 in the specification).
+Neither spare is a flip-flop. The scan chains keep
 their lengths, and the chain through the synchronizer shifts the same data
 as in release 1.3. The other spare cells stay tied and unloaded.
 

@@ -1610,9 +1610,10 @@ hclk side therefore takes the core as in reset until the synchronizer has
 seen ``core_rst_n`` high on two edges.
 
 ``ahb_in_reset``, the toggles and the core side stay as they are. In metal,
-the two flops of the synchronizer keep their cells, names and reset, and
-three spare cells invert their input, their output and the scan path between
-them (see Netlist edit).
+the two flops of the synchronizer keep their cells, names and reset. The
+first stage takes the buffered ``core_rst_n`` in place of its inverse, and two
+spare inverters invert the last stage's output and the scan path between the
+stages (see Netlist edit).
 
 Why no request can go stale
 ---------------------------
@@ -1680,52 +1681,57 @@ Netlist edit
 
 In the netlist of release 1.3 the synchronizer is two ``sdfrtp`` flops on
 ``hclk`` leaves, ``u_core_reset_to_hclk.stage[0]`` and ``stage[1]``. The
-first stage's D is an inverted ``core_rst_n`` net, of which it is the only
-load. The last stage takes the first stage's Q on its D and on its scan input
-``SCD``, and its Q drives the buffer line that carries ``core_in_reset_h``
-across the die to the bridge.
+first stage's D is an inverter's output, of which it is the only load, and
+the inverter takes the buffered ``core_rst_n``. The last stage takes the first
+stage's Q on its D and on its scan input ``SCD``, and its Q drives the buffer
+line that carries ``core_in_reset_h`` across the die to the bridge.
 
-The two flops keep their cells, names and reset. Three spares of group g10,
-the nearest group, about 150 um from the synchronizer, make the change. No
-cell is added.
+The reset input sits beside the synchronizers. The port ``core_rst_n`` enters
+at the south edge at x = 701 um, and its net and the three buffers after it
+(``rebuffer12704``, ``hold29642``, ``rebuffer43``) lie within 25 um of the
+pin. The output of ``rebuffer43`` (``buf_16``, net ``net43``) feeds the
+inverter of the first stage, the buffer that leads to the lane-domain
+inverters and the buffer that leads to the core reset synchronizer, all
+within 20 um of it.
+
+The two flops keep their cells, names and reset. Two spare inverters of
+group g10, the nearest group, about 150 um from the synchronizer, and one
+reconnection make the change. No cell is added.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 8 66
+   :widths: 24 76
 
-   * - group
-     - spare
-     - count
-     - job
-   * - g10
-     - ``inv_2``
-     - 1
-     - ``spare_g10_inv_0``, on the existing inverted ``core_rst_n`` net,
-       drives the first stage's D, so that the pair holds "core running"
-   * - g10
-     - ``inv_2``
-     - 1
-     - ``spare_g10_inv_1``, on the last stage's Q, drives
-       ``core_in_reset_h`` into the buffer line
-   * - g10
-     - ``nor2_2``
-     - 1
-     - ``spare_g10_nor2_0``, on the first stage's Q with its other input
-       left on the group's low tie, drives the last stage's ``SCD``
+   * - cell
+     - change
+   * - ``u_core_reset_to_hclk.stage[0]``
+     - D moves from the inverter's output to ``net43``, the buffered
+       ``core_rst_n`` 6 um away, so that the pair holds "core running"
+   * - ``spare_g10_inv_1``
+     - on the last stage's Q, drives ``core_in_reset_h`` into the buffer line
+   * - ``spare_g10_inv_0``
+     - on the first stage's Q, drives the last stage's ``SCD``
 
-Two inverters alone would not do. The scan chain runs on from the last stage,
-through the same buffer line, to the scan input of ``u_ahb_port.bus_state[2]``
-at the bridge. An inverter on the last stage's Q alone would turn the chain's
-data over from there on and change what the chain shifts. The ``nor2_2``, an
-inverter with its other input low, turns it back on the last stage's scan
-input, so the chain shifts exactly as in release 1.3. In shift only the last
-stage itself holds the complement of its release 1.3 bit.
+The plan put a spare inverter on the existing inverted net to drive the first
+D. That edit was built, proved and routed, and sign-off read its path from
+``core_rst_n`` to the first stage at -0.037 ns of setup at ss in ``func``,
+against the 6.0 ns bound of the reset crossing: the nearest spare lies about
+100 um from the synchronizer, and the way there and back with one more stage
+cost about 0.18 ns (run 2026-12-25-bridge-eco). The first D therefore takes
+``net43`` itself. ``net43`` is a short net of met1 and met2 beside the port,
+routed again on met1 to met3 and counted in the bound. The port's own net is
+not touched (B3 and B6 in Tektite-SRCH design review). The old inverter,
+``rebuffer18246``, keeps its place and its input and is left without a load.
 
-The raw ``core_rst_n`` net is not touched (B3 in Tektite-SRCH design review).
-It runs along the south band to the core reset synchronizer and, through
-inverters of its own, to the four lane-domain synchronizers. The inverted
-net of the bridge is a net of its own, and only its branch to the first
-stage changes.
+Two inverters are needed even so. The scan chain runs on from the last
+stage, through the same buffer line, to the scan input of
+``u_ahb_port.bus_state[2]`` at the bridge. An inverter on the last stage's Q
+alone would turn the chain's data over from there on and change what the
+chain shifts: with only that inverter the project's scan shift check failed
+the hclk chain in every bit (run 2026-12-25-bridge-eco). ``spare_g10_inv_0``
+turns it back on the last stage's scan input, so the chain shifts exactly as
+in release 1.3. In shift only the last stage itself holds the complement of
+its release 1.3 bit.
 
 The equivalence checker proves the edited netlist against the patched RTL
 with the same flops paired, and so proves the double inversion on each path.
@@ -1737,10 +1743,12 @@ One Tcl script of OpenROAD commands makes the change on the routed database of
 the rebuilt release 1.3 layout. It finds both stages by name and confirms that
 they are reset-to-0 scan flops on a clock net, the last fed by the first on D
 and ``SCD``, and that the first stage's D comes from an inverter of
-``core_rst_n`` through buffers alone. It follows the last stage's output
-through the buffer line and stops unless exactly one scan input lies below it.
-It takes the nearest group that still has both inverters and the ``nor2_2``
-unused, with the ``nor2_2``'s other input on the group's low tie.
+``core_rst_n`` through buffers alone, with that D as its only load. It walks
+the port's buffer tree and takes for the first D the net, other than the
+port's own, whose driver is nearest to the first stage for its drive strength
+and whose wiring stays on met3 or lower. It follows the last stage's output
+through the buffer line and stops unless exactly one scan input lies below
+it. It takes the nearest group that still has both inverters unused.
 
 Before any edit the script lists every net whose pins change, with its
 layers. It stops on a net that the gate list does not name and on one wired
@@ -1752,23 +1760,22 @@ above met3. The change has seven nets, all on met3 or lower.
 
    * - net
      - change
-   * - inverted core reset
-     - loses the first stage's D, gains the input of ``spare_g10_inv_0``
-   * - ``bridge_core_running_d``
-     - new, from ``spare_g10_inv_0`` to the first stage's D
+   * - inverted core reset (``net18246``)
+     - loses the first stage's D, its only load
+   * - buffered ``core_rst_n`` (``net43``)
+     - gains the first stage's D
    * - first stage's Q
      - loses the last stage's ``SCD``, gains the input of
-       ``spare_g10_nor2_0``
+       ``spare_g10_inv_0``
    * - ``bridge_scan_inverted``
-     - new, from ``spare_g10_nor2_0`` to the last stage's ``SCD``
+     - new, from ``spare_g10_inv_0`` to the last stage's ``SCD``
    * - last stage's Q
      - loses the first buffer of the line, gains the input of
        ``spare_g10_inv_1``
    * - ``core_in_reset_h``
      - new, from ``spare_g10_inv_1`` to the first buffer of the line
    * - ``spare_g10_low``
-     - loses the inputs of the three spares that the change takes, and keeps
-       the ``nor2_2``'s other input
+     - loses the inputs of the two spares that the change takes
 
 A first run stops after the edit and writes it, and the edited netlist is
 proved against the patched RTL before any wire is laid. The full run then

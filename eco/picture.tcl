@@ -7,7 +7,7 @@ foreach lef $macro_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# only the nets that the change routed again keep their wires, drawn over the cells of the three spare groups' region
+# only the nets that the change routed again keep their wires, drawn over the cells of its spare groups' region
 set handle [open $::env(PICTURE_NETS)]
 set changed [split [string trim [read $handle]] \n]
 close $handle
@@ -16,5 +16,5 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-save_image -area {2170 0 2530 260} -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -area $::env(PICTURE_AREA) -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PICTURE)

@@ -53,23 +53,21 @@ proc register {name} {
     lindex $found 0
 }
 
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    error "eco: net [$net getName] has no driver"
+# output and input pins of a net or an instance
+proc outputs {object} {
+    lmap iterm [$object getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}
 }
 
-proc loads {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend found $iterm
-        }
+proc loads {object} {
+    lmap iterm [$object getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+proc driver {net} {
+    set found [outputs $net]
+    if {![llength $found]} {
+        error "eco: net [$net getName] has no driver"
     }
-    return $found
+    [lindex $found 0] getInst
 }
 
 proc pin_name {iterm} {
@@ -84,14 +82,12 @@ proc is_inverter {inst} {
     regexp {__(inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]
 }
 
-# the output net of a one-input cell
 proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
+    set found [outputs $inst]
+    if {![llength $found]} {
+        error "eco: [$inst getName] has no output"
     }
-    error "eco: [$inst getName] has no output"
+    [lindex $found 0] getNet
 }
 
 # the port that a net carries through buffers, or an empty string

@@ -19,7 +19,7 @@ gds = "$layout/final.gds"
 start = "build/refused/layout/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
-reason = "metal-only change on the release 1.3 base: three spares are reconnected and the changed nets routed again on met1 to met3"
+reason = "metal-only change on the release 1.3 base: two spares and the first stage's data are reconnected and the changed nets routed again on met1 to met3"
 
 [[goal]]
 figure = "cells_added"
@@ -37,7 +37,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the 7 nets of the gate list (3 nets of the release whose pins it changes, the tie net of the group and the 3 nets
+# the 7 nets of the gate list (4 nets of the release whose pins it changes, the tie net of the group and the 2 nets
 # that it adds), and up to six held neighbours that the router may free beside a taken pin
 [[goal]]
 figure = "nets_rerouted"

@@ -22,21 +22,57 @@ if {[[$last findITerm D] getNet] ne $first_q || [[$last findITerm SCD] getNet] n
     error "eco: [$last getName] is not fed by [$first getName] on D and SCD"
 }
 
-# the inverted core reset
-# The first stage's data net must come from an inverter of the raw core_rst_n, which reaches it through buffers alone.
-# The raw net and its buffers are not touched.
-set inverted_reset [[$first findITerm D] getNet]
-set inverter [driver $inverted_reset]
-if {![is_inverter $inverter] || [port_through_buffers [[$inverter findITerm A] getNet]] ne "core_rst_n"} {
-    error "eco: [$inverted_reset getName] is not an inverted core_rst_n"
+# the first stage's data
+# Up to release 1.3 the first stage's D is an inverter of the buffered core_rst_n, its only load. The first stage now
+# takes core_rst_n itself, from the net of the port's buffer tree whose driver is nearest to it for its drive strength.
+# A spare inverter on the old net, about 100 um away, read -0.037 ns of setup at ss in func against the 6.0 ns bound of
+# the reset crossing. The port's own net is never taken, and the inverter of the old net is left without a load.
+set old_data [[$first findITerm D] getNet]
+set inverter [driver $old_data]
+if {![is_inverter $inverter] || [port_through_buffers [[$inverter findITerm A] getNet]] ne "core_rst_n" || \
+    [llength [loads $old_data]] != 1} {
+    error "eco: [$old_data getName] is not an inverted core_rst_n with the first stage as its only load"
 }
-puts "eco: inverted core reset [$inverted_reset getName], from [$inverter getName], loads\
-    [join [lmap iterm [loads $inverted_reset] {pin_name $iterm}] { }]"
+set port_net [[$block findBTerm core_rst_n] getNet]
+set tree {}
+set next [list $port_net]
+while {[llength $next]} {
+    set net [lindex $next 0]
+    set next [lrange $next 1 end]
+    foreach iterm [loads $net] {
+        if {[is_buffer [$iterm getInst]]} {
+            set output [output_net [$iterm getInst]]
+            lappend tree $output
+            lappend next $output
+        }
+    }
+}
+set first_box [$first getBBox]
+set x [expr {([$first_box xMin] + [$first_box xMax]) / 2}]
+set y [expr {([$first_box yMin] + [$first_box yMax]) / 2}]
+set reset_data ""
+foreach net $tree {
+    if {[llength [above_met3 $net]]} {
+        continue
+    }
+    set drive [lindex [split [[[driver $net] getMaster] getName] _] end]
+    set reach [distance [driver $net] $x $y]
+    if {$reset_data eq "" || double($reach) / $drive < double($best_reach) / $best_drive} {
+        set reset_data $net
+        set best_reach $reach
+        set best_drive $drive
+    }
+}
+if {$reset_data eq ""} {
+    error "eco: no net of core_rst_n's buffer tree is wired on met3 or lower"
+}
+puts [format "eco: first stage's data from %s, driven by %s %.0f um away, in place of %s from %s" [$reset_data getName] \
+    [[driver $reset_data] getName] [expr {$best_reach / $dbu}] [$old_data getName] [$inverter getName]]
 
 # core_in_reset_h and its loads
 # Every load of the last stage's output moves to the new core_in_reset_h. The scan chain runs on from the last stage
 # through the same buffers, so a chain input lies below them. The new inverter would turn the chain's data over from
-# there on, and a third spare, on the last stage's scan input, turns it back, so that the chain shifts as before.
+# there on, and a second spare, on the last stage's scan input, turns it back, so that the chain shifts as before.
 set core_running [[$last findITerm Q] getNet]
 set moved [loads $core_running]
 set reached [concat {*}[lmap iterm $moved {
@@ -51,9 +87,7 @@ if {[llength $chain_pins] != 1} {
 puts "eco: the scan chain runs on to [join $chain_pins]"
 
 # spares
-# The group nearest to the two stages that still holds two unused inv_2 and an unused nor2_2. The nor2's other input
-# stays on the group's low tie, so that it inverts.
-set first_box [$first getBBox]
+# the group nearest to the two stages that still holds two unused inv_2
 set last_box [$last getBBox]
 set x [expr {([$first_box xMin] + [$first_box xMax] + [$last_box xMin] + [$last_box xMax]) / 4}]
 set y [expr {([$first_box yMin] + [$first_box yMax] + [$last_box yMin] + [$last_box yMax]) / 4}]
@@ -62,7 +96,7 @@ foreach tie [$block getInsts] {
     if {![regexp {^spare_(g[0-9]+)_tie$} [$tie getName] - group]} {
         continue
     }
-    set cells [lmap name [list spare_${group}_inv_0 spare_${group}_inv_1 spare_${group}_nor2_0] {$block findInst $name}]
+    set cells [lmap name [list spare_${group}_inv_0 spare_${group}_inv_1] {$block findInst $name}]
     if {"NULL" in $cells || [lsearch -exact -not [lmap cell $cells {spare_unused $cell}] 1] >= 0} {
         continue
     }
@@ -73,28 +107,24 @@ foreach tie [$block getInsts] {
     }
 }
 if {$best eq ""} {
-    error "eco: no spare group with two inverters and a nor2 unused"
+    error "eco: no spare group with two inverters unused"
 }
 puts [format "eco: spare group %s, %.0f um from the synchronizer" $best [expr {$best_reach / $dbu}]]
 set low [$block findNet spare_${best}_low]
-if {[[[$block findInst spare_${best}_nor2_0] findITerm B] getNet] ne $low} {
-    error "eco: spare_${best}_nor2_0/B is not on the group's low tie"
-}
 
 # gate list
-# inv_0 drives the first stage from the inverted reset, so that the pair holds "core running", inv_1 gives
-# core_in_reset_h from the last stage, and nor2_0 turns the chain's data back on the last stage's scan input.
+# The first stage takes core_rst_n, so that the pair holds "core running", inv_1 gives core_in_reset_h from the last
+# stage, and inv_0 turns the chain's data back on the last stage's scan input.
 set gates [list \
-    spare_${best}_inv_0 [list A [$inverted_reset getName] Y bridge_core_running_d] \
-    [$first getName] {D bridge_core_running_d} \
-    spare_${best}_nor2_0 [list A [$first_q getName] Y bridge_scan_inverted] \
+    [$first getName] [list D [$reset_data getName]] \
+    spare_${best}_inv_0 [list A [$first_q getName] Y bridge_scan_inverted] \
     [$last getName] {SCD bridge_scan_inverted} \
     spare_${best}_inv_1 [list A [$core_running getName] Y core_in_reset_h] \
 ]
 foreach iterm $moved {
     lappend gates [[$iterm getInst] getName] [list [[$iterm getMTerm] getName] core_in_reset_h]
 }
-set named [list [$inverted_reset getName] bridge_core_running_d [$first_q getName] bridge_scan_inverted \
+set named [list [$old_data getName] [$reset_data getName] [$first_q getName] bridge_scan_inverted \
     [$core_running getName] core_in_reset_h [$low getName]]
 
 # nets of the change: every net that gains or loses a pin, with its layers
@@ -170,5 +200,5 @@ foreach name [lsort $rerouted] {
     foreach iterm [loads $net] {
         report_slews [get_pins [pin_name $iterm]]
     }
-    report_through [pin_name [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]]
+    report_through [pin_name [lindex [outputs $net] 0]]
 }

@@ -6,9 +6,9 @@
  
 -  // resets to "core running", so that the first address phase after hresetn is served; a core that is in fact
 -  // in reset shows up two hclk edges later, and a transfer then in flight ends with ERROR
-+  // Revision 1.4: the synchronizer holds "core running" and resets to 0, so that after hresetn the hclk side takes the
-+  // core as in reset until it has seen core_rst_n high on two hclk edges; no request is issued on an assumed view of
-+  // the core reset (specification, Revision 1.4). The two flops keep their instance name and reset value.
++  // Holds "core running" and resets to 0, so that after hresetn the hclk side takes the core as in reset until it has
++  // seen core_rst_n high on two hclk edges, and never issues a request on an assumed view of the core reset. The two
++  // flops keep the instance name and reset value of the earlier releases.
 +  logic core_running_h;
 +
    synchronizer #(.STAGES(2), .RESET_VALUE(1'b0)) u_core_reset_to_hclk (
