@@ -43,7 +43,7 @@ endef
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place groute xcheck equivalence revision-equivalence picture early floorplan-check ci ci-function ci-layout clean FORCE \
 	route-check scan-shift gray-report phy-view-check signoff signoff-release-1.2 signoff-release-1.3 views base-identity refused-sources refused-layout refused-masks refused-xcheck bridge-reset-order refused-picture \
-	bridge-sources bridge-layout bridge-masks bridge-xcheck bridge-picture reset-order
+	bridge-sources bridge-layout bridge-masks bridge-xcheck bridge-picture reset-order bridge-net-report
 
 all: place $(BUILD)/placed.png
 
@@ -281,14 +281,19 @@ REFUSED_LAYOUT := $(REFUSED)/layout
 $(REFUSED)/sources.stamp: FORCE
 	$(call stamp,$(REFUSED_SOURCES) $(REFUSED_PATCHES) scripts/revision_design.py,)
 
-$(REFUSED_DESIGN): $(REFUSED)/sources.stamp
-	rm -rf $(REFUSED)/rtl $(REFUSED)/tb $(REFUSED)/model
-	mkdir -p $(REFUSED)
-	cp -r rtl tb model $(REFUSED)/
-	for patch in $(REFUSED_PATCHES); do \
-		patch --quiet --no-backup-if-mismatch -d $(REFUSED) -p1 < $$patch || { echo "refused: $$patch does not apply"; exit 1; }; \
+# a revision's copy of the RTL, testbench and model with its patches applied in order, and its design file
+define revision_sources
+	rm -rf $(1)/rtl $(1)/tb $(1)/model
+	mkdir -p $(1)
+	cp -r rtl tb model $(1)/
+	for patch in $(2); do \
+		patch --quiet --no-backup-if-mismatch -d $(1) -p1 < $$patch || { echo "$(1): $$patch does not apply"; exit 1; }; \
 	done
-	python3 scripts/revision_design.py --design $(DESIGN) --copy $(REFUSED) --output $@
+	python3 scripts/revision_design.py --design $(DESIGN) --copy $(1) --output $@
+endef
+
+$(REFUSED_DESIGN): $(REFUSED)/sources.stamp
+	$(call revision_sources,$(REFUSED),$(REFUSED_PATCHES))
 
 refused-sources: $(REFUSED_DESIGN)
 
@@ -423,13 +428,7 @@ $(BRIDGE)/sources.stamp: FORCE
 	$(call stamp,$(REFUSED_SOURCES) $(REFUSED_PATCHES) $(BRIDGE_PATCHES) scripts/revision_design.py,)
 
 $(BRIDGE_DESIGN): $(BRIDGE)/sources.stamp
-	rm -rf $(BRIDGE)/rtl $(BRIDGE)/tb $(BRIDGE)/model
-	mkdir -p $(BRIDGE)
-	cp -r rtl tb model $(BRIDGE)/
-	for patch in $(REFUSED_PATCHES) $(BRIDGE_PATCHES); do \
-		patch --quiet --no-backup-if-mismatch -d $(BRIDGE) -p1 < $$patch || { echo "bridge: $$patch does not apply"; exit 1; }; \
-	done
-	python3 scripts/revision_design.py --design $(DESIGN) --copy $(BRIDGE) --output $@
+	$(call revision_sources,$(BRIDGE),$(REFUSED_PATCHES) $(BRIDGE_PATCHES))
 
 bridge-sources: $(BRIDGE_DESIGN)
 
@@ -495,6 +494,7 @@ signoff: bridge-layout
 	for check in $(BRIDGE_CHECKS); do \
 		$(BRIDGE_MAKE) -j3 $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory bridge-net-report || { echo "signoff: bridge-net-report failed"; status=1; }; \
 	exit $$status
 
 # four-state simulation of the patched RTL from power-up
@@ -511,3 +511,36 @@ $(BRIDGE_LAYOUT)/change.png: $(BRIDGE)/eco.done eco/picture.tcl
 BRIDGE_PICTURE_AREA := 650 0 870 125
 bridge-picture: $(BRIDGE_LAYOUT)/change.png
 	cp $< doc/bridge_change.png
+
+# the reset-order run of revision 1.4: the patched bench's reset run on the patched RTL with late first-stage resolution
+# over four seeds, on the routed netlist, and on release 1.3's RTL, which carries the fault and must fail it
+reset-order: bridge-layout $(REFUSED_DESIGN)
+	@mkdir -p build/reset-order
+	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh $(BRIDGE)/rtl build/reset-order/rtl
+	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh $(BRIDGE_LAYOUT)/final.v build/reset-order/netlist 1 2
+	@if SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh $(REFUSED)/rtl build/reset-order/release-1.3 \
+		> build/reset-order/release-1.3.log 2>&1; then \
+		echo "reset-order: FAIL, the run passes on release 1.3's RTL, which carries the fault"; exit 1; fi
+	@grep -q 'BENCH FAIL lines' build/reset-order/release-1.3.log || \
+		{ echo "reset-order: FAIL, the run on release 1.3's RTL failed without a bench failure"; exit 1; }
+	@grep -E '^reset_order: (seed [0-9]+ (FAIL|PASS)|FAIL)' build/reset-order/release-1.3.log
+	@echo "reset-order: release 1.3's RTL fails the run, as it must"
+
+# each net that revision 1.4 routed again, on sign-off's parasitics: worst slew at ss and worst setup and hold through
+# its driver at ss and ff in every mode, from the hand-off constraints
+BRIDGE_REPORT := $(BRIDGE_LAYOUT)/net_report
+BRIDGE_PARASITICS ?= build/signoff/srch-bridge/parasitics
+bridge-net-report:
+	@mkdir -p $(BRIDGE_REPORT)
+	@for mode in func shift capture; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		for file in $(BRIDGE_LAYOUT)/final.v $(BRIDGE_LAYOUT)/eco_nets.txt $(BRIDGE_PARASITICS)/$$corner.spef \
+			$(BRIDGE_LAYOUT)/handoff/srch_$$mode.sdc; do \
+			test -s $$file || { echo "bridge-net-report: $$file is missing"; exit 1; }; \
+		done; \
+		BUILD_DIR=$(BRIDGE_LAYOUT) REPORT_CORNER=$$corner REPORT_NETLIST=$(BRIDGE_LAYOUT)/final.v \
+		REPORT_SPEF=$(BRIDGE_PARASITICS)/$$corner.spef REPORT_SDC=$(BRIDGE_LAYOUT)/handoff/srch_$$mode.sdc \
+		REPORT_NETS=$(BRIDGE_LAYOUT)/eco_nets.txt REPORT_OUT=$(BRIDGE_REPORT)/$${mode}_$$corner.txt \
+		$(HANDOFF_TIMER) eco/net_report.tcl > $(BRIDGE_REPORT)/$${mode}_$$corner.log 2>&1 || \
+		{ tail -5 $(BRIDGE_REPORT)/$${mode}_$$corner.log; echo "bridge-net-report: $$mode $$corner failed"; exit 1; }; \
+		echo "== $$mode $$corner"; column -t $(BRIDGE_REPORT)/$${mode}_$$corner.txt; \
+	done; done
