@@ -184,7 +184,7 @@ $(BUILD)/route_usage.txt: $(BUILD)/route.odb scripts/route_usage.py flow/setting
 FLOORPLAN_DEF ?= $(BUILD)/placed.def
 floorplan-check: $(FLOORPLAN_DEF) $(BUILD)/route_usage.txt
 	PLACED_DEF=$(FLOORPLAN_DEF) ROUTE_USAGE=$(BUILD)/route_usage.txt $(OPENROAD) -log $(BUILD)/floorplan_check.log scripts/check_floorplan.tcl > /dev/null || \
-	{ grep -E '^(PASS|FAIL|floorplan:|spare groups)' $(BUILD)/floorplan_check.log; exit 1; }
+	{ grep -E '^(PASS|FAIL|floorplan:|scan chains|spare groups)' $(BUILD)/floorplan_check.log; exit 1; }
 	@grep -E '^(PASS|FAIL|floorplan:|starting|scan chains|spare groups)' $(BUILD)/floorplan_check.log
 
 # routed design: router DRC, wiring, unrouted nets, antennas, and slack that signoff/pending does not list

@@ -341,7 +341,8 @@ foreach net [$block getNets] {
 verdict routing-layers $problems
 
 # scan chains
-# buffers, inverters and hold delays that repair put on a chain are followed, and an odd number of inverters is a fault
+# Buffers, inverters and hold delays that repair put on a chain are followed. A link with an odd number of inverters
+# is listed, and a chain with an odd number of such links is a fault, since its data would come out turned over.
 proc onward {net} {
     set found {}
     set waiting [list $net 0]
@@ -419,6 +420,7 @@ foreach bterm [$block getBTerms] {
     set roots {}
     set last ""
     set ended 0
+    set inversions {}
     for {set length 0} {$length < 100000} {incr length} {
         set next [onward $net]
         if {[llength $next] != 1} {
@@ -427,7 +429,7 @@ foreach bterm [$block getBTerms] {
         }
         lassign [lindex $next 0] kind next inverted
         if {$inverted} {
-            lappend problems "chain $chain inverts after $length flip-flops"
+            lappend inversions $length
         }
         if {$kind eq "port"} {
             if {[$next getName] ne "scan_out\[$chain\]"} {
@@ -442,6 +444,12 @@ foreach bterm [$block getBTerms] {
     }
     if {!$ended} {
         continue
+    }
+    if {[llength $inversions]} {
+        puts "scan chains: chain $chain inverts after [join $inversions { and }] flip-flops"
+    }
+    if {[llength $inversions] % 2} {
+        lappend problems "chain $chain inverts its data, after [join $inversions { and }] flip-flops"
     }
     if {[llength [lsort -unique $roots]] != 1} {
         lappend problems "chain $chain crosses clock domains [lsort -unique $roots]"
