@@ -274,9 +274,9 @@ outside the scan chains.
 Revision 1.4 uses two more, ``spare_g10_inv_0`` and ``spare_g10_inv_1``,
 for the bridge's core reset synchronizer, and leaves the inverter
 ``rebuffer18246`` without a load (see Revision 1.4 in the specification).
-Neither spare is a flip-flop. The scan chains keep
-their lengths, and the chain through the synchronizer shifts the same data
-as in release 1.3. The other spare cells stay tied and unloaded.
+Neither spare is a flip-flop. The scan chains keep their lengths, and the
+chain through the synchronizer shifts the same data as in release 1.3 (see
+Scan). The other spare cells stay tied and unloaded.
 
 Constraints
 -----------
@@ -438,3 +438,12 @@ interface, and all three modes are signed off. Every flop is a scan flop, and
 splits the core flops evenly into 16 stripes from west to east, so the chain
 lengths follow from the netlist. Each chain stays in one domain, so no lockup
 latches are needed.
+
+From revision 1.4 the hclk chain, ``scan_in[20]`` to ``scan_out[20]``, 88
+flip-flops long, has two inverting links: from its 16th flip-flop,
+``u_core_reset_to_hclk.stage[0]``, to the 17th, ``stage[1]``, and from the
+17th to the 18th, ``u_ahb_port.bus_state[2]``. The data shifted out is that
+shifted in, as in release 1.3, but ``stage[1]`` holds the complement of the
+bit at its place in the chain. A chain description for pattern generation
+marks that cell as inverted, and patterns made for release 1.3 are made again
+for revision 1.4, whose logic differs at that synchronizer.

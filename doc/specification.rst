@@ -1815,12 +1815,12 @@ with the identities of release 1.3 and of release 1.2.
 Tests
 -----
 
-The reset-order test joins the patched testbench within an existing run,
+The reset-order test joins the patched testbench in its ``resets`` run,
 since the bench holds twelve runs. Its first part takes each release order,
 ``hresetn`` first, ``core_rst_n`` first and both together. It sweeps the
-second release in steps of 1 ns or less from before the first queued
-address phase to three ``hclk`` cycles after it, over queued reads and
-writes. Every OKAY read must return its own register and every OKAY write
+second release in steps of 0.9 ns from before the first queued address
+phase to three ``hclk`` cycles after it, with six reads and writes queued
+behind the resets in each trial, about 160 trials in all. Every OKAY read must return its own register and every OKAY write
 must have landed. Every ERROR write must be without effect, and no transfer
 may wait forever.
 
@@ -1830,20 +1830,26 @@ first eight edges. Each outcome is checked against the row of ``hresetn``
 under First access after a reset in the interface, and an OKAY without
 effect fails (B1 in Tektite-SRCH design review).
 
-The ``hclk`` start phase is random, and ``hclk`` runs a few hundred ppm off
-nominal. At nominal frequencies ``core_clk`` is exactly 1.75 times ``hclk``,
+The ``hclk`` start phase is random, and in the ``resets`` run ``hclk`` runs
+246 or 369 ppm off nominal, either way, as the seed draws it. At nominal frequencies ``core_clk`` is exactly 1.75 times ``hclk``,
 so the ``hclk`` edges fall at only four phases of the core period and a
 fixed sweep never takes the late path of a first stage (B2 in Tektite-SRCH
 design review).
 
-A check of the project's own, ``make reset-order``, runs the test in a bench
-run outside sign-off, on the RTL, with the first stage of each synchronizer on
-the bridge's reset and toggle paths taking the old or the new value at random
-when its input changed within about 0.5 ns of the edge. It runs several seeds
-and reports the count of late resolutions.
+A check of the project's own, ``make reset-order``, runs the ``resets`` run
+outside sign-off on the RTL over four seeds, with the first stage of each of
+five synchronizers on the bridge's reset and toggle paths
+(``u_core_reset_to_hclk``, ``u_ahb_port.u_req_sync``,
+``u_ahb_port.u_ack_sync``, ``u_ahb_reset_to_core`` and
+``u_core_reset_sync``) taking the old or the new value at random when its
+input changed within 0.5 ns before the edge. It reports the count of late
+resolutions of each, and fails a seed where one of them has none. It then
+runs two seeds on the routed netlist, and last the RTL of release 1.3, which
+must fail with bench failures.
 
 The test fails on the RTL of release 1.3 and passes on the RTL of revision
-1.4 and on its routed netlist, which sign-off's gate simulation runs.
+1.4 and on its routed netlist. Sign-off's gate simulation runs it as well, on
+the synthesized and the routed netlist, from one seed.
 
 Sign-off of revision 1.4
 ------------------------
