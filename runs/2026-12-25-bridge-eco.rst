@@ -114,3 +114,37 @@ net                                slew at ss (ns)  setup at ss (ns)  hold at ff
 ``net43``'s setup is the reset crossing bound of its other loads, the lane synchronizers' first stages, which was the
 block's worst path in release 1.3 too (+0.164 ns); its hold is in ``shift`` and ``capture``, since ``func`` sets no
 hold check from the reset ports.
+
+Reset-order run
+---------------
+
+The patched testbench (``eco/bridge/bench.patch``) puts the reset-order test into its ``resets`` run. ``scripts/
+reset_order.sh`` ran that run in the simulator with the late-resolution module on the RTL of revision 1.4 over six
+seeds, and every seed passed. Each seed ran 160 to 163 trials of the first part (960 to 978 transfers, about 720
+OKAY and 245 ERROR) and the 32 trials of the second (12 OKAY, 20 ERROR), with no failure. Late resolutions, with
+those that kept the old value in brackets:
+
+====  ====================  =====================  =====================  ===================  =================
+seed  u_core_reset_to_hclk  u_ahb_port.u_req_sync  u_ahb_port.u_ack_sync  u_ahb_reset_to_core  u_core_reset_sync
+====  ====================  =====================  =====================  ===================  =================
+1     6 (4)                 134 (76)               148 (70)               8 (4)                9 (3)
+2     9 (5)                 192 (95)               106 (38)               10 (5)               28 (12)
+3     6 (5)                 192 (109)              99 (51)                15 (7)               13 (8)
+4     9 (5)                 145 (71)               150 (85)               9 (4)                15 (6)
+5     5 (4)                 166 (95)               129 (64)               12 (9)               10 (4)
+6     8 (1)                 198 (105)              126 (64)               9 (6)                16 (7)
+====  ====================  =====================  =====================  ===================  =================
+
+The same run on release 1.3's RTL failed every seed of four, with 175 to 186 failures in the first part and 8 in the
+second (217 to 228 ``BENCH FAIL`` lines a seed): 97 to 100 transfers answered OKAY where the revision refuses them
+at H1 or H2, 61 to 63 refused after wait states, 10 to 21 stale read answers and 2 to 4 refused writes that landed,
+the last two only with ``hresetn`` first and ``core_rst_n`` 0.4 ns ahead of H1 to 16 ns after it. It was also seen
+failing on two planted faults in scratch copies: the second part's outcome table shifted by one edge (2 failures,
+at H3 with the core running) and the late-resolution window set to 0 (no late resolution at any of the five
+synchronizers), and on a missing simulator, a simulator that exits 1 and a missing RTL folder.
+
+Sign-off's ``bench`` passed 21 of 21 items on the patched copy. Its twelve runs took 62.0 s together, against 60.3
+and 60.5 s in two runs of release 1.3's patched bench with the same settings, and the ``resets`` run's simulated
+time grew from 3.98 to 4.39 ms. Coverage reached
+98.55% of lines (2,045 of 2,075) and 96.16% of branches (1,026 of 1,067), and ``mutants`` caught 30 of 30 drawn
+(2 more proved equivalent) and 20 of 20 in control logic.

@@ -257,20 +257,22 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs `signoff run signoff/srch.toml --only lock,design,bench,coverage,mutants`, the four-state check and
-`signoff run signoff/srch-refused.toml --only lock,design,bench` on the patched copy beside the flow at full size
+`signoff run --only lock,design,bench` on the patched copies of revisions 1.3 and 1.4 beside the flow at full size
 from synthesis through detailed routing to the GDS. It then fails on a router DRC marker, an unrouted net, a wiring
 fault, an antenna fault, an unconnected supply pin or negative slack that `signoff/pending` does not list, proves
 the routed netlist equal to the RTL with `scan_en` and `test_mode` at 0, proves each unit that revision 1.1 changed
 equal to release 1.0, runs the floorplan check with the spare rule, the clock, Gray-pointer, scan-shift and PHY-view
-checks and the release identity, and then makes the change of revision 1.3 without its proof and checks its route
-and its masks.
+checks and the release identity. It then makes the change of revision 1.3 without its proof, matches it to the
+release 1.3 identity, makes the change of revision 1.4 on it without its proof, and checks both routes and masks.
 
-`make signoff` rebuilds release 1.2 from a clean checkout to the GDS, checks the release identity, applies the
-patches, proves the edited netlist with sign-off's `equiv` and `rtl`, makes the change, runs the whole `signoff run
-signoff/srch-refused.toml --record`, then every check of the project's own on the changed layout: mask list,
-four-state check, bridge run, route check, clock and Gray-pointer reports, scan flush, floorplan check with the used
-spares, PHY view, hand-off views, LEF check, hand-off timing and the equivalence proof. Any failure fails it.
-`make signoff-release-1.2` runs the sign-off of release 1.2 and its checks as they were. `make` alone rebuilds every
+`make signoff` rebuilds release 1.2 from a clean checkout to the GDS and checks its identity, makes the change of
+revision 1.3 and checks the identity of release 1.3, applies the patches of `eco/bridge`, proves the edited netlist
+of revision 1.4 with sign-off's `equiv` and `rtl`, makes the change, runs the whole `signoff run
+signoff/srch-bridge.toml --record`, then every check of the project's own on the changed layout: mask lists against
+releases 1.3 and 1.2, four-state check, reset-order run, route check, clock and Gray-pointer reports, scan flush,
+floorplan check with the used spares, PHY view, hand-off views, LEF check, hand-off timing, the equivalence proof
+and the changed-net report. Any failure fails it. `make signoff-release-1.3` and `make signoff-release-1.2` run the
+sign-off of those releases and their checks as they were. `make` alone rebuilds every
 result from the committed files into `build/`, and each stage is redone only when the content of its inputs
 changes.
 
@@ -287,14 +289,22 @@ changes.
 | `make gds` | `build/srch/final.gds`, merged with the cell and SRAM layouts |
 | `make views` | hand-off views in `build/srch/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF by corner, self-contained SDC by mode, PHY view, pin order |
 | `make lef-check` | the LEF abstract against the routed DEF: size, pins, pin order, supply straps, obstructions (`scripts/check_lef.py`) |
-| `make signoff` | revision 1.3: release 1.2 rebuilt and matched to its identity, the change proved and made, the whole sign-off and the project's own checks on the changed layout |
+| `make signoff` | revision 1.4: releases 1.2 and 1.3 rebuilt and matched to their identities, the change proved and made, the whole sign-off and the project's own checks on the changed layout |
+| `make signoff-release-1.3` | release 1.3: release 1.2 rebuilt and matched, the change of 1.3 proved and made, its whole sign-off and the project's own checks on its layout |
 | `make signoff-release-1.2` | the whole sign-off of release 1.2 and the project's own checks on its layout |
 | `make refused-sources` | the patches of `eco/refused` applied to copies of the RTL, model and testbench in `build/refused` |
 | `make refused-layout` | the change of revision 1.3 on the rebuilt database, its GDS and routed netlist in `build/refused/layout` (`REFUSED_PROVE=0` leaves out the proof) |
 | `make refused-masks` | the changed layout's GDS against the release identity, layer by layer, with only mcon to met3 allowed to change |
 | `make refused-xcheck` | the four-state check on the patched RTL |
 | `make refused-picture` | `doc/refused_change.png`, the nets that the change routed again |
-| `make bridge-reset-order` | queued reads across a release of `hresetn` ahead of `core_rst_n`, each answer against its register (open item) |
+| `make bridge-reset-order` | queued reads across a release of `hresetn` ahead of `core_rst_n`, each answer against its register, on a release's RTL (`BRIDGE_RTL`; open item of releases 1.0 to 1.3) |
+| `make bridge-sources` | the patches of `eco/refused` and then `eco/bridge` applied to copies of the RTL, model and testbench in `build/bridge` |
+| `make bridge-layout` | the change of revision 1.4 on the rebuilt and matched release 1.3 database, its GDS and routed netlist in `build/bridge/layout` (`BRIDGE_PROVE=0` leaves out the proof) |
+| `make bridge-masks` | the changed layout's GDS against the identities of releases 1.3 and 1.2, layer by layer, with only mcon to met3 allowed to change |
+| `make bridge-xcheck` | the four-state check on the patched RTL of revision 1.4 |
+| `make reset-order` | the reset-order run: the patched RTL with random late resolution of five synchronizers' first stages over four seeds, the routed netlist over two, and release 1.3's RTL, which must fail it (`scripts/reset_order.sh`) |
+| `make bridge-net-report` | each net that revision 1.4 routed again, on sign-off's parasitics: slew at ss and setup and hold in every mode at ss and ff (`eco/net_report.tcl`) |
+| `make bridge-picture` | `doc/bridge_change.png`, the nets that the change routed again |
 | `make route-check` | router DRC, wiring, unrouted nets, antennas and slack against `signoff/pending` (`scripts/check_route.py`) |
 | `make clock-report` | insertion delay, skew and tree slew of every clock at each corner and mode, and the clock gates with their registers (`scripts/clock_report.tcl`) |
 | `make gray-report` | path and arrival spread of every Gray-coded crossing at each corner (`scripts/gray_report.tcl`) |
@@ -327,7 +337,11 @@ were seen to fail as well: the routed-layer hashes on a start with one net rerou
 wired on met4, the floorplan check on a used spare moved by one site, on an output left on its tie and on a spare
 flip-flop's scan enable taken off its tie, the four-state check on a flag without reset, the equivalence script on a
 spare flip-flop whose net no synthesized register drives, and the patched testbench on release 1.2's RTL and on ten
-planted faults of the flag (run 2026-12-25-refused-eco).
+planted faults of the flag (run 2026-12-25-refused-eco). Those of revision 1.4 were seen to fail: the change's script
+on a start where met3 is not allowed and on a gate list that leaves out a changed net, the scan flush and the
+floorplan check's chain parity on the edit without the scan spare, and the reset-order run on release 1.3's RTL, on
+its outcome table shifted by one edge, on the late-resolution window set to 0 and on a missing or failing simulator
+(run 2026-12-25-bridge-eco).
 
 The testbench (`tb/`, top `srch_tb`) has twelve runs, each selected by `+test=NAME` and listed in
 `design.json`. A further run, `code_group`, spans 15 gaps and is kept out of the sign-off list for its length.
@@ -354,22 +368,42 @@ Open, in `signoff/pending`:
   three or of the two control channels of tier 3 and over the rows under the western clusters, each made it worse,
   since the south band holds 75 to 87% of its rows in cells and a limit in one part fills the rest (run
   2026-12-25-spare-cells). Detailed routing leaves no DRC marker.
-- `bridge_reset_order`: the AHB bridge of every release answers a run of queued transfers out of order when
+- `bridge_reset_order`: the AHB bridge of releases 1.0 to 1.3 answers a run of queued transfers out of order when
   `hresetn` is released first and `core_rst_n` rises 1 to 6 ns after the address phase of the first. That transfer
   gets ERROR but the core performs it, and each later read gets the answer of the one before until an idle gap
-  (`make bridge-reset-order`, 5 of 36 reads wrong, run 2026-12-25-release-1.3). A testbench written for revision 1.3
-  found it; the fault lies in the frozen RTL of the bridge's core side, which a metal-only revision cannot change,
-  and needs a base-layer revision. The revision's testbench reads `STATUS` after the idle cycles that follow its own
-  release of all resets together.
+  (`make bridge-reset-order`, 5 of 36 reads wrong, run 2026-12-25-release-1.3). The row serves only `make
+  signoff-release-1.3` and `make signoff-release-1.2`, whose RTL is frozen. Revision 1.4 fixes the fault in metal,
+  and `make signoff` runs the reset-order run with no fall-back to this row.
 
 Known weaknesses, none of them a failing check:
 
+- Revision 1.4 takes the first stage's data from `net43`, a buffered copy of `core_rst_n` 6 um from it, where the
+  plan's review row B3 asked for the raw reset net to stay as it was and a spare inverter on the inverted net to
+  drive the stage. That edit missed sign-off's setup by 0.037 ns on the reset crossing's 6.0 ns bound (run
+  2026-12-25-bridge-eco). The port's own net is untouched, and `net43` is a short net of met1 and met2 beside the
+  pin, routed again on met1 to met3 and counted in the bound (review row B6).
+- The release's inverter `rebuffer18246`, which drove the first stage until revision 1.3, stays in place with its
+  input on `net43` and no load.
+- The hclk scan chain has two inverting links from revision 1.4, at the synchronizer's two stages, so that it
+  shifts the same data as before while its last stage holds the complement of its bit; a pattern generator's chain
+  description must mark that cell (see the integration notes, Scan).
+- The reset-order run's late resolution acts on the first stage of five synchronizers, only for input changes within
+  0.5 ns before the edge, and settles within the cycle; it never applies to the recovery of `hresetn`, which the
+  fabric releases synchronously. Sign-off runs the bench from one seed, so it checks one draw of the `hclk` phase
+  and frequency offset; the six-seed spread with late resolution runs only in `make reset-order`. A seed could fail
+  on a synchronizer that by chance drew no late resolution, with odds of about 2e-5 estimated for the least-hit one.
+- Line 137 of the bridge (a transfer abandoned in its data phase by a core reset) is still not covered: only a core
+  reset asserted one or two edges before an address phase reaches it.
+- `make signoff-release-1.3` was not run on the landed head, whose recipes for the change of revision 1.3 now come
+  from shared make functions; CI and `make signoff` rebuild the release 1.3 layout with them and match all 12 hashes
+  of its identity.
 - The change of revision 1.3 taps the register file's weak decode cells, and two of the tapped nets end within 1% of
   the 1.0 ns slew limit at ss on sign-off's parasitics: the release's decode of address bits 11 to 14 (0.991 ns) and
   the index-2 net that reaches spare_g39 (0.984 ns). The nearest spare group lies 60 um or more from those cells
   (run 2026-12-25-refused-eco); sign-off's `electrical` passes.
-- The change's script repeats the finishing stage's routed checks and extraction, since the layout scripts of
-  release 1.2 are frozen and its finishing stage has no procedure to call.
+- The changes' scripts repeat the finishing stage's routed checks and extraction, since the layout scripts of
+  release 1.2 are frozen and its finishing stage has no procedure to call. The procedures of revision 1.4
+  (`eco/procs.tcl`) repeat those of revision 1.3's script, which stays as released.
 
 - Hold slack is +0.016 ns at ff_n40C_1v95 in every mode (release 1.1 +0.037 ns), from a correlator's code
   generator of cluster 4 into the sample bus's `data_2[23]`; the routing stage's hold repair aims at 0.1 ns on
@@ -405,4 +439,3 @@ Known weaknesses, none of them a failing check:
   flow, its checks and the sign-off's function checks side by side.
 - The hand-off timing sessions find 1,559 output pins without parasitics, 852 of them the unconnected outputs of the
   spare cells; both readings see the same pins.
-- The ECO flow of a later revision, which must start from a rebuild that matches the base identity, is not written.
