@@ -44,6 +44,8 @@ Run                            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ove
 2026-12-25-release-1.2         GDS            0.165     0.00      0.016      9         0    1,102,103
 2026-12-25-refused-eco         GDS            0.295     0.00      0.065      -         0    -
 2026-12-25-release-1.3         GDS            0.164     0.00      0.016      9         0    1,102,103
+2026-12-25-bridge-eco          GDS            0.161     0.00      0.016      -         0    -
+2026-12-25-release-1.4         GDS            0.161     0.00      0.016      9         0    1,102,103
 =============================  =============  ========  ========  =========  ========  ===  ==========
 
 The first four runs routed with the upper layers allowed off their tracks, which the router does when a placement
@@ -62,8 +64,16 @@ the routing stage's over the adjusted capacity, and the record's table gives the
 The row of 2026-12-25-refused-eco is its final layout of the change, with the layout tool's own slack figures; the
 change does not route globally, and the release runs' overflow is release 1.2's.
 
+The row of 2026-12-25-bridge-eco is its final layout C, with sign-off's slack from a run of every layout check; the
+row of 2026-12-25-release-1.4 is the release run of the same layout.
+
 Other records hold runs that decided something.
 
+- 2026-12-25-release-1.4, the release run of revision 1.4: ``SIGNOFF PASS`` on ``signoff/srch-bridge.toml`` with
+  ``frozen``, every check of the project's own on the changed layout, the reset-order run, the masks against both
+  releases, the changed nets on sign-off's parasitics and the hand-off against sign-off.
+- 2026-12-25-bridge-eco, the change of revision 1.4: the four gate lists, sign-off's miss on the plan's first D, the
+  scan chain through ``core_in_reset_h``'s buffers, the script's stops and the reset-order run's seeds and faults.
 - 2026-12-25-release-1.3, the release run of revision 1.3: ``SIGNOFF PASS`` on ``signoff/srch-refused.toml`` with
   ``frozen``, every check of the project's own on the changed layout, the masks and the hand-off against sign-off.
 - 2026-12-25-refused-eco, the change of revision 1.3: held nets, the seven gate lists and their slews, the pairing of

@@ -13,6 +13,20 @@ srch,setup_slack_ns,0.165489
 srch,synth_cells,84712
 srch,timed_endpoints,132170
 srch,wire_length_um,4.73e+06
+srch-bridge,bench_search_cycles,383842
+srch-bridge,cell_area_um2,1.1021e+06
+srch-bridge,core_area_um2,5.39899e+06
+srch-bridge,die_area_um2,5.50082e+06
+srch-bridge,excepted_endpoints,470
+srch-bridge,exceptions,22
+srch-bridge,hold_slack_ns,0.015916
+srch-bridge,max_delays_ns,6
+srch-bridge,period_ns,9.3
+srch-bridge,power_mw,173.015
+srch-bridge,setup_slack_ns,0.160993
+srch-bridge,synth_cells,84118
+srch-bridge,timed_endpoints,132177
+srch-bridge,wire_length_um,4.73451e+06
 srch-refused,bench_search_cycles,383842
 srch-refused,cell_area_um2,1.1021e+06
 srch-refused,core_area_um2,5.39899e+06

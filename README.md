@@ -10,53 +10,134 @@ integration.
 
 ![routed layout](doc/layout.png)
 
-Revision 1.3 is signed off at commit 87d7c63: `make signoff` in a clean clone with an empty HOME rebuilt release 1.2,
-matched it to the release identity, proved and made the metal-only change that adds the refused-transfer flag
-`STATUS[6]`, and ended in `SIGNOFF PASS` on `signoff/srch-refused.toml` (30 checks in `func`, `shift` and
-`capture` at three corners, `frozen` among them) with the workload's power at 173.0 mW against the 185 mW goal;
-every check of the project's own passed on the changed layout (run 2026-12-25-release-1.3). The change uses 21
-spare cells, adds, removes, moves or resizes no cell, routes 41 nets again and changes the masks mcon to met3 alone.
-Two items stay open in `signoff/pending`: the global-route overflow of release 1.2 before detailed routing (3 and 9
-tracks), which leaves detailed routing clean, and an ordering fault of the AHB bridge that a new test found in
-every release (`make bridge-reset-order`), which a metal-only revision does not change. Release 1.2 (commit
-9b73a88) is signed off by `make signoff-release-1.2`, and releases 1.1 and 1.0 stay buildable (see Release 1.3).
+Revision 1.4 is signed off at commit c9c0c5f: `make signoff` in a clean clone with an empty HOME rebuilt release 1.2
+and matched it to its identity, made the change of release 1.3 and matched it to that release's identity, then
+proved and made the metal-only change that fixes the reset order of the AHB bridge, and ended in `SIGNOFF PASS` on
+`signoff/srch-bridge.toml` (30 checks in `func`, `shift` and `capture` at three corners, `frozen` among them) with
+the workload's power at 173.0 mW against the 185 mW goal; every check of the project's own passed on the changed
+layout, the reset-order run among them with no fall-back to `signoff/pending` (run 2026-12-25-release-1.4). The
+change uses two more spare cells, adds, removes, moves or resizes no cell, routes 7 nets again and changes the masks
+mcon to met3 alone. One item stays open in `signoff/pending` for release 1.4: the global-route overflow of release
+1.2 before detailed routing (3 and 9 tracks), which leaves detailed routing clean. The bridge's ordering fault stays
+listed there as a miss of releases 1.0 to 1.3. Release 1.3 (commit 87d7c63) is signed off by `make
+signoff-release-1.3`, release 1.2 (commit 9b73a88) by `make signoff-release-1.2`, and releases 1.1 and 1.0 stay
+buildable (see Release 1.4).
 
 ## Targets and measured figures
 
-Each figure names the run that made it. Sign-off figures come from run 2026-12-25-release-1.3 (`make signoff` in a
-clean clone of commit 87d7c63, which rebuilds release 1.2 to final.def md5 1ee13e04, makes the change to final.def md5
-c3b06bb4 and runs `signoff run signoff/srch-refused.toml --record`), whose record is `runs/signoff.csv`. The
-project's own figures come from its make targets on the changed layout in the same run, and the first placement's
-global route from `make groute` in the CI runs of the release 1.2 layout (commits 08c752a and 87d7c63, same
-placement). `runs/README.rst` holds the table of layout runs.
+Each figure names the run that made it. Sign-off figures come from run 2026-12-25-release-1.4 (`make signoff` in a
+clean clone of commit c9c0c5f, which rebuilds release 1.2 to final.def md5 1ee13e04, makes the change of release 1.3
+to final.def md5 c3b06bb4, then the change of revision 1.4 to final.def md5 b88ea7ad, and runs `signoff run
+signoff/srch-bridge.toml --record`), whose record is `runs/signoff.csv`. The project's own figures come from its make
+targets on the changed layout in the same run, and the first placement's global route from `make groute` in the CI
+runs of the release 1.2 layout (commits 08c752a and c9c0c5f, same placement). `runs/README.rst` holds the table of
+layout runs.
 
 | target | measured | run |
 |---|---|---|
-| about 82,000 cells | 84,555 cells after synthesis of the patched RTL at `NUM_CORR` = 112 (release 1.2: 84,712); 100,558 placed with taps, fill aside, 923 of them spare cells, 21 of those used | 2026-12-25-release-1.3 |
-| outline near 1.6:1 at 55% starting utilization, die at most 5,501,000 um2 | 2987.24 x 1841.44 um die (5,500,823 um2), 1.62:1, 55.0% starting utilization | `make floorplan-check`, 2026-12-25-release-1.3 (goal die_area_um2) |
-| workload power at most 185 mW (tt_025C_1v80, `func`, 4 mW for each SRAM) | 173.0 mW with the spare cells, 172.3 mW without the unused ones' own 0.67 mW; release 1.2 173.0 mW, release 1.1 168.4 mW | 2026-12-25-release-1.3 (goal power_mw), power breakdown |
-| setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, every mode | +0.164 ns worst setup slack (`func`) | 2026-12-25-release-1.3 |
-| hold at ss and ff, 50 ps | +0.016 ns worst hold slack (every mode at ff_n40C_1v95) | 2026-12-25-release-1.3 |
-| scan_clk 40 ns, 1.2 ns setup and 0.05 ns hold uncertainty, in shift and capture | shift and capture pass at every corner | 2026-12-25-release-1.3 |
-| port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions, crossings and clocks pass | 2026-12-25-release-1.3 |
-| skew 0.6 ns in any domain | 0.286 ns (core_clk, ss_100C_1v60); lanes and hclk 0.071 ns or less | `make clock-report`, 2026-12-25-release-1.3 |
-| insertion 4.5 ns on core_clk, 3.5 ns on the others | 3.988 ns core_clk, 2.364 ns lanes, 1.248 ns hclk (ss_100C_1v60); scan_clk 4.238 ns over all roots in shift and capture | `make clock-report`, 2026-12-25-release-1.3 |
-| clock-tree slew within the constraints' 1.0 ns | 0.393 ns worst tree pin, clock gates included | `make clock-report`, 2026-12-25-release-1.3 |
-| Gray pointers: 6.0 ns data path, 1.0 ns arrival spread | 1.691 ns worst path, 0.634 ns worst spread (lane 1 high-water pointer), every corner passes | `make gray-report`, 2026-12-25-release-1.3 |
-| chip in the capture SRAM within 6 core cycles of the last elastic-buffer read | 3 core edges, held by assertions in the RTL that every testbench run checks | bench, 2026-12-25-release-1.3 |
-| static IR drop 3% per rail, 4 mW per SRAM | 1.36% on the worst rail, fed at both ends of each met5 strap | 2026-12-25-release-1.3 |
-| lane test: five 256-chip captures bit-exact, two entries of margin | pass | `lane` run, 2026-12-25-release-1.3 |
-| search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-25-release-1.3 |
-| routing on met1 to met5, no overflow before detailed routing | first placement's global route 3 tracks over, the routing stage's 9 on 9 gcell edges (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean on the changed layout | 2026-12-25-release-1.2, 2026-12-25-spare-cells, 2026-12-25-release-1.3 |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.6% of lines, 96.2% of branches of the patched RTL; mutants 100% of all and of control | 2026-12-25-release-1.3 |
-| scan: 21 chains, each in one domain | all 21 flushed in the routed netlist of the changed layout against their stitched lengths; the 141 unused spare flip-flops and the flag `spare_g39_sdfrtp` outside them | `make scan-shift`, 2026-12-25-release-1.3 |
-| spare groups within 200 um of every `core_clk` register, none by a gcell over 90% on met1 to met3 | 71 groups, each still with an unused flip-flop; 19,758 registers all within reach; no group in or beside a crowded gcell; 21 spares used, none moved or changed | `make floorplan-check`, 2026-12-25-release-1.3 |
-| hand-off set against sign-off: no negative slack, 50 ps at ports and near the worst | no negative slack; every compared endpoint within 0.1 ps of sign-off's SPEF in all 15 mode, corner and check pairs (worst +0.164 ns setup, +0.016 ns hold) | `make handoff-timing`, 2026-12-25-release-1.3 |
-| revision 1.3: a metal-only change, no cell added, removed, moved or resized | `frozen` passes (ports, clock tree, placement, base layers, pins, pin order, outline; via3 to met5 kept); 0, 0, 0 and 0 cells | 2026-12-25-release-1.3 (goals) |
-| revision 1.3: rerouted nets within the gate list's bound | 41 of at most 45: the 39 nets of the gate list and 2 held nets freed beside spare_g39 | 2026-12-25-release-1.3 (goal nets_rerouted) |
-| revision 1.3: the start equal to the release, and the changed masks listed | all 12 hashes of `signoff/base_identity.txt` matched; masks mcon, met1, via, met2, via2 and met3 changed, placement, base layers and via3 to met5 unchanged | `make refused-masks`, 2026-12-25-release-1.3 |
-| revision 1.3: hold at least 0 on every new net at ff, with the 50 ps uncertainty | +0.340 ns the worst through an output of a taken spare (ff_n40C_1v95, layout tool's extraction); sign-off hold passes at every corner | eco log and sign-off, 2026-12-25-release-1.3 |
-| revision 1.3: function of the flag, the patched testbench and mutants | bench 21 of 21 runs, gate simulation 24 of 24, coverage and mutants pass on the patched design; `equiv` and `rtl` prove the edited netlist before routing and the changed layout after | 2026-12-25-release-1.3 |
+| about 82,000 cells | 84,118 cells after synthesis of the patched RTL at `NUM_CORR` = 112 (release 1.3: 84,555, release 1.2: 84,712); 100,558 placed with taps, fill aside, 923 of them spare cells, 23 of those used | 2026-12-25-release-1.4 |
+| outline near 1.6:1 at 55% starting utilization, die at most 5,501,000 um2 | 2987.24 x 1841.44 um die (5,500,823 um2), 1.62:1, 55.0% starting utilization | `make floorplan-check`, 2026-12-25-release-1.4 (goal die_area_um2) |
+| workload power at most 185 mW (tt_025C_1v80, `func`, 4 mW for each SRAM) | 173.0 mW with the spare cells, 172.3 mW without the unused ones' own 0.67 mW; releases 1.3 and 1.2 173.0 mW, release 1.1 168.4 mW | 2026-12-25-release-1.4 (goal power_mw), power breakdown |
+| setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, every mode | +0.161 ns worst setup slack (`func`, the reset crossing into lane 0's synchronizer); release 1.3 +0.164 ns | 2026-12-25-release-1.4 |
+| hold at ss and ff, 50 ps | +0.016 ns worst hold slack (every mode at ff_n40C_1v95) | 2026-12-25-release-1.4 |
+| scan_clk 40 ns, 1.2 ns setup and 0.05 ns hold uncertainty, in shift and capture | shift and capture pass at every corner | 2026-12-25-release-1.4 |
+| port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions, crossings and clocks pass | 2026-12-25-release-1.4 |
+| skew 0.6 ns in any domain | 0.286 ns (core_clk, ss_100C_1v60); lanes and hclk 0.073 ns or less | `make clock-report`, 2026-12-25-release-1.4 |
+| insertion 4.5 ns on core_clk, 3.5 ns on the others | 3.988 ns core_clk, 2.364 ns lanes, 1.264 ns hclk (ss_100C_1v60); scan_clk 4.239 ns over all roots in shift and capture | `make clock-report`, 2026-12-25-release-1.4 |
+| clock-tree slew within the constraints' 1.0 ns | 0.393 ns worst tree pin, clock gates included | `make clock-report`, 2026-12-25-release-1.4 |
+| Gray pointers: 6.0 ns data path, 1.0 ns arrival spread | 1.691 ns worst path, 0.634 ns worst spread (lane 1 high-water pointer), every corner passes | `make gray-report`, 2026-12-25-release-1.4 |
+| chip in the capture SRAM within 6 core cycles of the last elastic-buffer read | 3 core edges, held by assertions in the RTL that every testbench run checks | bench, 2026-12-25-release-1.4 |
+| static IR drop 3% per rail, 4 mW per SRAM | 1.36% on the worst rail, fed at both ends of each met5 strap | 2026-12-25-release-1.4 |
+| lane test: five 256-chip captures bit-exact, two entries of margin | pass | `lane` run, 2026-12-25-release-1.4 |
+| search within 494,592 cycles of the capture's end | 383,842 cycles | `workload` run, 2026-12-25-release-1.4 |
+| routing on met1 to met5, no overflow before detailed routing | first placement's global route 3 tracks over, the routing stage's 9 on 9 gcell edges (open); then 0 router DRC markers, 0 antenna faults, KLayout DRC and LVS clean on the changed layout | 2026-12-25-release-1.2, 2026-12-25-spare-cells, 2026-12-25-release-1.4 |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.55% of lines, 96.16% of branches of the patched RTL; mutants 100% of all and of control | 2026-12-25-release-1.4 |
+| scan: 21 chains, each in one domain | all 21 flushed in the routed netlist of the changed layout against their stitched lengths; the hclk chain inverts after its 16th and 17th flip-flops and shifts its data unchanged; the 141 unused spare flip-flops and the flag `spare_g39_sdfrtp` outside the chains | `make scan-shift`, `make floorplan-check`, 2026-12-25-release-1.4 |
+| spare groups within 200 um of every `core_clk` register, none by a gcell over 90% on met1 to met3 | 71 groups, each still with an unused flip-flop; 19,758 registers all within reach; no group in or beside a crowded gcell; 23 spares used, none moved or changed | `make floorplan-check`, 2026-12-25-release-1.4 |
+| hand-off set against sign-off: no negative slack, 50 ps at ports and near the worst | no negative slack; every compared endpoint within 0.1 ps of sign-off's SPEF in all 15 mode, corner and check pairs (worst +0.161 ns setup, +0.016 ns hold) | `make handoff-timing`, 2026-12-25-release-1.4 |
+| revision 1.4: a metal-only change, no cell added, removed, moved or resized | `frozen` against the rebuilt release 1.3 passes (ports, clock tree, placement, base layers, pins, pin order, outline; via3 to met5 kept); 0, 0, 0 and 0 cells | 2026-12-25-release-1.4 (goals) |
+| revision 1.4: rerouted nets within the gate list's bound | 7 of at most 13, all of the gate list | 2026-12-25-release-1.4 (goal nets_rerouted) |
+| revision 1.4: the start equal to release 1.3, and the changed masks listed against both releases | all 12 hashes of `signoff/base_identity.txt` and all 12 of `signoff/refused_identity.txt` matched; masks mcon, met1, via, met2, via2 and met3 changed against each release, placement, base layers and via3 to met5 unchanged | `make bridge-masks`, 2026-12-25-release-1.4 |
+| revision 1.4: every changed net within the slew limit at ss, and hold at least 0 at ff with the 50 ps uncertainty | 0.441 ns the worst slew of a changed net (release 1.3 left 0.991 and 0.984 ns on two nets, untouched); +0.204 ns the least hold through a changed net's driver, on sign-off's parasitics | `make bridge-net-report`, 2026-12-25-release-1.4 |
+| revision 1.4: the reset order fixed, the patched testbench and mutants | reset-order run: 4 of 4 seeds pass on the patched RTL with late first-stage resolution, 2 of 2 on the routed netlist, and 4 of 4 fail on release 1.3's RTL; bench 21 of 21 runs, gate simulation 24 of 24, coverage and mutants pass on the patched design; `equiv` and `rtl` prove the edited netlist before routing and the changed layout after | `make reset-order`, 2026-12-25-release-1.4 |
+
+## Release 1.4
+
+Release 1.4 is commit c9c0c5f, the reset order of the AHB bridge fixed as a second metal-only change, on the layout of
+release 1.3 with two more of its spare cells. Up to release 1.3 the bridge's `hclk` side took the core as running
+after `hresetn` until its synchronizer showed otherwise, so a transfer queued while `core_rst_n` rose just after
+`hresetn` could be refused at the port and performed in the core, and later reads got the answer of the one before.
+Revision 1.4 takes the core as in reset after `hresetn` until the synchronizer has seen `core_rst_n` high on two
+`hclk` edges: with the core running, an address phase at the first or second `hclk` edge after `hresetn` gets ERROR at
+once, and the first carried one is at the third (specification, Revision 1.4; interface, First access after a reset;
+integration notes, Resets).
+
+`make signoff` in a clean clone of it, with an empty HOME, rebuilt release 1.2 from the RTL to the GDS and matched
+it to `signoff/base_identity.txt`, made the change of release 1.3 and matched it to `signoff/refused_identity.txt`
+(placement, base layers and each routed layer of a rebuild whose final.def md5 is c3b06bb4), applied the patches of
+`eco/refused` and then `eco/bridge` to a copy of the RTL, model and testbench, synthesized the patched RTL, proved
+the edited netlist against it with sign-off's `equiv` and `rtl` before any wire was laid, made the change
+(`eco/bridge/eco.tcl`), ran the whole `signoff run signoff/srch-bridge.toml --record` in `func`, `shift` and
+`capture` at three corners and every check of the project's own on the changed layout, and ended in `SIGNOFF PASS`
+(30 checks, `frozen` and the goals of no cell added, removed, moved or resized and 7 rerouted nets of at most 13
+among them) with the power goal met at 173.0 mW, with every check of the project's own passing and exit 0 after 73
+minutes. CI passed on the same commit in 19 minutes with the same three layouts (runs/2026-12-25-release-1.4.rst).
+
+The patches are `eco/bridge/rtl.patch` (the synchronizer `u_core_reset_to_hclk` of `core_rst_n` itself, reset to 0,
+with `core_in_reset_h` its complement) and `eco/bridge/bench.patch` (the reset-order test in the `resets` run, and
+the earlier checks of the first transfers after a reset brought to the new outcome); the model does not cover the
+bridge and has no patch. The change keeps the synchronizer's two flops and moves the first stage's data to `net43`,
+the buffered `core_rst_n` 6 um away, since the plan's spare inverter on the inverted net, about 100 um away at the
+nearest spare group, missed sign-off's setup by 0.037 ns on the reset crossing (run 2026-12-25-bridge-eco). Two
+inverters of spare group g10 give `core_in_reset_h` from the last stage and turn the scan chain's data back on the
+last stage's scan input, since the hclk chain runs on through `core_in_reset_h`'s buffers to the bridge. Seven nets
+are routed again on met1 to met3 while every other net is held, every one of them named by the gate list. No cell is
+added, removed, moved or resized; the release's inverter `rebuffer18246` stays with no load. The masks that change
+are mcon, met1, via, met2, via2 and met3, against release 1.3 and against release 1.2; via3 to met5, the placement
+and the base layers are those of both releases (`make bridge-masks`). The nets that the change routed again are
+drawn in [doc/bridge_change.png](doc/bridge_change.png) (`make bridge-picture`).
+
+Identity of the start (`signoff/refused_identity.txt`, release 1.3) and the layers of release 1.4:
+
+    line         release 1.3 and the rebuilt start                                  release 1.4
+    placement    257174adc6e01cd16a08642cca1916cd1c34ac9e506b9e4421d1c89635fa7ebb   unchanged
+    base_layers  7ba6155de256480bbf40d22c5e3dd62de9f8de8675c586f8519d7809403e397c   unchanged
+    mcon         de701397c6e3c0f2740ee5e36ff6a45a06caf0ac0a8f20a2dc6c38cece447fa3   d30ee78bc0ac81693f8f0de168a8b1f4f1981538ab81532545f6b3a5ec0ad355
+    met1         3fa24610659b23858997dc9df3abcb6995b1fa4913cc2a4115c8a2cf90a5b1ea   b04ebc11e88f28e492cb21414a7dfcbcf96bee638a41f0dfa2ae9e1d619b6d94
+    via          6179d5f7bee35fa3a84336b4bb03c3c71b4047740e47c5a9071ad11e3d85dba8   c4daac14ce5cc3ea40ac390ca97672bdc15bc50fbcde4ae1252384c33f810bc2
+    met2         06328b547bb16aa980cfeffee879229c9f05c09fc157af45f4da26716548bcb3   2747a2136e59c0254a96287d83032096e5d0f1d24324a034051bdd6a2a1a4344
+    via2         b972b6a813c822cbd7758c608750b1766edfa1ed2c0fdd7e67f72244042398c3   867a31e90b0716b0e225e95deec74d5dd979daf5b9e94a7db5c17dc2f1d0632e
+    met3         6ac5828e1beeed13ba209c4890c452a3aabadf593a0342b62a7f66ee424b1e2e   7870dd5d68236dad3ef17ac99dd7e25f517e29cc80ebb70a0c230881fb33c5a5
+    via3         6e22b800caea4b899fb9bf3782d019d5b650b4d8284878b9c00b5ebc68fb8013   unchanged
+    met4         a4d85232d7c86f88e8e4055dd35bde928ca8867ca1ef7f3f3c9b467b3071afa4   unchanged
+    via4         479af31c55307914093c09bdf35ab272181602337feb2132bbb357f89cdaef46   unchanged
+    met5         bf6c3370a73248e48e7f54f8e2541fc19054fca8a54c8daa0658ea5c874989de   unchanged
+
+Release 1.3 is signed off by `make signoff-release-1.3` on the head (not run on this commit; its layout is rebuilt
+and matched by every `make signoff` and CI run) or by `make signoff` on commit 87d7c63 (final.def md5 c3b06bb4).
+Release 1.2 is signed off by `make signoff-release-1.2` on the head or `make signoff` on commit 9b73a88 (final.def md5
+1ee13e04). Release 1.1 is rebuilt and signed off by `make signoff` in a clean clone of commit 23946dd (final.def md5
+42b7f8c2), and release 1.0 in one of commit d9060d9 (final.def md5 2d1b1e21), whose sign-off fails the lock's file
+comparison on the RTL alone, since the lock holds the RTL of releases 1.1 and later.
+
+Changes since release 1.3:
+
+- The patches of `eco/bridge`, applied by `make bridge-sources` after those of `eco/refused` to `build/bridge`, with
+  a design file that points at the copy.
+- `eco/bridge/eco.tcl`, on the shared procedures of `eco/procs.tcl`, finds the synchronizer, its old data net, the
+  port's buffer tree and `core_in_reset_h`'s loads and scan input by function, lists every changed net with its
+  layers and stops on one that the gate list does not name or one above met3, writes the edited netlist for the
+  proof, reconnects, routes the changed nets with every other net held, and checks and extracts the result.
+- `signoff/srch-bridge.toml` beside the configurations of releases 1.3 and 1.2, with `[frozen]` against the rebuilt
+  release 1.3 layout; `make signoff` signs off the revision and `make signoff-release-1.3` release 1.3.
+- `signoff/refused_identity.txt`; `make reset-order` (`scripts/reset_order.sh`, `tests/reset_order/late_resolution.sv`);
+  `make bridge-net-report` (`eco/net_report.tcl`); the floorplan check's chain parity; one make recipe each for a
+  revision's patched sources, its proof and its routed change.
+
+Open at the release, each with its figure and cause (see Open items): the global-route overflow of release 1.2, the
+first D taken from `net43` in place of the plan's spare (review row B6), the hclk chain's two inverting links, the
+limits of the reset-order run's late-resolution model, hold slack of +0.016 ns, and the items carried from release
+1.3.
 
 ## Release 1.3
 
@@ -250,6 +331,11 @@ reset. Every gated register keeps its own load condition. The eleven changed uni
 release 1.0 with the gates taken as enables (`make revision-equivalence`), and the locked testbench passes unchanged.
 The review of the revision is in [doc/design_review.rst](doc/design_review.rst) (P1 to P5).
 
+Revisions 1.3 and 1.4 change the function in metal on frozen base layers, so their RTL changes are patches that make
+applies to copies, and the locked RTL stays that of release 1.2. Revision 1.3 adds the refused-transfer flag for the
+reason of a host that learns of a refusal only from `hresp`; revision 1.4 fixes the bridge's reset order for the
+reason of the failing test `make bridge-reset-order` (review rows E1 to E5 and B1 to B6).
+
 ## Building and testing
 
 The test command, which CI runs from a clean checkout, is
@@ -435,7 +521,7 @@ Known weaknesses, none of them a failing check:
 - The testbench's runs take about 60 to 75 s together on this machine with the clock gates in, over the 40 s that
   the sign-off's bench rules advise, which makes the gate-level and mutant checks slow; the bench is locked for this
   release.
-- `make signoff` takes about 50 minutes and 10 GB; CI leaves the whole sign-off and the views out and runs the
+- `make signoff` takes about 75 minutes (73 in run 2026-12-25-release-1.4) and 10 GB; CI leaves the whole sign-off and the views out and runs the
   flow, its checks and the sign-off's function checks side by side.
 - The hand-off timing sessions find 1,559 output pins without parasitics, 852 of them the unconnected outputs of the
   spare cells; both readings see the same pins.
