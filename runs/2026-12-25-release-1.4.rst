@@ -85,9 +85,8 @@ The project's own checks on the changed layout, in the order that ``make signoff
    check_phy_view: PASS 20 pins of 4 lanes match the budgets of constraints/func.sdc
    lef_check: build/bridge/layout/handoff/srch.lef matches the layout
    handoff-timing: PASS
-   eqcheck: PASS
 
-``make equivalence`` kept the 25 used spares and their ties in its copy of the routed netlist, named
+``make equivalence`` kept the 23 used spares and two ties in its copy of the routed netlist, named
 ``spare_g39_sdfrtp`` after ``u_gap_seq.refused$_DFFE_PP0P_``, and proved the routed netlist equal to the synthesized
 one register by register (3 s) and to the patched RTL (18 s).
 
