@@ -223,14 +223,6 @@ phy-view-check:
 # failure fails the target
 OWN_CHECKS := revision-equivalence route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check \
 	handoff-timing base-identity bridge-reset-order
-signoff-release-1.2: $(BUILD)/final.gds $(BUILD)/final.v
-	@status=0; \
-	$(SIGNOFF) run signoff/srch.toml --record || status=1; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory -j3 $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	exit $$status
-
 # the function checks and the layout run side by side, each with its own build folder
 ci:
 	$(MAKE) -j2 ci-function ci-layout
@@ -384,17 +376,6 @@ refused-masks: refused-layout
 # the target
 REFUSED_CHECKS := route-check clock-report gray-report scan-shift floorplan-check phy-view-check views lef-check \
 	handoff-timing equivalence
-signoff-release-1.3: refused-layout
-	@status=0; \
-	$(SIGNOFF) run signoff/srch-refused.toml --record || status=1; \
-	$(MAKE) --no-print-directory refused-masks || { echo "signoff: refused-masks failed"; status=1; }; \
-	$(MAKE) --no-print-directory refused-xcheck || { echo "signoff: refused-xcheck failed"; status=1; }; \
-	$(MAKE) --no-print-directory bridge-reset-order BRIDGE_RTL=$(REFUSED)/rtl || { echo "signoff: bridge-reset-order failed"; status=1; }; \
-	for check in $(REFUSED_CHECKS); do \
-		$(REFUSED_MAKE) -j3 $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	exit $$status
-
 # queued reads across a release of hresetn ahead of core_rst_n, each answer against its own register; a miss passes as an
 # open item only while signoff/pending lists it
 BRIDGE_RTL ?= rtl
@@ -544,3 +525,39 @@ bridge-net-report:
 		{ tail -5 $(BRIDGE_REPORT)/$${mode}_$$corner.log; echo "bridge-net-report: $$mode $$corner failed"; exit 1; }; \
 		echo "== $$mode $$corner"; column -t $(BRIDGE_REPORT)/$${mode}_$$corner.txt; \
 	done; done
+
+# Releases 1.2, 1.3 and 1.4, each signed off as released by make in a checkout of its own commit under build/releases,
+# since rtl/ and tb/ move on; the checkout needs the repository's history. After the release's own sign-off, its
+# final.def must equal the released one.
+RELEASES := build/releases
+RELEASE_COMMIT_1.2 := 9b73a88
+RELEASE_COMMIT_1.3 := 87d7c63
+RELEASE_COMMIT_1.4 := c9c0c5f
+RELEASE_DEF_1.2 := build/srch/final.def
+RELEASE_DEF_1.3 := build/refused/layout/final.def
+RELEASE_DEF_1.4 := build/bridge/layout/final.def
+RELEASE_MD5_1.2 := 1ee13e04c9ec485a59d54ad448e46f19
+RELEASE_MD5_1.3 := c3b06bb48a8546f161f1098019c3ebf6
+RELEASE_MD5_1.4 := b88ea7ad74930a051ce389d8e4db5cae
+RELEASE_NAMES := 1.2 1.3 1.4
+.PHONY: $(foreach release,$(RELEASE_NAMES),release-checkout-$(release) signoff-release-$(release))
+
+$(addprefix release-checkout-,$(RELEASE_NAMES)): release-checkout-%:
+	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release $*: no such release"; exit 1; }
+	@commit=$$(git rev-parse --verify -q "$(RELEASE_COMMIT_$*)^{commit}") || \
+		{ echo "release $*: commit $(RELEASE_COMMIT_$*) is not in this repository's history"; exit 1; }; \
+	if [ "$$(git -C $(RELEASES)/$* rev-parse --show-toplevel 2>/dev/null)" != "$$(cd $(RELEASES)/$* 2>/dev/null && pwd -P)" ] || \
+		[ "$$(git -C $(RELEASES)/$* rev-parse HEAD 2>/dev/null)" != "$$commit" ]; then \
+		rm -rf $(RELEASES)/$*; git worktree prune; mkdir -p $(RELEASES); \
+		git worktree add --detach -q $(RELEASES)/$* $$commit || exit 1; \
+	fi; \
+	echo "release $*: checkout of commit $(RELEASE_COMMIT_$*) in $(RELEASES)/$*"
+
+$(addprefix signoff-release-,$(RELEASE_NAMES)): signoff-release-%: release-checkout-%
+	@status=0; \
+	(cd $(RELEASES)/$* && env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u BUILD_DIR $(MAKE) --no-print-directory signoff) || status=1; \
+	def=$(RELEASES)/$*/$(RELEASE_DEF_$*); \
+	md5=$$(md5sum $$def 2>/dev/null | cut -d' ' -f1); \
+	if [ "$$md5" = "$(RELEASE_MD5_$*)" ]; then echo "release $*: final.def md5 $$md5, the released one"; \
+	else echo "release $*: FAIL, final.def md5 '$$md5' is not the released $(RELEASE_MD5_$*)"; status=1; fi; \
+	exit $$status
