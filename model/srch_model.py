@@ -57,10 +57,36 @@ CTRL_SHORT_CAPTURE = 1 << 20
 CTRL_RESTART = 1 << 31
 CTRL_STORED = 0x001F1F1F
 
+STATUS_BUSY = 1 << 0
+STATUS_CAPTURING = 1 << 1
+STATUS_SEARCHING = 1 << 2
+STATUS_REFUSED = 1 << 6
+
 DONE_MASK = 0xFFFFFFFF_00000000
 FULL_MASK = 0xFFFFFFFF_FFFFFFFF
 
 U32 = 2**32 - 1
+
+
+def mapped(address):
+    """True for a word address of the register map, which the port carries to the register file."""
+    if address % 4:
+        return False
+    if address < ADDR_LANE_STATUS + 16:
+        return True
+    if ADDR_CELL <= address < ADDR_CELL + 4 * CELLS or ADDR_CELL_RSCP <= address < ADDR_CELL_RSCP + 4 * CELLS:
+        return True
+    if ADDR_CELL_PATH <= address < ADDR_CELL_PATH + PATH_STRIDE * CELLS:
+        return (address - ADDR_CELL_PATH) % PATH_STRIDE < 4 * PATH_WORDS
+    return window(address)
+
+
+def window(address):
+    """True for an address in CELL_PATH, CAPTURE, CG or ST, which the host may not read while busy."""
+    return (ADDR_CELL_PATH <= address < ADDR_CELL_PATH + PATH_STRIDE * CELLS
+            or ADDR_CAPTURE <= address < ADDR_CAPTURE + 4 * CAPTURE_WORDS
+            or ADDR_CG <= address < ADDR_CG + 4 * CG_READABLE
+            or ADDR_ST <= address < ADDR_ST + 4 * ST_WORDS)
 
 
 def ctrl_value(enable=True, st=False, cg=False, sc=False, ps=False, st_exp_init=0, cg_shift=0,
@@ -262,6 +288,7 @@ class BlockState:
     shift: int = 0
     decision_pos: int = 0
     gap_sequence: int = 0
+    refused: bool = False
     stamp: int = 0
     rssi_total: int = 0
     capture: np.ndarray = field(default_factory=lambda: np.zeros(CAPTURE_WORDS, dtype=np.uint32))
@@ -285,7 +312,9 @@ class SearcherModel:
 
     # register file
 
-    def write(self, address, data):
+    def write(self, address, data, busy=False):
+        """True when the write is accepted. The register file's refusal of a mapped word sets STATUS.refused,
+        and the port's refusal of any other address changes nothing."""
         state = self.state
         if address == ADDR_CTRL:
             state.ctrl = data & CTRL_STORED
@@ -296,24 +325,35 @@ class SearcherModel:
                 state.cg_seen = 0
                 state.decision_valid = False
             return True
-        if ADDR_CELL <= address < ADDR_CELL + 4 * CELLS and address % 4 == 0:
+        if ADDR_CELL <= address < ADDR_CELL + 4 * CELLS and address % 4 == 0 and not busy:
             cell = state.cells[(address - ADDR_CELL) // 4]
             cell.entry = data & 0x07FFFFFF
             cell.clear()
             return True
+        if address == ADDR_STATUS:
+            if data & STATUS_REFUSED:
+                state.refused = False
+            return True
+        if mapped(address):
+            state.refused = True
         return False
 
-    def read(self, address):
+    def read(self, address, busy=False):
         """(ok, value, mask) of a host read; mask clears bits the model cannot predict."""
         state = self.state
         if address % 4:
+            return False, 0, 0
+        if busy and mapped(address) and window(address):
+            state.refused = True
             return False, 0, 0
         if address == ADDR_ID:
             return True, ID_VALUE, U32
         if address == ADDR_CTRL:
             return True, state.ctrl, U32
         if address == ADDR_STATUS:
-            value = int(state.decision_valid) << 5 | state.cg_seen << 16
+            value = int(state.decision_valid) << 5 | int(state.refused) << 6 | state.cg_seen << 16
+            if busy:
+                return True, value | STATUS_BUSY, U32 & ~0x18 & ~(STATUS_CAPTURING | STATUS_SEARCHING)
             return True, value, U32 & ~0x18
         if address == ADDR_ST_STATE:
             value = state.st_exp | state.st_halve << 5 | state.peak_pos << 8 | state.peak_m << 24

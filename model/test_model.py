@@ -183,7 +183,7 @@ def test_register_file():
     model = srch.SearcherModel()
     assert model.read(srch.ADDR_ID)[1] == srch.ID_VALUE
     assert not model.write(srch.ADDR_ID, 0)
-    assert not model.write(srch.ADDR_STATUS, 0)
+    assert model.write(srch.ADDR_STATUS, 0)
     assert not model.read(0x0700)[0]
     assert not model.read(srch.ADDR_CELL_PATH + 16)[0]
     assert not model.read(srch.ADDR_CG + 4 * 240)[0]
@@ -196,6 +196,53 @@ def test_register_file():
     assert model.read(srch.ADDR_CELL + 12)[1] == 0x07FFFFFF
     assert model.read(srch.ADDR_CELL_RSCP + 12)[1] == 0
     assert model.state.cells[3].filter_valid == 0
+
+
+def test_refused_flag():
+    model = srch.SearcherModel()
+    state = model.state
+
+    def refused():
+        ok, value, mask = model.read(srch.ADDR_STATUS)
+        assert ok and mask & srch.STATUS_REFUSED
+        return bool(value & srch.STATUS_REFUSED)
+
+    # the register file's refusals set it
+    read_only = [srch.ADDR_ID, srch.ADDR_ST_STATE, srch.ADDR_CG_RESULT, srch.ADDR_SEARCH_CYCLES, srch.ADDR_GAP_INFO,
+                 srch.ADDR_RSSI, srch.ADDR_LANE_STATUS + 12, srch.ADDR_CELL_RSCP + 8, srch.ADDR_CELL_PATH + 0x3EC,
+                 srch.ADDR_CAPTURE + 0x2FFC, srch.ADDR_CG + 0x3BC, srch.ADDR_ST + 0x13FC]
+    for address in read_only:
+        assert not refused()
+        assert not model.write(address, 0xFFFFFFFF)
+        assert refused()
+        assert model.write(srch.ADDR_STATUS, srch.STATUS_REFUSED)
+    assert not model.write(srch.ADDR_CELL + 4, 1, busy=True)
+    assert state.cells[1].entry == 0 and refused()
+    assert model.write(srch.ADDR_STATUS, srch.STATUS_REFUSED)
+    for address in (srch.ADDR_CELL_PATH, srch.ADDR_CAPTURE, srch.ADDR_CG, srch.ADDR_ST):
+        assert not model.read(address, busy=True)[0]
+        assert refused()
+        assert model.write(srch.ADDR_STATUS, srch.STATUS_REFUSED)
+
+    # reads while busy outside the windows, and refusals by the port, leave it
+    assert model.read(srch.ADDR_CELL, busy=True)[0] and model.read(srch.ADDR_CELL_RSCP, busy=True)[0]
+    assert model.read(srch.ADDR_STATUS, busy=True)[1] & srch.STATUS_BUSY
+    for address in (srch.ADDR_ID + 1, srch.ADDR_STATUS + 2, 0x0030, 0x0310, 0x73C0, 0x9400, 0xFFFC):
+        assert not model.write(address, 0xFFFFFFFF)
+        assert not model.read(address, busy=True)[0]
+    assert not refused()
+
+    # a STATUS write clears it where bit 6 is 1 and changes nothing else
+    state.decision_valid = True
+    assert not model.write(srch.ADDR_ID, 0)
+    before = model.read(srch.ADDR_STATUS)[1]
+    assert model.write(srch.ADDR_STATUS, ~srch.STATUS_REFUSED & srch.U32)
+    assert model.read(srch.ADDR_STATUS)[1] == before
+    assert not model.write(srch.ADDR_STATUS + 1, srch.U32)
+    assert refused()
+    assert model.write(srch.ADDR_STATUS, srch.U32)
+    assert model.read(srch.ADDR_STATUS)[1] == before & ~srch.STATUS_REFUSED
+    assert model.read(srch.ADDR_STATUS)[1] & 1 << 5
 
 
 def test_ram_windows():

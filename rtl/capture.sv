@@ -1,4 +1,7 @@
-module capture (
+module capture #(
+  // core cycles in one chip: the frame timer and the chip numbering step once every CHIP_CYCLES cycles
+  parameter int CHIP_CYCLES = 28
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -24,7 +27,8 @@ module capture (
   output logic [31:0] ram_wdata
 );
 
-  localparam logic [4:0]  LAST_CYCLE    = 5'd27;
+  localparam int          CYCLE_W       = $clog2(CHIP_CYCLES);
+  localparam logic [CYCLE_W-1:0] LAST_CYCLE = CYCLE_W'(CHIP_CYCLES - 1);
   localparam logic [6:0]  LAST_BLOCK    = 7'd74;
   localparam logic [11:0] LAST_FULL     = 12'd2815;
   localparam logic [11:0] LAST_SHORT    = 12'd255;
@@ -34,7 +38,7 @@ module capture (
 
   // frame timer, chips counted in blocks of 512
   logic       timer_valid;
-  logic [4:0] timer_cycle;
+  logic [CYCLE_W-1:0] timer_cycle;
   logic [8:0] timer_offset;
   logic [6:0] timer_chip_block;
   logic       chip_end;
@@ -55,11 +59,11 @@ module capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      timer_cycle <= 5'd0;
+      timer_cycle <= '0;
     end else if (gap_frame_q) begin
-      timer_cycle <= 5'd1;
+      timer_cycle <= CYCLE_W'(1);
     end else begin
-      timer_cycle <= chip_end ? 5'd0 : timer_cycle + 5'd1;
+      timer_cycle <= chip_end ? '0 : timer_cycle + CYCLE_W'(1);
     end
   end
 

@@ -1,5 +1,7 @@
 module srch #(
-  parameter int NUM_CORR = 112
+  parameter int NUM_CORR    = 112,
+  // core cycles in one chip of 3.84 Mcps: 28 at 107.52 MHz, 32 at 122.88 MHz
+  parameter int CHIP_CYCLES = 28
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -119,14 +121,18 @@ module srch #(
     .q    (ahb_in_reset)
   );
 
-  // resets to "core running", so that the first address phase after hresetn is served; a core that is in fact
-  // in reset shows up two hclk edges later, and a transfer then in flight ends with ERROR
+  // Holds "core running" and resets to 0, so that after hresetn the hclk side takes the core as in reset until it has
+  // seen core_rst_n high on two hclk edges, and never issues a request on an assumed view of the core reset.
+  logic core_running_h;
+
   synchronizer #(.STAGES(2), .RESET_VALUE(1'b0)) u_core_reset_to_hclk (
     .clk  (clk_h),
     .rst_n(hresetn),
-    .d    (~core_rst_n),
-    .q    (core_in_reset_h)
+    .d    (core_rst_n),
+    .q    (core_running_h)
   );
+
+  assign core_in_reset_h = ~core_running_h;
 
   // lane receivers
   logic [3:0]  lane_data_port [4];
@@ -247,7 +253,7 @@ module srch #(
   logic [8:0]  capture_wr_addr;
   logic [31:0] capture_wr_data;
 
-  capture u_capture (
+  capture #(.CHIP_CYCLES(CHIP_CYCLES)) u_capture (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),

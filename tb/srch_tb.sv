@@ -30,6 +30,10 @@ module srch_tb;
   localparam logic [31:0] CTRL_SHORT   = 32'h0010_0000;
   localparam logic [31:0] CTRL_RESTART = 32'h8000_0000;
 
+  localparam logic [31:0] STATUS_BUSY    = 32'h0000_0001;
+  localparam logic [31:0] STATUS_REFUSED = 32'h0000_0040;
+  localparam logic [31:0] STATUS_DEFINED = 32'h7FFF_0067;
+
   localparam logic [3:0] RECORD_GAP   = 4'd4;
   localparam logic [3:0] RECORD_ERROR = 4'd5;
   localparam logic [3:0] RECORD_DONE  = 4'd6;
@@ -169,6 +173,7 @@ module srch_tb;
   string  test_name;
   real    core_period_ns;
   real    hclk_phase_ns;
+  int     hclk_period_ps = 16276;
   real    watchdog_ns;
   bit     clocks_ready = 1'b0;
   int     seed;
@@ -226,9 +231,34 @@ module srch_tb;
     forever begin
       hclk_cycle++;
       hclk = 1'b1;
-      #8.138;
-      hclk = 1'b0;
-      #8.138;
+      // the reset-order run takes hclk a few hundred ppm off nominal, so that its phase to core_clk walks
+      case (hclk_period_ps)
+        16270: begin
+          #8.135;
+          hclk = 1'b0;
+          #8.135;
+        end
+        16272: begin
+          #8.136;
+          hclk = 1'b0;
+          #8.136;
+        end
+        16280: begin
+          #8.140;
+          hclk = 1'b0;
+          #8.140;
+        end
+        16282: begin
+          #8.141;
+          hclk = 1'b0;
+          #8.141;
+        end
+        default: begin
+          #8.138;
+          hclk = 1'b0;
+          #8.138;
+        end
+      endcase
     end
   end
 
@@ -440,6 +470,45 @@ module srch_tb;
     if ((data & mask) !== (expected & mask)) begin
       bench_fail($sformatf("read of 0x%04h gave 0x%08h, expected 0x%08h under mask 0x%08h",
                            address, data, expected, mask));
+    end
+  endtask
+
+  // refused-transfer flag
+
+  // one register or window word of each read-only kind, for writes that set STATUS.refused
+  logic [15:0] refusing [10] = '{ADDR_ID, ADDR_ST_STATE, ADDR_SEARCH_CYCLES, ADDR_LANE_STATUS + 16'h8,
+                                 ADDR_CELL_RSCP + 16'h44, ADDR_CELL_PATH + 16'h0368, ADDR_CAPTURE + 16'h2A10,
+                                 ADDR_CG + 16'h0304, ADDR_ST + 16'h0C0C, ADDR_RSSI};
+
+  task automatic expect_status(logic [31:0] expected, logic [31:0] mask, string where);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    check((status & mask) === (expected & mask), $sformatf("%s: STATUS 0x%08h, expected 0x%08h under mask 0x%08h",
+                                                          where, status, expected, mask));
+  endtask
+
+  task automatic check_refused(bit refused, string where);
+    expect_status(refused ? STATUS_REFUSED : 32'h0, STATUS_REFUSED, where);
+  endtask
+
+  task automatic set_refused(int index);
+    reg_write(refusing[index % $size(refusing)], $urandom, 1'b1);
+  endtask
+
+  // bit 6 clears the flag, and the other bits of the write are random
+  task automatic clear_refused();
+    reg_write(ADDR_STATUS, $urandom | STATUS_REFUSED);
+  endtask
+
+  // ERROR in the first data-phase cycle
+  task automatic expect_error_at_once(bit write, logic [15:0] address, logic [2:0] size, logic [31:0] wdata,
+                                      string what);
+    ahb_result_t result;
+    ahb_wait(ahb_issue(write, address, wdata, size), result);
+    if (result.aborted || !result.error || result.wait_cycles != 1) begin
+      bench_fail($sformatf("%s %s of 0x%04h size %0d: %s after %0d wait cycles, expected ERROR at once", what,
+                           write ? "write" : "read", address, size,
+                           result.aborted ? "aborted" : (result.error ? "ERROR" : "OKAY"), result.wait_cycles));
     end
   endtask
 
@@ -963,17 +1032,21 @@ module srch_tb;
 
   // resets
 
-  // The hclk side sees a core reset two hclk edges late, and after hresetn it starts from "core
-  // running". A transfer may get ERROR only if its address phase comes before the core leaves reset or
-  // at one of the two rising edges after that, it must get ERROR while core_rst_n is low, and OKAY later.
+  // The hclk side sees a core reset two hclk edges late, and after hresetn it takes the core as in reset until it
+  // has seen core_rst_n high on two edges. A transfer must get ERROR while core_rst_n is low and at the first or
+  // second edge after hresetn rose, may get it up to two edges after the core leaves reset, and gets OKAY later.
   function automatic void check_reset_response(ahb_result_t result, string where, string what);
     if (result.aborted) begin
       bench_fail($sformatf("%s: %s aborted", where, what));
-    end else if (result.error && result.address_ns > core_release_ns + 2.0 * HCLK_PERIOD_NS + 0.5) begin
-      bench_fail($sformatf("%s: %s got ERROR for an address phase %0.1f ns after core_rst_n rose", where, what,
-                           result.address_ns - core_release_ns));
+    end else if (result.error && result.address_ns > core_release_ns + 2.0 * HCLK_PERIOD_NS + 0.5
+                 && result.address_ns > fabric_release_ns + 2.0 * HCLK_PERIOD_NS) begin
+      bench_fail($sformatf("%s: %s got ERROR for an address phase %0.1f ns after core_rst_n and %0.1f ns after hresetn rose",
+                           where, what, result.address_ns - core_release_ns, result.address_ns - fabric_release_ns));
     end else if (!result.error && result.address_ns < core_release_ns - 0.5) begin
       bench_fail($sformatf("%s: %s got OKAY for an address phase while core_rst_n was low", where, what));
+    end else if (!result.error && result.address_ns < fabric_release_ns + 2.0 * HCLK_PERIOD_NS) begin
+      bench_fail($sformatf("%s: %s got OKAY for an address phase %0.1f ns after hresetn rose, at its first or second edge",
+                           where, what, result.address_ns - fabric_release_ns));
     end
   endfunction
 
@@ -1029,26 +1102,38 @@ module srch_tb;
           $sformatf("%s: first address phase %0.1f ns after hresetn rose", where, first_address_ns - fabric_release_ns));
   endtask
 
-  // a CTRL write as the first transfer after hresetn alone, read back
-  task automatic release_fabric_with_write(logic [31:0] data, input string where);
-    int          ids [2];
-    ahb_result_t results [2];
+  // A CTRL write as the first transfer after hresetn alone, refused at once, and another that lands, each read back.
+  // CTRL holds one of the two values given when hresetn cut a CTRL write short.
+  task automatic release_fabric_with_write(logic [31:0] data, logic [31:0] held, logic [31:0] landed,
+                                           input string where);
+    int          ids [4];
+    ahb_result_t results [4];
     fork
       release_fabric();
       begin
-        ids[0] = ahb_issue(1'b1, ADDR_CTRL, data);
+        ids[0] = ahb_issue(1'b1, ADDR_CTRL, data ^ 32'h0000_001E);
         ids[1] = ahb_issue(1'b0, ADDR_CTRL, 32'h0);
-        ahb_wait(ids[0], results[0]);
-        ahb_wait(ids[1], results[1]);
+        ids[2] = ahb_issue(1'b1, ADDR_CTRL, data);
+        ids[3] = ahb_issue(1'b0, ADDR_CTRL, 32'h0);
+        for (int item = 0; item < 4; item++) begin
+          ahb_wait(ids[item], results[item]);
+        end
       end
     join
     check(results[0].address_ns - fabric_release_ns < HCLK_PERIOD_NS,
           $sformatf("%s: first address phase %0.1f ns after hresetn rose", where,
                     results[0].address_ns - fabric_release_ns));
-    check_reset_response(results[0], where, "first write");
+    check(!results[0].aborted && results[0].error && results[0].wait_cycles == 1,
+          $sformatf("%s: first write %s after %0d wait cycles, expected ERROR at once", where,
+                    results[0].aborted ? "aborted" : (results[0].error ? "ERROR" : "OKAY"), results[0].wait_cycles));
     check_reset_response(results[1], where, "read after the first write");
-    check(results[1].rdata === data, $sformatf("%s: CTRL 0x%08h after a first write of 0x%08h", where,
-                                              results[1].rdata, data));
+    check_reset_response(results[2], where, "second write");
+    check_reset_response(results[3], where, "read after the second write");
+    check(results[1].rdata === held || results[1].rdata === landed,
+          $sformatf("%s: CTRL 0x%08h after a refused first write of 0x%08h, expected 0x%08h or 0x%08h", where,
+                    results[1].rdata, data ^ 32'h0000_001E, held, landed));
+    check(results[3].rdata === data, $sformatf("%s: CTRL 0x%08h after a second write of 0x%08h", where,
+                                              results[3].rdata, data));
   endtask
 
   // the reads start while the core is in reset, which ends two and a half hclk cycles later
@@ -1076,6 +1161,43 @@ module srch_tb;
       bench_fail($sformatf("%s: write during core reset gave %s after %0d wait cycles", where,
                            result.error ? "ERROR" : "OKAY", result.wait_cycles));
     end
+    expect_error_at_once(1'b1, ADDR_ID, 3'b010, $urandom, {where, ": core in reset,"});
+    expect_error_at_once(1'b1, ADDR_STATUS, 3'b010, 32'hFFFF_FFFF, {where, ": core in reset,"});
+  endtask
+
+  // A write to ID while core_rst_n is low, and another with its address phase at the first or second hclk edge
+  // after the release, which the hclk side still refuses at once as the core in reset. STATUS follows at once.
+  task automatic release_core_with_refused_write(string where);
+    int          ids [3];
+    ahb_result_t results [3];
+    ahb_idle_max = 0;
+    expect_error_at_once(1'b1, ADDR_ID, 3'b010, $urandom, {where, ": core in reset,"});
+    @(posedge bench_hclk);
+    delay_ns(real'($urandom % 900) / 1000.0 * HCLK_PERIOD_NS);
+    core_rst_n = 1'b1;
+    core_release_ns = $realtime;
+    expected_sequence = 0;
+    ids[0] = ahb_issue(1'b1, ADDR_ID, $urandom);
+    ids[1] = ahb_issue(1'b0, ADDR_STATUS, 32'h0);
+    ids[2] = ahb_issue(1'b0, ADDR_STATUS, 32'h0);
+    for (int item = 0; item < 3; item++) begin
+      ahb_wait(ids[item], results[item]);
+    end
+    ahb_idle_max = 2;
+    check(!results[0].aborted && results[0].error && results[0].wait_cycles == 1,
+          $sformatf("%s: write of ID %0.1f ns after core_rst_n rose: %s after %0d wait cycles", where,
+                    results[0].address_ns - core_release_ns, results[0].error ? "ERROR" : "OKAY",
+                    results[0].wait_cycles));
+    check(results[0].address_ns > core_release_ns && results[0].address_ns < core_release_ns + 2.0 * HCLK_PERIOD_NS + 0.5,
+          $sformatf("%s: write of ID %0.1f ns after core_rst_n rose", where, results[0].address_ns - core_release_ns));
+    for (int item = 1; item < 3; item++) begin
+      check_reset_response(results[item], where, $sformatf("STATUS read %0d", item));
+      if (!results[item].error) begin
+        check((results[item].rdata & STATUS_DEFINED) === 32'h0,
+              $sformatf("%s: STATUS 0x%08h after core reset", where, results[item].rdata));
+      end
+    end
+    check(!results[2].error, $sformatf("%s: second STATUS read after core reset refused", where));
   endtask
 
   task automatic wait_data_phase(int id, output real accepted_ns);
@@ -1098,7 +1220,7 @@ module srch_tb;
     $display("CTRL write round trip %0.1f ns, %0d wait cycles", round_trip_ns, result.wait_cycles);
   endtask
 
-  // core_rst_n alone at each point of a CTRL write
+  // core_rst_n alone at each point of a CTRL write, with STATUS.refused set ahead of it and clear after
   task automatic sweep_core_reset(int step);
     real         last_error_ns;
     real         first_okay_ns;
@@ -1120,6 +1242,8 @@ module srch_tb;
     for (int point = 0; point < points; point += step) begin
       offset_ns = -HCLK_PERIOD_NS / 2.0 + real'(point) * core_period_ns + real'($urandom % 100) / 100.0 * core_period_ns;
       value = 32'h0000_0001 | (32'(point % 16) << 1) | (32'(point % 31) << 8);
+      set_refused(point);
+      check_refused(1'b1, $sformatf("write refused ahead of core reset point %0d", point));
       id = ahb_issue(1'b1, ADDR_CTRL, value);
       wait_data_phase(id, accepted_ns);
       wait_until_ns(accepted_ns + offset_ns);
@@ -1144,7 +1268,13 @@ module srch_tb;
       end
 
       wait_until_ns(asserted_ns + RESET_MIN_NS);
-      release_core_with_reads(first_value, $sformatf("core reset at %0.1f ns", offset_ns));
+      if (point % 2 == 0) begin
+        release_core_with_reads(first_value, $sformatf("core reset at %0.1f ns", offset_ns));
+        check_refused(1'b0, $sformatf("core reset at %0.1f ns", offset_ns));
+      end else begin
+        release_core_with_refused_write($sformatf("core reset at %0.1f ns", offset_ns));
+        reg_read(ADDR_CTRL, first_value);
+      end
       check(first_value === 32'h0, $sformatf("core reset at %0.1f ns: CTRL 0x%08h after reset, write replayed",
                                             offset_ns, first_value));
       clear_cell_list();
@@ -1156,7 +1286,7 @@ module srch_tb;
              (points + step - 1) / step, last_error_ns, first_okay_ns, first_read_errors);
   endtask
 
-  // hresetn alone at each point of a CTRL write or an ID read
+  // hresetn alone at each point of a CTRL write or an ID read, with STATUS.refused set ahead of it and kept
   task automatic sweep_fabric_reset(int step);
     int          landed;
     real         round_trip_ns;
@@ -1169,6 +1299,7 @@ module srch_tb;
     logic [31:0] earlier;
     logic [31:0] value;
     logic [31:0] after;
+    logic [31:0] status;
     ahb_result_t result;
 
     landed = 0;
@@ -1180,6 +1311,7 @@ module srch_tb;
       offset_ns = -HCLK_PERIOD_NS / 2.0 + real'(point) * core_period_ns + real'($urandom % 100) / 100.0 * core_period_ns;
       write = (point % 2 == 0);
       value = 32'h0000_0001 | (32'(point % 16) << 1) | (32'((point + 7) % 31) << 8);
+      set_refused(point);
       id = write ? ahb_issue(1'b1, ADDR_CTRL, value) : ahb_issue(1'b0, ADDR_ID, 32'h0);
       wait_data_phase(id, accepted_ns);
       wait_until_ns(accepted_ns + offset_ns);
@@ -1189,12 +1321,17 @@ module srch_tb;
       ahb_wait(id, result);
       wait_until_ns(asserted_ns + RESET_MIN_NS);
 
-      // the core keeps running, so the first transfer is served at once: a write at every other pair of points
+      // the core keeps running, the first transfer after the release is refused at once, and every other pair of
+      // points starts with a write
       if ((point / 2) % 2 == 1) begin
+        release_fabric_with_write(value ^ 32'h0000_0F00, earlier, (write && offset_ns >= 0.0) ? value : earlier,
+                                  $sformatf("hresetn at %0.1f ns", offset_ns));
         earlier = value ^ 32'h0000_0F00;
-        release_fabric_with_write(earlier, $sformatf("hresetn at %0.1f ns", offset_ns));
+        check_refused(1'b1, $sformatf("hresetn at %0.1f ns", offset_ns));
       end else begin
-        release_fabric_with_reads(ADDR_CTRL, after, 3, $sformatf("hresetn at %0.1f ns", offset_ns));
+        release_fabric_with_reads(ADDR_STATUS, status, 3, $sformatf("hresetn at %0.1f ns", offset_ns));
+        check(status[6] === 1'b1, $sformatf("hresetn at %0.1f ns: STATUS 0x%08h after it", offset_ns, status));
+        reg_read(ADDR_CTRL, after);
         if (!write || offset_ns < 0.0) begin
           check(after === earlier, $sformatf("hresetn at %0.1f ns into a %s: CTRL 0x%08h, expected 0x%08h",
                                             offset_ns, write ? "CTRL write" : "ID read", after, earlier));
@@ -1211,11 +1348,100 @@ module srch_tb;
       end
 
       // a held or half-synchronized transfer must not land later
+      clear_refused();
       core_cycles(300);
       reg_check(ADDR_CTRL, earlier);
+      check_refused(1'b0, $sformatf("hresetn at %0.1f ns, 300 cycles after", offset_ns));
     end
     $display("hresetn sweep: %0d points, %0d interrupted writes landed, %0d ERROR responses in the first reads",
              (points + step - 1) / step, landed, first_read_errors);
+  endtask
+
+  // each lane reset alone, at its least length, at each point of a transfer, with STATUS.refused kept through it and
+  // STATUS read at the first hclk edge after the release
+  task automatic sweep_lane_reset(int step);
+    real         round_trip_ns;
+    real         offset_ns;
+    real         accepted_ns;
+    real         asserted_ns;
+    real         released_ns;
+    int          id;
+    int          points;
+    int          swept;
+    int          kind;
+    bit          refused;
+    string       what;
+    string       where;
+    ahb_result_t result;
+
+    measure_round_trip(round_trip_ns);
+    points = int'((round_trip_ns + 3.0 * HCLK_PERIOD_NS) / core_period_ns) + 1;
+    set_refused(0);
+    refused = 1'b1;
+    swept = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int point = lane % step; point < points; point += step) begin
+        swept++;
+        offset_ns = -HCLK_PERIOD_NS / 2.0 + real'(point) * core_period_ns + real'($urandom % 100) / 100.0 * core_period_ns;
+        kind = (point + lane) % 4;
+        case (kind)
+          0: begin
+            what = "STATUS read";
+            id = ahb_issue(1'b0, ADDR_STATUS, 32'h0);
+          end
+          1: begin
+            what = "refused write";
+            id = ahb_issue(1'b1, refusing[point % $size(refusing)], $urandom);
+          end
+          2: begin
+            what = "STATUS write with bit 6 at 0";
+            id = ahb_issue(1'b1, ADDR_STATUS, $urandom & ~STATUS_REFUSED);
+          end
+          default: begin
+            what = "STATUS write with bit 6 at 1";
+            id = ahb_issue(1'b1, ADDR_STATUS, $urandom | STATUS_REFUSED);
+          end
+        endcase
+        wait_data_phase(id, accepted_ns);
+        wait_until_ns(accepted_ns + offset_ns);
+        offset_ns = $realtime - accepted_ns;
+        asserted_ns = $realtime;
+        lane_rst_n[lane] = 1'b0;
+        ahb_wait(id, result);
+        where = $sformatf("lane %0d reset %0.1f ns into a %s", lane, offset_ns, what);
+        check(!result.aborted && result.error == (kind == 1), $sformatf("%s: %s", where,
+                                                                      result.error ? "ERROR" : "OKAY"));
+        if (kind == 0) begin
+          check(result.rdata[6] === refused, $sformatf("%s: STATUS 0x%08h", where, result.rdata));
+        end
+        if (kind == 1) begin
+          refused = 1'b1;
+        end
+        if (kind == 3) begin
+          refused = 1'b0;
+        end
+
+        // released half a cycle ahead of the read's address phase
+        wait_until_ns(asserted_ns + RESET_MIN_NS);
+        @(posedge bench_hclk);
+        #(HCLK_PERIOD_NS / 2.0 - 1.0);
+        id = ahb_issue(1'b0, ADDR_STATUS, 32'h0);
+        lane_rst_n[lane] = 1'b1;
+        released_ns = $realtime;
+        ahb_wait(id, result);
+        check(!result.aborted && !result.error && result.rdata[6] === refused,
+              $sformatf("%s: %s 0x%08h after it, refused expected %0d", where, result.error ? "ERROR" : "OKAY",
+                        result.rdata, refused));
+        check(result.address_ns - released_ns < HCLK_PERIOD_NS,
+              $sformatf("%s: first address phase %0.1f ns after the release", where, result.address_ns - released_ns));
+        if (!refused) begin
+          set_refused(point);
+          refused = 1'b1;
+        end
+      end
+    end
+    clear_refused();
+    $display("lane reset sweep: %0d points over the four lanes", swept);
   endtask
 
   // each lane reset alone in mid-capture, each followed by a clean capture
@@ -1227,6 +1453,7 @@ module srch_tb;
     chips = 8 * ALN_SPACING + SHORT_CHIPS + 64;
     random_stream(chips);
     start_stream(first, chips);
+    set_refused(3);
     for (int lane = 0; lane < 4; lane++) begin
       int  aborted;
       real hold_ns;
@@ -1246,12 +1473,14 @@ module srch_tb;
         check(report_count > report_taken, "no ERROR record while lane 3 was held in reset");
       end
       expect_record(error_record(1, expected_sequence), '1, $sformatf("lane %0d reset in capture", lane));
+      check_refused(1'b1, $sformatf("lane %0d reset in capture", lane));
 
       // the lock returns only at the next ALN, and the capture timeout runs from the arm
       arm_own_capture(aborted + 1, 50);
       expect_own_gap(first, aborted + 1, SHORT_CHIPS, $sformatf("capture after lane %0d reset", lane));
       check_capture_words(ALN_SPACING * (aborted + 1), SHORT_CHIPS, 6);
     end
+    clear_refused();
     for (int lane = 0; lane < 4; lane++) begin
       reserved[lane] = 0;
     end
@@ -1269,6 +1498,8 @@ module srch_tb;
     start_stream(first, chips);
     arm_own_capture(1);
     wait_stream_chip(ALN_SPACING + 120);
+    set_refused(1);
+    check_refused(1'b1, "write refused ahead of a core reset in capture");
     delay_ns(real'($urandom % 1000) / 1000.0 * core_period_ns);
     core_rst_n = 1'b0;
     frame_timing_on = 1'b0;
@@ -1278,6 +1509,7 @@ module srch_tb;
     report_ready_percent = 100;
     release_core_with_reads(value, "core reset in capture");
     check(value === 32'h0, $sformatf("CTRL 0x%08h after core reset", value));
+    check_refused(1'b0, "core reset in capture");
     expect_no_record(500, "core reset in capture");
     report_ready_percent = 70;
     stop_stream();
@@ -1322,6 +1554,7 @@ module srch_tb;
     start_stream(first, chips);
     arm_own_capture(1);
     wait_stream_chip(ALN_SPACING + 60);
+    set_refused(2);
     id = ahb_issue(1'b0, ADDR_STATUS, 32'h0);
     wait_data_phase(id, accepted_ns);
     wait_until_ns(accepted_ns + real'($urandom % 60));
@@ -1360,6 +1593,7 @@ module srch_tb;
       end
     join
     expect_no_record(500, "all resets together");
+    check_refused(1'b0, "all resets together");
     report_ready_percent = 70;
     stop_stream();
     capture_after_core_reset("capture after all resets");
@@ -1384,7 +1618,7 @@ module srch_tb;
     expect_own_gap(first, 1, FULL_CHIPS, "full capture with no peak known");
     expect_record({RECORD_DONE, 6'(expected_sequence), 54'd0}, 64'hFFFF_FFFF_0000_0000,
                   "search with no peak known");
-    reg_check(ADDR_STATUS, 32'h0, 32'h7FFF_0027);
+    reg_check(ADDR_STATUS, 32'h0, STATUS_DEFINED);
     reg_check(ADDR_CG_RESULT, 32'h0, 32'hC000_0000);
     for (int word = 0; word < CG_WORDS; word++) begin
       reg_check(ADDR_CG + 16'(4 * word), earlier[word]);
@@ -1394,6 +1628,7 @@ module srch_tb;
 
   // drive every input at random, resets included, ahead of the first reset
   task automatic random_prelude();
+    logic [31:0] status;
     drive_random = 1'b1;
     random_strobes = 1'b1;
     report_ready_percent = 50;
@@ -1425,12 +1660,13 @@ module srch_tb;
     #(RESET_MIN_NS);
     fork
       release_core();
-      release_fabric();
+      release_fabric_with_reads(ADDR_STATUS, status, 12, "first reads after a random start");
       begin
         delay_ns(real'($urandom % 400) / 10.0);
         lane_rst_n = 4'b1111;
       end
     join
+    check((status & STATUS_DEFINED) === 32'h0, $sformatf("STATUS 0x%08h after a random start", status));
   endtask
 
   task automatic run_resets(bit random_start);
@@ -1454,6 +1690,7 @@ module srch_tb;
       check(value === ID_VALUE, $sformatf("ID read 0x%08h after reset", value));
     end
     expect_no_record(200, "after reset");
+    check_refused(1'b0, "after reset");
     start_frame_timing();
     clear_cell_list();
     reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_SHORT | CTRL_RESTART);
@@ -1464,13 +1701,385 @@ module srch_tb;
     capture_after_core_reset("capture after core reset");
     sweep_core_reset(random_start ? 3 : 1);
     sweep_fabric_reset(random_start ? 3 : 1);
+    sweep_lane_reset(random_start ? 3 : 1);
     all_resets_together();
     if (!random_start) begin
       gap_without_peak();
     end
   endtask
 
+  // reset order
+
+  localparam logic [31:0] CTRL_FIELDS     = 32'h001F_1F1F;
+  localparam logic [31:0] CELL_FIELDS     = 32'h07FF_FFFF;
+  localparam logic [15:0] ADDR_ORDER_CELL = ADDR_CELL + 16'h007C;
+  localparam int          ORDER_TRANSFERS = 6;
+  localparam real         ORDER_STEP_NS   = 0.9;
+  localparam real         ORDER_WAIT_NS   = 64.0 * HCLK_PERIOD_NS;
+  localparam real         LATE_WINDOW_NS  = 0.5;
+
+  localparam int HRESETN_FIRST = 0;
+  localparam int CORE_FIRST    = 1;
+  localparam int TOGETHER      = 2;
+
+  // outcome of one transfer at edge Hk after hresetn alone, bit k set for ERROR at once
+  localparam logic [8:1] REFUSED_RUNNING  = 8'b0000_0011;
+  localparam logic [8:1] REFUSED_IN_RESET = 8'b1111_1111;
+
+  typedef enum int {
+    EXPECT_ERROR,
+    EXPECT_OKAY,
+    EXPECT_EITHER
+  } outcome_t;
+
+  string       order_names [3] = '{"hresetn first", "core_rst_n first", "together"};
+  int          off_nominal_ps [4] = '{16270, 16272, 16280, 16282};
+  real         order_edge_ns;
+  logic [31:0] order_ctrl;
+  logic [31:0] order_cell;
+  bit          order_cell_known = 1'b0;
+  int          order_okay;
+  int          order_errors;
+
+  function automatic real hclk_period_ns();
+    return real'(hclk_period_ps) / 1000.0;
+  endfunction
+
+  // edge of an address phase, counted from H0, the hclk edge that launched the release of hresetn
+  function automatic int order_edge(real address_ns);
+    return int'($floor((address_ns - order_edge_ns) / hclk_period_ns() + 0.5));
+  endfunction
+
+  // ERROR at once at H1 and H2 and until core_rst_n has been high at two edges. A release in the same step as an
+  // edge, or within the late window of a synchronizer stage ahead of it, may be seen there or one edge later.
+  function automatic outcome_t order_outcome(int edge_number);
+    real since_ns;
+    since_ns = order_edge_ns + real'(edge_number) * hclk_period_ns() - core_release_ns;
+    if (edge_number < 3 || since_ns < 2.0 * hclk_period_ns() - 0.002) begin
+      return EXPECT_ERROR;
+    end
+    if (since_ns < 2.0 * hclk_period_ns() + LATE_WINDOW_NS) begin
+      return EXPECT_EITHER;
+    end
+    return EXPECT_OKAY;
+  endfunction
+
+  // a transfer left unanswered fails, and the next hresetn clears the master
+  task automatic ahb_wait_limited(int id, output ahb_result_t result, input string where);
+    real limit_ns;
+    limit_ns = $realtime + ORDER_WAIT_NS;
+    while (!ahb_results.exists(id) && $realtime < limit_ns) begin
+      @(posedge bench_hclk);
+    end
+    if (ahb_results.exists(id)) begin
+      result = ahb_results[id];
+      ahb_results.delete(id);
+    end else begin
+      result.done        = 1'b0;
+      result.aborted     = 1'b0;
+      result.error       = 1'b0;
+      result.rdata       = 32'hx;
+      result.wait_cycles = 0;
+      result.address_ns  = -1.0;
+      bench_fail($sformatf("%s: transfer not answered within %0.0f ns", where, ORDER_WAIT_NS));
+    end
+  endtask
+
+  task automatic order_read(logic [15:0] address, output logic [31:0] data, input string where);
+    ahb_result_t result;
+    ahb_wait_limited(ahb_issue(1'b0, address, 32'h0), result, where);
+    data = result.rdata;
+    if (result.done) begin
+      check(!result.aborted && !result.error, $sformatf("%s: read of 0x%04h %s", where, address,
+                                                        result.aborted ? "aborted" : "refused"));
+    end
+  endtask
+
+  task automatic order_write(logic [15:0] address, logic [31:0] data, input string where);
+    ahb_result_t result;
+    ahb_wait_limited(ahb_issue(1'b1, address, data), result, where);
+    if (result.done) begin
+      check(!result.aborted && !result.error, $sformatf("%s: write of 0x%04h %s", where, address,
+                                                        result.aborted ? "aborted" : "refused"));
+    end
+  endtask
+
+  // Both resets low for their least length with reads and writes queued behind them, then hresetn released
+  // release_ns after H0 and core_rst_n core_ns after it, or up to 0.4 ns ahead of the first core_clk edge from there.
+  // Each answer is judged in bus order against the registers.
+  task automatic release_order_trial(int order, real release_ns, real core_ns, bit to_core_edge = 1'b0);
+    int          ids [ORDER_TRANSFERS];
+    bit          writes [ORDER_TRANSFERS];
+    logic [15:0] addresses [ORDER_TRANSFERS];
+    logic [31:0] data [ORDER_TRANSFERS];
+    ahb_result_t results [ORDER_TRANSFERS];
+    real         start_ns;
+    real         core_at_ns;
+    int          kind;
+    int          edge_number;
+    bit          answered;
+    logic [31:0] expected;
+    logic [31:0] value;
+    outcome_t    outcome;
+    string       where;
+    string       what;
+
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(RESET_MIN_NS);
+    ahb_queue.delete();
+    ahb_results.delete();
+    order_ctrl = 32'h0;
+    for (int item = 0; item < ORDER_TRANSFERS; item++) begin
+      kind = int'($urandom % 5);
+      writes[item] = (kind >= 3);
+      addresses[item] = (kind == 0) ? ADDR_ID : (kind == 1 || kind == 3) ? ADDR_CTRL : ADDR_ORDER_CELL;
+      data[item] = (addresses[item] == ADDR_CTRL) ? ($urandom & CTRL_FIELDS) : ($urandom & CELL_FIELDS);
+      ids[item] = ahb_issue(writes[item], addresses[item], writes[item] ? data[item] : 32'h0);
+    end
+
+    // H0 is the fourth edge from here, so that core_rst_n can rise up to three cycles ahead of hresetn
+    @(posedge bench_hclk);
+    start_ns = $realtime;
+    core_at_ns = start_ns + 4.0 * hclk_period_ns() + core_ns;
+    if (to_core_edge) begin
+      core_at_ns = $ceil(core_at_ns / core_period_ns) * core_period_ns - real'($urandom % 5) / 10.0;
+      core_ns = core_at_ns - start_ns - 4.0 * hclk_period_ns();
+    end
+    fork
+      begin
+        repeat (4) @(posedge bench_hclk);
+        order_edge_ns = $realtime;
+        delay_ns(release_ns);
+        hresetn = 1'b1;
+        fabric_release_ns = $realtime;
+        if (order == TOGETHER) begin
+          core_rst_n = 1'b1;
+          core_release_ns = $realtime;
+        end
+      end
+      begin
+        if (order != TOGETHER) begin
+          wait_until_ns(core_at_ns);
+          core_rst_n = 1'b1;
+          core_release_ns = $realtime;
+        end
+      end
+    join
+    where = $sformatf("%s, core_rst_n %0.1f ns from H1", order_names[order], core_ns - hclk_period_ns());
+
+    answered = 1'b1;
+    for (int item = 0; item < ORDER_TRANSFERS; item++) begin
+      ahb_wait_limited(ids[item], results[item], $sformatf("%s, transfer %0d", where, item));
+      answered &= results[item].done;
+    end
+    for (int item = 0; item < ORDER_TRANSFERS && results[item].done; item++) begin
+      edge_number = order_edge(results[item].address_ns);
+      outcome = order_outcome(edge_number);
+      what = $sformatf("%s: %s of 0x%04h at H%0d", where, writes[item] ? "write" : "read", addresses[item], edge_number);
+      if (results[item].aborted) begin
+        bench_fail($sformatf("%s aborted", what));
+      end else if (results[item].error) begin
+        order_errors++;
+        check(outcome != EXPECT_OKAY, $sformatf("%s: ERROR, expected OKAY", what));
+        check(results[item].wait_cycles == 1, $sformatf("%s: ERROR after %0d wait cycles, expected it at once", what,
+                                                        results[item].wait_cycles));
+      end else begin
+        order_okay++;
+        check(outcome != EXPECT_ERROR, $sformatf("%s: OKAY, expected ERROR at once", what));
+        if (writes[item] && addresses[item] == ADDR_CTRL) begin
+          order_ctrl = data[item];
+        end else if (writes[item]) begin
+          order_cell = data[item];
+          order_cell_known = 1'b1;
+        end else begin
+          expected = (addresses[item] == ADDR_ID) ? ID_VALUE : (addresses[item] == ADDR_CTRL) ? order_ctrl : order_cell;
+          if (addresses[item] != ADDR_ORDER_CELL || order_cell_known) begin
+            check(results[item].rdata === expected, $sformatf("%s: OKAY with 0x%08h, expected 0x%08h", what,
+                                                              results[item].rdata, expected));
+          end
+        end
+      end
+    end
+
+    // an unanswered write may be cut short by the next core reset
+    if (!answered) begin
+      order_cell_known = 1'b0;
+      return;
+    end
+    order_read(ADDR_CTRL, value, {where, ", CTRL afterwards"});
+    check(value === order_ctrl, $sformatf("%s: CTRL 0x%08h afterwards, expected 0x%08h", where, value, order_ctrl));
+    if (order_cell_known) begin
+      order_read(ADDR_ORDER_CELL, value, {where, ", CELL afterwards"});
+      check(value === order_cell, $sformatf("%s: CELL 0x%08h afterwards, expected 0x%08h", where, value, order_cell));
+    end
+  endtask
+
+  // One transfer at the edge Hk after hresetn alone, with the core running or held in reset. CTRL holds a value
+  // other than 0 and ID, and the core's last answer is ID, so that an OKAY read without effect shows.
+  task automatic edge_trial(bit running, int edge_number, bit write);
+    int          id;
+    ahb_result_t result;
+    logic [31:0] held;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit          refused;
+    string       where;
+
+    refused = running ? REFUSED_RUNNING[edge_number] : REFUSED_IN_RESET[edge_number];
+    where = $sformatf("CTRL %s at H%0d after hresetn, core %s", write ? "write" : "read", edge_number,
+                      running ? "running" : "in reset");
+    held = 32'h0;
+    if (running) begin
+      held = ($urandom & CTRL_FIELDS) | 32'h0000_0100;
+      order_write(ADDR_CTRL, held, {where, ", set-up"});
+      order_read(ADDR_ID, value, {where, ", set-up"});
+    end else begin
+      core_rst_n = 1'b0;
+    end
+    data = held ^ (($urandom & CTRL_FIELDS) | 32'h0000_0002);
+    hresetn = 1'b0;
+    #(RESET_MIN_NS);
+    ahb_queue.delete();
+    ahb_results.delete();
+    if (edge_number == 1) begin
+      id = ahb_issue(write, ADDR_CTRL, data);
+    end
+    @(posedge bench_hclk);
+    order_edge_ns = $realtime;
+    delay_ns(1.0 + real'($urandom % 7000) / 1000.0);
+    hresetn = 1'b1;
+    fabric_release_ns = $realtime;
+    if (edge_number > 1) begin
+      repeat (edge_number - 1) @(posedge bench_hclk);
+      id = ahb_issue(write, ADDR_CTRL, data);
+    end
+    ahb_wait_limited(id, result, where);
+
+    if (result.done) begin
+      check(order_edge(result.address_ns) == edge_number, $sformatf("%s: address phase at H%0d", where,
+                                                             order_edge(result.address_ns)));
+      if (result.error) begin
+        order_errors++;
+      end else begin
+        order_okay++;
+      end
+      if (refused) begin
+        check(!result.aborted && result.error && result.wait_cycles == 1,
+              $sformatf("%s: %s after %0d wait cycles, expected ERROR at once", where,
+                        result.aborted ? "aborted" : (result.error ? "ERROR" : "OKAY"), result.wait_cycles));
+      end else begin
+        check(!result.aborted && !result.error, $sformatf("%s: %s, expected OKAY", where,
+                                                          result.aborted ? "aborted" : "ERROR"));
+        if (!write) begin
+          check(result.rdata === held, $sformatf("%s: OKAY with 0x%08h, expected 0x%08h", where, result.rdata, held));
+        end
+      end
+    end
+
+    // read back once the hclk side takes the core as running
+    if (!running) begin
+      repeat (2) @(posedge bench_hclk);
+      delay_ns(real'($urandom % 1000) / 1000.0 * HCLK_PERIOD_NS);
+      core_rst_n = 1'b1;
+      core_release_ns = $realtime;
+      repeat (4) @(posedge bench_hclk);
+    end
+    order_read(ADDR_CTRL, value, {where, ", CTRL afterwards"});
+    expected = (result.done && write && !result.error) ? data : held;
+    check(value === expected, $sformatf("%s: CTRL 0x%08h afterwards, expected 0x%08h", where, value, expected));
+  endtask
+
+  task automatic reset_order_part1();
+    int  trials [3];
+    int  failures;
+    real phase_ns;
+    real release_ns;
+
+    failures = error_count;
+    order_okay = 0;
+    order_errors = 0;
+    trials = '{0, 0, 0};
+
+    // hresetn first, core_rst_n from 8 ns ahead of the first address edge H1 to three hclk cycles after it
+    phase_ns = real'($urandom % 900) / 1000.0;
+    for (real offset_ns = -8.0 + phase_ns; offset_ns < 3.0 * HCLK_PERIOD_NS; offset_ns += ORDER_STEP_NS) begin
+      release_ns = 1.0 + real'($urandom % 7000) / 1000.0;
+      release_order_trial(HRESETN_FIRST, release_ns, hclk_period_ns() + offset_ns);
+      trials[HRESETN_FIRST]++;
+    end
+
+    // and within the late window of the synchronizer stages, ahead of each of H1 to H4 and of a core_clk edge near it
+    for (int k = 1; k <= 4; k++) begin
+      release_ns = 1.0 + real'($urandom % 7000) / 1000.0;
+      release_order_trial(HRESETN_FIRST, release_ns, real'(k) * hclk_period_ns() - real'($urandom % 5) / 10.0);
+      release_order_trial(HRESETN_FIRST, release_ns, real'(k) * hclk_period_ns() - 2.0, 1'b1);
+      trials[HRESETN_FIRST] += 2;
+    end
+
+    // core_rst_n first, from three hclk cycles ahead of hresetn to just ahead of it
+    phase_ns = real'($urandom % 900) / 1000.0;
+    for (real lead_ns = 0.05 + phase_ns; lead_ns < 3.0 * HCLK_PERIOD_NS; lead_ns += ORDER_STEP_NS) begin
+      release_ns = 1.0 + real'($urandom % 7000) / 1000.0;
+      release_order_trial(CORE_FIRST, release_ns, release_ns - lead_ns);
+      trials[CORE_FIRST]++;
+    end
+
+    // both at once, at each point of the input budget after H0, four times over for the phase of core_clk
+    for (int pass = 0; pass < 4; pass++) begin
+      phase_ns = real'($urandom % 900) / 1000.0;
+      for (release_ns = 0.1 + phase_ns; release_ns < 8.1; release_ns += ORDER_STEP_NS) begin
+        release_order_trial(TOGETHER, release_ns, release_ns);
+        trials[TOGETHER]++;
+      end
+    end
+
+    $display("RESET ORDER part 1: %0d trials, %0d transfers, %0d OKAY, %0d ERROR, %0d failures (%0d %s, %0d %s, %0d %s)",
+             trials.sum(), ORDER_TRANSFERS * trials.sum(), order_okay, order_errors, error_count - failures,
+             trials[HRESETN_FIRST], order_names[HRESETN_FIRST], trials[CORE_FIRST], order_names[CORE_FIRST],
+             trials[TOGETHER], order_names[TOGETHER]);
+  endtask
+
+  task automatic reset_order_part2();
+    int trials;
+    int failures;
+
+    failures = error_count;
+    order_okay = 0;
+    order_errors = 0;
+    trials = 0;
+    for (int running = 1; running >= 0; running--) begin
+      for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+        for (int write = 0; write < 2; write++) begin
+          edge_trial(running[0], edge_number, write[0]);
+          trials++;
+        end
+      end
+    end
+    $display("RESET ORDER part 2: %0d trials, %0d OKAY, %0d ERROR, %0d failures", trials, order_okay, order_errors,
+             error_count - failures);
+  endtask
+
+  // The resets run starts with the order of the two bridge resets, with hclk off nominal for the whole run
+  task automatic run_reset_order();
+    hclk_period_ps = off_nominal_ps[$urandom % 4];
+    $display("RESET ORDER hclk %0.3f ns, %0.0f ppm off nominal, first edge at %0.3f ns", hclk_period_ns(),
+             (hclk_period_ns() / HCLK_PERIOD_NS - 1.0) * 1.0e6, hclk_phase_ns);
+    ahb_idle_max = 0;
+    reset_order_part1();
+    reset_order_part2();
+    ahb_idle_max = 2;
+  endtask
+
   // errors
+
+  // STATUS.refused set by a transfer refused as busy, then cleared
+  task automatic refused_while_busy(string what);
+    expect_status(STATUS_BUSY | STATUS_REFUSED, STATUS_BUSY | STATUS_REFUSED, what);
+    clear_refused();
+    expect_status(STATUS_BUSY, STATUS_BUSY | STATUS_REFUSED, {"STATUS write after ", what});
+  endtask
 
   // strobes during the search fill the held report queue before it drains
   task automatic overrun_search(int strobes);
@@ -1482,11 +2091,18 @@ module srch_tb;
       pulse_gap_start_now();
       core_cycles(40 + int'($urandom % 40));
     end
+    reg_read(ADDR_CELL_RSCP + 16'h0010, data);
+    expect_status(STATUS_BUSY, STATUS_BUSY | STATUS_REFUSED, "list reads and strobes during the search");
     reg_write(ADDR_CELL, ~cell_word & 32'h07FF_FFFF, 1'b1);
+    refused_while_busy("CELL write during the search");
     reg_read(ADDR_CAPTURE + 16'h0100, data, 1'b1);
+    refused_while_busy("CAPTURE read during the search");
     reg_read(ADDR_CELL_PATH + 16'h0024, data, 1'b1);
+    refused_while_busy("CELL_PATH read during the search");
     reg_read(ADDR_CG + 16'h0040, data, 1'b1);
+    refused_while_busy("CG read during the search");
     reg_read(ADDR_ST + 16'h0A08, data, 1'b1);
+    refused_while_busy("ST read during the search");
     core_cycles(60000);
     drain_backlog();
     report_ready_percent = 40;
@@ -1558,20 +2174,23 @@ module srch_tb;
 
   task automatic ahb_protocol_checks();
     logic [15:0] unmapped [18];
-    logic [15:0] read_only [22];
+    logic [15:0] read_only [26];
     logic [31:0] control;
     logic [31:0] data;
+    logic [31:0] idle_status;
     int          ids [12];
     ahb_result_t result;
 
     unmapped = '{16'h0030, 16'h003C, 16'h0040, 16'h00FC, 16'h0180, 16'h01FC, 16'h0280, 16'h02FC,
                  16'h0310, 16'h06FC, 16'h0700, 16'h1000, 16'h3FFC, 16'h73C0, 16'h7FFC, 16'h9400,
                  16'hC000, 16'hFFFC};
-    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_ST_STATE, ADDR_CG_RESULT, ADDR_SEARCH_CYCLES, ADDR_GAP_INFO,
+    read_only = '{ADDR_ID, ADDR_ST_STATE, ADDR_CG_RESULT, ADDR_SEARCH_CYCLES, ADDR_GAP_INFO,
                   ADDR_RSSI, ADDR_LANE_STATUS, ADDR_LANE_STATUS + 16'h4, ADDR_LANE_STATUS + 16'h8,
                   ADDR_LANE_STATUS + 16'hC, ADDR_CELL_RSCP, ADDR_CELL_RSCP + 16'h7C, ADDR_CAPTURE,
                   ADDR_CAPTURE + 16'h2FFC, ADDR_CAPTURE + 16'h1234, ADDR_CELL_PATH, ADDR_CELL_PATH + 16'h03EC,
-                  ADDR_CG, ADDR_CG + 16'h03BC, ADDR_ST, ADDR_ST + 16'h13FC};
+                  ADDR_CG, ADDR_CG + 16'h03BC, ADDR_ST, ADDR_ST + 16'h13FC,
+                  ADDR_CELL_RSCP + 16'h8, ADDR_CELL_PATH + 16'h8, ADDR_CAPTURE + 16'h8, ADDR_CG + 16'h8,
+                  ADDR_ST + 16'h8};
 
     // registers and fields
     control = CTRL_ENABLE | 32'h001F_1F1E;
@@ -1583,6 +2202,8 @@ module srch_tb;
     reg_check(ADDR_CELL + 16'h7C, 32'h02AA_A554);
     reg_check(ADDR_CELL_RSCP + 16'h14, 32'h0, 32'h0);
     reg_check(ADDR_ID, ID_VALUE);
+    reg_read(ADDR_STATUS, idle_status);
+    check((idle_status & STATUS_REFUSED) === 32'h0, $sformatf("STATUS 0x%08h after the first writes", idle_status));
 
     // an accepted list write clears the entry's paths
     for (int word = 0; word < 4; word++) begin
@@ -1596,20 +2217,48 @@ module srch_tb;
         expect_error_response(1'b0, ADDR_CTRL, 3'(size), "size");
         expect_error_response(1'b1, ADDR_CTRL, 3'(size), "size");
         expect_error_response(1'b1, ADDR_CELL + 16'h14, 3'(size), "size");
+        expect_error_at_once(1'b1, ADDR_ID, 3'(size), $urandom, "size");
       end
     end
+    expect_status(idle_status, STATUS_DEFINED, "after transfers of other sizes");
     for (int offset = 1; offset < 4; offset++) begin
       expect_error_response(1'b0, ADDR_CTRL + 16'(offset), 3'b010, "unaligned");
       expect_error_response(1'b1, ADDR_CTRL + 16'(offset), 3'b010, "unaligned");
       expect_error_response(1'b1, ADDR_CELL + 16'h14 + 16'(offset), 3'b010, "unaligned");
+      expect_error_at_once(1'b1, ADDR_ID + 16'(offset), 3'b010, $urandom, "unaligned");
     end
+    expect_status(idle_status, STATUS_DEFINED, "after unaligned transfers");
     foreach (unmapped[index]) begin
       expect_error_response(1'b0, unmapped[index], 3'b010, "unmapped");
       expect_error_response(1'b1, unmapped[index], 3'b010, "unmapped");
     end
+    expect_status(idle_status, STATUS_DEFINED, "after transfers to unmapped addresses");
+
+    // every read-only register refuses a write, and so does the word at STATUS's offset in each read-only range
     foreach (read_only[index]) begin
       expect_error_response(1'b1, read_only[index], 3'b010, "read-only");
+      expect_status(idle_status | STATUS_REFUSED, STATUS_DEFINED, $sformatf("write of 0x%04h", read_only[index]));
+      clear_refused();
+      expect_status(idle_status, STATUS_DEFINED, $sformatf("STATUS write after the write of 0x%04h", read_only[index]));
     end
+
+    // STATUS writes with bit 6 at 0, and those refused at once, leave the flag
+    set_refused(0);
+    reg_write(ADDR_STATUS, ~STATUS_REFUSED);
+    reg_write(ADDR_STATUS, 32'h0);
+    expect_status(idle_status | STATUS_REFUSED, STATUS_DEFINED, "STATUS writes with bit 6 at 0");
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        expect_error_at_once(1'b1, ADDR_STATUS, 3'(size), 32'hFFFF_FFFF, "size");
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error_at_once(1'b1, ADDR_STATUS + 16'(offset), 3'b010, 32'hFFFF_FFFF, "unaligned");
+    end
+    expect_error_at_once(1'b1, ADDR_STATUS + 16'h0040, 3'b010, 32'hFFFF_FFFF, "unmapped");
+    expect_status(idle_status | STATUS_REFUSED, STATUS_DEFINED, "STATUS writes refused at once");
+    reg_write(ADDR_STATUS, STATUS_REFUSED);
+    expect_status(idle_status, STATUS_DEFINED, "STATUS write of bit 6 alone");
     reg_check(ADDR_CTRL, control, 32'h001F_1F1F);
     reg_check(ADDR_CELL + 16'h14, 32'h0555_5AAB);
     reg_check(ADDR_ID, ID_VALUE);
@@ -1709,7 +2358,9 @@ module srch_tb;
     arm_own_capture(1);
     wait_stream_chip(ALN_SPACING + 20);
     reg_write(ADDR_CELL, 32'h0000_0003, 1'b1);
+    refused_while_busy("CELL write during a capture");
     reg_read(ADDR_CAPTURE, data, 1'b1);
+    refused_while_busy("CAPTURE read during a capture");
     for (int symbol = 0; symbol < 3; symbol++) begin
       reserved_request[1]++;
       reserved_request[3]++;
@@ -1790,9 +2441,11 @@ module srch_tb;
         gap_start_cycle = address_cycle + 1 + point;
         expected_sequence = (expected_sequence + 1) % 64;
         ahb_wait(id, result);
+        check_refused(result.error, $sformatf("capture read with gap_start %0d cycles later", point + 1));
         if (result.aborted) begin
           bench_fail($sformatf("capture read with gap_start %0d cycles later aborted", point + 1));
         end else if (result.error) begin
+          clear_refused();
           refused++;
           if (sweep_okay > 0) begin
             refused_after_okay = 1'b1;
@@ -1832,12 +2485,12 @@ module srch_tb;
 
   // Test mode with scan_en low: every root runs from scan_clk, the functional clock pins stay low and the
   // resets act straight from their pins. Released 5 ns after a scan_clk edge, a reset ends at the next
-  // edge, which the wait of the first transfer and a frame strobe at that edge show.
+  // edge, which the wait of the first carried transfer and a frame strobe at that edge show.
   task automatic run_test_mode();
-    int          id;
+    int          ids [2];
     longint      first;
     int          chips;
-    ahb_result_t result;
+    ahb_result_t results [2];
 
     report_ready_percent = 75;
     core_rst_n = 1'b0;
@@ -1847,19 +2500,27 @@ module srch_tb;
     @(posedge scan_clk);
     #5.0;
     ahb_idle_max = 0;
-    id = ahb_issue(1'b0, ADDR_ID, 32'h0);
+
+    // the hclk side takes the core as in reset for two edges after the release, so the first read is refused at once
+    ids[0] = ahb_issue(1'b0, ADDR_ID, 32'h0);
+    ids[1] = ahb_issue(1'b0, ADDR_ID, 32'h0);
     core_rst_n = 1'b1;
     hresetn = 1'b1;
     lane_rst_n = 4'b1111;
     core_release_ns = $realtime;
     fabric_release_ns = $realtime;
     expected_sequence = 0;
-    ahb_wait(id, result);
-    $display("first read in test mode: %0d wait cycles", result.wait_cycles);
-    check(!result.aborted && !result.error && result.rdata === ID_VALUE,
-          $sformatf("first ID read in test mode: %s 0x%08h", result.error ? "ERROR" : "OKAY", result.rdata));
-    check(result.wait_cycles == TEST_FIRST_READ_WAITS, $sformatf("first read in test mode took %0d wait cycles, expected %0d",
-                                                                result.wait_cycles, TEST_FIRST_READ_WAITS));
+    ahb_wait(ids[0], results[0]);
+    ahb_wait(ids[1], results[1]);
+    check(!results[0].aborted && results[0].error && results[0].wait_cycles == 1,
+          $sformatf("first ID read in test mode: %s after %0d wait cycles, expected ERROR at once",
+                    results[0].error ? "ERROR" : "OKAY", results[0].wait_cycles));
+    $display("first carried read in test mode: %0d wait cycles", results[1].wait_cycles);
+    check(!results[1].aborted && !results[1].error && results[1].rdata === ID_VALUE,
+          $sformatf("second ID read in test mode: %s 0x%08h", results[1].error ? "ERROR" : "OKAY", results[1].rdata));
+    check(results[1].wait_cycles == TEST_FIRST_READ_WAITS,
+          $sformatf("first carried read in test mode took %0d wait cycles, expected %0d", results[1].wait_cycles,
+                    TEST_FIRST_READ_WAITS));
     ahb_idle_max = 2;
     reg_write(ADDR_CTRL, 32'h0003_0A1F);
     reg_check(ADDR_CTRL, 32'h0003_0A1F);
@@ -2028,7 +2689,10 @@ module srch_tb;
       "lane":           run_lane();
       "workload":       run_workload();
       "search_reads":   run_search_reads();
-      "resets":         run_resets(1'b0);
+      "resets": begin
+        run_reset_order();
+        run_resets(1'b0);
+      end
       "random_start":   run_resets(1'b1);
       "errors":         run_errors();
       "test_mode":      run_test_mode();
