@@ -1,5 +1,4 @@
-# procedures of a metal-only change on a routed database, from revision 1.4 on
-# Revision 1.3's script keeps its own copies, since it stays as released.
+# procedures of a metal-only change on a routed database
 
 set allowed_layers {li1 mcon met1 via met2 via2 met3}
 
@@ -317,23 +316,10 @@ proc route_changed_nets {layout_dir} {
 
 # checks of the routed change
 # No diode can be added, so an antenna violation on a new route stops the change as a router violation does.
+source flow/checks.tcl
+
 proc check_routed {layout_dir} {
-    set antennas [check_antennas -report_file $layout_dir/final_antennas.rpt]
-    drt::check_drc -output_file $layout_dir/final_drc.rpt
-    set handle [open $layout_dir/final_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-    set opens [hook_wiring_faults]
-    set unrouted 0
-    foreach net [$::block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && \
-            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr unrouted
-            puts "eco: net [$net getName] has no wire"
-        }
-    }
-    puts "eco: $antennas antenna violations, $markers router DRC violations, $opens wiring faults, $unrouted unrouted nets"
-    list "antenna_violations $antennas" "router_drc_violations $markers" "wiring_faults $opens" "unrouted_nets $unrouted"
+    routed_checks eco $layout_dir
 }
 
 # timing on extracted wires, as the finishing stage reads it
@@ -348,18 +334,8 @@ proc extract_and_time {layout_dir summary} {
         set_mode func
         unset_case_analysis [get_ports scan_en]
         source $platform_dir/setRC.tcl
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     }
-    write_spef $layout_dir/final.spef
-    read_spef $layout_dir/final.spef
-    report_slack eco
-    foreach line [scene_slacks] {
-        lassign $line scene setup - hold -
-        lappend summary [format "slack %s setup %.4f hold %.4f" $scene $setup $hold]
-    }
-    set handle [open $layout_dir/final_summary.txt w]
-    puts $handle [join $summary \n]
-    close $handle
+    extracted_timing eco $layout_dir $summary
     report_check_types -max_slew -max_capacitance -violators
 }
 

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/scenes.tcl
+source flow/checks.tcl
 read_db $build_dir/eco.odb
 
 # antenna margin
@@ -96,38 +97,9 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
 # checks
-set antennas [check_antennas -report_file $build_dir/final_antennas.rpt]
-drt::check_drc -output_file $build_dir/final_drc.rpt
-set handle [open $build_dir/final_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-set opens [hook_wiring_faults]
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-        continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-        puts "finish: net [$net getName] has no wire"
-    }
-}
+set summary [routed_checks finish $build_dir]
 report_wire_length -summary -detailed_route
-puts "finish: $antennas antenna violations, $markers router DRC violations, $opens wiring faults, $unrouted unrouted nets"
-set summary [list "antenna_violations $antennas" "router_drc_violations $markers" "wiring_faults $opens" "unrouted_nets $unrouted"]
-
-# timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
-report_slack finish
-foreach line [scene_slacks] {
-    lassign $line scene setup - hold -
-    lappend summary [format "slack %s setup %.4f hold %.4f" $scene $setup $hold]
-}
-set handle [open $build_dir/final_summary.txt w]
-puts $handle [join $summary \n]
-close $handle
+extracted_timing finish $build_dir $summary
 
 # reports
 report_design_area

@@ -57,7 +57,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@grep -E '^eco: [0-9]+ (hold cells|crossing branches|cells sized|cells added|nets routed)|^eco: .* worst slack' $(BUILD)/eco.log
 
 $(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
-	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl $(STAGE_INPUTS),$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl flow/checks.tcl $(STAGE_INPUTS),$(LAYOUT_VERSION))
 
 $(BUILD)/final.def: $(BUILD)/final.stamp
 	$(LAYOUT) -log $(BUILD)/final.log flow/finish.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }
