@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-# one session: the routed netlist of a change on sign-off's parasitics of one corner, in one mode
+# one session: a routed netlist on sign-off's parasitics of one corner, in one mode
 set library_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 read_liberty $library_dir/sky130_fd_sc_hd__$::env(REPORT_CORNER).lib
 foreach lib $macro_libs {
@@ -11,13 +11,25 @@ link_design srch
 read_spef $::env(REPORT_SPEF)
 read_sdc $::env(REPORT_SDC)
 
-# each net that the change routed again: the worst slew at its pins, and the worst setup and hold through its driver
+# each net, or the net of each pin: the worst slew at its pins, and the worst setup and hold through its driver
 set handle [open $::env(REPORT_NETS)]
 set names [split [string trim [read $handle]] \n]
 close $handle
 set lines {}
 foreach name $names {
-    set net [get_nets -quiet [string map {\\ {}} $name]]
+    if {[string first / $name] >= 0} {
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] != 1} {
+            error "net_report: [llength $pins] pins match $name in $::env(REPORT_NETLIST)"
+        }
+        set net [get_nets -quiet -of_objects $pins]
+        if {![llength $net]} {
+            error "net_report: $name drives no net"
+        }
+        set name [get_full_name $net]
+    } else {
+        set net [get_nets -quiet [string map {\\ {}} $name]]
+    }
     if {![llength $net]} {
         error "net_report: no net $name in $::env(REPORT_NETLIST)"
     }
