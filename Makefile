@@ -41,9 +41,9 @@ define stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place groute xcheck equivalence revision-equivalence picture early floorplan-check ci ci-function ci-layout clean FORCE \
-	route-check scan-shift gray-report phy-view-check signoff signoff-release-1.2 signoff-release-1.3 views base-identity refused-sources refused-layout refused-masks refused-xcheck bridge-reset-order refused-picture \
-	bridge-sources bridge-layout bridge-masks bridge-xcheck bridge-picture reset-order bridge-net-report
+.PHONY: all synth floorplan place groute xcheck equivalence fold-equivalence picture early floorplan-check ci ci-function ci-layout \
+	clean FORCE route-check scan-shift gray-report phy-view-check signoff views base-identity reset-order chip-ratio chip-ratio-check \
+	net-report
 
 all: place $(BUILD)/placed.png
 
@@ -76,6 +76,7 @@ endef
 
 $(BUILD)/synth.stamp: FORCE $(VIEW_LIBS) $(VIEW_LEFS)
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN) lists no RTL"; exit 1; }
+	@python3 scripts/check_chip_ratio.py --design $(DESIGN) --sdc $(FUNC_SDC)
 	$(call stamp,$(DESIGN) $(RTL_FILES) $(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(SYNTH_DONT_USE))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -139,11 +140,11 @@ equivalence: $(BUILD)/synth.v $(BUILD)/final.v
 	EQUIVALENCE_BUILD=$(BUILD) EQUIVALENCE_DESIGN=$(DESIGN) EQUIVALENCE_LIBS="$(SLOW_LIB) $(VIEW_LIBS)" \
 	EQUIVALENCE_SYNTHESIZED=$(BUILD)/synth.v EQUIVALENCE_LAYOUT=$(BUILD)/final.v $(EQUIVALENCE)
 
-# the RTL of this revision against that of release 1.0, unit by unit, clock gates taken as enables and resets free
-# in every cycle
-RELEASE_1_0 := d9060d9
-revision-equivalence:
-	$(REVISION_EQUIVALENCE) --release $(RELEASE_1_0) --work $(BUILD)/revision_eq
+# the RTL against release 1.4's, which was release 1.3's RTL with the patches of revisions 1.3 and 1.4 applied; each
+# module that differs, the top level among them, with registers paired by name and every input free in every cycle
+FOLD_RELEASE := c9c0c5f
+fold-equivalence:
+	$(FOLD_EQUIVALENCE) --release $(FOLD_RELEASE) --work $(BUILD)/fold_eq
 
 # four-state simulation from power-up: no control output unknown after reset
 xcheck:
@@ -219,21 +220,25 @@ base-identity: $(BUILD)/final.gds
 phy-view-check:
 	sta -no_init -no_splash -exit scripts/check_phy_view.tcl
 
-# the whole sign-off of release 1.2, then the project's own checks and the hand-off views; every one runs, and any
-# failure fails the target
-OWN_CHECKS := revision-equivalence route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check \
-	handoff-timing base-identity bridge-reset-order
-# the function checks and the layout run side by side, each with its own build folder
-ci:
-	$(MAKE) -j2 ci-function ci-layout
+# the proof of the RTL before any layout, then the whole sign-off, the project's own checks and the hand-off views;
+# every one runs, and any failure fails the target
+OWN_CHECKS := route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check handoff-timing \
+	base-identity reset-order chip-ratio net-report
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory fold-equivalence || { echo "signoff: fold-equivalence failed"; status=1; }; \
+	$(MAKE) --no-print-directory $(BUILD)/final.gds $(BUILD)/final.v || exit 1; \
+	$(SIGNOFF) run signoff/srch.toml --record || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -j3 $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 ci-function:
 	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,coverage,mutants -j 6
 	$(MAKE) xcheck
-	$(MAKE) refused-sources
-	$(SIGNOFF) run signoff/srch-refused.toml --only lock,design,bench --out build/signoff/srch-refused-function
-	$(MAKE) bridge-sources
-	$(SIGNOFF) run signoff/srch-bridge.toml --only lock,design,bench --out build/signoff/srch-bridge-function
+	$(MAKE) fold-equivalence
+	$(MAKE) chip-ratio
 
 ci-layout:
 	$(MAKE) place
@@ -243,18 +248,12 @@ ci-layout:
 	$(MAKE) gds
 	$(MAKE) route-check
 	$(MAKE) equivalence
-	$(MAKE) revision-equivalence
 	$(MAKE) clock-report
 	$(MAKE) gray-report
 	$(MAKE) scan-shift
 	$(MAKE) phy-view-check
 	$(MAKE) base-identity
-	$(MAKE) refused-layout REFUSED_PROVE=0
-	$(REFUSED_MAKE) route-check
-	$(MAKE) refused-masks REFUSED_PROVE=0
-	$(MAKE) bridge-layout BRIDGE_PROVE=0
-	$(BRIDGE_MAKE) route-check
-	$(MAKE) bridge-masks BRIDGE_PROVE=0
+	$(MAKE) reset-order
 
 clean:
 	rm -rf $(BUILD)
@@ -262,268 +261,46 @@ clean:
 # clock trees, routing, finishing and the GDS
 include flow/layout.mk
 
-# revision 1.3: the refused-transfer flag, made as a metal-only change on the release 1.2 layout
-# The release's RTL, model and testbench stay as they are; the revision's changes are patches applied to a copy.
-REFUSED := build/refused
-REFUSED_PATCHES := $(wildcard eco/refused/*.patch)
-REFUSED_SOURCES := $(DESIGN) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)
-REFUSED_DESIGN := $(REFUSED)/design.json
-REFUSED_LAYOUT := $(REFUSED)/layout
+# the reset-order run: the reset run with late first-stage resolution over four seeds of the RTL and one of the routed
+# netlist, then on the RTL with release 1.2's srch.sv, whose bridge carries the reset-order fault and must fail it
+RESET_ORDER := $(dir $(BUILD))reset-order
+FAULTY_BRIDGE_RELEASE := 9b73a88
+reset-order: $(BUILD)/final.v
+	@mkdir -p $(RESET_ORDER)
+	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh rtl $(RESET_ORDER)/rtl
+	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh $(BUILD)/final.v $(RESET_ORDER)/netlist 1
+	@rm -rf $(RESET_ORDER)/faulty_bridge && mkdir -p $(RESET_ORDER)/faulty_bridge && cp rtl/*.sv $(RESET_ORDER)/faulty_bridge/
+	@git show $(FAULTY_BRIDGE_RELEASE):rtl/srch.sv > $(RESET_ORDER)/faulty_bridge/srch.sv || \
+		{ echo "reset-order: FAIL, no srch.sv of release 1.2 in this repository's history"; exit 1; }
+	@if SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh $(RESET_ORDER)/faulty_bridge $(RESET_ORDER)/faulty_bridge_run \
+		> $(RESET_ORDER)/faulty_bridge.log 2>&1; then \
+		echo "reset-order: FAIL, the run passes with release 1.2's bridge, which carries the fault"; exit 1; fi
+	@grep -q 'BENCH FAIL lines' $(RESET_ORDER)/faulty_bridge.log || \
+		{ echo "reset-order: FAIL, the run with release 1.2's bridge failed without a bench failure"; exit 1; }
+	@grep -E '^reset_order: (seed [0-9]+ (FAIL|PASS)|FAIL)' $(RESET_ORDER)/faulty_bridge.log
+	@echo "reset-order: release 1.2's bridge fails the run, as it must"
 
-$(REFUSED)/sources.stamp: FORCE
-	$(call stamp,$(REFUSED_SOURCES) $(REFUSED_PATCHES) scripts/revision_design.py,)
+# the core period that the constraints set, times the cycles a chip of the RTL, against the chip time
+chip-ratio-check:
+	python3 scripts/check_chip_ratio.py --design $(DESIGN) --sdc $(FUNC_SDC)
 
-# a revision's copy of the RTL, testbench and model with its patches applied in order, and its design file
-define revision_sources
-	rm -rf $(1)/rtl $(1)/tb $(1)/model
-	mkdir -p $(1)
-	cp -r rtl tb model $(1)/
-	for patch in $(2); do \
-		patch --quiet --no-backup-if-mismatch -d $(1) -p1 < $$patch || { echo "$(1): $$patch does not apply"; exit 1; }; \
-	done
-	python3 scripts/revision_design.py --design $(DESIGN) --copy $(1) --output $@
-endef
-
-$(REFUSED_DESIGN): $(REFUSED)/sources.stamp
-	$(call revision_sources,$(REFUSED),$(REFUSED_PATCHES))
-
-refused-sources: $(REFUSED_DESIGN)
-
-# the patched RTL, synthesized as release 1.2 was, for the proof of the edited netlist
-REFUSED_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REFUSED_DESIGN)"))["files"]))' 2>/dev/null)
-
-$(REFUSED)/synth.stamp: FORCE $(REFUSED_DESIGN) $(VIEW_LIBS) $(VIEW_LEFS)
-	$(call stamp,$(REFUSED_DESIGN) $(REFUSED_RTL) $(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(SYNTH_DONT_USE))
-
-$(REFUSED)/synth.v: $(REFUSED)/synth.stamp
-	$(call synthesize,$(REFUSED),$(REFUSED_RTL))
-
-# the rebuilt start must be the release: placement, base layers and every routed layer
-$(REFUSED)/start.stamp: FORCE $(BUILD)/final.gds
-	$(call stamp,$(BUILD)/final.def $(BUILD)/final.gds $(BASE_IDENTITY) scripts/base_identity.py,$(KLAYOUT_VERSION))
-
-$(REFUSED)/start_identity.txt: $(REFUSED)/start.stamp
-	$(PYTHON_EXE) scripts/base_identity.py --def $(BUILD)/final.def --gds $(BUILD)/final.gds --output $@ --expect $(BASE_IDENTITY)
-
-# nets of the release netlist that the change taps, found by their function
-$(REFUSED)/taps.stamp: FORCE $(BUILD)/final.v
-	$(call stamp,$(BUILD)/final.v eco/refused/taps.py $(LIBRARY_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib,)
-
-$(REFUSED)/taps.txt: $(REFUSED)/taps.stamp
-	python3 eco/refused/taps.py --netlist $(BUILD)/final.v --liberty $(LIBRARY_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib --output $@
-
-# A metal-only change runs its script twice on the start's routed database: once to the edited netlist alone, which
-# sign-off's equiv and rtl prove against the patched RTL, and once to the routed layout, whose edit must be the proved
-# one. The arguments are the script, the start folder, the output folder, the script's own environment, and then the
-# configuration and proof folder, or the proof flag, the edit folder and the revision's folder.
-define eco_proof
-	rm -rf $(3)
-	mkdir -p $(3)
-	ECO_EDIT_ONLY=1 ECO_START=$(2) ECO_LAYOUT=$(3) $(4) $(LAYOUT) -log $(3)/eco.log $(1) > /dev/null || \
-	{ tail -20 $(3)/eco.log; exit 1; }
-	$(SIGNOFF) run $(5) --only equiv,rtl -D layout_def=$(3)/edit.def --out $(6)
-	touch $@
-endef
-
-define eco_route
-	rm -rf $(3)
-	mkdir -p $(3)
-	ECO_START=$(2) ECO_LAYOUT=$(3) $(4) $(LAYOUT) -log $(3)/eco.log $(1) > /dev/null || { tail -20 $(3)/eco.log; exit 1; }
-	$(if $(filter 1,$(5)),cmp $(6)/edit.def $(3)/edit.def || { echo "$(1): the routed change is not the proved edit"; exit 1; })
-	cp $(foreach copy,$(REFUSED_COPIES),$(2)/$(copy)) $(7)/synth.v $(3)/
-	cp -r $(2)/views $(7)/stages $(3)/
-	@grep -E '^eco: ([0-9]+ (nets|antenna)|spare group|through)' $(3)/eco.log
-	touch $@
-endef
-
-# The change on the routed database writes the edited netlist (edit.def) and the routed layout (final.odb, final.def,
-# final.spef) into the revision's layout folder, beside copies of the release files that the checks there read.
-REFUSED_COPIES := placed.def place.log synth_cells.txt route_usage.txt
-$(REFUSED)/eco.stamp: FORCE $(REFUSED)/start_identity.txt $(REFUSED)/taps.txt $(REFUSED)/synth.v
-	$(call stamp,$(BUILD)/final.odb $(REFUSED)/start_identity.txt $(REFUSED)/taps.txt $(REFUSED)/synth.v eco/refused/eco.tcl $(STAGE_INPUTS),$(LAYOUT_VERSION))
-
-# the edited netlist alone, proved against the patched RTL before the layout is touched
-REFUSED_EDIT := $(REFUSED)/edit
-REFUSED_PROOF := build/signoff/srch-refused-edit
-$(REFUSED)/proof.done: $(REFUSED)/eco.stamp
-	$(call eco_proof,eco/refused/eco.tcl,$(BUILD),$(REFUSED_EDIT),ECO_TAPS=$(REFUSED)/taps.txt,signoff/srch-refused.toml,$(REFUSED_PROOF))
-
-# CI makes the change without the proof (REFUSED_PROVE=0), which the sign-off run gives
-REFUSED_PROVE ?= 1
-$(REFUSED)/eco.done: $(if $(filter 1,$(REFUSED_PROVE)),$(REFUSED)/proof.done,$(REFUSED)/eco.stamp) \
-	$(foreach copy,$(REFUSED_COPIES),$(BUILD)/$(copy))
-	$(call eco_route,eco/refused/eco.tcl,$(BUILD),$(REFUSED_LAYOUT),ECO_TAPS=$(REFUSED)/taps.txt,$(REFUSED_PROVE),$(REFUSED_EDIT),$(REFUSED))
-
-# The revision's own make runs in its layout folder, where the files of the change and the release copies stand
-# for the stages that made them in the release's folder.
-revision_make = $(MAKE) --no-print-directory BUILD=$(1) DESIGN=$(2) SIGNOFF_PARASITICS=build/signoff/$(3)/parasitics \
-	FLOORPLAN_DEF=$(1)/final.def $(foreach file,final.def final.odb final.spef synth.v $(REFUSED_COPIES),-o $(1)/$(file))
-REFUSED_MAKE := $(call revision_make,$(REFUSED_LAYOUT),$(REFUSED_DESIGN),srch-refused)
-
-refused-layout: $(REFUSED)/eco.done
-	$(REFUSED_MAKE) $(REFUSED_LAYOUT)/final.gds $(REFUSED_LAYOUT)/final.v
-
-# the masks that the change draws anew: its GDS against the release identity, where only the layers of a metal-only
-# change may differ
-REFUSED_LAYERS := mcon met1 via met2 via2 met3
-refused-masks: refused-layout
-	$(PYTHON_EXE) scripts/base_identity.py --def $(REFUSED_LAYOUT)/final.def --gds $(REFUSED_LAYOUT)/final.gds \
-	--output $(REFUSED_LAYOUT)/base_identity.txt --expect $(BASE_IDENTITY) --mask-table $(REFUSED_LAYOUT)/masks.txt \
-	--may-change $(REFUSED_LAYERS)
-
-# sign-off of release 1.3: the release 1.2 database is rebuilt and matched to the release identity, the change is
-# proved, made and signed off, and the project's own checks run on its layout; every one runs, and any failure fails
-# the target
-REFUSED_CHECKS := route-check clock-report gray-report scan-shift floorplan-check phy-view-check views lef-check \
-	handoff-timing equivalence
-# queued reads across a release of hresetn ahead of core_rst_n, each answer against its own register; a miss passes as an
-# open item only while signoff/pending lists it
-BRIDGE_RTL ?= rtl
-bridge-reset-order:
-	@SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/bridge_reset_order.sh $(BRIDGE_RTL) $(dir $(BUILD))bridge-reset-order || \
-	{ grep -qs '^bridge_reset_order ' signoff/pending || exit 1; \
-	echo "bridge-reset-order: the miss is an open item of signoff/pending"; }
-
-# four-state simulation of the patched RTL from power-up, with the flag read back after reset
-refused-xcheck: $(REFUSED_DESIGN)
-	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/xcheck.sh $(REFUSED)/rtl $(REFUSED)/xcheck
-
-# picture of the change: the nets that it routed again, over the region of its three spare groups
-$(REFUSED_LAYOUT)/change.png: $(REFUSED)/eco.done eco/picture.tcl
-	PICTURE_DEF=$(REFUSED_LAYOUT)/final.def PICTURE_NETS=$(REFUSED_LAYOUT)/eco_nets.txt PICTURE=$(REFUSED_LAYOUT)/change_full.png \
-	PICTURE_AREA="2170 0 2530 260" QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(REFUSED_LAYOUT)/change_picture.log \
-	eco/picture.tcl > /dev/null
-	convert $(REFUSED_LAYOUT)/change_full.png -resize 800x -colors 64 PNG8:$@
-
-refused-picture: $(REFUSED_LAYOUT)/change.png
-	cp $< doc/refused_change.png
-
-
-# revision 1.4: the reset order of the AHB bridge, fixed as a metal-only change on the release 1.3 layout
-BRIDGE := build/bridge
-BRIDGE_PATCHES := $(wildcard eco/bridge/*.patch)
-BRIDGE_DESIGN := $(BRIDGE)/design.json
-BRIDGE_LAYOUT := $(BRIDGE)/layout
-
-$(BRIDGE)/sources.stamp: FORCE
-	$(call stamp,$(REFUSED_SOURCES) $(REFUSED_PATCHES) $(BRIDGE_PATCHES) scripts/revision_design.py,)
-
-$(BRIDGE_DESIGN): $(BRIDGE)/sources.stamp
-	$(call revision_sources,$(BRIDGE),$(REFUSED_PATCHES) $(BRIDGE_PATCHES))
-
-bridge-sources: $(BRIDGE_DESIGN)
-
-BRIDGE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BRIDGE_DESIGN)"))["files"]))' 2>/dev/null)
-
-$(BRIDGE)/synth.stamp: FORCE $(BRIDGE_DESIGN) $(VIEW_LIBS) $(VIEW_LEFS)
-	$(call stamp,$(BRIDGE_DESIGN) $(BRIDGE_RTL_FILES) $(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(SYNTH_DONT_USE))
-
-$(BRIDGE)/synth.v: $(BRIDGE)/synth.stamp
-	$(call synthesize,$(BRIDGE),$(BRIDGE_RTL_FILES))
-
-# the start: release 1.3 rebuilt on the rebuilt release 1.2, each matched to its release's identity, the change of 1.3
-# made without its proof, which its release gave
-BRIDGE_IDENTITY := signoff/refused_identity.txt
-$(BRIDGE)/start.stamp: FORCE
-	$(MAKE) --no-print-directory refused-layout REFUSED_PROVE=0
-	$(call stamp,$(REFUSED_LAYOUT)/final.def $(REFUSED_LAYOUT)/final.gds $(BRIDGE_IDENTITY) scripts/base_identity.py,$(KLAYOUT_VERSION))
-
-$(BRIDGE)/start_identity.txt: $(BRIDGE)/start.stamp
-	$(PYTHON_EXE) scripts/base_identity.py --def $(REFUSED_LAYOUT)/final.def --gds $(REFUSED_LAYOUT)/final.gds --output $@ \
-	--expect $(BRIDGE_IDENTITY)
-
-# the netlist edit, proved against the patched RTL before any wire is laid
-$(BRIDGE)/eco.stamp: FORCE $(BRIDGE)/start_identity.txt $(BRIDGE)/synth.v
-	$(call stamp,$(REFUSED_LAYOUT)/final.odb $(BRIDGE)/start_identity.txt $(BRIDGE)/synth.v eco/bridge/eco.tcl eco/procs.tcl $(STAGE_INPUTS),$(LAYOUT_VERSION))
-
-BRIDGE_EDIT := $(BRIDGE)/edit
-BRIDGE_PROOF := build/signoff/srch-bridge-edit
-$(BRIDGE)/proof.done: $(BRIDGE)/eco.stamp
-	$(call eco_proof,eco/bridge/eco.tcl,$(REFUSED_LAYOUT),$(BRIDGE_EDIT),,signoff/srch-bridge.toml,$(BRIDGE_PROOF))
-
-# CI makes the change without the proof (BRIDGE_PROVE=0), which the sign-off run gives
-BRIDGE_PROVE ?= 1
-$(BRIDGE)/eco.done: $(if $(filter 1,$(BRIDGE_PROVE)),$(BRIDGE)/proof.done,$(BRIDGE)/eco.stamp)
-	$(call eco_route,eco/bridge/eco.tcl,$(REFUSED_LAYOUT),$(BRIDGE_LAYOUT),,$(BRIDGE_PROVE),$(BRIDGE_EDIT),$(BRIDGE))
-
-# the routed change as a build folder of its own, in which the layout's own targets write the GDS, the netlist and the
-# hand-off set and run the checks
-BRIDGE_MAKE := $(call revision_make,$(BRIDGE_LAYOUT),$(BRIDGE_DESIGN),srch-bridge)
-
-bridge-layout: $(BRIDGE)/eco.done
-	$(BRIDGE_MAKE) $(BRIDGE_LAYOUT)/final.gds $(BRIDGE_LAYOUT)/final.v
-
-# changed masks by layer, against release 1.3 and against release 1.2
-BRIDGE_LAYERS := mcon met1 via met2 via2 met3
-bridge-masks: bridge-layout
-	$(PYTHON_EXE) scripts/base_identity.py --def $(BRIDGE_LAYOUT)/final.def --gds $(BRIDGE_LAYOUT)/final.gds \
-	--output $(BRIDGE_LAYOUT)/base_identity.txt --expect $(BRIDGE_IDENTITY) --mask-table $(BRIDGE_LAYOUT)/masks.txt \
-	--may-change $(BRIDGE_LAYERS)
-	$(PYTHON_EXE) scripts/base_identity.py --def $(BRIDGE_LAYOUT)/final.def --gds $(BRIDGE_LAYOUT)/final.gds \
-	--expect $(BASE_IDENTITY) --mask-table $(BRIDGE_LAYOUT)/masks_1.2.txt --may-change $(BRIDGE_LAYERS)
-
-# sign-off of revision 1.4: releases 1.2 and 1.3 are rebuilt and matched to their identities, the change is proved,
-# made and signed off, and the project's own checks run on its layout, the reset-order run with no open item to fall
-# back on; every one runs, and any failure fails the target
-BRIDGE_CHECKS := $(REFUSED_CHECKS)
-signoff: bridge-layout
-	@status=0; \
-	$(SIGNOFF) run signoff/srch-bridge.toml --record || status=1; \
-	$(MAKE) --no-print-directory bridge-masks || { echo "signoff: bridge-masks failed"; status=1; }; \
-	$(MAKE) --no-print-directory bridge-xcheck || { echo "signoff: bridge-xcheck failed"; status=1; }; \
-	$(MAKE) --no-print-directory reset-order || { echo "signoff: reset-order failed"; status=1; }; \
-	for check in $(BRIDGE_CHECKS); do \
-		$(BRIDGE_MAKE) -j3 $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory bridge-net-report || { echo "signoff: bridge-net-report failed"; status=1; }; \
-	exit $$status
-
-# four-state simulation of the patched RTL from power-up
-bridge-xcheck: $(BRIDGE_DESIGN)
-	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/xcheck.sh $(BRIDGE)/rtl $(BRIDGE)/xcheck
-
-# picture of the change: the nets that it routed again, over the region of its spare group
-$(BRIDGE_LAYOUT)/change.png: $(BRIDGE)/eco.done eco/picture.tcl
-	PICTURE_DEF=$(BRIDGE_LAYOUT)/final.def PICTURE_NETS=$(BRIDGE_LAYOUT)/eco_nets.txt PICTURE=$(BRIDGE_LAYOUT)/change_full.png \
-	PICTURE_AREA="$(BRIDGE_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BRIDGE_LAYOUT)/change_picture.log \
-	eco/picture.tcl > /dev/null
-	convert $(BRIDGE_LAYOUT)/change_full.png -resize 800x -colors 64 PNG8:$@
-
-BRIDGE_PICTURE_AREA := 650 0 870 125
-bridge-picture: $(BRIDGE_LAYOUT)/change.png
-	cp $< doc/bridge_change.png
-
-# the reset-order run of revision 1.4: the patched bench's reset run on the patched RTL with late first-stage resolution
-# over four seeds, on the routed netlist, and on release 1.3's RTL, which carries the fault and must fail it
-reset-order: bridge-layout $(REFUSED_DESIGN)
-	@mkdir -p build/reset-order
-	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh $(BRIDGE)/rtl build/reset-order/rtl
-	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh $(BRIDGE_LAYOUT)/final.v build/reset-order/netlist 1 2
-	@if SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh $(REFUSED)/rtl build/reset-order/release-1.3 \
-		> build/reset-order/release-1.3.log 2>&1; then \
-		echo "reset-order: FAIL, the run passes on release 1.3's RTL, which carries the fault"; exit 1; fi
-	@grep -q 'BENCH FAIL lines' build/reset-order/release-1.3.log || \
-		{ echo "reset-order: FAIL, the run on release 1.3's RTL failed without a bench failure"; exit 1; }
-	@grep -E '^reset_order: (seed [0-9]+ (FAIL|PASS)|FAIL)' build/reset-order/release-1.3.log
-	@echo "reset-order: release 1.3's RTL fails the run, as it must"
-
-# each net that revision 1.4 routed again, on sign-off's parasitics: worst slew at ss and worst setup and hold through
-# its driver at ss and ff in every mode, from the hand-off constraints
-BRIDGE_REPORT := $(BRIDGE_LAYOUT)/net_report
-BRIDGE_PARASITICS ?= build/signoff/srch-bridge/parasitics
-bridge-net-report:
-	@mkdir -p $(BRIDGE_REPORT)
+# slew, setup and hold of chosen nets on sign-off's parasitics, at ss and ff in every mode, from the hand-off
+# constraints: by default the nets that the registers of the folded fixes drive, and for a metal-only change the nets
+# that it routed again (NET_REPORT_NETS, one net or pin pattern a line)
+NET_REPORT_NETS ?= eco/fold_nets.txt
+NET_REPORT := $(BUILD)/net_report
+net-report: $(BUILD)/final.v
+	@mkdir -p $(NET_REPORT)
 	@for mode in func shift capture; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
-		for file in $(BRIDGE_LAYOUT)/final.v $(BRIDGE_LAYOUT)/eco_nets.txt $(BRIDGE_PARASITICS)/$$corner.spef \
-			$(BRIDGE_LAYOUT)/handoff/srch_$$mode.sdc; do \
-			test -s $$file || { echo "bridge-net-report: $$file is missing"; exit 1; }; \
+		for file in $(BUILD)/final.v $(NET_REPORT_NETS) $(SIGNOFF_PARASITICS)/$$corner.spef $(HANDOFF)/srch_$$mode.sdc; do \
+			test -s $$file || { echo "net-report: $$file is missing"; exit 1; }; \
 		done; \
-		BUILD_DIR=$(BRIDGE_LAYOUT) REPORT_CORNER=$$corner REPORT_NETLIST=$(BRIDGE_LAYOUT)/final.v \
-		REPORT_SPEF=$(BRIDGE_PARASITICS)/$$corner.spef REPORT_SDC=$(BRIDGE_LAYOUT)/handoff/srch_$$mode.sdc \
-		REPORT_NETS=$(BRIDGE_LAYOUT)/eco_nets.txt REPORT_OUT=$(BRIDGE_REPORT)/$${mode}_$$corner.txt \
-		$(HANDOFF_TIMER) eco/net_report.tcl > $(BRIDGE_REPORT)/$${mode}_$$corner.log 2>&1 || \
-		{ tail -5 $(BRIDGE_REPORT)/$${mode}_$$corner.log; echo "bridge-net-report: $$mode $$corner failed"; exit 1; }; \
-		echo "== $$mode $$corner"; column -t $(BRIDGE_REPORT)/$${mode}_$$corner.txt; \
+		BUILD_DIR=$(BUILD) REPORT_CORNER=$$corner REPORT_NETLIST=$(BUILD)/final.v \
+		REPORT_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef REPORT_SDC=$(HANDOFF)/srch_$$mode.sdc \
+		REPORT_NETS=$(NET_REPORT_NETS) REPORT_OUT=$(NET_REPORT)/$${mode}_$$corner.txt \
+		$(HANDOFF_TIMER) eco/net_report.tcl > $(NET_REPORT)/$${mode}_$$corner.log 2>&1 || \
+		{ tail -5 $(NET_REPORT)/$${mode}_$$corner.log; echo "net-report: $$mode $$corner failed"; exit 1; }; \
+		echo "== $$mode $$corner"; column -t $(NET_REPORT)/$${mode}_$$corner.txt; \
 	done; done
 
 # Releases 1.2, 1.3 and 1.4, each signed off as released by make in a checkout of its own commit under build/releases,
