@@ -140,11 +140,11 @@ equivalence: $(BUILD)/synth.v $(BUILD)/final.v
 	EQUIVALENCE_BUILD=$(BUILD) EQUIVALENCE_DESIGN=$(DESIGN) EQUIVALENCE_LIBS="$(SLOW_LIB) $(VIEW_LIBS)" \
 	EQUIVALENCE_SYNTHESIZED=$(BUILD)/synth.v EQUIVALENCE_LAYOUT=$(BUILD)/final.v $(EQUIVALENCE)
 
-# the RTL against release 1.4's, which was release 1.3's RTL with the patches of revisions 1.3 and 1.4 applied; each
-# module that differs, the top level among them, with registers paired by name and every input free in every cycle
-FOLD_RELEASE := c9c0c5f
+# the RTL against release 1.4's, which was the RTL of its commit with the patches of revisions 1.3 and 1.4 applied:
+# each changed unit and the whole design, registers paired by name, resets and every other input free in every cycle
+RELEASE_PATCHES_1.4 := eco/refused/rtl.patch eco/bridge/rtl.patch
 fold-equivalence:
-	$(FOLD_EQUIVALENCE) --release $(FOLD_RELEASE) --work $(BUILD)/fold_eq
+	$(REVISION_EQUIVALENCE) --release $(RELEASE_COMMIT_1.4) --patch $(RELEASE_PATCHES_1.4) --work $(BUILD)/fold_eq
 
 # four-state simulation from power-up: no control output unknown after reset
 xcheck:
