@@ -635,3 +635,95 @@ together, one late stage in any of the three reset synchronizers, and
 sound. It also found sound the metal-only build with the existing
 ``sdfrtp`` cells, scan, and the flag of revision 1.3, which the new ERRORs
 given at once do not set.
+
+Review of revision 1.5
+======================
+
+Revision 1.5 writes the changes of revisions 1.3 and 1.4 into the RTL as
+ordinary code, makes the chip ratio the parameter ``CHIP_CYCLES``, and lays
+the block out again from the RTL with the outline, macro places and
+orientations, pin order, power grid and tree structure of release 1.2. Its
+plan was read against the specification, the RTL and the layouts of releases
+1.2 to 1.4, for faults in the resets that the fold touches, in the metal
+fixes that the new base must still allow, in a grade with another core clock
+and in the claim that the function stays that of release 1.4. L1 and L2 are
+the first two lane edges after a lane reset is released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The bridge's synchronizer of ``core_rst_n`` started from "core
+       running" up to release 1.3. Were the lane-side synchronizers of
+       ``core_rst_n`` reset by their lane reset the same way, a lane released
+       just before ``core_rst_n`` would write at L1 on a stale view of the
+       core reset. The core would read that entry, and the lane's clear at L2
+       would move the write pointer back by more than one Gray step, so that
+       the core would see a fill near 31. Checked against the RTL, where
+       ``u_core_reset_to_lane`` resets to 1, "core in reset", so the write
+       side waits until it has seen the core running on two lane edges.
+     - moderate (checked)
+     - None needed in the design. The reset-order run gains each lane reset
+       against ``core_rst_n``.
+     - The lane part of the reset-order run (``make reset-order``), with
+       each lane reset against ``core_rst_n`` in both orders, the second
+       release swept over two lane periods in steps of at most 2 ns with late
+       resolution, and the pointers, high-water marks and error counts
+       checked after each trial
+   * - F2
+     - Every spare flip-flop of release 1.2 is a ``core_clk`` leaf. Revision
+       1.4 kept the ERROR at H1 and H2 because a stall needs an ``hclk``
+       flip-flop, and revision 1.3 left the hclk side's ERRORs out of the
+       refused flag for the same reason. A base placed again by the rule of
+       release 1.2 would leave every fix that needs an ``hclk`` or lane
+       flip-flop impossible in metal, while both metal fixes so far lay in
+       the AHB path.
+     - moderate
+     - Two spare groups beside the bridge with their flip-flops on ``hclk``
+       leaves, and one beside each lane receiver on its lane clock. Every
+       ``hclk`` and lane register has a spare flip-flop of its own domain
+       within 200 um.
+     - The floorplan check's spare rule by domain (``make
+       floorplan-check``), and the clock report's ``hclk`` and lane trees
+       with the new leaves (``make clock-report``)
+   * - F3
+     - With the bench's frame model and core period both taken from
+       ``CHIP_CYCLES``, a grade constrained at 8.138 ns that left the
+       parameter at 28 would pass the bench at a self-consistent 9.3 ns and
+       pass timing at 8.138 ns. In silicon its frame timer would run 14%
+       fast, and every stamp and reported timing would be wrong.
+     - moderate
+     - The bench times its frame model from the chip time of its own lane
+       stream, takes the core period as a run setting and checks the frame
+       timer against the stream. The flow stops where the constrained core
+       period times ``CHIP_CYCLES`` differs from the chip time by more than
+       0.1%.
+     - The chip-ratio runs (``make chip-ratio``, every run at 32 cycles a
+       chip and 8.138 ns passing and a run at 28 and 8.138 ns failing on the
+       frame-timer check), and the flow's ratio stop, seen failing on a
+       design file whose core period does not match
+   * - F4
+     - The plan claimed the function of release 1.4 "at every port, cycle
+       for cycle". In ``shift`` the refused flag, a spare outside every chain
+       in releases 1.3 and 1.4, joins a core chain, and every chain is
+       stitched again, so the scan-out streams and the patterns of release
+       1.4 do not carry over.
+     - minor
+     - The claim is limited to ``func``, and the patterns are generated
+       anew from the chains of revision 1.5.
+     - The scan shift simulation through every chain of the routed netlist
+       (``make scan-shift``), and the floorplan check's chain rule, which
+       fails any inverting link
+
+After F4 the claim is that in ``func`` the RTL of revision 1.5 does what
+release 1.4 does at every port, cycle for cycle, reset cycles included. It
+rests on the proof of the RTL against release 1.4's patched RTL with every
+input free in every cycle (``make fold-equivalence``). The ERROR at H1 and H2
+after ``hresetn`` therefore stays, since a stall in its place would be a
+change of function.

@@ -40,6 +40,16 @@ mux and its own tree. The frequencies and the limits of the trees are given
 under Clocks in the specification, and the port budgets, which count from the
 mean clock arrival at the port registers, under Port timing in the interface.
 
+The block counts the serving frame's chips in core cycles, ``CHIP_CYCLES`` of
+them a chip, so ``core_clk`` must be ``CHIP_CYCLES`` times the chip rate of
+3.84 Mcps. This block is built with 28 and signed off at 107.52 MHz. Run at
+another rate without the matching parameter, it passes every check at its
+pins while its frame timer drifts off the serving frame, and every stamp and
+cell timing it reports is then wrong. A 122.88 MHz grade needs the block
+built with 32 and signed off at 8.138 ns, which has not been done. The
+testbench runs at that ratio and period, but no layout or timing was made
+for it (see Chip ratio in the specification).
+
 Resets
 ======
 
@@ -47,17 +57,18 @@ Each domain has its own active-low reset, which may be asserted at any time
 and alone. The minimum length and the effect of each reset at the ports are
 given under Resets in the interface.
 
-``hresetn`` must be released synchronously to ``hclk``. From revision 1.4
-the port takes the core as in reset after ``hresetn`` until it has seen
-``core_rst_n`` high on two hclk edges. The fabric therefore starts no
-transfer to the port before the third hclk edge, H3, after ``hresetn``
-rises, and none while ``core_rst_n`` is low or within two hclk edges after
-it rises. A transfer started earlier gets ERROR at once and has no effect, so
-a fabric that cannot wait may retry it. The outcome at each edge is given
-under First access after a reset in the interface.
+``hresetn`` must be released synchronously to ``hclk``. The port takes the
+core as in reset after ``hresetn`` until it has seen ``core_rst_n`` high on
+two hclk edges. The fabric therefore starts no transfer to the port before
+the third hclk edge, H3, after ``hresetn`` rises, and none while
+``core_rst_n`` is low or within two hclk edges after it rises. A transfer
+started earlier gets ERROR at once and has no effect, so a fabric that cannot
+wait may retry it. The outcome at each edge is given under First access after
+a reset in the interface.
 
-Releases 1.0 to 1.3 carry a reset-order fault of the bridge, listed under
-Hand-off views. The second rule above keeps a fabric clear of it.
+Releases 1.0 to 1.3 carry a reset-order fault of the bridge, which release
+1.4 corrected (see Release 1.4 in Tektite-SRCH releases). The second rule
+above keeps a fabric clear of it on those releases too.
 
 SRAM contents survive every reset and are undefined after power-up. After
 power-up and after every core reset the host writes the whole cell list, as
@@ -100,43 +111,17 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the routed layout into
 ``build/srch/handoff``, and rebuilds each from the routed database when the
-layout or its inputs change. ``make signoff`` writes those of revision 1.4,
-the layout of release 1.3 with the metal-only change of the bridge's core
-reset synchronizer, into ``build/bridge/layout/handoff``. ``make
-signoff-release-1.3`` writes those of release 1.3, the layout of release 1.2
-with the metal-only change of the refused flag, into
-``build/refused/layout/handoff``. Both have the same files and the same
-checks. The figures below came from one run of ``make views`` within ``make
-signoff`` at commit 9b73a88, the layout of release 1.2 (run
-2026-12-25-release-1.2). Revision 1.3 changes the timing of the register
-file's nets alone (run 2026-12-25-release-1.3), and revision 1.4 that of the
-nets that it routes again at the synchronizer, as the release 1.4 record
-gives them.
+layout or its inputs change. ``make signoff-release-1.4``, ``-1.3`` and
+``-1.2`` write the set of that release in its own checkout under
+``build/releases`` (see Rebuilding a release in Tektite-SRCH releases). Every
+set has the same files and the same checks.
 
-.. list-table:: Releases
-   :header-rows: 1
-   :widths: 14 44 42
-
-   * - release
-     - layout
-     - reset-order fault of the bridge
-   * - 1.0, 1.1, 1.2
-     - placed and routed from the RTL
-     - carried
-   * - 1.3
-     - release 1.2 with the refused flag in metal
-     - carried
-   * - 1.4
-     - release 1.3 with the bridge's core reset synchronizer changed in
-       metal
-     - corrected
-
-The fault needs both resets low, ``hresetn`` released first and
-``core_rst_n`` rising within about one hclk cycle of the first queued address
-phase. The port then answers that transfer with ERROR, but the core performs
-it, and each later read returns the answer of the read before it until the
-bus has been idle for a while. The fix is given under Revision 1.4 in the
-specification, and the fabric's rule that avoids the fault under Resets.
+The figures in this section came from one run of ``make views`` within
+``make signoff`` at commit 9b73a88, the layout of release 1.2 (run
+2026-12-25-release-1.2). Releases 1.3 and 1.4 changed only the timing of the
+nets that they routed again. Revision 1.5 is laid out again from the RTL,
+so its own figures are those of its release record (see Release 1.5 in
+Tektite-SRCH releases).
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -256,27 +241,25 @@ worse than the sign-off (run 2026-12-25-handoff-timing).
 Spare cells
 -----------
 
-The netlist holds 923 spare cells in 71 groups, every instance named
-``spare_gNN_CELL``: inverters, NAND, NOR, AOI, OAI, mux and XOR gates and one
-``sdfrtp_2`` and one ``sdfstp_2`` flip-flop a group, each group tied by its
-own ``conb_1``. Their inputs are tied, their outputs unloaded, and the spare
-flip-flops are clocked by ``core_clk`` and join no scan chain. A timer that
-reports unloaded outputs or pins without parasitics counts the outputs of the
-unused spares among them. A metal-only ECO of the block uses them (see Spare
-cells in the specification).
+The netlist holds spare cells in groups of 12 and a tie, every instance named
+``spare_`` with its group: inverters, NAND, NOR, AOI, OAI, mux and XOR gates
+and one ``sdfrtp_2`` and one ``sdfstp_2`` flip-flop a group, each group tied
+by its own ``conb_1``. Their inputs are tied and their outputs unloaded. A
+timer that reports unloaded outputs or pins without parasitics counts the
+outputs of the spares among them.
 
-Revision 1.3 uses 21 of them, in groups g66, g35 and g39, for the refused
-flag (see Revision 1.3 in the specification). They keep their ``spare_*``
-names in the netlist; the flag itself is ``spare_g39_sdfrtp``, whose output
-net is ``u_gap_seq.refused``, and it is the one register of the revision
-outside the scan chains.
+The spares are kept for later metal fixes, and they are grouped by clock
+domain so that a fix that needs a register finds one on its own clock. The
+core groups lie within 200 um of every ``core_clk`` register. Two groups
+beside the AHB bridge have their flip-flops on ``hclk``, and one group beside
+each lane receiver has them on that lane's clock, so that every ``hclk`` and
+lane register has a spare flip-flop of its own domain within 200 um. A
+group's name gives its domain. The spare flip-flops are clocked always and
+join no scan chain, and a register made from one later stays outside the
+chains (see Spare cells in the specification).
 
-Revision 1.4 uses two more, ``spare_g10_inv_0`` and ``spare_g10_inv_1``,
-for the bridge's core reset synchronizer, and leaves the inverter
-``rebuffer18246`` without a load (see Revision 1.4 in the specification).
-Neither spare is a flip-flop. The scan chains keep their lengths, and the
-chain through the synchronizer shifts the same data as in release 1.3 (see
-Scan). The other spare cells stay tied and unloaded.
+No spare is used in revision 1.5. The refused flag is an ordinary register of
+the register file, ``u_gap_seq.refused``, and sits on a core scan chain.
 
 Constraints
 -----------
@@ -439,11 +422,12 @@ splits the core flops evenly into 16 stripes from west to east, so the chain
 lengths follow from the netlist. Each chain stays in one domain, so no lockup
 latches are needed.
 
-From revision 1.4 the hclk chain, ``scan_in[20]`` to ``scan_out[20]``, 88
-flip-flops long, has two inverting links: from its 16th flip-flop,
-``u_core_reset_to_hclk.stage[0]``, to the 17th, ``stage[1]``, and from the
-17th to the 18th, ``u_ahb_port.bus_state[2]``. The data shifted out is that
-shifted in, as in release 1.3, but ``stage[1]`` holds the complement of the
-bit at its place in the chain. A chain description for pattern generation
-marks that cell as inverted, and patterns made for release 1.3 are made again
-for revision 1.4, whose logic differs at that synchronizer.
+No chain link passes through an inverter, so every flip-flop holds the bit
+shifted into its place. The refused flag is on a core chain, and the spare
+flip-flops are on none.
+
+The chains of revision 1.5 are stitched anew from its placement, and the
+refused flag, outside every chain in releases 1.3 and 1.4, is now in one.
+The scan-out streams and the test patterns of release 1.4 therefore do not
+carry over. Patterns for revision 1.5 are generated anew from its routed
+netlist, which holds the chains as stitched.

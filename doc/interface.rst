@@ -203,8 +203,9 @@ Test modes
 
 With ``test_mode`` at 1 the tester drives every reset directly. Scan chains 0
 to 15 run on ``core_clk``, 16 to 19 on ``lane0_clk`` to ``lane3_clk`` and 20
-on ``hclk``. Each chain stays in one domain, and its length follows from the
-netlist.
+on ``hclk``. Each chain stays in one domain, and its length and order follow
+from the netlist. No chain link passes through an inverter, so every
+flip-flop holds the bit shifted into its place.
 
 Lane link
 =========
@@ -277,9 +278,10 @@ Gap strobes
 ===========
 
 ``gap_frame`` is a one-cycle pulse at chip 0 of the serving frame. The frame
-timer takes the strobe cycle as chip 0, cycle 0, and counts 28 core cycles a
-chip. A strobe at any other time reloads the timer and counts as a frame slip
-at the next ALN chip whose number then changes. No capture starts before the
+timer takes the strobe cycle as chip 0, cycle 0, and counts ``CHIP_CYCLES``
+core cycles a chip, 28 at 107.52 MHz (see Chip ratio in the specification).
+A strobe at any other time reloads the timer and counts as a frame slip at
+the next ALN chip whose number then changes. No capture starts before the
 timer has seen one ``gap_frame``, and a strobe in every frame keeps it
 aligned.
 
@@ -289,10 +291,10 @@ busy (``STATUS.busy`` = 0). An accepted strobe increments the gap sequence
 number (modulo 64) and arms a capture. The capture starts at the first chip
 that carries ALN, has a valid chip number and reaches the deskew output after
 the arm. The strobe must therefore reach the pin at least one chip (28 core
-cycles) before the ALN chip at which the capture should start. An earlier
-strobe makes the capture wait for that ALN chip, up to 512 chips, and the
-wait comes out of the search time before the next gap (see Cycle budget in
-the specification).
+cycles at 107.52 MHz) before the ALN chip at which the capture should start.
+An earlier strobe makes the capture wait for that ALN chip, up to 512 chips,
+and the wait comes out of the search time before the next gap (see Cycle
+budget in the specification).
 
 Report stream
 =============
@@ -440,9 +442,9 @@ the first data-phase cycle, with no wait state, when
 * ``hsize`` is not 3'b010 or ``haddr[1:0]`` is not 0,
 * the address is not mapped (see Register map), holes inside a window
   included,
-* the core is in reset, or from revision 1.4 not yet seen out of reset on
-  two hclk edges since ``hresetn`` rose (``core_in_reset_h`` is 1, see First
-  access after a reset).
+* the core is in reset, or not yet seen out of reset on two hclk edges since
+  ``hresetn`` rose (``core_in_reset_h`` is 1, see First access after a
+  reset).
 
 ERROR comes after the wait states of a carried transfer when
 
@@ -452,10 +454,8 @@ ERROR comes after the wait states of a carried transfer when
   ``STATUS.busy`` is 1.
 
 Each ERROR of this second list sets ``STATUS.refused``, and those of the first
-list do not (revision 1.3). A write of ``STATUS`` is carried and gets OKAY,
-after the wait states that its ERROR took before, and clears ``refused`` where
-data bit 6 is 1. In releases 1.0 to 1.2 it gets ERROR, as any write of a
-read-only register does.
+list do not. A write of ``STATUS`` is carried, gets OKAY after the wait states
+of a carried transfer, and clears ``refused`` where data bit 6 is 1.
 
 Apart from setting ``refused``, a rejected transfer has no effect. The host
 sees one transfer at a time, so its own writes and reads of one register take
@@ -472,62 +472,44 @@ once" is the two-cycle ERROR in the first data-phase cycle, without effect,
 and "carried" a transfer performed in the register file and answered after
 its wait states.
 
-From revision 1.4 the hclk side takes the core as in reset after ``hresetn``
-until it has seen ``core_rst_n`` high on two hclk edges.
+The hclk side takes the core as in reset after ``hresetn`` until it has seen
+``core_rst_n`` high on two hclk edges (see Reset order in the
+specification).
 
 .. list-table:: After ``hresetn``
    :header-rows: 1
-   :widths: 12 22 22 22 22
+   :widths: 20 40 40
 
    * - address phase
-     - core running, revision 1.4
-     - core in reset, revision 1.4
-     - core running, releases 1.0 to 1.3
-     - core in reset, releases 1.0 to 1.3
+     - core running
+     - core in reset
    * - H1
      - ERROR at once
      - ERROR at once
-     - carried
-     - ERROR after two wait states, without effect while the core stays in
-       reset
    * - H2
      - ERROR at once
      - ERROR at once
-     - carried
-     - ERROR after one wait state
    * - H3 and later
-     - carried
-     - ERROR at once before E3
      - carried
      - ERROR at once before E3
 
 .. list-table:: After ``core_rst_n``, with ``hresetn`` high
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 20 80
 
    * - address phase
-     - revision 1.4
-     - releases 1.0 to 1.3
+     - outcome
    * - E1
      - ERROR at once
-     - ERROR at once, or carried where ``hresetn`` rose shortly before and
-       the port still takes the core as running
    * - E2
      - ERROR at once
-     - as at E1
    * - E3 and later
      - carried, from E4 when the first stage of the synchronizer takes
        ``core_rst_n`` late at E1
-     - carried, from E4 when the first stage takes ``core_rst_n`` late at E1
 
-In releases 1.0 to 1.3, with both resets low, ``hresetn`` released first and
-``core_rst_n`` rising within about one hclk cycle of the first queued address
-phase, that transfer gets ERROR but the core performs it. The acknowledges
-then run one ahead of the requests, and each later read returns the answer of
-the read before it until the bus has been idle for a while. Revision 1.4
-corrects this (see Revision 1.4 in the specification).
-
-The ERRORs given at once leave ``STATUS.refused`` unchanged.
+The ERRORs given at once leave ``STATUS.refused`` unchanged. Releases 1.0 to
+1.3 answered differently after ``hresetn``, as given under Release 1.4 in
+Tektite-SRCH releases.
 
 Register map
 ============
@@ -701,7 +683,7 @@ search ends. A core reset leaves the accumulation state as a restart with
    * - [6]
      - ``refused``
      - sticky, the register file has answered a carried transfer with ERROR
-       since the last clear (revision 1.3, reads 0 in releases 1.0 to 1.2)
+       since the last clear
    * - [30:16]
      - ``cg_seen``
      - bit ``r`` set when slot ``r`` holds code-group energy
@@ -869,8 +851,8 @@ lane clock, 112 core cycles or 64 hclk cycles). Resets may be asserted at any
 time and in any combination. ``core_rst_n`` and ``laneN_rst_n`` may be
 released at any time. ``hresetn`` must be released synchronously to
 ``hclk``. No port accepts a transfer while the logic behind it is known to be
-in reset. From revision 1.4 the AHB port carries a transfer into the core
-only once it has seen the core out of reset since ``hresetn`` rose.
+in reset, and the AHB port carries a transfer into the core only once it has
+seen the core out of reset since ``hresetn`` rose.
 
 .. list-table::
    :header-rows: 1
@@ -902,7 +884,7 @@ only once it has seen the core out of reset since ``hresetn`` rose.
      - Lane N words are dropped from assertion until about 4 lane cycles
        after release. The deskew relocks at the next ALN on all four lanes.
        The other ports are not affected.
-   * - ``hresetn`` (revision 1.4)
+   * - ``hresetn``
      - Clears the hclk side of the AHB port (``hreadyout`` 1, ``hresp`` 0)
        and, through the hclk flop ``ahb_running`` and a synchronizer, the
        core side of the bridge. The core side leaves reset 2 to 3 core
@@ -915,26 +897,16 @@ only once it has seen the core out of reset since ``hresetn`` rose.
        ERROR at once without effect, and the first carried address phase is
        at H3. With the core in reset, ERROR at once lasts until two hclk
        edges after ``core_rst_n`` rises (see First access after a reset).
-   * - ``hresetn`` (releases 1.0 to 1.3)
-     - As in revision 1.4.
-     - No transfer is accepted while ``hresetn`` is 0. The hclk side starts
-       out taking the core as running, so the first address phase after
-       release is served normally. If the core is in fact in reset, the port
-       sees it two hclk edges after release, and a transfer then in flight
-       ends with ERROR. When ``core_rst_n`` rises within about one hclk cycle
-       of the first queued address phase, the core still performs that
-       transfer, and later reads get the answers of the reads before them
-       until the bus has been idle for a while.
-   * - ``core_rst_n``, for ``STATUS.refused`` (revision 1.3)
+   * - ``core_rst_n``, for ``STATUS.refused``
      - Clears the flag with the rest of the register file.
      - ``refused`` reads 0 after release until a transfer is refused.
-   * - ``hresetn``, for ``STATUS.refused`` (revision 1.3)
+   * - ``hresetn``, for ``STATUS.refused``
      - Keeps the flag, which is cleared by the core reset alone and not by
        the reset of the bridge's core side. A refused access that the core
        has already begun completes and sets the flag, although its ERROR is
        discarded.
      - ``refused`` reads as before the reset, or 1 after such an access.
-   * - ``laneN_rst_n``, for ``STATUS.refused`` (revision 1.3)
+   * - ``laneN_rst_n``, for ``STATUS.refused``
      - Keeps the flag.
      - ``refused`` reads as before the reset.
 

@@ -4,13 +4,14 @@ Tektite-SRCH specification
 
 Tektite-SRCH is the compressed-mode interfrequency cell searcher of a WCDMA
 handset modem. It is one flat block, ``srch``, on sky130hd, clocked at 28
-times the chip rate of 3.84 Mcps (see Clocks). During each
-transmission gap it captures 2,816 chips, one slot and one symbol, from both
-receive chains into SRAM. Before the next gap it searches that capture for
-slot timing, code group and scrambling code, and then runs a path search over
-up to 32 listed cells. For each cell it reports RSCP, RSSI, Ec/Io and the frame
-timing against the serving cell's frame. Slot-timing energies, code-group
-energies and filtered RSCP are kept in SRAM from one gap to the next.
+times the chip rate of 3.84 Mcps, a ratio that the parameter ``CHIP_CYCLES``
+sets (see Chip ratio). During each transmission gap it captures 2,816 chips,
+one slot and one symbol, from both receive chains into SRAM. Before the next
+gap it searches that capture for slot timing, code group and scrambling code,
+and then runs a path search over up to 32 listed cells. For each cell it
+reports RSCP, RSSI, Ec/Io and the frame timing against the serving cell's
+frame. Slot-timing energies, code-group energies and filtered RSCP are kept in
+SRAM from one gap to the next.
 
 The block holds about 84,000 cells and 12 SRAM macros. Its size is set by the
 parameter ``NUM_CORR``, the number of correlators, a multiple of 16 from 96 to
@@ -189,13 +190,13 @@ The chip word is laid out as given under Capture word in the interface.
 Capture writer
 --------------
 
-The frame timer counts core cycles 0 to 27 within a chip and chips 0 to
-38,399 within a frame. The registered ``gap_frame`` strobe sets both to 0 in
-its own cycle and makes the timer valid. On a chip with ``chip_aln`` set while
-the timer is valid, the chip number becomes ``512 * (timer_chip >> 9)`` and is
-marked valid. Every other chip takes the previous number plus one, modulo
-38,400. This is why the link delay has the limit given under Lane link in the
-interface.
+The frame timer counts core cycles 0 to ``CHIP_CYCLES - 1`` (0 to 27) within a
+chip and chips 0 to 38,399 within a frame. The registered ``gap_frame`` strobe
+sets both to 0 in its own cycle and makes the timer valid. On a chip with
+``chip_aln`` set while the timer is valid, the chip number becomes ``512 *
+(timer_chip >> 9)`` and is marked valid. Every other chip takes the previous
+number plus one, modulo 38,400. This is why the link delay has the limit given
+under Lane link in the interface.
 
 A lock loss (``lock_lost``, from a lane reset or a misalignment) marks the
 number invalid, and the next ALN chip sets it afresh without counting a slip.
@@ -223,8 +224,9 @@ capture starts.
 
 A capture is abandoned when ``lock_lost`` arrives while it is armed or
 storing (cause 1), or when 4,096 core cycles pass without ``chip_valid``
-(cause 2), counted from the arm and then from each chip. Nothing is searched
-after an abandoned capture.
+(cause 2), counted from the arm and then from each chip. The time-out is a
+count of core cycles, not of chips, so it stays 4,096 cycles at any
+``CHIP_CYCLES``. Nothing is searched after an abandoned capture.
 
 Sample bus
 ----------
@@ -401,6 +403,34 @@ of the list, and the list entry at the start of each cell) and those of the
 measurement unit share the port, and the measurement unit uses read data only
 for accesses that were granted.
 
+Refused transfers
+-----------------
+
+``STATUS[6]``, ``refused``, is set when the register file answers a carried
+transfer with ERROR. These are a write to a read-only register other than
+``STATUS`` or to a window, a ``CELL`` write while ``STATUS.busy`` is 1 and a
+window read while busy. A host that posts ``CELL`` writes or window reads
+therefore learns of a refusal at a later poll as well as from ``hresp`` on
+that transfer. The ERRORs that the ``hclk`` side gives at once (size,
+alignment, unmapped address, core in reset) leave the flag, since those
+transfers never reach the register file.
+
+A write of ``STATUS`` is answered OKAY. It clears ``refused`` when data bit 6
+is 1, and its other bits ignore writes. One transfer is in flight at a time,
+so a set and a clear never meet in one cycle. A core reset clears the flag,
+and ``hresetn`` alone or a lane reset alone leaves it. The register is given
+under Register map in the interface.
+
+The flag changes at the edge at which the register file takes the request,
+the same edge that loads ``reg_ack_q`` and ``reg_error_q``. It decodes the
+held address, write bit and write data of the bridge's core side, and the
+bridge takes the answer one cycle later. The flag is a ``core_clk`` register
+in a block of its own beside the register file, on the free clock and not
+behind the register file's clock gate. Both forms give the same function,
+since the flag changes only in the request cycle, when that gate is open.
+The free clock keeps the register as release 1.4 has it, so that the proof
+against that release pairs the two by name.
+
 AHB-Lite port
 -------------
 
@@ -414,7 +444,8 @@ cycles after the request, and reads of the code-group and slot-timing windows
 5 cycles after it. The acknowledge toggle,
 with read data and an error flag held in the core, returns through a 3-stage
 synchronizer in the hclk domain, and the port completes the transfer with OKAY
-or ERROR.
+or ERROR. The hclk side carries a transfer into the core only once it has
+seen the core out of reset (see Reset order).
 
 Report output
 -------------
@@ -507,8 +538,11 @@ Cycle budget
 One gap interval at the shortest spacing of 8 slots is 8 x 2,560 chips, or
 573,440 core cycles at 28 cycles a chip. The capture takes 2,816 chips, or
 78,848 cycles, so the search must end within 494,592 cycles of the end of the
-capture. The search cycle count runs from the end of the capture to the
-writing of the DONE record and is reported in DONE and ``SEARCH_CYCLES``.
+capture. The budget at another ratio is given under Chip ratio. The search
+itself takes the same number of cycles at any ratio, so the table below and
+its margins hold at 28 and grow at 32. The search cycle count runs from the
+end of the capture to the writing of the DONE record and is reported in DONE
+and ``SEARCH_CYCLES``.
 
 The budget assumes that ``gap_start`` arrives shortly before the ALN chip at
 which the capture should begin. An earlier strobe makes the capture wait for
@@ -947,6 +981,61 @@ tt_025C_1v80 and ff_n40C_1v95 with a derate of 5% early and late, and of 10%
 on the SRAM cells, whose timing views are typical only. The port budgets of
 each mode are given under Port timing in the interface.
 
+Chip ratio
+----------
+
+The frame timer and the chip numbering of the capture writer step once every
+``CHIP_CYCLES`` core cycles. ``CHIP_CYCLES`` is a parameter of ``srch``,
+which passes it to ``capture``, and ``core_clk`` must be ``CHIP_CYCLES``
+times the chip rate of 3.84 Mcps. The design sets it to 28, for 107.52 MHz.
+A grade at 122.88 MHz would set it to 32.
+
+A gap interval at the shortest spacing is 8 slots of 2,560 chips, 20,480
+chips, and the capture takes 2,816 of them. The table gives both in core
+cycles, with the search's budget after the capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 18 16 18
+
+   * - ``CHIP_CYCLES``
+     - ``core_clk``
+     - period
+     - gap interval
+     - capture
+     - after the capture
+   * - 28
+     - 107.52 MHz
+     - 9.300 ns
+     - 573,440
+     - 78,848
+     - 494,592
+   * - 32
+     - 122.88 MHz
+     - 8.138 ns
+     - 655,360
+     - 90,112
+     - 565,248
+
+The capture's quiet time-out stays 4,096 core cycles at either ratio, since
+it bounds a wait and counts no chips.
+
+The frame timer is the only count of chips in core cycles. A parameter that
+does not match the clock therefore passes every check made in core cycles
+while the timer drifts off the serving frame. At 28 cycles a chip and
+8.138 ns it runs 14% fast, and every stamp and reported timing is wrong. The
+flow stops where the constrained core period times ``CHIP_CYCLES`` differs
+from the chip time of 260.417 ns by more than 0.1%. At 28 and 9.300 ns the
+product is 260.400 ns, 0.006% short.
+
+The testbench times its frame model from the chip time of its own lane
+stream, takes the core period as a run setting and checks the frame timer
+against the stream. ``make chip-ratio`` runs every bench run once with the
+design at 32 cycles a chip and ``core_clk`` at 8.138 ns, and all must pass.
+It then runs the design at 28 with the same period, which must fail on the
+frame-timer check. The 122.88 MHz grade is not signed off. These runs show
+only that the bench is ready for it (F3 in Tektite-SRCH design review).
+
 Resets
 ------
 
@@ -956,10 +1045,10 @@ asynchronous assertion, synchronous release) to give ``rst_core_n`` and
 ``rst_lane_n[N]``. ``hresetn`` goes directly to every hclk flop. The fabric
 releases it synchronously to ``hclk``, and its recovery and removal are timed
 from the port within the AHB input budget. With no synchronizer in the way,
-the port answers the first address phase after release. From revision 1.4 it
-carries a transfer into the core only once it has seen the core out of reset,
-as given below. In ``test_mode`` the reset synchronizers are bypassed so that
-the tester drives every reset.
+the port answers the first address phase after release. It carries a
+transfer into the core only once it has seen the core out of reset (see Reset
+order). In ``test_mode`` the reset synchronizers are bypassed so that the
+tester drives every reset.
 
 ``hresetn`` reaches the core through the hclk flop ``ahb_running``, which
 ``hresetn`` clears and which loads 1 on every edge, so the core sees the AHB
@@ -999,16 +1088,11 @@ acts as a synchronous clear in the receiving domain.
 Each of these synchronizers starts, under the reset of its receiving domain,
 from the value that shows the other side in reset, so a domain treats the
 other side as in reset until it has seen otherwise. The synchronizer of
-``core_in_reset_h`` holds "core running" and resets to 0 under ``hresetn``
-(revision 1.4). After ``hresetn`` the port therefore answers ERROR at once
-until it has seen ``core_rst_n`` high on two hclk edges, and with the core
-running it carries the address phases from the third hclk edge on (see
-Revision 1.4).
-
-In releases 1.0 to 1.3 the synchronizer holds ``~core_rst_n`` and resets to
-0, "core running", so the first address phase after ``hresetn`` is carried at
-once. A core that is in fact in reset shows two hclk edges later, and the
-reset-order fault given under Revision 1.4 comes from this assumed view.
+``core_in_reset_h`` holds "core running" and resets to 0 under ``hresetn``.
+After ``hresetn`` the port therefore answers ERROR at once until it has seen
+``core_rst_n`` high on two hclk edges, and with the core running it carries
+the address phases from the third hclk edge on. The reasons and the port's
+outcome edge by edge are given under Reset order.
 
 A core reset that begins during a transfer shows at the port two hclk edges
 later, and the transfer then in flight ends with ERROR. It is neither lost nor
@@ -1057,6 +1141,161 @@ conservative bound.
 The minimum reset length under Resets in the interface covers the worst case
 above, 809 ns, with 230 ns to spare. The testbench holds its resets for that
 minimum.
+
+Reset order
+===========
+
+A side of a crossing acts only on a view of the other side's reset that it
+has seen, never on one that it assumes. The order of the releases matters at
+two crossings, the AHB bridge and the lane buffers.
+
+AHB bridge
+----------
+
+``hresetn`` goes directly to every ``hclk`` flop, and the fabric releases it
+synchronously to ``hclk`` (S3 in Tektite-SRCH design review), so the bridge
+acts on the first ``hclk`` edge after the release. The hclk side takes an
+address phase only while ``core_in_reset_h`` is 0. It then holds
+``hreadyout`` low and flips ``req_toggle`` in the next cycle, as it goes from
+BUS_DATA to BUS_WAIT. When ``core_in_reset_h`` is 1 in BUS_DATA or BUS_WAIT
+it answers the two-cycle ERROR, and in every state it clears ``req_toggle``
+to 0 while ``core_in_reset_h`` is 1.
+
+The core side passes ``req_toggle`` through a 3-flop synchronizer that the
+core reset clears and compares it with ``req_seen``, which resets to 0. It
+takes a difference as a request unless ``ahb_in_reset`` is 1, and flips
+``ack_toggle`` when the register file answers. The hclk side ends BUS_WAIT
+on an edge of ``ack_toggle`` seen through its own 3-flop synchronizer.
+
+``ahb_in_reset`` is a 2-flop ``core_clk`` synchronizer of the registered
+``hresetn`` (``ahb_running``), which the core reset sets to 1.
+``core_in_reset_h`` is the complement of ``u_core_reset_to_hclk``, a 2-flop
+``hclk`` synchronizer of ``core_rst_n`` that ``hresetn`` resets to 0. After
+``hresetn`` the hclk side therefore takes the core as in reset until the
+synchronizer has seen ``core_rst_n`` high on two ``hclk`` edges, and it never
+issues a request on an assumed view of the core reset. Releases 1.0 to 1.3
+took the core as running after ``hresetn``, and the fault that followed is
+given under Release 1.4 in Tektite-SRCH releases.
+
+Why no request can go stale
+---------------------------
+
+Let ``core_rst_n`` rise at t0, with ``hresetn`` already high. Edges E1 to E4
+are the ``hclk`` edges that follow t0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - event
+     - edge
+     - time after t0
+   * - the first stage samples ``core_rst_n`` high
+     - E1
+     - 0 to 16.3 ns
+   * - ``core_in_reset_h`` falls
+     - after E2
+     - at least 16.3 ns
+   * - the first carried address phase is sampled
+     - E3
+     - at least 32.6 ns
+   * - ``req_toggle`` flips
+     - E4
+     - at least 48.8 ns
+   * - the request reaches the core side's compare, through its three flops
+     -
+     - at least 67.4 ns
+   * - the core reset synchronizer releases
+     -
+     - by about 18.6 ns
+   * - ``ahb_in_reset`` falls
+     -
+     - by about 37.2 ns
+
+By the time the core side leaves both of its resets, ``req_toggle``,
+``req_seen``, ``ack_toggle`` and the hclk side's view of ``ack_toggle`` are
+all 0. Every later edge of ``req_toggle`` is therefore a real request.
+
+The same holds when ``core_rst_n`` rises first or both rise together. When
+``core_rst_n`` rises first, the count starts at the first ``hclk`` edge after
+``hresetn`` rises, H1, at which ``ahb_running`` loads 1, and ``ahb_in_reset``
+falls 2 to 3 core cycles later, well before H4. A first stage that resolves
+late delays its release by one edge only, which the margins above cover.
+
+First access after ``hresetn``
+------------------------------
+
+With the core running and ``hresetn`` released just after ``hclk`` edge H0,
+an address phase sampled at H1 or H2 gets the two-cycle ERROR at once,
+without effect. The first carried address phase is sampled at H3. With the
+core in reset, ERROR at once lasts until two edges after ``core_rst_n``
+rises. The outcome of each edge is given under First access after a reset in
+the interface, and the fabric's rule under Resets in Tektite-SRCH integration
+notes.
+
+The ERRORs at H1 and H2 are those of release 1.4, whose function the design
+keeps at every port. A stall in their place would be a change of function.
+Like the other ERRORs given at once, they leave ``STATUS.refused``.
+
+Lane buffers
+------------
+
+Each lane sees the core reset through ``u_core_reset_to_lane``, a 2-flop
+synchronizer in the lane domain that the lane reset sets to 1, "core in
+reset". A lane released just before ``core_rst_n`` therefore blocks writes
+until it has seen the core running on two lane edges. Had the synchronizer
+started from "core running", as the bridge's did before release 1.4, such a
+lane would write at its first edge on a stale view of the core reset. The
+core would read that entry, and the lane's clear one edge later would move
+the write pointer back by more than one Gray step, so that the core would
+see a fill near 31 (F1 in Tektite-SRCH design review). In the other direction
+``u_lane_reset_to_core`` starts from "lane in reset" under the core reset, as
+the table under Resets gives.
+
+Reset-order run
+---------------
+
+The reset-order test is part of the testbench's ``resets`` run, since the
+bench holds twelve runs. Its first part takes each release order of
+``hresetn`` and ``core_rst_n``, ``hresetn`` first, ``core_rst_n`` first and
+both together. It sweeps the second release in steps of 0.9 ns from before
+the first queued address phase to three ``hclk`` cycles after it, with six
+reads and writes queued behind the resets in each trial, about 160 trials in
+all. Every OKAY read must return its own register and every OKAY write must
+have landed. Every ERROR write must be without effect, and no transfer may
+wait forever.
+
+Its second part releases ``hresetn`` on an ``hclk`` edge, with the core
+running and with it in reset, and puts a read or a write on each of the
+first eight edges. Each outcome is checked against the row of ``hresetn``
+under First access after a reset in the interface, and an OKAY without
+effect fails (B1 in Tektite-SRCH design review).
+
+Its lane part takes each lane reset against ``core_rst_n``, in both orders. In
+``make reset-order`` it sweeps the second release over two lane periods in
+steps of at most 2 ns. After each trial it checks the elastic-buffer pointers
+by the words that the lane delivers, in order with none lost or repeated, the
+high-water marks through ``LANE_STATUS`` against the margin under Elastic
+buffer, and the misalignment, overflow and reserved-code counts, which stay 0
+where nothing was wrong (F1 in Tektite-SRCH design review).
+
+The ``hclk`` start phase is random, and in the ``resets`` run ``hclk`` runs
+246 or 369 ppm off nominal, either way, as the seed draws it. At nominal
+frequencies ``core_clk`` is exactly 1.75 times ``hclk``, so the ``hclk``
+edges fall at only four phases of the core period and a fixed sweep never
+takes the late path of a first stage (B2 in Tektite-SRCH design review).
+
+A check of the project's own, ``make reset-order``, runs the test outside
+sign-off on the RTL over several seeds and on the routed netlist. On the RTL
+the first stage of the synchronizers on the bridge's reset and toggle paths
+(``u_core_reset_to_hclk``, ``u_ahb_port.u_req_sync``,
+``u_ahb_port.u_ack_sync``, ``u_ahb_reset_to_core`` and
+``u_core_reset_sync``) and on the lane crossings (``u_core_reset_to_lane``
+and ``u_lane_reset_to_core`` of each lane) takes the old or the new value at
+random when its input changed within 0.5 ns before the edge, and the run
+reports the count of late resolutions of each. Sign-off's gate simulation
+runs the ``resets`` run on the synthesized and the routed netlist from one
+seed.
 
 Floorplan
 =========
@@ -1226,8 +1465,11 @@ exactly these sizes, the floorplan on which the signed-off layout was built.
 Spare cells
 -----------
 
-Revision 1.2 adds spare cells, so that a functional fix after tape-out can be
-made in metal alone.
+Spare cells let a functional fix after tape-out be made in metal alone.
+Core groups serve the ``core_clk`` registers. Domain groups serve those of
+``hclk`` and of each lane clock, since both metal fixes of the earlier
+releases lay in the AHB path, and a fix there that needs a register needs
+one on its own clock (F2 in Tektite-SRCH design review).
 
 A group holds 12 spare cells of sky130_fd_sc_hd: two ``inv_2``, two
 ``nand2_2``, two ``nor2_2``, one each of ``a21oi_2``, ``o21ai_2``,
@@ -1238,10 +1480,10 @@ every input: data, selects, ``SCE`` and ``SCD`` low, ``RESET_B`` and
 flip-flops and inverters in one and the tie and the gates in the other, about
 30 um long.
 
-There are 70 groups, 910 cells or about 1% of the synthesized cells, and a
-few more where the timed placement carries registers out of reach (one on the
-release 1.2 layout). The placement script sets the 70 in three passes, by
-query on the first placement, which orders the scan chains:
+There are 70 core groups, 910 cells or about 1% of the synthesized cells,
+and a few more where the timed placement carries registers out of reach. The
+placement script sets the 70 in three passes, by query on the first
+placement, which orders the scan chains:
 
 - one group in each square of a 240 um grid over the core that holds
   ``core_clk`` registers, at the register nearest the square's centroid. This
@@ -1266,667 +1508,37 @@ placer spreads the logic around them. Where the timed placement leaves a
 register farther than 180 um from every group, a group is added near it and
 the timed placement runs again with it fixed.
 
-The floorplan check holds the groups to these rules: 70 to 77 groups of the
-cells above, every ``core_clk`` register within 200 um of the centre of a group,
-every spare input on its group's tie but the flip-flops' clocks, every spare
-output unloaded, every spare fixed, and no group in or beside a gcell whose
-usage on met1 to met3 in the routing stage's global route is over 90%. Usage
-counts the nets that cross each gcell edge in the router's segments against
-the edge's tracks less the layer adjustment, and an edge that the router
-reports over capacity counts as full.
+Two domain groups stand beside the AHB bridge, ``u_ahb_port`` and the hclk
+synchronizers, with their flip-flops on ``hclk`` leaves. One stands beside
+each lane receiver, ``g_lane[N].u_lane_rx``, with its flip-flops on that
+lane's clock. The flip-flops of a domain group take their domain's clock net
+after its clock mux, as those of the core groups take ``core_clk`` after its
+mux.
 
-Spare flip-flops are leaves of the ``core_clk`` tree, clocked always, and
-join no scan chain. The scan flush and the chain checks leave ``spare_*``
-out. The combinational spares, the ties and the tie nets are kept from repair.
-Every name begins with ``spare_``, group by group as ``spare_gNN_CELL``, so
-that an ECO and the checks find them by query.
+The floorplan check holds the groups to these rules: 70 to 77 core groups of
+the cells above, every ``core_clk`` register within 200 um of the centre of a
+core group, every ``hclk`` and lane register within 200 um of a spare
+flip-flop on the same clock root, every spare input on its group's tie but
+the flip-flops' clocks, every spare output unloaded, every spare fixed, and
+no group in or beside a gcell whose usage on met1 to met3 in the routing
+stage's global route is over 90%. Usage counts the nets that cross each gcell
+edge in the router's segments against the edge's tracks less the layer
+adjustment, and an edge that the router reports over capacity counts as full.
 
-A metal-only ECO that uses a spare disconnects the spare's inputs from the
+Spare flip-flops are leaves of their domain's tree, clocked always, and join
+no scan chain. The scan flush and the chain checks leave ``spare_*`` out.
+The combinational spares, the ties and the tie nets are kept from repair.
+Every name begins with ``spare_`` and names its group, and a domain group's
+name gives its domain, so that a metal change and the checks find a spare of
+the right clock by query.
+
+A metal-only change that uses a spare disconnects the spare's inputs from the
 tie net and connects them to the nets of the fix, and connects its output to
 the loads. A spare's pins lie on li1, so each new connection starts with a new
 mcon and runs on met1 and above. A register built from a spare flip-flop keeps
-its ``core_clk`` leaf and joins no scan chain, and the ECO says so. The ECO
-starts only from a rebuild that matches the release's identity (see Frozen
-release under Revision 1.3 and Frozen releases under Revision 1.4).
-
-Revision 1.3
-============
-
-Revision 1.3 adds one sticky status bit, made as a metal-only ECO on the
-layout of release 1.2 with its spare cells. In release 1.2 a host that posts
-``CELL`` writes or window reads learns of a refusal only from ``hresp`` on
-that transfer. The new bit keeps the refusal for a later poll.
-
-Function
---------
-
-``STATUS[6]``, ``refused``, is set when the register file answers a carried
-transfer with ERROR. These are a write to a read-only register other than
-``STATUS`` or to a window, a ``CELL`` write while ``STATUS.busy`` is 1 and a
-window read while busy. The ERRORs that the ``hclk`` side gives at once
-(size, alignment, unmapped address, core in reset) leave it, because they are
-decided in a domain where no spare flip-flop is clocked.
-
-A write of ``STATUS`` is now answered OKAY. It clears ``refused`` when data
-bit 6 is 1, and its other bits still ignore writes. One transfer is in flight
-at a time, so a set and a clear never meet in one cycle. A core reset clears
-the flag. ``hresetn`` alone, which also clears the core side of the bridge,
-and a lane reset alone leave it. Everything else stays cycle for cycle as in
-release 1.2, the wait states of a ``STATUS`` write included. The bit reads 0
-in releases 1.0 to 1.2. The register is given under Register map in the
-interface.
-
-The flag is set or cleared at the edge at which the register file takes the
-request, the same edge that loads ``reg_ack_q`` and ``reg_error_q``. It
-decodes the held address, write bit and write data of the bridge's core side,
-and the bridge takes the answer one cycle later. The change to the RTL is the
-patch ``eco/refused/rtl.patch`` on ``gap_seq``, where the flag is a
-``core_clk`` register cleared by the core reset.
-
-Netlist edit
-------------
-
-Release 1.2 has no decode of a ``STATUS`` write. Its register file answers
-the writes of every read-only register through one minimized error term, so
-no existing net tells a ``STATUS`` write from another. The edit builds the
-decode and the flag from nets of the 1.2 netlist, each found there by its
-function (``eco/refused/taps.py`` evaluates the candidate nets over every
-value of the registers that they depend on):
-
-- the request strobe qualified by the idle state (``reg_state`` idle and
-  ``reg_req``), inverted, a ``nand2_1`` output,
-- the D net of ``reg_error_q``, an ``o2bb2ai_1`` output,
-- the hold term of the ``o21ai`` that loads ``reg_rdata_q[6]`` (its B1, a
-  ``nand2`` of the register's own output),
-- the held write bit and write data bit 6 of the bridge's core side,
-- index 2 inverted (address bits 5 to 2 not equal to 2), two nets,
-- address bits 10 and 15, bit 9 inverted, and the release's own partial
-  decodes of bits 11 to 14 and of bits 8 to 6,
-- the clear net of ``reg_error_q``, traced back through buffers and the
-  test-mode bypass to the last stage of the core reset synchronizer.
-
-The register file's own decode cells are weak, ``nor4_2`` to ``o21ai_1``,
-and lie 60 um or more from any spare group. A branch of that length took
-their slew over the 1.0 ns limit of the constraints, at 1.1 to 2.0 ns in the
-first layouts of the change. Each weak net therefore feeds a single pin of
-the spare nearest to it, and the other taps are buffered address bits, which
-drive far. Where several nets carry a function, the ECO script takes the
-one whose driver is nearest, for its drive strength, to the new pins, and
-never one wired above met3 or reaching a port. Address bits 9, 10 and 15 are
-each carried upright by a ``met4`` net, which is why bit 9 is taken
-inverted and bits 10 and 15 from other buffers.
-
-The gates come from three spare groups near the register file, 21 cells in
-all, 20 of them combinational. No instance is added.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 16 8 66
-
-   * - group
-     - spare
-     - count
-     - job
-   * - g66
-     - ``inv_2``, ``nand2_2``, ``nor2_2``
-     - 1, 2, 2
-     - ``STATUS`` decode of address bits 15 to 9 and index 2, given east as
-       one ``nand2_2`` output
-   * - g35
-     - ``nor2_2``
-     - 2
-     - bits 8 to 6 added to the decode, and the clear (a ``STATUS`` write
-       with data bit 6 at 1)
-   * - g35
-     - ``nand2_2``
-     - 2
-     - the request strobe upright, and reg_error_q's new next state,
-       inverted
-   * - g35
-     - ``a21oi_2``, ``o21ai_2``
-     - 1 each
-     - request to ``STATUS``, and write with data bit 6, both inverted
-   * - g35
-     - ``xor2_2``, ``inv_2``, ``mux2_2``
-     - 1 each
-     - reg_error_q's new next state to its D pin, so that a ``STATUS`` write
-       is answered OKAY; the clear and the set term driven to g39
-   * - g39
-     - ``inv_2``, ``nor2_2``, ``a21oi_2``
-     - 2, 2, 1
-     - the flag's next state (set, clear or hold), and the request to
-       index 2
-   * - g39
-     - ``sdfrtp_2``
-     - 1
-     - the flag
-   * - g39
-     - ``mux2_2``
-     - 1
-     - the flag on the hold term of ``reg_rdata_q[6]``, so that a ``STATUS``
-       read returns it
-
-The flag enters the read data on the hold term because, with index 2 read,
-the other inputs of that ``o21ai`` already force it to follow the hold term,
-while its data input carries the SRAM read path, which has no time for a
-further cell. The proof of the edited netlist checks this.
-
-Clock, reset and scan of the flag
----------------------------------
-
-The flag is a spare ``sdfrtp_2`` on its existing ``core_clk`` leaf, clocked
-on every cycle, and it holds through its ``mux2_2`` outside the request
-cycle. The RTL puts the flag on the free clock as well, in a block of its own
-beside the register file, rather than behind the register file's clock gate.
-Both forms give the same function, since the flag changes only in the request
-cycle, when that gate is open, but the equivalence checker of the project
-pairs a register only with one on the same clock.
-
-Its ``RESET_B`` takes the reset net of a register-file register that the core
-reset alone clears, traced back through the reset tree to the core reset
-synchronizer. The reset of the bridge's core side, which ``hresetn`` also
-asserts, is not taken, although it may run nearer.
-
-``SCE`` and ``SCD`` stay on the group's tie, so the flag joins no chain. It
-is one new register outside the scan chains, and the 21 chains keep their
-lengths.
-
-ECO script
-----------
-
-One Tcl script of OpenROAD commands makes the change on the routed database
-of the rebuilt release 1.2 layout. It finds every tapped net and every spare
-by query, and confirms by name the flip-flop that it reconnects. Before any
-change it lists the wiring layers of each net it will touch, and it stops when
-one has shapes above met3. ``reg_ack_q``, ``reg_error_q`` and a buffered copy
-of the write bit were first found with met4 wiring and are not tapped for
-this reason. This is why the flag takes its next state in the request cycle,
-from the held transfer.
-
-The script then takes the spares' inputs off their ties and connects the gate
-list. It destroys the wires of every net whose pins changed and routes those
-nets again on met1 to met3 while every other net is held. The router moves
-sound wires of other nets to make way, met4 and met5 included, and neither
-dont_touch nor a fixed wire type stops it, so every other net is marked
-special for the route and cleared again afterwards with its wiring as it
-was. Where the router leaves a violation or finds a pin without a way in, a
-held net at that place with no wiring above met3 is routed again as well. The
-route of revision 1.3 freed two held nets beside the cells of spare_g39, so
-41 nets are routed again: the 39 nets of the gate list (13 nets of the
-release whose pins change, 5 tie nets and 21 new nets) and those two.
-
-The script then extracts the parasitics as release 1.2 does, and make writes
-the GDS and the hand-off set from its database. No cell is added, removed,
-moved or resized, and fill and taps stay.
-
-Frozen release
---------------
-
-The RTL, testbench, constraints, pin order and every layout script of release
-1.2 stay as released, and ``make`` rebuilds release 1.2 first. The lock holds
-``rtl/``, ``design.json`` and ``constraints/`` as released in 1.2. The
-revision's changes to the RTL, the model and the testbench are patches in
-``eco/refused``, which ``make refused-sources`` applies to a copy in
-``build/refused``, with a design file of its own that points at the copy.
-The copy is synthesized as release 1.2 was.
-
-The ECO starts only when the rebuilt start matches the release's identity.
-The identity holds the placement hash, the base-layer hash and a hash of each
-routed layer, mcon to met5 with their vias, taken from a rebuild whose routed
-DEF equals the release's (md5 1ee13e04). A rebuild that routes one net
-differently therefore fails ``make base-identity`` although its placement and
-base layers match. The changed masks of revision 1.3 are listed by comparing
-its GDS with these hashes layer by layer.
-
-Sign-off of revision 1.3
-------------------------
-
-Revision 1.3 has a sign-off configuration of its own,
-``signoff/srch-refused.toml``. It includes the locked limits and the part
-that it shares with the release's configuration, which holds the modes, the
-port budgets, the crossings, the macros, the inserted scan and the power goal.
-It takes the patched RTL and testbench.
-
-Its frozen table compares the ECO layout with the rebuilt start and keeps the
-ports, the clock tree, the placement, the base layers, the pins, the pin
-order and the outline. Changes are allowed on mcon, met1, via, met2, via2 and
-met3 alone. The contact layer is among them because a spare's pins lie on
-li1, so its first connection needs a new mcon. Its own goals admit no cell
-added, removed, moved or resized, and at most 45 rerouted nets, a bound set
-from the 39 nets of the gate list with room for six held neighbours.
-
-The configuration of release 1.2, ``signoff/srch.toml``, stays, and
-``make signoff-release-1.2`` still signs off release 1.2 with it. ``make
-signoff`` on commit 87d7c63, and ``make signoff-release-1.3`` on the head,
-rebuild release 1.2, check its identity, prove the edited netlist, make the
-change and sign off revision 1.3.
-
-The figures of revision 1.3 come from run 2026-12-25-release-1.3 at commit
-87d7c63.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 34 36
-
-   * - figure
-     - target
-     - measured
-   * - sign-off
-     - ``SIGNOFF PASS`` in ``func``, ``shift`` and ``capture`` at three
-       corners
-     - ``SIGNOFF PASS``, 30 checks, ``frozen`` among them
-   * - power of the workload
-     - at most 185 mW
-     - 173.0 mW
-   * - worst setup slack
-     - 0 or more
-     - +0.164 ns
-   * - worst hold slack through the new nets
-     - 0 or more at ff_n40C_1v95, with the 0.05 ns hold uncertainty
-     - +0.340 ns (layout tool's extraction); the whole block's +0.016 ns at sign-off
-   * - cells added, removed, moved or resized
-     - none
-     - 0, 0, 0 and 0
-   * - rerouted nets
-     - at most 45
-     - 41
-   * - checks of the project's own
-     - every one passes
-     - all pass; the bridge run is an open item
-   * - hand-off timing against sign-off
-     - no negative slack, 50 ps at ports and near the worst, as in release
-       1.2
-     - every compared endpoint within 0.1 ps, no negative slack
-   * - changed masks
-     - mcon to met3 only, listed by layer
-     - mcon, met1, via, met2, via2, met3; placement, base layers and via3 to met5 unchanged
-
-Revision 1.4
-============
-
-Revision 1.4 corrects the order in which the AHB bridge leaves its resets,
-as a second metal-only ECO, on the layout of release 1.3 with its spare
-cells. In releases 1.0 to 1.3 the hclk side of the bridge can issue a request
-while its view of the core reset is only assumed, and a run of queued
-transfers is then answered out of order.
-
-Function
---------
-
-``hresetn`` goes directly to every ``hclk`` flop, and the fabric releases it
-synchronously to ``hclk`` (S3 in Tektite-SRCH design review), so the bridge
-acts on the first ``hclk`` edge after the release. The hclk side takes an
-address phase only while ``core_in_reset_h`` is 0. It then holds
-``hreadyout`` low and flips ``req_toggle`` in the next cycle, as it goes from
-BUS_DATA to BUS_WAIT. When ``core_in_reset_h`` is 1 in BUS_DATA or BUS_WAIT
-it answers the two-cycle ERROR, and in every state it clears ``req_toggle``
-to 0 while ``core_in_reset_h`` is 1.
-
-The core side passes ``req_toggle`` through a 3-flop synchronizer that the
-core reset clears and compares it with ``req_seen``, which resets to 0. It
-takes a difference as a request unless ``ahb_in_reset`` is 1, and flips
-``ack_toggle`` when the register file answers. The hclk side ends BUS_WAIT
-on an edge of ``ack_toggle`` seen through its own 3-flop synchronizer.
-
-``ahb_in_reset`` is a 2-flop ``core_clk`` synchronizer of the registered
-``hresetn`` (``ahb_running``), which the core reset sets to 1. Up to release
-1.3, ``core_in_reset_h`` is a 2-flop ``hclk`` synchronizer,
-``u_core_reset_to_hclk``, of the inverted ``core_rst_n`` input. ``hresetn``
-resets it to 0, which means "core running".
-
-Revision 1.4 changes this one synchronizer. After ``hresetn`` the hclk side
-takes the core as in reset until its synchronizer has seen ``core_rst_n``
-high on two ``hclk`` edges. The port then answers differently from release
-1.3 only in the first ``hclk`` edges after a release of ``hresetn``, as given
-under Cost at the port.
-
-Cause
------
-
-Releases 1.0 to 1.3 fail when both resets are low, ``hresetn`` rises first,
-and ``core_rst_n`` rises within about one ``hclk`` cycle of the first queued
-address phase. The hclk side takes that transfer as if the core were running
-and flips ``req_toggle``. One or two edges later ``core_in_reset_h`` shows
-the reset, which has already ended, so the transfer is answered ERROR and
-``req_toggle`` is cleared. The core side, out of reset by then, reads both
-edges of the toggle as requests. It performs the refused transfer and
-acknowledges twice.
-
-The acknowledges then run one ahead of the requests, and each later read
-gets the answer of the read before it until an idle gap. In the project's
-run ``make bridge-reset-order``, 5 of 36 reads were wrong.
-
-The root cause is on the hclk side, which issues a request while its view of
-the core reset is only assumed.
-
-Fix
----
-
-The patch ``eco/bridge/rtl.patch`` on ``srch``, applied after those of
-revision 1.3, writes the synchronizer as one of ``core_rst_n`` with reset
-value 0 under the old instance name ``u_core_reset_to_hclk``. It holds "core
-running", and ``core_in_reset_h`` is its complement. After ``hresetn`` the
-hclk side therefore takes the core as in reset until the synchronizer has
-seen ``core_rst_n`` high on two edges.
-
-``ahb_in_reset``, the toggles and the core side stay as they are. In metal,
-the two flops of the synchronizer keep their cells, names and reset. The
-first stage takes the buffered ``core_rst_n`` in place of its inverse, and two
-spare inverters invert the last stage's output and the scan path between the
-stages (see Netlist edit).
-
-Why no request can go stale
----------------------------
-
-Let ``core_rst_n`` rise at t0, with ``hresetn`` already high. Edges E1 to E4
-are the ``hclk`` edges that follow t0.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 18 36
-
-   * - event
-     - edge
-     - time after t0
-   * - the first stage samples ``core_rst_n`` high
-     - E1
-     - 0 to 16.3 ns
-   * - ``core_in_reset_h`` falls
-     - after E2
-     - at least 16.3 ns
-   * - the first carried address phase is sampled
-     - E3
-     - at least 32.6 ns
-   * - ``req_toggle`` flips
-     - E4
-     - at least 48.8 ns
-   * - the request reaches the core side's compare, through its three flops
-     -
-     - at least 67.4 ns
-   * - the core reset synchronizer releases
-     -
-     - by about 18.6 ns
-   * - ``ahb_in_reset`` falls
-     -
-     - by about 37.2 ns
-
-By the time the core side leaves both of its resets, ``req_toggle``,
-``req_seen``, ``ack_toggle`` and the hclk side's view of ``ack_toggle`` are
-all 0. Every later edge of ``req_toggle`` is therefore a real request.
-
-The same holds when ``core_rst_n`` rises first or both rise together. When
-``core_rst_n`` rises first, the count starts at the first ``hclk`` edge after
-``hresetn`` rises, H1, at which ``ahb_running`` loads 1, and ``ahb_in_reset``
-falls 2 to 3 core cycles later, well before H4. A first stage that resolves
-late delays its release by one edge only, which the margins above cover.
-
-Cost at the port
-----------------
-
-With the core running and ``hresetn`` released just after ``hclk`` edge H0,
-an address phase sampled at H1 or H2 gets the two-cycle ERROR at once,
-without effect. The first carried address phase is sampled at H3. With the
-core in reset, ERROR at once lasts until two edges after ``core_rst_n``
-rises, as in release 1.3. The outcome of each edge is given under First
-access after a reset in the interface, and the fabric's rule under Resets in
-Tektite-SRCH integration notes.
-
-A stall in place of the ERROR would need a new ``hclk`` flip-flop. Every
-spare flip-flop is a ``core_clk`` leaf, so a stall is left to a base-layer
-revision. The ERRORs at H1 and H2 are given by the hclk side, like the other
-ERRORs given at once, and do not set ``STATUS.refused``.
-
-Netlist edit
-------------
-
-In the netlist of release 1.3 the synchronizer is two ``sdfrtp`` flops on
-``hclk`` leaves, ``u_core_reset_to_hclk.stage[0]`` and ``stage[1]``. The
-first stage's D is an inverter's output, of which it is the only load, and
-the inverter takes the buffered ``core_rst_n``. The last stage takes the first
-stage's Q on its D and on its scan input ``SCD``, and its Q drives the buffer
-line that carries ``core_in_reset_h`` across the die to the bridge.
-
-The reset input sits beside the synchronizers. The port ``core_rst_n`` enters
-at the south edge at x = 701 um, and its net and the three buffers after it
-(``rebuffer12704``, ``hold29642``, ``rebuffer43``) lie within 25 um of the
-pin. The output of ``rebuffer43`` (``buf_16``, net ``net43``) feeds the
-inverter of the first stage, the buffer that leads to the lane-domain
-inverters and the buffer that leads to the core reset synchronizer, all
-within 20 um of it.
-
-The two flops keep their cells, names and reset. Two spare inverters of
-group g10, the nearest group, about 150 um from the synchronizer, and one
-reconnection make the change. No cell is added.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - cell
-     - change
-   * - ``u_core_reset_to_hclk.stage[0]``
-     - D moves from the inverter's output to ``net43``, the buffered
-       ``core_rst_n`` 6 um away, so that the pair holds "core running"
-   * - ``spare_g10_inv_1``
-     - on the last stage's Q, drives ``core_in_reset_h`` into the buffer line
-   * - ``spare_g10_inv_0``
-     - on the first stage's Q, drives the last stage's ``SCD``
-
-The plan put a spare inverter on the existing inverted net to drive the first
-D. That edit was built, proved and routed, and sign-off read its path from
-``core_rst_n`` to the first stage at -0.037 ns of setup at ss in ``func``,
-against the 6.0 ns bound of the reset crossing: the nearest spare lies about
-100 um from the synchronizer, and the way there and back with one more stage
-cost about 0.18 ns (run 2026-12-25-bridge-eco). The first D therefore takes
-``net43`` itself. ``net43`` is a short net of met1 and met2 beside the port,
-routed again on met1 to met3 and counted in the bound. The port's own net is
-not touched (B3 and B6 in Tektite-SRCH design review). The old inverter,
-``rebuffer18246``, keeps its place and its input and is left without a load.
-
-Two inverters are needed even so. The scan chain runs on from the last
-stage, through the same buffer line, to the scan input of
-``u_ahb_port.bus_state[2]`` at the bridge. An inverter on the last stage's Q
-alone would turn the chain's data over from there on and change what the
-chain shifts: with only that inverter the project's scan shift check failed
-the hclk chain in every bit (run 2026-12-25-bridge-eco). ``spare_g10_inv_0``
-turns it back on the last stage's scan input, so the chain shifts exactly as
-in release 1.3. In shift only the last stage itself holds the complement of
-its release 1.3 bit.
-
-The equivalence checker proves the edited netlist against the patched RTL
-with the same flops paired, and so proves the double inversion on each path.
-
-ECO script
-----------
-
-One Tcl script of OpenROAD commands makes the change on the routed database of
-the rebuilt release 1.3 layout. It finds both stages by name and confirms that
-they are reset-to-0 scan flops on a clock net, the last fed by the first on D
-and ``SCD``, and that the first stage's D comes from an inverter of
-``core_rst_n`` through buffers alone, with that D as its only load. It walks
-the port's buffer tree and takes for the first D the net, other than the
-port's own, whose driver is nearest to the first stage for its drive strength
-and whose wiring stays on met3 or lower. It follows the last stage's output
-through the buffer line and stops unless exactly one scan input lies below
-it. It takes the nearest group that still has both inverters unused.
-
-Before any edit the script lists every net whose pins change, with its
-layers. It stops on a net that the gate list does not name and on one wired
-above met3. The change has seven nets, all on met3 or lower.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - net
-     - change
-   * - inverted core reset (``net18246``)
-     - loses the first stage's D, its only load
-   * - buffered ``core_rst_n`` (``net43``)
-     - gains the first stage's D
-   * - first stage's Q
-     - loses the last stage's ``SCD``, gains the input of
-       ``spare_g10_inv_0``
-   * - ``bridge_scan_inverted``
-     - new, from ``spare_g10_inv_0`` to the last stage's ``SCD``
-   * - last stage's Q
-     - loses the first buffer of the line, gains the input of
-       ``spare_g10_inv_1``
-   * - ``core_in_reset_h``
-     - new, from ``spare_g10_inv_1`` to the first buffer of the line
-   * - ``spare_g10_low``
-     - loses the inputs of the two spares that the change takes
-
-A first run stops after the edit and writes it, and the edited netlist is
-proved against the patched RTL before any wire is laid. The full run then
-makes the same edit, destroys the wires of the changed nets and routes them
-again on met1 to met3 while every other net is held, as the script of
-revision 1.3 does. Where the router leaves a violation or finds a pin without
-a way in, a held net at that place with no wiring above met3 is routed again
-as well. No cell is added, removed, moved or resized, and fill and taps stay.
-
-The script then extracts the parasitics as the releases do, and reports the
-slew at every load and the worst setup and hold through the driver of each
-changed net. ``make`` writes the GDS and the hand-off set from its database.
-The procedures of a metal-only change are shared from revision 1.4 on, and the
-script of revision 1.3 keeps its own copies, since it stays as released.
-
-Frozen releases
----------------
-
-Release 1.3 becomes the start. Its identity, final.def md5 c3b06bb4 with the
-placement, the base layers and each routed layer, is recorded in
-``signoff/refused_identity.txt`` from a rebuild. ``make`` rebuilds release
-1.2 and matches it against ``signoff/base_identity.txt``. It then applies the
-change of revision 1.3, matches that against the release 1.3 identity, and
-applies the change of revision 1.4.
-
-The lock holds ``rtl/``, ``design.json``, ``constraints/``, ``tb/`` and
-``tests/cases/`` as released. The revision's changes to the RTL, the model
-and the testbench are patches in ``eco/bridge``, which ``make
-bridge-sources`` applies after those of ``eco/refused`` to a copy in
-``build/bridge``, with a design file of its own that points at the copy. The
-copy is synthesized as the releases were.
-
-The patches, script and configuration of revision 1.3 stay as they are. The
-changed masks of revision 1.4 are listed by comparing its GDS layer by layer
-with the identities of release 1.3 and of release 1.2.
-
-Tests
------
-
-The reset-order test joins the patched testbench in its ``resets`` run,
-since the bench holds twelve runs. Its first part takes each release order,
-``hresetn`` first, ``core_rst_n`` first and both together. It sweeps the
-second release in steps of 0.9 ns from before the first queued address
-phase to three ``hclk`` cycles after it, with six reads and writes queued
-behind the resets in each trial, about 160 trials in all. Every OKAY read must return its own register and every OKAY write
-must have landed. Every ERROR write must be without effect, and no transfer
-may wait forever.
-
-Its second part releases ``hresetn`` on an ``hclk`` edge, with the core
-running and with it in reset, and puts a read or a write on each of the
-first eight edges. Each outcome is checked against the row of ``hresetn``
-under First access after a reset in the interface, and an OKAY without
-effect fails (B1 in Tektite-SRCH design review).
-
-The ``hclk`` start phase is random, and in the ``resets`` run ``hclk`` runs
-246 or 369 ppm off nominal, either way, as the seed draws it. At nominal frequencies ``core_clk`` is exactly 1.75 times ``hclk``,
-so the ``hclk`` edges fall at only four phases of the core period and a
-fixed sweep never takes the late path of a first stage (B2 in Tektite-SRCH
-design review).
-
-A check of the project's own, ``make reset-order``, runs the ``resets`` run
-outside sign-off on the RTL over four seeds, with the first stage of each of
-five synchronizers on the bridge's reset and toggle paths
-(``u_core_reset_to_hclk``, ``u_ahb_port.u_req_sync``,
-``u_ahb_port.u_ack_sync``, ``u_ahb_reset_to_core`` and
-``u_core_reset_sync``) taking the old or the new value at random when its
-input changed within 0.5 ns before the edge. It reports the count of late
-resolutions of each, and fails a seed where one of them has none. It then
-runs two seeds on the routed netlist, and last the RTL of release 1.3, which
-must fail with bench failures.
-
-The test fails on the RTL of release 1.3 and passes on the RTL of revision
-1.4 and on its routed netlist. Sign-off's gate simulation runs it as well, on
-the synthesized and the routed netlist, from one seed.
-
-Sign-off of revision 1.4
-------------------------
-
-Revision 1.4 has a sign-off configuration of its own,
-``signoff/srch-bridge.toml``. It includes the locked limits and the part
-that it shares with the releases' configurations, and takes the patched RTL
-and testbench.
-
-Its frozen table compares the ECO layout with the rebuilt release 1.3 layout
-and keeps the ports, the clock tree, the placement, the base layers, the pins,
-the pin order and the outline. The layers via3, met4, via4 and met5 stay as in
-the start. Its own goals admit no cell added, removed, moved or resized, and
-at most 13 rerouted nets. The bound is the seven nets of the gate list with
-room for six held neighbours that the router may free beside a taken pin.
-
-The configuration of revision 1.3, ``signoff/srch-refused.toml``, stays, and
-``make signoff-release-1.3`` still signs off release 1.3 with it. ``make
-signoff`` rebuilds release 1.2 and checks its identity, makes the change of
-revision 1.3 and checks the identity of release 1.3, proves the edited
-netlist of revision 1.4, makes the change and signs off revision 1.4. The
-project's own checks then run on its layout.
-
-The figures below are the targets of revision 1.4. The release 1.4 record
-gives the measured figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - figure
-     - target
-   * - sign-off
-     - ``SIGNOFF PASS`` in ``func``, ``shift`` and ``capture`` at three
-       corners
-   * - power of the workload
-     - at most 185 mW
-   * - hold through the changed nets
-     - 0 or more on every changed net at ff_n40C_1v95, with the 0.05 ns hold
-       uncertainty
-   * - slew of the changed nets
-     - within the 1.0 ns limit of the constraints on every changed net, with
-       no less margin than release 1.3 left on its tapped nets (0.991 and
-       0.984 ns)
-   * - cells added, removed, moved or resized
-     - none
-   * - rerouted nets
-     - at most 13
-   * - checks of the project's own
-     - every one passes, the reset-order runs included
-   * - hand-off timing against sign-off
-     - no negative slack, 50 ps at ports and near the worst, as in release
-       1.3
-   * - changed masks
-     - via3 to met5 unchanged, and every changed mask listed by layer
-       against release 1.3 and against release 1.2
-
-Earlier releases
-----------------
-
-Release 1.3 is rebuilt by ``make`` on the head or on commit 87d7c63, with
-final.def md5 c3b06bb4. ``make signoff-release-1.3`` signs it off on the
-head, and ``make signoff`` on commit 87d7c63.
-
-Release 1.2 is rebuilt by ``make`` on the head or on commit 9b73a88, with
-final.def md5 1ee13e04. ``make signoff-release-1.2`` signs it off on the head,
-and ``make signoff`` on commit 9b73a88. Release 1.1
-is rebuilt and signed off by ``make signoff`` in a clean clone of commit
-23946dd (final.def md5 42b7f8c2), and release 1.0 in one of commit d9060d9
-(final.def md5 2d1b1e21).
-
-The lock holds the RTL of release 1.2, which is that of release 1.1. The
-sign-off of release 1.0 on its own commit therefore fails the lock's file
-comparison, on the RTL alone. This is expected, since revision 1.1 changed the
-RTL after release 1.0.
-
-Releases 1.0 to 1.3 carry the reset-order fault given under Cause.
+its leaf and joins no scan chain, and the change says so. The change starts
+only from a rebuild that matches the release's identity (see Identity of a
+release in Tektite-SRCH releases).
 
 Power
 =====
@@ -1960,9 +1572,11 @@ Scan and clock gating
 
 Every flop is a scan flop. Each of the 21 chains stays inside one domain, as
 listed under Test modes in the interface, so no lockup latches are needed. No
-chain ends on the first stage of a synchronizer. The spare flip-flops and the
-flag of revision 1.3 stay outside the chains.
-``scan_out`` is tied to 0 in the RTL and the flow stitches the chains.
+chain ends on the first stage of a synchronizer, and no chain link passes
+through an inverter, so every flip-flop holds the bit shifted into its place.
+The refused flag is a register of a core chain like any other, and the spare
+flip-flops stay outside the chains. ``scan_out`` is tied to 0 in the RTL and
+the flow stitches the chains from the placement.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind ``clock_gate``,
 with ``scan_en`` on the test enable, so every gate is open in shift. In
@@ -2025,7 +1639,14 @@ Tektite-SRCH design review).
 
 The scan shift check simulates the routed netlist, flushes every chain with a
 pseudo-random stream of its own, and checks that ``scan_out`` repeats it after
-exactly the number of flops that placement stitched into that chain.
+exactly the number of flops that placement stitched into that chain. The
+floorplan check lists every chain link through an inverter and fails on any.
+
+The chains are stitched from the placement of revision 1.5, and the refused
+flag, outside every chain in releases 1.3 and 1.4, is now in one. The
+scan-out streams and the test patterns of release 1.4 therefore do not carry
+over, and patterns are generated anew from the chains of revision 1.5 (F4 in
+Tektite-SRCH design review).
 
 Crossings
 =========
@@ -2114,11 +1735,14 @@ records, so the report queue holds more than three gaps.
 Measured figures
 ================
 
-Every figure below names the run that produced it. Sign-off figures come from
-the release run 2026-12-25-release-1.2 on the routed layout of commit 9b73a88, the
-layout of release 1.2, and the project's own figures from its
-make targets in the same run. The figures of earlier layouts, those of releases
-1.0 and 1.1 among them, are kept in the run records.
+Every figure below names the run that produced it. They are the figures of
+release 1.4, the layout of release 1.2 with the metal changes of releases
+1.3 and 1.4. Sign-off figures come from its release run
+2026-12-25-release-1.4 on the layout of commit c9c0c5f, and the project's own
+figures from its make targets in the same run. Revision 1.5 is laid out again
+from the RTL, and the figures of its layout are given under Release 1.5 in
+Tektite-SRCH releases. The figures of earlier layouts are kept in the run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -2134,12 +1758,13 @@ make targets in the same run. The figures of earlier layouts, those of releases
      - 2026-12-23-baseline-112
    * - cells after synthesis
      - about 82,000
-     - 84,712 at ``NUM_CORR`` = 112 (sign-off's count)
-     - 2026-12-25-release-1.2
+     - 84,118 at ``NUM_CORR`` = 112 (sign-off's count, release 1.4's RTL);
+       84,712 for release 1.2
+     - 2026-12-25-release-1.4, 2026-12-25-release-1.2
    * - search cycles of the workload
      - at most 494,592
      - 383,842 at ``NUM_CORR`` = 112, 22% to spare
-     - 2026-12-25-release-1.2 (workload run)
+     - 2026-12-25-release-1.4 (workload run)
    * - search cycles of the workload at ``NUM_CORR`` = 128
      - at most 494,592
      - 314,474
@@ -2159,70 +1784,75 @@ make targets in the same run. The figures of earlier layouts, those of releases
      - ``make floorplan-check`` at commit a80aee8
    * - worst setup slack
      - 0 or more, func, shift and capture, three corners
-     - +0.165 ns (func, ss_100C_1v60)
-     - 2026-12-25-release-1.2
+     - +0.161 ns (func, ss_100C_1v60, the reset crossing into lane 0's
+       synchronizer)
+     - 2026-12-25-release-1.4
    * - worst hold slack
      - 0 or more
      - +0.016 ns (every mode, ff_n40C_1v95)
-     - 2026-12-25-release-1.2
+     - 2026-12-25-release-1.4
    * - clock skew
      - at most 0.6 ns in any domain
-     - 0.286 ns (core_clk, ss_100C_1v60); lanes and hclk 0.071 ns or less
-     - ``make clock-report``, 2026-12-25-release-1.2
+     - 0.286 ns (core_clk, ss_100C_1v60); lanes and hclk 0.073 ns or less
+     - ``make clock-report``, 2026-12-25-release-1.4
    * - clock insertion delay
      - 4.5 ns core_clk, 3.5 ns the others
-     - 3.988 ns core_clk, 2.364 ns lanes, 1.248 ns hclk (ss_100C_1v60); scan_clk 4.238 ns over all roots in shift and capture
-     - ``make clock-report``, 2026-12-25-release-1.2
+     - 3.988 ns core_clk, 2.364 ns lanes, 1.264 ns hclk (ss_100C_1v60);
+       scan_clk 4.239 ns over all roots in shift and capture
+     - ``make clock-report``, 2026-12-25-release-1.4
    * - Gray-coded crossings
      - 6.0 ns path, 1.0 ns arrival spread
-     - 1.691 ns worst path, 0.634 ns worst spread (lane 1 high-water pointer), the worst at any corner
-     - ``make gray-report``, 2026-12-25-release-1.2
+     - 1.691 ns worst path, 0.634 ns worst spread (lane 1 high-water
+       pointer), the worst at any corner
+     - ``make gray-report``, 2026-12-25-release-1.4
    * - static IR drop
      - 3% per rail
      - 1.36% on the worst rail, fed at both ends of each met5 strap
-     - 2026-12-25-release-1.2
+     - 2026-12-25-release-1.4
    * - power of the workload
      - at most 185 mW (revision 1.1)
      - 173.0 mW at tt_025C_1v80, 4 mW counted for each SRAM, 172.3 mW
-       without the spare cells' own power; 168.4 mW in release 1.1 and
-       215.5 mW in release 1.0
-     - 2026-12-25-release-1.2, 2026-12-25-release-1.1b, 2026-12-24-release-1.0
+       without the unused spare cells' own power; 168.4 mW in release 1.1
+       and 215.5 mW in release 1.0
+     - 2026-12-25-release-1.4, 2026-12-25-release-1.1b, 2026-12-24-release-1.0
    * - router DRC markers, antenna faults
      - none
      - none; KLayout DRC and LVS clean
-     - 2026-12-25-release-1.2
+     - 2026-12-25-release-1.4
    * - global-route overflow of the first placement, kept to the tracks
      - none
      - 3 tracks
-     - ``make groute`` in the CI run of commit 08c752a, the same layout
+     - ``make groute`` in the CI runs of commits 08c752a and c9c0c5f, the
+       same placement
    * - global-route overflow of the routing stage
      - none
      - 9 tracks over the adjusted capacity on 9 gcell edges, with free
        tracks; detailed routing then clean
-     - 2026-12-25-release-1.2
+     - 2026-12-25-release-1.2 (releases 1.3 and 1.4 route no net
+       globally)
    * - mutants over all modules
      - 26 of 30 caught or proved
      - 30 of 30
-     - 2026-12-25-release-1.2
+     - 2026-12-25-release-1.4
    * - mutants in control logic
      - 14 of 20 caught or proved
      - 20 of 20
-     - 2026-12-25-release-1.2
+     - 2026-12-25-release-1.4
    * - line and branch coverage
      - 90%
-     - 98.5% of lines, 96.1% of branches
-     - 2026-12-25-release-1.2
+     - 98.55% of lines, 96.16% of branches
+     - 2026-12-25-release-1.4
    * - spare groups
      - about 70, every ``core_clk`` register within 200 um, none by a gcell
        over 90%
-     - 71 groups of 13 cells; all 19,758 registers within reach; none by a
-       crowded gcell
-     - ``make floorplan-check``, 2026-12-25-release-1.2
+     - 71 core groups of 13 cells, all 19,758 registers within reach and
+       none by a crowded gcell, 23 spares used by the metal changes
+     - ``make floorplan-check``, 2026-12-25-release-1.4
    * - hand-off timing against sign-off
      - no negative slack, 50 ps at ports and near the worst
      - every compared endpoint within 0.1 ps, in all three modes and
        corners
-     - ``make handoff-timing``, 2026-12-25-release-1.2
+     - ``make handoff-timing``, 2026-12-25-release-1.4
 
 ``NUM_CORR`` was set to 112 after the first synthesis. At 128 the block came
 out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
@@ -2230,20 +1860,28 @@ out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
 still leaves more than a fifth of its budget. The search cycles are counted
 at the report port from the GAP record to the DONE record.
 
-Every mutant of the draw of run 2026-12-25-release-1.2 is caught or proved
-equal to the design; none of the replaced ones is a clock-gate enable. The order of the
-measurement unit's path-state writes (``write_index[0]``) is caught by the
-``search_reads`` run, which reads the cell list and filtered RSCP while a
-search writes them.
+Every mutant of the draw of run 2026-12-25-release-1.4 is caught or proved
+equal to the design, but one that the sign-off's rules set aside. The
+order of the measurement unit's path-state writes (``write_index[0]``) is
+caught by the ``search_reads`` run, which reads the cell list and filtered
+RSCP while a search writes them.
 
 The RTL was frozen at commit becabfa. The one change since then, in commit
 1b6492b, takes out logic without a function and narrows the queue-space port
 to the flag that the sequencer reads, for the reasons given in run
 2026-12-24-redundant-logic. Revision 1.1 added the clock gates for the reason
 of the power report of release 1.0 (run 2026-12-24-power-breakdown), as given
-under Power and under Scan and clock gating. Revision 1.3 changes the
-register file, as a patch on the frozen RTL, for the reason given under
-Revision 1.3. Revision 1.4 changes the bridge's synchronizer of the core
-reset, as a patch on top of those of revision 1.3, for the fault given under
-Revision 1.4. A further RTL change needs a reason from a report, a review or
-a failing test.
+under Power and under Scan and clock gating. Revisions 1.3 and 1.4 added the
+refused flag and corrected the reset order of the bridge as metal-only
+changes, with their RTL as patches on the frozen RTL, for the reasons given
+under Release 1.3 and Release 1.4 in Tektite-SRCH releases.
+
+Revision 1.5 writes both patches into the RTL as ordinary code and makes the
+chip ratio the parameter ``CHIP_CYCLES``, whose value of 28 gives the frame
+timer of the earlier releases. In ``func`` its RTL does what release 1.4 does
+at every port, cycle for cycle, reset cycles included. The equivalence
+checker proves it against release 1.4's patched RTL with the resets and
+every other input free in every cycle (``make fold-equivalence``). Nothing
+else in the function changes. In ``shift`` the chains differ, as given under
+Scan and clock gating. A further RTL change needs a reason from a report, a
+review or a failing test.
