@@ -261,24 +261,30 @@ clean:
 # clock trees, routing, finishing and the GDS
 include flow/layout.mk
 
-# the reset-order run: the reset run with late first-stage resolution over four seeds of the RTL and one of the routed
-# netlist, then on the RTL with release 1.2's srch.sv, whose bridge carries the reset-order fault and must fail it
+# the reset-order run: the resets run with late first-stage resolution of the bridge's and the lane crossings'
+# synchronizers over four seeds of the RTL and one of the routed netlist, then one seed on the RTL with release 1.2's
+# srch.sv, whose bridge carries the reset-order fault and must fail it
 RESET_ORDER := $(dir $(BUILD))reset-order
 FAULTY_BRIDGE_RELEASE := 9b73a88
 reset-order: $(BUILD)/final.v
 	@mkdir -p $(RESET_ORDER)
-	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh rtl $(RESET_ORDER)/rtl
+	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh rtl $(RESET_ORDER)/rtl 1 2 3 4
 	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh $(BUILD)/final.v $(RESET_ORDER)/netlist 1
 	@rm -rf $(RESET_ORDER)/faulty_bridge && mkdir -p $(RESET_ORDER)/faulty_bridge && cp rtl/*.sv $(RESET_ORDER)/faulty_bridge/
 	@git show $(FAULTY_BRIDGE_RELEASE):rtl/srch.sv > $(RESET_ORDER)/faulty_bridge/srch.sv || \
 		{ echo "reset-order: FAIL, no srch.sv of release 1.2 in this repository's history"; exit 1; }
-	@if SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh $(RESET_ORDER)/faulty_bridge $(RESET_ORDER)/faulty_bridge_run \
+	@if SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/reset_order.sh $(RESET_ORDER)/faulty_bridge $(RESET_ORDER)/faulty_bridge_run 1 \
 		> $(RESET_ORDER)/faulty_bridge.log 2>&1; then \
 		echo "reset-order: FAIL, the run passes with release 1.2's bridge, which carries the fault"; exit 1; fi
 	@grep -q 'BENCH FAIL lines' $(RESET_ORDER)/faulty_bridge.log || \
 		{ echo "reset-order: FAIL, the run with release 1.2's bridge failed without a bench failure"; exit 1; }
 	@grep -E '^reset_order: (seed [0-9]+ (FAIL|PASS)|FAIL)' $(RESET_ORDER)/faulty_bridge.log
 	@echo "reset-order: release 1.2's bridge fails the run, as it must"
+
+# the testbench at the 122.88 MHz grade: every run with the RTL at 32 cycles a chip and 8.138 ns, and the resets run
+# at 28 cycles and 8.138 ns, which must fail on the frame timer check alone
+chip-ratio:
+	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/chip_ratio.sh rtl $(dir $(BUILD))chip-ratio
 
 # the core period that the constraints set, times the cycles a chip of the RTL, against the chip time
 chip-ratio-check:

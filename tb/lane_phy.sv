@@ -149,6 +149,10 @@ module lane_phy #(
         if (slot == 1) begin
           early_sent_ns[LANE][index & 63] = $realtime;
           early_sent_chip[LANE][index & 63] = index;
+          if (first_slot(index) == 0) begin
+            aln_sent_ns[LANE][frame_chip(stream_first_chip + index) / ALN_SPACING] = $realtime;
+            aln_sent_stream[LANE][frame_chip(stream_first_chip + index) / ALN_SPACING] = current_stream;
+          end
         end
         lane_ctl  <= 1'b0;
         lane_data <= word[8*LANE + 4*(slot - 1) +: 4];

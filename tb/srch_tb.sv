@@ -38,12 +38,13 @@ module srch_tb;
   localparam logic [3:0] RECORD_ERROR = 4'd5;
   localparam logic [3:0] RECORD_DONE  = 4'd6;
 
-  localparam int CHIP_CYCLES  = 28;
-  localparam int FRAME_CYCLES = FRAME_CHIPS * CHIP_CYCLES;
   localparam int LEAD_CHIPS   = 512;
   localparam int SHORT_CHIPS  = 256;
   localparam int FULL_CHIPS   = 2816;
   localparam int CG_WORDS     = 240;
+  localparam int GAP_CHIPS    = 8 * 2560;
+
+  localparam logic [63:0] STAMP_FIELD = 64'h0FFF_F000_0000_0000;
 
   // test mode
   localparam real SCAN_PERIOD_NS        = 40.0;
@@ -178,9 +179,13 @@ module srch_tb;
   bit     clocks_ready = 1'b0;
   int     seed;
 
-  // frame timing: the frame timer passes absolute chip c at core cycle frame_origin_cycle + 28 c
+  // frame timing: absolute chip c of the serving frame starts at frame_origin_ns + c * frame_chip_ns, and gap_frame
+  // comes at the first core edge at or after the start of each frame
   bit     frame_timing_on = 1'b0;
-  longint frame_origin_cycle = 0;
+  real    frame_origin_ns = 0.0;
+  real    frame_chip_ns = CHIP_NS;
+  longint frame_index = 0;
+  longint frame_strobe_cycle = -1;
   longint gap_start_cycle = -1;
   bit     random_strobes = 1'b0;
 
@@ -285,9 +290,12 @@ module srch_tb;
       gap_frame <= 1'($urandom);
       gap_start <= 1'($urandom);
     end else begin
-      gap_frame <= frame_timing_on && edge_cycle >= frame_origin_cycle
-                   && (edge_cycle - frame_origin_cycle) % FRAME_CYCLES == 0;
+      gap_frame <= frame_timing_on && edge_cycle == frame_strobe_cycle;
       gap_start <= (edge_cycle == gap_start_cycle);
+      if (frame_timing_on && edge_cycle == frame_strobe_cycle) begin
+        frame_index++;
+        frame_strobe_cycle = edge_cycle_at(frame_start_ns(frame_index));
+      end
     end
   end
 
@@ -344,25 +352,41 @@ module srch_tb;
     wait_cycle(core_cycle + count);
   endtask
 
-  function automatic longint chip_cycle(longint chip);
-    return frame_origin_cycle + CHIP_CYCLES * chip;
+  // core cycle n rises at n * core_period_ns
+  function automatic longint edge_cycle_at(real when_ns);
+    return longint'($ceil(when_ns / core_period_ns - 1.0e-6));
+  endfunction
+
+  function automatic real frame_start_ns(longint frame);
+    return frame_origin_ns + real'(frame * FRAME_CHIPS) * frame_chip_ns;
+  endfunction
+
+  function automatic real chip_time_ns(longint chip);
+    return frame_origin_ns + real'(chip) * frame_chip_ns;
   endfunction
 
   function automatic longint timer_chip();
-    return (core_cycle - frame_origin_cycle) / CHIP_CYCLES;
+    return longint'($floor(($realtime - frame_origin_ns) / frame_chip_ns));
+  endfunction
+
+  // the frame timer passes chip 0 at the edge of this cycle, where gap_frame comes
+  function automatic void set_frame_origin(longint cycle);
+    frame_origin_ns    = real'(cycle) * core_period_ns;
+    frame_index        = 0;
+    frame_strobe_cycle = cycle;
   endfunction
 
   // first gap_frame strobe, from which the frame timer counts
   task automatic start_frame_timing();
     @(negedge bench_core_clk);
-    frame_origin_cycle = core_cycle + 4;
+    set_frame_origin(core_cycle + 4);
     frame_timing_on = 1'b1;
-    wait_cycle(frame_origin_cycle + 1);
+    wait_cycle(frame_strobe_cycle + 1);
   endtask
 
   task automatic pulse_gap_start(longint chip);
     longint cycle;
-    cycle = chip_cycle(chip);
+    cycle = edge_cycle_at(chip_time_ns(chip));
     if (cycle <= core_cycle + 1) begin
       bench_fail($sformatf("gap_start for chip %0d is late", chip));
     end
@@ -552,6 +576,76 @@ module srch_tb;
     return {RECORD_ERROR, 4'(cause), 6'(number), 50'd0};
   endfunction
 
+  // frame timer
+
+  // A frame timer within 0.1% of the serving chip time passes the probes. That is many times the 64 ppm by which 28
+  // cycles of 9.3 ns fall short of a chip, or a lane clock's 50 ppm, and a thirtieth of one core cycle a chip.
+  localparam real FRAME_TIMER_TOLERANCE = 1.0e-3;
+
+  // The stamp of a capture is the frame timer's block when the capture's ALN chip leaves the deskew, and must be the
+  // number of that chip. The chip leaves three to five word periods after the last lane sent its early sample (the
+  // late word, the pin register, the buffer write), plus up to 16 core cycles for the pointer's synchronizer, the
+  // head register and the deskew. Its time is counted in serving chips from the gap_frame strobe before it.
+  function automatic bit aln_left_deskew(longint aln_chip, output real earliest, output real latest);
+    int     block;
+    real    sent_ns;
+    real    word_ns;
+    real    strobe_ns;
+    longint frame;
+    block = frame_chip(aln_chip) / ALN_SPACING;
+    sent_ns = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (aln_sent_stream[lane][block] != stream_id) begin
+        return 1'b0;
+      end
+      if (aln_sent_ns[lane][block] > sent_ns) begin
+        sent_ns = aln_sent_ns[lane][block];
+      end
+    end
+    word_ns = link_on_scan_clk ? SCAN_PERIOD_NS : LANE_PERIOD_NS;
+    frame = longint'($floor((sent_ns - frame_origin_ns) / (real'(FRAME_CHIPS) * frame_chip_ns)));
+    strobe_ns = real'(edge_cycle_at(frame_start_ns(frame))) * core_period_ns;
+    earliest = (sent_ns + 3.0 * word_ns - strobe_ns - 2.0 * core_period_ns) / frame_chip_ns;
+    latest = (sent_ns + 5.0 * word_ns + 16.0 * core_period_ns - strobe_ns) / frame_chip_ns;
+    return 1'b1;
+  endfunction
+
+  function automatic void check_frame_timer(longint aln_chip, logic [15:0] stamp, string what);
+    real earliest;
+    real latest;
+    real stamp_chips;
+    int  first_block;
+    if (!aln_left_deskew(aln_chip, earliest, latest)) begin
+      bench_fail($sformatf("frame timer: %s: the lanes sent no ALN for chip %0d", what, frame_chip(aln_chip)));
+      return;
+    end
+    first_block = int'($floor(earliest / real'(ALN_SPACING)));
+
+    // a wrong stamp tells how far off the timer runs, within its block
+    stamp_chips = real'(stamp) + real'(FRAME_CHIPS) * $floor(earliest / real'(FRAME_CHIPS));
+    check(int'(stamp) == frame_chip(aln_chip),
+          $sformatf("frame timer: %s: stamp %0d, expected %0d, where the ALN chip left the deskew %0.1f to %0.1f chips after gap_frame, a timer %0.1f%% to %0.1f%% off",
+                    what, stamp, frame_chip(aln_chip), earliest, latest, 100.0 * (stamp_chips / latest - 1.0),
+                    100.0 * ((stamp_chips + real'(ALN_SPACING)) / earliest - 1.0)));
+
+    // the link delay that the interface allows, 0 to 511 chips
+    check(first_block % FRAME_BLOCKS == frame_chip(aln_chip) / ALN_SPACING
+          && $floor(latest / real'(ALN_SPACING)) == real'(first_block),
+          $sformatf("frame timer: %s: ALN chip %0d left the deskew %0.1f to %0.1f chips after gap_frame, outside its block",
+                    what, frame_chip(aln_chip), earliest, latest));
+  endfunction
+
+  // a GAP record compared in full but for its stamp, which goes to the frame timer check
+  task automatic expect_gap_record(logic [63:0] expected, longint aln_chip, string what);
+    report_t record;
+    next_record(record, what);
+    if ((record.data & ~STAMP_FIELD) !== (expected & ~STAMP_FIELD)) begin
+      bench_fail($sformatf("%s: record %016h, expected %016h under mask %016h", what, record.data, expected,
+                           ~STAMP_FIELD));
+    end
+    check_frame_timer(aln_chip, record.data[59:44], what);
+  endtask
+
   // streams
 
   function automatic int sample(logic [31:0] word, int chain, int component, int half);
@@ -579,9 +673,9 @@ module srch_tb;
     end
   endfunction
 
-  // lanes start 16 chips after the frame timer passes the stream's first chip
-  task automatic start_stream(longint first_chip, int chips);
-    wait_cycle(chip_cycle(first_chip + 16));
+  // lanes start 16 chips after the frame timer passes the stream's first chip, or delay_chips after it
+  task automatic start_stream(longint first_chip, int chips, real delay_chips = 16.0);
+    wait_until_ns(chip_time_ns(first_chip) + delay_chips * frame_chip_ns);
     stream_first_chip = first_chip;
     stream_length     = chips;
     stream_zero_ns    = $realtime;
@@ -626,8 +720,8 @@ module srch_tb;
   task automatic expect_own_gap(longint first_chip, int aln_index, int chips, string what);
     int start;
     start = ALN_SPACING * aln_index;
-    expect_record(gap_record(frame_chip(first_chip + start), stream_rssi(start, chips), expected_sequence),
-                  '1, what);
+    expect_gap_record(gap_record(frame_chip(first_chip + start), stream_rssi(start, chips), expected_sequence),
+                      first_chip + start, what);
   endtask
 
   // a sample of capture words against the stream
@@ -765,6 +859,7 @@ module srch_tb;
     bit          capture_read [SHORT_CHIPS];
     string       prefix;
     report_t     record;
+    logic [63:0] mask;
 
     base          = 1 + 8 * gap;
     stream_start  = longint'(case_header[base]);
@@ -817,7 +912,7 @@ module srch_tb;
     end
 
     // a late gap moves by whole frames, which the model cannot tell apart
-    while (chip_cycle(stream_start + case_shift + 16) < core_cycle + 8) begin
+    while (chip_time_ns(stream_start + case_shift + 16) < $realtime + 8.0 * core_period_ns) begin
       case_shift += FRAME_CHIPS;
       $display("%s: stream moved to chip %0d, a frame later, because the gap before it ended late", prefix,
                stream_start + case_shift);
@@ -845,9 +940,17 @@ module srch_tb;
         overruns_seen++;
         continue;
       end
-      if ((record.data & case_masks[next_expected]) !== (case_records[next_expected] & case_masks[next_expected])) begin
+      mask = case_masks[next_expected];
+      if (case_records[next_expected][63:60] == RECORD_GAP) begin
+        mask &= ~STAMP_FIELD;
+        if (case_masks[next_expected][59:44] != 16'h0) begin
+          check_frame_timer(stream_start + case_shift + LEAD_CHIPS, record.data[59:44],
+                            $sformatf("%s record %0d", prefix, next_expected));
+        end
+      end
+      if ((record.data & mask) !== (case_records[next_expected] & mask)) begin
         bench_fail($sformatf("%s record %0d: %016h, expected %016h under mask %016h", prefix, next_expected,
-                             record.data, case_records[next_expected], case_masks[next_expected]));
+                             record.data, case_records[next_expected], mask));
       end
       if (record.data[63:60] == RECORD_GAP) begin
         gap_record_cycle = record.first_valid_cycle;
@@ -1002,6 +1105,7 @@ module srch_tb;
   task automatic run_workload();
     int     gaps;
     longint measured;
+    longint budget;
     report_ready_percent = 100;
     bring_up(0);
     case_shift = 0;
@@ -1017,6 +1121,12 @@ module srch_tb;
       $display("DONE record search cycles %0d", done_cycles_field);
       check(measured >= longint'(done_cycles_field) - 8 && measured <= longint'(done_cycles_field) + 8,
             $sformatf("search cycles at the port %0d against %0d in the DONE record", measured, done_cycles_field));
+
+      // a gap interval at the shortest spacing of 8 slots less the capture, in this run's core cycles
+      budget = longint'($floor(real'(GAP_CHIPS - FULL_CHIPS) * CHIP_NS / core_period_ns));
+      $display("search budget %0d cycles", budget);
+      check(longint'(done_cycles_field) <= budget,
+            $sformatf("search of %0d cycles over the budget of %0d", done_cycles_field, budget));
     end
   endtask
 
@@ -1537,6 +1647,56 @@ module srch_tb;
     stop_stream();
   endtask
 
+  // Two short captures whose ALN chips leave the deskew just inside the two ends of a block, with 0.1% of the chips
+  // since gap_frame to spare on the near side. A frame timer that runs slower than that takes the first into the
+  // block before, and one that runs faster takes the second into the block after.
+  task automatic frame_timer_probes();
+    longint aln_chip [2];
+    real    window [2][2];
+    real    skew_words;
+    real    start_chip;
+    real    word_ns;
+
+    word_ns = link_on_scan_clk ? SCAN_PERIOD_NS : LANE_PERIOD_NS;
+    skew_words = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_skew_words[lane] > skew_words) begin
+        skew_words = lane_skew_words[lane];
+      end
+    end
+    aln_chip[0] = ((timer_chip() + 40) / ALN_SPACING + 1) * ALN_SPACING;
+    aln_chip[1] = aln_chip[0] + ALN_SPACING;
+    for (int probe = 0; probe < 2; probe++) begin
+      // The lanes send the ALN chip's early sample one to three words after its due time, and the chip leaves the
+      // deskew as aln_left_deskew counts it. Each stream runs to its end, since a stream cut short leaves the lanes
+      // out of step for the next.
+      if (probe == 0) begin
+        start_chip = (real'(aln_chip[probe]) + 0.2) / (1.0 - FRAME_TIMER_TOLERANCE)
+                     - ((skew_words + 4.0) * word_ns - 2.0 * core_period_ns) / frame_chip_ns;
+      end else begin
+        start_chip = (real'(aln_chip[probe] + ALN_SPACING) - 0.2) / (1.0 + FRAME_TIMER_TOLERANCE)
+                     - ((skew_words + 8.0) * word_ns + 16.0 * core_period_ns) / frame_chip_ns;
+      end
+      random_stream(SHORT_CHIPS + 16);
+      wait_until_ns(chip_time_ns(aln_chip[probe]) + (start_chip - real'(aln_chip[probe]) - 8.0) * frame_chip_ns);
+      pulse_gap_start_now();
+      expected_sequence = (expected_sequence + 1) % 64;
+      start_stream(aln_chip[probe], SHORT_CHIPS + 16, start_chip - real'(aln_chip[probe]));
+      expect_own_gap(aln_chip[probe], 0, SHORT_CHIPS, $sformatf("frame timer probe at chip %0d", aln_chip[probe]));
+      void'(aln_left_deskew(aln_chip[probe], window[probe][0], window[probe][1]));
+    end
+
+    check(window[0][0] * (1.0 - FRAME_TIMER_TOLERANCE) >= real'(aln_chip[0])
+          && window[1][1] * (1.0 + FRAME_TIMER_TOLERANCE) < real'(aln_chip[1] + ALN_SPACING),
+          $sformatf("frame timer: probes left the deskew %0.1f to %0.1f and %0.1f to %0.1f chips after gap_frame, without the tolerance to the ends of blocks %0d and %0d",
+                    window[0][0], window[0][1], window[1][0], window[1][1], aln_chip[0] / ALN_SPACING,
+                    aln_chip[1] / ALN_SPACING));
+    $display("frame timer probes at chips %0d and %0d, which left the deskew %0.1f to %0.1f and %0.1f to %0.1f chips after gap_frame: stamps hold within %0.2f%% and fail beyond %0.2f%% slow or %0.2f%% fast",
+             aln_chip[0], aln_chip[1], window[0][0], window[0][1], window[1][0], window[1][1],
+             100.0 * FRAME_TIMER_TOLERANCE, 100.0 * (1.0 - real'(aln_chip[0]) / window[0][1]),
+             100.0 * (real'(aln_chip[1] + ALN_SPACING) / window[1][0] - 1.0));
+  endtask
+
   // every reset at once in mid-capture with a transfer in flight
   task automatic all_resets_together();
     longint      first;
@@ -1697,6 +1857,9 @@ module srch_tb;
     reg_check(ADDR_ID, ID_VALUE);
 
     lane_resets_in_capture(random_start ? 4'(1 << ($urandom % 4)) : 4'b1111);
+    if (!random_start) begin
+      frame_timer_probes();
+    end
     core_reset_in_capture();
     capture_after_core_reset("capture after core reset");
     sweep_core_reset(random_start ? 3 : 1);
@@ -2061,6 +2224,158 @@ module srch_tb;
              error_count - failures);
   endtask
 
+  // lane reset order
+
+  localparam real ORDER_LANE_SPAN_NS = 2.0 * LANE_PERIOD_NS;
+  localparam int  ORDER_PRE_CHIPS    = 32;
+  localparam int  ORDER_HIGH_WATER   = 14;
+
+  localparam int LANE_FIRST = 0;
+
+  localparam int AIM_OFFSET    = 0;
+  localparam int AIM_CORE_EDGE = 1;
+  localparam int AIM_LANE_EDGE = 2;
+
+  string lane_order_names [2] = '{"lane reset first", "core_rst_n first"};
+  real   lane_order_step_ns = 0.0;
+  real   lane_order_period_ns [4];
+  int    lane_order_captures;
+  int    lane_order_high_water;
+
+  // Lane lane's reset and core_rst_n low together for their least length while the link sends, then released in the
+  // given order with the second release second_ns after the first, up to 0.4 ns ahead of the next core_clk edge from
+  // there, or as much ahead of the lane clock's edge after the next. A short capture takes the first ALN chip of a
+  // new frame timeline, and the words captured, the lane counters and the high-water marks are read back.
+  task automatic lane_order_trial(int lane, int order, real second_ns, int aim);
+    real         asserted_ns;
+    real         first_ns;
+    real         edge_ns;
+    int          chips;
+    string       where;
+    logic [31:0] status;
+
+    // chip 0 of the new timeline comes 16 chips after the link starts sending chip -32
+    frame_timing_on = 1'b0;
+    set_frame_origin(edge_cycle_at($realtime + 16.0 * frame_chip_ns + 100.0));
+    chips = ORDER_PRE_CHIPS + SHORT_CHIPS + 64;
+    random_stream(chips);
+    start_stream(-ORDER_PRE_CHIPS, chips);
+
+    wait_until_ns(stream_zero_ns + 1000.0);
+    core_rst_n = 1'b0;
+    lane_rst_n[lane] = 1'b0;
+    asserted_ns = $realtime;
+    wait_until_ns(asserted_ns + RESET_MIN_NS + real'($urandom % 1000) / 1000.0);
+    if (order == LANE_FIRST) begin
+      lane_rst_n[lane] = 1'b1;
+    end else begin
+      core_rst_n = 1'b1;
+      core_release_ns = $realtime;
+    end
+    first_ns = $realtime;
+
+    wait_until_ns(first_ns + second_ns);
+    case (aim)
+      AIM_CORE_EDGE: begin
+        edge_ns = real'(edge_cycle_at($realtime + 0.5)) * core_period_ns;
+        wait_until_ns(edge_ns - real'($urandom % 5) / 10.0);
+      end
+      AIM_LANE_EDGE: begin
+        @(posedge lane_clk[lane]);
+        delay_ns(lane_order_period_ns[lane] - real'($urandom % 5) / 10.0);
+      end
+      default: ;
+    endcase
+    if (order == LANE_FIRST) begin
+      core_rst_n = 1'b1;
+      core_release_ns = $realtime;
+    end else begin
+      lane_rst_n[lane] = 1'b1;
+    end
+    where = $sformatf("lane %0d reset order, %s, second release %0.1f ns later", lane, lane_order_names[order],
+                      $realtime - first_ns);
+    expected_sequence = 0;
+
+    // the hclk side carries transfers once it has seen the core running on two edges
+    wait_until_ns(core_release_ns + 4.0 * HCLK_PERIOD_NS);
+    reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_SHORT);
+    check(core_cycle + 2 < frame_strobe_cycle, $sformatf("%s: set-up ends after chip 0", where));
+    frame_timing_on = 1'b1;
+    wait_stream_chip(ORDER_PRE_CHIPS - 8);
+    pulse_gap_start_now();
+    expected_sequence = (expected_sequence + 1) % 64;
+    expect_gap_record(gap_record(0, stream_rssi(ORDER_PRE_CHIPS, SHORT_CHIPS), expected_sequence), 0, where);
+    lane_order_captures++;
+
+    // the words in order with none lost or repeated, and the counters of a link without fault
+    check_capture_words(ORDER_PRE_CHIPS, SHORT_CHIPS, 8);
+    for (int other = 0; other < 4; other++) begin
+      reg_read(ADDR_LANE_STATUS + 16'(4 * other), status);
+      if (int'(status[5:0]) > lane_order_high_water) begin
+        lane_order_high_water = int'(status[5:0]);
+      end
+      check(status[5:0] <= 6'(ORDER_HIGH_WATER),
+            $sformatf("%s: lane %0d high-water mark %0d, more than the %0d words of the specification", where, other,
+                      status[5:0], ORDER_HIGH_WATER));
+      check(status[6] == 1'b0, $sformatf("%s: lane %0d overflow", where, other));
+      check(status[15:8] == 8'd0, $sformatf("%s: lane %0d reserved count %0d", where, other, status[15:8]));
+      check(status[23:16] == 8'd0, $sformatf("%s: lane %0d misalignment count %0d", where, other, status[23:16]));
+      check(status[31:24] == 8'd0, $sformatf("%s: lane %0d frame slip count %0d", where, other, status[31:24]));
+    end
+    stop_stream();
+  endtask
+
+  // Each lane reset against core_rst_n in both orders, the second release swept over two lane periods in steps of
+  // +lane_order_step_ns, with one trial more ahead of a core_clk edge and one ahead of a lane clock edge. Without the
+  // plusarg each lane and order takes one offset at random.
+  task automatic reset_order_part3();
+    int  trials [2];
+    int  failures;
+    real phase_ns;
+    real lead_ns;
+    real edge_ns;
+
+    failures = error_count;
+    trials = '{0, 0};
+    lane_order_captures = 0;
+    lane_order_high_water = 0;
+    lane_rst_n = 4'b1111;
+    #(RESET_MIN_NS);
+
+    // each lane clock's period, a few ppm off nominal, to aim a release ahead of its edge
+    for (int lane = 0; lane < 4; lane++) begin
+      @(posedge lane_clk[lane]);
+      edge_ns = $realtime;
+      @(posedge lane_clk[lane]);
+      lane_order_period_ns[lane] = $realtime - edge_ns;
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int order = LANE_FIRST; order <= CORE_FIRST; order++) begin
+        if (lane_order_step_ns > 0.0) begin
+          phase_ns = real'($urandom % 1000) / 1000.0 * lane_order_step_ns;
+          for (real offset_ns = phase_ns; offset_ns < ORDER_LANE_SPAN_NS; offset_ns += lane_order_step_ns) begin
+            lane_order_trial(lane, order, offset_ns, AIM_OFFSET);
+            trials[order]++;
+          end
+          lead_ns = real'($urandom % 1000) / 1000.0 * (ORDER_LANE_SPAN_NS - core_period_ns);
+          lane_order_trial(lane, order, lead_ns, AIM_CORE_EDGE);
+          lane_order_trial(lane, order, 0.0, AIM_LANE_EDGE);
+          trials[order] += 2;
+        end else begin
+          lane_order_trial(lane, order, real'($urandom % 1000) / 1000.0 * ORDER_LANE_SPAN_NS, AIM_OFFSET);
+          trials[order]++;
+        end
+      end
+    end
+
+    $display("RESET ORDER part 3: %0d trials, %0d captures, high-water mark at most %0d of %0d, %0d failures (%0d %s, %0d %s, %s)",
+             trials.sum(), lane_order_captures, lane_order_high_water, ORDER_HIGH_WATER, error_count - failures,
+             trials[LANE_FIRST], lane_order_names[LANE_FIRST], trials[CORE_FIRST],
+             lane_order_names[CORE_FIRST],
+             lane_order_step_ns > 0.0 ? $sformatf("%0.2f ns steps", lane_order_step_ns) : "one offset each");
+  endtask
+
   // The resets run starts with the order of the two bridge resets, with hclk off nominal for the whole run
   task automatic run_reset_order();
     hclk_period_ps = off_nominal_ps[$urandom % 4];
@@ -2070,6 +2385,7 @@ module srch_tb;
     reset_order_part1();
     reset_order_part2();
     ahb_idle_max = 2;
+    reset_order_part3();
   endtask
 
   // errors
@@ -2536,7 +2852,7 @@ module srch_tb;
     #(RESET_MIN_NS);
     @(posedge scan_clk);
     #5.0;
-    frame_origin_cycle = core_cycle + 1;
+    set_frame_origin(core_cycle + 1);
     frame_timing_on = 1'b1;
     core_rst_n = 1'b1;
     core_release_ns = $realtime;
@@ -2560,9 +2876,9 @@ module srch_tb;
   // run
 
   task automatic configure_link(real skew_spread);
-    // two samples a chip plus ALN and SKP do not fit a 7.68 MHz lane at the frame timer's chip rate,
+    // two samples a chip plus ALN and SKP do not fit a 7.68 MHz lane at the serving chip rate,
     // so the source runs 1% slow and SKP fills the rest. A 3392-chip stream ends 34 chips late.
-    chip_period_ns = CHIP_CYCLES * core_period_ns * 1.01;
+    chip_period_ns = frame_chip_ns * 1.01;
     for (int lane = 0; lane < 4; lane++) begin
       lane_phase_ns[lane]   = real'($urandom % 100000) / 100000.0 * LANE_PERIOD_NS;
       lane_rate[lane]       = int'($urandom % 5);
@@ -2617,7 +2933,10 @@ module srch_tb;
     scan_en              = 1'b0;
     scan_in              = '0;
     frame_timing_on      = 1'b0;
-    frame_origin_cycle   = 0;
+    frame_origin_ns      = 0.0;
+    frame_chip_ns        = CHIP_NS;
+    frame_index          = 0;
+    frame_strobe_cycle   = -1;
     gap_start_cycle      = -1;
     random_strobes       = 1'b0;
     expected_sequence    = 0;
@@ -2655,6 +2974,7 @@ module srch_tb;
       end
     end
     hclk_phase_ns = real'($urandom % 1000) / 1000.0 * HCLK_PERIOD_NS;
+    void'($value$plusargs("lane_order_step_ns=%f", lane_order_step_ns));
 
     case (test_name)
       "lane":           watchdog_ns = 6.0e6;
@@ -2677,9 +2997,16 @@ module srch_tb;
       end
     endcase
 
+    // 100 us for each trial of the full lane reset sweep, which takes about 80
+    if (test_name == "resets" && lane_order_step_ns > 0.0) begin
+      watchdog_ns += 8.0 * (ORDER_LANE_SPAN_NS / lane_order_step_ns + 3.0) * 100.0e3;
+    end
+
+    // scan_clk stands in for core_clk in test mode, and a chip lasts as many of its cycles as of core_clk's
     if (test_name == "test_mode") begin
       test_mode = 1'b1;
       link_on_scan_clk = 1'b1;
+      frame_chip_ns = CHIP_NS * SCAN_PERIOD_NS / core_period_ns;
       core_period_ns = SCAN_PERIOD_NS;
     end
     configure_link(test_name == "lane" ? 6.0 : 3.0);

@@ -4,6 +4,8 @@ package srch_tb_pkg;
 
   localparam int  FRAME_CHIPS    = 38400;
   localparam int  ALN_SPACING    = 512;
+  localparam int  FRAME_BLOCKS   = FRAME_CHIPS / ALN_SPACING;
+  localparam real CHIP_NS        = 1000.0 / 3.84;
   localparam real LANE_PERIOD_NS = 1000.0 / 7.68;
   localparam real HCLK_PERIOD_NS = 16.276;
   localparam real RESET_MIN_NS   = 1042.0;
@@ -105,6 +107,8 @@ package srch_tb_pkg;
   // link observation
   real    early_sent_ns [4][64];
   int     early_sent_chip [4][64] = '{default: '{default: -1}};
+  real    aln_sent_ns [4][FRAME_BLOCKS];
+  int     aln_sent_stream [4][FRAME_BLOCKS] = '{default: '{default: -1}};
   int     lane_next_chip [4] = '{default: 0};
   int     lane_stream [4] = '{default: 0};
   int     skp_gap_max [4] = '{default: 0};
