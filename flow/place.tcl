@@ -179,8 +179,10 @@ foreach inst [$block getInsts] {
 # spare groups
 # Each group is fixed before the timed placement, so that the placer spreads the logic around it. Groups go first on
 # a grid over every area that holds core_clk registers, then wherever a register is still out of reach, then to each
-# unit in proportion to its registers. A group moves from its point to the place nearby with the fewest pins of the
-# first placement, out of the gcells that the first placement's global route fills.
+# unit in proportion to its registers. The groups of the other clock domains follow, beside the units that their
+# settings name and then wherever a register of the domain is out of reach of them. A group moves from its point to
+# the place nearby with the fewest pins of the first placement, out of the gcells that the first placement's global
+# route fills.
 set spare_masters {}
 foreach row $spare_rows {
     foreach {name master} $row {
@@ -190,15 +192,24 @@ foreach row $spare_rows {
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_box [$block getCoreArea]
-set core_clock_net ""
-set net [[$block findBTerm core_clk] getNet]
-foreach iterm [$net getITerms] {
-    if {[string match *mux2* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
-        set core_clock_net [[[$iterm getInst] findITerm X] getNet]
-    }
+
+# clock net of each domain after its clock mux
+set spare_clocks [list core core_clk]
+foreach {domain setting} $spare_domains {
+    lappend spare_clocks $domain [lindex $setting 0]
 }
-if {$core_clock_net eq ""} {
-    error "place: no clock mux on the core_clk port"
+set spare_clock_nets {}
+set spare_counts {}
+foreach {domain port} $spare_clocks {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[string match *mux2* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
+            dict set spare_clock_nets $domain [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    if {![dict exists $spare_clock_nets $domain]} {
+        error "place: no clock mux on the $port port"
+    }
+    dict set spare_counts $domain 0
 }
 
 # rows
@@ -476,7 +487,7 @@ proc spare_place {x y search} {
 }
 
 # a group near x y, or none where no room lies within reach, unless it may go far
-proc spare_group {x y {far 0}} {
+proc spare_group {x y {far 0} {domain core}} {
     set search $::spare_search
     set best ""
     set steps [list 0 $search 0 [expr {2 * $search}] 1 $search 1 [expr {2 * $search}] 0 [expr {4 * $search}] \
@@ -504,8 +515,10 @@ proc spare_group {x y {far 0}} {
         return {}
     }
     lassign $best - places center_x center_y
-    set group [format spare_g%02d [llength $::spare_points]]
-    lappend ::spare_points [list $center_x $center_y]
+    set index [dict get $::spare_counts $domain]
+    set group [expr {$domain eq "core" ? [format spare_g%02d $index] : "spare_${domain}_g$index"}]
+    dict incr ::spare_counts $domain
+    lappend ::spare_points [list $center_x $center_y $domain]
 
     # the group's tie drives every input, low but for the flops' clear and preset
     set tie [odb::dbInst_create $::block [dict get $::spare_masters tie] ${group}_tie]
@@ -523,7 +536,7 @@ proc spare_group {x y {far 0}} {
                     continue
                 }
                 switch [[$iterm getMTerm] getName] {
-                    CLK {$iterm connect $::core_clock_net}
+                    CLK {$iterm connect [dict get $::spare_clock_nets $domain]}
                     RESET_B -
                     SET_B {$iterm connect $high}
                     default {$iterm connect $low}
@@ -568,13 +581,13 @@ proc centroid_of {points} {
     lrange $nearest 1 2
 }
 
-proc out_of_reach {points reach} {
+proc out_of_reach {points reach {domain core}} {
     set far {}
     foreach point $points {
         lassign $point x y
         set near 0
         foreach group $::spare_points {
-            if {hypot([lindex $group 0] - $x, [lindex $group 1] - $y) <= $reach} {
+            if {[lindex $group 2] eq $domain && hypot([lindex $group 0] - $x, [lindex $group 1] - $y) <= $reach} {
                 set near 1
                 break
             }
@@ -602,11 +615,12 @@ foreach key [lsort -dictionary [dict keys $cells]] {
 set on_grid [llength $spare_points]
 
 # registers still out of reach, with margin for the timed placement to move them
-proc reach_pass {registers} {
+proc reach_pass {registers {domain core}} {
     set added 0
     set reach [expr {0.9 * $::spare_reach * $::dbu}]
     set off_rows {}
-    for {set far [out_of_reach $registers $reach]} {[llength $far]} {set far [out_of_reach $far $reach]} {
+    for {set far [out_of_reach $registers $reach $domain]} {[llength $far]} \
+        {set far [out_of_reach $far $reach $domain]} {
         lassign [lindex $far 0] x y
         set cluster {}
         set others {}
@@ -619,7 +633,7 @@ proc reach_pass {registers} {
         }
         set point [centroid_of $cluster]
         if {[llength $point]} {
-            set center [spare_group {*}$point]
+            set center [spare_group {*}$point 0 $domain]
             if {[llength $center]} {
                 incr added
                 if {hypot([lindex $center 0] - $x, [lindex $center 1] - $y) <= $reach} {
@@ -631,7 +645,7 @@ proc reach_pass {registers} {
         set far $others
     }
     if {[llength $off_rows]} {
-        puts "place: [llength $off_rows] core_clk registers left out of the reach of a group"
+        puts "place: [llength $off_rows] [dict get $::spare_clocks $domain] registers left out of the reach of a group"
     }
     return $added
 }
@@ -665,6 +679,132 @@ foreach unit [lsort [dict keys $shares]] {
     }
     puts "place: $share spare groups for $unit, [llength $members] core_clk registers"
 }
+puts "place: [llength $spare_points] spare groups, $on_grid on the $spare_grid um grid, $for_reach for registers out\
+    of reach, [expr {[llength $spare_points] - $on_grid - $for_reach}] by unit"
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# cells that a net reaches through buffers and inverters, with every stage of a synchronizer among them
+proc reached_cells {net} {
+    set cells {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $cells [$inst getName]]} {
+                continue
+            }
+            dict set cells [$inst getName] $inst
+            if {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]] &&
+                [set next [output_net $inst]] ne "NULL"} {
+                lappend pending $next
+            }
+        }
+    }
+    foreach name [dict keys $cells] {
+        if {[regexp {^(.*)\.stage\[\d+\]} [string map {\\ {}} $name] -> synchronizer]} {
+            foreach inst [$::block getInsts] {
+                if {[string first "$synchronizer.stage\[" [string map {\\ {}} [$inst getName]]] == 0} {
+                    dict set cells [$inst getName] $inst
+                }
+            }
+        }
+    }
+    dict values $cells
+}
+
+# registers that stand beside the reset pins once the timed placement is done, at their place there
+set reset_ports {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n}
+set pin_registers {}
+foreach port $reset_ports {
+    set bterm [$block findBTerm $port]
+    set pin_box [$bterm getBBox]
+    set pin_point [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core_box yMin] + 2 * $row_height}]]
+    foreach inst [reached_cells [$bterm getNet]] {
+        dict set pin_registers [$inst getName] $pin_point
+    }
+}
+
+# registers of a clock root, or those of it whose names begin with the prefix
+proc domain_registers {root {prefix ""}} {
+    set registers {}
+    foreach inst [$::block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock getNet] eq "NULL" ||
+            [string match spare_* [$inst getName]] || [root_of [$clock getNet]] ne $root} {
+            continue
+        }
+        if {$prefix ne "" && [string first $prefix [string map {\\ {}} [$inst getName]]] != 0} {
+            continue
+        }
+        if {[dict exists $::pin_registers [$inst getName]]} {
+            lappend registers [dict get $::pin_registers [$inst getName]]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {![on_row $x $y]} {
+            lassign [nearest_on_row $x $y] x y
+        }
+        lappend registers [list $x $y]
+    }
+    return $registers
+}
+
+# groups of the other clock domains
+foreach {domain setting} $spare_domains {
+    lassign $setting port prefixes
+    foreach prefix $prefixes {
+        set members [domain_registers $port $prefix]
+        if {![llength $members]} {
+            error "place: no $port register in $prefix"
+        }
+        spare_group {*}[centroid_of $members] 0 $domain
+    }
+    set beside [dict get $spare_counts $domain]
+    set added [reach_pass [domain_registers $port] $domain]
+    puts "place: [dict get $spare_counts $domain] spare groups for $port, $beside beside [join $prefixes { and }],\
+        $added for registers out of reach"
+}
+
+# timed placement with the chains
+# Registers that it carries out of the groups' reach get groups of their own, and it runs again with those fixed.
+proc late_reach_pass {} {
+    set added [list core_clk [reach_pass [core_registers]]]
+    foreach {domain setting} $::spare_domains {
+        lappend added [lindex $setting 0] [reach_pass [domain_registers [lindex $setting 0]] $domain]
+    }
+    return $added
+}
+
+proc added_groups {added} {
+    set count [tcl::mathop::+ {*}[dict values $added]]
+    set roots [lmap {root groups} $added {expr {$groups ? "$groups of $root" : [continue]}}]
+    expr {$count ? "$count spare groups ([join $roots {, }])" : ""}
+}
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $routing_target -density $place_density
+set late [added_groups [late_reach_pass]]
+if {$late ne ""} {
+    puts "place: $late for registers that the timed placement carried out of reach, placed again"
+    global_placement -timing_driven -routability_driven -routability_target_rc_metric $routing_target -density $place_density
+
+    # The lane input registers lie anywhere along their nets from the pins in the west to the receivers in the east,
+    # and the second placement moves them again. Groups for those out of reach go in without a third placement, and
+    # legalization makes room for them.
+    set last [added_groups [late_reach_pass]]
+    if {$last ne ""} {
+        puts "place: $last for registers that the second timed placement carried out of reach"
+    }
+}
+set counts [lmap {domain count} $spare_counts {list $domain $count}]
+puts "place: [llength $spare_points] spare groups in all, [join $counts {, }]"
 
 # the flops stay free for the tree builder
 set spare_logic {}
@@ -675,17 +815,6 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells $spare_logic]
 set_dont_touch [get_nets spare_*]
-puts "place: [llength $spare_points] spare groups, $on_grid on the $spare_grid um grid, $for_reach for registers out\
-    of reach, [expr {[llength $spare_points] - $on_grid - $for_reach}] by unit"
-
-# timed placement with the chains
-# Registers that it carries out of the groups' reach get groups of their own, and it runs again with those fixed.
-global_placement -timing_driven -routability_driven -routability_target_rc_metric $routing_target -density $place_density
-set late [reach_pass [core_registers]]
-if {$late} {
-    puts "place: $late spare groups for registers that the timed placement carried out of reach, placed again"
-    global_placement -timing_driven -routability_driven -routability_target_rc_metric $routing_target -density $place_density
-}
 
 # density limits go after global placement, since the legalizer would carry cells far out of them and
 # check_placement takes the taps under them for faults
@@ -769,15 +898,6 @@ proc is_plain_buffer {inst} {
     expr {[regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]] && [$inst getPlacementStatus] ni {FIRM LOCKED}}
 }
 
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
 # loads of a net through plain buffers, and those buffers
 proc buffered_loads {net} {
     set loads {}
@@ -801,38 +921,8 @@ proc buffered_loads {net} {
     list $loads $buffers
 }
 
-# cells that a net reaches through buffers and inverters, with every stage of a synchronizer among them
-proc reached_cells {net} {
-    set cells {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [dict exists $cells [$inst getName]]} {
-                continue
-            }
-            dict set cells [$inst getName] $inst
-            if {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]] &&
-                [set next [output_net $inst]] ne "NULL"} {
-                lappend pending $next
-            }
-        }
-    }
-    foreach name [dict keys $cells] {
-        if {[regexp {^(.*)\.stage\[\d+\]} [string map {\\ {}} $name] -> synchronizer]} {
-            foreach inst [$::block getInsts] {
-                if {[string first "$synchronizer.stage\[" [string map {\\ {}} [$inst getName]]] == 0} {
-                    dict set cells [$inst getName] $inst
-                }
-            }
-        }
-    }
-    dict values $cells
-}
-
 set row_height [[$first_row getSite] getHeight]
-foreach port {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n} {
+foreach port $reset_ports {
     set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
     lassign [$buffer getLocation] x y
     set cells [reached_cells [output_net $buffer]]

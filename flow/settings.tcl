@@ -120,6 +120,17 @@ set spare_spacing 60.0
 set spare_search 40.0
 # no group in the first rows along the south pins, where the port buffers and reset synchronizers are fixed
 set spare_edge 25.0
+# groups of the other clock domains, each domain as its name in the group names, its clock port and the instance
+# prefixes of the registers that each of its first groups stands beside
+# The reset synchronizers stand beside their reset pins, so a domain whose registers lie farther than the reach from
+# these groups gets more of them.
+set spare_domains {
+    hclk  {hclk {u_ahb_port. u_core_reset_to_hclk.}}
+    lane0 {lane0_clk {g_lane[0].u_lane_rx.}}
+    lane1 {lane1_clk {g_lane[1].u_lane_rx.}}
+    lane2 {lane2_clk {g_lane[2].u_lane_rx.}}
+    lane3 {lane3_clk {g_lane[3].u_lane_rx.}}
+}
 # cells of a group, each as name and master, in two rows
 set spare_rows {
     {sdfrtp sdfrtp_2 sdfstp sdfstp_2 inv_0 inv_2 inv_1 inv_2}

@@ -342,7 +342,7 @@ verdict routing-layers $problems
 
 # scan chains
 # Buffers, inverters and hold delays that repair put on a chain are followed. A link with an odd number of inverters
-# is listed, and a chain with an odd number of such links is a fault, since its data would come out turned over.
+# is a fault, each one listed, since the chains are stitched from Q to the next scan input alone.
 proc onward {net} {
     set found {}
     set waiting [list $net 0]
@@ -420,7 +420,6 @@ foreach bterm [$block getBTerms] {
     set roots {}
     set last ""
     set ended 0
-    set inversions {}
     for {set length 0} {$length < 100000} {incr length} {
         set next [onward $net]
         if {[llength $next] != 1} {
@@ -429,7 +428,10 @@ foreach bterm [$block getBTerms] {
         }
         lassign [lindex $next 0] kind next inverted
         if {$inverted} {
-            lappend inversions $length
+            set link "chain $chain inverts from [expr {$last eq "" ? "scan_in\[$chain\]" : [$last getName]}] to\
+                [$next getName], after $length flip-flops"
+            puts "scan chains: $link"
+            lappend problems $link
         }
         if {$kind eq "port"} {
             if {[$next getName] ne "scan_out\[$chain\]"} {
@@ -444,12 +446,6 @@ foreach bterm [$block getBTerms] {
     }
     if {!$ended} {
         continue
-    }
-    if {[llength $inversions]} {
-        puts "scan chains: chain $chain inverts after [join $inversions { and }] flip-flops"
-    }
-    if {[llength $inversions] % 2} {
-        lappend problems "chain $chain inverts its data, after [join $inversions { and }] flip-flops"
     }
     if {[llength [lsort -unique $roots]] != 1} {
         lappend problems "chain $chain crosses clock domains [lsort -unique $roots]"
@@ -467,7 +463,8 @@ verdict scan-chains $problems
 
 # spare groups
 # A spare is used once an input other than its clock leaves its group's tie, or once its output drives a load. An
-# unused spare keeps its inputs on the tie, its outputs unloaded and its flop clocked from core_clk.
+# unused spare keeps its inputs on the tie, its outputs unloaded and its flop clocked from its group's clock, core_clk
+# for a group spare_gNN and the domain's clock for a group spare_DOMAIN_gN.
 set spare_contents {
     sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__nand2_2 2 sky130_fd_sc_hd__nor2_2 2 sky130_fd_sc_hd__a21oi_2 1
     sky130_fd_sc_hd__o21ai_2 1 sky130_fd_sc_hd__mux2_2 1 sky130_fd_sc_hd__xor2_2 1 sky130_fd_sc_hd__sdfrtp_2 1
@@ -481,16 +478,38 @@ foreach row $spare_rows {
 }
 set problems {}
 set groups {}
+set group_clocks {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^spare_(g[0-9]+)_} $name -> group]} {
+    if {[regexp {^spare_((?:([a-z0-9]+)_)?g[0-9]+)_} $name -> group domain]} {
+        if {$domain eq ""} {
+            set clock core_clk
+        } elseif {[dict exists $spare_domains $domain]} {
+            set clock [lindex [dict get $spare_domains $domain] 0]
+        } else {
+            lappend problems "$name names no clock domain of the spare settings"
+            continue
+        }
         dict lappend groups $group $inst
+        dict set group_clocks $group $clock
     } elseif {[string match spare_* $name]} {
         lappend problems "$name belongs to no group"
     }
 }
-if {[dict size $groups] < $spare_groups || [dict size $groups] > 1.1 * $spare_groups} {
-    lappend problems "[dict size $groups] spare groups, not $spare_groups to [expr {int(1.1 * $spare_groups)}]"
+set group_counts {}
+dict for {group clock} $group_clocks {
+    dict incr group_counts $clock
+}
+set core_groups [expr {[dict exists $group_counts core_clk] ? [dict get $group_counts core_clk] : 0}]
+if {$core_groups < $spare_groups || $core_groups > 1.1 * $spare_groups} {
+    lappend problems "$core_groups core_clk spare groups, not $spare_groups to [expr {int(1.1 * $spare_groups)}]"
+}
+foreach {domain setting} $spare_domains {
+    lassign $setting clock prefixes
+    set count [expr {[dict exists $group_counts $clock] ? [dict get $group_counts $clock] : 0}]
+    if {$count < [llength $prefixes]} {
+        lappend problems "$count $clock spare groups, not at least [llength $prefixes]"
+    }
 }
 
 proc pin_net {iterm} {
@@ -520,8 +539,10 @@ proc spare_used {inst low high} {
 
 set group_boxes {}
 set reach_boxes {}
+set unused_flops {}
 set used {}
 dict for {group members} $groups {
+    set group_clock [dict get $group_clocks $group]
     set counts {}
     set tie ""
     foreach inst $members {
@@ -559,7 +580,7 @@ dict for {group members} $groups {
     }
 
     set x0 ""
-    set unused_flops 0
+    set group_flops 0
     foreach inst $members {
         lassign [box_of $inst] bx0 by0 bx1 by1
         if {$x0 eq ""} {
@@ -632,7 +653,12 @@ dict for {group members} $groups {
 
         # unused spare
         if {[$inst findITerm CLK] ne "NULL"} {
-            incr unused_flops
+            incr group_flops
+            if {[[$inst findITerm CLK] getNet] ne "NULL"} {
+                lassign [box_of $inst] fx0 fy0 fx1 fy1
+                dict lappend unused_flops [root_of [[$inst findITerm CLK] getNet]] \
+                    [list [expr {($fx0 + $fx1) / 2}] [expr {($fy0 + $fy1) / 2}]]
+            }
         }
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
@@ -643,8 +669,8 @@ dict for {group members} $groups {
                 }
             } elseif {[$iterm isInputSignal]} {
                 if {$pin eq "CLK"} {
-                    if {$net eq "" || [root_of [$iterm getNet]] ne "core_clk"} {
-                        lappend problems "[$inst getName]/CLK is not clocked from core_clk"
+                    if {$net eq "" || [root_of [$iterm getNet]] ne $group_clock} {
+                        lappend problems "[$inst getName]/CLK is not clocked from $group_clock"
                     }
                 } elseif {$net ne [expr {$pin in {RESET_B SET_B} ? $high : $low}]} {
                     lappend problems "[$inst getName]/$pin is on [expr {$net eq "" ? "no net" : $net}], not its group's tie"
@@ -653,7 +679,7 @@ dict for {group members} $groups {
         }
     }
     dict set group_boxes $group [list $x0 $y0 $x1 $y1]
-    if {$unused_flops} {
+    if {$group_flops && $group_clock eq "core_clk"} {
         dict set reach_boxes $group [list $x0 $y0 $x1 $y1]
     }
 }
@@ -791,6 +817,55 @@ if {$far > 5} {
 }
 puts "spare groups: [dict size $reach_boxes] with an unused flip-flop, $registers core_clk registers, $far farther than\
     $spare_reach um from one"
+
+# every register of the other clock domains within reach of an unused spare flip-flop on its own clock root
+set domain_registers {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock getNet] eq "NULL" ||
+        [string match spare_* [$inst getName]]} {
+        continue
+    }
+    lassign [box_of $inst] rx0 ry0 rx1 ry1
+    dict lappend domain_registers [root_of [$clock getNet]] \
+        [list [expr {($rx0 + $rx1) / 2}] [expr {($ry0 + $ry1) / 2}] $inst]
+}
+foreach {domain setting} $spare_domains {
+    set root [lindex $setting 0]
+    set flops [expr {[dict exists $unused_flops $root] ? [dict get $unused_flops $root] : {}}]
+    set registers [expr {[dict exists $domain_registers $root] ? [dict get $domain_registers $root] : {}}]
+    if {![llength $registers]} {
+        lappend problems "no register is clocked from $root"
+    }
+    set far 0
+    set worst 0.0
+    foreach register $registers {
+        lassign $register x y inst
+        set nearest ""
+        foreach flop $flops {
+            set distance [expr {hypot([lindex $flop 0] - $x, [lindex $flop 1] - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest ne ""} {
+            set worst [expr {max($worst, $nearest)}]
+        }
+        if {$nearest eq "" || $nearest > $spare_reach} {
+            incr far
+            if {$far <= 5} {
+                lappend problems [format "%s is %s um from the nearest unused %s spare flip-flop" [$inst getName] \
+                    [expr {$nearest eq "" ? "infinitely" : [format %.1f $nearest]}] $root]
+            }
+        }
+    }
+    if {$far > 5} {
+        lappend problems "[expr {$far - 5}] more $root registers out of reach"
+    }
+    puts [format "spare groups: %s, %d unused spare flip-flops, %d registers, %d farther than %s um from one,\
+        worst %s" $root [llength $flops] [llength $registers] $far $spare_reach \
+        [expr {[llength $flops] ? [format "%.1f um" $worst] : "none in reach"}]]
+}
 
 # no group in or beside a crowded gcell of the routing stage's global route
 set handle [open $::env(ROUTE_USAGE)]

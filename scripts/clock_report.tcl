@@ -195,6 +195,42 @@ foreach entry $judged {
 }
 lappend lines "insertion and skew in ns, midway between early and late arrival, over the registers and SRAMs of a row"
 
+# spare flip-flops, each a leaf of the tree that its group's name gives
+set spare_leaves {}
+dict for {port sinks} $roots {
+    foreach name [lindex $sinks 0] {
+        if {[string match spare_* $name]} {
+            dict set spare_leaves [lindex [split $name /] 0] $port
+        }
+    }
+}
+set spare_counts {}
+foreach port $clock_ports {
+    dict set spare_counts $port 0
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+    }
+    set port core_clk
+    if {[regexp {^spare_([a-z0-9]+)_g[0-9]+_} $name -> domain]} {
+        set port "no clock"
+        if {[dict exists $spare_domains $domain]} {
+            set port [lindex [dict get $spare_domains $domain] 0]
+        }
+    }
+    if {![dict exists $spare_leaves $name]} {
+        lappend failures "spare flip-flop $name is a leaf of no tree, not of $port"
+    } elseif {[dict get $spare_leaves $name] ne $port} {
+        lappend failures "spare flip-flop $name is a leaf of [dict get $spare_leaves $name], not of $port"
+    } else {
+        dict incr spare_counts $port
+    }
+}
+set counts [lmap {port count} $spare_counts {list $port $count}]
+lappend lines "spare flip-flops among the registers of each root: [join $counts {, }]"
+
 # worst tree slew against the maximum transition
 set slew_limit ""
 foreach {mode sdc} $modes {
