@@ -182,11 +182,20 @@ $(BUILD)/route_usage.txt: $(BUILD)/route.odb scripts/route_usage.py flow/setting
 	--report $(BUILD)/route_congestion.rpt --output $@
 
 # the placed design by default; a metal-only change gives its routed DEF
+# A spare group beside a crowded gcell of the routing stage passes as an open item only while signoff/pending lists it;
+# any other miss, or a check that did not finish, fails.
 FLOORPLAN_DEF ?= $(BUILD)/placed.def
 floorplan-check: $(FLOORPLAN_DEF) $(BUILD)/route_usage.txt
-	PLACED_DEF=$(FLOORPLAN_DEF) ROUTE_USAGE=$(BUILD)/route_usage.txt $(OPENROAD) -log $(BUILD)/floorplan_check.log scripts/check_floorplan.tcl > /dev/null || \
-	{ grep -E '^(PASS|FAIL|floorplan:|scan chains|spare groups)' $(BUILD)/floorplan_check.log; exit 1; }
-	@grep -E '^(PASS|FAIL|floorplan:|starting|scan chains|spare groups)' $(BUILD)/floorplan_check.log
+	@PLACED_DEF=$(FLOORPLAN_DEF) ROUTE_USAGE=$(BUILD)/route_usage.txt $(OPENROAD) -log $(BUILD)/floorplan_check.log \
+	scripts/check_floorplan.tcl > /dev/null; status=$$?; \
+	grep -E '^(PASS|FAIL|floorplan:|starting|scan chains|spare groups)' $(BUILD)/floorplan_check.log; \
+	if [ $$status -ne 0 ]; then \
+		items=$$(sed -n 's/^FAIL spares: //p' $(BUILD)/floorplan_check.log | sed 's/; /\n/g'); \
+		grep -Eq '^floorplan: [0-9]+ passed, 1 failed$$' $(BUILD)/floorplan_check.log && [ -n "$$items" ] && \
+		! printf '%b\n' "$$items" | grep -qvE '^spare group [a-z0-9_]+ at [0-9.]+ [0-9.]+ um stands in or beside a gcell at [0-9]+% on met1 to met3$$' && \
+		grep -qs '^spare_crowding ' signoff/pending || exit 1; \
+		echo "floorplan-check: the crowded gcells beside spare groups are an open item of signoff/pending"; \
+	fi
 
 # routed design: router DRC, wiring, unrouted nets, antennas, and slack that signoff/pending does not list
 route-check: $(BUILD)/final.def
