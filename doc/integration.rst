@@ -250,11 +250,12 @@ outputs of the spares among them.
 
 The spares are kept for later metal fixes, and they are grouped by clock
 domain so that a fix that needs a register finds one on its own clock. The
-core groups lie within 200 um of every ``core_clk`` register. Two groups
-beside the AHB bridge have their flip-flops on ``hclk``, and one group beside
-each lane receiver has them on that lane's clock, so that every ``hclk`` and
-lane register has a spare flip-flop of its own domain within 200 um. A
-group's name gives its domain. The spare flip-flops are clocked always and
+core groups (``spare_gNN``) lie within 200 um of every ``core_clk`` register.
+Three groups have their flip-flops on ``hclk`` (``spare_hclk_gN``), the
+first beside the AHB bridge, and each lane has five or six on its own clock
+(``spare_laneN_gN``), the first beside its receiver and others beside the
+reset synchronizers at the reset pins, so that every ``hclk`` and lane
+register has a spare flip-flop of its own domain within 200 um. The spare flip-flops are clocked always and
 join no scan chain, and a register made from one later stays outside the
 chains (see Spare cells in the specification).
 

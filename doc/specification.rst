@@ -1508,12 +1508,18 @@ placer spreads the logic around them. Where the timed placement leaves a
 register farther than 180 um from every group, a group is added near it and
 the timed placement runs again with it fixed.
 
-Two domain groups stand beside the AHB bridge, ``u_ahb_port`` and the hclk
-synchronizers, with their flip-flops on ``hclk`` leaves. One stands beside
-each lane receiver, ``g_lane[N].u_lane_rx``, with its flip-flops on that
-lane's clock. The flip-flops of a domain group take their domain's clock net
-after its clock mux, as those of the core groups take ``core_clk`` after its
-mux.
+Domain groups are set by the same reach rule, one domain at a time, over that
+domain's registers, with the flip-flops on the domain's clock net after its
+clock mux, as those of the core groups take ``core_clk`` after its mux. The
+first ``hclk`` group, ``spare_hclk_g0``, stands beside the bridge
+(``u_ahb_port``), and the first group of each lane, ``spare_laneN_g0``,
+beside its receiver (``g_lane[N].u_lane_rx``). The reach pass then adds a
+group wherever a register of the domain is still farther than 180 um from one
+of its own: the ``hclk`` synchronizer of ``core_rst_n`` and each lane's
+reset synchronizers stand beside their reset pins, about 2 mm from the
+receivers, and some lane input registers lie between. A register fixed beside
+a reset pin counts at its pin. The layout of revision 1.5 has 3 ``hclk``
+groups and 6, 6, 5 and 5 groups of lanes 0 to 3, beside 71 core groups.
 
 The floorplan check holds the groups to these rules: 70 to 77 core groups of
 the cells above, every ``core_clk`` register within 200 um of the centre of a
