@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 cd "$(dirname "$0")/.."
+source scripts/bench_problems.sh
 
 # an RTL folder and the output folder
 design=${1:-rtl}
@@ -80,17 +81,7 @@ simulate() {
 failed=0
 for entry in "${runs[@]}"; do
     simulate 32 "$entry"
-    problems=""
-    if [ $status -eq 124 ]; then
-        problems="$problems; no result within $limit s"
-    elif [ $status -ne 0 ]; then
-        problems="$problems; simulator exit $status"
-    fi
-    if grep -q '^BENCH FAIL' "$log"; then
-        problems="$problems; $(grep -c '^BENCH FAIL' "$log") BENCH FAIL lines"
-    elif ! grep -q '^BENCH PASS$' "$log"; then
-        problems="$problems; no BENCH PASS"
-    fi
+    problems=$(bench_problems $status "$log" "$limit")
     if grep -q '^ERROR' "$log"; then
         problems="$problems; $(grep -c '^ERROR' "$log") errors"
     fi

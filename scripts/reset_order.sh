@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 cd "$(dirname "$0")/.."
+source scripts/bench_problems.sh
 
 # an RTL folder or a netlist, the output folder, then the seeds
 design=${1:-rtl}
@@ -84,17 +85,7 @@ for seed in "${seeds[@]}"; do
     status=$?
     set -e
     seconds=$((SECONDS - started))
-    problems=""
-    if [ $status -eq 124 ]; then
-        problems="$problems; no result within $limit s"
-    elif [ $status -ne 0 ]; then
-        problems="$problems; simulator exit $status"
-    fi
-    if grep -q '^BENCH FAIL' "$log"; then
-        problems="$problems; $(grep -c '^BENCH FAIL' "$log") BENCH FAIL lines"
-    elif ! grep -q '^BENCH PASS$' "$log"; then
-        problems="$problems; no BENCH PASS"
-    fi
+    problems=$(bench_problems $status "$log" "$limit")
 
     # part summaries, the bridge's with OKAY and ERROR counts and the lanes' with captures
     summaries=()
