@@ -219,7 +219,8 @@ gray-report: $(BUILD)/final.def
 	fi
 
 # hashes of the placement, of the GDS base layers and of each routed layer; a later metal-only change starts only from
-# a rebuild that matches the released ones in signoff/base_identity.txt
+# a rebuild that matches the released ones in signoff/base_identity.txt, which scripts/base_identity.py --output wrote
+# from the build of the release
 BASE_IDENTITY := signoff/base_identity.txt
 base-identity: $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/base_identity.py --def $(BUILD)/final.def --gds $(BUILD)/final.gds --output $(BUILD)/base_identity.txt \
