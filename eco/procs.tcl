@@ -135,8 +135,7 @@ proc spare_unused {inst} {
         if {[$iterm isOutputSignal] && [llength [$net getITerms]] > 1} {
             return 0
         }
-        if {[$iterm isInputSignal] && $pin ne "CLK" && ![string match spare_g*_low [$net getName]] && \
-            ![string match spare_g*_high [$net getName]]} {
+        if {[$iterm isInputSignal] && $pin ne "CLK" && ![regexp {^spare_([a-z0-9]+_)?g[0-9]+_(low|high)$} [$net getName]]} {
             return 0
         }
     }

@@ -111,7 +111,7 @@ def used_spares(instances):
                 loads[net].append(name)
     used = set()
     for name, pins in instances.items():
-        group = re.match(rf"({SPARE_PREFIX}g[0-9]+)_", name)
+        group = re.match(rf"({SPARE_PREFIX}(?:[a-z0-9]+_)?g[0-9]+)_", name)
         if group and any(net not in ("", f"{group[1]}_low", f"{group[1]}_high")
                          for pin, net in pins.items() if pin != "CLK"):
             used.add(name)
