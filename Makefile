@@ -244,6 +244,10 @@ signoff:
 	done; \
 	exit $$status
 
+# the function checks and the layout run side by side, each with its own build folder
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
 ci-function:
 	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,coverage,mutants -j 6
 	$(MAKE) xcheck
