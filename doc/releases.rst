@@ -20,10 +20,10 @@ describes, and the earlier releases stay buildable from their own commits.
      - release run
      - bridge reset order
    * - 1.5
-     - in its release record
-     - in its release record
+     - 695220e
+     - 1a5acca3
      - laid out again from the RTL, both metal changes in the RTL
-     - in its release record
+     - 2026-12-25-release-1.5
      - correct
    * - 1.4
      - c9c0c5f
@@ -139,16 +139,56 @@ and clock tree structure.
 Figures
 -------
 
-.. note::
+Commit 695220e, final.def md5 1a5acca3c7fd4e2fe761f4c0841329cf,
+release run 2026-12-25-release-1.5 (``make signoff`` in a clean clone with an
+empty HOME, exit 0 after 74 minutes). The record holds the
+table against release 1.4.
 
-   To be completed from the release record of revision 1.5: the commit, the
-   final.def md5 and the run's name, the sign-off verdict and its checks,
-   power, worst setup and hold slack, cells after synthesis, the spare
-   groups by domain, the global-route overflow of the first placement and
-   of the routing stage, the hclk and lane trees of the clock report, the
-   results of ``make fold-equivalence``, ``make reset-order``, ``make
-   chip-ratio``, ``make scan-shift`` and ``make floorplan-check``, and the
-   release identity.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - release 1.5
+   * - sign-off
+     - ``SIGNOFF PASS`` on ``signoff/srch.toml``, 29 checks in ``func``,
+       ``shift`` and ``capture`` at three corners
+   * - proof against release 1.4's patched RTL
+     - ``capture``, ``gap_seq`` and the whole ``srch`` equal, 20,731
+       registers paired by name, none inverted, 12 s
+   * - cells after synthesis
+     - 84,118; 99,383 placed, 1,248 of them spare cells in 96 groups
+   * - workload power
+     - 172.8 mW
+   * - worst setup and hold
+     - +0.118 ns (recovery of ``core_rst_n``, ss) and +0.017 ns (``shift``
+       and ``capture`` at ff); +0.028 ns hold in ``func``
+   * - global-route overflow
+     - 5 tracks at the first placement, 50 on 49 edges in the routing
+       stage (open)
+   * - spare groups
+     - 71 core, 3 ``hclk``, 6, 6, 5 and 5 of lanes 0 to 3; g41 beside a
+       gcell at 108% (open)
+   * - ``hclk`` and lane trees (ss, ``func``)
+     - insertion 1.691 ns and 2.016 to 2.532 ns, skew 0.038 ns and 0.021 to
+       0.075 ns, with 6 and 10 to 12 spare leaves
+   * - IR drop
+     - 1.36%
+   * - coverage and mutants
+     - 98.55% of lines, 96.16% of branches, 30 of 30 and 20 of 20
+   * - reset-order run
+     - 4 of 4 seeds pass on the RTL (lane part: 1,057 to 1,060 trials at
+       2 ns steps, high-water mark at most 6 of 14), 1 of 1 on the routed
+       netlist (536 lane trials at 4 ns steps, and 1,058 at 2 ns in a pass
+       of its own); release 1.2's bridge fails
+   * - chip-ratio runs
+     - 12 of 12 runs pass at 32 cycles a chip and 8.138 ns; the resets run
+       at 28 and 8.138 ns fails on the frame timer alone
+   * - scan
+     - 21 chains flushed, no inverting link
+   * - release identity
+     - ``signoff/base_identity.txt`` of this layout, matched by the release
+       run
 
 Changes since release 1.4
 -------------------------
@@ -175,10 +215,11 @@ Changes since release 1.4
   orders, with the second release swept over two lane periods in steps of
   at most 2 ns and late resolution, checking pointers, high-water marks and
   error counts (review row F1).
-- The core spare groups are placed again by the rule of release 1.2. Two
-  more groups beside the bridge have their flip-flops on ``hclk`` leaves,
-  and one in each lane domain beside its receiver has them on that lane's
-  clock. The floorplan check fails unless every ``hclk`` and lane register
+- The core spare groups are placed again by the rule of release 1.2.
+  Domain groups have their flip-flops on ``hclk`` or lane leaves, the first
+  beside the bridge or beside each receiver and more by the same reach rule,
+  3 for ``hclk`` and 22 for the lanes, since each lane's reset synchronizers
+  stand beside their pins about 2 mm from the receiver. The floorplan check fails unless every ``hclk`` and lane register
   has a spare flip-flop of its own domain within 200 um (review row F2).
 - All 21 scan chains are stitched again, one domain each and none through
   an inverter, and the floorplan check fails any inverting link. The
@@ -186,8 +227,9 @@ Changes since release 1.4
   hclk chain are gone. The scan-out streams and patterns of release 1.4 do
   not carry over, and patterns are generated anew from the chains of
   revision 1.5 (review row F4).
-- The global-route overflow of release 1.2 was attempted once more on the
-  new placement. Its figures are those of the release record.
+- The global-route overflow was attempted once more on the new placement,
+  from its cause, the met4 straps' via stacks in the south band, and the
+  attempt was taken back (run 2026-12-25-fold-layout).
 - Releases 1.2, 1.3 and 1.4 are signed off by ``make signoff-release-1.2``,
   ``-1.3`` and ``-1.4`` in checkouts of their own commits (see Rebuilding a
   release).
@@ -202,6 +244,10 @@ Known faults and limits
   edge after ``hresetn`` still gets ERROR at once without effect, as in
   release 1.4. A stall in its place would be a change of function.
 - Test patterns of release 1.4 do not apply, since the chains differ.
+- Open in ``signoff/pending``: the global-route overflow (5 tracks at the
+  first placement, 50 on 49 edges in the routing stage, detailed routing
+  clean) and spare group g41 beside a gcell that the routing stage fills to
+  108% (run 2026-12-25-fold-layout).
 - No mask of releases 1.2 to 1.4 carries over, since the block is placed
   and routed again.
 - The testbench's runs take longer together than the 40 s that the

@@ -1271,9 +1271,12 @@ first eight edges. Each outcome is checked against the row of ``hresetn``
 under First access after a reset in the interface, and an OKAY without
 effect fails (B1 in Tektite-SRCH design review).
 
-Its lane part takes each lane reset against ``core_rst_n``, in both orders. In
-``make reset-order`` it sweeps the second release over two lane periods in
-steps of at most 2 ns. After each trial it checks the elastic-buffer pointers
+Its lane part takes each lane reset against ``core_rst_n``, in both orders.
+Sign-off's ``resets`` run carries 8 of its trials, one for each lane and
+order. In ``make reset-order`` it sweeps the second release over two lane
+periods from a random start, in steps of 2 ns on the RTL and of 4 ns on the
+routed netlist, whose trials run eight times slower, and adds two aimed
+trials for each lane and order. After each trial it checks the elastic-buffer pointers
 by the words that the lane delivers, in order with none lost or repeated, the
 high-water marks through ``LANE_STATUS`` against the margin under Elastic
 buffer, and the misalignment, overflow and reserved-code counts, which stay 0
@@ -1290,10 +1293,11 @@ sign-off on the RTL over several seeds and on the routed netlist. On the RTL
 the first stage of the synchronizers on the bridge's reset and toggle paths
 (``u_core_reset_to_hclk``, ``u_ahb_port.u_req_sync``,
 ``u_ahb_port.u_ack_sync``, ``u_ahb_reset_to_core`` and
-``u_core_reset_sync``) and on the lane crossings (``u_core_reset_to_lane``
-and ``u_lane_reset_to_core`` of each lane) takes the old or the new value at
-random when its input changed within 0.5 ns before the edge, and the run
-reports the count of late resolutions of each. Sign-off's gate simulation
+``u_core_reset_sync``) and on the lane crossings (``u_core_reset_to_lane``,
+``u_lane_reset_to_core``, ``u_lane_reset_sync`` and the write and read
+pointer synchronizers of each lane), 65 first stages in all, takes the old or
+the new value at random when its input changed within 0.5 ns before the edge,
+and the run reports the count of late resolutions of each group. Sign-off's gate simulation
 runs the ``resets`` run on the synthesized and the routed netlist from one
 seed.
 
@@ -1742,12 +1746,10 @@ Measured figures
 ================
 
 Every figure below names the run that produced it. They are the figures of
-release 1.4, the layout of release 1.2 with the metal changes of releases
-1.3 and 1.4. Sign-off figures come from its release run
-2026-12-25-release-1.4 on the layout of commit c9c0c5f, and the project's own
-figures from its make targets in the same run. Revision 1.5 is laid out again
-from the RTL, and the figures of its layout are given under Release 1.5 in
-Tektite-SRCH releases. The figures of earlier layouts are kept in the run
+release 1.5, laid out from the RTL. Sign-off figures come from its release
+run 2026-12-25-release-1.5 on the layout of commit 695220e, and the
+project's own figures from its make targets in the same run. The figures of
+earlier releases are given in Tektite-SRCH releases and kept in the run
 records.
 
 .. list-table::
@@ -1764,13 +1766,13 @@ records.
      - 2026-12-23-baseline-112
    * - cells after synthesis
      - about 82,000
-     - 84,118 at ``NUM_CORR`` = 112 (sign-off's count, release 1.4's RTL);
-       84,712 for release 1.2
-     - 2026-12-25-release-1.4, 2026-12-25-release-1.2
+     - 84,118 at ``NUM_CORR`` = 112 (sign-off's count); 84,712 for release
+       1.2
+     - 2026-12-25-release-1.5, 2026-12-25-release-1.2
    * - search cycles of the workload
      - at most 494,592
      - 383,842 at ``NUM_CORR`` = 112, 22% to spare
-     - 2026-12-25-release-1.4 (workload run)
+     - 2026-12-25-release-1.5 (workload run)
    * - search cycles of the workload at ``NUM_CORR`` = 128
      - at most 494,592
      - 314,474
@@ -1790,75 +1792,75 @@ records.
      - ``make floorplan-check`` at commit a80aee8
    * - worst setup slack
      - 0 or more, func, shift and capture, three corners
-     - +0.161 ns (func, ss_100C_1v60, the reset crossing into lane 0's
-       synchronizer)
-     - 2026-12-25-release-1.4
+     - +0.118 ns (func, ss_100C_1v60, the recovery of ``core_rst_n`` into
+       its core synchronizer)
+     - 2026-12-25-release-1.5
    * - worst hold slack
      - 0 or more
-     - +0.016 ns (every mode, ff_n40C_1v95)
-     - 2026-12-25-release-1.4
+     - +0.017 ns (shift and capture, ff_n40C_1v95), +0.028 ns in func
+     - 2026-12-25-release-1.5
    * - clock skew
      - at most 0.6 ns in any domain
-     - 0.286 ns (core_clk, ss_100C_1v60); lanes and hclk 0.073 ns or less
-     - ``make clock-report``, 2026-12-25-release-1.4
+     - 0.338 ns (core_clk, ss_100C_1v60); lanes and hclk 0.075 ns or less
+     - ``make clock-report``, 2026-12-25-release-1.5
    * - clock insertion delay
      - 4.5 ns core_clk, 3.5 ns the others
-     - 3.988 ns core_clk, 2.364 ns lanes, 1.264 ns hclk (ss_100C_1v60);
-       scan_clk 4.239 ns over all roots in shift and capture
-     - ``make clock-report``, 2026-12-25-release-1.4
+     - 4.027 ns core_clk, 2.532 ns lanes, 1.691 ns hclk (ss_100C_1v60);
+       scan_clk 4.298 ns over all roots in shift and capture
+     - ``make clock-report``, 2026-12-25-release-1.5
    * - Gray-coded crossings
      - 6.0 ns path, 1.0 ns arrival spread
-     - 1.691 ns worst path, 0.634 ns worst spread (lane 1 high-water
-       pointer), the worst at any corner
-     - ``make gray-report``, 2026-12-25-release-1.4
+     - 1.583 ns worst path (lane 1 write pointer), 0.612 ns worst spread
+       (lane 2 reserved-code count), the worst at any corner
+     - ``make gray-report``, 2026-12-25-release-1.5
    * - static IR drop
      - 3% per rail
      - 1.36% on the worst rail, fed at both ends of each met5 strap
-     - 2026-12-25-release-1.4
+     - 2026-12-25-release-1.5
    * - power of the workload
      - at most 185 mW (revision 1.1)
-     - 173.0 mW at tt_025C_1v80, 4 mW counted for each SRAM, 172.3 mW
-       without the unused spare cells' own power; 168.4 mW in release 1.1
-       and 215.5 mW in release 1.0
-     - 2026-12-25-release-1.4, 2026-12-25-release-1.1b, 2026-12-24-release-1.0
+     - 172.8 mW at tt_025C_1v80, 4 mW counted for each SRAM, spare cells
+       included; 173.0 mW in release 1.4, 168.4 mW in release 1.1 and
+       215.5 mW in release 1.0
+     - 2026-12-25-release-1.5, 2026-12-25-release-1.4, 2026-12-25-release-1.1b,
+       2026-12-24-release-1.0
    * - router DRC markers, antenna faults
      - none
      - none; KLayout DRC and LVS clean
-     - 2026-12-25-release-1.4
+     - 2026-12-25-release-1.5
    * - global-route overflow of the first placement, kept to the tracks
      - none
-     - 3 tracks
-     - ``make groute`` in the CI runs of commits 08c752a and c9c0c5f, the
-       same placement
+     - 5 tracks on 5 edges (open); release 1.2 3 tracks
+     - ``make groute``, 2026-12-25-release-1.5
    * - global-route overflow of the routing stage
      - none
-     - 9 tracks over the adjusted capacity on 9 gcell edges, with free
-       tracks; detailed routing then clean
-     - 2026-12-25-release-1.2 (releases 1.3 and 1.4 route no net
-       globally)
+     - 50 tracks over the adjusted capacity on 49 gcell edges, with free
+       tracks (open; release 1.2 9); detailed routing then clean
+     - 2026-12-25-release-1.5
    * - mutants over all modules
      - 26 of 30 caught or proved
      - 30 of 30
-     - 2026-12-25-release-1.4
+     - 2026-12-25-release-1.5
    * - mutants in control logic
      - 14 of 20 caught or proved
      - 20 of 20
-     - 2026-12-25-release-1.4
+     - 2026-12-25-release-1.5
    * - line and branch coverage
      - 90%
      - 98.55% of lines, 96.16% of branches
-     - 2026-12-25-release-1.4
+     - 2026-12-25-release-1.5
    * - spare groups
-     - about 70, every ``core_clk`` register within 200 um, none by a gcell
-       over 90%
-     - 71 core groups of 13 cells, all 19,758 registers within reach and
-       none by a crowded gcell, 23 spares used by the metal changes
-     - ``make floorplan-check``, 2026-12-25-release-1.4
+     - about 70, every ``core_clk`` register within 200 um, every ``hclk``
+       and lane register within 200 um of a spare flip-flop of its domain,
+       none by a gcell over 90%
+     - 71 core groups of 13 cells for 19,759 registers; 3 ``hclk`` and 22
+       lane groups, the worst register 171.1 um from its spare flip-flop;
+       group g41 beside a gcell at 108% (open); no spare used
+     - ``make floorplan-check``, 2026-12-25-release-1.5
    * - hand-off timing against sign-off
      - no negative slack, 50 ps at ports and near the worst
-     - every compared endpoint within 0.1 ps, in all three modes and
-       corners
-     - ``make handoff-timing``, 2026-12-25-release-1.4
+     - every compared endpoint equal to sign-off's SPEF in all three modes and corners
+     - ``make handoff-timing``, 2026-12-25-release-1.5
 
 ``NUM_CORR`` was set to 112 after the first synthesis. At 128 the block came
 out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
@@ -1866,7 +1868,7 @@ out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
 still leaves more than a fifth of its budget. The search cycles are counted
 at the report port from the GAP record to the DONE record.
 
-Every mutant of the draw of run 2026-12-25-release-1.4 is caught or proved
+Every mutant of the draw of run 2026-12-25-release-1.5 is caught or proved
 equal to the design, but one that the sign-off's rules set aside. The
 order of the measurement unit's path-state writes (``write_index[0]``) is
 caught by the ``search_reads`` run, which reads the cell list and filtered

@@ -46,6 +46,8 @@ Run                            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ove
 2026-12-25-release-1.3         GDS            0.164     0.00      0.016      9         0    1,102,103
 2026-12-25-bridge-eco          GDS            0.161     0.00      0.016      -         0    -
 2026-12-25-release-1.4         GDS            0.161     0.00      0.016      9         0    1,102,103
+2026-12-25-fold-layout         GDS            0.118     0.00      0.017      50        0    1,101,630
+2026-12-25-release-1.5         GDS            0.118     0.00      0.017      50        0    1,101,630
 =============================  =============  ========  ========  =========  ========  ===  ==========
 
 The first four runs routed with the upper layers allowed off their tracks, which the router does when a placement
@@ -67,8 +69,19 @@ change does not route globally, and the release runs' overflow is release 1.2's.
 The row of 2026-12-25-bridge-eco is its final layout C, with sign-off's slack from a run of every layout check; the
 row of 2026-12-25-release-1.4 is the release run of the same layout.
 
+The row of 2026-12-25-fold-layout is its layout with the spare groups by domain, with the timing of ``signoff run
+--only timing`` and the routing stage's overflow; the row of 2026-12-25-release-1.5 is the release run of the same
+layout (final.def md5 1a5acca3).
+
 Other records hold runs that decided something.
 
+- 2026-12-25-release-1.5, the release run of revision 1.5: the proof against release 1.4, ``SIGNOFF PASS`` on
+  ``signoff/srch.toml``, every check of the project's own, the reset-order and chip-ratio runs, the table against
+  release 1.4 and the diff of the testbench against release 1.4's patched bench.
+- 2026-12-25-fold-layout, the layout of revision 1.5: spare groups by domain, the chains, the overflow's cause and the
+  attempt taken back, the group beside a crowded gcell and the routing-room trial.
+- 2026-12-25-release-1.4-rebuild, ``make signoff-release-1.4`` on the head of revision 1.5: release 1.4 signed off
+  again in a checkout of its commit, final.def md5 b88ea7ad.
 - 2026-12-25-release-1.4, the release run of revision 1.4: ``SIGNOFF PASS`` on ``signoff/srch-bridge.toml`` with
   ``frozen``, every check of the project's own on the changed layout, the reset-order run, the masks against both
   releases, the changed nets on sign-off's parasitics and the hand-off against sign-off.
