@@ -159,7 +159,7 @@ Known weaknesses, none of them a failing check:
 - Hold slack is +0.017 ns at ff_n40C_1v95 in `shift` and `capture` and +0.028 ns in `func`; the routing stage's
   hold repair aims at 0.1 ns on global-route parasitics, and most of the margin is lost after it.
 - The proof against release 1.4 synthesizes both sides alike and rests on synthesis building each text faithfully;
-  349 register bits that synthesis drops as constant or unread on both sides are not compared. eqcheck refuses
+  349 register bits that synthesis drops as constant or unread on both sides are not compared. The equivalence checker refuses
   pairing a register inverted on this block, so a fold in the other polarity would fail the proof rather than pass
   it paired inverted. The top level of revision 1.1 is not proved against release 1.0 (see the release notes).
 - The reset-order run's late resolution acts on first stages only, for input changes within 0.5 ns before the edge,
