@@ -16,8 +16,8 @@ which releases 1.3 and 1.4 fixed in metal, are ordinary RTL, the frame timer's c
 grid and clock trees, spare groups in every clock domain and scan chains stitched anew. It is signed off at commit
 695220e: `make signoff` in a clean clone with an empty HOME proved the RTL equal to release 1.4's patched RTL,
 built the layout from synthesis to the GDS (final.def md5 1a5acca3) and ended in `SIGNOFF PASS` on
-`signoff/srch.toml` in `func`, `shift` and `capture` at three corners, with every check of the project's own passing
-(run 2026-12-25-release-1.5). Two items stay open in `signoff/pending`: the global-route overflow before detailed
+`signoff/srch.toml` in `func`, `shift` and `capture` at three corners, with every check of the project's own passing,
+the floorplan check with its one open item (run 2026-12-25-release-1.5). Two items stay open in `signoff/pending`: the global-route overflow before detailed
 routing, and one spare group beside a gcell that the routing stage crowds (see Open items). Releases 1.4, 1.3 and
 1.2 stay signed off as released by `make signoff-release-1.4`, `-1.3` and `-1.2`, which check out each release's own
 commit under `build/releases`; these targets need the repository's history.
