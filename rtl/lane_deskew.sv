@@ -15,6 +15,9 @@ module lane_deskew (
 );
 
   logic       late;
+  logic [8:0] position;
+  logic [1:0] zero_left;
+  logic       filling;
   logic       any_reset;
   logic       all_ready;
   logic       decide;
@@ -27,11 +30,17 @@ module lane_deskew (
   assign any_reset = |lane_in_reset;
   assign all_ready = &not_empty;
 
-  // pop is registered, so the heads are judged only in cycles that follow no pop
-  assign decide = pop == 4'b0000;
+  // The link sends no words for the last two chips of each 512-chip block, positions 510 and 511 counted from the
+  // ALN chip; the deskew emits a zero chip in each of their places right after the chip at position 509.
+  localparam logic [8:0] LAST_SENT = 9'd509;
 
-  // early words carry equal tags, late words none
-  assign tags_ok = late ? head_aln == 4'b0000 : (head_aln == 4'b0000 || head_aln == 4'b1111);
+  assign filling = zero_left != 2'd0;
+
+  // pop is registered, so the heads are judged only in cycles that follow no pop, and not while zero chips go out
+  assign decide = pop == 4'b0000 && !filling;
+
+  // the early words of the chip at position 0 carry ALN on every lane, all other words none
+  assign tags_ok = late || position != 9'd0 ? head_aln == 4'b0000 : head_aln == 4'b1111;
 
   assign pair_take = decide && locked && !any_reset && all_ready && tags_ok;
   assign misalign  = decide && locked && !any_reset && all_ready && !tags_ok;
@@ -64,13 +73,15 @@ module lane_deskew (
     end
   end
 
-  // lock state
+  // lock state and the chip's position in its 512-chip block
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pop       <= 4'b0000;
       locked    <= 1'b0;
       late      <= 1'b0;
       lock_lost <= 1'b0;
+      position  <= 9'd0;
+      zero_left <= 2'd0;
     end else begin
       pop       <= take;
       lock_lost <= locked && (any_reset || misalign);
@@ -86,6 +97,19 @@ module lane_deskew (
       end else if (pair_take) begin
         late <= !late;
       end
+
+      if (!locked || any_reset) begin
+        position  <= 9'd0;
+        zero_left <= 2'd0;
+      end else if (pair_take && late) begin
+        position <= position + 9'd1;
+        if (position == LAST_SENT) begin
+          zero_left <= 2'd2;
+        end
+      end else if (filling) begin
+        position  <= position + 9'd1;
+        zero_left <= zero_left - 2'd1;
+      end
     end
   end
 
@@ -100,11 +124,12 @@ module lane_deskew (
   // word pairing
   logic [15:0] early_word;
   logic [15:0] late_word;
+  logic        early_aln;
 
   always_ff @(posedge clk) begin
     if (pair_take && !late) begin
       early_word <= head_data;
-      chip_aln   <= head_aln[0];
+      early_aln  <= head_aln[0];
     end
 
     if (pair_take && late) begin
@@ -112,18 +137,27 @@ module lane_deskew (
     end
   end
 
+  logic zero_chip;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_valid <= 1'b0;
+      zero_chip  <= 1'b0;
     end else begin
-      chip_valid <= pair_take && late;
+      chip_valid <= (pair_take && late) || (filling && !any_reset);
+      zero_chip  <= filling;
     end
   end
 
+  logic [31:0] sent_word;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_word
-    assign chip_word[8*lane +: 4]     = early_word[4*lane +: 4];
-    assign chip_word[8*lane + 4 +: 4] = late_word[4*lane +: 4];
+    assign sent_word[8*lane +: 4]     = early_word[4*lane +: 4];
+    assign sent_word[8*lane + 4 +: 4] = late_word[4*lane +: 4];
   end
+
+  assign chip_word = zero_chip ? 32'd0 : sent_word;
+  assign chip_aln  = early_aln && !zero_chip;
 
   // The last late word is loaded into its lane's head register on the edge before the pair is taken, chip_word
   // follows on the next edge and capture registers the RAM port on the one after that. The macro therefore
@@ -131,6 +165,17 @@ module lane_deskew (
   late_words_taken_after_load: assert property (
     @(posedge clk) disable iff (!rst_n)
     pair_take && late |-> |($past(pop) | ~$past(not_empty))
+  );
+
+  zero_chips_follow_position_509: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    pair_take && late && position == LAST_SENT && !any_reset
+    |=> ##1 (chip_valid && chip_word == 32'd0 && !chip_aln) || $past(any_reset)
+  );
+
+  aln_only_at_position_0: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    pair_take && !late |-> (position == 9'd0) == (head_aln == 4'b1111)
   );
 
   chip_follows_late_words: assert property (
