@@ -140,8 +140,10 @@ equivalence: $(BUILD)/synth.v $(BUILD)/final.v
 	EQUIVALENCE_BUILD=$(BUILD) EQUIVALENCE_DESIGN=$(DESIGN) EQUIVALENCE_LIBS="$(SLOW_LIB) $(VIEW_LIBS)" \
 	EQUIVALENCE_SYNTHESIZED=$(BUILD)/synth.v EQUIVALENCE_LAYOUT=$(BUILD)/final.v $(EQUIVALENCE)
 
-# the RTL against release 1.4's, which was the RTL of its commit with the patches of revisions 1.3 and 1.4 applied:
-# each changed unit and the whole design, registers paired by name, resets and every other input free in every cycle
+# Release 1.5's RTL against release 1.4's, which was the RTL of its commit with the patches of revisions 1.3 and 1.4
+# applied: each changed unit and the whole design, registers paired by name, resets and every other input free in every
+# cycle. The proof holds at release 1.5 (commit 695220e) and later RTL changes the function, so neither make signoff
+# nor CI runs it.
 RELEASE_PATCHES_1.4 := eco/refused/rtl.patch eco/bridge/rtl.patch
 fold-equivalence:
 	$(REVISION_EQUIVALENCE) --release $(RELEASE_COMMIT_1.4) --patch $(RELEASE_PATCHES_1.4) --work $(BUILD)/fold_eq
@@ -230,13 +232,12 @@ base-identity: $(BUILD)/final.gds
 phy-view-check:
 	sta -no_init -no_splash -exit scripts/check_phy_view.tcl
 
-# the proof of the RTL before any layout, then the whole sign-off, the project's own checks and the hand-off views;
-# every one runs, and any failure fails the target
+# the layout, then the whole sign-off, the project's own checks and the hand-off views; every one runs, and any failure
+# fails the target
 OWN_CHECKS := route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check handoff-timing \
-	base-identity reset-order chip-ratio net-report
+	base-identity reset-order chip-ratio
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory fold-equivalence || { echo "signoff: fold-equivalence failed"; status=1; }; \
 	$(MAKE) --no-print-directory $(BUILD)/final.gds $(BUILD)/final.v || exit 1; \
 	$(SIGNOFF) run signoff/srch.toml --record || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -251,7 +252,6 @@ ci:
 ci-function:
 	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,coverage,mutants -j 6
 	$(MAKE) xcheck
-	$(MAKE) fold-equivalence
 	$(MAKE) chip-ratio
 
 ci-layout:
@@ -305,8 +305,9 @@ chip-ratio-check:
 	python3 scripts/check_chip_ratio.py --design $(DESIGN) --sdc $(FUNC_SDC)
 
 # slew, setup and hold of chosen nets on sign-off's parasitics, at ss and ff in every mode, from the hand-off
-# constraints: by default the nets that the registers of the folded fixes drive, and for a metal-only change the nets
-# that it routed again (NET_REPORT_NETS, one net or pin pattern a line)
+# constraints: by default the nets that the registers of release 1.5's folded fixes drive (last run in make signoff at
+# commit 695220e), and for a metal-only change the nets that it routed again (NET_REPORT_NETS, one net or pin pattern a
+# line); neither make signoff nor CI runs it
 NET_REPORT_NETS ?= eco/fold_nets.txt
 NET_REPORT := $(BUILD)/net_report
 net-report: $(BUILD)/final.v
