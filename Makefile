@@ -324,20 +324,23 @@ net-report: $(BUILD)/final.v
 		echo "== $$mode $$corner"; column -t $(NET_REPORT)/$${mode}_$$corner.txt; \
 	done; done
 
-# Releases 1.2, 1.3 and 1.4, each signed off as released by make in a checkout of its own commit under build/releases,
+# Releases 1.2, 1.3, 1.4 and 1.5, each signed off as released by make in a checkout of its own commit under build/releases,
 # since rtl/ and tb/ move on; the checkout needs the repository's history. After the release's own sign-off, its
 # final.def must equal the released one.
 RELEASES := build/releases
 RELEASE_COMMIT_1.2 := 9b73a88
 RELEASE_COMMIT_1.3 := 87d7c63
 RELEASE_COMMIT_1.4 := c9c0c5f
+RELEASE_COMMIT_1.5 := 695220e
 RELEASE_DEF_1.2 := build/srch/final.def
 RELEASE_DEF_1.3 := build/refused/layout/final.def
 RELEASE_DEF_1.4 := build/bridge/layout/final.def
+RELEASE_DEF_1.5 := build/srch/final.def
 RELEASE_MD5_1.2 := 1ee13e04c9ec485a59d54ad448e46f19
 RELEASE_MD5_1.3 := c3b06bb48a8546f161f1098019c3ebf6
 RELEASE_MD5_1.4 := b88ea7ad74930a051ce389d8e4db5cae
-RELEASE_NAMES := 1.2 1.3 1.4
+RELEASE_MD5_1.5 := 1a5acca3c7fd4e2fe761f4c0841329cf
+RELEASE_NAMES := 1.2 1.3 1.4 1.5
 .PHONY: $(foreach release,$(RELEASE_NAMES),release-checkout-$(release) signoff-release-$(release))
 
 $(addprefix release-checkout-,$(RELEASE_NAMES)): release-checkout-%:
