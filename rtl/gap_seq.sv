@@ -201,6 +201,7 @@ module gap_seq #(
   logic        decision_valid;
   logic        peak_known;
   logic        busy;
+  logic        accept;
   logic        search_go;
 
   // records
@@ -379,6 +380,7 @@ module gap_seq #(
   logic        port_clk;
 
   assign busy      = (job_state != JOB_IDLE);
+  assign accept    = gap_start_q && ctrl_enable && !busy;
   assign search_go = (job_state == JOB_CAPTURE) && capture_done && !capture_abort && !run_short;
 
   // register decode
@@ -1067,10 +1069,16 @@ module gap_seq #(
           overrun_pending <= 1'b1;
           overrun_seq     <= seq_number;
         end else begin
-          arm_pending <= 1'b1;
-          run_short   <= ctrl_short;
-          seq_number  <= seq_number + 6'd1;
-          job_state   <= JOB_CAPTURE;
+          // the job takes every CTRL field at its accepted strobe
+          arm_pending  <= 1'b1;
+          run_short    <= ctrl_short;
+          run_st_en    <= ctrl_st_en;
+          run_cg_en    <= ctrl_cg_en;
+          run_sc_en    <= ctrl_sc_en;
+          run_ps_en    <= ctrl_ps_en;
+          run_cg_shift <= ctrl_cg_shift;
+          seq_number   <= seq_number + 6'd1;
+          job_state    <= JOB_CAPTURE;
         end
       end
 
@@ -1090,16 +1098,7 @@ module gap_seq #(
             gap_record_seq <= seq_number;
             stamp_q        <= stamp;
             rssi_q         <= rssi_total;
-            if (run_short) begin
-              job_state <= JOB_IDLE;
-            end else begin
-              job_state    <= JOB_SEARCH;
-              run_st_en    <= ctrl_st_en;
-              run_cg_en    <= ctrl_cg_en;
-              run_sc_en    <= ctrl_sc_en;
-              run_ps_en    <= ctrl_ps_en;
-              run_cg_shift <= ctrl_cg_shift;
-            end
+            job_state      <= run_short ? JOB_IDLE : JOB_SEARCH;
           end
         end
         JOB_SEARCH: begin
@@ -1449,5 +1448,18 @@ module gap_seq #(
   assign gap_seq_number = seq_number;
   assign rec_valid      = rec_valid_q;
   assign rec_data       = rec_data_q;
+
+  // the job runs with the CTRL fields as they stood at its accepted strobe
+  run_fields_at_accept: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    accept |=> run_short == $past(ctrl_short) && run_st_en == $past(ctrl_st_en) && run_cg_en == $past(ctrl_cg_en)
+               && run_sc_en == $past(ctrl_sc_en) && run_ps_en == $past(ctrl_ps_en)
+               && run_cg_shift == $past(ctrl_cg_shift)
+  );
+
+  run_fields_held: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    busy |=> $stable({run_short, run_st_en, run_cg_en, run_sc_en, run_ps_en, run_cg_shift})
+  );
 
 endmodule
