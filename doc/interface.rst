@@ -958,7 +958,9 @@ Requests that meet
        before or after its update, in one piece. The order is free.
    * - ``CTRL`` write during a capture or search
      - OKAY, and stored at once. It takes effect at the next accepted
-       strobe, and a restart in it acts when the search ends.
+       strobe, and a restart in it acts when the search ends. A later write
+       leaves a waiting restart and its ``st_exp_init`` unchanged, unless
+       it is a restart too, which replaces the waiting one.
    * - ``CTRL`` write close to an accepted ``gap_start``
      - The order is free. The write applies to this gap or the next.
    * - ``CELL_PATH``, ``CAPTURE``, ``CG`` or ``ST`` read while

@@ -179,7 +179,9 @@ module gap_seq #(
   logic [3:0]  ctrl_cg_shift;
   logic        ctrl_short;
   logic        restart_pending;
+  logic [4:0]  restart_exp;
   logic        restart_go;
+  logic        ctrl_write;
 
   // settings of the running job
   logic        run_short;
@@ -268,6 +270,7 @@ module gap_seq #(
   logic [4:0]  cell_entry_q;
   logic [8:0]  sc_group_base_q;
   logic        st_restart_q;
+  logic [4:0]  st_exp_init_q;
 
   logic        setup_reduce;
   logic        group_begin;
@@ -395,6 +398,7 @@ module gap_seq #(
 
   // a request that the register file answers with ERROR, as the branches of the register access decide it
   assign status_write = reg_write && addr_low && (addr_index == 4'd2);
+  assign ctrl_write   = (reg_state == R_IDLE) && reg_req && reg_write && addr_low && (addr_index == 4'd1);
 
   always_comb begin
     if (reg_write) begin
@@ -891,6 +895,8 @@ module gap_seq #(
       ctrl_cg_shift    <= 4'd0;
       ctrl_short       <= 1'b0;
       restart_pending  <= 1'b0;
+      restart_exp      <= 5'd0;
+      st_exp_init_q    <= 5'd0;
       reg_state        <= R_IDLE;
       reg_count        <= 3'd0;
       reg_ack_q        <= 1'b0;
@@ -902,15 +908,17 @@ module gap_seq #(
       word_read_q <= 1'b0;
       host_read_q <= 1'b0;
 
+      // a restart loads the exponent of its own write; one written in the cycle in which the last goes follows it
       if (restart_go) begin
         restart_pending <= 1'b0;
+        st_exp_init_q   <= restart_exp;
       end
 
       case (reg_state)
         R_IDLE: begin
           if (reg_req) begin
             reg_error_q <= 1'b0;
-            if (reg_write && addr_low && addr_index == 4'd1) begin
+            if (ctrl_write) begin
               ctrl_enable      <= reg_wdata[0];
               ctrl_st_en       <= reg_wdata[1];
               ctrl_cg_en       <= reg_wdata[2];
@@ -921,6 +929,7 @@ module gap_seq #(
               ctrl_short       <= reg_wdata[20];
               if (reg_wdata[31]) begin
                 restart_pending <= 1'b1;
+                restart_exp     <= reg_wdata[12:8];
               end
               reg_ack_q <= 1'b1;
             end else if (reg_write && addr_cell && !busy) begin
@@ -1438,7 +1447,7 @@ module gap_seq #(
   assign step_begin     = step_begin_q;
   assign step_end       = step_end_q;
   assign st_restart     = st_restart_q;
-  assign st_exp_init    = ctrl_st_exp_init;
+  assign st_exp_init    = st_exp_init_q;
   assign cg_shift       = cg_shift_q;
   assign cg_slot        = cg_slot_q;
   assign decide_start   = decide_start_q;
@@ -1460,6 +1469,17 @@ module gap_seq #(
   run_fields_held: assert property (
     @(posedge clk) disable iff (!rst_n)
     busy |=> $stable({run_short, run_st_en, run_cg_en, run_sc_en, run_ps_en, run_cg_shift})
+  );
+
+  // a waiting restart keeps the exponent of its own write, and the restart loads it
+  restart_exponent_held: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    restart_pending && !(ctrl_write && reg_wdata[31]) |=> $stable(restart_exp)
+  );
+
+  restart_loads_own_exponent: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    restart_go |=> st_restart && st_exp_init == $past(restart_exp)
   );
 
 endmodule
