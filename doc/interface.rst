@@ -296,6 +296,15 @@ An earlier strobe makes the capture wait for that ALN chip, up to 512 chips,
 and the wait comes out of the search time before the next gap (see Cycle
 budget in the specification).
 
+An accepted strobe starts a job, which holds ``STATUS.busy`` at 1 until the
+last of its records is written: the DONE record after a search, the GAP
+record after a short capture or the ERROR record (cause 1 or 2) after an
+abandoned capture, and the ERROR cause 3 record of every strobe that came
+while it was busy. ``busy`` falls at the core edge at which that record is
+written. A record is written when the sequencer takes it into its output
+register, where it waits while the report queue is full (see Report stream),
+so a sink that stops holds the job busy.
+
 Report stream
 =============
 
@@ -415,7 +424,10 @@ The records of one gap appear in this order:
 
 A short capture writes GAP alone. An abandoned capture writes one ERROR
 record (cause 1 or 2) in place of this sequence, and nothing is searched.
-An overrun record appears wherever its strobe falls.
+Overrun records are written in strobe order, each as soon as the sequencer's
+output register is free, except that a GAP or ERROR cause 1 or 2 record
+waiting at the same time goes first, and DONE follows every overrun record
+of its job.
 
 AHB-Lite port
 =============
@@ -664,7 +676,8 @@ search ends. A core reset leaves the accumulation state as a restart with
      - meaning
    * - [0]
      - ``busy``
-     - capturing or searching
+     - a job runs, from the accepted strobe until its last record is
+       written (see Gap strobes)
    * - [1]
      - ``capturing``
      - a capture is armed or storing
@@ -928,9 +941,14 @@ Requests that meet
        measurement unit's (SYNC or CELL). Each producer keeps its own order,
        and no record is dropped.
    * - ``gap_start`` while ``STATUS.busy`` is 1 (a capture armed or storing,
-       or a search)
-     - The strobe is ignored and the sequencer writes ERROR cause 3. The
-       capture or search goes on unchanged.
+       a search, or records of the job waiting)
+     - The strobe is ignored and the sequencer writes ERROR cause 3 with the
+       number of the running gap, one record for each strobe. The capture or
+       search goes on unchanged, and the job stays busy until the record is
+       written. Up to 255 overrun records wait in the sequencer, and a
+       strobe that comes while 255 wait is ignored with no record. Reaching
+       that bound takes a report queue held full and strobes far closer
+       together than gaps.
    * - ``gap_start`` while ``CTRL.enable`` is 0
      - Ignored, with no record.
    * - ``gap_start`` and ``gap_frame`` in one cycle
@@ -989,4 +1007,5 @@ Requests that meet
        the energy unit is idle.
    * - report queue full
      - Producers wait and nothing is dropped. The search waits before its
-       next cell, and a long stall can make the next strobe an overrun.
+       next cell, the job stays busy while its records wait, and a long
+       stall can make the next strobe an overrun.

@@ -389,6 +389,19 @@ flags. Before each cell's first pass it also waits until the measurement unit
 has written the record of the previous cell and the report queue has room for
 two records.
 
+An accepted strobe starts a job, which takes ``short_capture``, the four
+step enables and ``cg_shift`` into registers of its own. The job runs the
+capture and the search and then stays busy until its GAP, abort or DONE
+record and the overrun records of strobes during it are in its output
+register, so that the records of two gaps never wait together. The overrun
+records therefore all carry the running gap's number, and an 8-bit count,
+saturating at 255, holds how many wait. The output register takes one record
+at a time, GAP and abort records before overrun records, then the dump
+overrun record and DONE last. The dump overrun flag is sticky until a core
+reset, so its one record keeps its gap number in a register of its own. A
+restart written to ``CTRL`` stores its ``st_exp_init`` beside the pending
+restart, and the restart strobe to the energy unit carries that value.
+
 The code-phase stepper computes the code state for code number ``n`` at phase
 ``p`` as ``X = A_x^(n+p) * X0`` and ``Y = A_y^p * Y0``. It applies the
 constant 18 x 18 GF(2) matrix ``A^256`` once a cycle while 256 or more steps

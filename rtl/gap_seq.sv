@@ -115,10 +115,14 @@ module gap_seq #(
   localparam logic [3:0] CAUSE_OVERRUN      = 4'd3;
   localparam logic [3:0] CAUSE_DUMP_OVERRUN = 4'd4;
 
+  // overrun records that may wait at once; a strobe beyond them writes no record
+  localparam logic [7:0] OVERRUN_MAX = 8'd255;
+
   typedef enum logic [1:0] {
     JOB_IDLE,
     JOB_CAPTURE,
-    JOB_SEARCH
+    JOB_SEARCH,
+    JOB_RECORDS
   } job_state_t;
 
   typedef enum logic [4:0] {
@@ -211,9 +215,11 @@ module gap_seq #(
   logic [5:0]  gap_record_seq;
   logic        abort_pending;
   logic [1:0]  abort_cause_q;
-  logic [5:0]  abort_seq;
+  logic        overrun_strobe;
   logic        overrun_pending;
-  logic [5:0]  overrun_seq;
+  logic [7:0]  overrun_count;
+  logic [7:0]  overrun_count_next;
+  logic        job_records_left;
   logic        dump_pending;
   logic [5:0]  dump_seq;
   logic        dump_overrun_seen;
@@ -382,9 +388,10 @@ module gap_seq #(
   logic        port_enable;
   logic        port_clk;
 
-  assign busy      = (job_state != JOB_IDLE);
-  assign accept    = gap_start_q && ctrl_enable && !busy;
-  assign search_go = (job_state == JOB_CAPTURE) && capture_done && !capture_abort && !run_short;
+  assign busy           = (job_state != JOB_IDLE);
+  assign accept         = gap_start_q && ctrl_enable && !busy;
+  assign overrun_strobe = gap_start_q && ctrl_enable && busy;
+  assign search_go      = (job_state == JOB_CAPTURE) && capture_done && !capture_abort && !run_short;
 
   // register decode
   assign addr_index   = reg_addr[5:2];
@@ -456,7 +463,9 @@ module gap_seq #(
     end
   end
 
-  // record selection, one at a time
+  // record selection, one at a time. A job stays busy until its GAP or abort record and every overrun record of a
+  // strobe during it are loaded, so these records carry the running gap's number.
+  assign overrun_pending = (overrun_count != 8'd0);
   assign load_gap     = !rec_valid_q && gap_pending;
   assign load_abort   = !rec_valid_q && !gap_pending && abort_pending;
   assign load_overrun = !rec_valid_q && !gap_pending && !abort_pending && overrun_pending;
@@ -464,6 +473,21 @@ module gap_seq #(
   assign load_done    = !rec_valid_q && !gap_pending && !abort_pending && !overrun_pending && !dump_pending
                         && (seq_state == SQ_REPORT);
   assign record_load  = load_gap || load_abort || load_overrun || load_dump || load_done;
+
+  // waiting overrun records: one more for each strobe while busy, up to OVERRUN_MAX, one less for each load
+  always_comb begin
+    overrun_count_next = overrun_count;
+    if (overrun_strobe && !load_overrun && overrun_count != OVERRUN_MAX) begin
+      overrun_count_next = overrun_count + 8'd1;
+    end
+    if (load_overrun && !overrun_strobe) begin
+      overrun_count_next = overrun_count - 8'd1;
+    end
+  end
+
+  // a record of the job that still waits after this cycle keeps the job busy
+  assign job_records_left = (gap_pending && !load_gap) || (abort_pending && !load_abort)
+                            || (overrun_count_next != 8'd0);
 
   assign cycle_count_next = cycle_count + 32'd1;
 
@@ -723,7 +747,7 @@ module gap_seq #(
   // open also for the cycle that clears an acknowledge or read strobe
   assign register_enable = reg_req || (reg_state != R_IDLE) || reg_ack_q || word_read_q || host_read_q || restart_go;
 
-  assign job_enable = (gap_start_q && ctrl_enable) || arm_pending
+  assign job_enable = (gap_start_q && ctrl_enable) || arm_pending || (job_state == JOB_RECORDS)
                       || ((job_state == JOB_CAPTURE) && (capture_done || capture_abort))
                       || record_load || (rec_valid_q && rec_ready) || (dump_overrun && !dump_overrun_seen);
 
@@ -1040,9 +1064,7 @@ module gap_seq #(
       gap_record_seq  <= 6'd0;
       abort_pending   <= 1'b0;
       abort_cause_q   <= 2'd0;
-      abort_seq       <= 6'd0;
-      overrun_pending <= 1'b0;
-      overrun_seq     <= 6'd0;
+      overrun_count   <= 8'd0;
       dump_pending    <= 1'b0;
       dump_seq        <= 6'd0;
       rec_valid_q     <= 1'b0;
@@ -1060,9 +1082,7 @@ module gap_seq #(
       if (load_abort) begin
         abort_pending <= 1'b0;
       end
-      if (load_overrun) begin
-        overrun_pending <= 1'b0;
-      end
+      overrun_count <= overrun_count_next;
       if (load_dump) begin
         dump_pending <= 1'b0;
       end
@@ -1072,23 +1092,17 @@ module gap_seq #(
         dump_seq     <= seq_number;
       end
 
-      // job control
-      if (gap_start_q && ctrl_enable) begin
-        if (busy) begin
-          overrun_pending <= 1'b1;
-          overrun_seq     <= seq_number;
-        end else begin
-          // the job takes every CTRL field at its accepted strobe
-          arm_pending  <= 1'b1;
-          run_short    <= ctrl_short;
-          run_st_en    <= ctrl_st_en;
-          run_cg_en    <= ctrl_cg_en;
-          run_sc_en    <= ctrl_sc_en;
-          run_ps_en    <= ctrl_ps_en;
-          run_cg_shift <= ctrl_cg_shift;
-          seq_number   <= seq_number + 6'd1;
-          job_state    <= JOB_CAPTURE;
-        end
+      // job control: the job takes every CTRL field at its accepted strobe
+      if (accept) begin
+        arm_pending  <= 1'b1;
+        run_short    <= ctrl_short;
+        run_st_en    <= ctrl_st_en;
+        run_cg_en    <= ctrl_cg_en;
+        run_sc_en    <= ctrl_sc_en;
+        run_ps_en    <= ctrl_ps_en;
+        run_cg_shift <= ctrl_cg_shift;
+        seq_number   <= seq_number + 6'd1;
+        job_state    <= JOB_CAPTURE;
       end
 
       if (arm_pending) begin
@@ -1100,20 +1114,25 @@ module gap_seq #(
           if (capture_abort) begin
             abort_pending <= 1'b1;
             abort_cause_q <= abort_cause;
-            abort_seq     <= seq_number;
-            job_state     <= JOB_IDLE;
+            job_state     <= JOB_RECORDS;
           end else if (capture_done) begin
             gap_pending    <= 1'b1;
             gap_record_seq <= seq_number;
             stamp_q        <= stamp;
             rssi_q         <= rssi_total;
-            job_state      <= run_short ? JOB_IDLE : JOB_SEARCH;
+            job_state      <= run_short ? JOB_RECORDS : JOB_SEARCH;
           end
         end
         JOB_SEARCH: begin
           if (load_done) begin
-            job_state       <= JOB_IDLE;
+            job_state       <= job_records_left ? JOB_RECORDS : JOB_IDLE;
             search_cycles_q <= cycle_count_next;
+          end
+        end
+        // the job ends at the edge at which the last of its waiting records is loaded
+        JOB_RECORDS: begin
+          if (!job_records_left) begin
+            job_state <= JOB_IDLE;
           end
         end
         default: begin
@@ -1127,10 +1146,10 @@ module gap_seq #(
       rec_data_q <= {RECORD_GAP, stamp_q, rssi_q, gap_record_seq, 17'd0};
     end
     if (load_abort) begin
-      rec_data_q <= {RECORD_ERROR, 2'd0, abort_cause_q, abort_seq, 50'd0};
+      rec_data_q <= {RECORD_ERROR, 2'd0, abort_cause_q, seq_number, 50'd0};
     end
     if (load_overrun) begin
-      rec_data_q <= {RECORD_ERROR, CAUSE_OVERRUN, overrun_seq, 50'd0};
+      rec_data_q <= {RECORD_ERROR, CAUSE_OVERRUN, seq_number, 50'd0};
     end
     if (load_dump) begin
       rec_data_q <= {RECORD_ERROR, CAUSE_DUMP_OVERRUN, dump_seq, 50'd0};
@@ -1457,6 +1476,19 @@ module gap_seq #(
   assign gap_seq_number = seq_number;
   assign rec_valid      = rec_valid_q;
   assign rec_data       = rec_data_q;
+
+  // every strobe while busy adds one waiting overrun record until OVERRUN_MAX records wait
+  overrun_strobe_counted: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    overrun_strobe && overrun_count != OVERRUN_MAX
+    |=> overrun_count == $past(overrun_count) + 8'd1 - 8'($past(load_overrun))
+  );
+
+  // no record of a job waits once it has ended, so records of two gaps never wait together
+  idle_without_records: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    job_state == JOB_IDLE |-> !gap_pending && !abort_pending && overrun_count == 8'd0
+  );
 
   // the job runs with the CTRL fields as they stood at its accepted strobe
   run_fields_at_accept: assert property (
