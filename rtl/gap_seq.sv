@@ -1092,7 +1092,7 @@ module gap_seq #(
         dump_seq     <= seq_number;
       end
 
-      // job control: the job takes every CTRL field at its accepted strobe
+      // job control: the job takes short_capture, the step enables and cg_shift at its accepted strobe
       if (accept) begin
         arm_pending  <= 1'b1;
         run_short    <= ctrl_short;
