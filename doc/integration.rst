@@ -103,8 +103,9 @@ frame. ``gap_start`` should reach the pin at least one chip before the ALN
 chip at which the capture is to start, and no earlier than needed, because
 every chip of waiting comes out of the search time before the next gap (see
 Gap strobes in the interface and Cycle budget in the specification). A strobe
-that arrives while a capture or search runs is reported as an overrun, and
-that gap is not captured.
+that arrives while the block is busy (a capture or search runs, or the
+records of the last gap wait behind a report sink that has stopped) is
+reported as an overrun, and that gap is not captured.
 
 Hand-off views
 ==============
