@@ -167,10 +167,11 @@ module lane_deskew (
     pair_take && late |-> |($past(pop) | ~$past(not_empty))
   );
 
+  // the chip at position 509 goes out one edge after its late words are taken, and the first zero chip on the next
   zero_chips_follow_position_509: assert property (
     @(posedge clk) disable iff (!rst_n)
-    pair_take && late && position == LAST_SENT && !any_reset
-    |=> ##1 (chip_valid && chip_word == 32'd0 && !chip_aln) || $past(any_reset)
+    $past(pair_take && late && position == LAST_SENT && !any_reset, 2)
+    |-> (chip_valid && chip_word == 32'd0 && chip_aln == 1'b0) || $past(any_reset)
   );
 
   aln_only_at_position_0: assert property (
