@@ -55,6 +55,15 @@ def peak_region(state, before=8, after=8):
     return st_addresses(range(word - before, word + after))
 
 
+def capture_addresses(chips):
+    return [srch.ADDR_CAPTURE + 4 * chip for chip in chips]
+
+
+def unsent_neighbourhood(first_block, blocks):
+    """Capture chips 508 to 513 of each 512-chip block given: two sent chips, the two zero words and the next two."""
+    return [512 * block + offset for block in range(first_block, first_block + blocks) for offset in range(-4, 2)]
+
+
 def rscp_address(entry):
     return srch.ADDR_CELL_RSCP + 4 * entry
 
@@ -149,8 +158,8 @@ class CaseBuilder:
         if not self.gaps:
             return FIRST_STREAM
         last = self.gaps[-1]
-        end = (last["stream_start"] + LEAD_CHIPS + last["capture_chips"] + last["stream"].size // 100
-               + LANE_START_CHIPS + last["search_chips"] + len(last["reads"]) + write_count + SPACING_MARGIN)
+        end = (last["stream_start"] + LEAD_CHIPS + last["capture_chips"] + LANE_START_CHIPS + last["search_chips"]
+               + len(last["reads"]) + write_count + SPACING_MARGIN)
         return aln_ceiling(end)
 
     def stamps(self):
@@ -257,7 +266,9 @@ reason. The code_group case covers the decision over all 15 slots.
 
 After the gap the testbench reads all 240 code-group words, of which only the
 slot that this gap visited holds a known value, and the four stored paths of
-every entry.
+every entry. It also reads the capture words of chips 508 to 513 of each of
+the capture's five 512-chip blocks, where chips 510 and 511 are the zero words
+of the chips that the link does not send.
 """, num_corr)
     detectable, others = workload_cells()
     cells = [detectable] + others
@@ -275,7 +286,8 @@ every entry.
     stream_start = case.next_stream_start(len(writes))
     stream = noise_stream(stream_start, stream_chips(srch.CAPTURE_CHIPS), cells, 1.5, 200)
     paths = [address for entry in range(srch.CELLS) for address in path_addresses(entry)]
-    case.gap(stream_start, stream, writes, [srch.ADDR_ID, srch.ADDR_CTRL] + cg_addresses() + paths)
+    zero_words = capture_addresses(unsent_neighbourhood(1, 5))
+    case.gap(stream_start, stream, writes, [srch.ADDR_ID, srch.ADDR_CTRL] + cg_addresses() + paths + zero_words)
     return case
 
 
@@ -360,7 +372,10 @@ slot comes from chips after the frame end. Entries 1 to 4 are written again
 with the same reload points for the new stamp, and entry 5 lists a neighbour
 at frame offset 40 half-chips, whose path-search window runs across position
 0. No other case has a capture across the serving frame end, which takes
-36,864 chips of timeline to reach.
+36,864 chips of timeline to reach. After the second gap the testbench reads
+capture words 1,532 to 1,537, which hold frame chips 38,396 to 38,399, 0
+and 1, with zero words for 38,398 and 38,399, the chips that the link does
+not send.
 """, num_corr)
     stamp = 20480
     stream_start = stamp - LEAD_CHIPS
@@ -382,7 +397,7 @@ at frame offset 40 half-chips, whose path-search window runs across position
     writes = [(cell_address(entry), srch.cell_word(True, cell.i_code, cell.frame_offset))
               for entry, cell in enumerate(cells) if entry > 0]
     stream = noise_stream(stream_start, stream_chips(srch.CAPTURE_CHIPS), cells, 1.5, 501)
-    case.gap(stream_start, stream, writes)
+    case.gap(stream_start, stream, writes, capture_addresses(unsent_neighbourhood(3, 1)))
     return case
 
 

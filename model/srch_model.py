@@ -67,6 +67,10 @@ FULL_MASK = 0xFFFFFFFF_FFFFFFFF
 
 U32 = 2**32 - 1
 
+# The link sends no samples for the last two chips of each 512-chip block, and the block stores a zero word for each.
+ALN_SPACING = 512
+UNSENT_CHIPS = 2
+
 
 def mapped(address):
     """True for a word address of the register map, which the port carries to the register file."""
@@ -191,6 +195,18 @@ def chip_sample(words, chain, component, half):
     shift = 16 * chain + 8 * component + 4 * half
     nibbles = (np.asarray(words, dtype=np.int64) >> shift) & 15
     return nibbles - 16 * (nibbles >> 3)
+
+
+def chip_sent(chip):
+    """True for a serving chip whose samples the link sends, False at positions 510 and 511 of a 512-chip block."""
+    return chip % FRAME_CHIPS % ALN_SPACING < ALN_SPACING - UNSENT_CHIPS
+
+
+def captured_words(words, stamp):
+    """The capture as the block stores it from the stamp chip on: a zero word for each chip that the link leaves out."""
+    words = np.asarray(words, dtype=np.uint32)
+    sent = chip_sent((stamp + np.arange(words.size)) % FRAME_CHIPS)
+    return np.where(sent, words, 0).astype(np.uint32)
 
 
 def capture_rssi(words):
@@ -407,7 +423,8 @@ class SearcherModel:
     # one gap
 
     def run_gap(self, words, stamp):
-        """Capture words (from the stamp chip on) through every step of the search."""
+        """Chip words (from the stamp chip on) captured and taken through every step of the search. The chips that
+        the link does not send are captured as zero words, whatever the words given for them."""
         state = self.state
         ctrl = state.ctrl
         state.gap_sequence = (state.gap_sequence + 1) % 64
@@ -416,6 +433,7 @@ class SearcherModel:
         words = np.asarray(words[:length], dtype=np.uint32)
         if words.size != length:
             raise ValueError("capture needs %d chip words" % length)
+        words = captured_words(words, stamp)
         state.capture[:length] = words
         state.stamp = stamp
         state.rssi_total = capture_rssi(words)

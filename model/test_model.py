@@ -272,6 +272,24 @@ def test_ram_windows():
     assert state.cg_seen == 0 and model.read(srch.ADDR_CG + 64 * slot)[2] == srch.U32
 
 
+def test_unsent_chips_captured_as_zero():
+    words = np.full(srch.CAPTURE_CHIPS, 0x12345678, dtype=np.uint32)
+    stamp = 36864
+    model = srch.SearcherModel()
+    model.write(srch.ADDR_CTRL, srch.ctrl_value(restart=True))
+    result = model.run_gap(words, stamp)
+    zero = [n for n in range(srch.CAPTURE_CHIPS) if (stamp + n) % 512 >= 510]
+    assert zero == [510, 511, 1022, 1023, 1534, 1535, 2046, 2047, 2558, 2559]
+    assert (stamp + 1534) % srch.FRAME_CHIPS == 38398
+    for n in range(srch.CAPTURE_CHIPS):
+        assert model.read(srch.ADDR_CAPTURE + 4 * n)[1] == (0 if n in zero else 0x12345678)
+    assert result.rssi_total == srch.capture_rssi(np.where(np.isin(np.arange(srch.CAPTURE_CHIPS), zero), 0, words))
+    short = srch.SearcherModel()
+    short.write(srch.ADDR_CTRL, srch.ctrl_value(short_capture=True, restart=True))
+    short.run_gap(words, 1024)
+    assert all(short.read(srch.ADDR_CAPTURE + 4 * n)[1] == 0x12345678 for n in range(srch.SHORT_CAPTURE_CHIPS))
+
+
 def test_rssi():
     words = np.full(srch.CAPTURE_CHIPS, 0x88888888, dtype=np.uint32)
     assert srch.capture_rssi(words) == 2 * 2816 * 4 * 64
