@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// One lane of the link PHY. Its clock runs at its own phase and rate, and it sends each word of the stream at the
+// first edge at or after the word's due time, the serving time of its chip plus the lane's skew, and SKP at every
+// edge where no word is due. It sends no words for chips 510 and 511 of each 512-chip block, ALN right before the
+// early sample of each chip at position 0, and SKP in place of a due word when the words since the last SKP reach
+// the limit drawn for this lane.
 module lane_phy #(
   parameter int LANE = 0
 ) (
@@ -26,44 +31,65 @@ module lane_phy #(
 
   assign word_clk = link_on_scan_clk ? scan_clk : lane_clk;
 
-  // recovered clock with its own phase and one of five rates: nominal, +50, -50, +25 and -25 ppm
+  // Recovered clock with its own phase and one of five rates: nominal, +50, -50, +25 and -25 ppm. Each period is
+  // one of two whole picoseconds, the longer one taken whenever the femtoseconds left over reach one picosecond, so
+  // that the mean period is the rate's to 1 fs: 130,208.333 / (1 + ppm / 1e6) ps.
   initial begin
+    int residue_fs;
+    int fraction_fs;
+    bit longer;
     lane_clk = 1'b0;
     wait (link_configured);
     wait (!link_on_scan_clk);
     delay_ns(lane_phase_ns[LANE]);
     case (lane_rate[LANE])
-      1: forever begin
-        lane_clk = 1'b1;
-        #65.101;
-        lane_clk = 1'b0;
-        #65.101;
-      end
-      2: forever begin
-        lane_clk = 1'b1;
-        #65.107;
-        lane_clk = 1'b0;
-        #65.108;
-      end
-      3: forever begin
-        lane_clk = 1'b1;
-        #65.102;
-        lane_clk = 1'b0;
-        #65.103;
-      end
-      4: forever begin
-        lane_clk = 1'b1;
-        #65.105;
-        lane_clk = 1'b0;
-        #65.106;
-      end
-      default: forever begin
-        lane_clk = 1'b1;
-        #65.104;
-        lane_clk = 1'b0;
-        #65.104;
-      end
+      1:       fraction_fs = 823;
+      2:       fraction_fs = 844;
+      3:       fraction_fs = 78;
+      4:       fraction_fs = 589;
+      default: fraction_fs = 333;
     endcase
+    residue_fs = 0;
+    forever begin
+      residue_fs += fraction_fs;
+      longer = residue_fs >= 1000;
+      if (longer) begin
+        residue_fs -= 1000;
+      end
+      lane_clk = 1'b1;
+      case (lane_rate[LANE])
+        // +50 ppm, 130.201 or 130.202 ns
+        1: begin
+          #65.100;
+          lane_clk = 1'b0;
+          if (longer) #65.102; else #65.101;
+        end
+        // -50 ppm, 130.214 or 130.215 ns
+        2: begin
+          #65.107;
+          lane_clk = 1'b0;
+          if (longer) #65.108; else #65.107;
+        end
+        // +25 ppm, 130.205 or 130.206 ns
+        3: begin
+          #65.102;
+          lane_clk = 1'b0;
+          if (longer) #65.104; else #65.103;
+        end
+        // -25 ppm, 130.211 or 130.212 ns
+        4: begin
+          #65.105;
+          lane_clk = 1'b0;
+          if (longer) #65.107; else #65.106;
+        end
+        // nominal, 130.208 or 130.209 ns
+        default: begin
+          #65.104;
+          lane_clk = 1'b0;
+          if (longer) #65.105; else #65.104;
+        end
+      endcase
+    end
   end
 
   initial begin
@@ -73,7 +99,7 @@ module lane_phy #(
     slot           = 1;
     current_stream = 0;
     since_skp      = 0;
-    skp_limit      = 256;
+    skp_limit      = 1023;
   end
 
   function automatic int first_slot(int position);
@@ -89,10 +115,19 @@ module lane_phy #(
     return due;
   endfunction
 
+  // the next chip that the link sends, past the chips of a pause, which every lane loses alike
+  task automatic next_sent_chip();
+    while (index < stream_send_end
+           && ((index >= pause_first && index < pause_end) || !chip_sent(stream_first_chip + index))) begin
+      index++;
+    end
+    slot = first_slot(index);
+  endtask
+
   task automatic advance();
     if (slot == 2) begin
       index++;
-      slot = first_slot(index);
+      next_sent_chip();
     end else begin
       slot++;
     end
@@ -103,7 +138,7 @@ module lane_phy #(
     lane_data <= symbol;
     if (symbol == SYMBOL_SKP) begin
       since_skp = 0;
-      skp_limit = 256 + int'($urandom % (lane_skp_max[LANE] - 255));
+      skp_limit = lane_skp_min[LANE] + int'($urandom % (lane_skp_max[LANE] - lane_skp_min[LANE] + 1));
     end else begin
       since_skp++;
     end
@@ -115,13 +150,9 @@ module lane_phy #(
     if (current_stream != stream_id) begin
       current_stream = stream_id;
       index = 0;
-      slot = first_slot(0);
-    end
-
-    // chips of a pause are lost on every lane alike
-    while (index >= pause_first && index < pause_end) begin
-      index++;
-      slot = first_slot(index);
+      next_sent_chip();
+    end else if (index >= pause_first && index < pause_end) begin
+      next_sent_chip();
     end
 
     if (drive_random) begin
@@ -131,7 +162,7 @@ module lane_phy #(
       reserved_request[LANE]--;
       reserved_sent[LANE]++;
       send_symbol(4'd2 + 4'($urandom % 14));
-    end else if (since_skp >= skp_limit || index >= stream_length) begin
+    end else if (since_skp >= skp_limit || index >= stream_send_end) begin
       send_symbol(SYMBOL_SKP);
     end else if (slot_due_ns() <= $realtime) begin
       if (slot == 1 && extra_aln_request[LANE] > 0 && first_slot(index) != 0) begin
@@ -145,7 +176,7 @@ module lane_phy #(
         send_symbol(SYMBOL_ALN);
         advance();
       end else begin
-        word = stream_word[index];
+        word = link_word(index);
         if (slot == 1) begin
           early_sent_ns[LANE][index & 63] = $realtime;
           early_sent_chip[LANE][index & 63] = index;

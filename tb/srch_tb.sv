@@ -193,6 +193,8 @@ module srch_tb;
   int     expected_sequence;
   int     first_read_errors = 0;
   real    skew_max_words = 0.0;
+  longint link_end_chip = -1;
+  bit     stream_joins = 1'b0;
   int     high_water_max = -1;
   real    core_release_ns = 0.0;
   real    fabric_release_ns = 0.0;
@@ -306,7 +308,7 @@ module srch_tb;
     real latest;
     bit  complete;
     chip = lane_next_chip[0] - 24;
-    if (chip >= 0 && chip < stream_length) begin
+    if (chip >= 0 && chip < stream_send_end) begin
       complete = 1'b1;
       earliest = early_sent_ns[0][chip & 63];
       latest = earliest;
@@ -659,7 +661,7 @@ module srch_tb;
       for (int chain = 0; chain < 2; chain++) begin
         for (int component = 0; component < 2; component++) begin
           for (int half = 0; half < 2; half++) begin
-            total += sample(stream_word[chip], chain, component, half) ** 2;
+            total += sample(captured_word(chip), chain, component, half) ** 2;
           end
         end
       end
@@ -673,12 +675,18 @@ module srch_tb;
     end
   endfunction
 
-  // lanes start 16 chips after the frame timer passes the stream's first chip, or delay_chips after it
-  task automatic start_stream(longint first_chip, int chips, real delay_chips = 16.0);
+  // The lanes start 16 chips after the frame timer passes the stream's first chip, or delay_chips after it, and send
+  // each chip at the serving chip rate. A stream joins the last one when it starts at the chip after the block in
+  // which the last one ended, so that no chip is missing in between.
+  task automatic start_stream(longint first_chip, int chips, real delay_chips = 16.0, bit generated = 1'b0);
     wait_until_ns(chip_time_ns(first_chip) + delay_chips * frame_chip_ns);
+    stream_joins      = first_chip == link_end_chip;
     stream_first_chip = first_chip;
     stream_length     = chips;
+    stream_generated  = generated;
+    stream_send_end   = block_end(chips);
     stream_zero_ns    = $realtime;
+    link_end_chip     = first_chip + stream_send_end;
     pause_first       = 0;
     pause_end         = 0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -689,8 +697,10 @@ module srch_tb;
     stream_id++;
   endtask
 
+  // the link goes silent at once, and the stream's words stay known for the checks
   task automatic stop_stream();
-    stream_length = 0;
+    stream_send_end = 0;
+    link_end_chip   = -1;
   endtask
 
   // until every lane has sent the early sample of stream chip index
@@ -729,7 +739,7 @@ module srch_tb;
     for (int n = 0; n < count; n++) begin
       int chip;
       chip = (n == 0) ? 0 : (n == count - 1) ? chips - 1 : int'($urandom % chips);
-      reg_check(ADDR_CAPTURE + 16'(4 * chip), stream_word[start + chip]);
+      reg_check(ADDR_CAPTURE + 16'(4 * chip), captured_word(start + chip));
     end
   endtask
 
@@ -1020,7 +1030,7 @@ module srch_tb;
     if (cross_check) begin
       for (int chip = 0; chip < capture_chips && chip < SHORT_CHIPS; chip++) begin
         if (!capture_read[chip]) begin
-          reg_check(ADDR_CAPTURE + 16'(4 * chip), stream_word[LEAD_CHIPS + chip]);
+          reg_check(ADDR_CAPTURE + 16'(4 * chip), captured_word(LEAD_CHIPS + chip));
         end
       end
     end
@@ -1045,34 +1055,40 @@ module srch_tb;
     end
   endtask
 
-  // every stream after the first starts with a frame slip, since the link was silent in between
+  // every stream after the first that does not join the one before starts with a frame slip, since the link was
+  // silent for a whole block or more in between
   task automatic run_named_case(string name);
     int gaps;
     int none [4];
+    int slip;
     report_ready_percent = 75;
     bring_up(0);
     case_shift = 0;
+    slip = 0;
     gaps = case_gaps(name);
     for (int gap = 0; gap < gaps; gap++) begin
       run_case_gap(name, gap);
+      if (gap > 0 && !stream_joins) begin
+        slip++;
+      end
     end
     for (int lane = 0; lane < 4; lane++) begin
       none[lane] = 0;
     end
-    check_lane_status({name, " after the last gap"}, none, 0, gaps - 1);
+    check_lane_status({name, " after the last gap"}, none, 0, slip);
   endtask
 
-  // Lane test: short captures, independent lane clocks and a new skew pattern for each capture, up
-  // to 6.9 words apart before the lane clock phases add less than one. Lane 2 is reset after the third
-  // capture and locks again 8 words later than before, so the link delay changes while the records
-  // must not.
+  // Lane test: short captures, independent lane clocks and a new skew pattern for each capture, up to 5.9 words
+  // apart before the lane clock phases add less than one word and an SKP in place of a due word on one lane one
+  // more. Lane 2 is reset after the third capture and its offset rises to 8 words, so the link delay changes while
+  // the records must not.
   task automatic run_lane();
     int  gaps;
     int  none [4];
     int  slip;
     real skew [5][4];
-    skew = '{'{2.0, 0.0, 6.0, 4.0}, '{6.9, 3.0, 0.0, 5.0}, '{1.1, 6.9, 0.0, 4.0}, '{1.1, 6.9, 8.0, 4.0},
-             '{0.0, 5.0, 6.9, 2.0}};
+    skew = '{'{2.0, 0.0, 5.9, 4.0}, '{5.9, 3.0, 0.0, 5.0}, '{1.1, 5.9, 0.0, 4.0}, '{2.1, 5.9, 8.0, 4.0},
+             '{0.0, 5.0, 5.9, 2.0}};
     report_ready_percent = 75;
     bring_up(0);
     case_shift = 0;
@@ -1087,18 +1103,72 @@ module srch_tb;
         lane_skew_words[lane] = skew[gap % 5][lane];
       end
       run_case_gap("lane_test", gap, 0, 1'b1);
+
+      // a stream after a silent block counts a slip, but not after the lane reset, which drops the chip numbering
+      if (gap > 0 && gap != 3 && !stream_joins) begin
+        slip++;
+      end
       check_lane_status($sformatf("lane test gap %0d", gap), none, 0, slip);
 
-      // a lane reset drops the chip numbering, so the next stream sets it afresh without a slip
+      // lane 2 reset once the link has gone silent
       if (gap == 2) begin
-        wait_until_ns(stream_zero_ns + real'(stream_length + 40) * chip_period_ns);
+        wait_until_ns(stream_zero_ns + real'(stream_send_end + 40) * chip_period_ns);
         pulse_lane_reset(2, RESET_MIN_NS);
-      end else begin
-        slip++;
       end
     end
     check(skew_max_words >= 5.0 && skew_max_words <= 8.0,
           $sformatf("link skew %0.2f words outside 5 to 8", skew_max_words));
+  endtask
+
+  // Long lane run: one stream at the serving chip rate for more than eight frames without a restart, from a link
+  // delay of 496 chips, with gap_frame at every frame start. A short capture at every second ALN chip, armed when
+  // the link sends the chip 200 chips before it, is checked in its record, its stamp and link delay, and all 256
+  // words; the lane counters after each capture must show no slip, no misalignment and two spare entries.
+  localparam int  LONG_CAPTURES    = 304;
+  localparam real LONG_DELAY_CHIPS = 496.0;
+
+  task automatic run_lane_long();
+    longint first;
+    longint aln_chip;
+    int     none [4];
+    real    earliest;
+    real    latest;
+    real    delay_min;
+    real    delay_max;
+    report_ready_percent = 75;
+    bring_up(0);
+    reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_SHORT);
+    for (int lane = 0; lane < 4; lane++) begin
+      none[lane] = 0;
+    end
+    delay_min = 1.0e9;
+    delay_max = -1.0e9;
+    first = ALN_SPACING;
+    start_stream(first, 2 * ALN_SPACING * (LONG_CAPTURES + 1), LONG_DELAY_CHIPS, 1'b1);
+    for (int capture = 1; capture <= LONG_CAPTURES; capture++) begin
+      string what;
+      what = $sformatf("long run capture %0d", capture);
+      aln_chip = first + 2 * ALN_SPACING * capture;
+      arm_own_capture(2 * capture, 200);
+      expect_own_gap(first, 2 * capture, SHORT_CHIPS, what);
+      if (aln_left_deskew(aln_chip, earliest, latest)) begin
+        earliest -= real'(frame_chip(aln_chip));
+        latest -= real'(frame_chip(aln_chip));
+        delay_min = (earliest < delay_min) ? earliest : delay_min;
+        delay_max = (latest > delay_max) ? latest : delay_max;
+      end
+      for (int chip = 0; chip < SHORT_CHIPS; chip++) begin
+        reg_check(ADDR_CAPTURE + 16'(4 * chip), captured_word(2 * ALN_SPACING * capture + chip));
+      end
+      check_lane_status(what, none, 0, 0);
+      if (capture % 38 == 0) begin
+        $display("long run: capture %0d at frame %0d chip %0d, link delay %0.1f to %0.1f chips so far", capture,
+                 aln_chip / FRAME_CHIPS, frame_chip(aln_chip), delay_min, delay_max);
+      end
+    end
+    $display("long run: %0d captures over %0d chips of one stream, %0.1f frames, link delay of the ALN chips %0.1f to %0.1f chips",
+             LONG_CAPTURES, lane_next_chip[0], real'(lane_next_chip[0]) / real'(FRAME_CHIPS), delay_min, delay_max);
+    check(lane_next_chip[0] > 8 * FRAME_CHIPS, $sformatf("long run: only %0d chips streamed", lane_next_chip[0]));
   endtask
 
   // workload: one full gap with every step and 32 cells, search time measured at the report port
@@ -2645,7 +2715,7 @@ module srch_tb;
     reg_write(ADDR_CELL + 16'h7C, 32'h0);
   endtask
 
-  // reserved symbols, an extra ALN on one lane and a silent link in three short captures
+  // reserved symbols, an extra ALN on one lane and a silent link in mid-block, with three clean short captures
   task automatic link_faults();
     longint      first;
     int          chips;
@@ -2665,10 +2735,12 @@ module srch_tb;
     reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_SHORT);
 
     first = ((timer_chip() + 40) / ALN_SPACING + 1) * ALN_SPACING;
-    chips = 5 * ALN_SPACING + SHORT_CHIPS + 64;
+    chips = 6 * ALN_SPACING + SHORT_CHIPS + 64;
     random_stream(chips);
     start_stream(first, chips);
-    slip++;
+    if (!stream_joins) begin
+      slip++;
+    end
 
     // sparse reserved symbols in a capture change nothing but the counters
     arm_own_capture(1);
@@ -2687,27 +2759,30 @@ module srch_tb;
     expect_own_gap(first, 1, SHORT_CHIPS, "capture with reserved symbols");
     check_capture_words(ALN_SPACING, SHORT_CHIPS, 8);
 
-    // a link silent for 200 chips times the capture out, and the next ALN counts a frame slip
+    // A link silent for 200 chips in mid-block times the capture out. The chips after the silence stand 200
+    // positions further in their block than the deskew counts, so the next ALN comes at a position other than 0
+    // and counts a misalignment. The lanes lock again on that ALN, which numbers the chips afresh without a slip,
+    // and the capture after it is clean.
     arm_own_capture(2);
     pause_first = 2 * ALN_SPACING + 100;
     pause_end = 2 * ALN_SPACING + 300;
     expect_record(error_record(2, expected_sequence), '1, "capture timeout");
-    slip++;
-    arm_own_capture(3);
-    expect_own_gap(first, 3, SHORT_CHIPS, "capture after a silent link");
-    check_capture_words(3 * ALN_SPACING, SHORT_CHIPS, 8);
+    misalign++;
+    arm_own_capture(4);
+    expect_own_gap(first, 4, SHORT_CHIPS, "capture after a silent link");
+    check_capture_words(4 * ALN_SPACING, SHORT_CHIPS, 8);
     check_lane_status("after a silent link", reserved, misalign, slip);
 
     // an ALN on one lane alone abandons the capture, and every lane locks again at the next ALN, which
     // numbers the chips afresh and so counts no slip
-    arm_own_capture(4);
-    wait_stream_chip(4 * ALN_SPACING + 100);
+    arm_own_capture(5);
+    wait_stream_chip(5 * ALN_SPACING + 100);
     extra_aln_request[1] = 1;
     expect_record(error_record(1, expected_sequence), '1, "misalignment in capture");
     misalign++;
-    arm_own_capture(5, 50);
-    expect_own_gap(first, 5, SHORT_CHIPS, "capture after misalignment");
-    check_capture_words(5 * ALN_SPACING, SHORT_CHIPS, 8);
+    arm_own_capture(6, 50);
+    expect_own_gap(first, 6, SHORT_CHIPS, "capture after misalignment");
+    check_capture_words(6 * ALN_SPACING, SHORT_CHIPS, 8);
     check_lane_status("after misalignment", reserved, misalign, slip);
     stop_stream();
 
@@ -2741,7 +2816,7 @@ module srch_tb;
     wait_data_phase(id, accepted_ns);
     ahb_wait(id, result);
     round_trip_ns = $realtime - accepted_ns;
-    check(!result.error && result.rdata === stream_word[ALN_SPACING * aln_index],
+    check(!result.error && result.rdata === captured_word(ALN_SPACING * aln_index),
           $sformatf("capture word 0 read 0x%08h", result.rdata));
     points = int'(round_trip_ns / core_period_ns) + 3;
     okay = 0;
@@ -2769,9 +2844,9 @@ module srch_tb;
         end else begin
           okay++;
           sweep_okay++;
-          check(result.rdata === stream_word[ALN_SPACING * aln_index + chip],
+          check(result.rdata === captured_word(ALN_SPACING * aln_index + chip),
                 $sformatf("capture word %0d read 0x%08h with gap_start %0d cycles after its address phase, expected 0x%08h",
-                          chip, result.rdata, point + 1, stream_word[ALN_SPACING * aln_index + chip]));
+                          chip, result.rdata, point + 1, captured_word(ALN_SPACING * aln_index + chip)));
         end
         expect_record(error_record(2, expected_sequence), '1,
                       $sformatf("capture timeout after a read raced by gap_start %0d cycles after it", point + 1));
@@ -2794,7 +2869,7 @@ module srch_tb;
     gaps = case_gaps("cpich_phase");
     run_case_gap("cpich_phase", 0, 126);
     link_faults();
-    capture_read_races(5);
+    capture_read_races(6);
   endtask
 
   // test mode
@@ -2875,21 +2950,33 @@ module srch_tb;
 
   // run
 
+  // The link runs at exactly the serving chip rate of the frame model. Per 512 chips a lane sends ALN and 1,020
+  // samples, 1,021 words, in 1,023.95 to 1,024.05 lane clock cycles, and SKP in the rest. Lanes 0 and 2 send SKP
+  // in place of a due word after 1,015 to 1,023 words without one, lanes 1 and 3 after 512 to 1,023, so that each
+  // lane does so at most once in a block, and the spare cycles at chips 510 and 511 take the lane back to the
+  // words' due times. Every lane has its own phase, and lanes 0 and 3 run at +50 and -50 ppm.
   task automatic configure_link(real skew_spread);
-    // two samples a chip plus ALN and SKP do not fit a 7.68 MHz lane at the serving chip rate,
-    // so the source runs 1% slow and SKP fills the rest. A 3392-chip stream ends 34 chips late.
-    chip_period_ns = frame_chip_ns * 1.01;
+    chip_period_ns = frame_chip_ns;
     for (int lane = 0; lane < 4; lane++) begin
       lane_phase_ns[lane]   = real'($urandom % 100000) / 100000.0 * LANE_PERIOD_NS;
       lane_rate[lane]       = int'($urandom % 5);
       lane_skew_words[lane] = real'($urandom % 1001) / 1000.0 * skew_spread;
-      lane_skp_max[lane]    = 1000;
+      lane_skp_min[lane]    = (lane % 2 == 0) ? 1015 : 512;
+      lane_skp_max[lane]    = 1023;
     end
     // extremes of offset (+50 and -50 ppm) and skew on two lanes
     lane_rate[0] = 1;
     lane_rate[3] = 2;
     lane_skew_words[1] = 0.0;
     lane_skew_words[2] = skew_spread;
+
+    // for a record run alone: a link that sends the samples of every chip, with all lanes at +50 ppm
+    if ($test$plusargs("every_chip_sent")) begin
+      link_sends_every_chip = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_rate[lane] = 1;
+      end
+    end
     link_configured = 1'b1;
   endtask
 
@@ -2943,6 +3030,10 @@ module srch_tb;
     skew_max_words       = 0.0;
     high_water_max       = -1;
     stream_length        = 0;
+    stream_send_end      = 0;
+    stream_generated     = 1'b0;
+    link_end_chip        = -1;
+    stream_joins         = 1'b0;
     stream_first_chip    = 0;
     stream_zero_ns       = 0.0;
     stream_id            = 0;
@@ -2978,6 +3069,7 @@ module srch_tb;
 
     case (test_name)
       "lane":           watchdog_ns = 6.0e6;
+      "lane_long":      watchdog_ns = 100.0e6;
       "workload":       watchdog_ns = 20.0e6;
       "search_reads":   watchdog_ns = 20.0e6;
       "slot_timing":    watchdog_ns = 9.0e6;
@@ -3009,11 +3101,12 @@ module srch_tb;
       frame_chip_ns = CHIP_NS * SCAN_PERIOD_NS / core_period_ns;
       core_period_ns = SCAN_PERIOD_NS;
     end
-    configure_link(test_name == "lane" ? 6.0 : 3.0);
+    configure_link((test_name == "lane" || test_name == "lane_long") ? 5.9 : 3.0);
     clocks_ready = 1'b1;
 
     case (test_name)
       "lane":           run_lane();
+      "lane_long":      run_lane_long();
       "workload":       run_workload();
       "search_reads":   run_search_reads();
       "resets": begin

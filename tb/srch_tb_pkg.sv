@@ -4,6 +4,7 @@ package srch_tb_pkg;
 
   localparam int  FRAME_CHIPS    = 38400;
   localparam int  ALN_SPACING    = 512;
+  localparam int  UNSENT_CHIPS   = 2;
   localparam int  FRAME_BLOCKS   = FRAME_CHIPS / ALN_SPACING;
   localparam real CHIP_NS        = 1000.0 / 3.84;
   localparam real LANE_PERIOD_NS = 1000.0 / 7.68;
@@ -76,24 +77,32 @@ package srch_tb_pkg;
     delay_ns(when_ns - $realtime);
   endtask
 
-  // chip stream of the current gap: stream chip i is absolute chip stream_first_chip + i,
-  // due at stream_zero_ns + i * chip_period_ns
+  // chip stream of the current gap: stream chip i is absolute chip stream_first_chip + i, due at
+  // stream_zero_ns + i * chip_period_ns, the serving chip time. The link sends the stream's chips up to the end of
+  // the 512-chip block that holds its last chip (index stream_send_end), with zero words after stream_length.
   localparam int STREAM_MAX = 8192;
 
   logic [31:0] stream_word [STREAM_MAX];
   longint      stream_first_chip = 0;
   int          stream_length = 0;
+  int          stream_send_end = 0;
+  bit          stream_generated = 1'b0;
   real         stream_zero_ns = 0.0;
   int          stream_id = 0;
-  real         chip_period_ns = 263.0;
+  real         chip_period_ns = CHIP_NS;
   bit          link_configured = 1'b0;
   bit          link_on_scan_clk = 1'b0;
   bit          drive_random = 1'b0;
 
-  // per-lane settings of the link; the rate is one of the lane clock periods of lane_phy
+  // a link that sends the samples of every chip, chips 510 and 511 of each block too, for a record run alone
+  bit          link_sends_every_chip = 1'b0;
+
+  // per-lane settings of the link; the rate is one of the lane clock rates of lane_phy, and each lane sends SKP
+  // after at most skp_min to skp_max words, a new limit drawn at random after every SKP
   int     lane_rate [4];
   real    lane_phase_ns [4];
   real    lane_skew_words [4];
+  int     lane_skp_min [4];
   int     lane_skp_max [4];
 
   // link faults on demand
@@ -120,6 +129,45 @@ package srch_tb_pkg;
       wrapped += FRAME_CHIPS;
     end
     return int'(wrapped);
+  endfunction
+
+  // the link sends no samples for chips 510 and 511 of each 512-chip block
+  function automatic bit chip_sent(longint chip);
+    return link_sends_every_chip || frame_chip(chip) % ALN_SPACING < ALN_SPACING - UNSENT_CHIPS;
+  endfunction
+
+  // words of a stream too long to store, a mix of the absolute chip number
+  function automatic logic [31:0] generated_word(longint chip);
+    logic [63:0] mixed;
+    mixed = 64'(chip) * 64'h9E37_79B9_7F4A_7C15;
+    mixed ^= mixed >> 29;
+    mixed *= 64'hBF58_476D_1CE4_E5B9;
+    mixed ^= mixed >> 32;
+    return mixed[31:0];
+  endfunction
+
+  // the word that the link holds for stream chip index
+  function automatic logic [31:0] link_word(int index);
+    if (index < 0 || index >= stream_length) begin
+      return 32'h0;
+    end
+    if (stream_generated) begin
+      return generated_word(stream_first_chip + index);
+    end
+    return index < STREAM_MAX ? stream_word[index] : 32'h0;
+  endfunction
+
+  // the word that the block captures for stream chip index: zero for a chip that the link does not send
+  function automatic logic [31:0] captured_word(int index);
+    return chip_sent(stream_first_chip + index) ? link_word(index) : 32'h0;
+  endfunction
+
+  // the stream index after the last chip of the 512-chip block that holds the stream's last chip
+  function automatic int block_end(int length);
+    if (length <= 0) begin
+      return 0;
+    end
+    return length + ALN_SPACING - 1 - frame_chip(stream_first_chip + length - 1) % ALN_SPACING;
   endfunction
 
   // AHB transactions
