@@ -42,7 +42,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place groute xcheck equivalence fold-equivalence picture early floorplan-check ci ci-function ci-layout \
-	clean FORCE route-check scan-shift gray-report phy-view-check signoff views base-identity reset-order chip-ratio chip-ratio-check \
+	clean FORCE route-check scan-shift gray-report phy-view-check signoff views base-identity reset-order chip-ratio chip-ratio-check lane-long \
 	net-report
 
 all: place $(BUILD)/placed.png
@@ -299,6 +299,11 @@ reset-order: $(BUILD)/final.v
 # at 28 cycles and 8.138 ns, which must fail on the frame timer check alone
 chip-ratio:
 	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/chip_ratio.sh rtl $(dir $(BUILD))chip-ratio
+
+# the long lane run: more than eight frames of one stream at the serving chip rate from a link delay of 496 chips, with
+# a checked capture at every second ALN chip (about 70 s)
+lane-long:
+	SIMULATOR_SIM="$(SIMULATOR_SIM)" scripts/lane_long.sh rtl $(dir $(BUILD))lane-long
 
 # the core period that the constraints set, times the cycles a chip of the RTL, against the chip time
 chip-ratio-check:

@@ -93,6 +93,7 @@ when the content of its inputs changes. Synthesis first stops where the constrai
 | `make fold-equivalence` | the RTL proved against release 1.4's patched RTL, registers paired by name (`tools/revision_eq.py`) |
 | `make reset-order` | the resets run with late first-stage resolution of the bridge's and the lane crossings' synchronizers: 4 seeds on the RTL, 1 on the routed netlist, and 1 on the RTL with release 1.2's bridge, which must fail (`scripts/reset_order.sh`) |
 | `make chip-ratio` | every testbench run at 32 cycles a chip and 8.138 ns, and the resets run at 28 and 8.138 ns, which must fail on the frame timer (`scripts/chip_ratio.sh`) |
+| `make lane-long` | the long lane run: one stream at the serving chip rate for more than eight frames from a link delay of 496 chips, with a checked short capture at every second ALN chip, in about 70 s (`scripts/lane_long.sh`) |
 | `make chip-ratio-check` | the chip-ratio stop alone (`scripts/check_chip_ratio.py`) |
 | `make net-report` | slew, setup and hold of chosen nets on sign-off's parasitics in every mode at ss and ff; by default the folded fixes' registers, for a metal-only change its rerouted nets (`eco/net_report.tcl`, `NET_REPORT_NETS`) |
 | `make route-check` | router DRC, wiring, unrouted nets, antennas and slack against `signoff/pending` (`scripts/check_route.py`) |
