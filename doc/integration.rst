@@ -80,11 +80,20 @@ Link PHY
 
 The link PHY is outside the block. It must keep to the link rules under Lane
 link in the interface and to the lane budget under Port timing there. It
-should send no reserved control codes, since the block counts them as
-errors.
+sends no samples for the chips whose serving-frame chip number is 510 or 511
+modulo 512, and sends each word when it is due and SKP otherwise, which keeps
+the link delay bounded at any lane clock within +/-50 ppm. It may send SKP in
+place of a due word when its spacing asks for it, fewer than three times per
+512 chips on average. It should send no reserved control codes, since the
+block counts them as errors.
 
-The testbench holds a behavioural model of the PHY (independent lane phases
-at +/-50 ppm, up to 8 words of skew, SKP and ALN placement). The Liberty view
+The testbench holds a behavioural model of the PHY at exactly the serving
+chip rate of its frame model. Each lane sends each word at its first clock
+edge at or after the word's due time, the chip's serving time plus the link
+delay and the lane's skew, and SKP at every other edge. Every lane has its
+own phase and a rate of nominal, +/-25 or +/-50 ppm, the lanes are up to 8
+words apart, and two lanes send SKP in place of a due word after 1,015 to
+1,023 words without one, the other two after a random 512 to 1,023. The Liberty view
 ``views/link_phy.lib`` gives the PHY's outputs as a cell ``link_phy`` with one
 clock pin per lane. Each word and control pin changes from 3.5 ns to 52.0 ns
 after the rising edge at that pin, and the lane resets have no arc. The

@@ -233,20 +233,41 @@ Each lane clock edge delivers one word.
      - reserved, counted in ``LANE_STATUS`` and dropped
 
 Lane 0 carries chain 0 I, lane 1 chain 0 Q, lane 2 chain 1 I and lane 3
-chain 1 Q. Each chip takes two sample words on every lane, the early
-half-chip sample first. The link sends ALN on all four lanes right before the
-early sample of every chip whose serving-frame chip number is a multiple of
-512, 75 times per 38,400-chip frame. Each lane may insert SKP on its own
-between any two words and must do so at least once every 1,024 words. The
-inter-lane skew must not exceed 8 words.
+chain 1 Q. The link sends no samples for the last two chips of every
+512-chip block, the chips whose serving-frame chip number is 510 or 511
+modulo 512 (frame chips 38,398 and 38,399 among them), and the block stores
+a zero word for each of them in its place in the capture (see Capture
+word). Every other chip takes two sample words on every lane, the early
+half-chip sample first. The link sends ALN on all four lanes right before
+the early sample of every chip whose number is a multiple of 512, 75 times
+per 38,400-chip frame. Each lane may insert SKP on its own between any two
+words and must do so at least once every 1,024 words. The inter-lane skew
+must not exceed 8 words.
+
+Per 512 chips a lane carries ALN and 1,020 samples, 1,021 words, in 1,023.95
+to 1,024.05 word slots at a lane clock within +/-50 ppm of 7.68 MHz, so about
+three slots are left for SKP. A PHY that sends each word when it is due and
+SKP otherwise keeps a bounded link delay for ever at any such lane clock,
+with SKP at any allowed spacing. It has no word to send in the four slots of
+chips 510 and 511, so it sends SKP there at least once every 1,021 words,
+and an SKP that it sends in place of a due word elsewhere, for a shorter
+spacing, delays the words behind it only until those slots. Such SKP must
+stay below three per 512 chips on average.
 
 The receiver aligns the lanes on ALN and then pairs words into chips. It
-drops to UNLOCKED and waits for the next ALN on all four lanes when the ALN
-tags of the four early words differ, when a late word carries ALN, or when a
-lane is reset. Misalignments are counted in ``LANE_STATUS``. While UNLOCKED,
-an ALN word that waits at the head of its lane for longer than any legal skew
-is dropped as spurious (see Deskew in the specification). A lost or extra ALN
-on one lane therefore costs the lock until the next ALN but never fills a
+counts each chip's position in its block from the ALN chip, and after the
+chip at position 509 it emits the zero chips of positions 510 and 511 at
+once. The early words of the chip at position 0 must carry ALN on all four
+lanes, and no other word may carry it. The receiver drops to UNLOCKED when
+the ALN tags of the four early words differ, when the early words at
+position 0 carry no ALN, when an early word at any other position or a late
+word carries ALN, or when a lane is reset. It locks again at the next ALN on
+all four lanes, which is the ALN itself when it came on all four lanes at
+the wrong position. Misalignments are counted in ``LANE_STATUS``. Chips lost
+within a block therefore cost the lock at the next ALN. While UNLOCKED, an
+ALN word that waits at the head of its lane for longer than any legal skew is
+dropped as spurious (see Deskew in the specification). A lost or extra ALN on
+one lane therefore costs the lock until the next ALN but never fills a
 buffer. A word that would take a lane's buffer above 32 entries is dropped
 and sets the lane's sticky overflow bit.
 
@@ -259,7 +280,11 @@ Capture word
 ------------
 
 A capture word (one chip, as stored and as read through the capture window)
-holds lane ``L`` half ``h`` in bits ``[8*L + 4*h +: 4]``.
+holds lane ``L`` half ``h`` in bits ``[8*L + 4*h +: 4]``. The word of a chip
+whose serving-frame chip number is 510 or 511 modulo 512, which the link does
+not send, is zero (all eight samples 0). A full capture, which starts at an
+ALN chip, holds ten such words, at capture chips 510, 511, 1,022, 1,023,
+1,534, 1,535, 2,046, 2,047, 2,558 and 2,559, and a short capture none.
 
 =========  =====  =========  =====
 bits       chain  component  half

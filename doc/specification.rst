@@ -86,7 +86,8 @@ Units and pipeline
      - ``lane_deskew``
      - core
      - aligns the four buffers on ALN, drops spurious ALN, pairs words into
-       32-bit chip words, flags misalignment
+       32-bit chip words, emits the zero chips of positions 510 and 511,
+       flags misalignment
      - 600
    * - capture writer
      - ``capture``
@@ -169,16 +170,27 @@ Deskew
 
 ``lane_deskew`` has two states. While UNLOCKED it discards, lane by lane, each
 head word without an ALN tag. When all four heads hold ALN-tagged words it
-becomes LOCKED at the early phase. While LOCKED it pops all four lanes in the
-same cycle whenever all four are non-empty. The early words are held in a
-register and the late words complete the chip, so ``chip_valid`` pulses in the
-cycle after the late words are taken, with ``chip_aln`` set when the early
-words carried ALN.
+becomes LOCKED at the early phase, with the chip's position in its 512-chip
+block at 0. While LOCKED it pops all four lanes in the same cycle whenever
+all four are non-empty. The early words are held in a register and the late
+words complete the chip, so ``chip_valid`` pulses in the cycle after the late
+words are taken, with ``chip_aln`` set when the early words carried ALN. The
+position counts up by one with each chip.
 
-At the early phase the four ALN tags must be equal, and at the late phase all
-must be 0. A violation counts in the 8-bit saturating ``misalign_count``,
-discards the offending words and returns to UNLOCKED. A lane reset returns to
-UNLOCKED at once and pulses ``lock_lost``.
+The link sends no words for positions 510 and 511. After the chip at
+position 509 the deskew takes no words for two cycles and emits a chip in
+each of them, with ``chip_word`` all zero and ``chip_aln`` 0, so that the
+zero chips follow chip 509 at once, whenever the lanes deliver the next
+words. The position then returns to 0.
+
+At the early phase of position 0 all four ALN tags must be 1, at the early
+phase of any other position all must be 0, and at the late phase all must be
+0. A violation counts in the 8-bit saturating ``misalign_count``, discards the
+offending words that carry no ALN tag and returns to UNLOCKED, so that ALN
+words at the heads of all four lanes lock the deskew again at once. A lane
+reset returns to UNLOCKED at once and pulses ``lock_lost``. Chips lost within
+a block put the next ALN at a position other than 0, which counts as a
+misalignment, and the lanes lock again on that ALN.
 
 While UNLOCKED, an ALN head that waits while the other lanes drop 16 words,
 more than any legal skew, is taken as spurious and dropped as well. A lost or
@@ -194,16 +206,19 @@ The frame timer counts core cycles 0 to ``CHIP_CYCLES - 1`` (0 to 27) within a
 chip and chips 0 to 38,399 within a frame. The registered ``gap_frame`` strobe
 sets both to 0 in its own cycle and makes the timer valid. On a chip with
 ``chip_aln`` set while the timer is valid, the chip number becomes ``512 *
-(timer_chip >> 9)`` and is marked valid. Every other chip takes the previous
-number plus one, modulo 38,400. This is why the link delay has the limit given
-under Lane link in the interface.
+(timer_chip >> 9)`` and is marked valid. Every other chip, the zero chips of
+positions 510 and 511 included, takes the previous number plus one, modulo
+38,400. This is why the link delay has the limit given under Lane link in the
+interface.
 
 A lock loss (``lock_lost``, from a lane reset or a misalignment) marks the
 number invalid, and the next ALN chip sets it afresh without counting a slip.
 While the number is valid, an ALN chip whose number differs from the running
 count takes the new number and counts in the 8-bit saturating
-``frame_slip_count``. A slip is therefore seen only when chips go missing
-while the lock holds (a silent link, for example) or when ``gap_frame`` moves.
+``frame_slip_count``. A slip is therefore seen only when whole blocks go
+missing while the lock holds (a link silent from the end of one block to a
+later ALN, for example) or when ``gap_frame`` moves. Chips lost within a block
+cost the lock at the next ALN instead (see Deskew).
 
 Because the link sends ALN at fixed serving chips and the chips are numbered
 from it, the stamp depends on the serving time of the chip alone. Link delay
@@ -212,7 +227,10 @@ and lane relocking do not move the measured timing of a cell.
 A capture arm from the gap sequencer waits for the first chip with
 ``chip_aln`` and a valid number. That chip becomes capture chip 0, and its
 number is the stamp. Chip ``n`` (0 to 2,815, or 0 to 255 for a short capture)
-is written as a whole word to macro ``n >> 9`` at address ``n[8:0]``. Capture
+is written as a whole word to macro ``n >> 9`` at address ``n[8:0]``. The
+zero chips of positions 510 and 511 are written like any other, so a full
+capture holds ten zero words (chips 510 and 511 of each of its five blocks)
+and a short capture none. Capture
 owns the write side of the capture RAM while it runs, and the sample bus owns
 the read side otherwise.
 
@@ -1710,11 +1728,22 @@ Sizes and margins
 Elastic buffer
 --------------
 
+Per 512 chips a lane carries ALN and 1,020 samples, 1,021 words, in 1,023.95
+to 1,024.05 word slots at a lane clock within +/-50 ppm of 7.68 MHz, which
+leaves about three slots for SKP. A PHY that sends each word when it is due
+and SKP otherwise falls behind the due times by ALN and by any SKP that it
+sends in place of a due word, and catches up in the four slots of chips 510
+and 511, where it has no word to send. Its link delay therefore stays bounded
+for ever, and the lanes' lag behind the due times never adds up across
+blocks. The deskew emits the zero chips without waiting for words, so they
+add nothing to the fill.
+
 As the write side counts it, behind the head register, the fill can reach
 about 14 words. Of these, 8 come from inter-lane skew, one from an SKP on one
 lane, one from word pairing and up to four from the read pointer still in its
 3-stage synchronizer. The 32 entries leave about 18 spare against the two
-entries required, so the lane test must see a high-water mark of 30 or less.
+entries required, so the lane test and the long lane run must see a
+high-water mark of 30 or less. Both saw at most 9.
 
 Chip to SRAM
 ------------
