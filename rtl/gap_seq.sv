@@ -115,10 +115,14 @@ module gap_seq #(
   localparam logic [3:0] CAUSE_OVERRUN      = 4'd3;
   localparam logic [3:0] CAUSE_DUMP_OVERRUN = 4'd4;
 
+  // overrun records that may wait at once; a strobe beyond them writes no record
+  localparam logic [7:0] OVERRUN_MAX = 8'd255;
+
   typedef enum logic [1:0] {
     JOB_IDLE,
     JOB_CAPTURE,
-    JOB_SEARCH
+    JOB_SEARCH,
+    JOB_RECORDS
   } job_state_t;
 
   typedef enum logic [4:0] {
@@ -179,7 +183,9 @@ module gap_seq #(
   logic [3:0]  ctrl_cg_shift;
   logic        ctrl_short;
   logic        restart_pending;
+  logic [4:0]  restart_exp;
   logic        restart_go;
+  logic        ctrl_write;
 
   // settings of the running job
   logic        run_short;
@@ -201,6 +207,7 @@ module gap_seq #(
   logic        decision_valid;
   logic        peak_known;
   logic        busy;
+  logic        accept;
   logic        search_go;
 
   // records
@@ -208,9 +215,11 @@ module gap_seq #(
   logic [5:0]  gap_record_seq;
   logic        abort_pending;
   logic [1:0]  abort_cause_q;
-  logic [5:0]  abort_seq;
+  logic        overrun_strobe;
   logic        overrun_pending;
-  logic [5:0]  overrun_seq;
+  logic [7:0]  overrun_count;
+  logic [7:0]  overrun_count_next;
+  logic        job_records_left;
   logic        dump_pending;
   logic [5:0]  dump_seq;
   logic        dump_overrun_seen;
@@ -267,6 +276,7 @@ module gap_seq #(
   logic [4:0]  cell_entry_q;
   logic [8:0]  sc_group_base_q;
   logic        st_restart_q;
+  logic [4:0]  st_exp_init_q;
 
   logic        setup_reduce;
   logic        group_begin;
@@ -378,8 +388,10 @@ module gap_seq #(
   logic        port_enable;
   logic        port_clk;
 
-  assign busy      = (job_state != JOB_IDLE);
-  assign search_go = (job_state == JOB_CAPTURE) && capture_done && !capture_abort && !run_short;
+  assign busy           = (job_state != JOB_IDLE);
+  assign accept         = gap_start_q && ctrl_enable && !busy;
+  assign overrun_strobe = gap_start_q && ctrl_enable && busy;
+  assign search_go      = (job_state == JOB_CAPTURE) && capture_done && !capture_abort && !run_short;
 
   // register decode
   assign addr_index   = reg_addr[5:2];
@@ -393,6 +405,7 @@ module gap_seq #(
 
   // a request that the register file answers with ERROR, as the branches of the register access decide it
   assign status_write = reg_write && addr_low && (addr_index == 4'd2);
+  assign ctrl_write   = (reg_state == R_IDLE) && reg_req && reg_write && addr_low && (addr_index == 4'd1);
 
   always_comb begin
     if (reg_write) begin
@@ -450,7 +463,9 @@ module gap_seq #(
     end
   end
 
-  // record selection, one at a time
+  // record selection, one at a time. A job stays busy until its GAP or abort record and every overrun record of a
+  // strobe during it are loaded, so these records carry the running gap's number.
+  assign overrun_pending = (overrun_count != 8'd0);
   assign load_gap     = !rec_valid_q && gap_pending;
   assign load_abort   = !rec_valid_q && !gap_pending && abort_pending;
   assign load_overrun = !rec_valid_q && !gap_pending && !abort_pending && overrun_pending;
@@ -458,6 +473,21 @@ module gap_seq #(
   assign load_done    = !rec_valid_q && !gap_pending && !abort_pending && !overrun_pending && !dump_pending
                         && (seq_state == SQ_REPORT);
   assign record_load  = load_gap || load_abort || load_overrun || load_dump || load_done;
+
+  // waiting overrun records: one more for each strobe while busy, up to OVERRUN_MAX, one less for each load
+  always_comb begin
+    overrun_count_next = overrun_count;
+    if (overrun_strobe && !load_overrun && overrun_count != OVERRUN_MAX) begin
+      overrun_count_next = overrun_count + 8'd1;
+    end
+    if (load_overrun && !overrun_strobe) begin
+      overrun_count_next = overrun_count - 8'd1;
+    end
+  end
+
+  // a record of the job that still waits after this cycle keeps the job busy
+  assign job_records_left = (gap_pending && !load_gap) || (abort_pending && !load_abort)
+                            || (overrun_count_next != 8'd0);
 
   assign cycle_count_next = cycle_count + 32'd1;
 
@@ -717,7 +747,7 @@ module gap_seq #(
   // open also for the cycle that clears an acknowledge or read strobe
   assign register_enable = reg_req || (reg_state != R_IDLE) || reg_ack_q || word_read_q || host_read_q || restart_go;
 
-  assign job_enable = (gap_start_q && ctrl_enable) || arm_pending
+  assign job_enable = (gap_start_q && ctrl_enable) || arm_pending || (job_state == JOB_RECORDS)
                       || ((job_state == JOB_CAPTURE) && (capture_done || capture_abort))
                       || record_load || (rec_valid_q && rec_ready) || (dump_overrun && !dump_overrun_seen);
 
@@ -889,6 +919,8 @@ module gap_seq #(
       ctrl_cg_shift    <= 4'd0;
       ctrl_short       <= 1'b0;
       restart_pending  <= 1'b0;
+      restart_exp      <= 5'd0;
+      st_exp_init_q    <= 5'd0;
       reg_state        <= R_IDLE;
       reg_count        <= 3'd0;
       reg_ack_q        <= 1'b0;
@@ -900,15 +932,17 @@ module gap_seq #(
       word_read_q <= 1'b0;
       host_read_q <= 1'b0;
 
+      // a restart loads the exponent of its own write; one written in the cycle in which the last goes follows it
       if (restart_go) begin
         restart_pending <= 1'b0;
+        st_exp_init_q   <= restart_exp;
       end
 
       case (reg_state)
         R_IDLE: begin
           if (reg_req) begin
             reg_error_q <= 1'b0;
-            if (reg_write && addr_low && addr_index == 4'd1) begin
+            if (ctrl_write) begin
               ctrl_enable      <= reg_wdata[0];
               ctrl_st_en       <= reg_wdata[1];
               ctrl_cg_en       <= reg_wdata[2];
@@ -919,6 +953,7 @@ module gap_seq #(
               ctrl_short       <= reg_wdata[20];
               if (reg_wdata[31]) begin
                 restart_pending <= 1'b1;
+                restart_exp     <= reg_wdata[12:8];
               end
               reg_ack_q <= 1'b1;
             end else if (reg_write && addr_cell && !busy) begin
@@ -1029,9 +1064,7 @@ module gap_seq #(
       gap_record_seq  <= 6'd0;
       abort_pending   <= 1'b0;
       abort_cause_q   <= 2'd0;
-      abort_seq       <= 6'd0;
-      overrun_pending <= 1'b0;
-      overrun_seq     <= 6'd0;
+      overrun_count   <= 8'd0;
       dump_pending    <= 1'b0;
       dump_seq        <= 6'd0;
       rec_valid_q     <= 1'b0;
@@ -1049,9 +1082,7 @@ module gap_seq #(
       if (load_abort) begin
         abort_pending <= 1'b0;
       end
-      if (load_overrun) begin
-        overrun_pending <= 1'b0;
-      end
+      overrun_count <= overrun_count_next;
       if (load_dump) begin
         dump_pending <= 1'b0;
       end
@@ -1061,17 +1092,17 @@ module gap_seq #(
         dump_seq     <= seq_number;
       end
 
-      // job control
-      if (gap_start_q && ctrl_enable) begin
-        if (busy) begin
-          overrun_pending <= 1'b1;
-          overrun_seq     <= seq_number;
-        end else begin
-          arm_pending <= 1'b1;
-          run_short   <= ctrl_short;
-          seq_number  <= seq_number + 6'd1;
-          job_state   <= JOB_CAPTURE;
-        end
+      // job control: the job takes short_capture, the step enables and cg_shift at its accepted strobe
+      if (accept) begin
+        arm_pending  <= 1'b1;
+        run_short    <= ctrl_short;
+        run_st_en    <= ctrl_st_en;
+        run_cg_en    <= ctrl_cg_en;
+        run_sc_en    <= ctrl_sc_en;
+        run_ps_en    <= ctrl_ps_en;
+        run_cg_shift <= ctrl_cg_shift;
+        seq_number   <= seq_number + 6'd1;
+        job_state    <= JOB_CAPTURE;
       end
 
       if (arm_pending) begin
@@ -1083,29 +1114,25 @@ module gap_seq #(
           if (capture_abort) begin
             abort_pending <= 1'b1;
             abort_cause_q <= abort_cause;
-            abort_seq     <= seq_number;
-            job_state     <= JOB_IDLE;
+            job_state     <= JOB_RECORDS;
           end else if (capture_done) begin
             gap_pending    <= 1'b1;
             gap_record_seq <= seq_number;
             stamp_q        <= stamp;
             rssi_q         <= rssi_total;
-            if (run_short) begin
-              job_state <= JOB_IDLE;
-            end else begin
-              job_state    <= JOB_SEARCH;
-              run_st_en    <= ctrl_st_en;
-              run_cg_en    <= ctrl_cg_en;
-              run_sc_en    <= ctrl_sc_en;
-              run_ps_en    <= ctrl_ps_en;
-              run_cg_shift <= ctrl_cg_shift;
-            end
+            job_state      <= run_short ? JOB_RECORDS : JOB_SEARCH;
           end
         end
         JOB_SEARCH: begin
           if (load_done) begin
-            job_state       <= JOB_IDLE;
+            job_state       <= job_records_left ? JOB_RECORDS : JOB_IDLE;
             search_cycles_q <= cycle_count_next;
+          end
+        end
+        // the job ends at the edge at which the last of its waiting records is loaded
+        JOB_RECORDS: begin
+          if (!job_records_left) begin
+            job_state <= JOB_IDLE;
           end
         end
         default: begin
@@ -1119,10 +1146,10 @@ module gap_seq #(
       rec_data_q <= {RECORD_GAP, stamp_q, rssi_q, gap_record_seq, 17'd0};
     end
     if (load_abort) begin
-      rec_data_q <= {RECORD_ERROR, 2'd0, abort_cause_q, abort_seq, 50'd0};
+      rec_data_q <= {RECORD_ERROR, 2'd0, abort_cause_q, seq_number, 50'd0};
     end
     if (load_overrun) begin
-      rec_data_q <= {RECORD_ERROR, CAUSE_OVERRUN, overrun_seq, 50'd0};
+      rec_data_q <= {RECORD_ERROR, CAUSE_OVERRUN, seq_number, 50'd0};
     end
     if (load_dump) begin
       rec_data_q <= {RECORD_ERROR, CAUSE_DUMP_OVERRUN, dump_seq, 50'd0};
@@ -1439,7 +1466,7 @@ module gap_seq #(
   assign step_begin     = step_begin_q;
   assign step_end       = step_end_q;
   assign st_restart     = st_restart_q;
-  assign st_exp_init    = ctrl_st_exp_init;
+  assign st_exp_init    = st_exp_init_q;
   assign cg_shift       = cg_shift_q;
   assign cg_slot        = cg_slot_q;
   assign decide_start   = decide_start_q;
@@ -1449,5 +1476,42 @@ module gap_seq #(
   assign gap_seq_number = seq_number;
   assign rec_valid      = rec_valid_q;
   assign rec_data       = rec_data_q;
+
+  // every strobe while busy adds one waiting overrun record until OVERRUN_MAX records wait
+  overrun_strobe_counted: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    overrun_strobe && overrun_count != OVERRUN_MAX
+    |=> overrun_count == $past(overrun_count) + 8'd1 - 8'($past(load_overrun))
+  );
+
+  // no record of a job waits once it has ended, so records of two gaps never wait together
+  idle_without_records: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    job_state == JOB_IDLE |-> !gap_pending && !abort_pending && overrun_count == 8'd0
+  );
+
+  // the job runs with the CTRL fields as they stood at its accepted strobe
+  run_fields_at_accept: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    accept |=> run_short == $past(ctrl_short) && run_st_en == $past(ctrl_st_en) && run_cg_en == $past(ctrl_cg_en)
+               && run_sc_en == $past(ctrl_sc_en) && run_ps_en == $past(ctrl_ps_en)
+               && run_cg_shift == $past(ctrl_cg_shift)
+  );
+
+  run_fields_held: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    busy |=> $stable({run_short, run_st_en, run_cg_en, run_sc_en, run_ps_en, run_cg_shift})
+  );
+
+  // a waiting restart keeps the exponent of its own write, and the restart loads it
+  restart_exponent_held: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    restart_pending && !(ctrl_write && reg_wdata[31]) |=> $stable(restart_exp)
+  );
+
+  restart_loads_own_exponent: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    restart_go |=> st_restart && st_exp_init == $past(restart_exp)
+  );
 
 endmodule
