@@ -376,6 +376,7 @@ module srch_tb;
     frame_origin_ns    = real'(cycle) * core_period_ns;
     frame_index        = 0;
     frame_strobe_cycle = cycle;
+    link_end_chip      = -1;
   endfunction
 
   // first gap_frame strobe, from which the frame timer counts
@@ -677,9 +678,29 @@ module srch_tb;
 
   // The lanes start 16 chips after the frame timer passes the stream's first chip, or delay_chips after it, and send
   // each chip at the serving chip rate. A stream joins the last one when it starts at the chip after the block in
-  // which the last one ended, so that no chip is missing in between.
+  // which the last one ended, so that no chip is missing in between. The lanes then finish the last stream first,
+  // and the new one starts once they have, within a chip or two.
   task automatic start_stream(longint first_chip, int chips, real delay_chips = 16.0, bit generated = 1'b0);
+    real limit_ns;
+    int  behind;
     wait_until_ns(chip_time_ns(first_chip) + delay_chips * frame_chip_ns);
+    limit_ns = $realtime + 4.0 * frame_chip_ns;
+    do begin
+      behind = -1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_stream[lane] == stream_id && lane_next_chip[lane] < stream_send_end) begin
+          behind = lane;
+        end
+      end
+      if (behind >= 0) begin
+        @(posedge bench_lane_clk);
+      end
+    end while (behind >= 0 && $realtime < limit_ns);
+    // a stream cut short in mid-block would cost the lock at the next ALN
+    if (behind >= 0) begin
+      bench_fail($sformatf("stream at chip %0d starts while lane %0d still sends chip %0d of %0d of the last one",
+                           first_chip, behind, lane_next_chip[behind], stream_send_end));
+    end
     stream_joins      = first_chip == link_end_chip;
     stream_first_chip = first_chip;
     stream_length     = chips;
@@ -1629,8 +1650,16 @@ module srch_tb;
     longint first;
     int     chips;
     int     reserved [4];
+    int     last_lane;
     first = ((timer_chip() + 40) / ALN_SPACING + 1) * ALN_SPACING;
-    chips = 8 * ALN_SPACING + SHORT_CHIPS + 64;
+    // the stream ends with the last lane's clean capture, so that the next stream starts after it
+    last_lane = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane]) begin
+        last_lane = lane;
+      end
+    end
+    chips = (2 * last_lane + 2) * ALN_SPACING + SHORT_CHIPS + 64;
     random_stream(chips);
     start_stream(first, chips);
     set_refused(3);
@@ -1734,7 +1763,11 @@ module srch_tb;
         skew_words = lane_skew_words[lane];
       end
     end
+    // the first probe starts a block after the one in which the last stream ends, whose words go out 16 chips late
     aln_chip[0] = ((timer_chip() + 40) / ALN_SPACING + 1) * ALN_SPACING;
+    if (link_end_chip >= aln_chip[0]) begin
+      aln_chip[0] = link_end_chip + ALN_SPACING;
+    end
     aln_chip[1] = aln_chip[0] + ALN_SPACING;
     for (int probe = 0; probe < 2; probe++) begin
       // The lanes send the ALN chip's early sample one to three words after its due time, and the chip leaves the
