@@ -37,8 +37,9 @@ run                                    result  first failures
                                                gap_frame, outside its block``, then ``stamp 7168, expected
                                                6656`` and a frame slip at capture 6, and the same at every
                                                later capture; lanes 1 and 3, which send SKP more often, lag
-                                               lanes 0 and 2 further in every block, so that by capture 45
-                                               the high-water mark reaches 31 and words overflow
+                                               lanes 0 and 2 further in every block, so that lane 0's
+                                               high-water mark reaches 31 at capture 45 and the lane
+                                               overflows from capture 46
 =====================================  ======  ==============================================================
 
 Runs on the deskew with zero chips
