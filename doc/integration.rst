@@ -87,13 +87,13 @@ place of a due word when its spacing asks for it, fewer than three times per
 512 chips on average. It should send no reserved control codes, since the
 block counts them as errors.
 
-The testbench holds a behavioural model of the PHY at exactly the serving
-chip rate of its frame model. Each lane sends each word at its first clock
-edge at or after the word's due time, the chip's serving time plus the link
-delay and the lane's skew, and SKP at every other edge. Every lane has its
-own phase and a rate of nominal, +/-25 or +/-50 ppm, the lanes are up to 8
-words apart, and two lanes send SKP in place of a due word after 1,015 to
-1,023 words without one, the other two after a random 512 to 1,023. The Liberty view
+The testbench holds a behavioural model of the PHY at exactly the serving chip
+rate of its frame model. Each lane sends each word at its first clock edge at
+or after the word's due time, the chip's serving time plus the link delay and
+the lane's skew, and SKP at every other edge. Every lane has its own phase and
+a rate of nominal, +/-25 or +/-50 ppm, the lanes are up to 8 words apart, and
+two lanes send SKP in place of a due word after 1,015 to 1,023 words without
+one, the other two after a random 512 to 1,023. The Liberty view
 ``views/link_phy.lib`` gives the PHY's outputs as a cell ``link_phy`` with one
 clock pin per lane. Each word and control pin changes from 3.5 ns to 52.0 ns
 after the rising edge at that pin, and the lane resets have no arc. The
@@ -103,6 +103,7 @@ insertion delay of at most 3.5 ns. The PHY's 3.5 ns of hold therefore covers
 any layout within the insertion limit. ``make phy-view-check`` compares the
 view with the lane budgets of the functional constraints and fails on any
 difference.
+
 
 Gap strobes
 ===========

@@ -227,12 +227,12 @@ and lane relocking do not move the measured timing of a cell.
 A capture arm from the gap sequencer waits for the first chip with
 ``chip_aln`` and a valid number. That chip becomes capture chip 0, and its
 number is the stamp. Chip ``n`` (0 to 2,815, or 0 to 255 for a short capture)
-is written as a whole word to macro ``n >> 9`` at address ``n[8:0]``. The
-zero chips of positions 510 and 511 are written like any other, so a full
-capture holds ten zero words (chips 510 and 511 of each of its five blocks)
-and a short capture none. Capture
-owns the write side of the capture RAM while it runs, and the sample bus owns
-the read side otherwise.
+is written as a whole word to macro ``n >> 9`` at address ``n[8:0]``. The zero
+chips of positions 510 and 511 are written like any other, so a full capture
+holds ten zero words (chips 510 and 511 of each of its five blocks) and a
+short capture none. Capture owns the write side of the capture RAM while it
+runs, and the sample bus owns the read side otherwise.
+
 
 The RSSI of a capture is the sum over its chips of
 ``I_e^2 + Q_e^2 + I_l^2 + Q_l^2`` for each chain (20 bits unsigned), and
