@@ -104,7 +104,6 @@ any layout within the insertion limit. ``make phy-view-check`` compares the
 view with the lane budgets of the functional constraints and fails on any
 difference.
 
-
 Gap strobes
 ===========
 

@@ -233,7 +233,6 @@ holds ten zero words (chips 510 and 511 of each of its five blocks) and a
 short capture none. Capture owns the write side of the capture RAM while it
 runs, and the sample bus owns the read side otherwise.
 
-
 The RSSI of a capture is the sum over its chips of
 ``I_e^2 + Q_e^2 + I_l^2 + Q_l^2`` for each chain (20 bits unsigned), and
 ``rssi_total`` is the sum of both chains (21 bits). After the last chip the
