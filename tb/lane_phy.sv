@@ -62,31 +62,51 @@ module lane_phy #(
         1: begin
           #65.100;
           lane_clk = 1'b0;
-          if (longer) #65.102; else #65.101;
+          if (longer) begin
+            #65.102;
+          end else begin
+            #65.101;
+          end
         end
         // -50 ppm, 130.214 or 130.215 ns
         2: begin
           #65.107;
           lane_clk = 1'b0;
-          if (longer) #65.108; else #65.107;
+          if (longer) begin
+            #65.108;
+          end else begin
+            #65.107;
+          end
         end
         // +25 ppm, 130.205 or 130.206 ns
         3: begin
           #65.102;
           lane_clk = 1'b0;
-          if (longer) #65.104; else #65.103;
+          if (longer) begin
+            #65.104;
+          end else begin
+            #65.103;
+          end
         end
         // -25 ppm, 130.211 or 130.212 ns
         4: begin
           #65.105;
           lane_clk = 1'b0;
-          if (longer) #65.107; else #65.106;
+          if (longer) begin
+            #65.107;
+          end else begin
+            #65.106;
+          end
         end
         // nominal, 130.208 or 130.209 ns
         default: begin
           #65.104;
           lane_clk = 1'b0;
-          if (longer) #65.105; else #65.104;
+          if (longer) begin
+            #65.105;
+          end else begin
+            #65.104;
+          end
         end
       endcase
     end
