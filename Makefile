@@ -235,7 +235,7 @@ phy-view-check:
 # the layout, then the whole sign-off, the project's own checks and the hand-off views; every one runs, and any failure
 # fails the target
 OWN_CHECKS := route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check handoff-timing \
-	base-identity reset-order chip-ratio
+	base-identity reset-order chip-ratio lane-long
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(BUILD)/final.gds $(BUILD)/final.v || exit 1; \
@@ -253,6 +253,7 @@ ci-function:
 	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,coverage,mutants -j 6
 	$(MAKE) xcheck
 	$(MAKE) chip-ratio
+	$(MAKE) lane-long
 
 ci-layout:
 	$(MAKE) place

@@ -70,4 +70,4 @@ the deskew assertion ``zero_chips_follow_position_509`` (``Unexpected 'not' in s
 the negation written as a comparison, ``Unsupported: Implication with sequence expression``). On a copy of the tree in
 which the assertion takes the chip of two cycles earlier with ``$past(..., 2) |->``, the same command passed design
 (14 of 14) and bench (21 of 21), with 63 s of runs (61 s in release 1.5's record) against the 40 s that the bench
-entry of ``design.json`` gives. The assertion in the RTL is unchanged and stays an open item.
+entry of ``design.json`` gives. Commit 67146ac writes the assertion in that form.
