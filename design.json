@@ -120,7 +120,9 @@
       "+test=full_scale",
       "+test=cell_replace",
       "+test=test_mode",
-      "+test=search_reads"
+      "+test=search_reads",
+      "+test=overrun_records",
+      "+test=gap_settings"
     ]
   },
   "spec": "doc/specification.rst",

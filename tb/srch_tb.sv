@@ -189,6 +189,11 @@ module srch_tb;
   longint gap_start_cycle = -1;
   bit     random_strobes = 1'b0;
 
+  // a train of strobe_train_count gap_start strobes, strobe_train_spacing cycles apart from strobe_train_first
+  longint strobe_train_first = -1;
+  int     strobe_train_count = 0;
+  int     strobe_train_spacing = 1;
+
   // expected state of the block
   int     expected_sequence;
   int     first_read_errors = 0;
@@ -291,7 +296,9 @@ module srch_tb;
       gap_start <= 1'($urandom);
     end else begin
       gap_frame <= frame_timing_on && edge_cycle == frame_strobe_cycle;
-      gap_start <= (edge_cycle == gap_start_cycle);
+      gap_start <= (edge_cycle == gap_start_cycle) || (strobe_train_count > 0 && edge_cycle >= strobe_train_first
+                    && (edge_cycle - strobe_train_first) % strobe_train_spacing == 0
+                    && (edge_cycle - strobe_train_first) / strobe_train_spacing < strobe_train_count);
       if (frame_timing_on && edge_cycle == frame_strobe_cycle) begin
         frame_index++;
         frame_strobe_cycle = edge_cycle_at(frame_start_ns(frame_index));
@@ -2873,6 +2880,475 @@ module srch_tb;
     stop_stream();
   endtask
 
+  // gap strobe rules
+
+  // Overrun records (interface: Gap strobes, Requests that meet, Report stream), the CTRL fields taken at the accepted
+  // strobe (specification: Search schedule; interface: CTRL) and the exponent of a restart written during a search
+  // (interface: CTRL). Records are gathered and compared as a whole list, so that a lost or extra record shows as a
+  // count and the run goes on to the next case.
+
+  localparam logic [3:0]  RECORD_SYNC       = 4'd1;
+  localparam logic [3:0]  RECORD_CELL       = 4'd2;
+  localparam logic [31:0] STATUS_CAPTURING  = 32'h0000_0002;
+  localparam logic [31:0] STATUS_SEARCHING  = 32'h0000_0004;
+  localparam logic [31:0] STATUS_STATE      = 32'h0000_0007;
+  localparam logic [31:0] STATUS_CG_VALID   = 32'h0000_0020;
+  localparam logic [31:0] STATUS_CG_SEEN    = 32'h7FFF_0000;
+  localparam logic [63:0] TYPE_FIELD        = 64'hF000_0000_0000_0000;
+  localparam logic [63:0] GAP_NUMBER_FIELDS = 64'hF000_0000_007E_0000;
+  localparam logic [63:0] DONE_FIELDS       = 64'hFFFF_FFFF_0000_0000;
+  localparam logic [63:0] CELL_FIELDS_KEPT  = 64'hFF80_0000_0000_003F;
+  localparam int          CAPTURE_TIMEOUT   = 4096;
+  localparam int          SEARCH_LIMIT      = 600000;
+  localparam int          RECORD_QUIET      = 600;
+  // one valid list entry: i_code 37, T_e 1,000 half-chips
+  localparam logic [31:0] RULE_CELL_ENTRY   = 32'h0000_0001 | (32'd37 << 1) | (32'd1000 << 10);
+
+  logic [63:0] rule_records [$];
+  logic [63:0] rule_masks [$];
+  logic [63:0] rule_got [$];
+
+  function automatic logic [63:0] done_record(int number);
+    return {RECORD_DONE, 6'(number), 54'd0};
+  endfunction
+
+  function automatic void want(logic [63:0] data, logic [63:0] mask);
+    rule_records.push_back(data);
+    rule_masks.push_back(mask);
+  endfunction
+
+  function automatic void want_overruns(int count, int number);
+    for (int index = 0; index < count; index++) begin
+      want(error_record(3, number), '1);
+    end
+  endfunction
+
+  // GAP of a full capture of the current stream from its second ALN chip, the stamp left to the other runs
+  function automatic void want_gap(int number);
+    want(gap_record(0, stream_rssi(ALN_SPACING, FULL_CHIPS), number), ~STAMP_FIELD);
+  endfunction
+
+  function automatic void want_done(int number);
+    want(done_record(number), DONE_FIELDS);
+  endfunction
+
+  // G GAP, S SYNC, C CELL of list entry 0, D DONE
+  function automatic void want_letters(string letters, int number);
+    for (int index = 0; index < letters.len(); index++) begin
+      case (letters[index])
+        "G": want_gap(number);
+        "S": want({RECORD_SYNC, 60'd0}, TYPE_FIELD);
+        "C": want({RECORD_CELL, 5'd0, 49'd0, 6'(number)}, CELL_FIELDS_KEPT);
+        default: want_done(number);
+      endcase
+    end
+  endfunction
+
+  function automatic string record_name(logic [63:0] data);
+    case (data[63:60])
+      RECORD_SYNC:  return "SYNC";
+      RECORD_CELL:  return $sformatf("CELL %0d of gap %0d", data[59:55], data[5:0]);
+      RECORD_GAP:   return $sformatf("GAP %0d", data[22:17]);
+      RECORD_ERROR: return $sformatf("ERROR cause %0d of gap %0d", data[59:56], data[55:50]);
+      RECORD_DONE:  return $sformatf("DONE %0d", data[59:54]);
+      default:      return $sformatf("type %0d", data[63:60]);
+    endcase
+  endfunction
+
+  // a list of records with repeats counted, such as "13 x ERROR cause 3 of gap 1, GAP 1, DONE 1"
+  function automatic string record_list(logic [63:0] records [$]);
+    string text;
+    int    run;
+    text = "";
+    for (int index = 0; index < records.size(); index += run) begin
+      run = 1;
+      while (index + run < records.size() && record_name(records[index + run]) == record_name(records[index])) begin
+        run++;
+      end
+      text = {text, (index == 0) ? "" : ", ", (run > 1) ? $sformatf("%0d x ", run) : "", record_name(records[index])};
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  task automatic take_records();
+    report_t record;
+    while (report_count > report_taken) begin
+      record = report_received.pop_front();
+      report_taken++;
+      rule_got.push_back(record.data);
+    end
+  endtask
+
+  // every record until one that matches last under last_mask, and those that follow within RECORD_QUIET cycles
+  task automatic collect_records(logic [63:0] last, logic [63:0] last_mask, int limit_cycles, string where);
+    longint  limit;
+    bit      found;
+    report_t record;
+    found = 1'b0;
+    limit = core_cycle + limit_cycles;
+    waiting_for = where;
+    while (!found && core_cycle < limit) begin
+      if (report_count > report_taken) begin
+        record = report_received.pop_front();
+        report_taken++;
+        rule_got.push_back(record.data);
+        found = ((record.data & last_mask) === (last & last_mask));
+      end else begin
+        core_cycles(8);
+      end
+    end
+    core_cycles(RECORD_QUIET);
+    take_records();
+    waiting_for = "";
+    if (!found) begin
+      bench_fail($sformatf("%s: no %s within %0d cycles", where, record_name(last), limit_cycles));
+    end
+  endtask
+
+  // the gathered records against the wanted ones, in order; both lists are emptied
+  function automatic void compare_records(string where);
+    int differ;
+    differ = 0;
+    if (rule_got.size() != rule_records.size()) begin
+      bench_fail($sformatf("%s: %0d records, expected %0d: %s; expected %s", where, rule_got.size(),
+                           rule_records.size(), record_list(rule_got), record_list(rule_records)));
+    end else begin
+      foreach (rule_got[index]) begin
+        if ((rule_got[index] & rule_masks[index]) !== (rule_records[index] & rule_masks[index])) begin
+          differ++;
+          if (differ <= 3) begin
+            bench_fail($sformatf("%s: record %0d %016h (%s), expected %016h (%s) under mask %016h", where, index,
+                                 rule_got[index], record_name(rule_got[index]), rule_records[index],
+                                 record_name(rule_records[index]), rule_masks[index]));
+          end
+        end
+      end
+      if (differ > 3) begin
+        bench_fail($sformatf("%s: %0d of %0d records differ: %s; expected %s", where, differ, rule_got.size(),
+                             record_list(rule_got), record_list(rule_records)));
+      end
+    end
+    $display("%s: %s", where, record_list(rule_got));
+    rule_got.delete();
+    rule_records.delete();
+    rule_masks.delete();
+  endfunction
+
+  task automatic strobe_train(int count, int spacing);
+    @(negedge bench_core_clk);
+    strobe_train_spacing = spacing;
+    strobe_train_count = count;
+    strobe_train_first = core_cycle + 2;
+    wait_cycle(strobe_train_first + longint'(spacing) * longint'(count - 1) + 1);
+    strobe_train_count = 0;
+  endtask
+
+  // STATUS.busy falls when the DONE record is written, or when a capture is abandoned
+  task automatic wait_not_busy(int limit_cycles, string where);
+    logic [31:0] status;
+    longint      limit;
+    limit = core_cycle + limit_cycles;
+    reg_read(ADDR_STATUS, status);
+    while (status[0] !== 1'b0 && core_cycle < limit) begin
+      core_cycles(64);
+      reg_read(ADDR_STATUS, status);
+    end
+    check(status[0] === 1'b0, $sformatf("%s: STATUS 0x%08h, still busy %0d cycles later", where, status, limit_cycles));
+  endtask
+
+  // a full capture of a new random stream, or of the current one again, armed 256 chips ahead of its second ALN chip
+  task automatic arm_full_gap(inout longint first, input bit same_stream = 1'b0);
+    int chips;
+    chips = ALN_SPACING + FULL_CHIPS + 64;
+    if (!same_stream) begin
+      first = ((timer_chip() + 40) / ALN_SPACING + 1) * ALN_SPACING;
+      random_stream(chips);
+    end
+    start_stream(first, chips);
+    arm_own_capture(1);
+  endtask
+
+  // strobes while busy, then all their records once the sink takes records again
+  task automatic overrun_train(int count, int spacing, bit hold, int number, string where);
+    report_hold = hold;
+    strobe_train(count, spacing);
+    core_cycles(200);
+    report_hold = 1'b0;
+    core_cycles(RECORD_QUIET);
+    take_records();
+    want_overruns(count, number);
+    compare_records(where);
+  endtask
+
+  // Strobes in consecutive cycles and 2 or 3 cycles apart, while the capture is armed and while it stores, with the
+  // sink ready and with the sink held. Then the sink is held through the end of the capture: busy falls when DONE is
+  // written into the queue, before the sink has taken it.
+  task automatic overrun_bursts();
+    longint first;
+    int     number;
+    arm_full_gap(first);
+    number = expected_sequence;
+    wait_stream_chip(ALN_SPACING - 200);
+    overrun_train(3, 1, 1'b0, number, "3 strobes in consecutive cycles while armed, sink ready");
+    wait_stream_chip(ALN_SPACING + 200);
+    overrun_train(3, 1, 1'b0, number, "3 strobes in consecutive cycles while storing, sink ready");
+    overrun_train(5, 1, 1'b0, number, "5 strobes in consecutive cycles while storing, sink ready");
+    overrun_train(8, 2, 1'b1, number, "8 strobes 2 cycles apart while storing, sink held");
+    overrun_train(8, 3, 1'b1, number, "8 strobes 3 cycles apart while storing, sink held");
+    overrun_train(6, 1, 1'b1, number, "6 strobes in consecutive cycles while storing, sink held");
+    check(expected_sequence == number, "strobe bursts: the capture was not armed");
+    report_hold = 1'b1;
+    wait_stream_chip(ALN_SPACING + FULL_CHIPS - 1);
+    wait_not_busy(20000, "end of a capture with the sink held");
+    report_hold = 1'b0;
+    want_gap(number);
+    want_done(number);
+    collect_records(done_record(number), DONE_FIELDS, 20000, "end of the gap with strobe bursts");
+    compare_records("end of the gap with strobe bursts");
+    expect_status(32'h0, STATUS_STATE, "after the DONE record of the gap with strobe bursts");
+  endtask
+
+  // The sink is held while 129 overrun records fill the report queue and its output buffer, then 4 to 11 strobes
+  // 40 to 140 cycles apart find it full. The GAP and DONE records wait behind them, so the block stays busy.
+  task automatic overrun_full_queue();
+    longint first;
+    int     number;
+    int     extra;
+    extra = 4 + int'($urandom % 8);
+    report_hold = 1'b1;
+    arm_full_gap(first);
+    number = expected_sequence;
+    wait_stream_chip(ALN_SPACING + 100);
+    for (int strobe = 0; strobe < BACKLOG_RECORDS + extra; strobe++) begin
+      pulse_gap_start_now();
+      core_cycles((strobe < BACKLOG_RECORDS) ? 40 + int'($urandom % 21) : 40 + int'($urandom % 101));
+    end
+    check(report_count == report_taken && expected_sequence == number, "full queue: a record left or a strobe taken");
+    wait_stream_chip(ALN_SPACING + FULL_CHIPS - 1);
+    core_cycles(3000);
+    expect_status(STATUS_BUSY, STATUS_BUSY, "full queue after the end of the capture, DONE not yet written");
+    report_hold = 1'b0;
+    want_overruns(BACKLOG_RECORDS + extra, number);
+    want_gap(number);
+    want_done(number);
+    collect_records(done_record(number), DONE_FIELDS, 20000,
+                    $sformatf("%0d strobes with the queue full after %0d that filled it", extra, BACKLOG_RECORDS));
+    compare_records($sformatf("%0d strobes with the queue full after %0d that filled it", extra, BACKLOG_RECORDS));
+    expect_status(32'h0, STATUS_STATE, "after the DONE record of the gap with a full queue");
+  endtask
+
+  // The queue is full (127 overrun records, GAP and DONE) when a strobe is accepted with lane 1 held in reset. Two
+  // strobes while it is armed wait as overrun records, its capture times out, and the next strobe is accepted for a
+  // full capture with one overrun strobe of its own, all before any of these records is written.
+  task automatic overrun_abandoned();
+    longint first;
+    int     filled;
+    int     timed_out;
+    int     captured;
+    filled = BACKLOG_RECORDS - 2;
+    report_hold = 1'b1;
+    arm_full_gap(first);
+    wait_stream_chip(ALN_SPACING + 100);
+    for (int strobe = 0; strobe < filled; strobe++) begin
+      pulse_gap_start_now();
+      core_cycles(40 + int'($urandom % 21));
+    end
+    wait_stream_chip(ALN_SPACING + FULL_CHIPS - 1);
+    wait_not_busy(20000, "queue filled to the last place by the DONE record");
+    want_overruns(filled, expected_sequence);
+    want_gap(expected_sequence);
+    want_done(expected_sequence);
+
+    // a lane held in reset leaves the deskew unlocked, so the armed capture times out
+    stop_stream();
+    lane_rst_n[1] = 1'b0;
+    core_cycles(200);
+    pulse_gap_start_now();
+    expected_sequence = (expected_sequence + 1) % 64;
+    timed_out = expected_sequence;
+    for (int strobe = 0; strobe < 2; strobe++) begin
+      core_cycles(300);
+      pulse_gap_start_now();
+    end
+    wait_not_busy(CAPTURE_TIMEOUT + 4000, "capture abandoned with its records waiting");
+    want_overruns(2, timed_out);
+    want(error_record(2, timed_out), '1);
+
+    // the lanes lock again at the first ALN chip of the next stream
+    lane_rst_n[1] = 1'b1;
+    core_cycles(100);
+    arm_full_gap(first);
+    captured = expected_sequence;
+    wait_stream_chip(ALN_SPACING + 300);
+    pulse_gap_start_now();
+    check(report_count == report_taken, "abandoned capture: a record left while the sink was held");
+    want_overruns(1, captured);
+    want_gap(captured);
+    want_done(captured);
+    wait_stream_chip(ALN_SPACING + FULL_CHIPS - 1);
+    core_cycles(2000);
+    report_hold = 1'b0;
+    collect_records(done_record(captured), DONE_FIELDS, 20000, "overrun records waiting across an abandoned capture");
+    compare_records("overrun records waiting across an abandoned capture");
+    expect_status(32'h0, STATUS_STATE, "after the records waiting across an abandoned capture");
+  endtask
+
+  task automatic run_overrun_records();
+    report_ready_percent = 100;
+    bring_up(CTRL_ENABLE | CTRL_RESTART);
+    reg_write(ADDR_CTRL, 32'h0000_0B01);
+    overrun_bursts();
+    overrun_full_queue();
+    overrun_abandoned();
+    report_hold = 1'b0;
+  endtask
+
+  // One full gap with CTRL = at_strobe when its strobe is accepted, and optionally in_capture written while the
+  // capture stores. The records of the gap must follow at_strobe alone.
+  task automatic settings_gap(string where, logic [31:0] at_strobe, logic [31:0] in_capture, bit write_in_capture,
+                              string letters);
+    longint first;
+    int     number;
+    reg_write(ADDR_CTRL, at_strobe);
+    arm_full_gap(first);
+    number = expected_sequence;
+    if (write_in_capture) begin
+      wait_stream_chip(ALN_SPACING + 300);
+      reg_write(ADDR_CTRL, in_capture);
+      expect_status(STATUS_BUSY | STATUS_CAPTURING, STATUS_STATE, {where, ": CTRL written while the capture stores"});
+    end
+    want_letters(letters, number);
+    collect_records(done_record(number), DONE_FIELDS, SEARCH_LIMIT, where);
+    compare_records(where);
+  endtask
+
+  // The same chips captured twice, with stamps 2,560 chips or a multiple apart and slot timing off, so that both SSC
+  // steps use the same P* and slot start chip and write the same energies into two different slots. cg_shift is 0
+  // at both strobes and 6 is written during the first capture. The 16 words of each slot must agree.
+  task automatic cg_shift_in_capture();
+    longint      first [2];
+    logic [31:0] status;
+    logic [31:0] words [2][16];
+    logic [14:0] seen;
+    logic [14:0] added;
+    int          slot [2];
+    int          largest;
+    string       where;
+    reg_write(ADDR_CTRL, CTRL_RESTART | 32'h0000_0B05);
+    reg_check(ADDR_STATUS, 32'h0, STATUS_CG_SEEN | STATUS_CG_VALID);
+    seen = 15'd0;
+    for (int pass = 0; pass < 2; pass++) begin
+      where = (pass == 0) ? "cg_shift 0 at the strobe and 6 written during the capture"
+                          : "cg_shift 0 at the strobe, the same chips two slots later";
+      if (pass == 1) begin
+        reg_write(ADDR_CTRL, 32'h0000_0B05);
+        first[1] = first[0] + 2 * 2560;
+        while (chip_time_ns(first[1]) < $realtime + 64.0 * frame_chip_ns || (first[1] - first[0]) % FRAME_CHIPS == 0) begin
+          first[1] += 2560;
+        end
+      end
+      arm_full_gap(first[pass], pass == 1);
+      if (pass == 0) begin
+        wait_stream_chip(ALN_SPACING + 300);
+        reg_write(ADDR_CTRL, 32'h0006_0B05);
+        expect_status(STATUS_BUSY | STATUS_CAPTURING, STATUS_STATE, {where, ": CTRL written while the capture stores"});
+      end
+      want_letters("GD", expected_sequence);
+      collect_records(done_record(expected_sequence), DONE_FIELDS, SEARCH_LIMIT, where);
+      compare_records(where);
+      reg_read(ADDR_STATUS, status);
+      added = status[30:16] & ~seen;
+      seen = status[30:16];
+      slot[pass] = -1;
+      for (int bit_index = 0; bit_index < 15; bit_index++) begin
+        if (added[bit_index]) begin
+          slot[pass] = bit_index;
+        end
+      end
+      if ($countones(added) != 1) begin
+        bench_fail($sformatf("%s: STATUS 0x%08h, cg_seen gained %0d slots, expected 1", where, status,
+                             $countones(added)));
+        return;
+      end
+      for (int word = 0; word < 16; word++) begin
+        reg_read(ADDR_CG + 16'(4 * (16 * slot[pass] + word)), words[pass][word]);
+      end
+    end
+    largest = 0;
+    for (int word = 0; word < 16; word++) begin
+      check(words[0][word] === words[1][word],
+            $sformatf("cg_shift written during the capture: CG word %0d of slot %0d 0x%08h, of slot %0d with the same chips 0x%08h",
+                      word, slot[0], words[0][word], slot[1], words[1][word]));
+      if (int'(words[1][word]) > largest) begin
+        largest = int'(words[1][word]);
+      end
+    end
+    $display("cg_shift written during the capture: slots %0d and %0d, largest word 0x%08h", slot[0], slot[1], largest);
+    // a shift of 6 must change some word, or the comparison proves nothing
+    check(largest >= 64, $sformatf("cg_shift written during the capture: largest CG word %0d, too small to tell a shift of 6",
+                                       largest));
+  endtask
+
+  // CTRL writes during a search, the first with restart: the restart acts when the search ends, with st_exp_init of
+  // its own write, and clears st_halve, cg_seen and the code-group decision
+  task automatic restart_in_search(logic [31:0] writes [$], int exponent);
+    longint      first;
+    int          number;
+    logic [31:0] data;
+    string       where;
+    where = "restart written during a search:";
+    foreach (writes[index]) begin
+      where = $sformatf("%s 0x%08h", where, writes[index]);
+    end
+    reg_write(ADDR_CTRL, 32'h0000_0A07);
+    arm_full_gap(first);
+    number = expected_sequence;
+    want_gap(number);
+    collect_records(gap_record(0, 0, number), GAP_NUMBER_FIELDS, SEARCH_LIMIT, {where, ", GAP"});
+    compare_records({where, ", GAP"});
+    foreach (writes[index]) begin
+      reg_write(ADDR_CTRL, writes[index]);
+    end
+    expect_status(STATUS_BUSY | STATUS_SEARCHING, STATUS_STATE, {where, ": the search still runs after the writes"});
+    want_done(number);
+    collect_records(done_record(number), DONE_FIELDS, SEARCH_LIMIT, {where, ", DONE"});
+    compare_records({where, ", DONE"});
+    reg_read(ADDR_ST_STATE, data);
+    check(int'(data[4:0]) == exponent && data[5] == 1'b0,
+          $sformatf("%s: ST_STATE 0x%08h after the search, st_exp %0d and st_halve %0d, expected %0d and 0", where, data,
+                    data[4:0], data[5], exponent));
+    expect_status(32'h0, STATUS_STATE | STATUS_CG_SEEN | STATUS_CG_VALID, {where, ": after the search"});
+    reg_check(ADDR_CG_RESULT, 32'h0, 32'h8000_0000);
+    reg_check(ADDR_CTRL, writes[writes.size() - 1] & ~CTRL_RESTART);
+  endtask
+
+  task automatic run_gap_settings();
+    logic [31:0] data;
+    report_ready_percent = 100;
+    bring_up(CTRL_ENABLE | CTRL_RESTART);
+
+    // a peak P* and a code-group decision, and one valid list entry
+    settings_gap("set-up gap with slot timing and code group", CTRL_RESTART | 32'h0000_0B07, 32'h0, 1'b0, "GD");
+    reg_read(ADDR_CG_RESULT, data);
+    check(data[31] === 1'b1, $sformatf("set-up gap: CG_RESULT 0x%08h, no code-group decision", data));
+    reg_write(ADDR_CELL, RULE_CELL_ENTRY);
+
+    // the enables of the accepted strobe, and the written ones from the next strobe on
+    settings_gap("0x00000B03 at the strobe, 0x00000B1F written during the capture", 32'h0000_0B03, 32'h0000_0B1F, 1'b1,
+                 "GD");
+    settings_gap("0x00000B1F at the next strobe", 32'h0000_0B1F, 32'h0, 1'b0, "GSCD");
+    settings_gap("0x00000B1F at the strobe, 0x00000B03 written during the capture", 32'h0000_0B1F, 32'h0000_0B03, 1'b1,
+                 "GSCD");
+    settings_gap("0x00000B03 at the next strobe", 32'h0000_0B03, 32'h0, 1'b0, "GD");
+    cg_shift_in_capture();
+
+    // a restart while idle acts at once
+    reg_write(ADDR_CTRL, 32'h8000_0907);
+    reg_check(ADDR_ST_STATE, 32'h0000_0009, 32'h0000_003F);
+    restart_in_search('{32'h8000_0207, 32'h0000_1107}, 2);
+    restart_in_search('{32'h8000_0407, 32'h8000_1407, 32'h0000_0707}, 20);
+  endtask
+
   // run
 
   task automatic configure_link(real skew_spread);
@@ -2990,6 +3466,8 @@ module srch_tb;
       "random_start":   watchdog_ns = 6.0e6;
       "errors":         watchdog_ns = 8.0e6;
       "test_mode":      watchdog_ns = 3.0e6;
+      "overrun_records": watchdog_ns = 12.0e6;
+      "gap_settings":   watchdog_ns = 30.0e6;
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $error("unknown test");
@@ -3023,6 +3501,8 @@ module srch_tb;
       "random_start":   run_resets(1'b1);
       "errors":         run_errors();
       "test_mode":      run_test_mode();
+      "overrun_records": run_overrun_records();
+      "gap_settings":   run_gap_settings();
       default:          run_named_case(test_name);
     endcase
     finish_run();
