@@ -120,9 +120,7 @@
       "+test=full_scale",
       "+test=cell_replace",
       "+test=test_mode",
-      "+test=search_reads",
-      "+test=overrun_records",
-      "+test=gap_settings"
+      "+test=search_reads"
     ]
   },
   "spec": "doc/specification.rst",

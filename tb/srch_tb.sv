@@ -2907,6 +2907,8 @@ module srch_tb;
   logic [63:0] rule_records [$];
   logic [63:0] rule_masks [$];
   logic [63:0] rule_got [$];
+  longint      settings_first;
+  logic [31:0] settings_writes [$];
 
   function automatic logic [63:0] done_record(int number);
     return {RECORD_DONE, 6'(number), 54'd0};
@@ -3203,150 +3205,144 @@ module srch_tb;
     report_hold = 1'b0;
   endtask
 
-  // One full gap with CTRL = at_strobe when its strobe is accepted, and optionally in_capture written while the
-  // capture stores. The records of the gap must follow at_strobe alone.
-  task automatic settings_gap(string where, logic [31:0] at_strobe, logic [31:0] in_capture, bit write_in_capture,
-                              string letters);
-    longint first;
-    int     number;
-    reg_write(ADDR_CTRL, at_strobe);
-    arm_full_gap(first);
+  // One full gap. CTRL is at_strobe when the strobe is accepted, written just before it or left from the gap before;
+  // in_capture is written while the capture stores, and the words queued in settings_writes while the search runs. The
+  // records must follow at_strobe alone. After search writes that hold a restart, ST_STATE.st_exp must be the
+  // st_exp_init of the last restart among them. The capture takes a new random stream, or the current one again from
+  // chip first.
+  task automatic settings_gap(string where, bit write_at_strobe, logic [31:0] at_strobe, bit write_in_capture,
+                              logic [31:0] in_capture, string letters, int exponent = -1, bit same_stream = 1'b0,
+                              longint first = 0);
+    logic [31:0] search_writes [$];
+    int          number;
+    logic [31:0] data;
+    search_writes = settings_writes;
+    settings_writes.delete();
+    if (write_at_strobe) begin
+      reg_write(ADDR_CTRL, at_strobe);
+    end else begin
+      reg_check(ADDR_CTRL, at_strobe);
+    end
+    arm_full_gap(first, same_stream);
+    settings_first = first;
     number = expected_sequence;
     if (write_in_capture) begin
       wait_stream_chip(ALN_SPACING + 300);
       reg_write(ADDR_CTRL, in_capture);
       expect_status(STATUS_BUSY | STATUS_CAPTURING, STATUS_STATE, {where, ": CTRL written while the capture stores"});
     end
+    if (search_writes.size() > 0) begin
+      want_letters(letters.substr(0, 0), number);
+      collect_records(gap_record(0, 0, number), GAP_NUMBER_FIELDS, SEARCH_LIMIT, {where, ", capture"});
+      compare_records({where, ", capture"});
+      foreach (search_writes[index]) begin
+        reg_write(ADDR_CTRL, search_writes[index]);
+      end
+      expect_status(STATUS_BUSY | STATUS_SEARCHING, STATUS_STATE, {where, ": the search still runs after the CTRL writes"});
+      letters = letters.substr(1, letters.len() - 1);
+    end
     want_letters(letters, number);
     collect_records(done_record(number), DONE_FIELDS, SEARCH_LIMIT, where);
     compare_records(where);
+    if (exponent >= 0) begin
+      reg_read(ADDR_ST_STATE, data);
+      check(int'(data[4:0]) == exponent && data[5] == 1'b0,
+            $sformatf("%s: ST_STATE 0x%08h after the search, st_exp %0d and st_halve %0d, expected %0d and 0", where,
+                      data, data[4:0], data[5], exponent));
+      expect_status(32'h0, STATUS_STATE | STATUS_CG_SEEN | STATUS_CG_VALID, {where, ": restart acted"});
+      reg_check(ADDR_CG_RESULT, 32'h0, 32'h8000_0000);
+      reg_check(ADDR_CTRL, search_writes[search_writes.size() - 1] & ~CTRL_RESTART);
+    end
   endtask
 
-  // The same chips captured twice, with stamps 2,560 chips or a multiple apart and slot timing off, so that both SSC
-  // steps use the same P* and slot start chip and write the same energies into two different slots. cg_shift is 0
-  // at both strobes and 6 is written during the first capture. The 16 words of each slot must agree.
+  // The same chips captured twice, each gap after a restart with the same st_exp_init, with stamps a multiple of 2,560
+  // chips apart. The two slot-timing steps then find the same P*, and the SSC steps write the same energies into two
+  // different slots. cg_shift is 0 at both strobes, and 6 is written during the first capture; restarts written during
+  // the first search leave the exponent of the last one. The 16 words of each slot must agree.
   task automatic cg_shift_in_capture();
-    longint      first [2];
+    longint      first;
+    longint      apart;
     logic [31:0] status;
     logic [31:0] words [2][16];
-    logic [14:0] seen;
-    logic [14:0] added;
     int          slot [2];
     int          largest;
-    string       where;
-    reg_write(ADDR_CTRL, CTRL_RESTART | 32'h0000_0B05);
-    reg_check(ADDR_STATUS, 32'h0, STATUS_CG_SEEN | STATUS_CG_VALID);
-    seen = 15'd0;
+    int          differ;
+    settings_writes.push_back(32'h8000_0407);
+    settings_writes.push_back(32'h8000_1407);
+    settings_writes.push_back(32'h0000_0707);
+    settings_gap("cg_shift 0 at the strobe and 6 written during the capture, restarts with 4 and 20 and a plain write with 7 during the search",
+                 1'b1, 32'h8000_0907, 1'b1, 32'h0006_0907, "GD", 20);
+    first = settings_first;
+    apart = 2 * 2560;
+    while (chip_time_ns(first + apart) < $realtime + 64.0 * frame_chip_ns || apart % FRAME_CHIPS == 0) begin
+      apart += 2560;
+    end
+    settings_gap("cg_shift 0 at the strobe, the same chips again", 1'b1, 32'h8000_0907, 1'b0, 32'h0, "GD", -1, 1'b1,
+                 first + apart);
+
+    // the second gap's slot is the only one seen since its restart, and the first lies apart / 2,560 slots before it
+    reg_read(ADDR_STATUS, status);
+    if ($countones(status[30:16]) != 1) begin
+      bench_fail($sformatf("cg_shift written during the capture: STATUS 0x%08h, %0d slots seen since the restart, expected 1",
+                           status, $countones(status[30:16])));
+      return;
+    end
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      if (status[16 + bit_index]) begin
+        slot[1] = bit_index;
+      end
+    end
+    slot[0] = (slot[1] + 15 - int'((apart / 2560) % 15)) % 15;
     for (int pass = 0; pass < 2; pass++) begin
-      where = (pass == 0) ? "cg_shift 0 at the strobe and 6 written during the capture"
-                          : "cg_shift 0 at the strobe, the same chips two slots later";
-      if (pass == 1) begin
-        reg_write(ADDR_CTRL, 32'h0000_0B05);
-        first[1] = first[0] + 2 * 2560;
-        while (chip_time_ns(first[1]) < $realtime + 64.0 * frame_chip_ns || (first[1] - first[0]) % FRAME_CHIPS == 0) begin
-          first[1] += 2560;
-        end
-      end
-      arm_full_gap(first[pass], pass == 1);
-      if (pass == 0) begin
-        wait_stream_chip(ALN_SPACING + 300);
-        reg_write(ADDR_CTRL, 32'h0006_0B05);
-        expect_status(STATUS_BUSY | STATUS_CAPTURING, STATUS_STATE, {where, ": CTRL written while the capture stores"});
-      end
-      want_letters("GD", expected_sequence);
-      collect_records(done_record(expected_sequence), DONE_FIELDS, SEARCH_LIMIT, where);
-      compare_records(where);
-      reg_read(ADDR_STATUS, status);
-      added = status[30:16] & ~seen;
-      seen = status[30:16];
-      slot[pass] = -1;
-      for (int bit_index = 0; bit_index < 15; bit_index++) begin
-        if (added[bit_index]) begin
-          slot[pass] = bit_index;
-        end
-      end
-      if ($countones(added) != 1) begin
-        bench_fail($sformatf("%s: STATUS 0x%08h, cg_seen gained %0d slots, expected 1", where, status,
-                             $countones(added)));
-        return;
-      end
       for (int word = 0; word < 16; word++) begin
         reg_read(ADDR_CG + 16'(4 * (16 * slot[pass] + word)), words[pass][word]);
       end
     end
     largest = 0;
+    differ = 0;
     for (int word = 0; word < 16; word++) begin
-      check(words[0][word] === words[1][word],
-            $sformatf("cg_shift written during the capture: CG word %0d of slot %0d 0x%08h, of slot %0d with the same chips 0x%08h",
-                      word, slot[0], words[0][word], slot[1], words[1][word]));
+      if (words[0][word] !== words[1][word]) begin
+        differ++;
+        if (differ <= 3) begin
+          bench_fail($sformatf("cg_shift written during the capture: CG word %0d of slot %0d 0x%08h, of slot %0d with the same chips 0x%08h",
+                               word, slot[0], words[0][word], slot[1], words[1][word]));
+        end
+      end
       if (int'(words[1][word]) > largest) begin
         largest = int'(words[1][word]);
       end
     end
+    check(differ <= 3, $sformatf("cg_shift written during the capture: %0d of the 16 CG words of slots %0d and %0d differ",
+                                 differ, slot[0], slot[1]));
     $display("cg_shift written during the capture: slots %0d and %0d, largest word 0x%08h", slot[0], slot[1], largest);
     // a shift of 6 must change some word, or the comparison proves nothing
     check(largest >= 64, $sformatf("cg_shift written during the capture: largest CG word %0d, too small to tell a shift of 6",
-                                       largest));
+                                   largest));
   endtask
 
-  // CTRL writes during a search, the first with restart: the restart acts when the search ends, with st_exp_init of
-  // its own write, and clears st_halve, cg_seen and the code-group decision
-  task automatic restart_in_search(logic [31:0] writes [$], int exponent);
-    longint      first;
-    int          number;
-    logic [31:0] data;
-    string       where;
-    where = "restart written during a search:";
-    foreach (writes[index]) begin
-      where = $sformatf("%s 0x%08h", where, writes[index]);
-    end
-    reg_write(ADDR_CTRL, 32'h0000_0A07);
-    arm_full_gap(first);
-    number = expected_sequence;
-    want_gap(number);
-    collect_records(gap_record(0, 0, number), GAP_NUMBER_FIELDS, SEARCH_LIMIT, {where, ", GAP"});
-    compare_records({where, ", GAP"});
-    foreach (writes[index]) begin
-      reg_write(ADDR_CTRL, writes[index]);
-    end
-    expect_status(STATUS_BUSY | STATUS_SEARCHING, STATUS_STATE, {where, ": the search still runs after the writes"});
-    want_done(number);
-    collect_records(done_record(number), DONE_FIELDS, SEARCH_LIMIT, {where, ", DONE"});
-    compare_records({where, ", DONE"});
-    reg_read(ADDR_ST_STATE, data);
-    check(int'(data[4:0]) == exponent && data[5] == 1'b0,
-          $sformatf("%s: ST_STATE 0x%08h after the search, st_exp %0d and st_halve %0d, expected %0d and 0", where, data,
-                    data[4:0], data[5], exponent));
-    expect_status(32'h0, STATUS_STATE | STATUS_CG_SEEN | STATUS_CG_VALID, {where, ": after the search"});
-    reg_check(ADDR_CG_RESULT, 32'h0, 32'h8000_0000);
-    reg_check(ADDR_CTRL, writes[writes.size() - 1] & ~CTRL_RESTART);
-  endtask
-
+  // Five full gaps. Two compare cg_shift, with restarts written during the first search, and leave a peak and a
+  // code-group decision. With one valid list entry, CTRL is then written during three captures and, in the last gap,
+  // a restart during the search.
   task automatic run_gap_settings();
-    logic [31:0] data;
     report_ready_percent = 100;
     bring_up(CTRL_ENABLE | CTRL_RESTART);
 
-    // a peak P* and a code-group decision, and one valid list entry
-    settings_gap("set-up gap with slot timing and code group", CTRL_RESTART | 32'h0000_0B07, 32'h0, 1'b0, "GD");
-    reg_read(ADDR_CG_RESULT, data);
-    check(data[31] === 1'b1, $sformatf("set-up gap: CG_RESULT 0x%08h, no code-group decision", data));
+    // a restart while idle acts at once
+    reg_write(ADDR_CTRL, 32'h8000_0B07);
+    reg_check(ADDR_ST_STATE, 32'h0000_000B, 32'h0000_003F);
+    cg_shift_in_capture();
+    reg_check(ADDR_CG_RESULT, 32'h8000_0000, 32'h8000_0000);
     reg_write(ADDR_CELL, RULE_CELL_ENTRY);
 
     // the enables of the accepted strobe, and the written ones from the next strobe on
-    settings_gap("0x00000B03 at the strobe, 0x00000B1F written during the capture", 32'h0000_0B03, 32'h0000_0B1F, 1'b1,
-                 "GD");
-    settings_gap("0x00000B1F at the next strobe", 32'h0000_0B1F, 32'h0, 1'b0, "GSCD");
-    settings_gap("0x00000B1F at the strobe, 0x00000B03 written during the capture", 32'h0000_0B1F, 32'h0000_0B03, 1'b1,
-                 "GSCD");
-    settings_gap("0x00000B03 at the next strobe", 32'h0000_0B03, 32'h0, 1'b0, "GD");
-    cg_shift_in_capture();
-
-    // a restart while idle acts at once
-    reg_write(ADDR_CTRL, 32'h8000_0907);
-    reg_check(ADDR_ST_STATE, 32'h0000_0009, 32'h0000_003F);
-    restart_in_search('{32'h8000_0207, 32'h0000_1107}, 2);
-    restart_in_search('{32'h8000_0407, 32'h8000_1407, 32'h0000_0707}, 20);
+    settings_gap("0x00000B03 at the strobe, 0x00000B1F written during the capture", 1'b1, 32'h0000_0B03, 1'b1,
+                 32'h0000_0B1F, "GD");
+    settings_gap("0x00000B1F at the next strobe, 0x00000B03 written during the capture", 1'b0, 32'h0000_0B1F, 1'b1,
+                 32'h0000_0B03, "GSCD");
+    settings_writes.push_back(32'h8000_0207);
+    settings_writes.push_back(32'h0000_1107);
+    settings_gap("0x00000B03 at the next strobe, a restart with 2 and a plain write with 17 during the search", 1'b0,
+                 32'h0000_0B03, 1'b0, 32'h0, "GD", 2);
   endtask
 
   // run
@@ -3456,7 +3452,7 @@ module srch_tb;
       "lane":           watchdog_ns = 6.0e6;
       "workload":       watchdog_ns = 20.0e6;
       "search_reads":   watchdog_ns = 20.0e6;
-      "slot_timing":    watchdog_ns = 9.0e6;
+      "slot_timing":    watchdog_ns = 17.0e6;
       "cpich_phase":    watchdog_ns = 6.0e6;
       "frame_boundary": watchdog_ns = 12.0e6;
       "full_scale":     watchdog_ns = 8.0e6;
@@ -3464,10 +3460,10 @@ module srch_tb;
       "code_group":     watchdog_ns = 40.0e6;
       "resets":         watchdog_ns = 6.0e6;
       "random_start":   watchdog_ns = 6.0e6;
-      "errors":         watchdog_ns = 8.0e6;
+      "errors":         watchdog_ns = 14.0e6;
       "test_mode":      watchdog_ns = 3.0e6;
-      "overrun_records": watchdog_ns = 12.0e6;
-      "gap_settings":   watchdog_ns = 30.0e6;
+      "overrun_records": watchdog_ns = 6.0e6;
+      "gap_settings":   watchdog_ns = 9.0e6;
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $error("unknown test");
@@ -3499,7 +3495,15 @@ module srch_tb;
         run_resets(1'b0);
       end
       "random_start":   run_resets(1'b1);
-      "errors":         run_errors();
+      // the gap strobe rules share two runs, since the bench has twelve runs at most
+      "errors": begin
+        run_errors();
+        run_overrun_records();
+      end
+      "slot_timing": begin
+        run_named_case("slot_timing");
+        run_gap_settings();
+      end
       "test_mode":      run_test_mode();
       "overrun_records": run_overrun_records();
       "gap_settings":   run_gap_settings();
