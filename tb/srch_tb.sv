@@ -2901,6 +2901,8 @@ module srch_tb;
   localparam int          CAPTURE_TIMEOUT   = 4096;
   localparam int          SEARCH_LIMIT      = 600000;
   localparam int          RECORD_QUIET      = 600;
+  // overrun records that wait in the sequencer's count behind its output register
+  localparam int          OVERRUN_WAITING   = 255;
   // one valid list entry: i_code 37, T_e 1,000 half-chips
   localparam logic [31:0] RULE_CELL_ENTRY   = 32'h0000_0001 | (32'd37 << 1) | (32'd1000 << 10);
 
@@ -3036,6 +3038,39 @@ module srch_tb;
     rule_masks.delete();
   endfunction
 
+  // The records of one job that waited behind a held sink, from rule_got[skip] on: overrun records of the gap, the
+  // marker (GAP, or ERROR cause 1 or 2) behind those that were written before it came, the overrun records that waited
+  // in the sequencer's count, and DONE after a search. The places between the sequencer's output register and the
+  // report queue are not stated, so the records ahead of the marker may be first to last of places (the report queue
+  // and output buffer that a full backlog takes, the output register, and the skid buffer's second entry and the
+  // arbiter's place that the specification names). Up to OVERRUN_WAITING wait in the count.
+  function automatic void want_job(string where, int skip, int number, int strobes, int first, int last,
+                                   logic [63:0] marker, logic [63:0] marker_mask, bit with_done);
+    int ahead;
+    int waited;
+    ahead = -1;
+    for (int index = skip; index < rule_got.size() && ahead < 0; index++) begin
+      if ((rule_got[index] & marker_mask) === (marker & marker_mask)) begin
+        ahead = index - skip;
+      end
+    end
+    if (ahead < first || ahead > last) begin
+      bench_fail($sformatf("%s: %0d records ahead of %s, expected %0d to %0d", where, ahead, record_name(marker), first,
+                           last));
+      ahead = (ahead < first) ? first : last;
+    end
+    if (ahead > strobes) begin
+      ahead = strobes;
+    end
+    waited = (strobes - ahead < OVERRUN_WAITING) ? strobes - ahead : OVERRUN_WAITING;
+    want_overruns(ahead, number);
+    want(marker, marker_mask);
+    want_overruns(waited, number);
+    if (with_done) begin
+      want_done(number);
+    end
+  endfunction
+
   task automatic strobe_train(int count, int spacing);
     @(negedge bench_core_clk);
     strobe_train_spacing = spacing;
@@ -3110,38 +3145,42 @@ module srch_tb;
     expect_status(32'h0, STATUS_STATE, "after the DONE record of the gap with strobe bursts");
   endtask
 
-  // The sink is held while 129 overrun records fill the report queue and its output buffer, then 4 to 11 strobes
-  // 40 to 140 cycles apart find it full. The GAP and DONE records wait behind them, so the block stays busy.
-  task automatic overrun_full_queue();
+  // The sink is held while 129 overrun records fill the report queue and its output buffer. Then spaced strobes 40 to
+  // 140 cycles apart and a train of strobes in consecutive cycles find it full. Their records take the last free
+  // places, up to 255 more wait in the sequencer's count, and a strobe beyond that leaves no record. The GAP record,
+  // which comes while they wait, goes ahead of those in the count, and DONE comes last. The job stays busy while its
+  // records wait.
+  task automatic overrun_full_queue(int spaced, int train, string where);
     longint first;
     int     number;
-    int     extra;
-    extra = 4 + int'($urandom % 8);
     report_hold = 1'b1;
     arm_full_gap(first);
     number = expected_sequence;
     wait_stream_chip(ALN_SPACING + 100);
-    for (int strobe = 0; strobe < BACKLOG_RECORDS + extra; strobe++) begin
+    for (int strobe = 0; strobe < BACKLOG_RECORDS + spaced; strobe++) begin
       pulse_gap_start_now();
       core_cycles((strobe < BACKLOG_RECORDS) ? 40 + int'($urandom % 21) : 40 + int'($urandom % 101));
     end
-    check(report_count == report_taken && expected_sequence == number, "full queue: a record left or a strobe taken");
+    if (train > 0) begin
+      strobe_train(train, 1);
+    end
+    check(report_count == report_taken && expected_sequence == number, {where, ": a record left or a strobe taken"});
     wait_stream_chip(ALN_SPACING + FULL_CHIPS - 1);
     core_cycles(3000);
-    expect_status(STATUS_BUSY, STATUS_BUSY, "full queue after the end of the capture, DONE not yet written");
+    expect_status(STATUS_BUSY, STATUS_BUSY, {where, ": records waiting after the end of the capture"});
     report_hold = 1'b0;
-    want_overruns(BACKLOG_RECORDS + extra, number);
-    want_gap(number);
-    want_done(number);
-    collect_records(done_record(number), DONE_FIELDS, 20000,
-                    $sformatf("%0d strobes with the queue full after %0d that filled it", extra, BACKLOG_RECORDS));
-    compare_records($sformatf("%0d strobes with the queue full after %0d that filled it", extra, BACKLOG_RECORDS));
-    expect_status(32'h0, STATUS_STATE, "after the DONE record of the gap with a full queue");
+    collect_records(done_record(number), DONE_FIELDS, 20000, where);
+    want_job(where, 0, number, BACKLOG_RECORDS + spaced + train, BACKLOG_RECORDS + 1, BACKLOG_RECORDS + 3,
+             gap_record(0, stream_rssi(ALN_SPACING, FULL_CHIPS), number), ~STAMP_FIELD, 1'b1);
+    compare_records(where);
+    expect_status(32'h0, STATUS_STATE, {where, ": after the DONE record"});
   endtask
 
-  // The queue is full (127 overrun records, GAP and DONE) when a strobe is accepted with lane 1 held in reset. Two
-  // strobes while it is armed wait as overrun records, its capture times out, and the next strobe is accepted for a
-  // full capture with one overrun strobe of its own, all before any of these records is written.
+  // The queue is full (127 overrun records, GAP and DONE) when a strobe is accepted with lane 1 held in reset. Four
+  // strobes while the capture is armed are overruns, which take the last free places and then wait, and the capture
+  // times out. Its ERROR cause 2 record goes ahead of those that wait, so the job stays busy, and a strobe after the
+  // time-out is one more overrun of the same gap. Once they are written the next strobe is accepted, for a full
+  // capture with one overrun strobe of its own.
   task automatic overrun_abandoned();
     longint first;
     int     filled;
@@ -3168,13 +3207,28 @@ module srch_tb;
     pulse_gap_start_now();
     expected_sequence = (expected_sequence + 1) % 64;
     timed_out = expected_sequence;
-    for (int strobe = 0; strobe < 2; strobe++) begin
+    for (int strobe = 0; strobe < 4; strobe++) begin
       core_cycles(300);
       pulse_gap_start_now();
     end
-    wait_not_busy(CAPTURE_TIMEOUT + 4000, "capture abandoned with its records waiting");
-    want_overruns(2, timed_out);
-    want(error_record(2, timed_out), '1);
+    core_cycles(CAPTURE_TIMEOUT + 1000);
+    expect_status(STATUS_BUSY, STATUS_STATE, "capture abandoned with its records waiting");
+    pulse_gap_start_now();
+    core_cycles(200);
+    check(report_count == report_taken, "abandoned capture: a record left while the sink was held");
+    report_hold = 1'b0;
+    collect_records(error_record(2, timed_out), '1, 20000, "overrun records waiting across an abandoned capture");
+    core_cycles(1000);
+    take_records();
+    rule_records.delete();
+    rule_masks.delete();
+    want_overruns(filled, timed_out - 1);
+    want_gap(timed_out - 1);
+    want_done(timed_out - 1);
+    want_job("overrun records waiting across an abandoned capture", BACKLOG_RECORDS, timed_out, 5, 1, 3,
+             error_record(2, timed_out), '1, 1'b0);
+    compare_records("overrun records waiting across an abandoned capture");
+    wait_not_busy(2000, "records of the abandoned capture written");
 
     // the lanes lock again at the first ALN chip of the next stream
     lane_rst_n[1] = 1'b1;
@@ -3183,24 +3237,25 @@ module srch_tb;
     captured = expected_sequence;
     wait_stream_chip(ALN_SPACING + 300);
     pulse_gap_start_now();
-    check(report_count == report_taken, "abandoned capture: a record left while the sink was held");
     want_overruns(1, captured);
     want_gap(captured);
     want_done(captured);
-    wait_stream_chip(ALN_SPACING + FULL_CHIPS - 1);
-    core_cycles(2000);
-    report_hold = 1'b0;
-    collect_records(done_record(captured), DONE_FIELDS, 20000, "overrun records waiting across an abandoned capture");
-    compare_records("overrun records waiting across an abandoned capture");
-    expect_status(32'h0, STATUS_STATE, "after the records waiting across an abandoned capture");
+    collect_records(done_record(captured), DONE_FIELDS, 120000, "full capture after the abandoned one");
+    compare_records("full capture after the abandoned one");
+    expect_status(32'h0, STATUS_STATE, "after the full capture that follows the abandoned one");
   endtask
 
   task automatic run_overrun_records();
+    int spaced;
     report_ready_percent = 100;
     bring_up(CTRL_ENABLE | CTRL_RESTART);
     reg_write(ADDR_CTRL, 32'h0000_0B01);
     overrun_bursts();
-    overrun_full_queue();
+    spaced = 4 + int'($urandom % 8);
+    overrun_full_queue(spaced, 0, $sformatf("%0d strobes with the queue full after %0d that filled it", spaced,
+                                            BACKLOG_RECORDS));
+    overrun_full_queue(0, OVERRUN_WAITING + 5, $sformatf("%0d strobes in consecutive cycles with the queue full",
+                                                         OVERRUN_WAITING + 5));
     overrun_abandoned();
     report_hold = 1'b0;
   endtask
@@ -3462,7 +3517,7 @@ module srch_tb;
       "random_start":   watchdog_ns = 6.0e6;
       "errors":         watchdog_ns = 14.0e6;
       "test_mode":      watchdog_ns = 3.0e6;
-      "overrun_records": watchdog_ns = 6.0e6;
+      "overrun_records": watchdog_ns = 7.0e6;
       "gap_settings":   watchdog_ns = 9.0e6;
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
