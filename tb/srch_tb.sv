@@ -3040,10 +3040,10 @@ module srch_tb;
 
   // The records of one job that waited behind a held sink, from rule_got[skip] on: overrun records of the gap, the
   // marker (GAP, or ERROR cause 1 or 2) behind those that were written before it came, the overrun records that waited
-  // in the sequencer's count, and DONE after a search. The places between the sequencer's output register and the
-  // report queue are not stated, so the records ahead of the marker may be first to last of places (the report queue
-  // and output buffer that a full backlog takes, the output register, and the skid buffer's second entry and the
-  // arbiter's place that the specification names). Up to OVERRUN_WAITING wait in the count.
+  // in the sequencer's count, and DONE after a search. Up to OVERRUN_WAITING wait in the count. The interface gives a
+  // full backlog as 129 records, and the sequencer's output register holds one more, but the places between that
+  // register and the report queue are not stated (the specification's skid buffer has two entries). The records
+  // ahead of the marker may therefore number first to last.
   function automatic void want_job(string where, int skip, int number, int strobes, int first, int last,
                                    logic [63:0] marker, logic [63:0] marker_mask, bit with_done);
     int ahead;
