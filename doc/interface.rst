@@ -750,7 +750,8 @@ or a lane reset alone leaves it (see Resets).
      - stamp of the last completed capture
    * - [21:16]
      - sequence
-     - gap sequence number of the last accepted strobe
+     - gap sequence number of the last completed capture, as in its GAP
+       record
 
 .. list-table:: LANE_STATUS N
    :header-rows: 1

@@ -288,6 +288,7 @@ class BlockState:
     shift: int = 0
     decision_pos: int = 0
     gap_sequence: int = 0
+    completed_sequence: int = 0
     refused: bool = False
     stamp: int = 0
     rssi_total: int = 0
@@ -366,7 +367,7 @@ class SearcherModel:
         if address == ADDR_SEARCH_CYCLES:
             return True, 0, 0
         if address == ADDR_GAP_INFO:
-            return True, state.stamp | state.gap_sequence << 16, U32
+            return True, state.stamp | state.completed_sequence << 16, U32
         if address == ADDR_RSSI:
             return True, state.rssi_total, U32
         if ADDR_LANE_STATUS <= address < ADDR_LANE_STATUS + 16:
@@ -418,6 +419,7 @@ class SearcherModel:
             raise ValueError("capture needs %d chip words" % length)
         state.capture[:length] = words
         state.stamp = stamp
+        state.completed_sequence = sequence
         state.rssi_total = capture_rssi(words)
         records = [gap_record(stamp, state.rssi_total, sequence)]
         trace = {}
