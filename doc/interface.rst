@@ -645,7 +645,8 @@ windows.
      - ``restart``
      - write 1 to clear the accumulation state, reads 0
 
-``CTRL`` reads back the last value written, with bit 31 as 0. ``enable``
+``CTRL`` reads back its fields as last written, and bit 31 and the bits not
+listed as 0. ``enable``
 acts on the next strobe. A capture and its search use the other fields as
 they stood when the strobe was accepted, so a write during a capture or
 search takes effect at the next gap. A restart sets ``st_clear`` for the next
@@ -653,7 +654,8 @@ ST step, loads ``st_exp`` from ``st_exp_init`` of the same write, clears
 ``st_halve``, ``cg_seen`` and the code-group decision, and keeps the last
 ``P*``. It acts at once unless a search is running, and otherwise when that
 search ends. A core reset leaves the accumulation state as a restart with
-``st_exp_init`` 0 does.
+``st_exp_init`` 0 does, except that no ``P*`` is known until the next ST
+step.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -933,7 +935,7 @@ Requests that meet
      - The strobe is ignored and the sequencer writes ERROR cause 3. The
        capture or search goes on unchanged.
    * - ``gap_start`` while ``CTRL.enable`` is 0
-     - Ignored, with no record.
+     - Ignored, with no record, busy or not.
    * - ``gap_start`` and ``gap_frame`` in one cycle
      - Both act. The timer reloads and the capture is armed.
    * - ``gap_start`` before the first ``gap_frame``
@@ -959,7 +961,8 @@ Requests that meet
        before or after its update, in one piece. The order is free.
    * - ``CTRL`` write during a capture or search
      - OKAY, and stored at once. It takes effect at the next accepted
-       strobe, and a restart in it acts when the search ends.
+       strobe, and a restart in it acts at once during a capture and, during
+       a search, when the search ends.
    * - ``CTRL`` write close to an accepted ``gap_start``
      - The order is free. The write applies to this gap or the next.
    * - ``CELL_PATH``, ``CAPTURE``, ``CG`` or ``ST`` read while
