@@ -288,7 +288,8 @@ aligned.
 ``gap_start`` is a one-cycle pulse. Every cycle in which it is 1 counts as a
 strobe. A strobe is accepted when ``CTRL.enable`` is 1 and the block is not
 busy (``STATUS.busy`` = 0). An accepted strobe increments the gap sequence
-number (modulo 64) and arms a capture. The capture starts at the first chip
+number (modulo 64) and arms a capture. The first accepted strobe after a core
+reset is gap 1. The capture starts at the first chip
 that carries ALN, has a valid chip number and reaches the deskew output after
 the arm. The strobe must therefore reach the pin at least one chip (28 core
 cycles at 107.52 MHz) before the ALN chip at which the capture should start.
@@ -712,10 +713,12 @@ or a lane reset alone leaves it (see Resets).
      - the next ST step halves the stored mantissas
    * - [20:8]
      - ``peak_pos``
-     - peak position ``P*`` of the last ST step, 0 to 5,119
+     - peak position ``P*`` of the last ST step, following the running peak
+       while a step runs, 0 to 5,119
    * - [31:24]
      - ``peak_m``
-     - peak mantissa of the last ST step
+     - peak mantissa of the last ST step, following the running peak while a
+       step runs
 
 .. list-table:: CG_RESULT
    :header-rows: 1
@@ -738,7 +741,8 @@ or a lane reset alone leaves it (see Resets).
      - all 15 bits of ``cg_seen`` are set
    * - [31]
      - ``valid``
-     - a decision has been made since the last restart
+     - a decision has been made since the last restart. A restart clears
+       ``valid``, and ``g*``, ``t*`` and ``P*`` keep the last decision.
 
 .. list-table:: GAP_INFO
    :header-rows: 1
