@@ -432,7 +432,8 @@ and answered. ``hreadyout`` is 0 from the first data-phase cycle until the
 last cycle of the response. The number of wait states depends on the phase of
 the two clocks. It is made up of the request passing a 3-stage synchronizer
 into the core, the access (at most 16 core cycles, capture-window reads
-included) and the acknowledge passing a 3-stage synchronizer back. Write data
+included) and the acknowledge passing a 3-stage synchronizer back. A carried
+transfer has at most 12 wait states at the rated clocks. Write data
 is taken in the first data-phase cycle. ``hrdata`` is valid in the last
 cycle of an OKAY read and unspecified otherwise.
 

@@ -441,11 +441,23 @@ its own registers and performs the access in the register file, within the
 time given under AHB-Lite port in the interface. Reads through the
 path-state port (``CELL``, ``CELL_RSCP``, ``CELL_PATH``) are answered 4
 cycles after the request, and reads of the code-group and slot-timing windows
-5 cycles after it. The acknowledge toggle,
+5 cycles after it. A capture-window read is answered 6 cycles after the
+request, a ``CELL`` write, which writes the entry's 7 words, 8 cycles after it
+and every other access 1 cycle after it. The acknowledge toggle,
 with read data and an error flag held in the core, returns through a 3-stage
 synchronizer in the hclk domain, and the port completes the transfer with OKAY
 or ERROR. The hclk side carries a transfer into the core only once it has
 seen the core out of reset (see Reset order).
+
+The request toggle flips at the end of the first data-phase cycle and reaches
+the request register 3 to 4 core cycles later. The acknowledge toggle flips
+one core cycle after the answer, so at most ``a + 5`` core cycles after the
+request toggle for an answer ``a`` cycles after the request, and ``hreadyout``
+rises 3 hclk edges after the first hclk edge that follows. Four core cycles at
+107.52 MHz last as long as seven hclk cycles at 61.44 MHz, so a carried
+transfer has at most ``4 + ceil(4*(a + 5)/7)`` wait states: 8 for a register,
+10 through the path-state port and for the code-group and slot-timing windows,
+11 for the capture window and 12 for a ``CELL`` write.
 
 Report output
 -------------
