@@ -254,6 +254,8 @@ The link delay, from a chip's serving time as the frame timer counts it to
 its arrival at the deskew output, must lie between 0 and 511 chips. Within
 that range the delay changes no stamp and no timing result, because the block
 numbers chips from the ALN markers and not from their arrival time.
+A chip reaches the deskew output 18 to 19 core cycles after the last of its
+words is sampled at the lane pins.
 
 Capture word
 ------------
@@ -289,7 +291,8 @@ aligned.
 strobe. A strobe is accepted when ``CTRL.enable`` is 1 and the block is not
 busy (``STATUS.busy`` = 0). An accepted strobe increments the gap sequence
 number (modulo 64) and arms a capture. The first accepted strobe after a core
-reset is gap 1. The capture starts at the first chip
+reset is gap 1. The capture is armed 3 core cycles after the edge that
+samples ``gap_start`` at its pin. The capture starts at the first chip
 that carries ALN, has a valid chip number and reaches the deskew output after
 the arm. The strobe must therefore reach the pin at least one chip (28 core
 cycles at 107.52 MHz) before the ALN chip at which the capture should start.

@@ -185,6 +185,13 @@ more than any legal skew, is taken as spurious and dropped as well. A lost or
 extra ALN on one lane therefore never fills that lane's buffer, and all four
 lanes lock again at the next real ALN.
 
+A word sampled at a lane pin is written into the buffer at the next lane edge,
+14 core cycles later at 7.68 MHz. The core's synchronizer shows the new write
+pointer 2 to 3 core cycles after that, the head register loads the word at the
+next core edge and, for the last word of a chip, the deskew registers
+``chip_valid`` and the chip word at the edge after. A chip therefore reaches
+the deskew output 18 to 19 core cycles after the last of its words is sampled.
+
 The chip word is laid out as given under Capture word in the interface.
 
 Capture writer
@@ -215,6 +222,12 @@ number is the stamp. Chip ``n`` (0 to 2,815, or 0 to 255 for a short capture)
 is written as a whole word to macro ``n >> 9`` at address ``n[8:0]``. Capture
 owns the write side of the capture RAM while it runs, and the sample bus owns
 the read side otherwise.
+
+The sequencer accepts a strobe at the edge after the pin register samples
+``gap_start`` and registers ``capture_arm`` at the next, and the capture writer
+waits from the third edge after the pin register's. A chip that reaches the
+deskew output at that edge or later can start the capture, and the time-out
+counts from that edge.
 
 The RSSI of a capture is the sum over its chips of
 ``I_e^2 + Q_e^2 + I_l^2 + Q_l^2`` for each chain (20 bits unsigned), and
