@@ -1741,6 +1741,19 @@ lane, one from word pairing and up to four from the read pointer still in its
 3-stage synchronizer. The 32 entries leave about 18 spare against the two
 entries required, so the lane test must see a high-water mark of 30 or less.
 
+While the lanes relock after a lane reset, an ALN head waits while the reset
+lane drops 16 words, so the fill can reach about 23. An ALN word that another
+lane writes up to 4 core cycles before the reset pin rises reaches its head
+once the core sees the reset lane out of reset, and waits there. The reset
+lane writes its first word 4 to 5 lane cycles after the rise (two edges of its
+reset synchronizer, two to see the core running, one to write) and its 16th
+word 15 lane cycles later, or 16 with an SKP. The waiting head is dropped and
+the next word loaded 7 to 8 core cycles after that, and the waiting lane's
+write side sees the move at the third of its edges after. From the ALN word to
+the last word counted before that, at most 22 lane cycles and 12 core cycles
+pass, so the fill reaches at most 22 words, or 23 with an SKP on the reset
+lane, which leaves 9 of the 32 entries.
+
 Chip to SRAM
 ------------
 
