@@ -275,6 +275,8 @@ The link delay, from a chip's serving time as the frame timer counts it to
 its arrival at the deskew output, must lie between 0 and 511 chips. Within
 that range the delay changes no stamp and no timing result, because the block
 numbers chips from the ALN markers and not from their arrival time.
+A chip reaches the deskew output 18 to 19 core cycles after the last of its
+words is sampled at the lane pins.
 
 Capture word
 ------------
@@ -313,7 +315,9 @@ aligned.
 ``gap_start`` is a one-cycle pulse. Every cycle in which it is 1 counts as a
 strobe. A strobe is accepted when ``CTRL.enable`` is 1 and the block is not
 busy (``STATUS.busy`` = 0). An accepted strobe increments the gap sequence
-number (modulo 64) and arms a capture. The capture starts at the first chip
+number (modulo 64) and arms a capture. The first accepted strobe after a core
+reset is gap 1. The capture is armed 3 core cycles after the edge that
+samples ``gap_start`` at its pin. The capture starts at the first chip
 that carries ALN, has a valid chip number and reaches the deskew output after
 the arm. The strobe must therefore reach the pin at least one chip (28 core
 cycles at 107.52 MHz) before the ALN chip at which the capture should start.
@@ -468,7 +472,8 @@ and answered. ``hreadyout`` is 0 from the first data-phase cycle until the
 last cycle of the response. The number of wait states depends on the phase of
 the two clocks. It is made up of the request passing a 3-stage synchronizer
 into the core, the access (at most 16 core cycles, capture-window reads
-included) and the acknowledge passing a 3-stage synchronizer back. Write data
+included) and the acknowledge passing a 3-stage synchronizer back. A carried
+transfer has at most 12 wait states at the rated clocks. Write data
 is taken in the first data-phase cycle. ``hrdata`` is valid in the last
 cycle of an OKAY read and unspecified otherwise.
 
@@ -682,7 +687,8 @@ windows.
      - ``restart``
      - write 1 to clear the accumulation state, reads 0
 
-``CTRL`` reads back the last value written, with bit 31 as 0. ``enable``
+``CTRL`` reads back its fields as last written, and bit 31 and the bits not
+listed as 0. ``enable``
 acts on the next strobe. A capture and its search use the other fields as
 they stood when the strobe was accepted, so a write during a capture or
 search takes effect at the next gap. A restart sets ``st_clear`` for the next
@@ -690,7 +696,8 @@ ST step, loads ``st_exp`` from ``st_exp_init`` of the same write, clears
 ``st_halve``, ``cg_seen`` and the code-group decision, and keeps the last
 ``P*``. It acts at once unless a search is running, and otherwise when that
 search ends. A core reset leaves the accumulation state as a restart with
-``st_exp_init`` 0 does.
+``st_exp_init`` 0 does, except that no ``P*`` is known until the next ST
+step.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -748,10 +755,12 @@ or a lane reset alone leaves it (see Resets).
      - the next ST step halves the stored mantissas
    * - [20:8]
      - ``peak_pos``
-     - peak position ``P*`` of the last ST step, 0 to 5,119
+     - peak position ``P*`` of the last ST step, following the running peak
+       while a step runs, 0 to 5,119
    * - [31:24]
      - ``peak_m``
-     - peak mantissa of the last ST step
+     - peak mantissa of the last ST step, following the running peak while a
+       step runs
 
 .. list-table:: CG_RESULT
    :header-rows: 1
@@ -774,7 +783,8 @@ or a lane reset alone leaves it (see Resets).
      - all 15 bits of ``cg_seen`` are set
    * - [31]
      - ``valid``
-     - a decision has been made since the last restart
+     - a decision has been made since the last restart. A restart clears
+       ``valid``, and ``g*``, ``t*`` and ``P*`` keep the last decision.
 
 .. list-table:: GAP_INFO
    :header-rows: 1
@@ -788,7 +798,8 @@ or a lane reset alone leaves it (see Resets).
      - stamp of the last completed capture
    * - [21:16]
      - sequence
-     - gap sequence number of the last accepted strobe
+     - gap sequence number of the last completed capture, as in its GAP
+       record
 
 .. list-table:: LANE_STATUS N
    :header-rows: 1
@@ -975,7 +986,7 @@ Requests that meet
        that bound takes a report queue held full and strobes far closer
        together than gaps.
    * - ``gap_start`` while ``CTRL.enable`` is 0
-     - Ignored, with no record.
+     - Ignored, with no record, busy or not.
    * - ``gap_start`` and ``gap_frame`` in one cycle
      - Both act. The timer reloads and the capture is armed.
    * - ``gap_start`` before the first ``gap_frame``
@@ -1001,9 +1012,10 @@ Requests that meet
        before or after its update, in one piece. The order is free.
    * - ``CTRL`` write during a capture or search
      - OKAY, and stored at once. It takes effect at the next accepted
-       strobe, and a restart in it acts when the search ends. A later write
-       leaves a waiting restart and its ``st_exp_init`` unchanged, unless
-       it is a restart too, which replaces the waiting one.
+       strobe, and a restart in it acts at once during a capture and, during
+       a search, when the search ends. A later write leaves a waiting
+       restart and its ``st_exp_init`` unchanged, unless it is a restart too,
+       which replaces the waiting one.
    * - ``CTRL`` write close to an accepted ``gap_start``
      - The order is free. The write applies to this gap or the next.
    * - ``CELL_PATH``, ``CAPTURE``, ``CG`` or ``ST`` read while

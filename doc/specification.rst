@@ -197,6 +197,13 @@ more than any legal skew, is taken as spurious and dropped as well. A lost or
 extra ALN on one lane therefore never fills that lane's buffer, and all four
 lanes lock again at the next real ALN.
 
+A word sampled at a lane pin is written into the buffer at the next lane edge,
+14 core cycles later at 7.68 MHz. The core's synchronizer shows the new write
+pointer 2 to 3 core cycles after that, the head register loads the word at the
+next core edge and, for the last word of a chip, the deskew registers
+``chip_valid`` and the chip word at the edge after. A chip therefore reaches
+the deskew output 18 to 19 core cycles after the last of its words is sampled.
+
 The chip word is laid out as given under Capture word in the interface.
 
 Capture writer
@@ -232,6 +239,12 @@ chips of positions 510 and 511 are written like any other, so a full capture
 holds ten zero words (chips 510 and 511 of each of its five blocks) and a
 short capture none. Capture owns the write side of the capture RAM while it
 runs, and the sample bus owns the read side otherwise.
+
+The sequencer accepts a strobe at the edge after the pin register samples
+``gap_start`` and registers ``capture_arm`` at the next, and the capture writer
+waits from the third edge after the pin register's. A chip that reaches the
+deskew output at that edge or later can start the capture, and the time-out
+counts from that edge.
 
 The RSSI of a capture is the sum over its chips of
 ``I_e^2 + Q_e^2 + I_l^2 + Q_l^2`` for each chain (20 bits unsigned), and
@@ -471,11 +484,23 @@ its own registers and performs the access in the register file, within the
 time given under AHB-Lite port in the interface. Reads through the
 path-state port (``CELL``, ``CELL_RSCP``, ``CELL_PATH``) are answered 4
 cycles after the request, and reads of the code-group and slot-timing windows
-5 cycles after it. The acknowledge toggle,
+5 cycles after it. A capture-window read is answered 6 cycles after the
+request, a ``CELL`` write, which writes the entry's 7 words, 8 cycles after it
+and every other access 1 cycle after it. The acknowledge toggle,
 with read data and an error flag held in the core, returns through a 3-stage
 synchronizer in the hclk domain, and the port completes the transfer with OKAY
 or ERROR. The hclk side carries a transfer into the core only once it has
 seen the core out of reset (see Reset order).
+
+The request toggle flips at the end of the first data-phase cycle and reaches
+the request register 3 to 4 core cycles later. The acknowledge toggle flips
+one core cycle after the answer, so at most ``a + 5`` core cycles after the
+request toggle for an answer ``a`` cycles after the request, and ``hreadyout``
+rises 3 hclk edges after the first hclk edge that follows. Four core cycles at
+107.52 MHz last as long as seven hclk cycles at 61.44 MHz, so a carried
+transfer has at most ``4 + ceil(4*(a + 5)/7)`` wait states: 8 for a register,
+10 through the path-state port and for the code-group and slot-timing windows,
+11 for the capture window and 12 for a ``CELL`` write.
 
 Report output
 -------------
@@ -1756,6 +1781,19 @@ lane, one from word pairing and up to four from the read pointer still in its
 3-stage synchronizer. The 32 entries leave about 18 spare against the two
 entries required, so the lane test and the long lane run must see a
 high-water mark of 30 or less. Both saw at most 9.
+
+While the lanes relock after a lane reset, an ALN head waits while the reset
+lane drops 16 words, so the fill can reach about 23. An ALN word that another
+lane writes up to 4 core cycles before the reset pin rises reaches its head
+once the core sees the reset lane out of reset, and waits there. The reset
+lane writes its first word 4 to 5 lane cycles after the rise (two edges of its
+reset synchronizer, two to see the core running, one to write) and its 16th
+word 15 lane cycles later, or 16 with an SKP. The waiting head is dropped and
+the next word loaded 7 to 8 core cycles after that, and the waiting lane's
+write side sees the move at the third of its edges after. From the ALN word to
+the last word counted before that, at most 22 lane cycles and 12 core cycles
+pass, so the fill reaches at most 22 words, or 23 with an SKP on the reset
+lane, which leaves 9 of the 32 entries.
 
 Chip to SRAM
 ------------
