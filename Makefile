@@ -233,7 +233,7 @@ phy-view-check:
 # the proof of the RTL before any layout, then the whole sign-off, the project's own checks and the hand-off views;
 # every one runs, and any failure fails the target
 OWN_CHECKS := route-check clock-report gray-report scan-shift xcheck floorplan-check phy-view-check views lef-check handoff-timing \
-	base-identity reset-order chip-ratio net-report
+	scan-enable-report base-identity reset-order chip-ratio net-report
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory fold-equivalence || { echo "signoff: fold-equivalence failed"; status=1; }; \

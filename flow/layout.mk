@@ -320,3 +320,30 @@ handoff-timing: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 	if [ -s $(HANDOFF_TIMING_REPORT) ]; then cat $(HANDOFF_TIMING_REPORT); \
 	else tail -5 $(HANDOFF_TIMING)/compare.log; fi; \
 	if [ $$status -ne 0 ]; then echo "handoff-timing: FAIL"; exit 1; fi
+
+# scan_en against the tester budget in shift and capture: its setup and hold slack at every scan flop's scan enable and
+# every clock gate's test enable, at every corner, on the routed DEF and the sign-off's parasitics of each corner, one
+# session for each mode and corner. A negative slack, an enable without a timed path from scan_en, a tree driver
+# without parasitics, or a session that did not finish fails.
+.PHONY: scan-enable-report
+SCAN_ENABLE_MODES := shift capture
+SCAN_ENABLE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SCAN_ENABLE_PARASITICS ?= $(SIGNOFF_PARASITICS)
+SCAN_ENABLE_SDC_DIR ?= constraints
+SCAN_ENABLE := $(BUILD)/scan_enable
+
+define scan_enable_session
+$(SCAN_ENABLE)/$(1)_$(2).txt: FORCE
+	@mkdir -p $$(@D)
+	@SCAN_ENABLE_MODE=$(1) SCAN_ENABLE_CORNER=$(2) SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC_DIR)/$(1).sdc \
+	SCAN_ENABLE_DEF=$(BUILD)/final.def SCAN_ENABLE_SPEF=$(SCAN_ENABLE_PARASITICS)/$(2).spef SCAN_ENABLE_REPORT=$$@ \
+	$(OPENROAD) -threads 4 -log $$(basename $$@).log scripts/scan_enable_report.tcl > /dev/null; status=$$$$?; \
+	grep -E '^scan_enable_report: FAIL|^Error' $$(basename $$@).log; \
+	if [ $$$$status -ne 0 ] || ! grep -q '^scan_enable_report: PASS' $$(basename $$@).log; then \
+		rm -f $$@; echo "scan-enable-report: $(1) $(2) failed"; exit 1; fi
+endef
+$(foreach mode,$(SCAN_ENABLE_MODES),$(foreach corner,$(SCAN_ENABLE_CORNERS),\
+	$(eval $(call scan_enable_session,$(mode),$(corner)))))
+
+scan-enable-report: $(foreach mode,$(SCAN_ENABLE_MODES),$(foreach corner,$(SCAN_ENABLE_CORNERS),$(SCAN_ENABLE)/$(mode)_$(corner).txt))
+	@cat $^
