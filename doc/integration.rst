@@ -354,8 +354,9 @@ constraints without their ``set_driving_cell`` lines, since a driving cell
 would be counted into every arc. The models carry no derates. The SRAMs have
 a typical view only (TT, 1.8 V, 25 C), which every corner reads, but no path
 from or to a port passes through an SRAM. The shift and capture models have
-the same arcs, since the port budgets are alike in both modes and the scan
-flops' Liberty checks the data input whatever the scan enable holds.
+the same arcs, since both modes time every port with the same budgets,
+``scan_en`` included, and the scan flops' Liberty checks the data input
+whatever the scan enable holds.
 
 Abstract
 --------
@@ -418,7 +419,9 @@ Scan
 
 The test modes and the scan chains are given under Test modes in the
 interface, and all three modes are signed off. Every flop is a scan flop, and
-``scan_en`` holds every clock gate open during shift. The scan stitching
+``scan_en`` holds every clock gate open during shift. ``scan_en`` has the
+tester's 10 ns budget in shift and capture, as every other port, so the
+chip's path from the tester to the block's pin must fit it. The scan stitching
 splits the core flops evenly into 16 stripes from west to east, so the chain
 lengths follow from the netlist. Each chain stays in one domain, so no lockup
 latches are needed.

@@ -176,6 +176,10 @@ as driving 10 fF, in every mode. The scan data pins are idle in ``func`` and
 carry a nominal budget there only so that no path end is left untimed. The
 10 ns budgets of ``shift`` and ``capture`` are the tester's. The 52 ns lane
 budget cannot fit the period of ``scan_clk`` and applies in ``func`` only.
+In ``shift`` and ``capture`` the tester budget binds ``scan_en`` as well: its
+setup and hold are timed at the scan enable of every scan flop and the test
+enable of every clock gate. ``test_mode`` is static in every mode, and
+``scan_en`` is held at 0 in ``func``.
 
 Test modes
 ----------
@@ -200,6 +204,13 @@ Test modes
      - 1
      - 0
      - ``scan_clk`` at every root, each clock gate on its functional enable
+
+The ``scan_en`` column gives the value at the mode's clock edges. The tester
+lowers ``scan_en`` after the last shift edge and raises it after the capture
+edge, so ``shift`` and ``capture`` both time it as a tester input (see Port
+timing): the fall holds past the last shift edge and settles before the
+capture edge, and the rise holds past the capture edge and settles before
+the next shift edge.
 
 With ``test_mode`` at 1 the tester drives every reset directly. Scan chains 0
 to 15 run on ``core_clk``, 16 to 19 on ``lane0_clk`` to ``lane3_clk`` and 20

@@ -1637,6 +1637,17 @@ clears in the first cycle after it, so that those registers see clock edges
 through the reset as they did without the gates. The lane domains and
 ``hclk`` have no gates.
 
+``scan_en`` reaches the scan enables of the 20,707 chain flops and the test
+enables of the 176 clock gates through its port buffer and a tree of buffers
+and inverters that the placement's repair builds for slew and fanout: 1,698
+cells in revision 1.5, with each enable 4 to 22 cells behind the port. It is a
+tester input with the 10 ns budget in shift and capture (see Test modes and
+Port timing in the interface), and the flow's hold repair in those modes
+times it so. Its hold slack is least at the enables nearest the port at
+ff_n40C_1v95, and its setup slack is large against the 40 ns period.
+``make scan-enable-report`` times every enable in both modes at every corner;
+the figures stand under Measured figures.
+
 In scan capture every root runs on ``scan_clk``. Paths between domains then
 become timed paths with the insertion delays of the functional trees, and a
 lane pointer bit launched from a 3.5 ns root can reach a core synchronizer
@@ -1799,6 +1810,11 @@ records.
      - 0 or more
      - +0.017 ns (shift and capture, ff_n40C_1v95), +0.028 ns in func
      - 2026-12-25-release-1.5
+   * - ``scan_en`` at every scan enable and clock-gate test enable
+     - 0 or more, setup and hold, shift and capture, three corners
+     - setup +17.131 ns (ss_100C_1v60), hold +0.316 ns (ff_n40C_1v95), alike
+       in both modes; 20,883 enables timed in each
+     - ``make scan-enable-report``, 2026-12-26-scan-enable
    * - clock skew
      - at most 0.6 ns in any domain
      - 0.338 ns (core_clk, ss_100C_1v60); lanes and hclk 0.075 ns or less

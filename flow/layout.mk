@@ -245,8 +245,8 @@ Each model was written in a session of its own mode and corner, on the SPEF of t
 propagated, from the mode's SDC without its set_driving_cell lines, since a driving cell would be counted into every
 arc. The models carry no derates. The SRAMs have a typical view only (TT, 1.8 V, 25 C), which every corner reads, but
 no path from or to a port passes through an SRAM. Early times stand in the timing groups that carry an sdf_cond.
-The shift and capture models have the same arcs, since the port budgets are alike in both modes and the scan flops'
-Liberty checks the data input whatever the scan enable holds.
+The shift and capture models have the same arcs, since both modes time every port with the same budgets, scan_en
+included, and the scan flops' Liberty checks the data input whatever the scan enable holds.
 
 Parasitics
 ----------

@@ -37,6 +37,7 @@ release 1.4 is in the run's record.
 | setup at ss_100C_1v60, 9.3 ns, 5% OCV, 3% uncertainty, every mode | +0.118 ns worst setup slack (`func`, the recovery of `core_rst_n` into its synchronizer); release 1.4 +0.161 ns | 2026-12-25-release-1.5 |
 | hold at ss and ff, 50 ps | +0.017 ns worst hold slack (`shift` and `capture` at ff_n40C_1v95), +0.028 ns in `func`; release 1.4 +0.016 ns | 2026-12-25-release-1.5 |
 | scan_clk 40 ns, 1.2 ns setup and 0.05 ns hold uncertainty, in shift and capture | shift and capture pass at every corner | 2026-12-25-release-1.5 |
+| scan_en switching within the tester's 10 ns budget, setup and hold in shift and capture at every corner | +17.131 ns setup (ss_100C_1v60) and +0.316 ns hold (ff_n40C_1v95) at the worst of 20,883 enables in each mode | `make scan-enable-report`, 2026-12-26-scan-enable |
 | port budgets, 5% derates, 6.0 ns crossing bound | sdc, constrained, exceptions, crossings and clocks pass | 2026-12-25-release-1.5 |
 | skew 0.6 ns in any domain | 0.338 ns (core_clk, ss_100C_1v60); lanes and hclk 0.075 ns or less with the spare leaves | `make clock-report`, 2026-12-25-release-1.5 |
 | insertion 4.5 ns on core_clk, 3.5 ns on the others | 4.027 ns core_clk, 2.532 ns lanes, 1.691 ns hclk (ss_100C_1v60); scan_clk 4.298 ns over all roots in shift and capture | `make clock-report`, 2026-12-25-release-1.5 |
@@ -67,12 +68,12 @@ supply pin or negative slack that `signoff/pending` does not list, proves the ro
 `scan_en` and `test_mode` at 0, and runs the floorplan check with the spare and chain rules, the clock, Gray-pointer,
 scan-shift and PHY-view checks, the release identity and the reset-order run.
 
-`make signoff` proves the RTL against release 1.4, builds the layout from a clean checkout to the GDS, runs the
-whole `signoff run signoff/srch.toml --record` and then every check of the project's own: route check, clock and
+`make signoff` proves the RTL against release 1.4, builds the layout from a clean checkout to the GDS, runs the whole
+`signoff run signoff/srch.toml --record` and then every check of the project's own: route check, clock and
 Gray-pointer reports, scan flush, four-state check, floorplan check, PHY view, hand-off views, LEF check, hand-off
-timing, release identity, reset-order run, chip-ratio runs and the report of the folded fixes' nets. Any failure
-fails it. `make` alone rebuilds every result from the committed files into `build/`, and each stage is redone only
-when the content of its inputs changes. Synthesis first stops where the constrained core period times
+timing, scan-enable report, release identity, reset-order run, chip-ratio runs and the report of the folded fixes'
+nets. Any failure fails it. `make` alone rebuilds every result from the committed files into `build/`, and each stage
+is redone only when the content of its inputs changes. Synthesis first stops where the constrained core period times
 `CHIP_CYCLES` lies more than 0.1% from the chip time.
 
 | target | what it builds or checks |
@@ -104,6 +105,7 @@ when the content of its inputs changes. Synthesis first stops where the constrai
 | `make xcheck` | the four-state simulation: no control output unknown after reset |
 | `make floorplan-check` | the floorplan check of the placed design and the flow's settings, with the spare and chain rules on the routing stage's usage map (`scripts/route_usage.py`) |
 | `make handoff-timing` | the hand-off set timed against sign-off's SPEF in each mode and corner, endpoint by endpoint (`flow/handoff_timing.tcl`) |
+| `make scan-enable-report` | setup and hold of `scan_en` at every scan enable and clock-gate test enable, in shift and capture at each corner, on sign-off's SPEF (`scripts/scan_enable_report.tcl`) |
 | `make base-identity` | hashes of the placement, of the GDS base layers and of each routed layer, against `signoff/base_identity.txt` (`scripts/base_identity.py`), the start of a later metal-only change |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make picture` | `doc/placed.png` and `doc/layout.png` |
@@ -111,18 +113,19 @@ when the content of its inputs changes. Synthesis first stops where the constrai
 | `make -C model test` | the reference model's self-test |
 | `make -C model cases` | the testbench cases under `tests/cases`, regenerated from the model |
 
-Each check of the project's own was seen to fail once on a bad input; the records name the runs. Those of
-revision 1.5: the proof against release 1.4 on a changed refusal decode, on `core_in_reset_h` left uninverted and on
-a register stored in the other polarity (see [tools/README.rst](tools/README.rst)); the chip-ratio stop on a design
-file and constraints at 8.138 ns with 28 cycles a chip and on a design file whose period differs from the
-constraints'; the bench's frame timer check with the RTL at 28 cycles a chip and 8.138 ns, the gap budget at 12 ns,
-the lane reset-order part on a write pointer that survives a core reset and on a dropped word, and `make chip-ratio`
-on a timer that steps once every 27 cycles, on one fixed at 32 and on a failure of another kind; the reset-order run
-with release 1.2's bridge in every sign-off run; the floorplan check's domain spare rule without the lane groups,
-its chain rule on two inverting links, the open-item fall-back on a placement without the domain groups and with
-the `spare_crowding` row taken out, and the clock report on a spare flip-flop moved to another tree (runs
-2026-12-25-fold-layout and 2026-12-25-release-1.5). Those of earlier releases are listed in their records and in
-the release notes.
+Each check of the project's own was seen to fail once on a bad input; the records name the runs. Those of revision
+1.5: the proof against release 1.4 on a changed refusal decode, on `core_in_reset_h` left uninverted and on a register
+stored in the other polarity (see [tools/README.rst](tools/README.rst)); the chip-ratio stop on a design file and
+constraints at 8.138 ns with 28 cycles a chip and on a design file whose period differs from the constraints'; the
+bench's frame timer check with the RTL at 28 cycles a chip and 8.138 ns, the gap budget at 12 ns, the lane reset-order
+part on a write pointer that survives a core reset and on a dropped word, and `make chip-ratio` on a timer that steps
+once every 27 cycles, on one fixed at 32 and on a failure of another kind; the reset-order run with release 1.2's
+bridge in every sign-off run; the floorplan check's domain spare rule without the lane groups, its chain rule on two
+inverting links, the open-item fall-back on a placement without the domain groups and with the `spare_crowding` row
+taken out, the clock report on a spare flip-flop moved to another tree (runs 2026-12-25-fold-layout and
+2026-12-25-release-1.5), and the scan-enable report on release 1.5's constraints, on a least input delay of -1.0 ns on
+`scan_en` and on a missing SPEF (run 2026-12-26-scan-enable). Those of earlier releases are listed in their records
+and in the release notes.
 
 The testbench (`tb/`, top `srch_tb`) has twelve runs, each selected by `+test=NAME` and listed in `design.json`, with
 the core period a run setting (`+period_ns`). A further run, `code_group`, spans 15 gaps and is kept out of the
