@@ -70,7 +70,7 @@ global_connect
 
 read_mode func $func_sdc
 set_mode func
-# scan enable free for hold repair
+# scan enable free, so that repair reaches its tree; the test modes time it as a tester input for hold
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
