@@ -75,6 +75,9 @@ layout (final.def md5 1a5acca3).
 
 Other records hold runs that decided something.
 
+- 2026-12-26-scan-enable, ``scan_en`` timed as a tester input in ``shift`` and ``capture``: sign-off's timing and
+  ``make scan-enable-report`` on the layout of release 1.5, its tree, the layout rebuilt on the new constraints
+  (final.def md5 1a5acca3 again) and the report seen to fail.
 - 2026-12-25-release-1.5, the release run of revision 1.5: the proof against release 1.4, ``SIGNOFF PASS`` on
   ``signoff/srch.toml``, every check of the project's own, the reset-order and chip-ratio runs, the table against
   release 1.4 and the diff of the testbench against release 1.4's patched bench.
