@@ -727,3 +727,84 @@ rests on the proof of the RTL against release 1.4's patched RTL with every
 input free in every cycle (``make fold-equivalence``). The ERROR at H1 and H2
 after ``hresetn`` therefore stays, since a stall in its place would be a
 change of function.
+
+Review of revision 1.6
+======================
+
+Revision 1.6 mends four faults of the function of release 1.5 and two checks
+that were weaker than the statement of work or the documents, and lays the
+block out again from the RTL. Each finding below was found by working the
+case through the documents and the RTL of release 1.5, and each test named
+fails on release 1.5 (run 2026-12-26-release-1.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The sequencer kept one overrun flag and one gap number. A strobe
+       that came while an earlier overrun record waited for the record
+       register or for a full report queue merged into it: three strobes in
+       consecutive cycles gave two ERROR cause 3 records, and with the
+       queue full most strobes left none. A GAP or abort record of a short
+       or abandoned capture could be overwritten the same way once the next
+       strobe was accepted.
+     - moderate
+     - One ERROR cause 3 record for every strobe while busy, counted in the
+       sequencer up to 255 waiting; a job stays busy until its GAP, abort or
+       DONE record and its overrun records are written, so records of two
+       gaps never wait together.
+     - The ``errors`` run (overrun cases: bursts with the sink ready and
+       held, the queue full with 4 to 11 strobes, the 255 bound, an
+       abandoned capture with records waiting)
+   * - G2
+     - The step enables and ``cg_shift`` were taken from ``CTRL`` at the end
+       of the capture, so a write during a capture changed that gap's
+       search.
+     - moderate
+     - Every field of the job is taken at the accepted strobe.
+     - The ``slot_timing`` run (CTRL cases in both directions and
+       ``cg_shift`` written during a capture)
+   * - G3
+     - A restart that waited for a search loaded ``st_exp`` from the live
+       ``st_exp_init`` field, which a later ``CTRL`` write changed.
+     - moderate
+     - The restart keeps the ``st_exp_init`` of its own write until it acts.
+     - The ``slot_timing`` run (restarts with 2, and with 4 and 20, each
+       followed by a plain write during the search)
+   * - G4
+     - The lane link had no room for ALN and SKP beside two samples a chip:
+       1,026 words per 512 chips in 1,024.05 slots at most. A PHY keeping
+       every rule fell back about a chip every 512 chips and left the delay
+       range after about seven frames, and every stamp and timing was then
+       512 chips off.
+     - severe
+     - The link sends no samples for chips 510 and 511 of each 512-chip
+       block and the deskew stores a zero word for each, so a lane carries
+       1,021 words in 1,023.95 to 1,024.05 slots.
+     - The ``lane`` run at the serving chip rate and ``make lane-long``
+       (more than eight frames of one stream from a link delay of 496
+       chips, every capture checked word for word)
+   * - G5
+     - The testbench's chip source ran 1% slower than the serving chip rate
+       and every capture started a new stream 16 chips behind the frame
+       timer, which hid G4.
+     - moderate
+     - The bench's PHY keeps every link rule at exactly the serving chip
+       rate, with lanes at +/-50 ppm, up to 8 words of skew and SKP at any
+       allowed spacing.
+     - The ``lane`` run and ``make lane-long``
+   * - G6
+     - Every mode held ``scan_en`` constant by case analysis, so its
+       switching through its tree to about 20,700 scan enables and 176
+       clock-gate test enables was timed nowhere.
+     - moderate
+     - ``scan_en`` is a tester input with the 10 ns budget in ``shift`` and
+       ``capture``.
+     - Sign-off's timing in ``shift`` and ``capture`` at every corner
+       (20,883 more endpoints in each mode)
