@@ -1989,3 +1989,12 @@ every other input free in every cycle (``make fold-equivalence``). Nothing
 else in the function changes. In ``shift`` the chains differ, as given under
 Scan and clock gating. A further RTL change needs a reason from a report, a
 review or a failing test.
+
+Revision 1.6 changes the function for the findings G1 to G4 of Tektite-SRCH
+design review (Review of revision 1.6): one overrun record for every strobe
+while busy, with a job busy until its records are written; the job's step
+enables and ``cg_shift`` taken at the accepted strobe; a restart that keeps
+the ``st_exp_init`` of its own write; and a lane link that sends no samples
+for chips 510 and 511 of each block, stored as zero words (see Deskew). Its
+RTL is therefore not proved against release 1.5, and each change is covered
+by the runs that the review names.
