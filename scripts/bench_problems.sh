@@ -1,3 +1,29 @@
+# Functions that the bench scripts share. The testbench's sources, in the order that the simulator reads them, and the
+# SRAM models beside them.
+BENCH_SOURCES="srch_tb_pkg.sv lane_phy.sv ahb_master.sv report_sink.sv srch_tb.sv"
+BENCH_MODELS="models/sky130_sram_2kbyte_1rw1r_32x512_8.sv models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"
+
+# the first of the bench folder's sources and models that is missing or empty; empty when all are there
+bench_missing() {
+    local bench=$1 file
+    for file in $BENCH_SOURCES $BENCH_MODELS; do
+        if [ ! -s "$bench/$file" ]; then
+            printf '%s' "$bench/$file"
+            return 0
+        fi
+    done
+}
+
+# the simulator's defines and the bench's sources, ahead of the design's own files
+bench_sources() {
+    local bench=$1 file
+    echo "+define+FUNCTIONAL"
+    echo "+define+UNIT_DELAY="
+    for file in $BENCH_SOURCES; do
+        echo "$bench/$file"
+    done
+}
+
 # what went wrong in one simulation of the testbench, from its exit status and log, as "; " and each problem; empty
 # when the run passed
 bench_problems() {

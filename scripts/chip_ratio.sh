@@ -19,10 +19,8 @@ if [ -z "${SIMULATOR_SIM:-}" ]; then
     fail "SIMULATOR_SIM names no simulator"
 fi
 [ -d "$design" ] || fail "no RTL folder $design"
-for file in srch_tb_pkg.sv lane_phy.sv ahb_master.sv report_sink.sv srch_tb.sv models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
-    models/sky130_sram_1kbyte_1rw1r_32x256_8.sv; do
-    [ -s "$bench/$file" ] || fail "$bench/$file is missing"
-done
+missing=$(bench_missing "$bench")
+[ -z "$missing" ] || fail "$missing is missing"
 
 # the bench's runs as sign-off takes them from design.json, each with the period added last
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') ||
@@ -42,11 +40,7 @@ rm -f "$out"/*.log
 # The bench as sign-off builds it. A second top sets the DUT to 32 cycles a chip for this script alone, since the
 # bench itself may not set the DUT's parameters.
 {
-    echo "+define+FUNCTIONAL"
-    echo "+define+UNIT_DELAY="
-    for file in srch_tb_pkg.sv lane_phy.sv ahb_master.sv report_sink.sv srch_tb.sv; do
-        echo "$bench/$file"
-    done
+    bench_sources "$bench"
     scripts/rtl_files.sh "$design" "$bench/models"
 } > "$out/files.f"
 cat > "$out/chip_cycles_32.sv" << 'EOF'

@@ -21,19 +21,13 @@ if [ -z "${SIMULATOR_SIM:-}" ]; then
     fail "SIMULATOR_SIM names no simulator"
 fi
 [ -d "$design" ] || fail "no RTL folder $design"
-for file in srch_tb_pkg.sv lane_phy.sv ahb_master.sv report_sink.sv srch_tb.sv models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
-    models/sky130_sram_1kbyte_1rw1r_32x256_8.sv; do
-    [ -s "$bench/$file" ] || fail "$bench/$file is missing"
-done
+missing=$(bench_missing "$bench")
+[ -z "$missing" ] || fail "$missing is missing"
 
 mkdir -p "$out"
 rm -f "$out"/*.log
 {
-    echo "+define+FUNCTIONAL"
-    echo "+define+UNIT_DELAY="
-    for file in srch_tb_pkg.sv lane_phy.sv ahb_master.sv report_sink.sv srch_tb.sv; do
-        echo "$bench/$file"
-    done
+    bench_sources "$bench"
     scripts/rtl_files.sh "$design" "$bench/models"
 } > "$out/files.f"
 

@@ -24,10 +24,8 @@ fail() {
 if [ -z "${SIMULATOR_SIM:-}" ]; then
     fail "SIMULATOR_SIM names no simulator"
 fi
-for file in srch_tb_pkg.sv lane_phy.sv ahb_master.sv report_sink.sv srch_tb.sv models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
-    models/sky130_sram_1kbyte_1rw1r_32x256_8.sv; do
-    [ -s "$bench/$file" ] || fail "$bench/$file is missing"
-done
+missing=$(bench_missing "$bench")
+[ -z "$missing" ] || fail "$missing is missing"
 
 # The lane reset sweep steps the second release by 2 ns on RTL, about 150 s a seed. The netlist takes about a
 # second a trial, eight times as long, so it steps by 4 ns, which keeps its seed near 10 minutes.
@@ -54,11 +52,7 @@ rm -f "$out"/seed_*.log
 
 # the RTL with late resolution of the synchronizer stages, or the netlist on the kit's cell models
 {
-    echo "+define+FUNCTIONAL"
-    echo "+define+UNIT_DELAY="
-    for file in srch_tb_pkg.sv lane_phy.sv ahb_master.sv report_sink.sv srch_tb.sv; do
-        echo "$bench/$file"
-    done
+    bench_sources "$bench"
     if [ $netlist -eq 0 ]; then
         scripts/rtl_files.sh "$design" "$bench/models"
         echo "tests/reset_order/late_resolution.sv"
