@@ -121,17 +121,17 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the routed layout into
 ``build/srch/handoff``, and rebuilds each from the routed database when the
-layout or its inputs change. ``make signoff-release-1.4``, ``-1.3`` and
-``-1.2`` write the set of that release in its own checkout under
+layout or its inputs change. ``make signoff-release-1.5``, ``-1.4``,
+``-1.3`` and ``-1.2`` write the set of that release in its own checkout under
 ``build/releases`` (see Rebuilding a release in Tektite-SRCH releases). Every
 set has the same files and the same checks.
 
 The figures in this section came from one run of ``make views`` within
 ``make signoff`` at commit 9b73a88, the layout of release 1.2 (run
 2026-12-25-release-1.2). Releases 1.3 and 1.4 changed only the timing of the
-nets that they routed again. Revision 1.5 is laid out again from the RTL,
-so its own figures are those of its release record (see Release 1.5 in
-Tektite-SRCH releases).
+nets that they routed again. Revisions 1.5 and 1.6 are each laid out again
+from the RTL, so their own figures are those of their release records (see
+Release 1.5 and Release 1.6 in Tektite-SRCH releases).
 
 .. list-table:: Hand-off files
    :header-rows: 1

@@ -60,11 +60,11 @@ describes, and the earlier releases stay buildable from their own commits.
 Rebuilding a release
 ====================
 
-``make signoff-release-1.4``, ``make signoff-release-1.3`` and ``make
-signoff-release-1.2`` at the head sign off those releases as they were
-released. Each makes a checkout of the release's own commit under
-``build/releases``, c9c0c5f, 87d7c63 or 9b73a88, runs that commit's ``make
-signoff`` there, and then checks that the final.def it built has the
+``make signoff-release-1.5``, ``make signoff-release-1.4``, ``make
+signoff-release-1.3`` and ``make signoff-release-1.2`` at the head sign off
+those releases as they were released. Each makes a checkout of the release's
+own commit under ``build/releases``, 695220e, c9c0c5f, 87d7c63 or 9b73a88,
+runs that commit's ``make signoff`` there, and then checks that the final.def it built has the
 released md5. The release's own flow, RTL, testbench and sign-off
 configuration therefore sign it off, whatever the head has changed since.
 The checkout needs the repository's history, so these targets run in a clone
@@ -78,6 +78,10 @@ of the repository and fail in an export of its files.
      - commit
      - final.def in the checkout
      - released md5
+   * - ``make signoff-release-1.5``
+     - 695220e
+     - ``build/srch/final.def``
+     - 1a5acca3c7fd4e2fe761f4c0841329cf
    * - ``make signoff-release-1.4``
      - c9c0c5f
      - ``build/bridge/layout/final.def``
@@ -112,8 +116,10 @@ of a metal-only change are listed by comparing its GDS with these hashes
 layer by layer.
 
 The identities of releases 1.2, 1.3 and 1.4 are given in their sections.
-Revision 1.5 is laid out again, so it shares no placement or base layer
-with them, and a metal change of any of them does not apply to it.
+Revisions 1.5 and 1.6 are each laid out again, so neither shares a placement
+or base layer with an earlier release, and a metal change of an earlier
+release does not apply to them. ``signoff/base_identity.txt`` holds the
+identity of the newest release.
 
 Limits of every release
 =======================
@@ -252,12 +258,22 @@ Known faults and limits
   and routed again.
 - The testbench's runs take longer together than the 40 s that the
   sign-off's bench rules advise.
+- Found after release (review rows G1 to G6, mended in revision 1.6): an
+  overrun strobe that comes while an earlier overrun record waits leaves no
+  record of its own; the step enables and ``cg_shift`` are taken at the end
+  of the capture rather than at the accepted strobe; a restart that waits
+  for a search takes ``st_exp_init`` from a later ``CTRL`` write; the lane
+  link has no room for ALN and SKP beside two samples a chip, so a PHY that
+  keeps every rule leaves the delay range after about seven frames and every
+  stamp is then 512 chips off; the testbench's link ran 1% slow and hid it;
+  and ``scan_en`` is timed in no mode.
 
 Rebuilding
 ----------
 
 ``make signoff`` in a clone of the release's commit rebuilds the block from
-the RTL and signs it off.
+the RTL and signs it off, and so does ``make signoff-release-1.5`` at a later
+head.
 
 Release 1.4
 ===========
