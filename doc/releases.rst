@@ -5,7 +5,7 @@ Tektite-SRCH releases
 Each section below gives one release of the block ``srch``, newest first,
 with its commit, the md5 of its routed DEF, the figures of its release run,
 what changed, its known faults and how to rebuild it. Every figure names its
-run, whose record holds the rest. The design of revision 1.5 is the one that
+run, whose record holds the rest. The design of revision 1.6 is the one that
 Tektite-SRCH specification, which this document calls the specification,
 describes, and the earlier releases stay buildable from their own commits.
 
@@ -19,6 +19,12 @@ describes, and the earlier releases stay buildable from their own commits.
      - layout
      - release run
      - bridge reset order
+   * - 1.6
+     - 600f86d
+     - c1c582bb
+     - laid out again from the RTL, four faults of the function mended
+     - 2026-12-26-release-1.6
+     - correct
    * - 1.5
      - 695220e
      - 1a5acca3
@@ -132,6 +138,121 @@ checked. Sign-off searched crossings in ``func`` and ``capture``, not in
 placement at the chip level. The code-group allocation is the project's own
 comma-free code, not the table of 3GPP TS 25.213 (see Code-group allocation
 in the specification).
+
+Release 1.6
+===========
+
+Revision 1.6 mends four faults of the function of release 1.5 and two checks
+that were weaker than the statement of work (review rows G1 to G6), and lays
+the block out again from the RTL with the flow, outline, macro places, pin
+order, power grid and clock structure of release 1.5.
+
+Figures
+-------
+
+Commit 600f86d, final.def md5 c1c582bb4adc44bc7dbe8f2059c4bf84, release run
+2026-12-26-release-1.6 (``make signoff`` in a clean clone with an empty HOME,
+exit 0 after 76 minutes). The record holds the table against release 1.5
+and the failing runs of the new tests on release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - release 1.6
+   * - sign-off
+     - ``SIGNOFF PASS`` on ``signoff/srch.toml``, 29 checks in ``func``,
+       ``shift`` and ``capture`` at three corners, ``scan_en`` timed in
+       ``shift`` and ``capture``
+   * - cells after synthesis
+     - 85,037; 1,209 spare cells in 93 groups, none used
+   * - workload power
+     - 175.1 mW
+   * - worst setup and hold
+     - +0.042 ns (recovery of ``core_rst_n``, ss) and +0.066 ns (``shift``
+       and ``capture`` at ff)
+   * - global-route overflow
+     - 4 tracks at the first placement, 41 on 40 edges in the routing
+       stage (open)
+   * - spare groups
+     - 71 core, 3 ``hclk``, 5, 6, 5 and 3 of lanes 0 to 3; g40 beside a
+       gcell at 94% (open)
+   * - clock skew and insertion (ss, ``func``)
+     - core_clk 0.522 ns and 4.145 ns; lanes and ``hclk`` 0.074 ns or less
+       and at most 2.559 ns
+   * - IR drop
+     - 1.40%
+   * - coverage and mutants
+     - 98.57% of lines, 96.11% of branches, 30 of 30 and 20 of 20
+   * - lane test and long lane run
+     - pass at the serving chip rate; the long run over 8.1 frames from a
+       link delay of 496 chips, 304 captures checked word for word
+   * - reset-order run
+     - 4 of 4 seeds pass on the RTL (lane part: 1,057 to 1,060 trials at
+       2 ns steps, high-water mark at most 6 of 14), 1 of 1 on the routed
+       netlist (536 lane trials at 4 ns steps); release 1.2's bridge fails
+   * - chip-ratio runs
+     - every run passes at 32 cycles a chip and 8.138 ns; the resets run at
+       28 and 8.138 ns fails on the frame timer alone
+   * - scan
+     - 21 chains flushed, no inverting link
+   * - release identity
+     - ``signoff/base_identity.txt`` of this layout, matched by the release
+       run
+
+Changes since release 1.5
+-------------------------
+
+- Every ``gap_start`` strobe while busy writes its own ERROR cause 3 record
+  with the running gap's number, in strobe order; up to 255 wait in the
+  sequencer and a strobe beyond that is ignored without a record. A job
+  stays busy until its GAP, abort or DONE record and its overrun records
+  are written, so records of two gaps never wait together (review row G1).
+- A job takes ``short_capture``, the four step enables and ``cg_shift`` at
+  its accepted strobe (G2).
+- A restart keeps the ``st_exp_init`` of its own write while it waits for a
+  search (G3).
+- The lane link sends no samples for chips 510 and 511 of each 512-chip
+  block, and the deskew emits a zero word for each right after the chip at
+  position 509 and takes ALN at position 0 alone. A lane then carries 1,021
+  words in 1,023.95 to 1,024.05 slots per 512 chips, so a PHY that keeps the
+  rules carries the stream with a bounded delay for ever. The reference
+  model stores the same zero words, and the test cases were written again
+  from it (G4).
+- The testbench's PHY keeps every link rule at exactly the serving chip
+  rate with lanes at +/-50 ppm, up to 8 words of skew and SKP at any
+  allowed spacing, and ``make lane-long`` runs one stream over more than
+  eight frames (G5).
+- ``scan_en`` is a tester input with the 10 ns budget in ``shift`` and
+  ``capture``, timed at every scan enable and clock-gate test enable (G6).
+- ``GAP_INFO.sequence`` is documented, and read by the model, as the number
+  of the last completed capture, and the interface settles ten rules that
+  it left to a guess.
+- ``make signoff`` and CI no longer run the proof against release 1.4 and
+  the report of the folded fixes' nets, which hold for release 1.5; release
+  1.5 is signed off by ``make signoff-release-1.5``.
+
+Known faults and limits
+-----------------------
+
+- Open in ``signoff/pending``: the global-route overflow (4 tracks at the
+  first placement, 41 on 40 edges in the routing stage, detailed routing
+  clean) and spare group g40 beside a gcell that the routing stage fills to
+  94%.
+- The zero words of chips 510 and 511 take 2 of every 512 chips out of each
+  capture; the model and the search results include them.
+- A 122.88 MHz grade is not signed off.
+- No mask of release 1.5 carries over, since the block is placed and routed
+  again.
+- The testbench's runs take longer together than the 40 s that the
+  sign-off's bench rules advise.
+
+Rebuilding
+----------
+
+``make signoff`` in a clone of the release's commit rebuilds the block from
+the RTL and signs it off.
 
 Release 1.5
 ===========

@@ -1836,8 +1836,8 @@ Measured figures
 ================
 
 Every figure below names the run that produced it. They are the figures of
-release 1.5, laid out from the RTL. Sign-off figures come from its release
-run 2026-12-25-release-1.5 on the layout of commit 695220e, and the
+release 1.6, laid out from the RTL. Sign-off figures come from its release
+run 2026-12-26-release-1.6 on the layout of commit 600f86d, and the
 project's own figures from its make targets in the same run. The figures of
 earlier releases are given in Tektite-SRCH releases and kept in the run
 records.
@@ -1856,13 +1856,13 @@ records.
      - 2026-12-23-baseline-112
    * - cells after synthesis
      - about 82,000
-     - 84,118 at ``NUM_CORR`` = 112 (sign-off's count); 84,712 for release
-       1.2
-     - 2026-12-25-release-1.5, 2026-12-25-release-1.2
+     - 85,037 at ``NUM_CORR`` = 112 (84,727 in sign-off's count, buffers
+       and ties aside); 84,118 for release 1.5
+     - 2026-12-26-release-1.6, 2026-12-25-release-1.5
    * - search cycles of the workload
      - at most 494,592
      - 383,842 at ``NUM_CORR`` = 112, 22% to spare
-     - 2026-12-25-release-1.5 (workload run)
+     - 2026-12-26-release-1.6 (workload run)
    * - search cycles of the workload at ``NUM_CORR`` = 128
      - at most 494,592
      - 314,474
@@ -1882,81 +1882,92 @@ records.
      - ``make floorplan-check`` at commit a80aee8
    * - worst setup slack
      - 0 or more, func, shift and capture, three corners
-     - +0.118 ns (func, ss_100C_1v60, the recovery of ``core_rst_n`` into
-       its core synchronizer)
-     - 2026-12-25-release-1.5
+     - +0.042 ns (func, ss_100C_1v60, the recovery of ``core_rst_n`` into
+       its core synchronizer); +0.077 ns on a register path
+     - 2026-12-26-release-1.6
    * - worst hold slack
      - 0 or more
-     - +0.017 ns (shift and capture, ff_n40C_1v95), +0.028 ns in func
-     - 2026-12-25-release-1.5
+     - +0.066 ns (shift and capture, ff_n40C_1v95)
+     - 2026-12-26-release-1.6
    * - ``scan_en`` at every scan enable and clock-gate test enable
      - 0 or more, setup and hold, shift and capture, three corners
-     - setup +17.131 ns (ss_100C_1v60), hold +0.316 ns (ff_n40C_1v95), alike
-       in both modes; 20,883 enables timed in each
-     - sign-off's timing and its paths through ``scan_en``,
+     - no negative slack at 20,883 enables in each mode; on release 1.5's
+       layout setup +17.131 ns (ss_100C_1v60), hold +0.316 ns
+       (ff_n40C_1v95), alike in both modes
+     - 2026-12-26-release-1.6; sign-off's paths through ``scan_en`` in
        2026-12-26-scan-enable
    * - clock skew
      - at most 0.6 ns in any domain
-     - 0.338 ns (core_clk, ss_100C_1v60); lanes and hclk 0.075 ns or less
-     - ``make clock-report``, 2026-12-25-release-1.5
+     - 0.522 ns (core_clk, ss_100C_1v60); lanes and hclk 0.074 ns or less
+     - ``make clock-report``, 2026-12-26-release-1.6
    * - clock insertion delay
      - 4.5 ns core_clk, 3.5 ns the others
-     - 4.027 ns core_clk, 2.532 ns lanes, 1.691 ns hclk (ss_100C_1v60);
-       scan_clk 4.298 ns over all roots in shift and capture
-     - ``make clock-report``, 2026-12-25-release-1.5
+     - 4.145 ns core_clk, 2.559 ns lanes, 1.449 ns hclk (ss_100C_1v60,
+       latest register); scan_clk 4.416 ns over all roots in shift and
+       capture
+     - ``make clock-report``, 2026-12-26-release-1.6
    * - Gray-coded crossings
      - 6.0 ns path, 1.0 ns arrival spread
-     - 1.583 ns worst path (lane 1 write pointer), 0.612 ns worst spread
-       (lane 2 reserved-code count), the worst at any corner
-     - ``make gray-report``, 2026-12-25-release-1.5
+     - 1.542 ns worst path and 0.628 ns worst spread (lane 2 reserved-code
+       count), the worst at any corner
+     - ``make gray-report``, 2026-12-26-release-1.6
+   * - lane test and the long lane run
+     - five 256-chip captures bit for bit, two entries of elastic-buffer
+       margin, lanes at +/-50 ppm with up to 8 words of skew
+     - passes at the serving chip rate, deepest fill 9 of 32; one stream
+       over 8.1 frames from a link delay of 496 chips, 304 captures word for
+       word, delay 501.2 to 502.9 chips, deepest fill 8 of 32
+     - ``lane`` run and ``make lane-long``, 2026-12-26-release-1.6
    * - static IR drop
      - 3% per rail
-     - 1.36% on the worst rail, fed at both ends of each met5 strap
-     - 2026-12-25-release-1.5
+     - 1.40% on the worst rail (VGND), fed at both ends of each met5 strap
+     - 2026-12-26-release-1.6
    * - power of the workload
      - at most 185 mW (revision 1.1)
-     - 172.8 mW at tt_025C_1v80, 4 mW counted for each SRAM, spare cells
-       included; 173.0 mW in release 1.4, 168.4 mW in release 1.1 and
+     - 175.1 mW at tt_025C_1v80, 4 mW counted for each SRAM, spare cells
+       included; 172.8 mW in release 1.5, 168.4 mW in release 1.1 and
        215.5 mW in release 1.0
-     - 2026-12-25-release-1.5, 2026-12-25-release-1.4, 2026-12-25-release-1.1b,
+     - 2026-12-26-release-1.6, 2026-12-25-release-1.5, 2026-12-25-release-1.1b,
        2026-12-24-release-1.0
    * - router DRC markers, antenna faults
      - none
      - none; KLayout DRC and LVS clean
-     - 2026-12-25-release-1.5
+     - 2026-12-26-release-1.6
    * - global-route overflow of the first placement, kept to the tracks
      - none
-     - 5 tracks on 5 edges (open); release 1.2 3 tracks
-     - ``make groute``, 2026-12-25-release-1.5
+     - 4 tracks on 4 edges (open); release 1.5 5 tracks
+     - ``make groute``, 2026-12-26-release-1.6
    * - global-route overflow of the routing stage
      - none
-     - 50 tracks over the adjusted capacity on 49 gcell edges, with free
-       tracks (open; release 1.2 9); detailed routing then clean
-     - 2026-12-25-release-1.5
+     - 41 tracks over the adjusted capacity on 40 gcell edges, all in the
+       south band (open; release 1.5 50); detailed routing then clean
+     - 2026-12-26-release-1.6
    * - mutants over all modules
      - 26 of 30 caught or proved
      - 30 of 30
-     - 2026-12-25-release-1.5
+     - 2026-12-26-release-1.6
    * - mutants in control logic
      - 14 of 20 caught or proved
      - 20 of 20
-     - 2026-12-25-release-1.5
+     - 2026-12-26-release-1.6
    * - line and branch coverage
      - 90%
-     - 98.55% of lines, 96.16% of branches
-     - 2026-12-25-release-1.5
+     - 98.57% of lines, 96.11% of branches
+     - 2026-12-26-release-1.6
    * - spare groups
      - about 70, every ``core_clk`` register within 200 um, every ``hclk``
        and lane register within 200 um of a spare flip-flop of its domain,
        none by a gcell over 90%
-     - 71 core groups of 13 cells for 19,759 registers; 3 ``hclk`` and 22
-       lane groups, the worst register 171.1 um from its spare flip-flop;
-       group g41 beside a gcell at 108% (open); no spare used
-     - ``make floorplan-check``, 2026-12-25-release-1.5
+     - 71 core groups of 13 cells for 19,776 registers; 3 ``hclk`` and 19
+       lane groups, the worst register 172.6 um from its spare flip-flop;
+       group g40 beside a gcell at 94% (open); no spare used
+     - ``make floorplan-check``, 2026-12-26-release-1.6
    * - hand-off timing against sign-off
      - no negative slack, 50 ps at ports and near the worst
-     - every compared endpoint equal to sign-off's SPEF in all three modes and corners
-     - ``make handoff-timing``, 2026-12-25-release-1.5
+     - no negative slack; every compared endpoint equal to sign-off's SPEF
+       in all 15 mode, corner and check pairs (worst +0.043 ns setup,
+       +0.068 ns hold)
+     - ``make handoff-timing``, 2026-12-26-release-1.6
 
 ``NUM_CORR`` was set to 112 after the first synthesis. At 128 the block came
 out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
@@ -1964,7 +1975,7 @@ out 14% above the planned 82,000 cells, 112 came nearest to it, and 96 gave
 still leaves more than a fifth of its budget. The search cycles are counted
 at the report port from the GAP record to the DONE record.
 
-Every mutant of the draw of run 2026-12-25-release-1.5 is caught or proved
+Every mutant of the draw of run 2026-12-26-release-1.6 is caught or proved
 equal to the design, but one that the sign-off's rules set aside. The
 order of the measurement unit's path-state writes (``write_index[0]``) is
 caught by the ``search_reads`` run, which reads the cell list and filtered

@@ -48,6 +48,7 @@ Run                            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ove
 2026-12-25-release-1.4         GDS            0.161     0.00      0.016      9         0    1,102,103
 2026-12-25-fold-layout         GDS            0.118     0.00      0.017      50        0    1,101,630
 2026-12-25-release-1.5         GDS            0.118     0.00      0.017      50        0    1,101,630
+2026-12-26-release-1.6         GDS            0.042     0.00      0.066      41        0    1,111,142
 =============================  =============  ========  ========  =========  ========  ===  ==========
 
 The first four runs routed with the upper layers allowed off their tracks, which the router does when a placement
@@ -73,7 +74,17 @@ The row of 2026-12-25-fold-layout is its layout with the spare groups by domain,
 --only timing`` and the routing stage's overflow; the row of 2026-12-25-release-1.5 is the release run of the same
 layout (final.def md5 1a5acca3).
 
+The row of 2026-12-26-release-1.6 is the release run of revision 1.6 (final.def md5 c1c582bb), with the routing
+stage's overflow in tracks.
+
 Other records hold runs that decided something.
+
+- 2026-12-26-release-1.6, the release run of revision 1.6: ``SIGNOFF PASS`` on ``signoff/srch.toml``, every check of
+  the project's own, the table against release 1.5, the failing runs of the new tests on release 1.5 and the test
+  cases written again.
+- 2026-12-26-lane-link, the lane link with no samples for chips 510 and 511 of each block: the testbench's PHY at the
+  serving chip rate, the lane test and the long lane run on release 1.5's RTL and on the deskew with zero chips, and
+  the fault itself shown with every sample sent.
 
 - 2026-12-26-scan-enable, ``scan_en`` timed as a tester input in ``shift`` and ``capture``: sign-off's timing on the
   layout of release 1.5 with and without the change, its tree and the layout rebuilt on the new constraints

@@ -1,18 +1,18 @@
 name,figure,value
 srch,bench_search_cycles,383842
-srch,cell_area_um2,1.10163e+06
+srch,cell_area_um2,1.11114e+06
 srch,core_area_um2,5.39899e+06
 srch,die_area_um2,5.50082e+06
 srch,excepted_endpoints,468
-srch,exceptions,22
-srch,hold_slack_ns,0.016696
+srch,exceptions,20
+srch,hold_slack_ns,0.066134
 srch,max_delays_ns,6
 srch,period_ns,9.3
-srch,power_mw,172.774
-srch,setup_slack_ns,0.117793
-srch,synth_cells,84118
-srch,timed_endpoints,132179
-srch,wire_length_um,4.72699e+06
+srch,power_mw,175.099
+srch,setup_slack_ns,0.04209
+srch,synth_cells,85037
+srch,timed_endpoints,174132
+srch,wire_length_um,4.70592e+06
 srch-bridge,bench_search_cycles,383842
 srch-bridge,cell_area_um2,1.1021e+06
 srch-bridge,core_area_um2,5.39899e+06
