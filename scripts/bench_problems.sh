@@ -3,6 +3,25 @@
 BENCH_SOURCES="srch_tb_pkg.sv lane_phy.sv ahb_master.sv report_sink.sv srch_tb.sv"
 BENCH_MODELS="models/sky130_sram_2kbyte_1rw1r_32x512_8.sv models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"
 
+# the script's failure line, with the name that the script sets in $script, and its exit
+fail() {
+    echo "$script: FAIL ($1)"
+    exit 1
+}
+
+# what keeps the bench from running: no simulator named, or a missing or empty source or model; empty when none
+bench_inputs_problem() {
+    local bench=$1 missing
+    if [ -z "${SIMULATOR_SIM:-}" ]; then
+        printf '%s' "SIMULATOR_SIM names no simulator"
+        return 0
+    fi
+    missing=$(bench_missing "$bench")
+    if [ -n "$missing" ]; then
+        printf '%s' "$missing is missing"
+    fi
+}
+
 # the first of the bench folder's sources and models that is missing or empty; empty when all are there
 bench_missing() {
     local bench=$1 file

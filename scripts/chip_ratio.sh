@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 cd "$(dirname "$0")/.."
+script=chip_ratio
 source scripts/bench_problems.sh
 
 # an RTL folder and the output folder
@@ -10,17 +11,9 @@ period=8.138
 limit=${CHIP_RATIO_TIMEOUT:-600}
 bench=tb
 
-fail() {
-    echo "chip_ratio: FAIL ($1)"
-    exit 1
-}
-
-if [ -z "${SIMULATOR_SIM:-}" ]; then
-    fail "SIMULATOR_SIM names no simulator"
-fi
 [ -d "$design" ] || fail "no RTL folder $design"
-missing=$(bench_missing "$bench")
-[ -z "$missing" ] || fail "$missing is missing"
+problem=$(bench_inputs_problem "$bench")
+[ -z "$problem" ] || fail "$problem"
 
 # the bench's runs as sign-off takes them from design.json, each with the period added last
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') ||

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 cd "$(dirname "$0")/.."
+script=lane_long
 source scripts/bench_problems.sh
 
 # The long lane run: one stream at the serving chip rate for more than eight frames from a link delay of 496 chips,
@@ -12,17 +13,9 @@ shift $(($# < 2 ? $# : 2))
 limit=${LANE_LONG_TIMEOUT:-600}
 bench=tb
 
-fail() {
-    echo "lane_long: FAIL ($1)"
-    exit 1
-}
-
-if [ -z "${SIMULATOR_SIM:-}" ]; then
-    fail "SIMULATOR_SIM names no simulator"
-fi
 [ -d "$design" ] || fail "no RTL folder $design"
-missing=$(bench_missing "$bench")
-[ -z "$missing" ] || fail "$missing is missing"
+problem=$(bench_inputs_problem "$bench")
+[ -z "$problem" ] || fail "$problem"
 
 mkdir -p "$out"
 rm -f "$out"/*.log

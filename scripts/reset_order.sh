@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 cd "$(dirname "$0")/.."
+script=reset_order
 source scripts/bench_problems.sh
 
 # an RTL folder or a netlist, the output folder, then the seeds
@@ -16,16 +17,8 @@ pdk=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 bridge=(u_core_reset_to_hclk u_ahb_port.u_req_sync u_ahb_port.u_ack_sync u_ahb_reset_to_core u_core_reset_sync)
 lane_kinds=(u_core_reset_to_lane u_lane_reset_to_core u_lane_reset_sync u_lane_rx.g_write_sync)
 
-fail() {
-    echo "reset_order: FAIL ($1)"
-    exit 1
-}
-
-if [ -z "${SIMULATOR_SIM:-}" ]; then
-    fail "SIMULATOR_SIM names no simulator"
-fi
-missing=$(bench_missing "$bench")
-[ -z "$missing" ] || fail "$missing is missing"
+problem=$(bench_inputs_problem "$bench")
+[ -z "$problem" ] || fail "$problem"
 
 # The lane reset sweep steps the second release by 2 ns on RTL, about 150 s a seed. The netlist takes about a
 # second a trial, eight times as long, so it steps by 4 ns, which keeps its seed near 10 minutes.
