@@ -10,13 +10,13 @@ integration, and [doc/releases.rst](doc/releases.rst) the history of releases 1.
 
 <img src="doc/layout.png" alt="routed layout of release 1.6" width="480">
 
-Release 1.6 mends four faults of the function of release 1.5 and two checks that were weaker than the statement of
-work: every overrun strobe now writes its own ERROR record and a gap stays busy until its records are written; a gap
-takes its step enables and `cg_shift` at its accepted strobe; a restart keeps the `st_exp_init` of its own write; the
-lane link sends no samples for chips 510 and 511 of each 512-chip block, which the deskew stores as zero words, so that
-a PHY that keeps the link rules carries the stream for ever; the testbench's PHY runs at exactly the serving chip rate;
-and `scan_en` is timed as a tester input in `shift` and `capture`. The block is laid out again from the RTL with the
-flow, outline, macros, pins, power grid and clock structure of release 1.5. It is signed off at commit 600f86d:
+In release 1.6 every overrun strobe writes its own ERROR record and a gap stays busy until its records are written; a
+gap takes its step enables and `cg_shift` at its accepted strobe; a restart keeps the `st_exp_init` of its own write;
+the lane link sends no samples for chips 510 and 511 of each 512-chip block, which the deskew stores as zero words, so
+that a PHY that keeps the link rules carries the stream for ever; the testbench's PHY runs at exactly the serving chip
+rate; and `scan_en` is timed as a tester input in `shift` and `capture` (review rows G1 to G6 of
+[doc/design_review.rst](doc/design_review.rst) give the reasons). The block is laid out from the RTL with the flow,
+outline, macros, pins, power grid and clock structure of release 1.5. It is signed off at commit 600f86d:
 `make signoff` in a clean clone with an empty HOME built the layout from synthesis to the GDS (final.def md5
 c1c582bb) and ended in `SIGNOFF PASS` on `signoff/srch.toml` in `func`, `shift` and `capture` at three corners, with
 every check of the project's own passing, the floorplan check with its one open item (run 2026-12-26-release-1.6).
