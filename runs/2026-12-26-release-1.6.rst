@@ -6,7 +6,8 @@
 --record`` in ``func``, ``shift`` and ``capture`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, then every check of
 the project's own. It ended with exit 0 after 76 minutes and wrote the rows of ``srch`` in ``runs/signoff.csv``.
 This is the release run of revision 1.6. The same flow on the same commit in the working tree gave the same final.def
-before the run.
+before the run. ``.ci/run`` passed on commit f5f6bd1, with the bench scripts' shared checks of the later commits, in
+33 minutes with the same layout (base identity matched, reset-order run and long lane run passing).
 
 .. code-block:: text
 
