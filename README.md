@@ -133,7 +133,7 @@ releases are listed in their records and in the release notes.
 Scripts that this layout no longer needs stay in the tree, outside the build and CI. `eco/procs.tcl` holds the
 procedures of a metal-only change, as the changes of releases 1.3 and 1.4 ran them (commits 87d7c63 and c9c0c5f); it
 was last read on the base of release 1.5 and not on this one. `make net-report` (`eco/net_report.tcl`,
-`eco/fold_nets.txt`) and `make fold-equivalence` (`tools/revision_eq.py`, `tools/eqcheck_revision.yaml`) ran in
+`eco/fold_nets.txt`) and `make fold-equivalence` (`tools/revision_eq.py` and its job template) ran in
 `make signoff` at commit 695220e. The RTL patches of releases 1.3 and 1.4 stand in those releases' commits, from
 which `make fold-equivalence` reads them.
 
