@@ -83,7 +83,7 @@ link in the interface and to the lane budget under Port timing there. It
 sends no samples for the chips whose serving-frame chip number is 510 or 511
 modulo 512, and sends each word when it is due and SKP otherwise, which keeps
 the link delay bounded at any lane clock within +/-50 ppm. It may send SKP in
-place of a due word when its spacing asks for it, fewer than three times per
+place of a due word when its spacing asks for it, fewer than 2.9 times per
 512 chips on average. It should send no reserved control codes, since the
 block counts them as errors.
 

@@ -263,7 +263,7 @@ with SKP at any allowed spacing. It has no word to send in the four slots of
 chips 510 and 511, so it sends SKP there at least once every 1,021 words,
 and an SKP that it sends in place of a due word elsewhere, for a shorter
 spacing, delays the words behind it only until those slots. Such SKP must
-stay below three per 512 chips on average.
+stay below 2.9 per 512 chips on average.
 
 The receiver aligns the lanes on ALN and then pairs words into chips. It
 counts each chip's position in its block from the ALN chip, and after the

@@ -1780,11 +1780,11 @@ Per 512 chips a lane carries ALN and 1,020 samples, 1,021 words, in 1,023.95
 to 1,024.05 word slots at a lane clock within +/-50 ppm of 7.68 MHz, which
 leaves about three slots for SKP. A PHY that sends each word when it is due
 and SKP otherwise falls behind the due times by ALN and by any SKP that it
-sends in place of a due word, and catches up in the four slots of chips 510
-and 511, where it has no word to send. Its link delay therefore stays bounded
-for ever, and the lanes' lag behind the due times never adds up across
-blocks. The deskew emits the zero chips without waiting for words, so they
-add nothing to the fill.
+sends in place of a due word, below 2.9 per 512 chips on average, and
+catches up in the four slots of chips 510 and 511, where it has no word to
+send. Its link delay therefore stays bounded for ever, and the lanes' lag
+behind the due times never adds up across blocks. The deskew emits the zero
+chips without waiting for words, so they add nothing to the fill.
 
 As the write side counts it, behind the head register, the fill can reach
 about 14 words. Of these, 8 come from inter-lane skew, one from an SKP on one
