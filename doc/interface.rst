@@ -467,7 +467,8 @@ record (cause 1 or 2) in place of this sequence, and nothing is searched.
 Overrun records are written in strobe order, each as soon as the sequencer's
 output register is free, except that a GAP or ERROR cause 1 or 2 record
 waiting at the same time goes first, and DONE follows every overrun record
-of its job.
+of its job except that of a strobe taken at the edge at which DONE is
+written, which follows DONE.
 
 AHB-Lite port
 =============
