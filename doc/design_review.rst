@@ -796,8 +796,9 @@ fails on release 1.5 (run 2026-12-26-release-1.6).
        timer, which hid G4.
      - moderate
      - The bench's PHY keeps every link rule at exactly the serving chip
-       rate, with lanes at +/-50 ppm, up to 8 words of skew and SKP at any
-       allowed spacing.
+       rate, with lanes at +/-50 ppm, up to 8 words of skew and SKP in
+       place of a due word after 1,015 to 1,023 words on two lanes and 512
+       to 1,023 on the other two.
      - The ``lane`` run and ``make lane-long``
    * - G6
      - Every mode held ``scan_en`` constant by case analysis, so its

@@ -221,8 +221,9 @@ Changes since release 1.5
   model stores the same zero words, and the test cases were written again
   from it (G4).
 - The testbench's PHY keeps every link rule at exactly the serving chip
-  rate with lanes at +/-50 ppm, up to 8 words of skew and SKP at any
-  allowed spacing, and ``make lane-long`` runs one stream over more than
+  rate with lanes at +/-50 ppm, up to 8 words of skew and SKP in place of
+  a due word after 1,015 to 1,023 words on two lanes and 512 to 1,023 on
+  the other two, and ``make lane-long`` runs one stream over more than
   eight frames (G5).
 - ``scan_en`` is a tester input with the 10 ns budget in ``shift`` and
   ``capture``, timed at every scan enable and clock-gate test enable (G6).

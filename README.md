@@ -139,10 +139,10 @@ which `make fold-equivalence` reads them.
 
 The testbench (`tb/`, top `srch_tb`) has twelve runs, each selected by `+test=NAME` and listed in `design.json`, with
 the core period a run setting (`+period_ns`). Its link model keeps every link rule at exactly the serving chip rate,
-with each lane at its own phase and rate within 50 ppm, up to 8 words of skew and SKP at any allowed spacing. Two
-further runs stay out of the sign-off list for their length: `code_group` (15 gaps) and `lane_long` (one stream over
-more than eight frames, `make lane-long`). [doc/design_review.rst](doc/design_review.rst) maps each review finding to
-its run.
+with each lane at its own phase and rate within 50 ppm, up to 8 words of skew and SKP in place of a due word after
+1,015 to 1,023 words on two lanes and 512 to 1,023 on the other two. Two further runs stay out of the sign-off list for
+their length: `code_group` (15 gaps) and `lane_long` (one stream over more than eight frames, `make lane-long`).
+[doc/design_review.rst](doc/design_review.rst) maps each review finding to its run.
 
 ## Tools
 
